@@ -1,0 +1,234 @@
+Gangkhar-PTU interface
+======================
+
+This note specifies what is seen at the ports of ``ptu``: the signals, the
+configuration packets, the registers, the result packets, and what happens when
+requests meet on one resource or a domain is reset. Arithmetic and the meaning
+of each time are given in the specification.
+
+Ports
+-----
+
+=====================  ===  ====  =====  =====================================
+Port                   Dir  Bits  Clock  Function
+=====================  ===  ====  =====  =====================================
+``smp_clk``            in   1            sample clock, 83.2 MHz, stops between exchanges
+``smp_rst_n``          in   1     async  ``smp`` reset, active low
+``fe_valid``           in   1     smp    sample word valid
+``fe_i``, ``fe_q``     in   36    smp    six 6-bit samples, lane j in bits 6j+5:6j
+``fr_delim``           in   1     smp    delimiter event, one cycle
+``fr_time``            out  40    smp    system time of the current word (``smp`` copy)
+``fr_rmarker``         out  1     smp    transmit RMARKER strobe, one cycle
+``fr_chip``            out  3     smp    chip of the strobe's cycle that holds the RMARKER
+``sys_clk``            in   1            MAC clock, 50 MHz, may stop at any phase
+``sys_rst_n``          in   1     async  ``sys`` reset, active low
+``cfg_valid``          in   1     sys    configuration word valid
+``cfg_data``           in   32    sys    configuration word
+``cfg_ready``          out  1     sys    configuration word accepted when high with ``cfg_valid``
+``res_valid``          out  1     sys    result word valid
+``res_data``           out  32    sys    result word
+``res_ready``          in   1     sys    result word taken when high with ``res_valid``
+``ref_clk``            in   1            crystal clock, 38.4 MHz, always on
+``por_n``              in   1     async  power-on reset of the ``ref`` domain, active low
+``pm_lock``            in   1     async  synthesizer lock
+``pm_stop_req``        in   1     async  request to stop ``smp``
+``pm_stop_ack``        out  1     ref    ``smp`` is stopped on request
+``test_clk``           in   1            scan shift clock, 25 MHz
+``test_mode``          in   1     static selects ``test_clk`` for every register and holds resets inactive
+``scan_en``            in   1     test   scan shift enable
+``scan_in``            in   16    test   scan chain inputs
+``scan_out``           out  16    test   scan chain outputs
+=====================  ===  ====  =====  =====================================
+
+The streams follow the usual valid and ready rule: a word moves in a cycle where
+both are high, ``cfg_valid`` and ``res_valid`` may not fall before their word
+has moved, and ``res_data`` holds while ``res_valid`` waits.
+``pm_lock`` and ``pm_stop_req`` are synchronized in the ``ref`` domain and may
+change at any time. In functional mode ``test_mode`` and ``scan_en`` are low.
+
+Configuration packets
+---------------------
+
+A packet is a header word and N payload words. The header holds the opcode in
+bits 31:24, N in bits 23:16 and an argument in bits 15:0.
+
+======  ========  ==  ==========================================================
+Opcode  Name      N   Payload and action
+======  ========  ==  ==========================================================
+0x01    WRITE     1-16 writes N registers from the address in bits 7:0 upwards
+0x02    ARM       2   start time T_start: bits 31:0, then bits 39:32 in bits 7:0
+0x03    TX        2   transmit time T_tx, in the same form
+0x04    STATUS    0   asks for a status result
+0x05    CODE      8   preamble code, chip k in bits 2(k mod 16)+1:2(k mod 16) of word k/16
+======  ========  ==  ==========================================================
+
+A chip is coded 01 for +1, 11 for -1 and 00 or 10 for 0. Bits 31:30 of the last
+CODE word are not used. A packet with an unknown opcode, or with an N that its
+opcode does not allow, is read to its end, dropped and counted in ``ERR``.
+Commands are executed in the order of their packets. ARM and TX wait until the
+``smp`` copy of system time is valid after a reset or restart.
+
+Registers
+---------
+
+Every register reads as written through the STATUS result only where stated.
+Reset values apply after ``smp_rst_n`` alone or with ``por_n``. A loss of lock
+does not reset them.
+
+=======  ===============  =====  =====  ===========================================
+Address  Name             Bits   Reset  Use
+=======  ===============  =====  =====  ===========================================
+0x00     ``CTRL``         1:0    0      bit 0 ``CARRIER_EN``, bit 1 ``CODE_EN``
+0x01     ``CODE_PHASE``   8:0    0      tracked code phase, 0 to 507 (larger values use value mod 508)
+0x02     ``KP_SHIFT``     4:0    8      carrier loop proportional shift
+0x03     ``KI_SHIFT``     4:0    16     carrier loop integral shift
+0x04     ``DLL_THRESHOLD`` 15:0  4096   code loop slip threshold
+0x05     ``TAP_SHIFT``    3:0    4      tap scaling shift
+0x06     ``FP_FRACTION``  7:0    64     first-path threshold in 1/256 of the peak
+0x07     ``ANTENNA_DELAY`` 15:0  0      antenna delay in 1/128 chip
+0x08     ``NCO_FREQ``     23:0   0      NCO frequency loaded at the start of a reception
+=======  ===============  =====  =====  ===========================================
+
+A write to another address is dropped and counted in ``ERR``. Every register
+and the code are copied into the working set of a reception at its word 0, so a
+write during a reception acts from the next ARM on. A TX takes
+``ANTENNA_DELAY`` as it stands when the TX command is executed.
+
+Result packets
+--------------
+
+Every result starts with a header: type in bits 31:24, N in bits 23:16, status
+flags in bits 15:8 and a sequence number in bits 7:0. The sequence number counts
+results of every type from 0 after a reset of ``smp`` and wraps at 256.
+
+Receive result, type 0x81, N = 7:
+
+====  ==========================================================================
+Word  Content
+====  ==========================================================================
+1     RX RMARKER bits 31:0
+2     first path fp in bits 31:16, RX RMARKER bits 39:32 in bits 7:0
+3     first-path tap f in bits 31:24, peak tap in bits 23:16, frac in bits 14:8
+4     peak magnitude in bits 16:0
+5     carrier integrator ``f(t_d - 1)``, sign-extended to 32 bits
+6     slip count ``s(t_d)`` in bits 31:16, symbols accumulated in bits 15:0
+7     stamp of word 0, bits 31:0
+====  ==========================================================================
+
+Symbols accumulated is ``min(6 t_d, 130048) div 508``. The receive status flags
+are: bit 0 fewer than three symbols accumulated, bit 1 the reception failed on a
+loss of lock, bit 2 the 256-symbol limit was reached, bit 3 the start waited for a
+bank clear. A failed result has every word but the header at 0.
+
+Transmit result, type 0x82, N = 2: word 1 TX RMARKER bits 31:0, word 2 bits 39:32
+in bits 7:0. Status bit 0 marks a late transmit, which gave no strobe.
+
+Status result, type 0x83, N = 3: word 1 holds ``LOST_CFG`` in bits 7:0,
+``LOST_RES`` in bits 15:8 and ``ERR`` in bits 23:16; word 2 holds the state in
+bits 4:0 (bit 0 reception open, bit 1 bank clear, bit 2 window pass, bit 3
+transmit pending, bit 4 time valid); word 3 is the ``smp`` system time, bits 31:0,
+when the result was formed. The counters saturate at 255 and are cleared by
+their domain's reset.
+
+Results leave in the order in which they were formed. A receive result is
+formed when ``first_path`` ends, a transmit result in the cycle of its strobe (or
+when found late), and a status result when its command is executed.
+
+Where requests meet
+-------------------
+
+- A WRITE during a reception changes the register but not the working set of
+  that reception.
+- A second ARM while one is waiting or open is held in the FIFO until that
+  reception has ended and its window pass has started the bank clear. It then
+  waits for the clear.
+- An ARM whose start time falls in a bank clear starts at the first valid word
+  after the clear that is at or after T_start, and sets status bit 3.
+- An ARM that finds the banks used with no window pass pending, because a
+  reception ended without a delimiter, first clears them (254 cycles).
+- A delimiter while no reception is open, or during a window pass or clear, is
+  dropped and counted in ``ERR``.
+- A late slip revisits one bank and address in consecutive cycles. The second
+  access adds to the first sum, through the bypass, so both samples count.
+- The tap buffer is written by the window pass and read by ``first_path`` only
+  after the pass has ended, so they never meet. The next window pass waits until
+  ``first_path`` has handed over its result.
+- While the result FIFO cannot take a whole receive result, ``first_path`` holds
+  its result and the next window pass waits. The sample path never waits.
+- A TX whose strobe cycle has passed when it is executed is reported late. A
+  second TX while one is pending waits for the first strobe.
+- While the configuration FIFO is full, ``cfg_ready`` is low.
+
+Stops and restarts
+------------------
+
+``smp`` stops only on request or on a loss of lock. On ``pm_stop_req`` the
+``ref`` controller lowers the run request, the stop gate closes on a low phase,
+the stopped state returns through a synchronizer, the gate's enable flops are
+cleared and ``pm_stop_ack`` rises. The synthesizer may then stop and relock.
+Once ``pm_stop_req`` is low and ``pm_lock`` is high, the controller waits 16
+``ref`` cycles, releases the clear, raises the run request, and lowers
+``pm_stop_ack`` when ``smp`` runs. The first ``smp`` edge at the registers comes
+within 64 ``ref`` cycles of the later of ``pm_lock`` rising and ``pm_stop_req``
+falling.
+
+All ``smp`` state holds through a stop. After each restart the ``smp`` copy of
+system time is loaded again from the ``ref`` copy, so ``fr_time`` jumps by the
+length of the stop. The MAC stops ``smp`` between exchanges. A reception open
+across a stop loses the samples of the stop, and its RMARKER is not meaningful.
+
+On a loss of lock while ``smp`` runs, the controller lowers the run request
+first, so that the gate closes through its synchronizer, and asserts the clear
+when the stopped state returns, or after 8 ``ref`` cycles if ``smp`` has died.
+The ``smp`` core is held in reset until the restart. Registers, the code and the
+open-exchange state are kept. After the restart a reception or transmit that was
+open ends with a failed result (receive status bit 1). ``pm_stop_ack`` answers
+requested stops only.
+
+``sys`` may stop at any phase. Every transfer between ``sys`` and ``smp``
+crosses a FIFO with Gray pointers, and a stopped side holds its pointer, so no
+word is lost or repeated.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on its own
+clock after two edges. ``smp`` and ``sys`` leave reset only after ``ref`` has.
+In shift mode ``test_mode`` holds every internal reset inactive.
+
+============  ==================================================================
+Reset         Effect
+============  ==================================================================
+``por_n``     everything; ``smp`` and ``sys`` stay in reset until ``ref`` is out
+``smp_rst_n`` ``smp`` core, registers, code, counters of the ``smp`` side; the
+              ``smp`` sides of both FIFOs; a bank clear follows the release
+``sys_rst_n`` ``packet_rx``, ``packet_tx`` and their counters; the ``sys`` sides
+              of both FIFOs
+============  ==================================================================
+
+A reset of one side closes both FIFOs between ``sys`` and ``smp``. The side in
+reset holds its pointer and raises a closing flag at once. The other side learns
+of it through a synchronizer, stops transfers, counts what it drops, and
+acknowledges. Only then does the side in reset clear its pointer, on its own
+clock, and report it cleared. The other side clears its own pointer when that
+report has passed its synchronizer, which is after the cleared pointer has. A
+FIFO opens again when both sides are out of reset and have cleared, so the two
+Gray pointers leave zero together and no side ever sees a pointer change that a
+transfer did not make.
+
+Each FIFO word carries a first-word flag. A reader discards words up to the next
+first word, so a cut packet is never executed or sent in part. ``packet_tx``
+begins a result on ``res_`` only when it holds all of it, so a reset of ``smp``
+never cuts a packet that has started on ``res_``. No port accepts a transfer
+while the logic behind it is in reset: ``cfg_ready`` is low while either side of
+the configuration FIFO is in reset or closed, and ``res_valid`` is low while
+``packet_tx`` is in reset.
+
+Lost packets are counted by the ``sys`` side, for resets of ``smp``; a reset of
+``sys`` clears the counters and is not counted. ``LOST_CFG`` counts
+configuration packets that ``packet_rx`` had passed on, or was passing on, when
+the FIFO closed: first words still in the FIFO, and one packet cut in
+mid-packet, whose remaining words it then accepts from the MAC and drops. A packet read by ``smp`` within three ``sys`` cycles
+of the reset may be counted too. ``LOST_RES`` counts result packets dropped by
+``packet_tx``: those it held in part when the FIFO closed and those discarded
+after it. The first word on a port after a reset ends is accepted normally.
