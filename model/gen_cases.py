@@ -1,5 +1,3 @@
-"""Write the receive cases of tests/cases from a simulated channel and the reference model."""
-
 import cmath
 import math
 import os
@@ -250,14 +248,14 @@ def build(name, case, codes, out_dir):
     hexfile(os.path.join(folder, "expect.hex"), expect, 8)
     hexfile(os.path.join(folder, "meta.hex"), [len(stim), t_d, mask], 8)
 
-    # the taps must not depend on the number of lag accumulators
+    # same taps for every L
     nominal = results[model.LOOP_LATENCY]
     for lags in (8, 12, 24, 32):
         banks = nominal.banks
         t0 = (config.code_phase - 48) % model.SYMBOL
         assert model.window_correlator(*banks, code, t0, config.tap_shift, lags) == nominal.taps
 
-    # summary against the float correlation and the true direct path
+    # against float correlation and truth
     magnitudes = [abs(i) + abs(q) for i, q in nominal.taps]
     level = (nominal.peak_mag * config.fp_fraction) >> 8
     below = sum(1 for t in range(nominal.first_tap, nominal.peak_tap) if magnitudes[t] < level)
@@ -266,15 +264,14 @@ def build(name, case, codes, out_dir):
     true_rx = true_direct_path(case, samples, t_d)
     late = sum(1 for _, step in nominal.slip_log if step > 0)
     early = sum(1 for _, step in nominal.slip_log if step < 0)
-    first_frame = [t for t, _ in nominal.slip_log if t < 254]
-    tail = nominal.phase_errors[-4:]
+    first_frame = [(t, step) for t, step in nominal.slip_log if t < 254]
     return {
         "name": name, "words": len(stim), "t_d": t_d, "mask": mask,
-        "late": late, "early": early, "first_frame": [(t, step) for t, step in nominal.slip_log if t < 254], "slips": nominal.slips,
+        "late": late, "early": early, "first_frame": first_frame, "slips": nominal.slips,
         "peak": nominal.peak_tap, "first": nominal.first_tap, "frac": nominal.frac,
         "magnitude": nominal.peak_mag, "symbols": nominal.symbols, "flags": nominal.flags,
         "model_err": rx - true_rx, "float_err": float_rx - true_rx, "model_float": rx - float_rx,
-        "below": below, "clipped": clipped, "phase_tail": tail, "freq": nominal.freq,
+        "below": below, "clipped": clipped, "phase_tail": nominal.phase_errors[-4:], "freq": nominal.freq,
     }
 
 

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the Gangkhar-PTU receive path."""
-
 import math
 from dataclasses import dataclass, field
 
