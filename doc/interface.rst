@@ -117,7 +117,7 @@ Word  Content
 
 Symbols accumulated is ``min(6 t_d, 130048) div 508``. The receive status flags
 are: bit 0 fewer than three symbols accumulated, bit 1 the reception failed on a
-loss of lock, bit 2 the 256-symbol limit was reached, bit 3 the start waited for a
+loss of lock, bit 2 the 256-symbol limit was reached (6 t_d >= 130048), bit 3 the start waited for a
 bank clear. A failed result has every word but the header at 0.
 
 Transmit result, type 0x82, N = 2: word 1 TX RMARKER bits 31:0, word 2 bits 39:32

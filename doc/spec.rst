@@ -73,8 +73,9 @@ samples. If it is high at the edge that captures word t_d, words t < t_d are
 processed and word t_d and later are not. A delimiter while no reception is
 open is ignored and counted (``ERR`` register).
 
-Samples beyond 256 symbols (t >= 21675, sample index n >= 130048) are not
-accumulated. The loops keep tracking until the delimiter.
+Words from t = 21675 on are not accumulated. The limit is kept in whole words,
+so the last accumulated word holds samples 130044 to 130049, two beyond 256
+symbols. The loops keep tracking until the delimiter.
 
 Carrier NCO and derotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
