@@ -353,3 +353,470 @@ holds. ``reset_control`` gives the ``smp`` units two resets: ``smp_cfg_rst_n``
 for ``config_regs`` and the counters, from ``smp_rst_n`` and the ``ref`` order,
 and ``smp_core_rst_n`` for everything else, which a loss of lock asserts as
 well.
+
+Floorplan
+---------
+
+The core is a rectangle twice as wide as it is tall. It is sized from the first
+synthesis so that standard cells and the seven SRAMs fill 46% of it (the formula
+is under Budgets), and it is fixed at RTL freeze. At the estimated cell area the
+core is about 2,790 by 1,395 um. Coordinates below are in um from the south-west
+corner of the core, where ``smp_clk`` enters, with W and H for the core's width
+and height.
+
+Samples flow from west to east:
+
+- West band, from x = 0 to the first SRAM column (about 610 um wide). Input
+  capture beside the ``fe_`` pins, derotator, code correlators and both loops.
+  The ``smp`` copy of system time and the ``fr_`` registers lie along the north
+  edge between x = 100 and 500. The ``ref`` domain lies along the south edge
+  between x = 50 and 500, beside its pins and the ``smp`` clock root.
+- Bank array, three columns at a 540 um pitch with banks 0 to 2 in the south
+  row and banks 3 to 5 in the north row.
+- Spine, the band between the two rows (H - 875, about 520 um). Bank pipelines,
+  rotator and window correlator.
+- Tap buffer in a fourth slot of the south row, 80 um from the east edge, with
+  ``first_path`` north of it.
+- North-east corner, east of bank 5 and north of the spine. The ``sys`` domain,
+  beside its pins on the east edge.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The SRAMs are placed first and anchored to the east edge, so a change of the
+outline changes only the width of the west band. Slot k (0 to 3) has its west
+edge at ``x = W - 559.78 - 540 (3 - k)``, which is 611, 1,151, 1,691 and 2,231 at
+W = 2,790, so neighbouring SRAMs are 60.22 um apart. The south row sits 40 um
+above the core edge and the north row 40 um below it. Each top edge is then
+moved by less than 7 um so that the upper pins fall on free routing tracks.
+
+=================  =====  =====  ===========  ================================
+Instance           Row    Slot   Orientation  Edge facing the spine
+=================  =====  =====  ===========  ================================
+``u_bank_0`` .. 2  south  0..2   MX           port 0 data, mask and clock
+``u_bank_3`` .. 5  north  0..2   MY           port 0 data, mask and clock
+``u_tap_buffer``   south  3      MX           port 0 data, mask and clock
+=================  =====  =====  ===========  ================================
+
+Port 0 carries the read-modify-write traffic, so it faces the spine in both
+rows. Port 1 (data, clock and ``addr1[0]`` on the macro's top edge) faces the
+40 um channel along the core edge, and its wires reach the spine through the
+gaps between SRAMs. A 40 um channel holds 58 met3 tracks against the 34 wires
+that leave one macro's outer edge. A 60 um gap holds 130 met2 tracks against
+about 80 wires from the two macros beside it. Soft blockages keep logic out of
+the channels and gaps but let repair buffers in.
+
+The north row is mirrored about the vertical axis because an upright macro has
+its port 1 clock pin at the top right corner. For bank 5 that pin would lie
+3,497 um from the clock root. Mirrored, the farther of its two clock pins lies
+at 3,099 um.
+
+Reach of the smp tree
+~~~~~~~~~~~~~~~~~~~~~
+
+No ``smp`` sink may lie further than 3.2 mm (Manhattan) from the ``smp_clk``
+pin, which keeps the tree within its budget (see Clocks and resets). The
+farthest fixed sink is the port 0 clock pin of bank 5 at ``3 H - 1,087`` um,
+3,099 um at H = 1,395. Standard-cell ``smp`` registers are kept where
+``x + y <= 3,200``, and the corner beyond that line, north-east of bank 5,
+holds the ``sys`` domain and no ``smp`` sink. The tap buffer's clock pins lie at
+2,721 um and ``first_path`` fits below the line.
+
+Pins
+~~~~
+
+Pins are on met3 on the west and east edges and on met2 on the north and south
+edges.
+
+======  ==================================================  ===================
+Edge    Ports                                               Position
+======  ==================================================  ===================
+west    ``smp_clk``, ``smp_rst_n``                          y = 0 to 40
+west    ``fe_valid``, ``fe_i``, ``fe_q``                    y = 100 to H - 100
+north   ``fr_delim``, ``fr_time``, ``fr_rmarker``,          x = 100 to 500
+        ``fr_chip``
+east    ``sys_clk``, ``sys_rst_n``, ``cfg_*``, ``res_*``    y = 800 to H - 50
+south   ``ref_clk``, ``por_n``, ``pm_*``                    x = 50 to 500
+south   ``test_clk``, ``test_mode``, ``scan_en``,           x = 520 to W - 100
+        ``scan_in``, ``scan_out``
+======  ==================================================  ===================
+
+Signals route on met1 to met4 and clocks on met3 and met4. Power uses the met1
+rails, met4 stripes and met5 straps that run the full width of the block
+(see Power and IR drop). Nothing else uses met5.
+
+Clocks and resets
+-----------------
+
+===========  ============  ===========  ===========  ===========  ===========================================
+Clock        Port          Period       Setup        Hold         Registers
+                           (ns)         uncertainty  uncertainty
+                                        (ns)         (ns)
+===========  ============  ===========  ===========  ===========  ===========================================
+``smp``      ``smp_clk``   12.019       0.361        0.050        sample path, banks, window, first path,
+                                                                  timestamp, configuration, ``smp`` FIFO sides
+``sys``      ``sys_clk``   20.000       0.600        0.050        ``packet_rx``, ``packet_tx``, ``sys`` FIFO
+                                                                  sides
+``ref``      ``ref_clk``   26.042       0.782        0.050        ``clock_control``, ``reset_control``,
+                                                                  ``ref_time``
+``test``     ``test_clk``  40.000       1.200        0.050        every register, shift mode only
+===========  ============  ===========  ===========  ===========  ===========================================
+
+The setup uncertainty is 3% of each period. ``smp`` is locked to ``ref`` at
+13:6, but its phase after each restart is unknown, so every pair of functional
+clocks is timed as asynchronous. Each crossing is a Gray-pointer FIFO, a
+two-stage synchronizer or a handshake built on one. It is bounded by the period
+of the faster of its two clocks, without clock latency, and has no hold check.
+
+Trees
+~~~~~
+
+Each functional clock passes its ``clock_mux`` next to its pin. ``smp`` then
+passes the stop gate before the tree. We took the root delays from the ss
+Liberty with short wires: 0.23 ns for the input buffer (clkbuf_8), 0.61 ns for
+the clock multiplexer (mux2_2) and 0.36 ns for the stop gate (sdlclkp_4). That
+is 1.2 ns, and we allow up to 1.4 ns for the wires between them. A clkbuf_16 that drives 1 mm of met4 and the next
+buffer takes 0.47 ns, and stages about 1.3 mm apart bring the trunk to about
+0.42 ns/mm. We budget 0.45 ns/mm for wire resistance and detours. Two leaf
+levels (clkbuf_16, then clkbuf_8 into about 40 fF) add 0.75 ns.
+
+======  ===================  ==============  ======  =================  ===============
+Clock   Root cells (ns)      Trunk (ns)      Leaves  Insertion, plan    Skew, plan
+                                                     (limit)            (limit)
+======  ===================  ==============  ======  =================  ===============
+smp     1.2 to 1.4           3.2 mm, 1.44    0.75    3.6 (4.0)          0.5 (0.7)
+sys     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6)
+ref     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6)
+======  ===================  ==============  ======  =================  ===============
+
+The ``smp`` core sinks are clocked between 3.1 and 3.6 ns at ss, the far banks
+last. The ``fe_`` and ``fr_`` registers take an early branch at 3.0 ns and must
+stay between 2.9 and 3.2 ns. The lower end keeps them within the 0.7 ns skew
+limit of the far banks and within 0.5 ns of the domain's mean arrival, as
+sign-off requires of port registers. The upper end is the clock that the input
+hold delays are sized for (see Port timing). The insertion and skew at the
+fourteen SRAM clock pins are estimates, because the SRAM has only a typical
+view. At ff a tree is about 2.2 times faster than at ss.
+
+Stop gate
+~~~~~~~~~
+
+The stop gate (``u_clock_control/u_stop_gate``) is a ``clock_gate`` on
+sky130_fd_sc_hd__sdlclkp_4. Its enable comes from a two-stage synchronizer on
+the ungated ``smp`` clock, whose input is the run request of ``clock_control``.
+The latch is open while the clock is low, so the enable can only change the
+gated clock between pulses. Both synchronizer stages and the stopped-state flop
+have an asynchronous clear from ``clock_control``. The clear is asserted by
+``por_n``, after every acknowledged stop and on a loss of lock, and it is held
+through the relock. A clear cannot cut a pulse, because the latch is closed
+while the clock is high and the gate's output is low while the clock is low.
+Runt pulses from the synthesizer therefore reach only these cleared flops.
+
+The clear is released one ``ref`` cycle before the run request rises, while the
+synchronizer's input is still low. The release cannot change the state of these
+flops, so their recovery and removal against ``smp`` are not timed. The path
+has a max-delay bound and no hold check, with that reason written in the
+constraints.
+
+On a loss of lock the run request is lowered first, and the clear is asserted
+when the stopped state returns, or after 8 ``ref`` cycles if ``smp`` has died.
+With ``smp`` running, the gate closes within about 4 ``smp`` cycles and the
+stopped state takes 3 ``ref`` cycles to return, 126 ns against the 208 ns
+time-out. When the time-out acts on a slow clock the clear is still safe, for
+the reason above.
+
+Restart budget, from the later of ``pm_lock`` rising and ``pm_stop_req``
+falling at the pins to the first ``smp`` edge at the registers:
+
+==================================================  ===========
+Step                                                ``ref`` cycles
+==================================================  ===========
+input synchronizer, with up to one cycle of phase   3
+settling count                                      16
+clear released                                      1
+run request through the ``smp`` synchronizer        2
+gate opens on the next low phase                    1
+total (limit 64)                                    23
+==================================================  ===========
+
+Resets
+~~~~~~
+
+Each domain has a ``reset_sync`` next to its pin. A reset is asserted
+asynchronously and released after two edges of the domain's own clock.
+
+==================  =======  =============================================================
+Reset               Clock    Released after
+==================  =======  =============================================================
+``ref_core_rst_n``  ref      ``por_n`` rises
+``smp_cfg_rst_n``   smp      ``smp_rst_n`` rises and ``ref`` is out of reset
+``smp_core_rst_n``  smp      as ``smp_cfg_rst_n``, and after a restart that ends a loss of lock
+``sys_core_rst_n``  sys      ``sys_rst_n`` rises and ``ref`` is out of reset
+==================  =======  =============================================================
+
+A release waits for its clock, so an ``smp`` reset released while ``smp`` is
+stopped ends after the restart. Each synchronizer output drives a buffered reset
+tree whose recovery and removal are timed against the domain's own clock like
+any register path. For ``smp`` that tree spans the same 3.2 mm as the clock
+tree. The reset pins of the block are bounded by a max delay to their
+synchronizers and have no hold check.
+
+Shift mode
+~~~~~~~~~~
+
+With ``test_mode`` high, each ``clock_mux`` selects ``test_clk``, so every
+register shifts on the ``test`` clock through the tree of its own domain. The
+test enable of every clock gate is ``test_mode``, which holds the stop gate and
+every functional gate open whatever their enable flops hold. ``test_mode`` also
+holds every internal reset and the stop gate's clear inactive, so no register
+is cleared while its chain shifts. ``test_clk`` enters on the south edge and
+reaches the ``sys`` multiplexer at the east edge through about 3.3 mm of
+buffered wire. The three trees therefore differ by up to about 1.5 ns in shift
+mode, which does not matter because no chain crosses between them.
+
+``scan_en`` is high for the whole of shift mode and ``test_mode`` never changes
+within a mode, so neither has a timing requirement. ``scan_en`` still needs a
+buffer tree for its fanout.
+
+Port timing
+-----------
+
+Every budget is counted from the clock at the block's pin, so the insertion
+delay inside the block is part of it. An input is given as the window after the
+pin clock in which it may change. An output is given as the time after the pin
+clock by which it is valid, which the constraints write as an output delay of
+the period less that time. Every input is driven by a sky130_fd_sc_hd__buf_4
+and every output drives 20 fF.
+
+==============================================  ======  =====  ==============  ============  ============
+Ports                                           Edge    Clock  Input changes   Output valid  Output delay
+                                                               (ns)            (ns)          (ns)
+==============================================  ======  =====  ==============  ============  ============
+``fe_valid``, ``fe_i``, ``fe_q``                west    smp    0.8 to 4.8
+``fr_delim``                                    north   smp    0 to 6.0
+``fr_time``, ``fr_rmarker``, ``fr_chip``        north   smp                    5.4           6.62
+``cfg_valid``, ``cfg_data``, ``res_ready``      east    sys    0 to 9.0
+``cfg_ready``, ``res_valid``, ``res_data``      east    sys                    9.0           11.0
+``pm_lock``, ``pm_stop_req``                    south   ref    0 to 10.4
+``pm_stop_ack``                                 south   ref                    10.4          15.642
+``scan_in``                                     south   test   18 to 22
+``scan_out``                                    south   test                   15            25
+==============================================  ======  =====  ==============  ============  ============
+
+The scan budgets are ours. The tester changes ``scan_in`` at the falling edge of
+``test_clk`` (within 2 ns) and samples ``scan_out`` before it. Inputs that
+change half a period after the clock need no hold delay.
+
+Output insertion bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+An output register clocked at insertion I meets its budget when
+``1.05 (I + 1.0) <= T - D - u``, with T the period, D the output delay and u the
+setup uncertainty. The 1.0 ns is the register's clock-to-output (0.65 ns for
+dfxtp_1 at ss), an output buffer (0.24 ns for buf_4 into 20 fF) and the short
+wire to the pin.
+
+========  ======================  ================
+Outputs   Largest insertion (ns)  Planned (ns)
+========  ======================  ================
+``fr_``   3.80                    3.0
+``sys``   7.0                     2.0
+``ref``   8.2                     2.0
+scan      12.1                    about 4 in shift
+========  ======================  ================
+
+Only the ``fr_`` outputs are close. A balanced tree at 3.6 ns would leave them
+0.2 ns, so they take the early branch of the ``smp`` tree.
+
+Input hold delays
+~~~~~~~~~~~~~~~~~
+
+An input that may change t_min after the pin clock must not reach its register
+before the register's clock (insertion I) plus the 50 ps hold uncertainty. With
+5% derate the delay D that it needs from the pin to the register is:
+
+- at ss, ``D >= (1.05 I - t_min + 0.05) / 0.95``
+- at ff, ``D_ff >= (1.05 I / 2.2 - t_min + 0.05) / 0.95``
+
+A delay cell (dlygate4sd3_1) is 2.9 times faster at ff than at ss, against 2.2
+for the tree, so a chain that meets ff is 2.9 D_ff long at ss. The chain is
+sized for the larger of the two. The library hold times (-0.06 ns at ss and
+-0.02 ns at ff for dfxtp_1) are left out as margin. t_min stays the same at
+both corners because it belongs to the driver outside the block.
+
+==================================  ======  =====  =======  =======  =======  ======  ===============
+Inputs                              I (ns)  t_min  D at ss  D_ff     D_ff     Set by  Chain at ss
+                                                            at ff    as ss
+==================================  ======  =====  =======  =======  =======  ======  ===============
+``fe_valid``, ``fe_i``, ``fe_q``    3.2     0.8    2.75     0.82     2.37     ss      2.75 ns, 3 cells
+``fr_delim``                        3.2     0      3.59     1.66     4.81     ff      4.8 ns, 5 cells
+``cfg_``, ``res_ready``             2.0     0      2.26     1.06     3.07     ff      3.1 ns, 3 cells
+``pm_lock``, ``pm_stop_req``        2.0     0      2.26     1.06     3.07     ff      3.1 ns, 3 cells
+==================================  ======  =====  =======  =======  =======  ======  ===============
+
+A dlygate4sd3_1 takes 1.0 to 1.1 ns at ss. The chains are placed beside the
+pins and sized again from the built tree at both corners. They leave ample
+setup margin. The slowest, ``fr_delim``, arrives at about 11.5 ns at ss against
+a required time of 14.1 ns.
+
+Budgets
+-------
+
+Loop update
+~~~~~~~~~~~
+
+The update of a symbol acts from word t_e + 9 (Loop update timing), which gives
+nine edges from the edge that captures word t_e. Each stage has
+``12.019 - 0.361 - 0.26 - 0.5 = 10.9`` ns after uncertainty, setup time and
+the planned skew. After 5% derate and 0.65 ns of clock-to-output, 9.7 ns is
+left for logic and wire at ss. A full adder's carry takes 0.86 ns at ss, so a
+16-bit ripple carry alone would take 14 ns. Every add of 12 bits or more must
+be built as a parallel-prefix adder. From the ss Liberty (xor2 0.40 ns, a21o 0.37 ns) a
+14-bit prefix add takes about 2.3 ns and a CORDIC iteration with its add or
+subtract select about 2.6 ns. The last column gives the longest logic of each
+stage at ss before wires.
+
+====  ==========================================  ========================================  ===========
+Edge  Carrier loop                                Code loop                                 Logic (ns)
+====  ==========================================  ========================================  ===========
+1     input register                              input register
+2     NCO lookups registered beside the sample    same                                      2.0
+3     derotator products, sums and rounding       same                                      4.5
+4     lane weights, symbol sums E, P and L        same                                      3.6
+5     half-plane fold, iteration 0                ``|E|`` and ``|L|``                       7.6
+6     iterations 1 and 2                          ``D = |E| - |L|``                         5.2
+7     iterations 3 and 4                          ``A + D``, threshold compares             5.6
+8     iterations 5 to 7, phase error e            slip decision                             6.8
+9     dP, dF, ``f`` and ``phi`` registered        slip count and frame position registered  5.6
+====  ==========================================  ========================================  ===========
+
+Two iterations fit a stage with room for wires. Four would take about 10.4 ns
+and do not fit. The plan uses 9 of the 11 edges that the requirements allow, so
+two edges remain for a stage that fails timing after layout.
+
+Result latency
+~~~~~~~~~~~~~~
+
+The result follows the delimiter within ``24,400 / L + 200`` cycles. The L lag
+accumulators form L/2 taps per batch, and the 96 taps take ``192 / L`` batches
+of 127 steps. We count from the delimiter at the pins to the first result word
+on ``res_data``, with ``sys`` at 50 MHz and ``res_ready`` high.
+
+=======================================================  ======  ==========================================
+Step                                                     Cycles  Count at L = 16
+=======================================================  ======  ==========================================
+drain derotator and bank pipelines                       7       2 derotator, 3 bank, ``rx_end``, first address
+batches                                                  1,524   12 batches of 127 steps
+window reload                                            36      3 per batch
+last tap writes                                          8       L/2 taps through port 0
+leading edge search and interpolation                    60      48 reads, 5 pipeline, 7 quotient bits
+RMARKER, result packet and crossing to ``sys``           40      32 counted, 8 spare
+total                                                    1,675   bound 1,725
+=======================================================  ======  ==========================================
+
+A batch starts with a window of L/2 bins. Four bins arrive per step, two copies
+per bank through both ports, so a reload takes ``ceil(L / 8)`` steps and one
+cycle of read latency (3 at L = 16). ``first_path`` reads two taps a cycle,
+which takes at most 48 cycles for a peak at tap 95. It needs 1 cycle for the
+threshold product, 2 for read latency and compare, 7 for the quotient bits of
+the fraction and 2 for the position and the handover. The last row counts 3
+cycles for the RMARKER arithmetic, 8 to write eight words into the result FIFO,
+5 for the write pointer to cross three ``sys`` edges, 14 for ``packet_tx`` to
+read the eight words at 50 MHz and 2 for its output register.
+
+Only L = 8, 12, 16, 24 and 32 fill every batch (design review, DR-1). Any
+other L leaves the last batch part empty. With the counts above, L = 10, 20, 26
+and 30 miss the bound, and L = 14, 18, 22 and 28 meet it by less than 30
+cycles.
+
+====  =======  ======  =====  =====
+L     Batches  Total   Bound  Spare
+====  =======  ======  =====  =====
+8     24       3,207   3,250  43
+12    16       2,193   2,233  40
+16    12       1,675   1,725  50
+24    8        1,167   1,216  49
+32    6        915     962    47
+====  =======  ======  =====  =====
+
+L is chosen at the first synthesis, among these five, as the value whose placed
+cell count comes nearest 38,000. A lag accumulator costs about 350 cells.
+
+Core outline
+~~~~~~~~~~~~
+
+With C the standard-cell area of the first full synthesis (before taps, clock
+tree and repair buffers), the core has
+
+- area ``A = (C + 7 x 479.78 x 397.5) / 0.46 = (C + 1,334,988) / 0.46`` um²,
+- height ``H = sqrt(A / 2)``, rounded to the 2.72 um row,
+- width ``W = 2 H``, rounded to the 0.46 um site.
+
+C is filled in from the first synthesis. Our estimate is 38,000 cells at an
+average of 12 um², which is C = 456,000 um². It gives A = 3.89 mm², H = 1,395
+um and W = 2,790 um, with the SRAMs filling 34% of the core and the cells 12%.
+The west band is then 611 um wide and holds about 21,000 cells at under 30%
+density.
+
+The outline keeps the ``smp`` reach while the port 0 clock pin of bank 5 stays
+within 3.2 mm, that is while H <= 1,429 um or C <= 544,000 um². A larger first
+synthesis needs a new tree budget or a smaller L.
+
+Power and IR drop
+-----------------
+
+Sign-off holds the static drop on each rail to 2.5% of 1.60 V at ss, which is
+40 mV. We plan for 1.5% (24 mV) at the middle of the spine, which leaves room
+for the transceiver's share (see the integration notes).
+
+The requirements take 5 mW for each accumulator bank and 2 mW for the tap
+buffer. Sign-off adds macro power per master, and all seven SRAMs are the same
+master, so the limits charge 5 mW to each. The tap buffer is charged 3 mW more
+than the requirements ask, which only makes the check stricter. With an
+estimated 25 mW of logic the block draws about 60 mW, or 37.5 mA per rail. At
+83.2 MHz and 1.60 V, 25 mW is 117 pF switched per cycle, about 3 fF per cell.
+The logic figure is replaced by the workload's activity at sign-off.
+
+The transceiver top joins the met5 straps at their ends on the west and east
+edges. Those ends are the feed points given to sign-off, and no strap is fed
+along its length. With about 51 straps per net, each net has about 102 feed
+points.
+
+Stripe pitch
+~~~~~~~~~~~~
+
+A strap of length W that is fed at both ends and loaded evenly drops most at
+its middle, by ``J p R_s W² / (8 w)``, where J is the current per unit area
+under it, p the pitch, w the width and R_s the sheet resistance (met5, 0.0285
+ohm/sq). The drop grows with p/w. The worst strap crosses the south row, where
+four SRAMs load it with 0.21 mA each and the west band adds 0.17 mA. At the
+pitch of 27.2 um and width of 3.2 um that strap drops 3.3 mV at its middle. A
+strap across the spine carries 0.44 mA and drops 1.3 mV. The met4 stripes
+(1.6 um every 40.8 um) and the met1 rails add well under 0.1 mV, and the via
+stacks about as much. The estimate is about 4 mV per rail, 0.25%. It rests on
+the 5 mW charged to each SRAM and the 25 mW logic estimate.
+
+The drop does not set either pitch. Even at 1.5%, p/w could rise to about 60.
+The met5 pitch is kept fine because met5 carries no signals and each SRAM takes
+its supply only through the two met4 sides of its ring for each net, which
+about 14 straps cross at 27.2 um. The met4 stripes cost 8% of the met4 tracks.
+
+Scan
+----
+
+The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain
+stays within one clock domain, so no lockup latch is needed. Chains are shared
+out among the domains in proportion to their registers, at least one each, and
+the ``smp`` chains are equal in length to within one register. The chains are
+ordered by placement after the first global placement. A load takes as many
+``test`` cycles as the longest chain has registers, at 40 ns each.
+
+No chain ends on the first stage of a synchronizer. Each first stage is
+followed directly by its own second stage, so its output drives only the second
+stage in both modes. The stages of the stop gate's synchronizer and the
+``reset_sync`` registers are in chains like any other. In shift mode
+``test_mode`` holds every clock gate open and every clear inactive (see Shift
+mode). The SRAMs are not scanned.
+
+Capture is not a mode. The scan shift simulation shifts a pattern through every
+chain of the netlist and compares it at ``scan_out``.
