@@ -1,0 +1,164 @@
+Gangkhar-PTU design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it,
+and each finding below was shown by a failing case. Rows DR-1 to DR-16 are the
+findings on the plan, and rows R2-1 to R2-5 are later cases against the
+interface notes. Every row has been fixed in the specification or the interface
+notes, and each names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Choosing L as the value nearest 38,000 cells picks L = 10, which needs
+       20 batches and 2,704 cycles against a bound of 2,640. L = 26 and 30 miss
+       as well.
+     - serious
+     - L only 8, 12, 16, 24 or 32, chosen among them by cell count, with a
+       budget for each
+     - ``+test=workload`` (``result_cycles`` and ``lag_accumulators``)
+   * - DR-2
+     - The far spine and the tap buffer lay 3.3 to 4.1 mm from the clock
+       corner, so the ``smp`` tree reached 3.9 to 4.3 ns and balanced ``fr_``
+       outputs came out at 5.15 ns against 5.04 ns.
+     - serious
+     - no ``smp`` sink beyond 3.2 mm, ``sys`` in the north-east corner, tap
+       buffer in the south-east, port registers on an early branch
+     - tree measurement script, sign-off output slack and port skew
+   * - DR-3
+     - Four macros in the north row needed 2,099.1 um of 2,100 um, leaving the
+       tap buffer's right-edge pins 0.9 um from the core edge.
+     - serious
+     - three banks a row, tap buffer in the south row 80 um from the east
+       edge, macros placed first
+     - floorplan check in CI
+   * - DR-4
+     - In shift mode a 0 shifted into the stop gate's enable removed test clock
+       edges from every ``smp`` register, so the chains dropped bits.
+     - serious
+     - every clock gate's test enable is ``test_mode``
+     - scan shift simulation
+   * - DR-5
+     - The banks were never cleared, so an early slip in the first frame or a
+       delimiter before the third symbol left old sums in up to 24 taps.
+     - serious
+     - accumulation always adds, banks cleared after every ``smp`` reset
+       release and every window pass
+     - ``+test=slips``, ``+test=rearm``
+   * - DR-6
+     - ``smp_rst_n`` alone during word 3 of a stalled result made
+       ``packet_tx`` continue with the next result's words.
+     - serious
+     - pointers reset together, first-word flag, whole packets only on
+       ``res_``, lost packets counted
+     - ``+test=resets``
+   * - DR-7
+     - The stop gate's enable flops could only be cleared by edges of the clock
+       they gate, so power-up state, a stalled synthesizer or runt pulses
+       during relock went unhandled.
+     - serious
+     - asynchronous clear from ``clock_control`` on ``por_n``, after each
+       acknowledged stop and on loss of lock, held through relock
+     - four-state simulation, ``+test=stops``, ``+test=lock``
+   * - DR-8
+     - An ``smp`` reset alone left the ``smp`` copy of system time at zero, so
+       ``fr_rmarker`` fired at the wrong time.
+     - serious
+     - copy loaded after every reset release and restart, with the nominal
+       crossing latency added
+     - ``+test=resets``, ``+test=stops``
+   * - DR-9
+     - The ``fe_`` hold delays were sized at 2.6 ns against 2.75 ns needed at
+       ss, and ``fr_delim`` had none.
+     - minor
+     - delays sized from the built tree at ss and ff
+     - sign-off hold at ss and ff
+   * - DR-10
+     - 1.5 ns was planned for the ``sys`` and ``ref`` trees, below the 1.65 ns
+       of their root cells and leaves.
+     - minor
+     - 2.0 ns planned
+     - tree measurement script
+   * - DR-11
+     - IR drop was planned at the typical corner and fed along every strap,
+       which tests nothing.
+     - minor
+     - ss corner (40 mV), feed points at the strap ends on the west and east
+       edges
+     - sign-off IR drop
+   * - DR-12
+     - A search that stopped at the first tap below threshold put the first
+       path 16 taps late when noise lay between a weak direct path and the
+       peak.
+     - minor
+     - earliest tap over threshold from the window start to the peak
+     - ``+test=paths``
+   * - DR-13
+     - A one-cycle strobe met a transmit time only to 767 steps, up to 6 ns of
+       flight time.
+     - minor
+     - transmit times rounded to the chip grid, chip given to the framer,
+       rounded time reported
+     - ``+test=transmit``
+   * - DR-14
+     - The bank contents and the SRAM's port 1 pins were described wrongly.
+     - minor
+     - reworded
+     - ``+test=workload`` (window addresses against the model)
+   * - DR-15
+     - The result FIFO had no depth and no rule for when it is full.
+     - minor
+     - two of the longest packets, ``first_path`` holds and the next window
+       pass waits
+     - ``+test=sysstop``
+   * - DR-16
+     - The restart bound did not say whether it counts from ``pm_lock`` or
+       from ``pm_stop_req``.
+     - minor
+     - counted from the later of the two
+     - ``+test=stops``, both orders
+   * - R2-1
+     - A reception that never gets a delimiter leaves its sums in the banks,
+       and the next reception adds onto them.
+     - serious
+     - an ARM that finds the banks used and no window pass pending clears them
+       first
+     - ``+test=rearm``
+   * - R2-2
+     - An asynchronous reset of one domain disturbed FIFO flops that the other
+       domain was reading.
+     - serious
+     - closing handshake before either pointer is cleared
+     - ``+test=resets``
+   * - R2-3
+     - After a loss of lock the failed result could not be sent and the
+       configuration was lost.
+     - serious
+     - configuration and open-exchange state kept through the core reset
+       (``smp_cfg_rst_n`` apart from ``smp_core_rst_n``), failed result after
+       the restart
+     - ``+test=lock``
+   * - R2-4
+     - No port told the framer which chip of the strobe's cycle holds the TX
+       RMARKER.
+     - serious
+     - ``fr_chip[2:0]``, valid with ``fr_rmarker`` within the ``fr_`` budget
+     - ``+test=transmit``, sign-off output slack
+   * - R2-5
+     - The asynchronous clear on a loss of lock could cut an ``smp`` pulse.
+     - serious
+     - run request lowered first, clear asserted when the stopped state
+       returns or after 8 ``ref`` cycles
+     - ``+test=lock``, four-state simulation
+
+The ``+test`` names are the testbench's planned run names. The tree measurement
+script, the floorplan check, the scan shift simulation and the four-state
+simulation are the project's own scripts, and the other checks are those of
+sign-off.
