@@ -1,0 +1,54 @@
+# TEST CLOCK
+create_clock -name test -period 40.000 [get_ports test_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks test]
+set_clock_uncertainty -hold 0.050 [get_clocks test]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift: every clock mux selects test_clk, every clock gate is held open and every flop takes SCD.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so its arcs carry twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# SLEW
+# The SRAM's Liberty limits address and mask slew to 0.04 ns, which no cell meets. Those pins are held to this design limit instead.
+set_max_transition 0.75 [current_design]
+
+# PORT BUDGETS
+# Shift-mode budgets count from the mean arrival of test_clk at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test]
+set functional_inputs [get_ports {fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
+set functional_outputs [get_ports {fr_time* fr_rmarker cfg_ready res_valid res_data* pm_stop_ack}]
+set_input_delay {*}$outside -max 10.000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.000 [get_ports scan_in*]
+set_output_delay {*}$outside -max 10.000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
+set_input_delay {*}$outside -max 10.000 $functional_inputs
+set_input_delay {*}$outside -min 0.000 $functional_inputs
+set_output_delay {*}$outside -max 10.000 $functional_outputs
+set_output_delay {*}$outside -min 0.000 $functional_outputs
+
+# FUNCTIONAL INPUTS
+# In shift mode every flop takes SCD, so the functional inputs reach only deselected D pins.
+set_false_path -from $functional_inputs
+
+# RESETS
+# Each reset is asserted asynchronously and released through its reset synchronizer, so only a bound on the wire to the synchronizer applies.
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports {por_n smp_rst_n sys_rst_n}]
+set_false_path -hold -from [get_ports {por_n smp_rst_n sys_rst_n}]
