@@ -1,0 +1,238 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $func_sdc
+# The flow leaves the scan enable free, so that repair buffers it and sees the shift paths too.
+unset_case_analysis [get_ports scan_en]
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOPS
+# Every flip-flop becomes its scan twin under the same name; the scan enable goes to SCE now, and SCD is stitched after placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d)$} [$master getName] -> kind size]} continue
+    set scan_master [$db findMaster sky130_fd_sc_hd__s${kind}_$size]
+    if {$scan_master eq "NULL"} { error "place: no scan twin for [$master getName]" }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend connections [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections { [$scan_inst findITerm $pin] connect $net }
+    [$scan_inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "place: $swapped flip-flops swapped for scan flip-flops"
+global_connect
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+# test_mode is under case analysis, which buffer_ports leaves alone.
+set test_net [[$block findBTerm test_mode] getNet]
+insert_buffer -net [$test_net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+
+# GLOBAL PLACEMENT
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Sixteen chains, each inside one clock domain, shared among the domains by their number of flops.
+# A domain's flops are cut into vertical strips of equal count, and each strip's chain climbs its left half and
+# comes down its right half, so that both ends lie near the scan pins on the south edge.
+set chain_count 16
+set domains {}
+foreach inst [$block getInsts] {
+    set scan_in_term [$inst findITerm SCD]
+    if {$scan_in_term eq "NULL" || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} continue
+    set clocks [lmap clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} { error "place: [$inst getName] is clocked by '$clocks', not by one clock" }
+    dict lappend domains [lindex $clocks 0] $inst
+}
+
+# Chains per domain by largest remainder, at least one each.
+set flop_total 0
+dict for {clock flops} $domains { incr flop_total [llength $flops] }
+set shares {}
+dict for {clock flops} $domains {
+    set exact [expr {double([llength $flops]) * $chain_count / $flop_total}]
+    dict set shares $clock [expr {max(1, int($exact))}]
+    dict set remainders $clock [expr {$exact - int($exact)}]
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] < $chain_count} {
+    set best [lindex [lsort -stride 2 -index 1 -real -decreasing [dict get $remainders]] 0]
+    dict incr shares $best
+    dict set remainders $best -1.0
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] > $chain_count} {
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+    dict incr shares $best -1
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine within a half strip: bands of 20 um in y, x alternating.
+proc serpentine {flops upward} {
+    set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed [lmap inst $flops { lassign [center $inst] x y; list [expr {$y / $band}] $x $inst }]
+    set rows [lsort -integer -index 0 -unique $keyed]
+    set ordered {}
+    set direction increasing
+    foreach row [lsort -integer -index 0 [lsort -unique [lmap item $keyed { lindex $item 0 }]]] {
+        set members [lsearch -all -inline -index 0 -integer $keyed $row]
+        foreach item [lsort -integer -index 1 -$direction $members] { lappend ordered [lindex $item 2] }
+        set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+    }
+    return [expr {$upward ? $ordered : [lreverse $ordered]}]
+}
+
+# A flop whose D comes from a port, a constant or another domain starts a synchronizer; no chain may end there.
+proc starts_synchronizer {inst clock} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 1 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set driver_name [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
+        set clock_term [$driver findITerm CLK]
+        if {$clock_term ne "NULL" && [$driver findITerm SCD] ne "NULL"} {
+            set driver_clocks [lmap c [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $c }]
+            if {$driver_clocks ne [list $clock]} { return 1 }
+        }
+    }
+    return 0
+}
+
+set chains {}
+dict for {clock flops} $domains {
+    set count [dict get $shares $clock]
+    set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [center $inst] 0] $inst }]]
+    set total [llength $by_x]
+    for {set strip 0} {$strip < $count} {incr strip} {
+        set first [expr {$strip * $total / $count}]
+        set last [expr {($strip + 1) * $total / $count - 1}]
+        set members [lmap item [lrange $by_x $first $last] { lindex $item 1 }]
+        set half [expr {[llength $members] / 2}]
+        set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1] [serpentine [lrange $members $half end] 0]]
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            if {![starts_synchronizer [lindex $order $index] $clock]} break
+        }
+        if {$index < 0} { error "place: a chain in $clock holds only synchronizer stages" }
+        set last [lindex $order $index]
+        set order [concat [lreplace $order $index $index] [list $last]]
+        lappend chains [list $clock [lindex [center [lindex $order 0]] 0] $order]
+    }
+}
+
+# Chains take the scan port pairs in order from west to east, as the floorplan spreads them.
+proc port_x {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set ports [lsort -integer -index 0 [lmap index [lsearch -all [lrepeat $chain_count x] x] { list [port_x "scan_in\[$index\]"] $index }]]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+
+proc connect_scan_output {out_term q_net x y} {
+    set block [ord::get_db_block]
+    set out_net [$out_term getNet]
+    set driver [driver_of $out_net]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ni {sky130_fd_sc_hd__conb_1}} {
+        # buffer_ports put a buffer at the port: feed it from the chain and drop the constant behind it.
+        set buffer [$driver getInst]
+        set tied [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $q_net
+        if {$tied ne "NULL"} { remove_if_unread $tied }
+        return
+    }
+    if {$driver ne "NULL"} {
+        $driver disconnect
+        remove_if_unread_instance [$driver getInst]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "[$out_term getName]_port_buffer"]
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc remove_if_unread {net} {
+    set driver [driver_of $net]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
+    if {[llength [$net getBTerms]]} { return }
+    if {$driver ne "NULL"} {
+        $driver disconnect
+        remove_if_unread_instance [$driver getInst]
+    }
+    odb::dbNet_destroy $net
+}
+
+proc remove_if_unread_instance {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return }
+    }
+    odb::dbInst_destroy $inst
+}
+
+set chain_index 0
+set report {}
+foreach chain [lsort -integer -index 1 $chains] {
+    lassign $chain clock x order
+    set port_index [lindex $ports $chain_index 1]
+    set in_net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    set out_term [$block findBTerm "scan_out\[$port_index\]"]
+    set previous $in_net
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_q_[incr ::scan_net_count]"]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+    # The last flop drives the scan output's port buffer, in place of the constant that the RTL ties there.
+    connect_scan_output $out_term $previous [lindex [center [lindex $order end]] 0] [lindex [center [lindex $order end]] 1]
+    lappend report "$port_index $clock [llength $order]"
+    incr chain_index
+}
+# Scan inputs get port buffers now that they drive the chains.
+for {set index 0} {$index < $chain_count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan_in_${index}_port_buffer -net_name scan_in_${index}_buffered
+}
+global_connect
+puts "place: scan chains (in, clock, flops): [join $report {, }]"
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $build_dir/reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build_dir/reports/place_setup_ends.rpt
+report_worst_slack -max > $build_dir/reports/place_summary.rpt
+report_tns >> $build_dir/reports/place_summary.rpt
+report_design_area >> $build_dir/reports/place_summary.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+save_stage 3_place

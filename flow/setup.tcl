@@ -1,0 +1,67 @@
+# PATHS
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_dir/build/flow"}]
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set pdk_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+file mkdir $build_dir
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# SRAM VIEWS
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which stops repair, so the flow reads a copy without it
+# (made by make). The SDC holds those pins to its design limit instead.
+set sram_lib $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib
+if {![file exists $sram_lib]} { error "setup: $sram_lib is missing; make builds it" }
+
+# LIBRARIES
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_dir/lef/$sram_master.lef
+
+define_corners ss ff
+read_liberty -corner ss $pdk_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner ss $sram_lib
+read_liberty -corner ff $pdk_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner ff $sram_lib
+
+# CELLS NOT USED
+# Probe cells carry metal on every layer, and the low-power cells need a second supply.
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# PARASITICS
+proc set_wire_values {} {
+    set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
+    set_layer_rc -layer met1 -capacitance 1.72375E-04 -resistance 8.929e-04
+    set_layer_rc -layer met2 -capacitance 1.36233E-04 -resistance 8.929e-04
+    set_layer_rc -layer met3 -capacitance 2.14962E-04 -resistance 1.567e-04
+    set_layer_rc -layer met4 -capacitance 1.48128E-04 -resistance 1.567e-04
+    set_layer_rc -layer met5 -capacitance 1.54087E-04 -resistance 1.781e-05
+    set_layer_rc -via mcon -resistance 9.249146E-3
+    set_layer_rc -via via -resistance 4.5E-3
+    set_layer_rc -via via2 -resistance 3.368786E-3
+    set_layer_rc -via via3 -resistance 0.376635E-3
+    set_layer_rc -via via4 -resistance 0.00580E-3
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+}
+
+# ROUTING LAYERS
+# Signals stay on met1 to met4; met5 carries only the power straps.
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# FILES
+set func_sdc $project_dir/constraints/func.sdc
+set shift_sdc $project_dir/constraints/shift.sdc
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}

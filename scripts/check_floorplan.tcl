@@ -1,0 +1,231 @@
+# laypnr -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the placed DEF (and CHECK_FLOORPLAN_DEF the floorplan's).
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+
+set placed_def $::env(CHECK_DEF)
+set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : [file join [file dirname $placed_def] 2_floorplan.def]}]
+set failures {}
+proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
+proc near {value target tolerance} { expr {abs($value - $target) <= $tolerance} }
+
+# FLOW SETTINGS
+# The settings that the floorplan and the router read.
+set handle [open $flow_dir/floorplan.tcl]
+set floorplan_text [read $handle]
+close $handle
+if {![regexp {set utilization 0\.46\M} $floorplan_text]} { fail "floorplan.tcl does not start at 46% utilization" }
+if {$signal_layers ne "met1-met4"} { fail "signals route on $signal_layers, not met1-met4" }
+if {$clock_layers ni {met3-met4 met2-met4 met1-met4}} { fail "clocks route on $clock_layers, outside met1-met4" }
+foreach {layer} [regexp -all -inline {add_pdn_stripe -grid core_grid -layer (met\d)} $floorplan_text] {
+    if {[string match met* $layer] && $layer ni {met1 met4 met5}} { fail "a power stripe on $layer" }
+}
+
+# PLACED DESIGN
+read_def $placed_def
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {![near [expr {$core_width / $core_height}] 2.0 0.01]} { fail "core [format %.1f $core_width] x [format %.1f $core_height] um is not 2:1" }
+
+# STARTING UTILIZATION
+# Cells of the synthesized netlist and SRAMs over the core, before taps and repair, from the floorplan DEF's components.
+set handle [open $floorplan_def]
+set used 0.0
+set inside 0
+while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$inside || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} continue
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || [$master getType] eq "CORE_WELLTAP"} continue
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+close $handle
+set utilization [expr {$used / ($core_width * $core_height)}]
+if {![near $utilization 0.46 0.005]} { fail "starting utilization [format %.3f $utilization], not 0.46" }
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um, starting utilization [format %.3f $utilization]"
+
+# MACROS
+# South row: banks 0 to 2 and the tap buffer, MX. North row: banks 3 to 5, MY. Slots at a 540 um pitch,
+# the tap buffer 80 um from the east edge, 40 um channels to the core edge, top edges 0.8 um above the 6.9 um grid.
+set slot_width 479.78
+set sram_height 397.5
+set found {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set name [$inst getName]
+    if {[regexp {tap} $name]} {
+        set slot 3; set row south
+    } elseif {[regexp {bank\D*(\d+)} $name -> bank] && $bank < 6} {
+        set slot [expr {$bank % 3}]; set row [expr {$bank < 3 ? "south" : "north"}]
+    } else {
+        fail "SRAM $name is neither a bank nor the tap buffer"
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    set wanted [expr {$row eq "south" ? "MX" : "MY"}]
+    if {[$inst getOrient] ne $wanted} { fail "$name is [$inst getOrient], not $wanted" }
+    set slot_x [expr {$core_x1 - 80.0 - $slot_width - (3 - $slot) * 540.0}]
+    if {![near $x $slot_x 0.5]} { fail "$name at x [format %.2f $x], not in slot [expr {$slot + 1}] at [format %.2f $slot_x]" }
+    if {$row eq "south"} {
+        if {![near [expr {$y - $core_y0}] 40.0 3.5]} { fail "$name leaves [format %.1f [expr {$y - $core_y0}]] um to the south edge, not 40" }
+    } else {
+        if {![near [expr {$core_y1 - $top}] 40.0 3.5]} { fail "$name leaves [format %.1f [expr {$core_y1 - $top}]] um to the north edge, not 40" }
+    }
+    set offset [expr {fmod($top - 0.8 + 1000 * 6.9, 6.9)}]
+    if {!([near $offset 0.0 0.01] || [near $offset 6.9 0.01])} { fail "$name has its top edge [format %.2f $offset] um off the 6.9 um grid plus 0.8" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "$name is not fixed" }
+    dict set found $row $slot [list $x $y $top]
+}
+foreach row {south north} count {4 3} {
+    if {![dict exists $found $row] || [dict size [dict get $found $row]] != $count} { fail "the $row row does not hold $count SRAMs"; continue }
+    for {set slot 1} {$slot < $count} {incr slot} {
+        set gap [expr {[lindex [dict get $found $row $slot] 0] - [lindex [dict get $found $row [expr {$slot - 1}]] 0] - $slot_width}]
+        if {![near $gap 60.0 1.0]} { fail "the $row row has a gap of [format %.2f $gap] um, not 60" }
+    }
+}
+
+# KEEP-OUTS
+# Soft blockages cover the gaps between SRAMs and the channels between each row and the core edge.
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc covered {x y} {
+    foreach box $::soft {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+proc dbu_of {um} { expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))} }
+if {[dict exists $found south] && [dict exists $found north]} {
+    foreach row {south north} count {4 3} {
+        for {set slot 1} {$slot < $count} {incr slot} {
+            lassign [dict get $found $row [expr {$slot - 1}]] x y top
+            set middle_x [expr {$x + $slot_width + 30.0}]
+            set middle_y [expr {($y + $top) / 2}]
+            if {![covered [dbu_of $middle_x] [dbu_of $middle_y]]} { fail "no soft blockage in the $row gap after slot $slot" }
+        }
+        for {set slot 0} {$slot < $count} {incr slot} {
+            lassign [dict get $found $row $slot] x y top
+            set middle_x [expr {$x + $slot_width / 2}]
+            set middle_y [expr {$row eq "south" ? ($core_y0 + $y) / 2 : ($top + $core_y1) / 2}]
+            if {![covered [dbu_of $middle_x] [dbu_of $middle_y]]} { fail "no soft blockage in the $row edge channel at slot [expr {$slot + 1}]" }
+        }
+    }
+}
+
+# PINS
+# Edge, and stretch along it in um from the core's lower left corner.
+set sides {
+    smp_clk left 0 60      smp_rst_n left 0 60     fe_* left 0 99999
+    fr_* top 100 500
+    sys_* right 800 99999  cfg_* right 800 99999   res_* right 800 99999
+    ref_clk bottom 50 500  por_n bottom 50 500     pm_* bottom 50 500
+    test_* bottom 0 99999  scan_* bottom 0 99999
+}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set rule {}
+    foreach {pattern edge from to} $sides { if {[string match $pattern $name]} { set rule [list $edge $from $to]; break } }
+    if {$rule eq ""} { fail "port $name has no side"; continue }
+    lassign $rule edge from to
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$x <= [$die xMin] + 1000 ? "left" : $x >= [$die xMax] - 1000 ? "right" : $y <= [$die yMin] + 1000 ? "bottom" : $y >= [$die yMax] - 1000 ? "top" : "inside"}]
+    set along [expr {$edge in {left right} ? $y / double($dbu) - $core_y0 : $x / double($dbu) - $core_x0}]
+    if {$side ne $edge} { fail "port $name is on the $side edge, not $edge" } elseif {$along < $from || $along > $to} {
+        fail "port $name lies at [format %.1f $along] um along the $edge edge, outside $from to $to"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {met1 met2 met3 met4}} { fail "port $name has a pin on $layer" }
+        }
+    }
+}
+
+# POWER AND SIGNAL LAYERS
+foreach net [$block getNets] {
+    set special [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$special && $layer ni {met1 met4 met5}} { fail "[$net getName] has a wire on $layer"; break }
+            if {!$special && $layer eq "met5"} { fail "signal [$net getName] has a wire on met5"; break }
+        }
+    }
+}
+
+# SCAN CHAINS
+# Sixteen chains from scan_in[k] to scan_out[k], each in one clock domain, together holding every scan flop once.
+proc driven_loads {net} { lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} } }
+proc clock_of {inst} { lmap clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] { get_name $clock } }
+set chained {}
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+    set in_term [$block findBTerm "scan_in\[$index\]"]
+    set out_term [$block findBTerm "scan_out\[$index\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} { fail "scan port $index is missing"; continue }
+    set net [$in_term getNet]
+    set domain {}
+    set count 0
+    set steps 0
+    while {1} {
+        set next {}
+        foreach load [driven_loads $net] {
+            set inst [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SCD"} { set next [list flop $inst]; break }
+            if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]} {
+                set next [list buffer $inst]
+            }
+        }
+        if {$next eq "" && [$out_term getNet] eq $net} break
+        if {$next eq ""} { fail "chain $index stops at [$net getName]"; break }
+        lassign $next kind inst
+        if {$kind eq "buffer"} {
+            set net [[$inst findITerm X] getNet]
+        } else {
+            if {[dict exists $chained [$inst getName]]} { fail "[$inst getName] is in two chains"; break }
+            dict set chained [$inst getName] $index
+            lappend domain {*}[clock_of $inst]
+            incr count
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {[incr steps] > 100000} { fail "chain $index loops"; break }
+    }
+    set domain [lsort -unique $domain]
+    if {[llength $domain] != 1} { fail "chain $index crosses the clocks $domain" }
+    dict lappend lengths [lindex $domain 0] $count
+    puts "chain $index: $domain, $count flops"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    incr scan_flops
+    if {![dict exists $chained [$inst getName]]} { fail "scan flop [$inst getName] is in no chain" }
+}
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1 + [tcl::mathfunc::max {*}$counts] / 20} {
+        fail "chains in $clock are uneven: $counts"
+    }
+}
+if {[llength $failures]} { error "check_floorplan: [llength $failures] failures" }
+puts "check_floorplan: PASS ($scan_flops scan flops in 16 chains)"
