@@ -20,7 +20,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
-.PHONY: all synth floorplan place ci-flow check-floorplan signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -90,6 +90,13 @@ ci-flow: $(FLOW_DIR)/checks/passed check-floorplan
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	CHECK_DEF=$(FLOW_DIR)/3_place.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# The floorplan check on another placed DEF, as its test gives it.
+check-floorplan-def:
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+test-floorplan-check: $(FLOW_DIR)/3_place.odb
+	tests/flow/macro_flipped.sh
 
 signoff-early: ci-flow
 	signoff run signoff/ptu.toml --early $(FLOW_DIR)/3_place.def
