@@ -44,8 +44,8 @@ set_input_delay -clock smp -max 4.800 [get_ports {fe_valid fe_i* fe_q*}]
 set_input_delay -clock smp -min 0.800 [get_ports {fe_valid fe_i* fe_q*}]
 set_input_delay -clock smp -max 6.000 [get_ports fr_delim]
 set_input_delay -clock smp -min 0.000 [get_ports fr_delim]
-set_output_delay -clock smp -max 6.620 [get_ports {fr_time* fr_rmarker}]
-set_output_delay -clock smp -min 0.000 [get_ports {fr_time* fr_rmarker}]
+set_output_delay -clock smp -max 6.620 [get_ports {fr_time* fr_rmarker fr_chip*}]
+set_output_delay -clock smp -min 0.000 [get_ports {fr_time* fr_rmarker fr_chip*}]
 
 # SYS INTERFACE: PACKET STREAMS (EAST)
 set_input_delay -clock sys -max 9.000 [get_ports {cfg_valid cfg_data* res_ready}]
@@ -72,15 +72,15 @@ set_max_delay 12.000 -to [get_ports scan_out*]
 
 # CROSSINGS SMP AND SYS
 # The packet FIFOs pass Gray pointers between smp and sys, so a pointer's bits must arrive within one smp period of each other.
-set_max_delay 12.000 -ignore_clock_latency -from [get_clocks smp] -to [get_clocks sys]
-set_max_delay 12.000 -ignore_clock_latency -from [get_clocks sys] -to [get_clocks smp]
+set_max_delay 12.019 -ignore_clock_latency -from [get_clocks smp] -to [get_clocks sys]
+set_max_delay 12.019 -ignore_clock_latency -from [get_clocks sys] -to [get_clocks smp]
 set_false_path -hold -from [get_clocks smp] -to [get_clocks sys]
 set_false_path -hold -from [get_clocks sys] -to [get_clocks smp]
 
 # CROSSINGS SMP AND REF
 # Clock control, reset order and the system time load cross through two-flop synchronizers and handshakes, bounded by one smp period.
-set_max_delay 12.000 -ignore_clock_latency -from [get_clocks smp] -to [get_clocks ref]
-set_max_delay 12.000 -ignore_clock_latency -from [get_clocks ref] -to [get_clocks smp]
+set_max_delay 12.019 -ignore_clock_latency -from [get_clocks smp] -to [get_clocks ref]
+set_max_delay 12.019 -ignore_clock_latency -from [get_clocks ref] -to [get_clocks smp]
 set_false_path -hold -from [get_clocks smp] -to [get_clocks ref]
 set_false_path -hold -from [get_clocks ref] -to [get_clocks smp]
 

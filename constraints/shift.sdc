@@ -30,23 +30,20 @@ set_load 0.020 [all_outputs]
 set_max_transition 0.75 [current_design]
 
 # PORT BUDGETS
-# Shift-mode budgets count from the mean arrival of test_clk at the registers.
+# Shift-mode budgets count from the mean arrival of test_clk at the registers. The tester changes its inputs
+# near the falling edge and samples the outputs before it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test]
-set functional_inputs [get_ports {fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
-set functional_outputs [get_ports {fr_time* fr_rmarker cfg_ready res_valid res_data* pm_stop_ack}]
-set_input_delay {*}$outside -max 10.000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.000 [get_ports scan_in*]
-set_output_delay {*}$outside -max 10.000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
-set_input_delay {*}$outside -max 10.000 $functional_inputs
-set_input_delay {*}$outside -min 0.000 $functional_inputs
-set_output_delay {*}$outside -max 10.000 $functional_outputs
-set_output_delay {*}$outside -min 0.000 $functional_outputs
+set shift_inputs [get_ports {scan_in* fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
+set shift_outputs [get_ports {scan_out* fr_time* fr_rmarker fr_chip* cfg_ready res_valid res_data* pm_stop_ack}]
+set_input_delay {*}$outside -max 22.000 $shift_inputs
+set_input_delay {*}$outside -min 18.000 $shift_inputs
+set_output_delay {*}$outside -max 25.000 $shift_outputs
+set_output_delay {*}$outside -min 0.000 $shift_outputs
 
 # FUNCTIONAL INPUTS
 # In shift mode every flop takes SCD, so the functional inputs reach only deselected D pins.
-set_false_path -from $functional_inputs
+set_false_path -from [get_ports {fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
 
 # RESETS
 # Each reset is asserted asynchronously and released through its reset synchronizer, so only a bound on the wire to the synchronizer applies.

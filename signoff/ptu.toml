@@ -31,34 +31,34 @@ reason = "scan flip-flops and their chains are stitched after global placement"
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "fe_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
 
 [[timing.port]]
 name = "fr_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "pm_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 25.0]
