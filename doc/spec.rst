@@ -581,8 +581,8 @@ buffer tree for its fanout.
 Port timing
 -----------
 
-Every budget is counted from the clock at the block's pin, so the insertion
-delay inside the block is part of it. An input is given as the window after the
+Every functional budget is counted from the clock at the block's pin, so the
+insertion delay inside the block is part of it. An input is given as the window after the
 pin clock in which it may change. An output is given as the time after the pin
 clock by which it is valid, which the constraints write as an output delay of
 the period less that time. Every input is driven by a sky130_fd_sc_hd__buf_4
@@ -603,9 +603,13 @@ Ports                                           Edge    Clock  Input changes   O
 ``scan_out``                                    south   test                   15            25
 ==============================================  ======  =====  ==============  ============  ============
 
-The scan budgets are ours. The tester changes ``scan_in`` at the falling edge of
-``test_clk`` (within 2 ns) and samples ``scan_out`` before it. Inputs that
-change half a period after the clock need no hold delay.
+The scan budgets are ours. They count from the mean arrival of ``test_clk`` at
+the registers, about 4 ns after the pin, because the tester reaches the block
+through the top's test clock and the block's own tree. The tester changes
+``scan_in`` at the falling edge of ``test_clk`` (within 2 ns) and samples
+``scan_out`` before it. Inputs that change half a period after the clock need
+no hold delay. In shift mode the other ports carry the same budgets as the scan
+ports.
 
 Output insertion bound
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -622,10 +626,11 @@ Outputs   Largest insertion (ns)  Planned (ns)
 ``fr_``   3.80                    3.0
 ``sys``   7.0                     2.0
 ``ref``   8.2                     2.0
-scan      12.1                    about 4 in shift
 ========  ======================  ================
 
-Only the ``fr_`` outputs are close. A balanced tree at 3.6 ns would leave them
+The scan outputs count from the mean clock arrival, so the insertion cancels
+and they have about 13 ns for the skew of their register, its clock-to-output
+and the wire to the pin. Only the ``fr_`` outputs are close. A balanced tree at 3.6 ns would leave them
 0.2 ns, so they take the early branch of the ``smp`` tree.
 
 Input hold delays
