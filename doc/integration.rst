@@ -84,9 +84,12 @@ Ports                                           Clock  What the top must meet, o
 ``cfg_ready``, ``res_valid``, ``res_data``      sys    valid 9.0 ns after the pin clock, held past the next one
 ``pm_lock``, ``pm_stop_req``                    ref    changes only between 0 and 10.4 ns after the pin clock
 ``pm_stop_ack``                                 ref    valid 10.4 ns after the pin clock, held past the next one
-``scan_in``                                     test   changes only between 18 and 22 ns after the pin clock
-``scan_out``                                    test   valid 15 ns after the pin clock, held past the next one
+``scan_in``                                     test   changes only between 18 and 22 ns after the clock
+``scan_out``                                    test   valid 15 ns after the clock, held past the next one
 ==============================================  =====  =====================================================
+
+The scan budgets are the exception. They count from the mean arrival of
+``test_clk`` at the block's registers, about 4 ns after our pin.
 
 The block's figures assume that every input is driven by the equivalent of a
 sky130_fd_sc_hd__buf_4 at the pin and that no output drives more than 20 fF. A
