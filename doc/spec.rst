@@ -390,13 +390,20 @@ W = 2,790, so neighbouring SRAMs are 60.22 um apart. The south row sits 40 um
 above the core edge and the north row 40 um below it. Each top edge is then
 moved by less than 7 um so that the upper pins fall on free routing tracks.
 
-=================  =====  =====  ===========  ================================
-Instance           Row    Slot   Orientation  Edge facing the spine
-=================  =====  =====  ===========  ================================
-``u_bank_0`` .. 2  south  0..2   MX           port 0 data, mask and clock
-``u_bank_3`` .. 5  north  0..2   MY           port 0 data, mask and clock
-``u_tap_buffer``   south  3      MX           port 0 data, mask and clock
-=================  =====  =====  ===========  ================================
+================  =====  ====  ===========  ===============================
+Instance          Row    Slot  Orientation  Clock pins from the root (um),
+                                            port 0 and port 1
+================  =====  ====  ===========  ===============================
+``u_bank_0``      south  0     MX           1,078 and 1,101
+``u_bank_1``      south  1     MX           1,618 and 1,641
+``u_bank_2``      south  2     MX           2,158 and 2,181
+``u_bank_3``      north  0     MY           2,019 and 1,996
+``u_bank_4``      north  1     MY           2,559 and 2,536
+``u_bank_5``      north  2     MY           3,099 and 3,076
+``u_tap_buffer``  south  3     MX           2,698 and 2,721
+================  =====  ====  ===========  ===============================
+
+Distances are Manhattan, at H = 1,395.
 
 Port 0 carries the read-modify-write traffic, so it faces the spine in both
 rows. Port 1 (data, clock and ``addr1[0]`` on the macro's top edge) faces the
