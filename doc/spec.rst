@@ -312,14 +312,14 @@ group of units are their author's choice.
 
 Sample path to ``bank_writer`` (``fe_capture`` to ``code_loop`` form one group):
 
-===================  ====  ====================================================
-Signal               Bits  Meaning
-===================  ====  ====================================================
-``acc_valid``        1     this word is accumulated (0 <= t < min(t_d, 21675))
-``acc_pos``          11    frame position of lane 0, ``(6t - s(t)) mod 1524``
-``acc_i``, ``acc_q`` 48    derotated lanes, lane j in bits 8j+7:8j
-``rx_end``           1     one-cycle pulse after the last accumulated word of a reception
-===================  ====  ====================================================
+=====================  ====  ====================================================
+Signal                 Bits  Meaning
+=====================  ====  ====================================================
+``acc_valid``          1     this word is accumulated (0 <= t < min(t_d, 21675))
+``acc_pos``            11    frame position of lane 0, ``(6t - s(t)) mod 1524``
+``acc_i``, ``acc_q``   48    derotated lanes, lane j in bits 8j+7:8j
+``rx_end``             1     one-cycle pulse after the last accumulated word of a reception
+=====================  ====  ====================================================
 
 ``rx_end`` comes at least one cycle after the last ``acc_valid`` of the
 reception. The sample path also reports to ``timestamp`` with ``rx_end``:
