@@ -96,21 +96,27 @@ proc serpentine {flops upward} {
     return [expr {$upward ? $ordered : [lreverse $ordered]}]
 }
 
-# A flop whose D comes from a port, a constant or another domain starts a synchronizer; no chain may end there.
+# A flop whose D comes from a port, a constant or another domain, through buffers at most, starts a synchronizer;
+# no chain may end there.
 proc starts_synchronizer {inst clock} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 1 }
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return 1 }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { return 1 }
         set driver_name [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
-        set clock_term [$driver findITerm CLK]
-        if {$clock_term ne "NULL" && [$driver findITerm SCD] ne "NULL"} {
-            set driver_clocks [lmap c [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $c }]
-            if {$driver_clocks ne [list $clock]} { return 1 }
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $driver_name]} {
+            set net [[$driver findITerm A] getNet]
+            continue
         }
+        set clock_term [$driver findITerm CLK]
+        if {$clock_term ne "NULL" && [$driver findITerm Q] ne "NULL"} {
+            set driver_clocks [lmap c [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $c }]
+            return [expr {$driver_clocks ne [list $clock]}]
+        }
+        return 0
     }
     return 0
 }

@@ -177,6 +177,31 @@ foreach net [$block getNets] {
 # Sixteen chains from scan_in[k] to scan_out[k], each in one clock domain, together holding every scan flop once.
 proc driven_loads {net} { lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} } }
 proc clock_of {inst} { lmap clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] { get_name $clock } }
+# A flop whose D comes from a port, a constant or another domain, through buffers at most, starts a synchronizer;
+# no chain may end there.
+proc starts_synchronizer {inst clock} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return 1 }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { return 1 }
+        set driver_name [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $driver_name]} {
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        set clock_term [$driver findITerm CLK]
+        if {$clock_term ne "NULL" && [$driver findITerm Q] ne "NULL"} {
+            set driver_clocks [lmap c [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $c }]
+            return [expr {$driver_clocks ne [list $clock]}]
+        }
+        return 0
+    }
+    return 0
+}
+
 set chained {}
 set lengths {}
 for {set index 0} {$index < 16} {incr index} {
@@ -186,6 +211,7 @@ for {set index 0} {$index < 16} {incr index} {
     set net [$in_term getNet]
     set domain {}
     set count 0
+    set last_flop NULL
     set steps 0
     while {1} {
         set next {}
@@ -206,6 +232,7 @@ for {set index 0} {$index < 16} {incr index} {
             if {[dict exists $chained [$inst getName]]} { fail "[$inst getName] is in two chains"; break }
             dict set chained [$inst getName] $index
             lappend domain {*}[clock_of $inst]
+            set last_flop $inst
             incr count
             set net [[$inst findITerm Q] getNet]
         }
@@ -213,6 +240,7 @@ for {set index 0} {$index < 16} {incr index} {
     }
     set domain [lsort -unique $domain]
     if {[llength $domain] != 1} { fail "chain $index crosses the clocks $domain" }
+    if {$count && [starts_synchronizer $last_flop [lindex $domain 0]]} { fail "chain $index ends on [$last_flop getName], the first stage of a synchronizer" }
     dict lappend lengths [lindex $domain 0] $count
     puts "chain $index: $domain, $count flops"
 }
