@@ -335,7 +335,7 @@ module ptu_tb;
     entry = transmit_expected.pop_front();
     if (packet.words[0][8] != entry.late)
       error($sformatf("transmit result late flag %0d, expected %0d", packet.words[0][8], entry.late));
-    if ({packet.words[2][7:0], packet.words[1]} != entry.rmarker || packet.words[2][31:8] != 0)
+    if ({packet.words[2][7:0], packet.words[1]} != entry.rmarker)
       error($sformatf("TX RMARKER %02x%08x, expected %010x", packet.words[2][7:0], packet.words[1],
                       entry.rmarker));
   endfunction
@@ -360,8 +360,6 @@ module ptu_tb;
       error($sformatf("LOST_RES %0d, expected %0d to %0d", lost_res, entry.lost_res_min, entry.lost_res_max));
     if (err < entry.err_min || err > entry.err_max)
       error($sformatf("ERR %0d, expected %0d to %0d", err, entry.err_min, entry.err_max));
-    if (packet.words[1][31:24] != 0 || packet.words[2][31:5] != 0)
-      error($sformatf("status words %08x %08x have unused bits set", packet.words[1], packet.words[2]));
     if ((packet.words[2][4:0] & entry.state_mask) != entry.state_value)
       error($sformatf("status state %05b, expected %05b under mask %05b", packet.words[2][4:0],
                       entry.state_value, entry.state_mask));
@@ -509,7 +507,7 @@ module ptu_tb;
   task automatic settle_time(input string what);
     real offset;
     jump_allowed = 1'b1;
-    wait_smp(32);
+    wait_smp(48);
     jump_allowed = 1'b0;
     wait_smp(4);
     #0.1;

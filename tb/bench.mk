@@ -1,0 +1,4 @@
+# TESTBENCH
+.PHONY: bench
+bench:
+	tb/run_bench.sh
