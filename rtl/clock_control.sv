@@ -76,6 +76,8 @@ module clock_control (
           state_next = DRAINING;
         else if (smp_running)
           state_next = RUNNING;
+        else if (stop_sync)
+          state_next = STOPPING;
       RUNNING:
         if (!lock_sync)
           state_next = DRAINING;

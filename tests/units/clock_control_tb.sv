@@ -474,6 +474,22 @@ module clock_control_tb;
       wait_ref(16);
       check_time("power-up");
 
+      // A stop that meets the settling count or the start
+      pm_lock = 1'b0;
+      synthesizer = STALL_LOW;
+      wait_ref(40);
+      relock(uniform(20.0, 300.0));
+      pm_lock = 1'b1;
+      #(uniform(0.0, 900.0));
+      pm_stop_req = 1'b1;
+      wait (pm_stop_ack);
+      #(uniform(0.0, 300.0));
+      pm_stop_req = 1'b0;
+      measure_restart($realtime);
+      wait (!pm_stop_ack);
+      wait_ref(16);
+      check_time("a stop during the start");
+
       for (int index = 0; index < count; index++) begin
         requested_stop();
         if (!quick_stop && index % 5 == 2)
