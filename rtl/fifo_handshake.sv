@@ -88,6 +88,7 @@ module fifo_handshake #(
   logic        oldest_first;
   logic        counting;      // own pointers are valid, so drops are counted
   logic        partial_seen;
+  logic        partial_counted;
 
   // The client's open packet already has a word in the range when the
   // newest word is unread (write side) or the oldest one is a packet tail
@@ -102,9 +103,13 @@ module fifo_handshake #(
       walk_oldest <= 1'b0;
       range_empty <= 1'b0;
       oldest_first <= 1'b0;
+      partial_counted <= 1'b0;
       lost <= 1'b0;
     end else begin
       lost <= 1'b0;
+      if (open) begin
+        partial_counted <= 1'b0;
+      end
       if (peer_state == 2'b11) begin
         walk_state <= IDLE;
         echo <= echo == 2'b00 ? 2'b10 : 2'b11;
@@ -129,7 +134,8 @@ module fifo_handshake #(
               walk_index <= walk_index + 1'b1;
               walk_oldest <= 1'b0;
             end else begin
-              lost <= counting && partial && !partial_seen;
+              lost <= counting && partial && !partial_seen && !partial_counted;
+              partial_counted <= partial_counted || partial;
               walk_state <= IDLE;
               echo <= 2'b10;
             end
