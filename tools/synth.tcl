@@ -28,6 +28,11 @@ set_design_rules -same_polarity -keep_macros
 # DESIGN
 read_rtl -top ptu $rtl_files
 read_sdc -read_dir [file dirname $sdc_file] $sdc_file
+# Room for what layout adds: a late derate 5% over the layout's, and the scan flops' longer setup (about 0.2 ns at ss).
+set_timing_derate -late 1.10 -cell_delay
+foreach clock {smp sys ref} period {12.019 20.0 26.042} {
+    set_clock_uncertainty -setup [expr {0.03 * $period + 0.2}] [get_clocks $clock]
+}
 
 synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/results.rpt
