@@ -20,7 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Functional mode: every clock mux selects its functional clock and the scan flops take D.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets scan_enable_free, so that repair also buffers the enable and sees the shift paths.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

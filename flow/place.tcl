@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $func_sdc
 # The flow leaves the scan enable free, so that repair buffers it and sees the shift paths too.
-unset_case_analysis [get_ports scan_en]
+set ::scan_enable_free 1
+read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -224,6 +224,32 @@ for {set index 0} {$index < $chain_count} {incr index} {
 global_connect
 puts "place: scan chains (in, clock, flops): [join $report {, }]"
 
+# CLOCK ROOTS
+# Each clock multiplexer goes beside its clock pin, and each gate on a root beside its multiplexer, so that the trees
+# start at the pins.
+proc move_beside {inst x y} {
+    set site 460
+    set row 2720
+    $inst setLocation [expr {$x / $site * $site}] [expr {$y / $row * $row}]
+}
+set core [$block getCoreArea]
+foreach port {smp_clk sys_clk ref_clk} {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 4000), [$core xMax] - 12000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 4000), [$core yMax] - 8000)}]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set mux [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} continue
+        move_beside $mux $x $y
+        foreach load [[[$mux findITerm X] getNet] getITerms] {
+            set gate [$load getInst]
+            if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+                move_beside $gate [expr {$x + 6000}] $y
+            }
+        }
+    }
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
@@ -233,8 +259,8 @@ estimate_parasitics -placement
 
 # REPORTS
 file mkdir $build_dir/reports
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $build_dir/reports/place_setup.rpt
-report_checks -path_delay max -group_path_count 200 -format end > $build_dir/reports/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $build_dir/reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $build_dir/reports/place_setup_ends.rpt
 report_worst_slack -max > $build_dir/reports/place_summary.rpt
 report_tns >> $build_dir/reports/place_summary.rpt
 report_design_area >> $build_dir/reports/place_summary.rpt
