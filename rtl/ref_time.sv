@@ -11,7 +11,7 @@ module ref_time (
   output logic [39:0] time_load_value
 );
 
-  localparam logic [39:0] STEP = 40'd1664;     // 1/128 chip per ref cycle
+  localparam logic [39:0] STEP = 40'd1664;     // steps of 1/128 chip in one ref cycle
   localparam int GUARD_CYCLES = 3;
 
   logic [39:0] system_time;
