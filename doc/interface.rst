@@ -172,6 +172,10 @@ Once ``pm_stop_req`` is low and ``pm_lock`` is high, the controller waits 16
 within 64 ``ref`` cycles of the later of ``pm_lock`` rising and ``pm_stop_req``
 falling.
 
+A stop request that comes while a restart is under way, before ``smp`` has
+reached the registers, ends the restart and is acknowledged as a stop, so that a
+clock that never arrives can still be stopped.
+
 All ``smp`` state holds through a stop. After each restart the ``smp`` copy of
 system time is loaded again from the ``ref`` copy, so ``fr_time`` jumps by the
 length of the stop. The MAC stops ``smp`` between exchanges. A reception open
@@ -180,7 +184,9 @@ across a stop loses the samples of the stop, and its RMARKER is not meaningful.
 On a loss of lock while ``smp`` runs, the controller lowers the run request
 first, so that the gate closes through its synchronizer, and asserts the clear
 when the stopped state returns, or after 8 ``ref`` cycles if ``smp`` has died.
-The ``smp`` core is held in reset until the restart. Registers, the code and the
+The synthesizer must give no runt pulse on ``smp_clk`` for 12 ``ref`` cycles
+after ``pm_lock`` falls, which covers the wait for the stopped state and the
+clear. The ``smp`` core is held in reset until the restart. Registers, the code and the
 open-exchange state are kept. After the restart a reception or transmit that was
 open ends with a failed result (receive status bit 1). ``pm_stop_ack`` answers
 requested stops only.
