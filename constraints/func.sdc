@@ -87,9 +87,7 @@ set_max_delay 12.019 -ignore_clock_latency -from [get_clocks ref] -to [get_clock
 set_false_path -hold -from [get_clocks smp] -to [get_clocks ref]
 set_false_path -hold -from [get_clocks ref] -to [get_clocks smp]
 
-# CROSSINGS SYS AND REF
-# Reset order crosses from ref to sys through a synchronizer, bounded by one sys period.
-set_max_delay 20.000 -ignore_clock_latency -from [get_clocks sys] -to [get_clocks ref]
+# CROSSING REF TO SYS
+# The ref reset releases the sys reset synchronizer, bounded by one sys period. Nothing crosses from sys to ref.
 set_max_delay 20.000 -ignore_clock_latency -from [get_clocks ref] -to [get_clocks sys]
-set_false_path -hold -from [get_clocks sys] -to [get_clocks ref]
 set_false_path -hold -from [get_clocks ref] -to [get_clocks sys]
