@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Builds the channel estimator testbench for each allowed lag count and runs its cases.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/units/channel_estimator}
+mkdir -p "$out"
+
+status=0
+for lags in 16 8 12 24 32; do
+  extra=""
+  if [ "$lags" = 16 ]; then
+    extra="--all"
+  fi
+  # shellcheck disable=SC2086
+  python3 "$root/tests/units/channel_estimator_cases.py" "$out/cases_$lags" --lags "$lags" $extra > "$out/cases_$lags.log"
+
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module channel_estimator_tb -GLAGS="$lags" --Mdir "$out/obj_$lags" \
+    "$root/tests/units/channel_estimator_tb.sv" \
+    "$root"/rtl/{channel_estimator,bank_writer,window_correlator,first_path,tap_magnitude,sram_256x32}.sv \
+    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+    > "$out/build_$lags.log" 2>&1
+
+  # The SRAM model reports every access, which the log leaves out.
+  while read -r name; do
+    "$out/obj_$lags/Vchannel_estimator_tb" "+case=$out/cases_$lags/$name" 2>&1 \
+      | grep -v ' Reading \| Writing ' > "$out/run.log" || true
+    if grep -q '^PASS$' "$out/run.log" && ! grep -q '^ERROR\|^FAIL' "$out/run.log"; then
+      echo "pass: lags $lags, $name: $(grep -m 1 'cycles from' "$out/run.log")"
+    else
+      echo "FAIL: lags $lags, $name"
+      grep -v '^- ' "$out/run.log" | tail -n 12
+      status=1
+    fi
+  done < "$out/cases_$lags.log"
+done
+exit $status
