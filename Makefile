@@ -20,7 +20,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place cts ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -39,6 +39,9 @@ $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_DIR)/ptu.v
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
 	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(STAMP_DIR)/cts.sha: FORCE | $(FLOW_DIR)/3_place.odb
+	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(STAMP_DIR)/checks.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
@@ -73,6 +76,14 @@ $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	  $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/place.log
 	@cat $(LOG_DIR)/place.time
+
+# CLOCK TREES AND TIMING REPAIR
+cts: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	/usr/bin/time -f "cts %e s" -o $(LOG_DIR)/cts.time \
+	  $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/cts.log
+	@cat $(LOG_DIR)/cts.time
 
 # CI FLOW
 # Synthesis to placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro

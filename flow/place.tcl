@@ -233,6 +233,7 @@ proc move_beside {inst x y} {
     $inst setLocation [expr {$x / $site * $site}] [expr {$y / $row * $row}]
 }
 set core [$block getCoreArea]
+set clock_roots {}
 foreach port {smp_clk sys_clk ref_clk} {
     set pin_box [[$block findBTerm $port] getBBox]
     set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 4000), [$core xMax] - 12000)}]
@@ -241,10 +242,12 @@ foreach port {smp_clk sys_clk ref_clk} {
         set mux [$iterm getInst]
         if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} continue
         move_beside $mux $x $y
+        lappend clock_roots $mux
         foreach load [[[$mux findITerm X] getNet] getITerms] {
             set gate [$load getInst]
             if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
                 move_beside $gate [expr {$x + 6000}] $y
+                lappend clock_roots $gate
             }
         }
     }
@@ -254,6 +257,8 @@ foreach port {smp_clk sys_clk ref_clk} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# The clock roots stay beside their pins through the clock tree and later repairs.
+foreach root $clock_roots { $root setPlacementStatus FIRM }
 check_placement -verbose
 estimate_parasitics -placement
 
