@@ -57,19 +57,440 @@ module timestamp (
   input  logic        result_open
 );
 
-  assign time_valid = 1'b0;
-  assign word_stamp = '0;
-  assign fr_time = '0;
-  assign fr_rmarker = 1'b0;
-  assign fr_chip = '0;
-  assign tx_done = 1'b0;
-  assign fp_ready = 1'b0;
-  assign rx_done = 1'b0;
-  assign status_done = 1'b0;
-  assign fail_rx_done = 1'b0;
-  assign fail_tx_done = 1'b0;
-  assign result_valid = 1'b0;
-  assign result_data = '0;
-  assign result_partial = 1'b0;
+  localparam logic [7:0] TYPE_RECEIVE = 8'h81;
+  localparam logic [7:0] TYPE_TRANSMIT = 8'h82;
+  localparam logic [7:0] TYPE_STATUS = 8'h83;
+  localparam logic [7:0] FLAG_FAILED = 8'h02;
+  localparam logic [39:0] STEP = 40'd768;           // one smp cycle in 1/128 chip
+  localparam logic [39:0] LOAD_LATENCY = 40'd3072;  // four smp cycles
+  localparam logic [17:0] SYMBOL = 18'd508;
+  localparam logic [17:0] SAMPLE_LIMIT = 18'd130048;
+  localparam logic [16:0] FRAME_CHIPS = 17'd65024;
+
+  // TIME LOAD
+  // The toggle level seen in the first cycles after reset is taken as the
+  // current one, because the ref side offers a new value only after it has
+  // seen this reset end.
+  logic        toggle_seen;
+  logic        toggle_last;
+  logic [1:0]  settle_count;
+  logic        load_offer;
+  logic        load_pending;
+  logic [39:0] load_value;
+  logic [39:0] time_now;
+  logic [39:0] time_next;
+
+  sync_2ff u_toggle_sync (
+    .clock   (clock),
+    .reset_n (reset_n),
+    .d       (time_load_toggle),
+    .q       (toggle_seen)
+  );
+
+  assign load_offer = settle_count == 2'd3 && toggle_seen != toggle_last;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      toggle_last <= 1'b0;
+      settle_count <= '0;
+      load_pending <= 1'b0;
+      load_value <= '0;
+    end else begin
+      toggle_last <= toggle_seen;
+      if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 1'b1;
+      end
+      load_pending <= load_offer;
+      if (load_offer) begin
+        load_value <= time_load_value;
+      end
+    end
+  end
+
+  // SYSTEM TIME
+  // fr_time is a copy of time_now kept for the north pins.
+  assign time_next = load_pending ? load_value + LOAD_LATENCY : time_now + STEP;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      time_now <= '0;
+      fr_time <= '0;
+      time_valid <= 1'b0;
+    end else begin
+      time_now <= time_next;
+      fr_time <= time_next;
+      if (load_pending) begin
+        time_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign word_stamp = time_now;
+
+  // TRANSMIT COMPARE
+  // tx_distance holds T_r - T(k) for the stamp in time_now and steps down by
+  // 768 each cycle. After a load it is formed again from the new time, and a
+  // strobe that fell in the load cycle is reported late.
+  typedef enum logic [1:0] {
+    TX_IDLE,
+    TX_START,
+    TX_WAIT,
+    TX_FORMED
+  } tx_state_t;
+
+  tx_state_t   tx_state;
+  logic [39:0] tx_round;
+  logic [15:0] tx_delay;
+  logic [39:0] tx_report;
+  logic [40:0] tx_distance;
+  logic [40:0] tx_distance_next;
+  logic        tx_late;
+  logic        tx_hit;
+  logic        tx_miss;
+  logic        tx_in_cycle;
+  logic        tx_formed;
+  logic [7:0]  tx_sequence;
+
+  assign tx_distance_next = tx_state == TX_START
+                            ? {1'b0, tx_round} - {1'b0, time_now} - {1'b0, STEP}
+                            : tx_distance - {1'b0, STEP};
+  assign tx_in_cycle = !tx_distance_next[40] && tx_distance_next[39:10] == '0 && tx_distance_next[9:8] != 2'b11;
+  assign tx_hit = !load_pending && tx_in_cycle
+                  && ((tx_state == TX_START && tx_distance_next != '0) || tx_state == TX_WAIT);
+  assign tx_miss = !load_pending
+                   && ((tx_state == TX_START && (tx_distance_next[40] || tx_distance_next == '0))
+                       || (tx_state == TX_WAIT && tx_distance_next[40]));
+  assign tx_formed = tx_hit || tx_miss;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tx_state <= TX_IDLE;
+      tx_round <= '0;
+      tx_delay <= '0;
+      tx_report <= '0;
+      tx_distance <= '0;
+      tx_late <= 1'b0;
+      fr_rmarker <= 1'b0;
+      fr_chip <= '0;
+    end else begin
+      fr_rmarker <= tx_hit;
+      if (tx_hit) begin
+        fr_chip <= tx_distance_next[9:7];
+      end
+
+      case (tx_state)
+        TX_IDLE: begin
+          if (tx_valid) begin
+            tx_round <= (tx_time + 40'd64) & ~40'd127;
+            tx_delay <= tx_antenna_delay;
+            tx_state <= TX_START;
+          end
+        end
+        TX_START, TX_WAIT: begin
+          tx_report <= tx_round + 40'(tx_delay);
+          tx_distance <= tx_distance_next;
+          if (load_pending) begin
+            tx_state <= TX_START;
+          end else if (tx_formed) begin
+            tx_late <= tx_miss;
+            tx_state <= TX_FORMED;
+          end else begin
+            tx_state <= TX_WAIT;
+          end
+        end
+        default: begin
+          if (tx_done) begin
+            tx_state <= TX_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // RECEPTION REPORT
+  logic [39:0] delim_stamp;
+  logic [31:0] start_stamp;
+  logic [8:0]  q_delim;
+  logic [15:0] slips;
+  logic [23:0] freq;
+  logic [17:0] samples;
+  logic        waited;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delim_stamp <= '0;
+      start_stamp <= '0;
+      q_delim <= '0;
+      slips <= '0;
+      freq <= '0;
+      samples <= '0;
+      waited <= 1'b0;
+    end else if (rx_end) begin
+      delim_stamp <= rx_stamp_delim;
+      start_stamp <= rx_stamp_start[31:0];
+      q_delim <= rx_q_delim;
+      slips <= rx_slips;
+      freq <= rx_freq;
+      samples <= rx_samples;
+      waited <= rx_waited;
+    end
+  end
+
+  // SYMBOLS ACCUMULATED
+  // samples / 508 by restoring division, one quotient bit a cycle.
+  logic [3:0]  divide_steps;
+  logic [17:0] divide_rest;
+  logic [17:0] divide_by;
+  logic [8:0]  symbols;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      divide_steps <= '0;
+      divide_rest <= '0;
+      divide_by <= '0;
+      symbols <= '0;
+    end else if (rx_end) begin
+      divide_steps <= 4'd9;
+      divide_rest <= rx_samples;
+      divide_by <= SYMBOL << 8;
+      symbols <= '0;
+    end else if (divide_steps != '0) begin
+      divide_steps <= divide_steps - 1'b1;
+      divide_by <= divide_by >> 1;
+      symbols <= {symbols[7:0], divide_rest >= divide_by};
+      if (divide_rest >= divide_by) begin
+        divide_rest <= divide_rest - divide_by;
+      end
+    end
+  end
+
+  // RECEIVE RMARKER
+  // These registers follow their inputs until the writer takes the result,
+  // and then hold it, so a new reception may end while the result is written.
+  logic        rx_hold;
+  logic [1:0]  fp_settle;
+  logic [15:0] hold_fp_pos;
+  logic [6:0]  hold_fp_tap;
+  logic [6:0]  hold_fp_frac;
+  logic [6:0]  hold_peak_tap;
+  logic [16:0] hold_peak_mag;
+  logic [16:0] hold_offset;
+  logic [39:0] hold_rmarker;
+  logic [31:0] hold_start;
+  logic [15:0] hold_slips;
+  logic [23:0] hold_freq;
+  logic [8:0]  hold_symbols;
+  logic [7:0]  hold_flags;
+  logic [17:0] offset_raw;
+
+  // (128 q_d - fp) mod 65024, with 128 q_d at most 64896
+  assign offset_raw = {2'b00, q_delim, 7'b0} - {2'b00, hold_fp_pos};
+
+  // Three cycles of a steady fp_valid carry fp_pos through to hold_rmarker.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fp_settle <= '0;
+    end else if (!fp_valid || rx_hold || rx_end || divide_steps != '0) begin
+      fp_settle <= '0;
+    end else if (fp_settle != 2'd3) begin
+      fp_settle <= fp_settle + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hold_fp_pos <= '0;
+      hold_fp_tap <= '0;
+      hold_fp_frac <= '0;
+      hold_peak_tap <= '0;
+      hold_peak_mag <= '0;
+      hold_offset <= '0;
+      hold_rmarker <= '0;
+      hold_start <= '0;
+      hold_slips <= '0;
+      hold_freq <= '0;
+      hold_symbols <= '0;
+      hold_flags <= '0;
+    end else if (!rx_hold) begin
+      hold_fp_pos <= fp_pos;
+      hold_fp_tap <= fp_tap;
+      hold_fp_frac <= fp_frac;
+      hold_peak_tap <= peak_tap;
+      hold_peak_mag <= peak_mag;
+      hold_offset <= offset_raw[17] ? offset_raw[16:0] + FRAME_CHIPS : offset_raw[16:0];
+      hold_rmarker <= delim_stamp - 40'(hold_offset) - 40'(work_antenna_delay);
+      hold_start <= start_stamp;
+      hold_slips <= slips;
+      hold_freq <= freq;
+      hold_symbols <= symbols;
+      hold_flags <= {4'b0, waited, samples >= SAMPLE_LIMIT, 1'b0, symbols < 9'd3};
+    end
+  end
+
+  // RESULT SELECTION
+  // A transmit result is formed at its strobe and waits for the writer. The
+  // others are formed when the writer takes them, so the transmit result goes
+  // first, and in a tie it takes the later sequence number.
+  typedef enum logic [2:0] {
+    KIND_RECEIVE,
+    KIND_TRANSMIT,
+    KIND_STATUS,
+    KIND_FAIL_RECEIVE,
+    KIND_FAIL_TRANSMIT
+  } kind_t;
+
+  logic        writer_busy;
+  logic        writer_wait;     // the FIFO closed, so the result starts again
+  kind_t       writer_kind;
+  logic [2:0]  writer_index;
+  logic [2:0]  writer_last;
+  logic [7:0]  writer_sequence;
+  logic [7:0]  sequence_next;
+  logic [31:0] status_time;
+  logic [7:0]  held_err;
+  logic [4:0]  held_state;
+  logic        take_transmit;
+  logic        take_fail_receive;
+  logic        take_fail_transmit;
+  logic        take_receive;
+  logic        take_status;
+  logic        take_other;
+  logic        writer_step;
+  logic        writer_end;
+  logic [31:0] writer_word;
+
+  assign take_transmit = !writer_busy && tx_state == TX_FORMED && result_free >= 5'd3;
+  assign take_fail_receive = !writer_busy && tx_state != TX_FORMED && fail_rx_valid && result_free >= 5'd8;
+  assign take_fail_transmit = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && fail_tx_valid
+                              && result_free >= 5'd3;
+  assign fp_ready = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && !fail_tx_valid
+                    && fp_settle == 2'd3 && result_free >= 5'd8;
+  assign take_receive = fp_ready && fp_valid;
+  assign take_status = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && !fail_tx_valid
+                       && !(fp_valid && fp_settle == 2'd3) && status_valid && result_free >= 5'd4;
+  assign take_other = take_fail_receive || take_fail_transmit || take_receive || take_status;
+  assign rx_hold = writer_busy && writer_kind == KIND_RECEIVE;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sequence_next <= '0;
+      tx_sequence <= '0;
+    end else begin
+      sequence_next <= sequence_next + 8'(take_other) + 8'(tx_formed && (tx_state == TX_START || tx_state == TX_WAIT));
+      if (tx_formed && (tx_state == TX_START || tx_state == TX_WAIT)) begin
+        tx_sequence <= sequence_next + 8'(take_other);
+      end
+    end
+  end
+
+  // RESULT WRITER
+  assign writer_step = writer_busy && !writer_wait && result_open;
+  assign writer_end = writer_step && writer_index == writer_last;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      writer_busy <= 1'b0;
+      writer_wait <= 1'b0;
+      writer_kind <= KIND_RECEIVE;
+      writer_index <= '0;
+      writer_last <= '0;
+      writer_sequence <= '0;
+      status_time <= '0;
+      held_err <= '0;
+      held_state <= '0;
+    end else begin
+      if (take_transmit) begin
+        writer_kind <= KIND_TRANSMIT;
+        writer_last <= 3'd2;
+        writer_sequence <= tx_sequence;
+      end else if (take_fail_receive) begin
+        writer_kind <= KIND_FAIL_RECEIVE;
+        writer_last <= 3'd7;
+        writer_sequence <= sequence_next;
+      end else if (take_fail_transmit) begin
+        writer_kind <= KIND_FAIL_TRANSMIT;
+        writer_last <= 3'd2;
+        writer_sequence <= sequence_next;
+      end else if (take_receive) begin
+        writer_kind <= KIND_RECEIVE;
+        writer_last <= 3'd7;
+        writer_sequence <= sequence_next;
+      end else if (take_status) begin
+        writer_kind <= KIND_STATUS;
+        writer_last <= 3'd3;
+        writer_sequence <= sequence_next;
+        status_time <= time_now[31:0];
+        held_err <= status_err;
+        held_state <= status_state;
+      end
+
+      if (take_transmit || take_other) begin
+        writer_busy <= 1'b1;
+        writer_index <= '0;
+      end else if (writer_busy && !result_open) begin
+        writer_wait <= 1'b1;
+        writer_index <= '0;
+      end else if (writer_wait && result_free > 5'(writer_last)) begin
+        writer_wait <= 1'b0;
+      end else if (writer_end) begin
+        writer_busy <= 1'b0;
+      end else if (writer_step) begin
+        writer_index <= writer_index + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    writer_word = '0;
+    case (writer_kind)
+      KIND_RECEIVE: begin
+        case (writer_index)
+          3'd0: writer_word = {TYPE_RECEIVE, 8'd7, hold_flags, writer_sequence};
+          3'd1: writer_word = hold_rmarker[31:0];
+          3'd2: writer_word = {hold_fp_pos, 8'd0, hold_rmarker[39:32]};
+          3'd3: writer_word = {1'b0, hold_fp_tap, 1'b0, hold_peak_tap, 1'b0, hold_fp_frac, 8'd0};
+          3'd4: writer_word = {15'd0, hold_peak_mag};
+          3'd5: writer_word = {{8{hold_freq[23]}}, hold_freq};
+          3'd6: writer_word = {hold_slips, 7'd0, hold_symbols};
+          default: writer_word = hold_start;
+        endcase
+      end
+      KIND_TRANSMIT: begin
+        case (writer_index)
+          3'd0: writer_word = {TYPE_TRANSMIT, 8'd2, 7'd0, tx_late, writer_sequence};
+          3'd1: writer_word = tx_report[31:0];
+          default: writer_word = {24'd0, tx_report[39:32]};
+        endcase
+      end
+      KIND_STATUS: begin
+        case (writer_index)
+          3'd0: writer_word = {TYPE_STATUS, 8'd3, 8'd0, writer_sequence};
+          3'd1: writer_word = {8'd0, held_err, 16'd0};
+          3'd2: writer_word = {27'd0, held_state};
+          default: writer_word = status_time;
+        endcase
+      end
+      KIND_FAIL_RECEIVE: begin
+        if (writer_index == '0) begin
+          writer_word = {TYPE_RECEIVE, 8'd7, FLAG_FAILED, writer_sequence};
+        end
+      end
+      default: begin
+        if (writer_index == '0) begin
+          writer_word = {TYPE_TRANSMIT, 8'd2, FLAG_FAILED, writer_sequence};
+        end
+      end
+    endcase
+  end
+
+  assign result_valid = writer_step;
+  assign result_data = {writer_index == '0, writer_word};
+  assign result_partial = writer_busy && writer_index != '0;
+
+  assign rx_done = writer_end && writer_kind == KIND_RECEIVE;
+  assign tx_done = writer_end && writer_kind == KIND_TRANSMIT;
+  assign status_done = writer_end && writer_kind == KIND_STATUS;
+  assign fail_rx_done = writer_end && writer_kind == KIND_FAIL_RECEIVE;
+  assign fail_tx_done = writer_end && writer_kind == KIND_FAIL_TRANSMIT;
 
 endmodule

@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Builds and runs the control path testbench: packet units, FIFOs, registers and timestamp.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/units/control_path}
+mkdir -p "$out"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module control_path_tb --Mdir "$out/obj" \
+  "$root/tests/units/control_path_tb.sv" \
+  "$root"/rtl/{sync_2ff,fifo_handshake,async_fifo,packet_rx,packet_tx,config_regs,timestamp}.sv > "$out/build.log" 2>&1
+
+if "$out/obj/Vcontrol_path_tb" > "$out/run.log" 2>&1 && grep -q '^PASS$' "$out/run.log"; then
+  echo "pass: control path"
+else
+  echo "FAIL: control path"
+  tail -n 30 "$out/run.log"
+  exit 1
+fi
