@@ -376,8 +376,8 @@ module timestamp (
       sequence_next <= '0;
       tx_sequence <= '0;
     end else begin
-      sequence_next <= sequence_next + 8'(take_other) + 8'(tx_formed && (tx_state == TX_START || tx_state == TX_WAIT));
-      if (tx_formed && (tx_state == TX_START || tx_state == TX_WAIT)) begin
+      sequence_next <= sequence_next + 8'(take_other) + 8'(tx_formed);
+      if (tx_formed) begin
         tx_sequence <= sequence_next + 8'(take_other);
       end
     end
