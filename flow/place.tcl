@@ -39,6 +39,79 @@ buffer_ports -inputs -outputs
 set test_net [[$block findBTerm test_mode] getNet]
 insert_buffer -net [$test_net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
+# SYS CORNER
+# No smp register may lie more than 3.2 mm (Manhattan) from the smp_clk pin at the south-west corner, so the corner
+# beyond the line x + y = 3,200 um is fenced for the sys domain, as a staircase of 40 um steps inside that line.
+# The fence holds the sys registers, the sys clock multiplexer and port buffers, and every gate whose loads all lie
+# in the fence. The FIFO word arrays stay free, so that each settles between its writer and its reader.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {3200 * $dbu}]
+set step [expr {40 * $dbu}]
+set fence_boxes {}
+for {set top [$core yMax]} {$top > [$core yMin]} {set top [expr {$top - $step}]} {
+    set bottom [expr {max($top - $step, [$core yMin])}]
+    set left [expr {[$core xMin] + $reach - ($top - [$core yMin])}]
+    if {$left >= [$core xMax] - $step} break
+    lappend fence_boxes [list $left $bottom [$core xMax] $top]
+}
+set sys_ports {sys_clk sys_rst_n cfg_* res_*}
+proc is_sys_port {name} {
+    foreach pattern $::sys_ports { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+set members [dict create]
+set work {}
+foreach inst [$block getInsts] {
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        set clocks [lmap clock [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $clock }]
+        if {$clocks eq "sys" && ![string match "u_*_fifo.storage*" [$inst getName]]} { dict set members [$inst getName] 1; lappend work $inst }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+        foreach bterm [[$iterm getNet] getBTerms] {
+            if {[is_sys_port [$bterm getName]] && ![[$inst getMaster] isBlock]} { dict set members [$inst getName] 1; lappend work $inst }
+        }
+    }
+}
+proc only_feeds_members {inst members} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] { if {![is_sys_port [$bterm getName]]} { return 0 } }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {![dict exists $members [[$load getInst] getName]]} { return 0 }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+while {[llength $work]} {
+    set next {}
+    foreach inst $work {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set candidate [$driver getInst]
+                set name [$candidate getName]
+                if {[dict exists $members $name] || [$candidate isFixed] || [$candidate findITerm CLK] ne "NULL"} continue
+                if {[only_feeds_members $candidate $members]} { dict set members $name 1; lappend next $candidate }
+            }
+        }
+    }
+    set work $next
+}
+set region [odb::dbRegion_create $block sys_corner]
+foreach box $fence_boxes { odb::dbBox_create $region {*}$box }
+set group [odb::dbGroup_create $region sys_corner]
+dict for {name flag} $members { $group addInst [$block findInst $name] }
+puts "place: the sys fence holds [dict size $members] cells"
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1

@@ -173,6 +173,20 @@ foreach net [$block getNets] {
     }
 }
 
+# SMP REACH
+# No smp register lies more than 3.2 mm (Manhattan) from the smp_clk pin.
+set clock_box [[$block findBTerm smp_clk] getBBox]
+set far 0
+foreach inst [$block getInsts] {
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    if {[lmap clock [get_property [sta::db_to_sta_pin $clock_term] clocks] { get_name $clock }] ne "smp"} continue
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - [$clock_box xMin]) + abs([$box yMin] - [$clock_box yMin])) / double($dbu)}]
+    if {$distance > 3200} { incr far }
+}
+if {$far} { fail "$far smp registers lie over 3.2 mm from smp_clk" }
+
 # SCAN CHAINS
 # Sixteen chains from scan_in[k] to scan_out[k], each in one clock domain, together holding every scan flop once.
 proc driven_loads {net} { lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} } }
