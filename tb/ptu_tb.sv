@@ -587,6 +587,14 @@ module ptu_tb;
     return entry;
   endfunction
 
+  // The clear that follows every window pass runs for 254 cycles after the result, so an idle
+  // status waits for it.
+  task automatic check_idle(input int err, input string what);
+    wait_smp(300);
+    send_status(status_idle(err));
+    wait_results(what);
+  endtask
+
   function automatic void send_status(status_t entry);
     send(32'h0400_0000);
     status_expected.push_back(entry);
@@ -647,7 +655,7 @@ module ptu_tb;
     reset_checks = 1'b1;
   endtask
 
-  task automatic stop_and_restart(input bit power_cycle, input bit lock_first);
+  task automatic stop_and_restart(input bit power_cycle, input bit lock_first, input bit cut_restart);
     realtime later_ns;
     int limit;
     int cycles;
@@ -668,7 +676,7 @@ module ptu_tb;
       u_synthesizer.power_down();
       #(1.0 + $urandom_range(5000) / 1000.0);
       pm_lock = 1'b0;
-      #(200.0 + $urandom_range(800000) / 1000.0);
+      #(150.0 + $urandom_range(450000) / 1000.0);
       if (lock_first) begin
         u_synthesizer.power_up(2 + $urandom_range(3));
         #(20.0 + $urandom_range(180000) / 1000.0);
@@ -686,6 +694,25 @@ module ptu_tb;
       pm_stop_req = 1'b0;
     end
     later_ns = $realtime;
+
+    // A new request before smp reaches the registers ends the restart as a stop.
+    if (cut_restart) begin
+      wait_ref(2 + $urandom_range(8));
+      #($urandom_range(26042) / 1000.0);
+      pm_stop_req = 1'b1;
+      limit = 100;
+      while (!pm_stop_ack && limit > 0) begin
+        @(posedge ref_clk);
+        limit--;
+      end
+      if (!pm_stop_ack)
+        error("a stop request during a restart was not acknowledged");
+      wait_ref(4 + $urandom_range(20));
+      #($urandom_range(26042) / 1000.0);
+      pm_stop_req = 1'b0;
+      later_ns = $realtime;
+    end
+
     frozen = 1'b0;
     change_mark = 1'b1;
     wait_first_change("restart", 200, seen);
@@ -704,7 +731,8 @@ module ptu_tb;
     settle_time("restart");
   endtask
 
-  // Lock is lost while smp runs. The output runs off frequency for a few edges, or dies at once.
+  // Lock is lost while smp runs. The output runs slow for a few edges, or dies at once. It is never
+  // made fast, because timing is closed at the locked period only.
   task automatic lose_lock(input int edges_before_death);
     realtime later_ns;
     bit seen;
@@ -712,8 +740,10 @@ module ptu_tb;
     sequence_restart = 1'b1;
     #($urandom_range(12000) / 1000.0);
     pm_lock = 1'b0;
-    u_synthesizer.lose_lock(edges_before_death, 0.9);
-    #(300.0 + $urandom_range(700000) / 1000.0);
+    u_synthesizer.lose_lock(edges_before_death, 1.08);
+
+    // No runt may come within 12 ref cycles of pm_lock falling.
+    #(12.0 * REF_PERIOD_NS + $urandom_range(700000) / 1000.0);
     u_synthesizer.power_up(3);
     #(50.0 + $urandom_range(250000) / 1000.0);
     pm_lock = 1'b1;
@@ -810,20 +840,55 @@ module ptu_tb;
       join
       wait_results(names[n]);
     end
-    send_status(status_idle(0));
-    wait_results("final status");
+    check_idle(0, "final status");
   endtask
 
-  task automatic test_cases();
-    string names [6];
+  task automatic test_slips();
+    logic [39:0] start_time;
+    bit completed;
+    status_t status;
+    load("late_slip");
+    load("early_slip");
+    load("short");
+    u_samples.idle_noise = 1'b1;
+    u_results.ready_percent = 60;
+    u_config.gap_percent = 30;
+    power_on();
+
+    // late slips from the first frame on, with a status while the reception is open
+    send_config(slot_of["late_slip"]);
+    wait_config_sent("late_slip");
+    words_before = case_words[slot_of["late_slip"]] / 3;
+    start_time = seen_time + STEP * ARM_LEAD;
+    send_arm(start_time);
+    u_samples.reset_progress();
+    fork
+      play_case(slot_of["late_slip"], start_time, 1'b0, completed);
+      begin
+        wait (u_samples.word_index >= words_before);
+        status = status_idle(0);
+        status.state_value = 5'b10001;
+        send_status(status);
+      end
+    join
+    wait_results("late_slip");
+
+    // early slips from the first frame on, then a delimiter before the third symbol
+    receive(slot_of["early_slip"], 1'b1, 1'b0);
+    wait_results("early_slip");
+    receive(slot_of["short"], 1'b1, 1'b0);
+    wait_results("short");
+  endtask
+
+  task automatic test_rearm();
     logic [39:0] first_start;
     logic [39:0] second_start;
     bit completed;
-    status_t status;
-    names = '{"basic", "channel_b", "late_slip", "early_slip", "short", "weak_path"};
-    foreach (names[n])
-      load(names[n]);
+    load("basic");
+    load("channel_b");
     u_samples.idle_noise = 1'b1;
+    u_results.ready_percent = 80;
+    u_config.gap_percent = 20;
     power_on();
     send_status(status_idle(0));
     wait_results("status after power-on");
@@ -847,29 +912,6 @@ module ptu_tb;
     play_case(slot_of["channel_b"], second_start, 1'b0, completed);
     wait_results("basic and channel_b");
 
-    // each of the other cases alone, with a status during late_slip
-    send_config(slot_of["late_slip"]);
-    wait_config_sent("late_slip");
-    words_before = case_words[slot_of["late_slip"]] / 3;
-    first_start = seen_time + STEP * ARM_LEAD;
-    send_arm(first_start);
-    u_samples.reset_progress();
-    fork
-      play_case(slot_of["late_slip"], first_start, 1'b0, completed);
-      begin
-        wait (u_samples.word_index >= words_before);
-        status = status_idle(0);
-        status.state_value = 5'b10001;
-        send_status(status);
-      end
-    join
-    wait_results("late_slip");
-    foreach (names[n])
-      if (n >= 3) begin
-        receive(slot_of[names[n]], 1'b1, 1'b0);
-        wait_results(names[n]);
-      end
-
     // packets that must be dropped and counted, and a delimiter with no reception
     send(32'h0000_0000);
     send(32'h0602_0000);
@@ -891,60 +933,77 @@ module ptu_tb;
     wait_config_sent("error packets");
     u_samples.stray_delimiter();
     wait_smp(20);
-    send_status(status_idle(9));
-    wait_results("error count");
+    check_idle(9, "error count");
 
-    // the registers of weak_path must have survived the dropped packets
-    receive(slot_of["weak_path"], 1'b0, 1'b0);
-    wait_results("weak_path again");
+    // channel_b again on the registers that survived the dropped packets
+    receive(slot_of["channel_b"], 1'b0, 1'b0);
+    wait_results("channel_b again");
+  endtask
 
-    // transmit times off the cycle grid, one late
+  task automatic test_paths();
+    load("weak_path");
+    u_samples.idle_noise = 1'b1;
+    power_on();
+    receive(slot_of["weak_path"], 1'b1, 1'b0);
+    wait_results("weak_path");
+  endtask
+
+  task automatic test_transmit();
+    logic [39:0] first_time;
+    status_t status;
+    power_on();
     send_write(7, $urandom_range(16'hFFFF));
     wait_config_sent("antenna delay");
-    first_start = seen_time + STEP * 400;
-    send_transmit((first_start & ~40'd127) + 40'd64, 1'b0);
-    status = status_idle(9);
+
+    // off the cycle grid: exact half chips, both ends of a cycle, random times
+    first_time = seen_time + STEP * 400;
+    send_transmit((first_time & ~40'd127) + 40'd64, 1'b0);
+    status = status_idle(0);
     status.state_value = 5'b11000;
     send_status(status);
-    send_transmit((first_start & ~40'd127) + 40'd63 + STEP * 45, 1'b0);
-    send_transmit(first_start + STEP * 90 + 40'($urandom_range(767)), 1'b0);
-    send_transmit(first_start + STEP * 135 + 40'd767, 1'b0);
-    send_transmit((first_start & ~40'd127) + STEP * 180, 1'b0);
-    send_transmit(first_start + STEP * 225 + 40'($urandom_range(767)), 1'b0);
-    send_transmit(seen_time - STEP * 2000 + 40'($urandom_range(767)), 1'b1);
+    send_transmit((first_time & ~40'd127) + 40'd63 + STEP * 45, 1'b0);
+    send_transmit(first_time + STEP * 90 + 40'($urandom_range(767)), 1'b0);
+    send_transmit(first_time + STEP * 135 + 40'd767, 1'b0);
+    send_transmit((first_time & ~40'd127) + STEP * 180, 1'b0);
+    send_transmit(first_time + STEP * 225 + 40'($urandom_range(767)), 1'b0);
     wait_results("transmits");
-    send_status(status_idle(9));
-    wait_results("final status");
+
+    // one long past, and a new antenna delay for the next
+    send_transmit(seen_time - seen_time / 4 + 40'($urandom_range(767)), 1'b1);
+    send_write(7, $urandom_range(16'hFFFF));
+    send_transmit(seen_time + STEP * 300 + 40'($urandom_range(767)), 1'b0);
+    wait_results("late transmit");
+    check_idle(0, "final status");
   endtask
 
   task automatic test_stops();
     string names [2];
-    bit completed;
     names = '{"basic", "late_slip"};
     foreach (names[n])
       load(names[n]);
     u_samples.idle_noise = 1'b1;
+    u_results.ready_percent = 70;
+    u_config.gap_percent = 20;
     power_on();
     fork
-      sys_stops(100, 3400);
+      sys_stops(100, 3000);
     join_none
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 4; round++) begin
       receive(slot_of[names[round % 2]], 1'b1, 1'b0);
       wait_results(names[round % 2]);
-      for (int stop = 0; stop < 20; stop++) begin
-        stop_and_restart($urandom_range(3) != 0, stop % 2 == 0);
-        if (stop == 10) begin
+      for (int stop = 0; stop < 25; stop++) begin
+        stop_and_restart($urandom_range(3) != 0, stop % 2 == 0, stop % 7 == 3);
+        if (stop == 12) begin
           send_transmit(seen_time + STEP * (150 + $urandom_range(50)) + 40'($urandom_range(767)), 1'b0);
           wait_results("transmit after a restart");
         end
       end
     end
     wait (sys_stops_done);
-    send_status(status_idle(0));
-    wait_results("final status");
+    check_idle(0, "final status");
   endtask
 
-  task automatic test_lock_loss();
+  task automatic test_lock();
     logic [39:0] start_time;
     bit completed;
     receive_t failed;
@@ -987,11 +1046,10 @@ module ptu_tb;
     wait_smp(300);
     receive(slot_of["channel_b"], 1'b1, 1'b0);
     wait_results("channel_b");
-    send_status(status_idle(0));
-    wait_results("final status");
+    check_idle(0, "final status");
   endtask
 
-  task automatic test_sys_stop();
+  task automatic test_sysstop();
     int slot;
     logic [39:0] start_times [3];
     bit completed;
@@ -1015,12 +1073,14 @@ module ptu_tb;
       error("results arrived while sys was stopped");
     sys_hold = 1'b0;
     wait_results("three results after sys ran again");
-    send_status(status_idle(0));
-    wait_results("final status");
+    check_idle(0, "final status");
   endtask
 
-  task automatic test_smp_reset();
+  task automatic test_resets();
     int slot;
+    bit seen;
+    bit completed;
+    logic [39:0] start_time;
     status_t status;
     load("basic");
     slot = slot_of["basic"];
@@ -1028,7 +1088,7 @@ module ptu_tb;
     send_config(slot);
     wait_config_sent("basic");
 
-    // reset in the middle of a packet each way
+    // smp reset in the middle of a packet each way
     half_packets(1'b1);
     smp_rst_n = 1'b0;
     antenna_delay = '0;
@@ -1052,7 +1112,7 @@ module ptu_tb;
     receive(slot, 1'b1, 1'b0);
     wait_results("basic after the smp reset");
 
-    // reset alone, then a transmit that needs the reloaded time
+    // smp reset alone, then a transmit that needs the reloaded time
     #($urandom_range(12000) / 1000.0);
     smp_rst_n = 1'b0;
     antenna_delay = '0;
@@ -1068,20 +1128,11 @@ module ptu_tb;
     status = status_idle(0);
     status.lost_cfg_max = 2;
     send_status(status);
-    wait_results("final status");
-  endtask
-
-  task automatic test_sys_reset();
-    int slot;
-    logic [39:0] start_time;
-    bit completed;
-    load("basic");
-    slot = slot_of["basic"];
-    power_on();
+    wait_results("status after the smp resets");
     send_config(slot);
-    wait_config_sent("basic");
+    wait_config_sent("basic again");
 
-    // reset in the middle of a packet each way, then an ARM from the first cycle after it
+    // sys reset in the middle of a packet each way, then an ARM from the first cycle after it
     half_packets(1'b0);
     sys_rst_n = 1'b0;
     u_config.flush();
@@ -1097,19 +1148,7 @@ module ptu_tb;
     sys_rst_n = 1'b1;
     play_case(slot, start_time, 1'b0, completed);
     wait_results("basic after the sys reset");
-    send_status(status_idle(0));
-    wait_results("final status");
-  endtask
-
-  task automatic test_por_reset();
-    int slot;
-    bit seen;
-    status_t status;
-    load("basic");
-    slot = slot_of["basic"];
-    power_on();
-    send_config(slot);
-    wait_config_sent("basic");
+    check_idle(0, "status after the sys reset");
 
     // power-on reset in the middle of a packet each way, with a STATUS waiting at the port
     half_packets(1'b0);
@@ -1137,8 +1176,7 @@ module ptu_tb;
     wait_smp(300);
     receive(slot, 1'b1, 1'b0);
     wait_results("basic after the power-on reset");
-    send_status(status_idle(0));
-    wait_results("final status");
+    check_idle(0, "final status");
   endtask
 
   task automatic test_long();
@@ -1191,21 +1229,21 @@ module ptu_tb;
       test_name = "workload";
     void'($value$plusargs("cases=%s", cases_dir));
     case (test_name)
-      "workload":   watchdog_us = 400.0;
       "stops":      watchdog_us = 900.0;
-      "cases":      watchdog_us = 800.0;
       "long":       watchdog_us = 700.0;
+      "resets":     watchdog_us = 600.0;
       default:      watchdog_us = 400.0;
     endcase
     case (test_name)
       "workload":   test_workload();
-      "cases":      test_cases();
+      "slips":      test_slips();
+      "rearm":      test_rearm();
+      "paths":      test_paths();
+      "transmit":   test_transmit();
       "stops":      test_stops();
-      "lock_loss":  test_lock_loss();
-      "sys_stop":   test_sys_stop();
-      "smp_reset":  test_smp_reset();
-      "sys_reset":  test_sys_reset();
-      "por_reset":  test_por_reset();
+      "lock":       test_lock();
+      "sysstop":    test_sysstop();
+      "resets":     test_resets();
       "long":       test_long();
       default:      error($sformatf("unknown test %s", test_name));
     endcase

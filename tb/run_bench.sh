@@ -51,8 +51,8 @@ else
   mapfile -t runs < <(design_list plusargs)
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(+test=workload +test=cases +test=stops +test=lock_loss +test=sys_stop +test=smp_reset
-        +test=sys_reset +test=por_reset +test=long)
+  runs=(+test=workload +test=slips +test=rearm +test=paths +test=transmit +test=resets +test=lock
+        +test=stops +test=sysstop +test=long)
 fi
 
 failed=0
@@ -65,14 +65,14 @@ for run in "${runs[@]}"; do
   "$OUT/obj/bench" +verilator+seed+1 "${args[@]}" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-  last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1 || true)
   if [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     failed=$((failed + 1))
     printf '%-22s FAIL  %6.1f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
     grep -m 3 '^ERROR' "$log" | sed 's/^/    /' || true
   else
-    printf '%-22s PASS  %6.1f s  %s\n' "$name" "$seconds" "$(grep '^FIGURE' "$log" | sed 's/FIGURE //' | tr '\n' ' ')"
+    printf '%-22s PASS  %6.1f s  %s\n' "$name" "$seconds" "$(grep '^FIGURE' "$log" | sed 's/FIGURE //' | tr '\n' ' ' || true)"
   fi
 done
 printf 'runs: %d, failed: %d, %.1f s in all\n' "${#runs[@]}" "$failed" "$total"
