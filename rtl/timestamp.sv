@@ -139,7 +139,7 @@ module timestamp (
   } tx_state_t;
 
   tx_state_t   tx_state;
-  logic [39:0] tx_round;
+  logic [32:0] tx_chip;         // T_r in whole chips
   logic [15:0] tx_delay;
   logic [39:0] tx_report;
   logic [40:0] tx_distance;
@@ -152,7 +152,7 @@ module timestamp (
   logic [7:0]  tx_sequence;
 
   assign tx_distance_next = tx_state == TX_START
-                            ? {1'b0, tx_round} - {1'b0, time_now} - {1'b0, STEP}
+                            ? {1'b0, tx_chip, 7'd0} - {1'b0, time_now} - {1'b0, STEP}
                             : tx_distance - {1'b0, STEP};
   assign tx_in_cycle = !tx_distance_next[40] && tx_distance_next[39:10] == '0 && tx_distance_next[9:8] != 2'b11;
   assign tx_hit = !load_pending && tx_in_cycle
@@ -165,7 +165,7 @@ module timestamp (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tx_state <= TX_IDLE;
-      tx_round <= '0;
+      tx_chip <= '0;
       tx_delay <= '0;
       tx_report <= '0;
       tx_distance <= '0;
@@ -181,13 +181,13 @@ module timestamp (
       case (tx_state)
         TX_IDLE: begin
           if (tx_valid) begin
-            tx_round <= (tx_time + 40'd64) & ~40'd127;
+            tx_chip <= 33'((tx_time + 40'd64) >> 7);
             tx_delay <= tx_antenna_delay;
             tx_state <= TX_START;
           end
         end
         TX_START, TX_WAIT: begin
-          tx_report <= tx_round + 40'(tx_delay);
+          tx_report <= {tx_chip, 7'd0} + 40'(tx_delay);
           tx_distance <= tx_distance_next;
           if (load_pending) begin
             tx_state <= TX_START;
@@ -280,7 +280,7 @@ module timestamp (
   logic [15:0] hold_slips;
   logic [23:0] hold_freq;
   logic [8:0]  hold_symbols;
-  logic [7:0]  hold_flags;
+  logic [2:0]  hold_flags;       // waited for a clear, symbol limit, under three symbols
   logic [17:0] offset_raw;
 
   // (128 q_d - fp) mod 65024, with 128 q_d at most 64896
@@ -323,7 +323,7 @@ module timestamp (
       hold_slips <= slips;
       hold_freq <= freq;
       hold_symbols <= symbols;
-      hold_flags <= {4'b0, waited, samples >= SAMPLE_LIMIT, 1'b0, symbols < 9'd3};
+      hold_flags <= {waited, samples >= SAMPLE_LIMIT, symbols < 9'd3};
     end
   end
 
@@ -445,7 +445,7 @@ module timestamp (
     case (writer_kind)
       KIND_RECEIVE: begin
         case (writer_index)
-          3'd0: writer_word = {TYPE_RECEIVE, 8'd7, hold_flags, writer_sequence};
+          3'd0: writer_word = {TYPE_RECEIVE, 8'd7, 4'd0, hold_flags[2:1], 1'b0, hold_flags[0], writer_sequence};
           3'd1: writer_word = hold_rmarker[31:0];
           3'd2: writer_word = {hold_fp_pos, 8'd0, hold_rmarker[39:32]};
           3'd3: writer_word = {1'b0, hold_fp_tap, 1'b0, hold_peak_tap, 1'b0, hold_fp_frac, 8'd0};
