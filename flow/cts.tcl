@@ -11,10 +11,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # clkbuf_16 at the roots and clkbuf_4 to clkbuf_16 in the trees; skew is bounded below the smallest target (0.6 ns).
 # The multiplexers sit beside the clock pins, so the wires from the pins need no buffers.
 foreach port {smp_clk sys_clk ref_clk} { set_dont_touch [get_nets -of_objects [get_ports $port]] }
+# PORT REGISTERS
+# The registers behind the fr_ outputs and the fe_ and fr_ inputs are clocked 0.45 ns before the rest of smp,
+# within the 0.5 ns that sign-off allows port registers from the mean: the outputs then meet 5.4 ns, and the
+# inputs need less hold delay.
+proc port_registers {ports direction} {
+    set registers {}
+    foreach port [get_ports $ports] {
+        if {$direction eq "output"} {
+            set pins [get_fanin -to $port -startpoints_only -only_cells]
+        } else {
+            set pins [get_fanout -from $port -endpoints_only -only_cells]
+        }
+        foreach cell $pins {
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+            if {[llength $clock_pin]} { lappend registers {*}$clock_pin }
+        }
+    }
+    return [lsort -unique $registers]
+}
+set early_pins [concat [port_registers {fr_time* fr_rmarker fr_chip*} output] [port_registers {fe_* fr_delim} input]]
+puts "cts: [llength $early_pins] port registers clocked early"
+set_clock_latency -0.45 $early_pins
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.4 -no_gate_clones
+    -max_skew 0.4 -no_gate_clones -latency_as_skew
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the built tree, so the constraints are read again.
