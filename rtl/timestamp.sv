@@ -350,6 +350,7 @@ module timestamp (
   logic [7:0]  held_err;
   logic [4:0]  held_state;
   logic        take_transmit;
+  logic        tx_numbering;
   logic        take_fail_receive;
   logic        take_fail_transmit;
   logic        take_receive;
@@ -359,7 +360,7 @@ module timestamp (
   logic        writer_end;
   logic [31:0] writer_word;
 
-  assign take_transmit = !writer_busy && tx_state == TX_FORMED && result_free >= 5'd3;
+  assign take_transmit = !writer_busy && tx_state == TX_FORMED && !tx_numbering && result_free >= 5'd3;
   assign take_fail_receive = !writer_busy && tx_state != TX_FORMED && fail_rx_valid && result_free >= 5'd8;
   assign take_fail_transmit = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && fail_tx_valid
                               && result_free >= 5'd3;
@@ -371,14 +372,19 @@ module timestamp (
   assign take_other = take_fail_receive || take_fail_transmit || take_receive || take_status;
   assign rx_hold = writer_busy && writer_kind == KIND_RECEIVE;
 
+  // The transmit result takes its number in the cycle after it is formed,
+  // which keeps the adder off the compare path. No other result can be taken
+  // in that cycle, so the order is the same.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      tx_numbering <= 1'b0;
       sequence_next <= '0;
       tx_sequence <= '0;
     end else begin
-      sequence_next <= sequence_next + 8'(take_other) + 8'(tx_formed);
-      if (tx_formed) begin
-        tx_sequence <= sequence_next + 8'(take_other);
+      tx_numbering <= tx_formed;
+      sequence_next <= sequence_next + 8'(take_other || tx_numbering);
+      if (tx_numbering) begin
+        tx_sequence <= sequence_next;
       end
     end
   end
