@@ -21,7 +21,8 @@ module fe_capture (
     output logic [39:0] rx_stamp_start,
     output logic [39:0] rx_stamp_delim,
     output logic [17:0] rx_samples,
-    output logic        rx_waited
+    output logic        rx_waited,
+    output logic        delim_dropped
 );
 
   // Samples are counted in pairs, because every count is even.
@@ -93,6 +94,15 @@ module fe_capture (
       pair_count <= (pair_base >= LastFullWord) ? PairLimit : pair_base + 16'd3;
     end else if (arm_taken) begin
       pair_count <= 16'd0;
+    end
+  end
+
+  // Delimiter outside a reception
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delim_dropped <= 1'b0;
+    end else begin
+      delim_dropped <= input_delim & ~open_now;
     end
   end
 

@@ -75,6 +75,7 @@ module ptu (
   logic [23:0]  rx_freq;
   logic [17:0]  rx_samples;
   logic         rx_waited;
+  logic         delim_dropped;
 
   // WORKING SET
   logic [253:0] work_code;
@@ -255,7 +256,8 @@ module ptu (
     .rx_slips           (rx_slips),
     .rx_freq            (rx_freq),
     .rx_samples         (rx_samples),
-    .rx_waited          (rx_waited)
+    .rx_waited          (rx_waited),
+    .delim_dropped      (delim_dropped)
   );
 
   // CHANNEL ESTIMATOR
@@ -451,7 +453,7 @@ module ptu (
     .rx_end             (rx_end),
     .clear_busy         (clear_busy),
     .pass_busy          (pass_busy),
-    .delim_dropped      (1'b0),
+    .delim_dropped      (delim_dropped),
     .work_code          (work_code),
     .work_code_phase    (work_code_phase),
     .work_kp_shift      (work_kp_shift),

@@ -38,7 +38,8 @@ module sample_path (
     output logic [15:0]  rx_slips,
     output logic [23:0]  rx_freq,
     output logic [17:0]  rx_samples,
-    output logic         rx_waited
+    output logic         rx_waited,
+    output logic         delim_dropped
 );
 
   logic        word_valid;
@@ -83,7 +84,8 @@ module sample_path (
       .rx_stamp_start (rx_stamp_start),
       .rx_stamp_delim (rx_stamp_delim),
       .rx_samples     (rx_samples),
-      .rx_waited      (rx_waited)
+      .rx_waited      (rx_waited),
+      .delim_dropped  (delim_dropped)
   );
 
   derotator u_derotator (
