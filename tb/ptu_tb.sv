@@ -11,7 +11,7 @@ module ptu_tb;
   localparam int CONFIG_MAX = 64;
   localparam int ARM_LEAD = 300;                   // smp cycles from ARM to start time
   localparam int WINDOW_MARGIN = 2300;             // smp cycles from a delimiter to the next start
-  localparam real TIME_TOLERANCE = 3072.0;         // steps between the smp copy and the bench's clock
+  localparam real TIME_TOLERANCE = 1536.0;         // steps between the smp copy and the bench's clock
 
   // The lag accumulator count has no port, so the bench reports the value of the specification.
   localparam int LAG_ACCUMULATORS = 16;
@@ -128,8 +128,8 @@ module ptu_tb;
   bit jump_allowed = 1'b1;             // a load of the smp copy may come
   bit frozen = 1'b0;                   // smp is stopped and must not move
   bit change_mark = 1'b0;              // note the next change of fr_time
+  bit outputs_checked = 1'b0;          // reset has acted on the outputs
   realtime first_change_ns = 0.0;
-  longint smp_cycles = 0;
 
   // ERRORS
   int errors = 0;
@@ -395,21 +395,21 @@ module ptu_tb;
 
   always @(negedge smp_clk) begin
     if (fr_time != seen_time) begin
-      if (smp_edge_runt && fr_time - seen_time == STEP)
-        error($sformatf("fr_time stepped from %0d to %0d on a runt pulse", seen_time, fr_time));
-      else if (frozen)
-        error($sformatf("fr_time changed from %0d to %0d while smp was stopped", seen_time, fr_time));
-      else if (!jump_allowed && fr_time - seen_time != STEP)
-        error($sformatf("fr_time stepped from %0d to %0d", seen_time, fr_time));
+      if (outputs_checked) begin
+        if (smp_edge_runt && fr_time - seen_time == STEP)
+          error($sformatf("fr_time stepped from %0d to %0d on a runt pulse", seen_time, fr_time));
+        else if (frozen)
+          error($sformatf("fr_time changed from %0d to %0d while smp was stopped", seen_time, fr_time));
+        else if (!jump_allowed && fr_time - seen_time != STEP)
+          error($sformatf("fr_time stepped from %0d to %0d", seen_time, fr_time));
+      end
       if (change_mark) begin
         first_change_ns = smp_edge_ns;
         change_mark = 1'b0;
       end
     end
     seen_time = fr_time;
-    if (!smp_edge_runt)
-      smp_cycles++;
-    if (fr_rmarker && !smp_edge_runt) begin
+    if (fr_rmarker && !smp_edge_runt && outputs_checked) begin
       if (strobe_times.size() == 0) begin
         error($sformatf("fr_rmarker at fr_time %0d with no transmit pending", seen_time));
       end else begin
@@ -425,6 +425,29 @@ module ptu_tb;
       void'(strobe_times.pop_front());
     end
   end
+
+  // OUTPUTS MOVE ONLY AT THEIR OWN CLOCK
+  // Apart from an asynchronous reset, every output changes at a rising edge of its domain.
+  realtime sys_edge_ns = 0.0;
+  realtime ref_edge_ns = 0.0;
+
+  always @(posedge sys_clk)
+    sys_edge_ns = $realtime;
+
+  always @(posedge ref_clk)
+    ref_edge_ns = $realtime;
+
+  always @(fr_time or fr_rmarker or fr_chip)
+    if (outputs_checked && !jump_allowed && smp_rst_n && $realtime != smp_edge_ns)
+      error("an fr_ output changed away from a rising edge of smp_clk");
+
+  always @(cfg_ready or res_valid or res_data)
+    if (reset_checks && sys_rst_n && por_n && $realtime != sys_edge_ns)
+      error("a cfg_ or res_ output changed away from a rising edge of sys_clk");
+
+  always @(pm_stop_ack)
+    if (reset_checks && por_n && $realtime != ref_edge_ns)
+      error("pm_stop_ack changed away from a rising edge of ref_clk");
 
   // RESET AND HANDSHAKE CHECKS
   bit reset_checks = 1'b0;
@@ -634,10 +657,16 @@ module ptu_tb;
     por_n = 1'b0;
     smp_rst_n = 1'b0;
     sys_rst_n = 1'b0;
+    wait_ref(2);
+
+    // A clear that starts asserted gives no edge in simulation, so the stop gate's enable flops
+    // from a random start state are cleared only by a clock edge. One full pulse comes first,
+    // so that no runt meets an enable that was never cleared.
+    u_synthesizer.full_pulse();
     fork
       u_synthesizer.power_up(3);
     join_none
-    wait_ref(8);
+    wait_ref(6);
     #($urandom_range(20000) / 1000.0);
     por_n = 1'b1;
     wait (smp_running);
@@ -650,7 +679,22 @@ module ptu_tb;
     smp_rst_n = 1'b1;
     change_mark = 1'b1;
     wait_first_change("power-on", 200, seen);
+
+    // A reset that starts low gives no edge in simulation, and smp has no clock edge until the
+    // gate opens, so from a random start state the domain behind it may not be reset yet.
+    // Both resets are applied once more now that every clock runs.
+    wait_smp(8);
+    #($urandom_range(5000) / 1000.0);
+    smp_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    wait_smp(8);
+    #($urandom_range(5000) / 1000.0);
+    sys_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    wait_smp(8);
+    outputs_checked = 1'b1;
     settle_time("power-on");
+    u_results.enabled = 1'b1;
     wait_smp(300);
     reset_checks = 1'b1;
   endtask
@@ -1103,7 +1147,7 @@ module ptu_tb;
     wait_config_sent("rest of the cut CODE packet");
     status = status_idle(0);
     status.lost_cfg_min = 1;
-    status.lost_cfg_max = 2;
+    status.lost_cfg_max = 1;
     status.state_mask = 5'b0;
     status.state_value = 5'b0;
     send_status(status);
@@ -1126,7 +1170,8 @@ module ptu_tb;
     send_transmit(seen_time + STEP * 500 + 40'($urandom_range(767)), 1'b0);
     wait_results("transmit after the smp reset");
     status = status_idle(0);
-    status.lost_cfg_max = 2;
+    status.lost_cfg_min = 1;
+    status.lost_cfg_max = 1;
     send_status(status);
     wait_results("status after the smp resets");
     send_config(slot);

@@ -15,6 +15,7 @@ module result_monitor (
   real drive_ns = 2.0;
   int ready_percent = 100;
   int stall_after = -1;                // drop res_ready after this many words of a packet
+  bit enabled = 1'b0;                  // off until reset has acted on the outputs
   bit stalled = 1'b0;
 
   packet_t current;
@@ -80,8 +81,8 @@ module result_monitor (
     longint edge_ps;
     bit moved;
     edge_ps = longint'($realtime * 1000.0);
-    moved = res_valid && res_ready;
-    if (waiting && !(res_valid && res_data == waiting_data))
+    moved = enabled && res_valid && res_ready;
+    if (enabled && waiting && !(res_valid && res_data == waiting_data))
       error($sformatf("word %08x was withdrawn or changed before it moved (now valid %b, %08x)",
                       waiting_data, res_valid, res_data));
     if (moved)
@@ -96,7 +97,7 @@ module result_monitor (
       stalled = 1'b1;
     if (stall_after < 0)
       stalled = 1'b0;
-    res_ready = !stalled && ($urandom_range(99) < ready_percent);
+    res_ready = enabled && !stalled && ($urandom_range(99) < ready_percent);
   end
 
 endmodule

@@ -47,6 +47,12 @@ module smp_synthesizer #(
     wait (smp_clk == 1'b0);
   endtask
 
+  task automatic full_pulse();
+    smp_clk = 1'b1;
+    #(PERIOD_NS / 2.0);
+    smp_clk = 1'b0;
+  endtask
+
   task automatic power_up(input int runts);
     repeat (runts) begin
       #(2.0 + $urandom_range(30000) / 1000.0);
