@@ -20,7 +20,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -43,6 +43,12 @@ $(STAMP_DIR)/place.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
 $(STAMP_DIR)/cts.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
+$(STAMP_DIR)/route.sha: FORCE | $(FLOW_DIR)/4_cts.odb
+	$(call content_stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(STAMP_DIR)/final.sha: FORCE | $(FLOW_DIR)/5_route.odb
+	$(call content_stamp,$(FLOW_DIR)/5_route.odb flow/final.tcl flow/setup.tcl,$(PNR_VERSION))
+
 $(STAMP_DIR)/checks.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
@@ -51,6 +57,11 @@ $(STAMP_DIR)/checks.sha: FORCE | $(FLOW_DIR)/3_place.odb
 $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	@mkdir -p $(@D)
 	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+
+SRAM_LEF := $(BUILD)/views/$(SRAM).lef
+$(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ptu.v
@@ -62,7 +73,7 @@ $(SYNTH_DIR)/ptu.v: $(STAMP_DIR)/synth.sha | $(SRAM_LIB)
 
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha | $(SRAM_LIB)
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha | $(SRAM_LIB) $(SRAM_LEF)
 	@mkdir -p $(LOG_DIR)
 	FLOW_NETLIST=$(SYNTH_DIR)/ptu.v /usr/bin/time -f "floorplan %e s" -o $(LOG_DIR)/floorplan.time \
 	  $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
@@ -84,6 +95,21 @@ $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	  $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
 	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/cts.log
 	@cat $(LOG_DIR)/cts.time
+
+# GLOBAL AND DETAILED ROUTE
+route: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	/usr/bin/time -f "route %e s" -o $(LOG_DIR)/route.time \
+	  $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/route.log
+	@cat $(LOG_DIR)/route.time
+
+# FINAL DATABASE, DEF AND GDS
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
+	/usr/bin/time -f "gds %e s" -o $(LOG_DIR)/final.time \
+	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+	@cat $(LOG_DIR)/final.time
 
 # CI FLOW
 # Synthesis to placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro

@@ -19,9 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Functional mode: every clock mux selects its functional clock and the scan flops take D.
-set_case_analysis 0 [get_ports test_mode]
-# The layout flow sets scan_enable_free, so that repair also buffers the enable and sees the shift paths.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+# The layout flow sets test_signals_free, so that repair buffers both nets and sees the shift paths too.
+if {![info exists ::test_signals_free] || !$::test_signals_free} {
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -41,9 +41,13 @@ set_input_delay {*}$outside -min 18.000 $shift_inputs
 set_output_delay {*}$outside -max 25.000 $shift_outputs
 set_output_delay {*}$outside -min 0.000 $shift_outputs
 
-# FUNCTIONAL INPUTS
-# In shift mode every flop takes SCD, so the functional inputs reach only deselected D pins.
+# FUNCTIONAL PATHS
+# In shift mode every flop takes SCD, so nothing that reaches a flop's D or DE pin is captured, and the tester
+# ignores the functional outputs. Only the chains and the scan ports are timed.
 set_false_path -from [get_ports {fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
+set_false_path -to [get_ports {fr_time* fr_rmarker fr_chip* cfg_ready res_valid res_data* pm_stop_ack}]
+set scan_flops [all_registers -edge_triggered -cells]
+set_false_path -to [concat [get_pins -of_objects $scan_flops -filter "name == D"] [get_pins -quiet -of_objects $scan_flops -filter "name == DE"]]
 
 # RESETS
 # Each reset is asserted asynchronously and released through its reset synchronizer, so only a bound on the wire to the synchronizer applies.

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
-# The flow leaves the scan enable free, so that repair buffers it and sees the shift paths too.
-set ::scan_enable_free 1
+# The flow leaves scan_en and test_mode free, so that repair buffers them and sees the shift paths too.
+set ::test_signals_free 1
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells
@@ -35,9 +35,6 @@ global_connect
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
-# test_mode is under case analysis, which buffer_ports leaves alone.
-set test_net [[$block findBTerm test_mode] getNet]
-insert_buffer -net [$test_net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
 # SYS CORNER
 # No smp register may lie more than 3.2 mm (Manhattan) from the smp_clk pin at the south-west corner, so the corner

@@ -13,13 +13,17 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 # SRAM VIEWS
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which stops repair, so the flow reads a copy without it
 # (made by make). The SDC holds those pins to its design limit instead.
+# The LEF copy gives each input pin an antenna gate area, which the kit's LEF lacks, so that the router protects them.
 set sram_lib $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib
-if {![file exists $sram_lib]} { error "setup: $sram_lib is missing; make builds it" }
+set sram_lef $project_dir/build/views/$sram_master.lef
+foreach view [list $sram_lib $sram_lef] {
+    if {![file exists $view]} { error "setup: $view is missing; make builds it" }
+}
 
 # LIBRARIES
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-read_lef $sram_dir/lef/$sram_master.lef
+read_lef $sram_lef
 
 define_corners ss ff
 read_liberty -corner ss $pdk_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+set ::test_signals_free 1
+read_sdc $func_sdc
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# Lower layers lose more capacity to pin access; met3 and met4 carry the long wires through the SRAM channels.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS AND TIMING ON GLOBAL ROUTES
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_design
+repair_timing -setup -copy_registers off
+repair_timing -hold -hold_margin 0.05 -copy_registers off
+detailed_placement
+global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 0
+# The space kept beside tie cells may take fill.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+save_stage 5_route
