@@ -979,6 +979,18 @@ module ptu_tb;
     wait_smp(20);
     check_idle(9, "error count");
 
+    // a status holds the counters of its own turn, even when it waits for room in the result
+    // FIFO and a bad packet right behind it has been counted by the time it is written
+    u_results.ready_percent = 0;
+    repeat (6)
+      send_status(status_idle(9));
+    send(32'h0000_0000);
+    wait_config_sent("statuses and a bad packet");
+    wait_smp(100);
+    u_results.ready_percent = 80;
+    wait_results("statuses ahead of a bad packet");
+    check_idle(10, "error count after it");
+
     // channel_b again on the registers that survived the dropped packets
     receive(slot_of["channel_b"], 1'b0, 1'b0);
     wait_results("channel_b again");

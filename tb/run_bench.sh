@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs each of its runs from the project's root.
-# Usage: tb/run_bench.sh [PLUSARGS ...]   (default: the runs listed in design.json)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +43,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   }
 
 # RUNS
+# Arguments name the runs, each as one quoted set of plusargs. Without them, design.json's runs are used.
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
