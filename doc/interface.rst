@@ -139,13 +139,19 @@ Where requests meet
 
 - A WRITE during a reception changes the register but not the working set of
   that reception.
-- A second ARM while one is waiting or open is held in the FIFO until that
-  reception has ended and its window pass has started the bank clear. It then
-  waits for the clear.
+- A second ARM while the first still waits for its start time replaces it.
+- An ARM while a reception is open, before its delimiter, abandons that
+  reception. It ends without a window pass and without a result, and it is
+  counted in ``ERR``. This is how the MAC leaves a reception whose delimiter
+  never came.
+- An ARM after the delimiter, while the window pass or ``first_path`` is busy,
+  is held in the FIFO until the pass has ended and started the bank clear. It
+  then waits for the clear.
 - An ARM whose start time falls in a bank clear starts at the first valid word
   after the clear that is at or after T_start, and sets status bit 3.
 - An ARM that finds the banks used with no window pass pending, because a
-  reception ended without a delimiter, first clears them (254 cycles).
+  reception was abandoned or cut by a loss of lock, first clears them (254
+  cycles). The new reception therefore never adds to an old one's sums.
 - A delimiter while no reception is open, or during a window pass or clear, is
   dropped and counted in ``ERR``.
 - A late slip revisits one bank and address in consecutive cycles. The second
@@ -186,7 +192,8 @@ first, so that the gate closes through its synchronizer, and asserts the clear
 when the stopped state returns, or after 8 ``ref`` cycles if ``smp`` has died.
 The synthesizer must give no runt pulse on ``smp_clk`` for 12 ``ref`` cycles
 after ``pm_lock`` falls, which covers the wait for the stopped state and the
-clear. The ``smp`` core is held in reset until the restart. Registers, the code and the
+clear. In that time no high or low phase may be shorter than the nominal half
+period less 5%. The clock gate's own assertion checks this in simulation. The ``smp`` core is held in reset until the restart. Registers, the code and the
 open-exchange state are kept. After the restart a reception or transmit that was
 open ends with a failed result (receive status bit 1). ``pm_stop_ack`` answers
 requested stops only.
