@@ -20,7 +20,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts route gds ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -110,6 +110,11 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	/usr/bin/time -f "gds %e s" -o $(LOG_DIR)/final.time \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 	@cat $(LOG_DIR)/final.time
+
+# FEED POINTS FOR SIGN-OFF
+power-sources: $(FLOW_DIR)/2_floorplan.odb
+	$(PNR_RUN) flow/power_sources.tcl
+	@echo "power-sources: copy $(FLOW_DIR)/power_sources.toml into the [power] table of signoff/ptu.toml"
 
 # CI FLOW
 # Synthesis to placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro

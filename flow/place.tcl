@@ -320,8 +320,43 @@ foreach port {smp_clk sys_clk ref_clk} {
                 lappend clock_roots $gate
             }
         }
+        # Registers ahead of a gate, such as the stop gate's enable synchronizer, join it there.
+        set offset 12000
+        foreach load [[[$mux findITerm X] getNet] getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} continue
+            move_beside $register [expr {$x + $offset}] $y
+            incr offset 8000
+        }
     }
 }
+
+# FRAMER OUTPUT REGISTERS
+# The fr_ outputs are due 5.4 ns after the clock at the pin, so the register behind each one, through its port
+# buffer and any buffers or inverters, goes beside the pin.
+proc output_register {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { return NULL }
+        if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm Q] ne "NULL"} { return $driver }
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match fr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set register [output_register [$bterm getName]]
+    if {$register eq "NULL"} continue
+    set pin_box [$bterm getBBox]
+    set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2 - 4000)}]
+    move_beside $register $x [expr {[$core yMax] - 6000}]
+    incr moved
+}
+puts "place: $moved fr_ output registers moved beside their pins"
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
