@@ -177,7 +177,7 @@ proc starts_synchronizer {inst clock} {
         if {$driver eq "NULL"} { return 1 }
         set driver_name [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
-        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $driver_name]} {
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $driver_name]} {
             set net [[$driver findITerm A] getNet]
             continue
         }

@@ -202,7 +202,7 @@ proc starts_synchronizer {inst clock} {
         if {$driver eq "NULL"} { return 1 }
         set driver_name [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
-        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $driver_name]} {
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $driver_name]} {
             set net [[$driver findITerm A] getNet]
             continue
         }
@@ -228,28 +228,32 @@ for {set index 0} {$index < 16} {incr index} {
     set last_flop NULL
     set steps 0
     while {1} {
-        set next {}
-        foreach load [driven_loads $net] {
-            set inst [$load getInst]
-            set pin [[$load getMTerm] getName]
-            if {$pin eq "SCD"} { set next [list flop $inst]; break }
-            if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]} {
-                set next [list buffer $inst]
+        # The next scan input or the scan output, through any buffers that repair put on the net.
+        set found {}
+        set queue [list $net]
+        set seen {}
+        while {[llength $queue] && [llength $seen] < 64} {
+            set queue [lassign $queue current]
+            if {$current eq "NULL"} continue
+            lappend seen $current
+            if {[$out_term getNet] eq $current} { lappend found [list port $current] }
+            foreach load [driven_loads $current] {
+                set inst [$load getInst]
+                if {[[$load getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] }
+                if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
+                    lappend queue [[$inst findITerm X] getNet]
+                }
             }
         }
-        if {$next eq "" && [$out_term getNet] eq $net} break
-        if {$next eq ""} { fail "chain $index stops at [$net getName]"; break }
-        lassign $next kind inst
-        if {$kind eq "buffer"} {
-            set net [[$inst findITerm X] getNet]
-        } else {
-            if {[dict exists $chained [$inst getName]]} { fail "[$inst getName] is in two chains"; break }
-            dict set chained [$inst getName] $index
-            lappend domain {*}[clock_of $inst]
-            set last_flop $inst
-            incr count
-            set net [[$inst findITerm Q] getNet]
-        }
+        if {[llength $found] != 1} { fail "chain $index has [llength $found] successors after [$net getName]"; break }
+        lassign [lindex $found 0] kind inst
+        if {$kind eq "port"} break
+        if {[dict exists $chained [$inst getName]]} { fail "[$inst getName] is in two chains"; break }
+        dict set chained [$inst getName] $index
+        lappend domain {*}[clock_of $inst]
+        set last_flop $inst
+        incr count
+        set net [[$inst findITerm Q] getNet]
         if {[incr steps] > 100000} { fail "chain $index loops"; break }
     }
     set domain [lsort -unique $domain]
