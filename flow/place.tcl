@@ -313,20 +313,26 @@ foreach port {smp_clk sys_clk ref_clk} {
         if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} continue
         move_beside $mux $x $y
         lappend clock_roots $mux
+        set gated 0
         foreach load [[[$mux findITerm X] getNet] getITerms] {
             set gate [$load getInst]
             if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
                 move_beside $gate [expr {$x + 6000}] $y
                 lappend clock_roots $gate
+                set gated 1
             }
         }
-        # Registers ahead of a gate, such as the stop gate's enable synchronizer, join it there.
-        set offset 12000
-        foreach load [[[$mux findITerm X] getNet] getITerms] {
-            set register [$load getInst]
-            if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} continue
-            move_beside $register [expr {$x + $offset}] $y
-            incr offset 8000
+        # Where the root has a gate, the few registers ahead of it, such as the stop gate's enable synchronizer,
+        # join it there.
+        set loads [[[$mux findITerm X] getNet] getITerms]
+        if {$gated && [llength $loads] < 16} {
+            set offset 12000
+            foreach load $loads {
+                set register [$load getInst]
+                if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} continue
+                move_beside $register [expr {$x + $offset}] $y
+                incr offset 8000
+            }
         }
     }
 }
