@@ -192,6 +192,7 @@ CASES = {
                             paths=[(0.0, 0.5), (2.4, 1.0), (6.2, 0.7), (15.5, 0.3)],
                             code_phase=483, cfo=250.0, nco_freq=270, dll_threshold=3000),
     "long": base_case(seed=10, symbols=260, drift=-2.2, tap_shift=4, dll_threshold=6000),
+    "frame_end": base_case(seed=14, t_d=2032),
 }
 
 EASY = ("basic", "short", "channel_b", "weak_path")
