@@ -8,6 +8,7 @@ module config_driver (
   logic [31:0] words [$];              // words not yet accepted, in order
   real drive_ns = 2.0;
   int gap_percent = 0;                 // chance of an idle cycle before a new word
+  bit paused = 1'b0;                   // no new word is shown, even inside a packet
   longint accepted = 0;
   longint queued = 0;
 
@@ -42,7 +43,7 @@ module config_driver (
     end
     #(drive_ns);
     if (moved || !cfg_valid) begin
-      if (words.size() > 0 && $urandom_range(99) >= gap_percent) begin
+      if (words.size() > 0 && !paused && $urandom_range(99) >= gap_percent) begin
         cfg_valid = 1'b1;
         cfg_data = words[0];
       end else begin

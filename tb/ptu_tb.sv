@@ -11,6 +11,7 @@ module ptu_tb;
   localparam int CONFIG_MAX = 64;
   localparam int ARM_LEAD = 300;                   // smp cycles from ARM to start time
   localparam int WINDOW_MARGIN = 2300;             // smp cycles from a delimiter to the next start
+  localparam int ABANDONED_WORDS = 1500;           // words of a reception that never gets its delimiter
   localparam real TIME_TOLERANCE = 1536.0;         // steps between the smp copy and the bench's clock
 
   // The lag accumulator count has no port, so the bench reports the value of the specification.
@@ -203,6 +204,7 @@ module ptu_tb;
     bit          failed;                 // loss of lock: header and zeros
     realtime     delim_ns;
     bit          measure;                // counts towards result_cycles
+    bit          waited;                 // flag bit 3, the start waited for a bank clear
   } receive_t;
 
   typedef struct {
@@ -226,6 +228,7 @@ module ptu_tb;
   receive_t receive_expected [$];
   transmit_t transmit_expected [$];
   status_t status_expected [$];
+  logic [7:0] order_expected [$];        // result types in the order they must leave
   logic [39:0] strobe_times [$];
 
   int next_sequence = 0;
@@ -259,11 +262,12 @@ module ptu_tb;
     next_sequence = int'(sequence_number) + 1;
   endfunction
 
-  function automatic logic [7:0][31:0] expected_receive(int slot, int latency, logic [39:0] stamp0);
+  function automatic logic [7:0][31:0] expected_receive(int slot, int latency, logic [39:0] stamp0, bit waited);
     logic [7:0][31:0] words;
     logic [39:0] rmarker;
     for (int w = 0; w < 8; w++)
       words[w] = case_expect[slot][8 * latency + w];
+    words[0][11] = waited;
     rmarker = {words[2][7:0], words[1]} + stamp0;
     words[1] = rmarker[31:0];
     words[2] = {words[2][31:8], rmarker[39:32]};
@@ -293,13 +297,13 @@ module ptu_tb;
     end
     matched = 0;
     for (int latency = 0; latency < 5; latency++) begin
-      expected = expected_receive(entry.slot, latency, entry.stamp0);
+      expected = expected_receive(entry.slot, latency, entry.stamp0, entry.waited);
       if ((packet.words[0] & 32'hFFFF_FF00) == (expected[0] & 32'hFFFF_FF00)
           && packet.words[7:1] == expected[7:1])
         matched |= 1 << latency;
     end
     if (matched == 0) begin
-      expected = expected_receive(entry.slot, 1, entry.stamp0);
+      expected = expected_receive(entry.slot, 1, entry.stamp0, entry.waited);
       error($sformatf("case %s: receive result matched the model at no loop latency (stamp of word 0 %0d)",
                       case_names[entry.slot], entry.stamp0));
       for (int w = 0; w < 8; w++)
@@ -370,8 +374,15 @@ module ptu_tb;
   endfunction
 
   function automatic void check_packet(packet_t packet);
+    logic [7:0] kind;
     results_checked++;
     check_sequence(packet.words[0]);
+    if (order_expected.size() > 0) begin
+      kind = order_expected.pop_front();
+      if (packet.words[0][31:24] != kind)
+        error($sformatf("result of type %02x came where type %02x was formed first", packet.words[0][31:24],
+                        kind));
+    end
     case (packet.words[0][31:24])
       8'h81: check_receive(packet);
       8'h82: check_transmit(packet);
@@ -504,6 +515,7 @@ module ptu_tb;
     receive_expected.delete();
     transmit_expected.delete();
     status_expected.delete();
+    order_expected.delete();
   endtask
 
   // Waits for the first change of fr_time after the mark, and returns its edge.
@@ -625,7 +637,7 @@ module ptu_tb;
 
   // RECEPTIONS
   task automatic play_case(input int slot, input logic [39:0] start_time, input bit measure,
-                           output bit completed);
+                           output bit completed, input bit waited = 1'b0);
     receive_t entry;
     u_samples.load(case_file(slot, "stim.hex"), case_words[slot]);
     u_samples.play(start_time, case_words[slot], 1'b0, completed);
@@ -635,6 +647,7 @@ module ptu_tb;
       entry.failed = 1'b0;
       entry.delim_ns = u_samples.delim_edge_ns;
       entry.measure = measure;
+      entry.waited = waited;
       receive_expected.push_back(entry);
     end
   endtask
@@ -844,6 +857,24 @@ module ptu_tb;
     #($urandom_range(20000) / 1000.0);
   endtask
 
+  // Starts a CODE packet and holds back its words after the fourth has moved.
+  task automatic pause_in_packet();
+    longint accepted;
+    int limit;
+    accepted = u_config.accepted;
+    send(32'h0508_0000);
+    repeat (8)
+      send($urandom);
+    limit = 2000;
+    while (u_config.accepted < accepted + 4 && limit > 0) begin
+      @(posedge ref_clk);
+      limit--;
+    end
+    u_config.paused = 1'b1;
+    if (u_config.accepted < accepted + 4)
+      error("the configuration port stalled in the CODE packet");
+  endtask
+
   // TESTS
   int slot_of [string];
   int words_before = 0;                // reception progress at which a test steps in
@@ -930,6 +961,7 @@ module ptu_tb;
     bit completed;
     load("basic");
     load("channel_b");
+    load("short");
     u_samples.idle_noise = 1'b1;
     u_results.ready_percent = 80;
     u_config.gap_percent = 20;
@@ -937,24 +969,27 @@ module ptu_tb;
     send_status(status_idle(0));
     wait_results("status after power-on");
 
-    // basic then channel_b, the second ARM held while the first reception is open
+    // basic then channel_b, the second ARM held in the FIFO behind the first window pass
     send_config(slot_of["basic"]);
     wait_config_sent("basic");
     first_start = seen_time + STEP * ARM_LEAD;
     second_start = first_start + STEP * (case_delim[slot_of["basic"]] + WINDOW_MARGIN);
     send_arm(first_start);
-    u_samples.reset_progress();
-    fork
-      play_case(slot_of["basic"], first_start, 1'b0, completed);
-      begin
-        wait (u_samples.word0_seen);
-        wait_smp(20);
-        send_config(slot_of["channel_b"]);
-        send_arm(second_start);
-      end
-    join
+    play_case(slot_of["basic"], first_start, 1'b0, completed);
+    send_config(slot_of["channel_b"]);
+    send_arm(second_start);
     play_case(slot_of["channel_b"], second_start, 1'b0, completed);
     wait_results("basic and channel_b");
+
+    // an ARM whose start time falls in the clear after that window pass, with no valid word
+    // until well after the clear, starts at the first valid word and sets flag bit 3
+    u_samples.idle_noise = 1'b0;
+    first_start = seen_time + STEP * 40;
+    second_start = first_start + STEP * 400;
+    send_arm(first_start);
+    play_case(slot_of["channel_b"], second_start, 1'b0, completed, 1'b1);
+    u_samples.idle_noise = 1'b1;
+    wait_results("channel_b after a start in the clear");
 
     // packets that must be dropped and counted, and a delimiter with no reception
     send(32'h0000_0000);
@@ -991,17 +1026,46 @@ module ptu_tb;
     wait_results("statuses ahead of a bad packet");
     check_idle(10, "error count after it");
 
-    // channel_b again on the registers that survived the dropped packets
-    receive(slot_of["channel_b"], 1'b0, 1'b0);
-    wait_results("channel_b again");
+    // channel_b again on the registers that survived the dropped packets, its ARM replacing
+    // one that still waits for a later start
+    first_start = seen_time + STEP * (ARM_LEAD + case_delim[slot_of["channel_b"]] + WINDOW_MARGIN);
+    second_start = seen_time + STEP * ARM_LEAD;
+    send_arm(first_start);
+    send_arm(second_start);
+    play_case(slot_of["channel_b"], second_start, 1'b0, completed);
+    wait_results("channel_b on the replacing ARM");
+    while (seen_time < first_start + STEP * 100)
+      wait_smp(100);
+    check_idle(10, "no reception at the replaced start time");
+
+    // a reception that never gets its delimiter, abandoned by the next ARM, which clears the
+    // banks before short starts
+    send_config(slot_of["basic"]);
+    wait_config_sent("basic without its delimiter");
+    first_start = seen_time + STEP * ARM_LEAD;
+    send_arm(first_start);
+    u_samples.load(case_file(slot_of["basic"], "stim.hex"), ABANDONED_WORDS);
+    u_samples.play(first_start, ABANDONED_WORDS, 1'b1, completed);
+    send_config(slot_of["short"]);
+    wait_config_sent("short");
+    second_start = seen_time + STEP * (2 * ARM_LEAD);
+    send_arm(second_start);
+    play_case(slot_of["short"], second_start, 1'b0, completed);
+    wait_results("short after the abandoned reception");
+    check_idle(11, "error count after the abandoned reception");
   endtask
 
   task automatic test_paths();
     load("weak_path");
+    load("frame_end");
     u_samples.idle_noise = 1'b1;
     power_on();
     receive(slot_of["weak_path"], 1'b1, 1'b0);
     wait_results("weak_path");
+
+    // a delimiter on the last word of a frame, and a peak tap with negative Q
+    receive(slot_of["frame_end"], 1'b1, 1'b0);
+    wait_results("frame_end");
   endtask
 
   task automatic test_transmit();
@@ -1107,28 +1171,58 @@ module ptu_tb;
 
   task automatic test_sysstop();
     int slot;
-    logic [39:0] start_times [3];
+    logic [39:0] start_time;
     bit completed;
+    status_t status;
     load("basic");
     slot = slot_of["basic"];
     power_on();
     send_config(slot);
     wait_config_sent("basic");
-    start_times[0] = seen_time + STEP * ARM_LEAD;
-    for (int n = 1; n < 3; n++)
-      start_times[n] = start_times[n - 1] + STEP * (case_delim[slot] + WINDOW_MARGIN);
-    foreach (start_times[n])
-      send_arm(start_times[n]);
-    wait_config_sent("three ARMs");
+
+    // two statuses wait at the result port, so the FIFO has room for one receive result
+    u_results.ready_percent = 0;
+    send_status(status_idle(0));
+    send_status(status_idle(0));
+    order_expected = '{8'h83, 8'h83, 8'h81, 8'h81, 8'h83, 8'h81};
+
+    // sys stops once the second ARM waits behind the first window pass
+    start_time = seen_time + STEP * ARM_LEAD;
+    send_arm(start_time);
+    play_case(slot, start_time, 1'b0, completed);
+    start_time += STEP * (case_delim[slot] + WINDOW_MARGIN);
+    send_arm(start_time);
+    wait_config_sent("second ARM");
     #($urandom_range(20000) / 1000.0);
     sys_hold = 1'b1;
-    foreach (start_times[n])
-      play_case(slot, start_times[n], 1'b0, completed);
+    play_case(slot, start_time, 1'b0, completed);
     wait_smp(WINDOW_MARGIN);
-    if (u_results.packets.size() != 0)
-      error("results arrived while sys was stopped");
+
+    // the second result finds no room, so a status formed after it must leave after it
     sys_hold = 1'b0;
-    wait_results("three results after sys ran again");
+    status = status_idle(0);
+    status.state_mask = 5'b0;
+    status.state_value = 5'b0;
+    send_status(status);
+    wait_config_sent("status behind a held result");
+    wait_smp(100);
+    u_results.ready_percent = 80;
+    wait_smp(WINDOW_MARGIN);
+    if (status_expected.size() != 0 || receive_expected.size() != 0)
+      error("results did not leave after sys ran again");
+
+    // a third reception with sys stopped throughout
+    start_time = seen_time + STEP * ARM_LEAD;
+    send_arm(start_time);
+    wait_config_sent("third ARM");
+    #($urandom_range(20000) / 1000.0);
+    sys_hold = 1'b1;
+    play_case(slot, start_time, 1'b0, completed);
+    wait_smp(WINDOW_MARGIN);
+    if (receive_expected.size() != 1)
+      error("a result arrived while sys was stopped");
+    sys_hold = 1'b0;
+    wait_results("results after sys ran again");
     check_idle(0, "final status");
   endtask
 
@@ -1168,7 +1262,10 @@ module ptu_tb;
     receive(slot, 1'b1, 1'b0);
     wait_results("basic after the smp reset");
 
-    // smp reset alone, then a transmit that needs the reloaded time
+    // smp reset alone while the MAC pauses inside a packet that smp has read to its last word,
+    // then a transmit that needs the reloaded time
+    pause_in_packet();
+    wait_smp(50);
     #($urandom_range(12000) / 1000.0);
     smp_rst_n = 1'b0;
     antenna_delay = '0;
@@ -1178,12 +1275,14 @@ module ptu_tb;
     #($urandom_range(12000) / 1000.0);
     smp_rst_n = 1'b1;
     settle_time("smp reset alone");
+    u_config.paused = 1'b0;
+    wait_config_sent("rest of the paused CODE packet");
     send_write(7, $urandom_range(16'hFFFF));
     send_transmit(seen_time + STEP * 500 + 40'($urandom_range(767)), 1'b0);
     wait_results("transmit after the smp reset");
     status = status_idle(0);
-    status.lost_cfg_min = 1;
-    status.lost_cfg_max = 1;
+    status.lost_cfg_min = 2;
+    status.lost_cfg_max = 2;
     send_status(status);
     wait_results("status after the smp resets");
     send_config(slot);

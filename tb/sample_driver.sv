@@ -12,7 +12,6 @@ module sample_driver (
   localparam logic [39:0] STEP = 40'd768;
 
   logic [75:0] stim [WORDS_MAX];       // bit 73 delimiter, 72 valid, 71:36 Q, 35:0 I
-  real drive_ns = 2.0;                 // inside the 0.8 to 4.8 ns window after the edge
   bit idle_noise = 1'b0;               // random samples with random valid between receptions
   bit playing = 1'b0;
   bit abort = 1'b0;
@@ -33,6 +32,14 @@ module sample_driver (
     errors++;
     if (errors <= 10)
       $display("ERROR at %0.3f ns: samples: %s", $realtime, text);
+  endfunction
+
+  // Inputs change anywhere in their window of 0.8 to 4.8 ns after the edge, and a quarter of
+  // the time within 0.1 ns of its start.
+  function automatic real drive_delay();
+    if ($urandom_range(3) == 0)
+      return 0.8 + $urandom_range(100) / 1000.0;
+    return 0.8 + $urandom_range(4000) / 1000.0;
   endfunction
 
   function automatic void drive_idle();
@@ -58,7 +65,7 @@ module sample_driver (
   // IDLE STREAM
   always @(posedge smp_clk) begin
     if (!playing && !runt) begin
-      #(drive_ns);
+      #(drive_delay());
       if (!playing)
         drive_idle();
     end
@@ -90,7 +97,7 @@ module sample_driver (
     playing = 1'b1;
     forever begin
       @(posedge smp_clk iff !runt);
-      #(drive_ns);
+      #(drive_delay());
       shown = fr_time;
       if (abort)
         break;
@@ -110,7 +117,7 @@ module sample_driver (
         break;
       if (word[73])
         delim_edge_ns = $realtime;
-      #(drive_ns);
+      #(drive_delay());
       word_index = w + 1;
       if (w == 0) begin
         stamp0 = shown + STEP;
@@ -131,11 +138,11 @@ module sample_driver (
   task automatic stray_delimiter();
     playing = 1'b1;
     @(posedge smp_clk iff !runt);
-    #(drive_ns);
+    #(drive_delay());
     drive_idle();
     fr_delim = 1'b1;
     @(posedge smp_clk iff !runt);
-    #(drive_ns);
+    #(drive_delay());
     drive_idle();
     playing = 1'b0;
   endtask
