@@ -14,7 +14,10 @@ module config_regs (
   // RECEPTION
   output logic         arm_valid,
   output logic [39:0]  arm_time,
+  output logic         arm_new,             // arm_time holds a new ARM from this cycle
   input  logic         arm_taken,
+  input  logic         rx_open,             // word 0 taken, no delimiter yet
+  input  logic         rx_busy,             // word 0 taken, reception not yet ended
   input  logic         rx_end,
   input  logic         clear_busy,          // bank clear running
   input  logic         pass_busy,           // window pass running
@@ -109,8 +112,9 @@ module config_regs (
   logic [223:0] staging;          // CODE words 0 to 6, or the first word of a time
 
   // EXCHANGE STATE
-  logic         rx_open;          // word 0 taken, no delimiter yet
-  logic         pass_pending;     // delimiter seen, bank clear not yet started
+  logic         rx_closing;       // delimiter or abandon seen, reception not yet ended
+  logic         rx_abandoned;
+  logic         pass_pending;     // rx_end seen, bank clear not yet started
   logic         rx_exchange;      // word 0 taken, receive result not yet written
   logic         tx_pending;
   logic         core_running;
@@ -151,7 +155,9 @@ module config_regs (
   end
 
   // ARM and TX wait in the FIFO, behind their header, until they can act.
-  assign arm_ready = time_valid && !arm_valid && !rx_open && !pass_pending;
+  // An ARM after the delimiter waits until the window pass has started the clear.
+  assign rx_closing = rx_busy && !rx_open;
+  assign arm_ready = time_valid && !rx_closing && !pass_pending;
   assign tx_ready = time_valid && !tx_pending;
   assign hold_header = (word_opcode == OP_ARM && !arm_ready) || (word_opcode == OP_TX && !tx_ready);
 
@@ -369,13 +375,17 @@ module config_regs (
     if (!reset_n) begin
       arm_valid <= 1'b0;
       arm_time <= '0;
+      arm_new <= 1'b0;
       tx_valid <= 1'b0;
       tx_time <= '0;
       tx_antenna_delay <= '0;
     end else begin
-      if (state == PAYLOAD && command_pop && last_word && opcode == OP_ARM) begin
-        arm_time <= {word[7:0], staging[223:192]};
+      // A waiting ARM keeps its time until the next one executes, so an ARM
+      // held in EXECUTE takes its time from the staging words.
+      if (execute_arm) begin
+        arm_time <= state == EXECUTE ? {staging[199:192], staging[191:160]} : {word[7:0], staging[223:192]};
       end
+      arm_new <= execute_arm;
       if (execute_arm) begin
         arm_valid <= 1'b1;
       end else if (arm_taken) begin
@@ -403,28 +413,23 @@ module config_regs (
     end
   end
 
+  // The sample path abandons the reception that is open when a new ARM arrives.
+  assign rx_abandoned = arm_new && rx_open;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      rx_open <= 1'b0;
       pass_pending <= 1'b0;
       rx_exchange <= 1'b0;
       tx_pending <= 1'b0;
       fail_rx_valid <= 1'b0;
       fail_tx_valid <= 1'b0;
     end else if (!core_running) begin
-      rx_open <= 1'b0;
       pass_pending <= 1'b0;
       rx_exchange <= 1'b0;
       tx_pending <= 1'b0;
       fail_rx_valid <= fail_rx_valid || rx_exchange;
       fail_tx_valid <= fail_tx_valid || tx_pending;
     end else begin
-      if (arm_taken) begin
-        rx_open <= 1'b1;
-      end else if (rx_end) begin
-        rx_open <= 1'b0;
-      end
-
       if (rx_end) begin
         pass_pending <= 1'b1;
       end else if (clear_busy) begin
@@ -433,7 +438,7 @@ module config_regs (
 
       if (arm_taken) begin
         rx_exchange <= 1'b1;
-      end else if (rx_done) begin
+      end else if (rx_done || rx_abandoned) begin
         rx_exchange <= 1'b0;
       end
 
@@ -453,7 +458,8 @@ module config_regs (
   end
 
   // ERR AND STATUS
-  assign err_add = 5'(bad_header) + (commit_write ? bad_writes + 5'(write_bad) : 5'd0) + 5'(delim_dropped);
+  assign err_add = 5'(bad_header) + (commit_write ? bad_writes + 5'(write_bad) : 5'd0) + 5'(delim_dropped)
+                   + 5'(rx_abandoned);
   assign err_sum = {1'b0, err} + 9'(err_add);
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -9,9 +9,12 @@ module fe_capture (
     input  logic [39:0] word_stamp,
     input  logic        arm_valid,
     input  logic [39:0] arm_time,
+    input  logic        arm_new,          // arm_time holds a new ARM from this cycle
     input  logic        bank_idle,
     input  logic        rx_end,
     output logic        arm_taken,
+    output logic        rx_open,          // after word 0, before the delimiter
+    output logic        rx_busy,          // after word 0, until rx_end or the drain
     output logic        word_valid,       // word t < t_d of an open reception
     output logic        word_first,       // slot of word 0, processed or not
     output logic        word_accumulate,
@@ -28,6 +31,11 @@ module fe_capture (
   // Samples are counted in pairs, because every count is even.
   localparam logic [15:0] PairLimit = 16'd65024;
   localparam logic [15:0] LastFullWord = 16'd65022;
+
+  // The last word of an abandoned reception reaches the banks and both loops
+  // within 12 cycles. The sequencer stays busy for 16 cycles after the abandon,
+  // so no late sum or loop update lands after the next word 0.
+  localparam logic [3:0] DrainCycles = 4'd15;
 
   // INPUT REGISTERS
   logic        input_valid;
@@ -55,6 +63,8 @@ module fe_capture (
   logic        reception_open;    // word 0 to the delimiter
   logic        start_reached;
   logic        start_waiting;
+  logic        abandon;
+  logic [3:0]  drain_count;
   logic        open_now;
   logic        delimiter_now;
   logic        process_word;
@@ -63,7 +73,11 @@ module fe_capture (
 
   assign start_reached = arm_valid & ~reception_busy & (word_stamp >= arm_time);
   assign arm_taken = start_reached & bank_idle & input_valid;
-  assign open_now = reception_open | arm_taken;
+
+  // A new ARM abandons a reception that has not seen its delimiter. It wins
+  // over a delimiter in the same cycle, so the reception gets no rx_end.
+  assign abandon = arm_new & reception_open;
+  assign open_now = (reception_open & ~abandon) | arm_taken;
   assign delimiter_now = open_now & input_delim;
   assign process_word = open_now & input_valid & ~input_delim;
   assign pair_base = arm_taken ? 16'd0 : pair_count;
@@ -73,10 +87,23 @@ module fe_capture (
       reception_busy <= 1'b0;
     end else if (arm_taken) begin
       reception_busy <= 1'b1;
-    end else if (rx_end) begin
+    end else if (rx_end || drain_count == 4'd1) begin
       reception_busy <= 1'b0;
     end
   end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_count <= 4'd0;
+    end else if (abandon) begin
+      drain_count <= DrainCycles;
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  assign rx_open = reception_open;
+  assign rx_busy = reception_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -107,6 +134,7 @@ module fe_capture (
   end
 
   // A start time that passes while the banks are busy makes the start wait.
+  // A replacing ARM starts clean unless its own time has passed already.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       start_waiting <= 1'b0;
@@ -114,6 +142,8 @@ module fe_capture (
       start_waiting <= 1'b0;
     end else if (start_reached & ~bank_idle) begin
       start_waiting <= 1'b1;
+    end else if (arm_new) begin
+      start_waiting <= 1'b0;
     end
   end
 

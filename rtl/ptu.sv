@@ -59,7 +59,11 @@ module ptu (
   // RECEPTION
   logic         arm_valid;
   logic [39:0]  arm_time;
+  logic         arm_new;
   logic         arm_taken;
+  logic         rx_open;
+  logic         rx_busy;
+  logic         clear_request;
   logic         bank_idle;
   logic         clear_busy;
   logic         pass_busy;
@@ -235,7 +239,10 @@ module ptu (
     .word_stamp         (word_stamp),
     .arm_valid          (arm_valid),
     .arm_time           (arm_time),
+    .arm_new            (arm_new),
     .arm_taken          (arm_taken),
+    .rx_open            (rx_open),
+    .rx_busy            (rx_busy),
     .bank_idle          (bank_idle),
     .work_code          (work_code),
     .work_code_phase    (work_code_phase),
@@ -261,6 +268,11 @@ module ptu (
   );
 
   // CHANNEL ESTIMATOR
+  // A waiting ARM may clear used banks only once the sample path has ended its
+  // reception. Until then the last sums are still on their way, or the window
+  // pass has not yet been requested.
+  assign clear_request = arm_valid && !rx_busy;
+
   channel_estimator #(
     .LAGS (16)
   ) u_channel_estimator (
@@ -274,7 +286,7 @@ module ptu (
     .bank_idle        (bank_idle),
     .clear_busy       (clear_busy),
     .pass_busy        (pass_busy),
-    .arm_valid        (arm_valid),
+    .arm_valid        (clear_request),
     .work_code        (work_code),
     .work_code_phase  (work_code_phase),
     .work_tap_shift   (work_tap_shift),
@@ -449,7 +461,10 @@ module ptu (
     .command_partial    (command_partial),
     .arm_valid          (arm_valid),
     .arm_time           (arm_time),
+    .arm_new            (arm_new),
     .arm_taken          (arm_taken),
+    .rx_open            (rx_open),
+    .rx_busy            (rx_busy),
     .rx_end             (rx_end),
     .clear_busy         (clear_busy),
     .pass_busy          (pass_busy),
