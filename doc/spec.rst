@@ -340,8 +340,16 @@ bits 2k+1:2k), ``work_code_phase`` (9), ``work_kp_shift`` (5),
 ``work_fp_fraction`` (8) and ``work_antenna_delay`` (16). The sample path takes
 word 0 only while ``bank_idle`` is high.
 
+``config_regs`` pulses ``arm_new`` (1) when ``arm_time`` takes a new ARM. The
+sample path gives ``rx_open`` (1, word 0 taken and no delimiter yet) and
+``rx_busy`` (1, word 0 taken and the reception not yet ended). An ``arm_new``
+while ``rx_open`` is high abandons the reception. The sample path then stays
+busy for 16 more cycles, so that the last sums and loop updates land, and ends
+the reception without ``rx_end``.
+
 ``bank_writer`` gives ``bank_idle`` (1): no clear, no window pass and no held
-result. It receives ``arm_valid`` to start the clear of used banks. The
+result. It receives ``arm_valid`` gated by ``rx_busy`` (an ARM that waits while
+no reception is busy) to start the clear of used banks. The
 window correlator and ``first_path`` hand their result to ``timestamp`` by
 ``fp_valid`` and ``fp_ready``, with ``fp_pos`` (16), ``fp_tap`` (7),
 ``fp_frac`` (7), ``peak_tap`` (7) and ``peak_mag`` (17).
