@@ -226,7 +226,7 @@ in 25 bits for I and Q, scaled to ``sat16(tap >>> TAP_SHIFT)``, which saturates
 to -32768 to 32767. Tap t is written into the tap buffer at address t, I in bits
 15:0 and Q in 31:16.
 
-L lag accumulators (a parameter, L = 16) each hold I or Q of one tap, so a batch
+L lag accumulators (a parameter, L = 12) each hold I or Q of one tap, so a batch
 forms L/2 taps in 127 steps and 96 taps take 192/L batches. In step k of a
 batch, the accumulators of taps t..t+L/2-1 need bins t0+t+4k to t0+t+4k+L/2-1.
 The window of L/2 bins moves by four bins per step. Four new bins are twelve
@@ -760,7 +760,9 @@ L     Batches  Total   Bound  Spare
 ====  =======  ======  =====  =====
 
 L is chosen at the first synthesis, among these five, as the value whose placed
-cell count comes nearest 38,000. A lag accumulator costs about 350 cells.
+cell count comes nearest 38,000. A lag accumulator costs about 350 cells. Trial
+layouts at L = 8, 12, 16 and 24 all placed above 44,000 cells, and L = 12 had the
+fewest of those that routed, so we set L = 12 (run record on the lag count).
 
 Core outline
 ~~~~~~~~~~~~

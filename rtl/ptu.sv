@@ -274,7 +274,7 @@ module ptu (
   assign clear_request = arm_valid && !rx_busy;
 
   channel_estimator #(
-    .LAGS (16)
+    .LAGS (12)
   ) u_channel_estimator (
     .clock            (smp_gated_clock),
     .reset_n          (smp_core_rst_n),

@@ -10,12 +10,12 @@ module ptu_tb;
   localparam int CASES_MAX = 12;
   localparam int CONFIG_MAX = 64;
   localparam int ARM_LEAD = 300;                   // smp cycles from ARM to start time
-  localparam int WINDOW_MARGIN = 2300;             // smp cycles from a delimiter to the next start
+  localparam int WINDOW_MARGIN = 2800;             // smp cycles from a delimiter to the next start
   localparam int ABANDONED_WORDS = 1500;           // words of a reception that never gets its delimiter
   localparam real TIME_TOLERANCE = 1536.0;         // steps between the smp copy and the bench's clock
 
   // The lag accumulator count has no port, so the bench reports the value of the specification.
-  localparam int LAG_ACCUMULATORS = 16;
+  localparam int LAG_ACCUMULATORS = 12;
 
   logic ref_clk = 1'b0;
   logic sys_clk = 1'b0;
