@@ -1,5 +1,8 @@
 # Gangkhar-PTU build. Each stage reruns only when the content of its inputs changes.
 include tools/tools.mk
+include model/cases.mk
+include tb/bench.mk
+-include tools/equiv.mk tools/fourstate.mk scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -145,5 +148,15 @@ signoff-early: ci-flow
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
+
+# SIGN-OFF GROUPS FOR CI
+# The function checks need only the sources; each run gets its own folder, since a run empties it.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+.PHONY: signoff-function ci
+signoff-function:
+	signoff run signoff/ptu.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# CONTINUOUS INTEGRATION
+ci: check-cases signoff-function ci-flow test-floorplan-check signoff-early
 
 FORCE:
