@@ -260,6 +260,8 @@ module bank_writer (
   end
 
   // WINDOW PASS SEQUENCE
+  // A pass that comes due while first_path holds a result starts only after
+  // the handshake, because the held result still reads the peak registers.
   logic [1:0] drain_count;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -289,12 +291,14 @@ module bank_writer (
   assign pass_busy = pass_wait || window_active;
 
   // The sample path takes word 0 only while this is high. Holding it low while
-  // the banks are used keeps a new reception from starting on stale sums.
+  // the banks are used keeps a new reception from starting on stale sums. A
+  // result held in first_path does not count, because a pass that comes due
+  // behind it waits in pass_wait with its sums still in the banks.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bank_idle <= 1'b0;
     end else begin
-      bank_idle <= !(clear_busy || clear_start || pass_wait || window_active || result_busy || banks_used || input_valid);
+      bank_idle <= !(clear_busy || clear_start || pass_wait || window_active || banks_used || input_valid);
     end
   end
 

@@ -215,6 +215,7 @@ module timestamp (
   logic [23:0] freq;
   logic [17:0] samples;
   logic        waited;
+  logic [15:0] antenna_delay;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -225,6 +226,7 @@ module timestamp (
       freq <= '0;
       samples <= '0;
       waited <= 1'b0;
+      antenna_delay <= '0;
     end else if (rx_end) begin
       delim_stamp <= rx_stamp_delim;
       start_stamp <= rx_stamp_start[31:0];
@@ -233,6 +235,7 @@ module timestamp (
       freq <= rx_freq;
       samples <= rx_samples;
       waited <= rx_waited;
+      antenna_delay <= work_antenna_delay;
     end
   end
 
@@ -265,8 +268,10 @@ module timestamp (
   end
 
   // RECEIVE RMARKER
-  // These registers follow their inputs until the writer takes the result,
-  // and then hold it, so a new reception may end while the result is written.
+  // These registers follow their inputs until the result has settled, and
+  // then hold it until the writer has sent it. The next reception can end
+  // while a result waits for room in the FIFO, and its report must not reach
+  // the held result.
   logic        rx_hold;
   logic [1:0]  fp_settle;
   logic [15:0] hold_fp_pos;
@@ -290,12 +295,17 @@ module timestamp (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fp_settle <= '0;
-    end else if (!fp_valid || rx_hold || rx_end || divide_steps != '0) begin
+    end else if (!fp_valid || rx_hold) begin
       fp_settle <= '0;
     end else if (fp_settle != 2'd3) begin
-      fp_settle <= fp_settle + 1'b1;
+      fp_settle <= (rx_end || divide_steps != '0) ? 2'd0 : fp_settle + 1'b1;
     end
   end
+
+  // The next reception starts at the earliest 254 cycles after the window
+  // pass, when the result has long settled, so its rx_end never meets a
+  // result that is still settling.
+  assert property (@(posedge clock) disable iff (!reset_n) rx_end |-> !fp_valid || fp_settle == 2'd3);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -311,14 +321,14 @@ module timestamp (
       hold_freq <= '0;
       hold_symbols <= '0;
       hold_flags <= '0;
-    end else if (!rx_hold) begin
+    end else if (!rx_hold && fp_settle != 2'd3) begin
       hold_fp_pos <= fp_pos;
       hold_fp_tap <= fp_tap;
       hold_fp_frac <= fp_frac;
       hold_peak_tap <= peak_tap;
       hold_peak_mag <= peak_mag;
       hold_offset <= offset_raw[17] ? offset_raw[16:0] + FRAME_CHIPS : offset_raw[16:0];
-      hold_rmarker <= delim_stamp - 40'(hold_offset) - 40'(work_antenna_delay);
+      hold_rmarker <= delim_stamp - 40'(hold_offset) - 40'(antenna_delay);
       hold_start <= start_stamp;
       hold_slips <= slips;
       hold_freq <= freq;
