@@ -128,12 +128,15 @@ module timestamp (
   assign word_stamp = time_now;
 
   // TRANSMIT COMPARE
-  // tx_distance holds T_r - T(k) for the stamp in time_now and steps down by
-  // 768 each cycle. After a load it is formed again from the new time, and a
-  // strobe that fell in the load cycle is reported late.
-  typedef enum logic [1:0] {
+  // tx_distance holds T_r - T(k) for the stamp that fr_time shows after the
+  // next edge, so the strobe and its chip come straight from a register.
+  // TX_START forms it two stamps ahead of time_now, and the first word is
+  // checked one cycle later. After a load it is formed again from the new
+  // time, and a strobe that fell before that is reported late.
+  typedef enum logic [2:0] {
     TX_IDLE,
     TX_START,
+    TX_FIRST,
     TX_WAIT,
     TX_FORMED
   } tx_state_t;
@@ -143,23 +146,21 @@ module timestamp (
   logic [15:0] tx_delay;
   logic [39:0] tx_report;
   logic [40:0] tx_distance;
-  logic [40:0] tx_distance_next;
   logic        tx_late;
+  logic        tx_zero;
   logic        tx_hit;
   logic        tx_miss;
   logic        tx_in_cycle;
   logic        tx_formed;
   logic [7:0]  tx_sequence;
 
-  assign tx_distance_next = tx_state == TX_START
-                            ? {1'b0, tx_chip, 7'd0} - {1'b0, time_now} - {1'b0, STEP}
-                            : tx_distance - {1'b0, STEP};
-  assign tx_in_cycle = !tx_distance_next[40] && tx_distance_next[39:10] == '0 && tx_distance_next[9:8] != 2'b11;
+  assign tx_in_cycle = !tx_distance[40] && tx_distance[39:10] == '0 && tx_distance[9:8] != 2'b11;
+  assign tx_zero = tx_distance == '0;
   assign tx_hit = !load_pending && tx_in_cycle
-                  && ((tx_state == TX_START && tx_distance_next != '0) || tx_state == TX_WAIT);
+                  && ((tx_state == TX_FIRST && !tx_zero) || tx_state == TX_WAIT);
   assign tx_miss = !load_pending
-                   && ((tx_state == TX_START && (tx_distance_next[40] || tx_distance_next == '0))
-                       || (tx_state == TX_WAIT && tx_distance_next[40]));
+                   && ((tx_state == TX_FIRST && (tx_distance[40] || tx_zero))
+                       || (tx_state == TX_WAIT && tx_distance[40]));
   assign tx_formed = tx_hit || tx_miss;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -175,7 +176,7 @@ module timestamp (
     end else begin
       fr_rmarker <= tx_hit;
       if (tx_hit) begin
-        fr_chip <= tx_distance_next[9:7];
+        fr_chip <= tx_distance[9:7];
       end
 
       case (tx_state)
@@ -186,9 +187,15 @@ module timestamp (
             tx_state <= TX_START;
           end
         end
-        TX_START, TX_WAIT: begin
+        TX_START: begin
           tx_report <= {tx_chip, 7'd0} + 40'(tx_delay);
-          tx_distance <= tx_distance_next;
+          tx_distance <= {1'b0, tx_chip, 7'd0} - {1'b0, time_now} - {STEP, 1'b0};
+          if (!load_pending) begin
+            tx_state <= TX_FIRST;
+          end
+        end
+        TX_FIRST, TX_WAIT: begin
+          tx_distance <= tx_distance - {1'b0, STEP};
           if (load_pending) begin
             tx_state <= TX_START;
           end else if (tx_formed) begin
