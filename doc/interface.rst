@@ -161,7 +161,8 @@ Where requests meet
   ``first_path`` has handed over its result.
 - While the result FIFO cannot take a whole receive result, ``first_path`` holds
   its result and the next window pass waits. The sample path never waits.
-- A TX whose strobe cycle has passed when it is executed is reported late. A
+- A TX whose strobe cycle has passed, or falls in the first word after it is
+  executed, is reported late. A
   second TX while one is pending waits for the first strobe.
 - While the configuration FIFO is full, ``cfg_ready`` is low.
 

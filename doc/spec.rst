@@ -347,8 +347,10 @@ while ``rx_open`` is high abandons the reception. The sample path then stays
 busy for 16 more cycles, so that the last sums and loop updates land, and ends
 the reception without ``rx_end``.
 
-``bank_writer`` gives ``bank_idle`` (1): no clear, no window pass and no held
-result. It receives ``arm_valid`` gated by ``rx_busy`` (an ARM that waits while
+``bank_writer`` gives ``bank_idle`` (1): no clear, no window pass pending or
+running, and no used banks. A result held by ``first_path`` does not lower it, so
+the next reception can start and accumulate. Its window pass then waits until
+the held result has been handed over. It receives ``arm_valid`` gated by ``rx_busy`` (an ARM that waits while
 no reception is busy) to start the clear of used banks. The
 window correlator and ``first_path`` hand their result to ``timestamp`` by
 ``fp_valid`` and ``fp_ready``, with ``fp_pos`` (16), ``fp_tap`` (7),
