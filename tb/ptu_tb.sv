@@ -205,6 +205,7 @@ module ptu_tb;
     realtime     delim_ns;
     bit          measure;                // counts towards result_cycles
     bit          waited;                 // flag bit 3, the start waited for a bank clear
+    int          delay_change;           // ANTENNA_DELAY less the value of the case's own configuration
   } receive_t;
 
   typedef struct {
@@ -262,16 +263,16 @@ module ptu_tb;
     next_sequence = int'(sequence_number) + 1;
   endfunction
 
-  function automatic logic [7:0][31:0] expected_receive(int slot, int latency, logic [39:0] stamp0, bit waited);
+  function automatic logic [7:0][31:0] expected_receive(int slot, int latency, receive_t entry);
     logic [7:0][31:0] words;
     logic [39:0] rmarker;
     for (int w = 0; w < 8; w++)
       words[w] = case_expect[slot][8 * latency + w];
-    words[0][11] = waited;
-    rmarker = {words[2][7:0], words[1]} + stamp0;
+    words[0][11] = entry.waited;
+    rmarker = {words[2][7:0], words[1]} + entry.stamp0 - 40'(signed'(entry.delay_change));
     words[1] = rmarker[31:0];
     words[2] = {words[2][31:8], rmarker[39:32]};
-    words[7] = words[7] + stamp0[31:0];
+    words[7] = words[7] + entry.stamp0[31:0];
     return words;
   endfunction
 
@@ -297,13 +298,13 @@ module ptu_tb;
     end
     matched = 0;
     for (int latency = 0; latency < 5; latency++) begin
-      expected = expected_receive(entry.slot, latency, entry.stamp0, entry.waited);
+      expected = expected_receive(entry.slot, latency, entry);
       if ((packet.words[0] & 32'hFFFF_FF00) == (expected[0] & 32'hFFFF_FF00)
           && packet.words[7:1] == expected[7:1])
         matched |= 1 << latency;
     end
     if (matched == 0) begin
-      expected = expected_receive(entry.slot, 1, entry.stamp0, entry.waited);
+      expected = expected_receive(entry.slot, 1, entry);
       error($sformatf("case %s: receive result matched the model at no loop latency (stamp of word 0 %0d)",
                       case_names[entry.slot], entry.stamp0));
       for (int w = 0; w < 8; w++)
@@ -637,7 +638,7 @@ module ptu_tb;
 
   // RECEPTIONS
   task automatic play_case(input int slot, input logic [39:0] start_time, input bit measure,
-                           output bit completed, input bit waited = 1'b0);
+                           output bit completed, input bit waited = 1'b0, input int delay_change = 0);
     receive_t entry;
     u_samples.load(case_file(slot, "stim.hex"), case_words[slot]);
     u_samples.play(start_time, case_words[slot], 1'b0, completed);
@@ -648,6 +649,7 @@ module ptu_tb;
       entry.delim_ns = u_samples.delim_edge_ns;
       entry.measure = measure;
       entry.waited = waited;
+      entry.delay_change = delay_change;
       receive_expected.push_back(entry);
     end
   endtask
@@ -1171,10 +1173,14 @@ module ptu_tb;
 
   task automatic test_sysstop();
     int slot;
+    int exchange_slot;
+    int delay_change;
+    logic [15:0] case_delay;
     logic [39:0] start_time;
     bit completed;
     status_t status;
     load("basic");
+    load("channel_b");
     slot = slot_of["basic"];
     power_on();
     send_config(slot);
@@ -1223,6 +1229,36 @@ module ptu_tb;
       error("a result arrived while sys was stopped");
     sys_hold = 1'b0;
     wait_results("results after sys ran again");
+    check_idle(0, "status after the stops");
+
+    // A status waits at the port, the first two receive results fill the result FIFO, and the third
+    // waits in first_path. The fourth reception must still start at its own time, after the third
+    // one's bank clear. The third takes another antenna delay, which the fourth's configuration undoes,
+    // so the held result shows whether it kept its own working set.
+    u_results.ready_percent = 0;
+    send_status(status_idle(0));
+    wait_config_sent("status ahead of four receptions");
+    order_expected = '{8'h83, 8'h81, 8'h81, 8'h81, 8'h81};
+    start_time = seen_time + STEP * ARM_LEAD;
+    for (int n = 0; n < 4; n++) begin
+      exchange_slot = n % 2 == 0 ? slot : slot_of["channel_b"];
+      send_config(exchange_slot);
+      delay_change = 0;
+      if (n == 2) begin
+        case_delay = antenna_delay;
+        send_write(7, $urandom_range(16'hFFFF));
+        delay_change = int'(antenna_delay) - int'(case_delay);
+      end
+      send_arm(start_time);
+      play_case(exchange_slot, start_time, 1'b0, completed, 1'b0, delay_change);
+      start_time += STEP * (case_delim[exchange_slot] + WINDOW_MARGIN);
+    end
+    wait_smp(WINDOW_MARGIN);
+    if (receive_expected.size() != 4)
+      error($sformatf("%0d of four receptions wait for their result while res_ready is low",
+                      receive_expected.size()));
+    u_results.ready_percent = 80;
+    wait_results("four receive results behind a stalled port");
     check_idle(0, "final status");
   endtask
 
@@ -1388,6 +1424,7 @@ module ptu_tb;
       "stops":      watchdog_us = 900.0;
       "long":       watchdog_us = 700.0;
       "resets":     watchdog_us = 600.0;
+      "sysstop":    watchdog_us = 800.0;
       default:      watchdog_us = 400.0;
     endcase
     case (test_name)
