@@ -59,7 +59,10 @@ module control_path_tb;
 
   logic         arm_valid;
   logic [39:0]  arm_time;
+  logic         arm_new;
   logic         arm_taken = 1'b0;
+  logic         rx_open = 1'b0;
+  logic         rx_busy = 1'b0;
   logic         rx_end = 1'b0;
   logic         clear_busy = 1'b0;
   logic         pass_busy = 1'b0;
@@ -158,7 +161,10 @@ module control_path_tb;
     .command_partial    (command_read_partial),
     .arm_valid          (arm_valid),
     .arm_time           (arm_time),
+    .arm_new            (arm_new),
     .arm_taken          (arm_taken),
+    .rx_open            (rx_open),
+    .rx_busy            (rx_busy),
     .rx_end             (rx_end),
     .clear_busy         (clear_busy),
     .pass_busy          (pass_busy),
@@ -391,12 +397,61 @@ module control_path_tb;
   endtask
 
   // SAMPLE PATH STAND-IN
-  // Takes word 0 at the first stamp at or after the start time.
+  // Takes word 0 at the first stamp at or after the start time. A reception stays open until the
+  // bench gives its delimiter, and busy until rx_end or 16 cycles after a new ARM abandons it.
   logic stand_in_takes = 1'b1;
+  logic delimiter = 1'b0;
+  int   abandons = 0;
+  int   drain = 0;
 
-  always @(posedge smp_clock) begin
-    arm_taken <= stand_in_takes && arm_valid && !arm_taken && time_valid && word_stamp + 40'd768 >= arm_time;
+  always @(posedge smp_clock or negedge smp_core_rst_n) begin
+    if (!smp_core_rst_n) begin
+      arm_taken <= 1'b0;
+      rx_open <= 1'b0;
+      rx_busy <= 1'b0;
+      drain <= 0;
+    end else begin
+      arm_taken <= stand_in_takes && arm_valid && !arm_taken && !rx_busy && !clear_busy && time_valid
+                   && word_stamp + 40'd768 >= arm_time;
+      if (arm_taken) begin
+        rx_open <= 1'b1;
+        rx_busy <= 1'b1;
+      end else if (arm_new && rx_open) begin
+        rx_open <= 1'b0;
+        drain <= 16;
+        abandons++;
+      end else if (delimiter) begin
+        rx_open <= 1'b0;
+      end
+      if (rx_end || drain == 1) begin
+        rx_busy <= 1'b0;
+      end
+      if (drain > 0) begin
+        drain <= drain - 1;
+      end
+    end
   end
+
+  task automatic hand_over_first_path();
+    bit ready_now;
+    @(posedge smp_clock);
+    #1ns;
+    fp_valid = 1'b1;
+    do begin
+      @(negedge smp_clock);
+      ready_now = fp_ready;
+      @(posedge smp_clock);
+      #1ns;
+    end while (!ready_now);
+    fp_valid = 1'b0;
+  endtask
+
+  task automatic give_delimiter();
+    @(posedge smp_clock);
+    delimiter <= 1'b1;
+    @(posedge smp_clock);
+    delimiter <= 1'b0;
+  endtask
 
   // TRANSMIT STROBE MONITOR
   logic [39:0] strobe_time;
@@ -428,8 +483,9 @@ module control_path_tb;
   logic [39:0] target;
   logic [39:0] rounded;
   logic [39:0] expected;
+  logic [39:0] first_start;
   int          offset;
-  bit          ready_now;
+  int          errors_before;
 
   initial begin
     #(100ns);
@@ -462,7 +518,7 @@ module control_path_tb;
 
     // Receive result from the reception report and first path.
     $display("step: Receive result from the reception report and first path.");
-    @(posedge smp_clock);
+    give_delimiter();
     rx_stamp_start <= start;
     rx_stamp_delim <= start + 40'd5000000;
     rx_q_delim <= 9'd37;
@@ -483,16 +539,7 @@ module control_path_tb;
     fp_frac <= 7'd99;
     peak_tap <= 7'd48;
     peak_mag <= 17'h1abcd;
-    @(posedge smp_clock);
-    #1ns;
-    fp_valid = 1'b1;
-    do begin
-      @(negedge smp_clock);
-      ready_now = fp_ready;
-      @(posedge smp_clock);
-      #1ns;
-    end while (!ready_now);
-    fp_valid = 1'b0;
+    hand_over_first_path();
     fp_pos <= '0;
     next_result(packet);
     offset = (128 * 37 - 60000) % 65024;
@@ -615,12 +662,70 @@ module control_path_tb;
     #1ns;
     check(work_kp_shift == 5'd8, $sformatf("KP_SHIFT %0d after a cut WRITE", work_kp_shift));
 
-    // A reset of smp in mid-packet counts the configuration packet in LOST_CFG.
-    $display("step: A reset of smp in mid-packet counts the configuration packet in LOST_CFG.");
+    // An ARM while a reception is open abandons it, counted once in ERR and with no result.
+    $display("step: An ARM while a reception is open abandons it, counted once in ERR and with no result.");
+    request_status(packet);
+    check(packet[2][0] == 1'b1, $sformatf("status word 2 %h with a reception open", packet[2]));
+    errors_before = int'(packet[1][23:16]);
     stand_in_takes = 1'b0;
+    first_start = word_stamp + 40'd40000;
+    send('{header(8'h02, 8'd2, 16'd0), first_start[31:0], {24'd0, first_start[39:32]}});
+    repeat (30) @(posedge smp_clock);
+    check(!rx_open && abandons == 1, "the open reception was not abandoned");
+    check(arm_valid && arm_time == first_start, "the abandoning ARM does not wait for its start");
+    request_status(packet);
+    check(packet[0][31:24] == 8'h83, $sformatf("result %h after an abandon, where a status was asked for", packet[0]));
+    check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after an abandon, expected %0d",
+                                                                 packet[1][23:16], errors_before + 1));
+    check(packet[2][0] == 1'b0, $sformatf("status word 2 %h after an abandon", packet[2]));
+
+    // A second ARM while the first waits replaces it, with nothing counted.
+    $display("step: A second ARM while the first waits replaces it, with nothing counted.");
+    start = first_start + 40'd60000;
+    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+    repeat (10) @(posedge smp_clock);
+    check(arm_valid && arm_time == start, $sformatf("waiting ARM for %0d, expected %0d", arm_time, start));
+    stand_in_takes = 1'b1;
+    wait (arm_taken);
+    check(word_stamp >= start && word_stamp < start + 40'd2304,
+          $sformatf("word 0 at %0d for a replacing ARM at %0d", word_stamp, start));
+    request_status(packet);
+    check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after a replaced ARM", packet[1][23:16]));
+    check(abandons == 1, "a replaced ARM abandoned a reception");
+
+    // An ARM after the delimiter waits in the FIFO until the window pass has started the clear.
+    $display("step: An ARM after the delimiter waits in the FIFO until the window pass has started the clear.");
+    give_delimiter();
+    start = word_stamp + 40'd20000;
+    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+    repeat (20) @(posedge smp_clock);
+    check(!arm_valid, "an ARM after the delimiter acted before rx_end");
+    rx_end <= 1'b1;
+    @(posedge smp_clock);
+    rx_end <= 1'b0;
+    pass_busy <= 1'b1;
+    repeat (20) @(posedge smp_clock);
+    check(!arm_valid, "an ARM after the delimiter acted during the window pass");
+    pass_busy <= 1'b0;
+    clear_busy <= 1'b1;
+    repeat (4) @(posedge smp_clock);
+    check(arm_valid && arm_time == start, "the held ARM did not act when the clear started");
+    check(abandons == 1, "a held ARM abandoned a reception");
+    hand_over_first_path();
+    next_result(packet);
+    check(packet[0][31:24] == 8'h81, $sformatf("result %h at the end of the window pass", packet[0]));
+    repeat (10) @(posedge smp_clock);
+    clear_busy <= 1'b0;
+    wait (arm_taken);
+    repeat (2) @(posedge smp_clock);
+
+    // A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.
+    $display("step: A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.");
+    give_delimiter();
     send('{header(8'h02, 8'd2, 16'd0), 32'd0, 32'd0});
     send('{header(8'h01, 8'd3, 16'h0002), 32'd1, 32'd2, 32'd3});
     repeat (10) @(posedge sys_clock);
+    check(!arm_valid, "an ARM after the delimiter acted before rx_end");
     smp_cfg_rst_n = 1'b0;
     smp_core_rst_n = 1'b0;
     #(200ns);
@@ -631,7 +736,7 @@ module control_path_tb;
     wait (time_valid);
     results.delete();
     request_status(packet);
-    check(packet[1][7:0] >= 8'd1, $sformatf("LOST_CFG %0d", packet[1][7:0]));
+    check(packet[1][7:0] == 8'd2, $sformatf("LOST_CFG %0d, expected 2", packet[1][7:0]));
 
     if (errors == 0) begin
       $display("PASS");

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the packet FIFO testbench over random clock ratios and resets.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/async_fifo}

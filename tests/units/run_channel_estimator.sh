@@ -1,14 +1,19 @@
 #!/usr/bin/env bash
-# Builds the channel estimator testbench for each allowed lag count and runs its cases.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/channel_estimator}
 mkdir -p "$out"
 
+# The SRAM model prints every access unless VERBOSE is 0, which a copy outside the repository sets.
+sram=sky130_sram_1kbyte_1rw1r_32x256_8
+sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' \
+  "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$sram.v" > "$out/$sram.v"
+
+# The lag count of the design runs every case, the other allowed counts the four edge cases.
 status=0
-for lags in 16 8 12 24 32; do
+for lags in 12 8 16 24 32; do
   extra=""
-  if [ "$lags" = 16 ]; then
+  if [ "$lags" = 12 ]; then
     extra="--all"
   fi
   # shellcheck disable=SC2086
@@ -18,13 +23,10 @@ for lags in 16 8 12 24 32; do
     --top-module channel_estimator_tb -GLAGS="$lags" --Mdir "$out/obj_$lags" \
     "$root/tests/units/channel_estimator_tb.sv" \
     "$root"/rtl/{channel_estimator,bank_writer,window_correlator,first_path,tap_magnitude,sram_256x32}.sv \
-    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-    > "$out/build_$lags.log" 2>&1
+    "$out/$sram.v" > "$out/build_$lags.log" 2>&1
 
-  # The SRAM model reports every access, which the log leaves out.
   while read -r name; do
-    "$out/obj_$lags/Vchannel_estimator_tb" "+case=$out/cases_$lags/$name" 2>&1 \
-      | grep -v ' Reading \| Writing ' > "$out/run.log" || true
+    "$out/obj_$lags/Vchannel_estimator_tb" "+case=$out/cases_$lags/$name" > "$out/run.log" 2>&1 || true
     if grep -q '^PASS$' "$out/run.log" && ! grep -q '^ERROR\|^FAIL' "$out/run.log"; then
       echo "pass: lags $lags, $name: $(grep -m 1 'cycles from' "$out/run.log")"
     else

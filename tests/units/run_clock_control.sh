@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the clock control unit testbench with the kit's cell models.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/clock_control}

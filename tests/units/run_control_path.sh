@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the control path testbench: packet units, FIFOs, registers and timestamp.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/control_path}
