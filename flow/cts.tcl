@@ -7,38 +7,244 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# CLOCK TREES
-# clkbuf_16 at the roots and clkbuf_8 or clkbuf_16 in the trees; skew is bounded below the smallest target (0.6 ns).
-# The multiplexers sit beside the clock pins, so the wires from the pins need no buffers.
-foreach port {smp_clk sys_clk ref_clk} { set_dont_touch [get_nets -of_objects [get_ports $port]] }
-# PORT REGISTERS
-# The registers behind the fr_ outputs and the fe_ and fr_ inputs are clocked 0.45 ns before the rest of smp,
-# within the 0.5 ns that sign-off allows port registers from the mean: the outputs then meet 5.4 ns, and the
-# inputs need less hold delay.
-proc port_registers {ports direction} {
-    set registers {}
-    foreach port [get_ports $ports] {
-        if {$direction eq "output"} {
-            set pins [get_fanin -to $port -startpoints_only -only_cells]
-        } else {
-            set pins [get_fanout -from $port -endpoints_only -only_cells]
+# SMP TRUNK
+# The tree builder's own smp tree took 4.2 to 4.5 ns at ss: nine or ten levels of buffers that wander across the
+# spine, each 0.35 to 0.45 ns. The upper levels are built here instead, from clkinv_16, which takes about 60% of a
+# clkbuf_16's delay at ss. One root inverter beside the stop gate drives a feed inverter for each of six hubs, and each
+# feed drives a direct wire to its hub. A feed whose wire would be longer than 2.2 mm stands part of the way out
+# instead, which holds the hub's input slew near 0.5 ns at ss. Each hub drives groups of about 280 registers, with an
+# inverter at the centre of each, so that every path holds four inverters. The builder then makes the leaves under
+# each group.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set hub_count 6
+set group_size 280
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set feed_reach 2200.0
+
+proc driver_of_port {port master_pattern} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match $master_pattern [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+    }
+    error "cts: no $master_pattern behind $port"
+}
+set smp_mux [driver_of_port smp_clk sky130_fd_sc_hd__mux2_*]
+set stop_gate NULL
+foreach iterm [[[$smp_mux findITerm X] getNet] getITerms] {
+    if {[string match sky130_fd_sc_hd__*dlclkp_* [[[$iterm getInst] getMaster] getName]]} { set stop_gate [$iterm getInst] }
+}
+if {$stop_gate eq "NULL"} { error "cts: the smp multiplexer drives no clock gate" }
+set gated_net [[$stop_gate findITerm GCLK] getNet]
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Clusters of {x y item} points by k-means, seeded in x order; each is {x y members}.
+proc clusters {points count} {
+    set sorted [lsort -real -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]] 0 1]
+    }
+    for {set round 0} {$round < 25} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance 1e30
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {hypot($x - $cx, $y - $cy)}]
+                if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
         }
-        foreach cell $pins {
-            set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-            if {[llength $clock_pin]} { lappend registers {*}$clock_pin }
+        set centres {}
+        foreach group $members {
+            set sx 0.0
+            set sy 0.0
+            foreach point $group { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+            set n [expr {max(1, [llength $group])}]
+            lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
         }
     }
-    return [lsort -unique $registers]
+    set result {}
+    foreach centre $centres group $members { if {[llength $group]} { lappend result [list {*}$centre $group] } }
+    return $result
 }
-set early_pins [concat [port_registers {fr_time* fr_rmarker fr_chip*} output] [port_registers {fe_* fr_delim} input]]
-puts "cts: [llength $early_pins] port registers clocked early"
-set_clock_latency -0.45 $early_pins
 
+proc clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x * $dbu) / 460 * 460}] [expr {int($y * $dbu) / 2720 * 2720}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    $output connect $output_net
+    return $output_net
+}
+
+set sinks {}
+set macro_pins {}
+foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm } else { lappend sinks [list {*}[location $iterm] $iterm] }
+}
+lassign [location [$stop_gate findITerm GCLK]] gate_x gate_y
+set group_nets {}
+set hub_index 0
+set root_net [clock_buffer smp_root $trunk_cell [expr {$gate_x + 4}] $gate_y $gated_net]
+foreach hub [lsort -real -index 0 [clusters $sinks $hub_count]] {
+    lassign $hub hub_x hub_y members
+    set distance [expr {abs($hub_x - $gate_x) + abs($hub_y - $gate_y)}]
+    set out [expr {max(0.0, $distance - $feed_reach) / $distance}]
+    set feed_x [expr {$gate_x + 8 + 2 * $hub_index + $out * ($hub_x - $gate_x)}]
+    set feed_y [expr {$gate_y + $out * ($hub_y - $gate_y)}]
+    set feed [clock_buffer smp_feed_$hub_index $trunk_cell $feed_x $feed_y $root_net]
+    set hub_net [clock_buffer smp_hub_$hub_index $trunk_cell $hub_x $hub_y $feed]
+    lappend hub_points [list $hub_x $hub_y $hub_net]
+    set group_index 0
+    foreach group [clusters $members [expr {int(ceil([llength $members] / double($group_size)))}]] {
+        lassign $group x y group_members
+        set net [clock_buffer smp_group_${hub_index}_$group_index $trunk_cell $x $y $hub_net]
+        foreach point $group_members {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend group_nets [$net getName]
+        incr group_index
+    }
+    incr hub_index
+}
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the nearest hub, so that the long wires into the
+# edge channels do not slow a whole group.
+foreach iterm $macro_pins {
+    lassign [location $iterm] x y
+    set nearest [lindex [lsort -real -index 0 [lmap hub $hub_points { list [expr {abs([lindex $hub 0] - $x) + abs([lindex $hub 1] - $y)}] [lindex $hub 2] }]] 0 1]
+    set name smp_macro_[string map {. _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set net [clock_buffer $name sky130_fd_sc_hd__clkinv_8 $x $y $nearest]
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "cts: smp trunk of $hub_index hubs and [llength $group_nets] groups for [llength $sinks] registers and [llength $macro_pins] SRAM clock pins"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.4 -no_gate_clones -latency_as_skew
+detailed_placement
+
+# AHEAD OF THE GATE
+# The stop gate's enable synchronizer and stopped-state flop lie ahead of the gate, beside it. They share no path with
+# the registers behind the gate, but they are moved to a net of their own, which the balance below delays to the
+# tree's arrival, so that the whole smp domain keeps to one skew limit.
+set ungated_net [[$smp_mux findITerm X] getNet]
+set ahead_pins {}
+foreach iterm [$ungated_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq [$stop_gate findITerm CLK]} continue
+    lappend ahead_pins $iterm
+}
+lassign [location [lindex $ahead_pins 0]] x y
+set ahead_net [clock_buffer smp_ahead sky130_fd_sc_hd__clkbuf_2 $x $y $ungated_net]
+foreach iterm $ahead_pins {
+    $iterm disconnect
+    $iterm connect $ahead_net
+}
+
+# LEAVES AND THE SYS AND REF TREES
+# The multiplexers sit beside the clock pins, so the wires from the pins need no buffers.
+foreach port {smp_clk sys_clk ref_clk} { set_dont_touch [get_nets -of_objects [get_ports $port]] }
+set tree_nets $group_nets
+foreach port {sys_clk ref_clk} { lappend tree_nets [[[[driver_of_port $port sky130_fd_sc_hd__mux2_*] findITerm X] getNet] getName] }
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+    -max_skew 0.4 -no_gate_clones
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# SMP BALANCE
+# The groups differ by their distance from the root, so each early group gets clock delay cells ahead of its
+# driver, in three passes, up to the latest group's mean arrival at ss.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        if {[regexp {__clk(buf|inv|dlybuf4s\d+)_\d+$} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[registers_below [$output getNet]]
+        } else {
+            lappend found [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $found
+}
+proc mean_arrival {net} {
+    set times {}
+    foreach pin [registers_below $net] {
+        with_output_to_variable text [list report_arrival -scene ss -digits 4 $pin]
+        if {[regexp {\(smp \^\) r (\S+):(\S+)} $text -> early late]} { lappend times [expr {($early + $late) / 2}] }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+# Delay of each cell at ss with a 0.22 ns input slew, as intrinsic ns plus ns per pF of load, from the Liberty tables.
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.222 6.1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.364 10.6
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.500 11.2
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.833 10.6
+}
+proc input_capacitance {inst} {
+    set master [[$inst getMaster] getName]
+    return [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+}
+set balance_nets [concat $group_nets [lmap iterm $macro_pins { [$iterm getNet] getName }] [list [$ahead_net getName]]]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set means {}
+    foreach name $balance_nets { dict set means $name [mean_arrival [$block findNet $name]] }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {name mean} $means {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        set deficit [expr {$latest - $mean}]
+        set stem [regsub {_net$} $name {}]
+        set link 0
+        while 1 {
+            set load [input_capacitance $driver]
+            set chosen ""
+            foreach {master intrinsic slope} $delay_cells {
+                if {$intrinsic + $slope * $load <= $deficit + 0.03} { set chosen $master; set delay [expr {$intrinsic + $slope * $load}] }
+            }
+            if {$chosen eq ""} break
+            set input [$driver findITerm A]
+            set upstream [$input getNet]
+            set box [$driver getBBox]
+            $input disconnect
+            set delayed [clock_buffer ${stem}_delay_${pass}_$link $chosen [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $upstream]
+            $input connect $delayed
+            set driver [$block findInst ${stem}_delay_${pass}_$link]
+            set deficit [expr {$deficit - $delay}]
+            incr link
+            incr added
+        }
+    }
+    puts "cts: balance pass $pass, latest group at [format %.2f $latest] ns, $added delay cells added"
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
