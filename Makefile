@@ -9,10 +9,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
-STAMP_DIR := $(BUILD)/stamps
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
+STAMP_DIR ?= $(BUILD)/stamps
 LOG_DIR := $(FLOW_DIR)/logs
+# The layout scripts write where FLOW_DIR points, so a trial layout can be built beside the one under sign-off.
+export FLOW_BUILD = $(abspath $(FLOW_DIR))
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
