@@ -1,10 +1,15 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
+# A trial layout built elsewhere (make FLOW_DIR=...) is judged with -D layout=... and -D netlist=...
+[vars]
+layout = "build/flow"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/ptu.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$netlist/ptu.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,8 +37,8 @@ reason = "scan flip-flops and their chains are stitched after global placement"
 # The transceiver top joins the met5 straps at their west and east ends (make power-sources lists them for the
 # floorplan of the day; they are fixed with the outline at RTL freeze).
 [power]
-sources.VDD = [["met5", 1.00, 1370.88], ["met5", 2739.22, 1370.88], ["met5", 1.00, 1343.68], ["met5", 2739.22, 1343.68], ["met5", 1.00, 1316.48], ["met5", 2739.22, 1316.48], ["met5", 1.00, 1289.28], ["met5", 2739.22, 1289.28], ["met5", 1.00, 1262.08], ["met5", 2739.22, 1262.08], ["met5", 1.00, 1234.88], ["met5", 2739.22, 1234.88], ["met5", 1.00, 1207.68], ["met5", 2739.22, 1207.68], ["met5", 1.00, 1180.48], ["met5", 2739.22, 1180.48], ["met5", 1.00, 1153.28], ["met5", 2739.22, 1153.28], ["met5", 1.00, 1126.08], ["met5", 2739.22, 1126.08], ["met5", 1.00, 1098.88], ["met5", 2739.22, 1098.88], ["met5", 1.00, 1071.68], ["met5", 2739.22, 1071.68], ["met5", 1.00, 1044.48], ["met5", 2739.22, 1044.48], ["met5", 1.00, 1017.28], ["met5", 2739.22, 1017.28], ["met5", 1.00, 990.08], ["met5", 2739.22, 990.08], ["met5", 1.00, 962.88], ["met5", 2739.22, 962.88], ["met5", 1.00, 935.68], ["met5", 2739.22, 935.68], ["met5", 1.00, 908.48], ["met5", 2739.22, 908.48], ["met5", 1.00, 881.28], ["met5", 2739.22, 881.28], ["met5", 1.00, 854.08], ["met5", 2739.22, 854.08], ["met5", 1.00, 826.88], ["met5", 2739.22, 826.88], ["met5", 1.00, 799.68], ["met5", 2739.22, 799.68], ["met5", 1.00, 772.48], ["met5", 2739.22, 772.48], ["met5", 1.00, 745.28], ["met5", 2739.22, 745.28], ["met5", 1.00, 718.08], ["met5", 2739.22, 718.08], ["met5", 1.00, 690.88], ["met5", 2739.22, 690.88], ["met5", 1.00, 663.68], ["met5", 2739.22, 663.68], ["met5", 1.00, 636.48], ["met5", 2739.22, 636.48], ["met5", 1.00, 609.28], ["met5", 2739.22, 609.28], ["met5", 1.00, 582.08], ["met5", 2739.22, 582.08], ["met5", 1.00, 554.88], ["met5", 2739.22, 554.88], ["met5", 1.00, 527.68], ["met5", 2739.22, 527.68], ["met5", 1.00, 500.48], ["met5", 2739.22, 500.48], ["met5", 1.00, 473.28], ["met5", 2739.22, 473.28], ["met5", 1.00, 446.08], ["met5", 2739.22, 446.08], ["met5", 1.00, 418.88], ["met5", 2739.22, 418.88], ["met5", 1.00, 391.68], ["met5", 2739.22, 391.68], ["met5", 1.00, 364.48], ["met5", 2739.22, 364.48], ["met5", 1.00, 337.28], ["met5", 2739.22, 337.28], ["met5", 1.00, 310.08], ["met5", 2739.22, 310.08], ["met5", 1.00, 282.88], ["met5", 2739.22, 282.88], ["met5", 1.00, 255.68], ["met5", 2739.22, 255.68], ["met5", 1.00, 228.48], ["met5", 2739.22, 228.48], ["met5", 1.00, 201.28], ["met5", 2739.22, 201.28], ["met5", 1.00, 174.08], ["met5", 2739.22, 174.08], ["met5", 1.00, 146.88], ["met5", 2739.22, 146.88], ["met5", 1.00, 119.68], ["met5", 2739.22, 119.68], ["met5", 1.00, 92.48], ["met5", 2739.22, 92.48], ["met5", 1.00, 65.28], ["met5", 2739.22, 65.28], ["met5", 1.00, 38.08], ["met5", 2739.22, 38.08]]
-sources.VSS = [["met5", 1.00, 1357.28], ["met5", 2739.22, 1357.28], ["met5", 1.00, 1330.08], ["met5", 2739.22, 1330.08], ["met5", 1.00, 1302.88], ["met5", 2739.22, 1302.88], ["met5", 1.00, 1275.68], ["met5", 2739.22, 1275.68], ["met5", 1.00, 1248.48], ["met5", 2739.22, 1248.48], ["met5", 1.00, 1221.28], ["met5", 2739.22, 1221.28], ["met5", 1.00, 1194.08], ["met5", 2739.22, 1194.08], ["met5", 1.00, 1166.88], ["met5", 2739.22, 1166.88], ["met5", 1.00, 1139.68], ["met5", 2739.22, 1139.68], ["met5", 1.00, 1112.48], ["met5", 2739.22, 1112.48], ["met5", 1.00, 1085.28], ["met5", 2739.22, 1085.28], ["met5", 1.00, 1058.08], ["met5", 2739.22, 1058.08], ["met5", 1.00, 1030.88], ["met5", 2739.22, 1030.88], ["met5", 1.00, 1003.68], ["met5", 2739.22, 1003.68], ["met5", 1.00, 976.48], ["met5", 2739.22, 976.48], ["met5", 1.00, 949.28], ["met5", 2739.22, 949.28], ["met5", 1.00, 922.08], ["met5", 2739.22, 922.08], ["met5", 1.00, 894.88], ["met5", 2739.22, 894.88], ["met5", 1.00, 867.68], ["met5", 2739.22, 867.68], ["met5", 1.00, 840.48], ["met5", 2739.22, 840.48], ["met5", 1.00, 813.28], ["met5", 2739.22, 813.28], ["met5", 1.00, 786.08], ["met5", 2739.22, 786.08], ["met5", 1.00, 758.88], ["met5", 2739.22, 758.88], ["met5", 1.00, 731.68], ["met5", 2739.22, 731.68], ["met5", 1.00, 704.48], ["met5", 2739.22, 704.48], ["met5", 1.00, 677.28], ["met5", 2739.22, 677.28], ["met5", 1.00, 650.08], ["met5", 2739.22, 650.08], ["met5", 1.00, 622.88], ["met5", 2739.22, 622.88], ["met5", 1.00, 595.68], ["met5", 2739.22, 595.68], ["met5", 1.00, 568.48], ["met5", 2739.22, 568.48], ["met5", 1.00, 541.28], ["met5", 2739.22, 541.28], ["met5", 1.00, 514.08], ["met5", 2739.22, 514.08], ["met5", 1.00, 486.88], ["met5", 2739.22, 486.88], ["met5", 1.00, 459.68], ["met5", 2739.22, 459.68], ["met5", 1.00, 432.48], ["met5", 2739.22, 432.48], ["met5", 1.00, 405.28], ["met5", 2739.22, 405.28], ["met5", 1.00, 378.08], ["met5", 2739.22, 378.08], ["met5", 1.00, 350.88], ["met5", 2739.22, 350.88], ["met5", 1.00, 323.68], ["met5", 2739.22, 323.68], ["met5", 1.00, 296.48], ["met5", 2739.22, 296.48], ["met5", 1.00, 269.28], ["met5", 2739.22, 269.28], ["met5", 1.00, 242.08], ["met5", 2739.22, 242.08], ["met5", 1.00, 214.88], ["met5", 2739.22, 214.88], ["met5", 1.00, 187.68], ["met5", 2739.22, 187.68], ["met5", 1.00, 160.48], ["met5", 2739.22, 160.48], ["met5", 1.00, 133.28], ["met5", 2739.22, 133.28], ["met5", 1.00, 106.08], ["met5", 2739.22, 106.08], ["met5", 1.00, 78.88], ["met5", 2739.22, 78.88], ["met5", 1.00, 51.68], ["met5", 2739.22, 51.68], ["met5", 1.00, 24.48], ["met5", 2739.22, 24.48]]
+sources.VDD = [["met5", 1.00, 1343.68], ["met5", 2733.70, 1343.68], ["met5", 1.00, 1316.48], ["met5", 2733.70, 1316.48], ["met5", 1.00, 1289.28], ["met5", 2733.70, 1289.28], ["met5", 1.00, 1262.08], ["met5", 2733.70, 1262.08], ["met5", 1.00, 1234.88], ["met5", 2733.70, 1234.88], ["met5", 1.00, 1207.68], ["met5", 2733.70, 1207.68], ["met5", 1.00, 1180.48], ["met5", 2733.70, 1180.48], ["met5", 1.00, 1153.28], ["met5", 2733.70, 1153.28], ["met5", 1.00, 1126.08], ["met5", 2733.70, 1126.08], ["met5", 1.00, 1098.88], ["met5", 2733.70, 1098.88], ["met5", 1.00, 1071.68], ["met5", 2733.70, 1071.68], ["met5", 1.00, 1044.48], ["met5", 2733.70, 1044.48], ["met5", 1.00, 1017.28], ["met5", 2733.70, 1017.28], ["met5", 1.00, 990.08], ["met5", 2733.70, 990.08], ["met5", 1.00, 962.88], ["met5", 2733.70, 962.88], ["met5", 1.00, 935.68], ["met5", 2733.70, 935.68], ["met5", 1.00, 908.48], ["met5", 2733.70, 908.48], ["met5", 1.00, 881.28], ["met5", 2733.70, 881.28], ["met5", 1.00, 854.08], ["met5", 2733.70, 854.08], ["met5", 1.00, 826.88], ["met5", 2733.70, 826.88], ["met5", 1.00, 799.68], ["met5", 2733.70, 799.68], ["met5", 1.00, 772.48], ["met5", 2733.70, 772.48], ["met5", 1.00, 745.28], ["met5", 2733.70, 745.28], ["met5", 1.00, 718.08], ["met5", 2733.70, 718.08], ["met5", 1.00, 690.88], ["met5", 2733.70, 690.88], ["met5", 1.00, 663.68], ["met5", 2733.70, 663.68], ["met5", 1.00, 636.48], ["met5", 2733.70, 636.48], ["met5", 1.00, 609.28], ["met5", 2733.70, 609.28], ["met5", 1.00, 582.08], ["met5", 2733.70, 582.08], ["met5", 1.00, 554.88], ["met5", 2733.70, 554.88], ["met5", 1.00, 527.68], ["met5", 2733.70, 527.68], ["met5", 1.00, 500.48], ["met5", 2733.70, 500.48], ["met5", 1.00, 473.28], ["met5", 2733.70, 473.28], ["met5", 1.00, 446.08], ["met5", 2733.70, 446.08], ["met5", 1.00, 418.88], ["met5", 2733.70, 418.88], ["met5", 1.00, 391.68], ["met5", 2733.70, 391.68], ["met5", 1.00, 364.48], ["met5", 2733.70, 364.48], ["met5", 1.00, 337.28], ["met5", 2733.70, 337.28], ["met5", 1.00, 310.08], ["met5", 2733.70, 310.08], ["met5", 1.00, 282.88], ["met5", 2733.70, 282.88], ["met5", 1.00, 255.68], ["met5", 2733.70, 255.68], ["met5", 1.00, 228.48], ["met5", 2733.70, 228.48], ["met5", 1.00, 201.28], ["met5", 2733.70, 201.28], ["met5", 1.00, 174.08], ["met5", 2733.70, 174.08], ["met5", 1.00, 146.88], ["met5", 2733.70, 146.88], ["met5", 1.00, 119.68], ["met5", 2733.70, 119.68], ["met5", 1.00, 92.48], ["met5", 2733.70, 92.48], ["met5", 1.00, 65.28], ["met5", 2733.70, 65.28], ["met5", 1.00, 38.08], ["met5", 2733.70, 38.08]]
+sources.VSS = [["met5", 1.00, 1357.28], ["met5", 2733.70, 1357.28], ["met5", 1.00, 1330.08], ["met5", 2733.70, 1330.08], ["met5", 1.00, 1302.88], ["met5", 2733.70, 1302.88], ["met5", 1.00, 1275.68], ["met5", 2733.70, 1275.68], ["met5", 1.00, 1248.48], ["met5", 2733.70, 1248.48], ["met5", 1.00, 1221.28], ["met5", 2733.70, 1221.28], ["met5", 1.00, 1194.08], ["met5", 2733.70, 1194.08], ["met5", 1.00, 1166.88], ["met5", 2733.70, 1166.88], ["met5", 1.00, 1139.68], ["met5", 2733.70, 1139.68], ["met5", 1.00, 1112.48], ["met5", 2733.70, 1112.48], ["met5", 1.00, 1085.28], ["met5", 2733.70, 1085.28], ["met5", 1.00, 1058.08], ["met5", 2733.70, 1058.08], ["met5", 1.00, 1030.88], ["met5", 2733.70, 1030.88], ["met5", 1.00, 1003.68], ["met5", 2733.70, 1003.68], ["met5", 1.00, 976.48], ["met5", 2733.70, 976.48], ["met5", 1.00, 949.28], ["met5", 2733.70, 949.28], ["met5", 1.00, 922.08], ["met5", 2733.70, 922.08], ["met5", 1.00, 894.88], ["met5", 2733.70, 894.88], ["met5", 1.00, 867.68], ["met5", 2733.70, 867.68], ["met5", 1.00, 840.48], ["met5", 2733.70, 840.48], ["met5", 1.00, 813.28], ["met5", 2733.70, 813.28], ["met5", 1.00, 786.08], ["met5", 2733.70, 786.08], ["met5", 1.00, 758.88], ["met5", 2733.70, 758.88], ["met5", 1.00, 731.68], ["met5", 2733.70, 731.68], ["met5", 1.00, 704.48], ["met5", 2733.70, 704.48], ["met5", 1.00, 677.28], ["met5", 2733.70, 677.28], ["met5", 1.00, 650.08], ["met5", 2733.70, 650.08], ["met5", 1.00, 622.88], ["met5", 2733.70, 622.88], ["met5", 1.00, 595.68], ["met5", 2733.70, 595.68], ["met5", 1.00, 568.48], ["met5", 2733.70, 568.48], ["met5", 1.00, 541.28], ["met5", 2733.70, 541.28], ["met5", 1.00, 514.08], ["met5", 2733.70, 514.08], ["met5", 1.00, 486.88], ["met5", 2733.70, 486.88], ["met5", 1.00, 459.68], ["met5", 2733.70, 459.68], ["met5", 1.00, 432.48], ["met5", 2733.70, 432.48], ["met5", 1.00, 405.28], ["met5", 2733.70, 405.28], ["met5", 1.00, 378.08], ["met5", 2733.70, 378.08], ["met5", 1.00, 350.88], ["met5", 2733.70, 350.88], ["met5", 1.00, 323.68], ["met5", 2733.70, 323.68], ["met5", 1.00, 296.48], ["met5", 2733.70, 296.48], ["met5", 1.00, 269.28], ["met5", 2733.70, 269.28], ["met5", 1.00, 242.08], ["met5", 2733.70, 242.08], ["met5", 1.00, 214.88], ["met5", 2733.70, 214.88], ["met5", 1.00, 187.68], ["met5", 2733.70, 187.68], ["met5", 1.00, 160.48], ["met5", 2733.70, 160.48], ["met5", 1.00, 133.28], ["met5", 2733.70, 133.28], ["met5", 1.00, 106.08], ["met5", 2733.70, 106.08], ["met5", 1.00, 78.88], ["met5", 2733.70, 78.88], ["met5", 1.00, 51.68], ["met5", 2733.70, 51.68], ["met5", 1.00, 24.48], ["met5", 2733.70, 24.48]]
 
 # CROSSINGS
 [[crossing]]
@@ -58,8 +63,19 @@ reason = "the FIFO closing handshake crosses as four-phase levels through sync_2
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_result_fifo.storage"]
-reason = "result words are read only where the synchronized write pointer shows them written"
+from = ["u_result_fifo.storage", "u_config_fifo.storage"]
+reason = "FIFO words are read only where the synchronized write pointer shows them written, results from smp to sys and configuration words from sys to smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_time.time_load_toggle"]
+reason = "the ref time load request is a toggle that reaches smp through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_time.time_load_value"]
+to = ["u_timestamp.load_value"]
+reason = "the load value is written one ref cycle before the load toggle changes and held until the next load, and smp takes it only in the cycle after the synchronized toggle changes"
 
 [[crossing]]
 scheme = "reset"
