@@ -2,6 +2,7 @@
 include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
+include tests/units/units.mk
 -include tools/equiv.mk tools/fourstate.mk scripts/checks.mk
 
 SHELL := /bin/bash
@@ -159,6 +160,6 @@ signoff-function:
 	signoff run signoff/ptu.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases signoff-function ci-flow test-floorplan-check signoff-early
+ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early
 
 FORCE:
