@@ -1,0 +1,53 @@
+# PROJECT CHECKS
+# Each target fails when its check cannot run. The layout stages come from the Makefile's own targets.
+CHECK_DIR := build/checks
+TREE_CORNERS := ss ff
+# The routed netlist is the default; SCAN_STAGE=3_place checks the chains as placement leaves them.
+SCAN_STAGE ?= 6_final
+SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,gds)
+
+.PHONY: tree-check tree-check-def scan-netlist scan-check test-checks
+
+# CLOCK TREES
+# Both corners run even when the first fails, so that every figure is printed.
+tree-check: gds
+	@mkdir -p $(CHECK_DIR)/tree
+	@status=0; \
+	for corner in $(TREE_CORNERS); do \
+	  $(MAKE) -s tree-check-def TREE_CORNER=$$corner TREE_DEF=$(FLOW_DIR)/6_final.def \
+	    TREE_REPORT=$(CHECK_DIR)/tree/$$corner.rpt || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "tree-check: pass"; else echo "tree-check: FAIL"; fi; \
+	exit $$status
+
+# One corner on one DEF, as tree-check and its test call it.
+tree-check-def:
+	@test -n "$(TREE_DEF)" -a -n "$(TREE_CORNER)" -a -n "$(TREE_REPORT)" || { echo "tree-check-def: set TREE_DEF, TREE_CORNER and TREE_REPORT"; exit 1; }
+	@mkdir -p $(dir $(TREE_REPORT))
+	@rm -f $(TREE_REPORT)
+	@TREE_CORNER=$(TREE_CORNER) TREE_DEF=$(TREE_DEF) TREE_REPORT=$(TREE_REPORT) TREE_LIMITS="$(TREE_LIMITS)" \
+	  TREE_THREADS=$(THREADS) timeout 900 $(PNR_RUN) scripts/tree_check.tcl > $(TREE_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; \
+	if [ -s $(TREE_REPORT) ]; then cat $(TREE_REPORT); else tail -n 5 $(TREE_REPORT:.rpt=.log); fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^TREE PASS $(TREE_CORNER)" $(TREE_REPORT:.rpt=.log); then \
+	  echo "tree-check $(TREE_CORNER): FAIL, see $(TREE_REPORT:.rpt=.log)"; exit 1; \
+	fi; \
+	echo "tree-check $(TREE_CORNER): pass"
+
+# SCAN SHIFT
+scan-netlist: $(SCAN_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/scan
+	NETLIST_DB=$(FLOW_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
+	  $(PNR_RUN) tools/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan/netlist.log; exit 1; }
+
+scan-check: scan-netlist
+	scripts/scan_chains.py $(CHECK_DIR)/scan/netlist.v --lengths $(CHECK_DIR)/scan/lengths.txt --logic $(CHECK_DIR)/scan/logic.v
+	tools/scan_shift.sh $(CHECK_DIR)/scan/logic.v $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim
+
+# BAD INPUTS
+# Each check is shown to fail on an input with one known fault.
+test-checks: equiv-netlist scan-netlist gds
+	tests/checks/fourstate_missing_reset.sh
+	tests/checks/scan_chain_cut.sh
+	tests/checks/tree_cut.sh
+	tests/checks/equiv_mismatch.sh

@@ -1,0 +1,163 @@
+# One corner a session: TREE_CORNER is ss or ff. TREE_DEF names the routed DEF and TREE_REPORT the table.
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+set corner $::env(TREE_CORNER)
+set def_file $::env(TREE_DEF)
+set report_file $::env(TREE_REPORT)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+
+# LIMITS
+# Insertion and skew in ns, as the specification gives them (Clocks and resets, Trees). TREE_LIMITS replaces
+# them, as "clock insertion skew ..".
+set limits {smp {4.0 0.7} sys {3.5 0.6} ref {3.5 0.6}}
+if {[info exists ::env(TREE_LIMITS)] && $::env(TREE_LIMITS) ne ""} {
+    set limits {}
+    foreach {clock insertion skew} $::env(TREE_LIMITS) { dict set limits $clock [list $insertion $skew] }
+}
+
+# LIBRARIES AND LAYOUT
+set corner_libs {ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib}
+if {![dict exists $corner_libs $corner]} { error "tree check: no corner $corner" }
+foreach view [list $def_file $project_dir/build/views/$sram_master.lef $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib] {
+    if {![file exists $view]} { error "tree check: $view is missing" }
+}
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $project_dir/build/views/$sram_master.lef
+read_liberty $cell_lib_dir/[dict get $corner_libs $corner]
+read_liberty $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib
+read_def $def_file
+
+# CONSTRAINTS AND PARASITICS
+# Functional mode with propagated clocks. The derates of the constraints are taken off, so that the figures are
+# the tree's own delays at the corner, as the targets are. The SRAM has a typical view only.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set_thread_count [expr {[info exists ::env(TREE_THREADS)] ? $::env(TREE_THREADS) : 4}]
+
+# SINKS
+# Every register clock pin and every SRAM clock pin, grouped by the clock that reaches it. Clock gates and
+# multiplexers are part of the tree, not sinks. A sink that no clock reaches means a cut tree.
+proc clock_sinks {} {
+    set pins [all_registers -edge_triggered -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match clk* [[$iterm getMTerm] getName]]} { lappend pins [sta::db_to_sta_pin $iterm] }
+        }
+    }
+    set groups {}
+    foreach pin $pins {
+        set clocks [lmap found [get_property $pin clocks] { get_name $found }]
+        if {![llength $clocks]} { set clocks none }
+        foreach clock $clocks { dict lappend groups $clock $pin }
+    }
+    return $groups
+}
+
+# Names of the sinks behind a clock gate, found by walking each gate's output through the tree's buffers.
+proc gated_sinks {} {
+    set found {}
+    set work {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend work [[$inst findITerm GCLK] getNet] }
+    }
+    set seen {}
+    while {[llength $work]} {
+        set net [lindex $work end]
+        set work [lrange $work 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d)_\d+$} $master]} {
+                foreach out [$inst getITerms] { if {[$out getIoType] eq "OUTPUT"} { lappend work [$out getNet] } }
+            } elseif {[string match *dlclkp* $master]} {
+                lappend work [[$inst findITerm GCLK] getNet]
+            } else {
+                dict set found [get_full_name [sta::db_to_sta_pin $iterm]] 1
+            }
+        }
+    }
+    return $found
+}
+
+# Late arrival of the clock's rising edge at a pin, counted from the source pin at time zero.
+proc rise_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "tree check: no arrival of $clock at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# MEASURE
+set groups [clock_sinks]
+set gated [gated_sinks]
+set failures {}
+if {[dict exists $groups none]} {
+    set unclocked [dict get $groups none]
+    lappend failures "[llength $unclocked] clock pins are reached by no clock, such as [get_full_name [lindex $unclocked 0]]"
+}
+set lines [list [format "%-6s %-6s %6s %8s %8s %8s %8s %8s  %s" clock corner sinks earliest latest skew "limit" "limit" result]]
+lappend lines [format "%-6s %-6s %6s %8s %8s %8s %8s %8s" "" "" "" (ns) (ns) (ns) insertion skew]
+dict for {clock limit} $limits {
+    lassign $limit insertion_limit skew_limit
+    set sinks [expr {[dict exists $groups $clock] ? [dict get $groups $clock] : {}}]
+    if {[llength $sinks] == 0} {
+        lappend failures "$clock has no sinks"
+        continue
+    }
+    set earliest 1e9
+    set latest -1e9
+    set beyond 0
+    foreach pin $sinks {
+        set time [rise_arrival $clock $pin]
+        if {$time < $earliest} { set earliest $time; set first_pin [get_full_name $pin] }
+        if {$time > $latest} { set latest $time; set last_pin [get_full_name $pin] }
+        if {$time > $insertion_limit} { incr beyond }
+    }
+    set skew [expr {$latest - $earliest}]
+    set result pass
+    # Where some sinks of a clock lie ahead of its gates (the stop gate's own synchronizer), each part is shown
+    # as well; the verdict stays on all sinks.
+    set parts {}
+    foreach pin $sinks {
+        set part [expr {[dict exists $gated [get_full_name $pin]] ? "behind a gate" : "ahead of the gates"}]
+        dict lappend parts $part [rise_arrival $clock $pin]
+    }
+    if {[dict size $parts] > 1} {
+        dict for {part times} $parts {
+            set times [lsort -real $times]
+            lappend notes [format "       %-18s %5d sinks, %.3f to %.3f ns" $part [llength $times] [lindex $times 0] [lindex $times end]]
+        }
+    }
+    if {$latest > $insertion_limit} {
+        lappend failures "$clock insertion [format %.3f $latest] ns at $last_pin exceeds $insertion_limit ns ($beyond of [llength $sinks] sinks)"
+        set result FAIL
+    }
+    if {$skew > $skew_limit} {
+        lappend failures "$clock skew [format %.3f $skew] ns ($first_pin to $last_pin) exceeds $skew_limit ns"
+        set result FAIL
+    }
+    lappend lines [format "%-6s %-6s %6d %8.3f %8.3f %8.3f %8.2f %8.2f  %s" \
+        $clock $corner [llength $sinks] $earliest $latest $skew $insertion_limit $skew_limit $result]
+    lappend lines "       earliest $first_pin, latest $last_pin"
+    if {[info exists notes]} { lappend lines {*}$notes; unset notes }
+}
+
+# REPORT
+set handle [open $report_file w]
+foreach line $lines { puts $handle $line; puts $line }
+foreach failure $failures { puts $handle "TREE FAIL $failure"; puts "TREE FAIL $failure" }
+close $handle
+if {[llength $failures]} { error "tree check: [llength $failures] failures at $corner" }
+puts "TREE PASS $corner"
