@@ -6,14 +6,16 @@ EQUIV_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 EQUIV_CLOCKS = smp_clk sys_clk ref_clk test_clk
 EQUIV_SECONDS ?= 540
 
-.PHONY: equiv equiv-candidate
+.PHONY: equiv equiv-netlist equiv-candidate
 
 # The placed netlist, with its scan chains, against the RTL.
-equiv: synth place
+equiv: equiv-netlist
+	@$(MAKE) -s equiv-candidate EQUIV_CANDIDATE=$(EQUIV_DIR)/placed.v EQUIV_WORK=$(EQUIV_DIR)
+
+equiv-netlist: synth place
 	@mkdir -p $(EQUIV_DIR)
 	NETLIST_DB=$(FLOW_DIR)/3_place.odb NETLIST_FILE=$(EQUIV_DIR)/placed.v $(PNR_RUN) tools/write_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -n 5 $(EQUIV_DIR)/netlist.log; exit 1; }
-	@$(MAKE) -s equiv-candidate EQUIV_CANDIDATE=$(EQUIV_DIR)/placed.v EQUIV_WORK=$(EQUIV_DIR)
 
 # One candidate netlist in one work folder, as equiv and its test call it. The reference leaves out scan_out,
 # which the RTL ties low and the chains drive.
