@@ -6,7 +6,7 @@ TREE_CORNERS := ss ff
 SCAN_STAGE ?= 6_final
 SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,gds)
 
-.PHONY: tree-check tree-check-def scan-netlist scan-check test-checks
+.PHONY: tree-check tree-check-def scan-netlist scan-check test-checks test-checks-placed
 
 # CLOCK TREES
 # Both corners run even when the first fails, so that every figure is printed.
@@ -45,9 +45,12 @@ scan-check: scan-netlist
 	tools/scan_shift.sh $(CHECK_DIR)/scan/logic.v $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim
 
 # BAD INPUTS
-# Each check is shown to fail on an input with one known fault.
-test-checks: equiv-netlist scan-netlist gds
+# Each check is shown to fail on an input with one known fault. The first group needs no layout beyond
+# placement (with SCAN_STAGE=3_place), so CI can run it.
+test-checks: test-checks-placed gds
+	tests/checks/tree_cut.sh
+
+test-checks-placed: equiv-netlist scan-netlist
 	tests/checks/fourstate_missing_reset.sh
 	tests/checks/scan_chain_cut.sh
-	tests/checks/tree_cut.sh
 	tests/checks/equiv_mismatch.sh

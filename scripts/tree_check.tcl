@@ -17,9 +17,13 @@ if {[info exists ::env(TREE_LIMITS)] && $::env(TREE_LIMITS) ne ""} {
 }
 
 # LIBRARIES AND LAYOUT
+# Each corner takes the kit's extraction rules of the matching wire corner. The platform's own rules and the kit's
+# spef_extractor rules give less capacitance than the calibre ones.
 set corner_libs {ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib}
+set corner_rules {ss max ff min}
 if {![dict exists $corner_libs $corner]} { error "tree check: no corner $corner" }
-foreach view [list $def_file $project_dir/build/views/$sram_master.lef $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib] {
+set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+foreach view [list $def_file $rules_file $project_dir/build/views/$sram_master.lef $project_dir/build/views/${sram_master}_TT_1p8V_25C.lib] {
     if {![file exists $view]} { error "tree check: $view is missing" }
 }
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -38,7 +42,7 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules_file
 set_thread_count [expr {[info exists ::env(TREE_THREADS)] ? $::env(TREE_THREADS) : 4}]
 
 # SINKS
