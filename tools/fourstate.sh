@@ -16,9 +16,8 @@ sram=sky130_sram_1kbyte_1rw1r_32x256_8
 sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' \
   "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$sram.v" > "$out/$sram.v"
 options=(-DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top fourstate_tb --seed 1)
-# A netlist shows the last flop of each chain on scan_out, which no reset sets.
 if [ "$kind" = netlist ]; then
-  options+=(-nospecify +no_scan_out)
+  options+=(-nospecify)
 fi
 for source in "$@"; do
   [ -f "$source" ] || { echo "fourstate: $source is missing"; exit 1; }
