@@ -47,10 +47,7 @@ module fourstate_tb;
   // CHECKS
   // From two ref cycles after the resets are asserted, every control output and
   // fr_time must be 0 or 1 at each sample. res_data counts only while res_valid is high.
-  // scan_out is left out of a netlist run (+no_scan_out), where it shows the last
-  // flop of each chain.
   bit checking = 1'b0;
-  bit check_scan_out = 1'b1;
   int failures = 0;
   int samples = 0;
 
@@ -81,8 +78,7 @@ module fourstate_tb;
       expect_known("fr_rmarker", 64'(fr_rmarker), 1);
       expect_known("fr_chip", 64'(fr_chip), 3);
       expect_known("fr_time", 64'(fr_time), 40);
-      if (check_scan_out)
-        expect_known("scan_out", 64'(scan_out), 16);
+      expect_known("scan_out", 64'(scan_out), 16);
       if (res_valid === 1'b1)
         expect_known("res_data", 64'(res_data), 32);
     end
@@ -93,9 +89,6 @@ module fourstate_tb;
   int waited;
 
   initial begin
-    if ($test$plusargs("no_scan_out"))
-      check_scan_out = 1'b0;
-
     // Resets fall after time 0, so that every asynchronous clear sees an edge.
     #1.0;
     por_n = 1'b0;
