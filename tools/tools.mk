@@ -17,3 +17,6 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Messages that name a constraint object that matches nothing.
 PNR_UNMATCHED := STA-0363|STA-0366|STA-0471|STA-0367|STA-0364|STA-0365
+
+# The place-and-route tool's own options, which flow/setup.tcl adds to the plain commands.
+PNR_OPTIONS := tools/layout_options.tcl

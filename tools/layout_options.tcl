@@ -1,0 +1,6 @@
+# Options of laypnr's own for commands that the flow scripts run with OpenROAD's options alone.
+# clock_tree_synthesis: -max_skew keeps the tree builder from spending skew on timing, and -no_gate_clones keeps
+# the stop gate whole. repair_timing: -copy_registers off keeps every register under its own name for the sign-off
+# register comparison and scan.
+set layout_options(clock_tree_synthesis) {-max_skew 0.4 -no_gate_clones}
+set layout_options(repair_timing) {-copy_registers off}
