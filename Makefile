@@ -24,9 +24,9 @@ SRAM_LIB_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_T
 SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts route gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -52,8 +52,11 @@ $(STAMP_DIR)/cts.sha: FORCE | $(FLOW_DIR)/3_place.odb
 $(STAMP_DIR)/route.sha: FORCE | $(FLOW_DIR)/4_cts.odb
 	$(call content_stamp,$(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
-$(STAMP_DIR)/final.sha: FORCE | $(FLOW_DIR)/5_route.odb
-	$(call content_stamp,$(FLOW_DIR)/5_route.odb flow/final.tcl flow/setup.tcl,$(PNR_VERSION))
+$(STAMP_DIR)/eco.sha: FORCE | $(FLOW_DIR)/5_route.odb
+	$(call content_stamp,$(FLOW_DIR)/5_route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(STAMP_DIR)/final.sha: FORCE | $(FLOW_DIR)/5_eco.odb
+	$(call content_stamp,$(FLOW_DIR)/5_eco.odb flow/final.tcl flow/setup.tcl flow/stream_gds.py,$(PNR_VERSION))
 
 $(STAMP_DIR)/checks.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/checks.tcl $(FLOW_COMMON),$(PNR_VERSION))
@@ -110,12 +113,59 @@ $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/route.log
 	@cat $(LOG_DIR)/route.time
 
+# TIMING ECO ON THE ROUTED DATABASE
+eco: $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sha
+	/usr/bin/time -f "eco %e s" -o $(LOG_DIR)/eco.time \
+	  $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/eco.log
+	@cat $(LOG_DIR)/eco.time
+
 # FINAL DATABASE, DEF AND GDS
+# KLayout merges the cells' layouts into the GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	/usr/bin/time -f "gds %e s" -o $(LOG_DIR)/final.time \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+	/usr/bin/time -f "stream %e s" -a -o $(LOG_DIR)/final.time \
+	  $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LOG_DIR)/final.log
 	@cat $(LOG_DIR)/final.time
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own, each Liberty corner too.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu.spef ptu_func.sdc ptu_shift.sdc
+VIEW_RUN = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/view_$(@F).log 2>&1 \
+	  || { tail -n 5 $(LOG_DIR)/view_$(@F).log; exit 1; }
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@ls -l $^
+
+$(HANDOFF_DIR)/ptu.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ptu.lef: $(FLOW_DIR)/6_final.gds
+	VIEW=lef $(VIEW_RUN)
+
+$(HANDOFF_DIR)/ptu_%.lib: $(FLOW_DIR)/6_final.gds
+	VIEW=liberty FLOW_CORNERS=$* $(VIEW_RUN)
+
+$(HANDOFF_DIR)/ptu.v: $(FLOW_DIR)/6_final.gds
+	VIEW=netlist $(VIEW_RUN)
+
+$(HANDOFF_DIR)/ptu.spef: $(FLOW_DIR)/6_final.gds
+	VIEW=spef $(VIEW_RUN)
+
+$(HANDOFF_DIR)/ptu_%.sdc: $(FLOW_DIR)/6_final.gds constraints/%.sdc
+	VIEW=sdc MODE=$* $(VIEW_RUN)
+
+# FULL SIGN-OFF
+# Every stage to GDS, the project's own checks where their make files are present, then the sign-off command.
+OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
+.PHONY: handoff signoff
+signoff: gds $(OWN_CHECKS)
+	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR)
 
 # FEED POINTS FOR SIGN-OFF
 power-sources: $(FLOW_DIR)/2_floorplan.odb

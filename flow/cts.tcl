@@ -168,7 +168,7 @@ set tree_nets $group_nets
 foreach port {sys_clk ref_clk} { lappend tree_nets [[[[driver_of_port $port sky130_fd_sc_hd__mux2_*] findITerm X] getNet] getName] }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-    -max_skew 0.4 -no_gate_clones
+    {*}$layout_options(clock_tree_synthesis)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -254,8 +254,8 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
-repair_timing -setup -copy_registers off
-repair_timing -hold -hold_margin 0.05 -copy_registers off
+repair_timing -setup {*}$layout_options(repair_timing)
+repair_timing -hold -hold_margin 0.05 {*}$layout_options(repair_timing)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

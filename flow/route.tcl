@@ -21,8 +21,8 @@ estimate_parasitics -global_routing
 # ANTENNAS AND TIMING ON GLOBAL ROUTES
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 repair_design
-repair_timing -setup -copy_registers off
-repair_timing -hold -hold_margin 0.05 -copy_registers off
+repair_timing -setup {*}$layout_options(repair_timing)
+repair_timing -hold -hold_margin 0.05 {*}$layout_options(repair_timing)
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 global_connect

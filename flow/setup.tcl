@@ -10,6 +10,11 @@ file mkdir $build_dir
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
+# TOOL OPTIONS
+# Options that only the installed tool knows are added from tools/, and are empty for another tool.
+array set layout_options {clock_tree_synthesis {} repair_timing {}}
+if {[file exists $project_dir/tools/layout_options.tcl]} { source $project_dir/tools/layout_options.tcl }
+
 # SRAM VIEWS
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which stops repair, so the flow reads a copy without it
 # (made by make). The SDC holds those pins to its design limit instead.
@@ -25,11 +30,14 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $sram_lef
 
-define_corners ss ff
-read_liberty -corner ss $pdk_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner ss $sram_lib
-read_liberty -corner ff $pdk_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner ff $sram_lib
+# Both corners, or the one that FLOW_CORNERS names for a view of a single corner.
+set corner_libraries {ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib}
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : [dict keys $corner_libraries]}]
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $pdk_lib_dir/[dict get $corner_libraries $corner]
+    read_liberty -corner $corner $sram_lib
+}
 
 # CELLS NOT USED
 # Probe cells carry metal on every layer, and the low-power cells need a second supply.
