@@ -160,10 +160,17 @@ $(HANDOFF_DIR)/ptu.spef: $(FLOW_DIR)/6_final.gds
 $(HANDOFF_DIR)/ptu_%.sdc: $(FLOW_DIR)/6_final.gds constraints/%.sdc
 	VIEW=sdc MODE=$* $(VIEW_RUN)
 
+# LAYOUT PICTURE
+# OpenROAD draws the routed DEF; the committed copy is runs/layout.png.
+picture: $(FLOW_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(FLOW_DIR)/layout.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@ls -l $(FLOW_DIR)/layout.png
+
 # FULL SIGN-OFF
 # Every stage to GDS, the project's own checks where their make files are present, then the sign-off command.
 OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
-.PHONY: handoff signoff
+.PHONY: handoff picture signoff
 signoff: gds $(OWN_CHECKS)
 	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR)
 
