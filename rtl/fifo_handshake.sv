@@ -119,7 +119,13 @@ module fifo_handshake #(
       end else if (peer_state == 2'b10 && echo != 2'b10) begin
         case (walk_state)
           IDLE: begin
-            walk_state <= SETTLE;
+            // A side that has never been open holds no valid pointers, and at
+            // power-up they are random, so it answers at once without a walk.
+            if (counting) begin
+              walk_state <= SETTLE;
+            end else begin
+              echo <= 2'b10;
+            end
           end
           SETTLE: begin
             walk_state <= WALK;
