@@ -12,6 +12,10 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # Argument: one flow script, run to its end.
 PNR_RUN = env FLOW_THREADS=$(THREADS) laypnr -exit
 
+# Simulation: Verilator's command line, built and run by the four-state simulator.
+SIM_VERILATE := poppy verilate
+export SIM_VERILATE
+
 EQUIV_TOOL := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
