@@ -32,7 +32,7 @@ sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' \
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 
 # BUILD
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+${SIM_VERILATE:?set SIM_VERILATE to the simulator command, as the Makefile does} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module ptu_tb --Mdir "$OUT/obj" -o bench --build-jobs "$JOBS" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$OUT/$sram.v" \

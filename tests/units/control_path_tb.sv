@@ -708,7 +708,9 @@ module control_path_tb;
     check(!arm_valid, "an ARM after the delimiter acted during the window pass");
     pass_busy <= 1'b0;
     clear_busy <= 1'b1;
-    repeat (4) @(posedge smp_clock);
+    for (int cycle = 0; cycle < 16 && !arm_valid; cycle++) begin
+      @(posedge smp_clock);
+    end
     check(arm_valid && arm_time == start, "the held ARM did not act when the clear started");
     check(abandons == 1, "a held ARM abandoned a reception");
     hand_over_first_path();

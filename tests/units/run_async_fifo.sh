@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/async_fifo}
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+${SIM_VERILATE:?set SIM_VERILATE to the simulator command, as the Makefile does} --binary --timing --timescale 1ns/1ps --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module async_fifo_tb --Mdir "$out/obj" \
   "$root/tests/units/async_fifo_tb.sv" \
   "$root"/rtl/{sync_2ff,fifo_handshake,async_fifo}.sv > "$out/build.log" 2>&1

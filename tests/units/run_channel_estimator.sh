@@ -19,7 +19,7 @@ for lags in 12 8 16 24 32; do
   # shellcheck disable=SC2086
   python3 "$root/tests/units/channel_estimator_cases.py" "$out/cases_$lags" --lags "$lags" $extra > "$out/cases_$lags.log"
 
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  ${SIM_VERILATE:?set SIM_VERILATE to the simulator command, as the Makefile does} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module channel_estimator_tb -GLAGS="$lags" --Mdir "$out/obj_$lags" \
     "$root/tests/units/channel_estimator_tb.sv" \
     "$root"/rtl/{channel_estimator,bank_writer,window_correlator,first_path,tap_magnitude,sram_256x32}.sv \

@@ -5,7 +5,7 @@ out=${1:-$root/build/units/clock_control}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+${SIM_VERILATE:?set SIM_VERILATE to the simulator command, as the Makefile does} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module clock_control_tb --Mdir "$out/obj" \
   "$root/tests/units/clock_control_tb.sv" \
   "$root"/rtl/{sync_2ff,reset_sync,clock_gate,clock_mux,clock_control,reset_control,ref_time}.sv \

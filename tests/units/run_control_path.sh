@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/units/control_path}
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+${SIM_VERILATE:?set SIM_VERILATE to the simulator command, as the Makefile does} --binary --timing --timescale 1ns/1ps --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module control_path_tb --Mdir "$out/obj" \
   "$root/tests/units/control_path_tb.sv" \
   "$root"/rtl/{sync_2ff,fifo_handshake,async_fifo,packet_rx,packet_tx,config_regs,timestamp}.sv > "$out/build.log" 2>&1
