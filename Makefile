@@ -169,10 +169,11 @@ picture: $(FLOW_DIR)/6_final.gds
 
 # FULL SIGN-OFF
 # Every stage to GDS, the project's own checks where their make files are present, then the sign-off command.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
 .PHONY: handoff picture signoff
 signoff: gds $(OWN_CHECKS)
-	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR)
+	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
 power-sources: $(FLOW_DIR)/2_floorplan.odb
