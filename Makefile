@@ -172,13 +172,18 @@ picture: $(FLOW_DIR)/6_final.gds
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
 .PHONY: handoff picture signoff
-signoff: gds $(OWN_CHECKS)
+signoff: gds $(OWN_CHECKS) $(FLOW_DIR)/power_sources.toml
+	@while read -r line; do grep -qxF "$$line" signoff/ptu.toml || \
+	  { echo "signoff: the feed points in signoff/ptu.toml are not those of this floorplan; run make power-sources"; exit 1; }; \
+	done < $(FLOW_DIR)/power_sources.toml
 	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
-power-sources: $(FLOW_DIR)/2_floorplan.odb
-	$(PNR_RUN) flow/power_sources.tcl
-	@echo "power-sources: copy $(FLOW_DIR)/power_sources.toml into the [power] table of signoff/ptu.toml"
+$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
+	$(PNR_RUN) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 5 $(LOG_DIR)/power_sources.log; exit 1; }
+
+power-sources: $(FLOW_DIR)/power_sources.toml
+	@echo "power-sources: copy $< into the [power] table of signoff/ptu.toml"
 
 # CI FLOW
 # Synthesis to placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro

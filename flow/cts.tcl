@@ -16,7 +16,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # inverter at the centre of each, so that every path holds four inverters. The builder then makes the leaves under
 # each group.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set hub_count 6
 set group_size 280
