@@ -1,0 +1,99 @@
+# Gangkhar-PTU
+
+Gangkhar-PTU is the preamble-tracking and RMARKER timestamp unit of a UWB
+secure-ranging transceiver. It derotates six 6-bit I/Q samples per 83.2 MHz
+cycle, tracks the length-127 preamble with a carrier phase-locked loop and a
+code delay-locked loop, accumulates up to 256 symbols into six 256 x 32 SRAM
+banks, correlates a 96-tap window around the tracked peak into a seventh SRAM,
+interpolates the first path and stamps receive and transmit RMARKERs in 40-bit
+system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
+`ref` and `test`, and modes `func` and `shift`.
+
+![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
+
+**The block is not signed off.** No whole sign-off run has passed yet. Open
+items stand in `signoff/pending` and `tb/pending`, each with its figure.
+
+## Targets and measured results
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Lag accumulators L | 8 to 32, filling every batch | 12 | `make bench`, workload run |
+| Result latency after the delimiter | 24,400/L + 200 = 2,233 cycles | 2,128 cycles | `make bench`, workload run |
+| Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
+| Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
+| 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.451 ns, hold +0.117 ns | hand-built smp trunk, runs/runs.rst |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.39 ns, 0.37 ns | `make tree-check`, runs/clock_tree.rst |
+| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.29 ns, 0.07 ns; ref 1.50 ns, 0.01 ns | `make tree-check`, runs/clock_tree.rst |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) | full sign-off at 6d02986, runs/runs.rst |
+| DRC and LVS | clean | clean | full sign-off at 6d02986 |
+| Placed cells (estimate) | about 38,000 | 40,799 (sign-off count, without taps and fill) | full sign-off at 6d02986 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 6d02986, and CI |
+| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 6d02986, and CI |
+
+Bench figures are from the commit that last changed this table; flow figures
+name their run in `runs/runs.rst`.
+
+## Test command
+
+    make ci
+
+CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
+compares them, runs the sign-off command's lock, design, bench, coverage and
+mutant checks, synthesizes and places the block with its flow checks and the
+floorplan check (which is also shown failing on a flipped macro), and runs the
+sign-off command's early checks on the placed DEF. It takes about ten minutes
+on 15 cores.
+
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make bench` | builds the testbench and runs its ten runs |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes |
+| `make signoff` | rebuilds every stage to GDS and runs the whole sign-off |
+
+## Tools
+
+The project needs:
+
+- the sign-off command `signoff`, which alone decides sign-off (only SIGNOFF
+  PASS is signed off),
+- the open tools that it and the flow call: OpenROAD and OpenSTA, Yosys,
+  Verilator, KLayout, Magic and Netgen,
+- Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
+- the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`.
+
+Synthesis, place and route, simulation and equivalence checking use the tools
+that `tools/README.rst` names, with their versions and the step each runs.
+Everything that names them is in `tools/`.
+
+## Layout of the repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | the SDC of each mode |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
+| `runs/` | the table of runs, run records, the layout picture |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## Status
+
+Closed: the specification and interface notes, the reference model and cases,
+the full RTL at L = 12, the testbench with every run passing, mutants and
+coverage in CI, the flow through placement in CI with its checks.
+
+Open: see `signoff/pending`, `tb/pending` and the run records.
+
+Flat timing across a hierarchy does not apply, since `ptu` is one flat level.
+The tests use seeded ternary test codes with the structure of the standard's
+length-127 codes, not the codes of IEEE 802.15.4z itself; the block loads any
+code.
