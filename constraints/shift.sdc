@@ -47,6 +47,8 @@ set_output_delay {*}$outside -min 0.000 $shift_outputs
 set_false_path -from [get_ports {fe_valid fe_i* fe_q* fr_delim cfg_valid cfg_data* res_ready pm_lock pm_stop_req}]
 set_false_path -to [get_ports {fr_time* fr_rmarker fr_chip* cfg_ready res_valid res_data* pm_stop_ack}]
 set scan_flops [all_registers -edge_triggered -cells]
+# The scan shift simulation (make scan-check) is the proof for the paths to D and DE: with scan_en high every
+# flop of the routed netlist took its scan input and none its D input, whatever D held.
 set_false_path -to [concat [get_pins -of_objects $scan_flops -filter "name == D"] [get_pins -quiet -of_objects $scan_flops -filter "name == DE"]]
 
 # RESETS
