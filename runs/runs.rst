@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run below is a whole layout of the L = 12 design, from synthesis to GDS,
+judged by the sign-off command unless the stage says otherwise. WNS, TNS and
+hold are sign-off's worst figures over both modes and the ss, tt and ff
+corners. Overflow is the router's count of global-route edges over their
+adjusted capacity after repair. All of them still had free tracks. DRC counts
+the kit's deck markers on the GDS. Area is the standard-cell area without fill,
+decap and taps, with the core's utilization in brackets.
+
+=====================  =========  ==================  ========  ========  ========  ========  =====  ===================
+Run                    Commit     Stage reached       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area (um²)
+                                                                          (ns)
+=====================  =========  ==================  ========  ========  ========  ========  =====  ===================
+Builder's tree         6d02986    full sign-off,      -0.405    -16.13    0.091     7         0      475,904 (50.2%)
+                                  FAIL
+Hand-built smp trunk   920eb92    routed, sign-off    0.451     0         0.117     7         0 (1)  not measured
+                                  timing only
+Full sign-off          d39ddc5    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
+                                  PASS
+=====================  =========  ==================  ========  ========  ========  ========  =====  ===================
+
+(1) The router's own checker, not the deck.
+
+The first row was built from 6d02986 with the RTL of 2871e57, which was in the
+work tree before it was committed. Its record is in the clock tree notes,
+together with the attempts that led to the second row. The third row has notes
+of its own (full sign-off at d39ddc5), and its main figures are in
+``runs/signoff.csv``. The choice of L rests on the trial layouts in the lag
+count notes.
