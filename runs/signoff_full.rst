@@ -29,6 +29,14 @@ ECO         7 s     nothing to repair (setup 0.226 ns, hold 0.071 ns)
 GDS         54 s    217 cell layouts merged
 ==========  ======  ==================================================
 
+The ECO stage extracts the routed wires, and repairs and routes again only
+when setup slack is under 0.02 ns, hold slack under 0.05 ns or a slew,
+capacitance or fanout limit is broken. Here it found nothing. To see its
+repair path work, we ran it once on the 920eb92 layout with the hold margin
+raised to 0.2 ns. It added or resized 1,430 cells, routed 2,591 nets again in
+20 seconds with 0 router violations, and raised the worst hold slack from
+0.128 to 0.203 ns with setup unchanged at 0.451 ns.
+
 Figures
 -------
 
