@@ -23,14 +23,14 @@ items stand in `signoff/pending` and `tb/pending`, each with its figure.
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.451 ns, hold +0.117 ns | hand-built smp trunk, runs/runs.rst |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.39 ns, 0.37 ns | `make tree-check`, runs/clock_tree.rst |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.350 ns, hold +0.058 ns | full sign-off at d39ddc5 |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.39 ns, 0.37 ns | `make tree-check`, hand-built trunk (runs/clock_tree.rst) |
 | sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.29 ns, 0.07 ns; ref 1.50 ns, 0.01 ns | `make tree-check`, runs/clock_tree.rst |
-| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) | full sign-off at 6d02986, runs/runs.rst |
-| DRC and LVS | clean | clean | full sign-off at 6d02986 |
-| Placed cells (estimate) | about 38,000 | 40,799 (sign-off count, without taps and fill) | full sign-off at 6d02986 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 6d02986, and CI |
-| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 6d02986, and CI |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.4 mV) at 108.5 mW | full sign-off at d39ddc5 |
+| DRC, LVS, antennas, routing | clean | clean | full sign-off at d39ddc5 |
+| Placed cells (estimate) | about 38,000 | 40,508 (sign-off count, without taps and fill) | full sign-off at d39ddc5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at d39ddc5, and CI |
+| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at d39ddc5, and CI |
 
 Bench figures are from the commit that last changed this table; flow figures
 name their run in `runs/runs.rst`.
@@ -84,6 +84,14 @@ Everything that names them is in `tools/`.
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## RTL freeze
+
+The RTL is frozen at commit 998468d. The floorplan sizes the core from the
+synthesized cell area and the seven SRAMs at 46% starting utilization in a 2:1
+rectangle: the core is 2,714.46 by 1,357.28 um (3,684,282 um²), and the die is
+2,734.70 by 1,379.04 um, 3,771,261 um². A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Status
 
