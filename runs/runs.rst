@@ -19,6 +19,8 @@ Hand-built smp trunk   920eb92    routed, sign-off    0.451     0         0.117 
                                   timing only
 Full sign-off          d39ddc5    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
                                   PASS
+Clean clone            05de099    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
+                                  PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -27,5 +29,7 @@ The first row was built from 6d02986 with the RTL of 2871e57, which was in the
 work tree before it was committed. Its record is in the clock tree notes,
 together with the attempts that led to the second row. The third row has notes
 of its own (full sign-off at d39ddc5), and its main figures are in
-``runs/signoff.csv``. The choice of L rests on the trial layouts in the lag
+``runs/signoff.csv``. The last row is ``make signoff`` in a fresh clone with
+an empty build folder, 50 minutes from checkout to verdict. It gave the same
+layout, and its record check held all 20 figures to the third row's. The choice of L rests on the trial layouts in the lag
 count notes.
