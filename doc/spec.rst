@@ -506,14 +506,24 @@ sys     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6
 ref     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6)
 ======  ===================  ==============  ======  =================  ===============
 
-The ``smp`` core sinks are clocked between 3.1 and 3.6 ns at ss, the far banks
-last. The ``fe_`` and ``fr_`` registers take an early branch at 3.0 ns and must
-stay between 2.9 and 3.2 ns. The lower end keeps them within the 0.7 ns skew
-limit of the far banks and within 0.5 ns of the domain's mean arrival, as
-sign-off requires of port registers. The upper end is the clock that the input
-hold delays are sized for (see Port timing). The insertion and skew at the
-fourteen SRAM clock pins are estimates, because the SRAM has only a typical
-view. At ff a tree is about 2.2 times faster than at ss.
+The tree builder's own ``smp`` tree missed this plan. It put nine or ten
+buffer levels of 0.35 to 0.45 ns each between the gate and the far banks, and
+reached 4.8 ns. The ``smp`` tree is therefore built in two parts. The upper part
+is placed by the flow: one clkinv_16 beside the stop gate drives six direct
+feeds, one to each of six hubs spread over the block, and a feed longer than
+2.2 mm has a repeater part of the way out. Each hub drives groups of about 280
+registers, under which the builder makes the leaves. Clock delay cells then
+bring each early group, each SRAM clock pin and the three registers ahead of the
+gate up to the latest group. The ``fe_`` and ``fr_`` registers are balanced with
+the rest of the domain, with no early branch.
+
+As built (run record on the clock tree), every ``smp`` sink is clocked between
+3.10 and 3.51 ns at ss, 0.41 ns of skew, and between 1.15 and 1.31 ns at ff.
+The ``fr_`` outputs then need ``1.05 x 3.51 + 0.7 + 0.3 = 4.69`` ns against the
+5.04 ns left after uncertainty, and the ``fe_`` inputs, which may change 0.8 ns
+after the pin clock, need about 2.5 ns of minimum delay at ss, which hold repair
+places beside the pins. The insertion and skew at the fourteen SRAM clock pins
+are estimates, because the SRAM has only a typical view.
 
 Stop gate
 ~~~~~~~~~
@@ -647,8 +657,10 @@ Outputs   Largest insertion (ns)  Planned (ns)
 
 The scan outputs count from the mean clock arrival, so the insertion cancels
 and they have about 13 ns for the skew of their register, its clock-to-output
-and the wire to the pin. Only the ``fr_`` outputs are close. A balanced tree at 3.6 ns would leave them
-0.2 ns, so they take the early branch of the ``smp`` tree.
+and the wire to the pin. Only the ``fr_`` outputs are close. The plan gave them
+an early branch at 3.0 ns, but the tree as built is balanced at 3.10 to 3.51 ns,
+which is within their 3.80 ns bound, so they share it with the rest of the
+domain.
 
 Input hold delays
 ~~~~~~~~~~~~~~~~~
