@@ -3,7 +3,7 @@ Gangkhar-PTU integration notes
 
 ``ptu`` is one flat hard block in sky130hd, with seven SRAMs inside, that the
 transceiver top places as a macro. Its core is a rectangle twice as wide as
-tall, about 2,790 by 1,395 um at the estimated cell area, and it is fixed at
+tall, 2,714.46 by 1,357.28 um inside a die of 2,734.70 by 1,379.04 um, fixed at
 RTL freeze. The LEF gives the final outline. Signals use met1 to met4 and power
 uses met4 and met5 across the whole block, so the top cannot route over it.
 How the block is built and why is in the specification. What is seen at its
@@ -167,5 +167,7 @@ block then closes its stop gate by itself, fails the open exchange and restarts 
 Status
 ------
 
-The block is not signed off. The README lists the targets against the measured
-results and whatever is still open.
+The block passed sign-off from a clean checkout at the commit that the README
+names. The README lists the targets against the measured results. Figures that
+rest on the SRAM's typical-only view (its timing, the power and the IR drop)
+are estimates.

@@ -11,8 +11,12 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**The block is not signed off.** No whole sign-off run has passed yet. Open
-items stand in `signoff/pending` and `tb/pending`, each with its figure.
+**Sign-off passed.** `make signoff` from a fresh clone at 05de099, with an
+empty build folder, rebuilt every stage to GDS, passed the project's own tree,
+scan shift and four-state checks, and gave `SIGNOFF PASS` on all 30 checks of
+the sign-off command (runs/signoff_full.rst). Nothing is pending. Figures that
+rest on the SRAM's typical-only view (its timing, the power and the IR drop)
+are estimates.
 
 ## Targets and measured results
 
@@ -23,14 +27,14 @@ items stand in `signoff/pending` and `tb/pending`, each with its figure.
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.350 ns, hold +0.058 ns | full sign-off at d39ddc5 |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.350 ns, hold +0.058 ns | full sign-off at 05de099 |
 | smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.39 ns, 0.37 ns | `make tree-check`, hand-built trunk (runs/clock_tree.rst) |
 | sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.29 ns, 0.07 ns; ref 1.50 ns, 0.01 ns | `make tree-check`, runs/clock_tree.rst |
-| Static IR drop per rail at ss | 2.5% | 0.33% (5.4 mV) at 108.5 mW | full sign-off at d39ddc5 |
-| DRC, LVS, antennas, routing | clean | clean | full sign-off at d39ddc5 |
-| Placed cells (estimate) | about 38,000 | 40,508 (sign-off count, without taps and fill) | full sign-off at d39ddc5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at d39ddc5, and CI |
-| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at d39ddc5, and CI |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.4 mV) at 108.5 mW | full sign-off at 05de099 |
+| DRC, LVS, antennas, routing | clean | clean | full sign-off at 05de099 |
+| Placed cells (estimate) | about 38,000 | 40,508 (sign-off count, without taps and fill) | full sign-off at 05de099 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 05de099, and CI |
+| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 05de099, and CI |
 
 Bench figures are from the commit that last changed this table; flow figures
 name their run in `runs/runs.rst`.
@@ -97,9 +101,13 @@ report, a review or a failing test.
 
 Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
-coverage in CI, the flow through placement in CI with its checks.
+coverage in CI, the flow through placement in CI with its checks, and the full
+layout to GDS with its sign-off and hand-off views (`make handoff`).
 
-Open: see `signoff/pending`, `tb/pending` and the run records.
+Open: the placed cell count (40,508) lies above the estimate of 38,000, for the
+reasons in runs/lag_count.rst. Three mutants survive that no test at the ports
+reaches in the run time (doc/verification.rst). The ff skew of the smp tree is
+measured, not designed, since the groups are balanced at ss.
 
 Flat timing across a hierarchy does not apply, since `ptu` is one flat level.
 The tests use seeded ternary test codes with the structure of the standard's
