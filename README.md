@@ -28,8 +28,8 @@ are estimates.
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
 | Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.350 ns, hold +0.058 ns | full sign-off at 05de099 |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.39 ns, 0.37 ns | `make tree-check`, hand-built trunk (runs/clock_tree.rst) |
-| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.29 ns, 0.07 ns; ref 1.50 ns, 0.01 ns | `make tree-check`, runs/clock_tree.rst |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.10 to 3.51 ns, 0.41 ns | `make tree-check` in `make signoff` at 05de099 |
+| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.30 ns, 0.08 ns; ref 1.62 ns, 0.02 ns | `make tree-check` in `make signoff` at 05de099 |
 | Static IR drop per rail at ss | 2.5% | 0.33% (5.4 mV) at 108.5 mW | full sign-off at 05de099 |
 | DRC, LVS, antennas, routing | clean | clean | full sign-off at 05de099 |
 | Placed cells (estimate) | about 38,000 | 40,508 (sign-off count, without taps and fill) | full sign-off at 05de099 |
