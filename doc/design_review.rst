@@ -3,8 +3,9 @@ Gangkhar-PTU design review
 
 The plan was reviewed before design work by working concrete cases through it,
 and each finding below was shown by a failing case. Rows DR-1 to DR-16 are the
-findings on the plan, and rows R2-1 to R2-5 are later cases against the
-interface notes. Every row has been fixed in the specification or the interface
+findings on the plan, rows R2-1 to R2-5 are later cases against the
+interface notes, and rows R3-1 to R3-4 are a review of the ``smp`` tree as
+built, which replaced the planned trunk after layout. Every row has been fixed in the specification or the interface
 notes, and each names the run or check that covers it.
 
 .. list-table::
@@ -157,8 +158,38 @@ notes, and each names the run or check that covers it.
      - run request lowered first, clear asserted when the stopped state
        returns or after 8 ``ref`` cycles
      - ``+test=lock``, four-state simulation
+   * - R3-1
+     - The input hold table still sized the ``fe_`` and ``fr_delim`` delay
+       chains for a 3.2 ns tree. At the built 3.51 ns, a 2.75 ns ``fe_`` chain
+       misses hold at ss by 0.32 ns, and the 4.8 ns ``fr_delim`` chain misses at
+       ff by 0.15 ns.
+     - serious
+     - the chains are sized by hold repair from the built tree at both
+       corners, never from the table, which now says so
+     - sign-off hold at ss and ff (worst 0.058 ns)
+   * - R3-2
+     - The ff latencies could not follow from scaling the ss tree, since the
+       balancing delay cells speed up 2.8 to 2.9 times and the inverters about
+       2.6 times, so padded groups arrive early at ff.
+     - minor
+     - ff figures are measured by static timing at ff, and the ff skew is
+       stated as measured, not designed
+     - tree measurement script at ff, sign-off hold at ff
+   * - R3-3
+     - The changed tree's polarity was not stated. A single inverting stage on
+       a path would clock every register on the falling edge and put the
+       ``fr_`` outputs at about 10.5 ns.
+     - minor
+     - four inverters on every path, stated in the specification
+     - sign-off setup and port skew, tree measurement script
+   * - R3-4
+     - Stale figures: the ``fr_`` output bound used 0.7 + 0.3 ns where the
+       formula gives 1.0 ns, and the delay cell's ss delay was low.
+     - minor
+     - corrected
+     - sign-off output slack (0.350 ns worst setup)
 
-The ``+test`` names are the testbench's planned run names. The tree measurement
+The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation and the four-state
 simulation are the project's own scripts, and the other checks are those of
 sign-off.

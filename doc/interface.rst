@@ -34,7 +34,7 @@ Port                   Dir  Bits  Clock  Function
 ``pm_stop_req``        in   1     async  request to stop ``smp``
 ``pm_stop_ack``        out  1     ref    ``smp`` is stopped on request
 ``test_clk``           in   1            scan shift clock, 25 MHz
-``test_mode``          in   1     static selects ``test_clk`` for every register and holds resets inactive
+``test_mode``          in   1     none   selects ``test_clk`` for every register and holds resets inactive
 ``scan_en``            in   1     test   scan shift enable
 ``scan_in``            in   16    test   scan chain inputs
 ``scan_out``           out  16    test   scan chain outputs
@@ -52,15 +52,15 @@ Configuration packets
 A packet is a header word and N payload words. The header holds the opcode in
 bits 31:24, N in bits 23:16 and an argument in bits 15:0.
 
-======  ========  ==  ==========================================================
-Opcode  Name      N   Payload and action
-======  ========  ==  ==========================================================
-0x01    WRITE     1-16 writes N registers from the address in bits 7:0 upwards
-0x02    ARM       2   start time T_start: bits 31:0, then bits 39:32 in bits 7:0
-0x03    TX        2   transmit time T_tx, in the same form
-0x04    STATUS    0   asks for a status result
-0x05    CODE      8   preamble code, chip k in bits 2(k mod 16)+1:2(k mod 16) of word k/16
-======  ========  ==  ==========================================================
+======  ======  ====  ====================================================================
+Opcode  Name    N     Payload and action
+======  ======  ====  ====================================================================
+0x01    WRITE   1-16  writes N registers from the address in bits 7:0 upwards
+0x02    ARM     2     start time T_start: bits 31:0, then bits 39:32 in bits 7:0
+0x03    TX      2     transmit time T_tx, in the same form
+0x04    STATUS  0     asks for a status result
+0x05    CODE    8     preamble code, chip k in bits 2(k mod 16)+1:2(k mod 16) of word k/16
+======  ======  ====  ====================================================================
 
 A chip is coded 01 for +1, 11 for -1 and 00 or 10 for 0. Bits 31:30 of the last
 CODE word are not used. A packet with an unknown opcode, or with an N that its

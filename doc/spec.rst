@@ -509,20 +509,26 @@ ref     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6
 The tree builder's own ``smp`` tree missed this plan. It put nine or ten
 buffer levels of 0.35 to 0.45 ns each between the gate and the far banks, and
 reached 4.8 ns. The ``smp`` tree is therefore built in two parts. The upper part
-is placed by the flow: one clkinv_16 beside the stop gate drives six direct
-feeds, one to each of six hubs spread over the block, and a feed longer than
-2.2 mm has a repeater part of the way out. Each hub drives groups of about 280
-registers, under which the builder makes the leaves. Clock delay cells then
+is placed by the flow: one clkinv_16 beside the stop gate drives a feed
+inverter for each of six hubs spread over the block, and each feed drives a
+direct wire to its hub. A feed whose wire would be longer than 2.2 mm is placed
+part of the way out instead. Each hub drives groups of about 280 registers,
+with an inverter at the centre of each, so every path holds four inverters and
+keeps the clock's polarity. Under each group the builder makes the leaves from
+buffers. Clock delay cells then
 bring each early group, each SRAM clock pin and the three registers ahead of the
 gate up to the latest group. The ``fe_`` and ``fr_`` registers are balanced with
 the rest of the domain, with no early branch.
 
 As built (run record on the clock tree), every ``smp`` sink is clocked between
 3.10 and 3.51 ns at ss, 0.41 ns of skew, and between 1.15 and 1.31 ns at ff.
-The ``fr_`` outputs then need ``1.05 x 3.51 + 0.7 + 0.3 = 4.69`` ns against the
-5.04 ns left after uncertainty, and the ``fe_`` inputs, which may change 0.8 ns
-after the pin clock, need about 2.5 ns of minimum delay at ss, which hold repair
-places beside the pins. The insertion and skew at the fourteen SRAM clock pins
+The ``fr_`` outputs then need ``1.05 (3.51 + 1.0) = 4.74`` ns against the 5.04 ns
+left after uncertainty (4.87 ns with the Liberty's slowest clock-to-output and
+buffer). The ``fe_`` inputs, which may change 0.8 ns after the pin clock, need
+``(1.05 x 3.51 - 0.8 + 0.05) / 0.95 = 3.09`` ns of minimum delay at ss. The ff
+latencies above are measured by static timing at ff with the minimum RC, not
+scaled from ss. The delay cells that balance the early groups speed up more from
+ss to ff than the inverters do, so the ff skew is measured, not designed. The insertion and skew at the fourteen SRAM clock pins
 are estimates, because the SRAM has only a typical view.
 
 Stop gate
@@ -647,13 +653,13 @@ setup uncertainty. The 1.0 ns is the register's clock-to-output (0.65 ns for
 dfxtp_1 at ss), an output buffer (0.24 ns for buf_4 into 20 fF) and the short
 wire to the pin.
 
-========  ======================  ================
-Outputs   Largest insertion (ns)  Planned (ns)
-========  ======================  ================
-``fr_``   3.80                    3.0
-``sys``   7.0                     2.0
-``ref``   8.2                     2.0
-========  ======================  ================
+========  ======================  ================  ==============
+Outputs   Largest insertion (ns)  Planned (ns)      As built (ns)
+========  ======================  ================  ==============
+``fr_``   3.80                    3.0               3.51
+``sys``   7.0                     2.0               2.30
+``ref``   8.2                     2.0               1.62
+========  ======================  ================  ==============
 
 The scan outputs count from the mean clock arrival, so the insertion cancels
 and they have about 13 ns for the skew of their register, its clock-to-output
@@ -688,10 +694,13 @@ Inputs                              I (ns)  t_min  D at ss  D_ff     D_ff     Se
 ``pm_lock``, ``pm_stop_req``        2.0     0      2.26     1.06     3.07     ff      3.1 ns, 3 cells
 ==================================  ======  =====  =======  =======  =======  ======  ===============
 
-A dlygate4sd3_1 takes 1.0 to 1.1 ns at ss. The chains are placed beside the
-pins and sized again from the built tree at both corners. They leave ample
-setup margin. The slowest, ``fr_delim``, arrives at about 11.5 ns at ss against
-a required time of 14.1 ns.
+The table is the plan, at the planned insertion of 3.2 ns. With the tree as
+built (3.51 ns at ss, measured per register at ff) the ``fe_`` chains need about
+3.1 ns at ss and the ``fr_delim`` chain about 5.3 ns, so the table's sizes are
+too short. The flow does not use them: hold repair sizes every chain from the
+built tree at both corners, and places it beside its pin. The sign-off run that
+passed has its worst hold slack at 0.058 ns (func, ff). A dlygate4sd3_1 takes
+1.06 to 1.19 ns at ss, and the chains leave ample setup margin.
 
 Budgets
 -------

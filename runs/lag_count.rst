@@ -10,14 +10,14 @@ placed cells (standard cells and macros, without taps and fill).
 Counts
 ------
 
-=====  ===========  ==============  =============  ==============  =======================
-L      Synthesized  After placement After the tree After routing   Routed setup WNS at ss
-=====  ===========  ==============  =============  ==============  =======================
-8      30,790       45,561          44,685         not routed      global route overflowed
-12     31,896       46,380          44,433         45,773          -0.33 ns
-16     32,738       47,276          45,539         46,896          -0.20 ns
-24     34,756       50,476          48,244         not run
-=====  ===========  ==============  =============  ==============  =======================
+==  ===========  ===============  ==============  =============  =======================
+L   Synthesized  After placement  After the tree  After routing  Routed setup WNS at ss
+==  ===========  ===============  ==============  =============  =======================
+8   30,790       45,561           44,685          not routed     global route overflowed
+12  31,896       46,380           44,433          45,773         -0.33 ns
+16  32,738       47,276           45,539          46,896         -0.20 ns
+24  34,756       50,476           48,244          not run
+==  ===========  ===============  ==============  =============  =======================
 
 The L = 32 build was not run, since every step up adds cells.
 
