@@ -75,19 +75,19 @@ Every register reads as written through the STATUS result only where stated.
 Reset values apply after ``smp_rst_n`` alone or with ``por_n``. A loss of lock
 does not reset them.
 
-=======  ===============  =====  =====  ===========================================
-Address  Name             Bits   Reset  Use
-=======  ===============  =====  =====  ===========================================
-0x00     ``CTRL``         1:0    0      bit 0 ``CARRIER_EN``, bit 1 ``CODE_EN``
-0x01     ``CODE_PHASE``   8:0    0      tracked code phase, 0 to 507 (larger values use value mod 508)
-0x02     ``KP_SHIFT``     4:0    8      carrier loop proportional shift
-0x03     ``KI_SHIFT``     4:0    16     carrier loop integral shift
-0x04     ``DLL_THRESHOLD`` 15:0  4096   code loop slip threshold
-0x05     ``TAP_SHIFT``    3:0    4      tap scaling shift
-0x06     ``FP_FRACTION``  7:0    64     first-path threshold in 1/256 of the peak
-0x07     ``ANTENNA_DELAY`` 15:0  0      antenna delay in 1/128 chip
-0x08     ``NCO_FREQ``     23:0   0      NCO frequency loaded at the start of a reception
-=======  ===============  =====  =====  ===========================================
+=======  =================  ====  =====  ==============================================================
+Address  Name               Bits  Reset  Use
+=======  =================  ====  =====  ==============================================================
+0x00     ``CTRL``           1:0   0      bit 0 ``CARRIER_EN``, bit 1 ``CODE_EN``
+0x01     ``CODE_PHASE``     8:0   0      tracked code phase, 0 to 507 (larger values use value mod 508)
+0x02     ``KP_SHIFT``       4:0   8      carrier loop proportional shift
+0x03     ``KI_SHIFT``       4:0   16     carrier loop integral shift
+0x04     ``DLL_THRESHOLD``  15:0  4096   code loop slip threshold
+0x05     ``TAP_SHIFT``      3:0   4      tap scaling shift
+0x06     ``FP_FRACTION``    7:0   64     first-path threshold in 1/256 of the peak
+0x07     ``ANTENNA_DELAY``  15:0  0      antenna delay in 1/128 chip
+0x08     ``NCO_FREQ``       23:0  0      NCO frequency loaded at the start of a reception
+=======  =================  ====  =====  ==============================================================
 
 A write to another address is dropped and counted in ``ERR``. Every register
 and the code are copied into the working set of a reception at its word 0, so a
@@ -210,15 +210,15 @@ Each domain has its own reset, asserted asynchronously and released on its own
 clock after two edges. ``smp`` and ``sys`` leave reset only after ``ref`` has.
 In shift mode ``test_mode`` holds every internal reset inactive.
 
-============  ==================================================================
-Reset         Effect
-============  ==================================================================
-``por_n``     everything; ``smp`` and ``sys`` stay in reset until ``ref`` is out
-``smp_rst_n`` ``smp`` core, registers, code, counters of the ``smp`` side; the
-              ``smp`` sides of both FIFOs; a bank clear follows the release
-``sys_rst_n`` ``packet_rx``, ``packet_tx`` and their counters; the ``sys`` sides
-              of both FIFOs
-============  ==================================================================
+=============  ==================================================================
+Reset          Effect
+=============  ==================================================================
+``por_n``      everything; ``smp`` and ``sys`` stay in reset until ``ref`` is out
+``smp_rst_n``  ``smp`` core, registers, code, counters of the ``smp`` side; the
+               ``smp`` sides of both FIFOs; a bank clear follows the release
+``sys_rst_n``  ``packet_rx``, ``packet_tx`` and their counters; the ``sys`` sides
+               of both FIFOs
+=============  ==================================================================
 
 A reset of one side closes both FIFOs between ``sys`` and ``smp``. The side in
 reset holds its pointer and raises a closing flag at once. The other side learns
