@@ -47,8 +47,10 @@ CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
 compares them, runs the sign-off command's lock, design, bench, coverage and
 mutant checks, synthesizes and places the block with its flow checks and the
 floorplan check (which is also shown failing on a flipped macro), and runs the
-sign-off command's early checks on the placed DEF. It takes about ten minutes
-on 15 cores.
+sign-off command's early checks on the placed DEF, then proves the placed
+netlist equal to the RTL, runs the four-state simulations and the scan shift
+simulation, and shows each own check failing on a bad input. It takes about a
+quarter of an hour on 15 cores.
 
 Other targets:
 
@@ -57,7 +59,14 @@ Other targets:
 | `make bench` | builds the testbench and runs its ten runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes |
-| `make signoff` | rebuilds every stage to GDS and runs the whole sign-off |
+| `make units` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator |
+| `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
+| `make equiv` | proves the placed netlist, with its scan chains, equal to the RTL |
+| `make fourstate`, `make fourstate-netlist` | four-state simulation in which no control output may be unknown after reset |
+| `make tree-check` | insertion and skew of every clock at ss and ff on the routed layout |
+| `make scan-check` | shifts a pattern through all 16 scan chains of the routed netlist |
+| `make handoff` | GDS, LEF, ss and ff Liberty, netlist, SPEF and the SDC of each mode, in `build/handoff/` |
+| `make signoff` | rebuilds every stage to GDS, runs the own checks and then the whole sign-off |
 
 ## Tools
 
