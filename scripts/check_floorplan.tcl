@@ -1,4 +1,3 @@
-# laypnr -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the placed DEF (and CHECK_FLOORPLAN_DEF the floorplan's).
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 
 set placed_def $::env(CHECK_DEF)
