@@ -21,6 +21,8 @@ Full sign-off          d39ddc5    full sign-off,      0.350     0         0.058 
                                   PASS
 Clean clone            05de099    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
                                   PASS
+Clean clone, docs     1531a31    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
+                                  PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -33,3 +35,9 @@ of its own (full sign-off at d39ddc5), and its main figures are in
 an empty build folder, 50 minutes from checkout to verdict. It gave the same
 layout, and its record check held all 20 figures to the third row's. The choice of L rests on the trial layouts in the lag
 count notes.
+
+The last row repeated ``make signoff THREADS=8`` from a fresh clone at 1531a31,
+whose RTL, constraints and flow equal those of 05de099 (only documents had
+changed). It gave the same layout and figures and ``SIGNOFF PASS ptu: 30
+passed`` in 45 minutes. The overflow of that row was not read again and is
+taken from 05de099.
