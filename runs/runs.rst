@@ -21,7 +21,7 @@ Full sign-off          d39ddc5    full sign-off,      0.350     0         0.058 
                                   PASS
 Clean clone            05de099    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
                                   PASS
-Clean clone, docs     1531a31    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
+Clean clone, docs      1531a31    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
                                   PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
