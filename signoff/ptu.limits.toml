@@ -106,3 +106,11 @@ max = 11
 [[goal]]
 figure = "bench_max_restart_ref_cycles"
 max = 64
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilization in a 2:1 rectangle gave a die of 2,734.70 x 1,379.04 um
+# (core 2,714.46 x 1,357.28 um).
+[[goal]]
+figure = "die_area_um2"
+min = 3771000
+max = 3771300
