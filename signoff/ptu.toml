@@ -122,3 +122,7 @@ name = "pm_*"
 modes = ["shift"]
 input_ns = [18.0, 22.0]
 output_ns = [0.0, 25.0]
+
+# HAND-OFF VIEWS
+
+# FAULTS OF THIS BLOCK
