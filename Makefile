@@ -208,6 +208,7 @@ check-floorplan-def:
 
 test-floorplan-check: $(FLOW_DIR)/3_place.odb
 	tests/flow/macro_flipped.sh
+	tests/flow/outline_changed.sh
 
 signoff-early: ci-flow
 	signoff run signoff/ptu.toml --early $(FLOW_DIR)/3_place.def

@@ -367,10 +367,10 @@ well.
 Floorplan
 ---------
 
-The core is a rectangle twice as wide as it is tall. It is sized from the first
-synthesis so that standard cells and the seven SRAMs fill 46% of it (the formula
-is under Budgets), and it is fixed at RTL freeze. At the estimated cell area the
-core is about 2,790 by 1,395 um. Coordinates below are in um from the south-west
+The core is a rectangle twice as wide as it is tall. It was sized from the
+synthesis at RTL freeze so that standard cells and the seven SRAMs fill 46% of it
+(the formula and the frozen numbers are under Budgets), and it no longer follows
+the netlist. The core is 2,714.46 by 1,357.28 um. Coordinates below are in um from the south-west
 corner of the core, where ``smp_clk`` enters, with W and H for the core's width
 and height.
 
@@ -395,8 +395,8 @@ SRAM placement
 
 The SRAMs are placed first and anchored to the east edge, so a change of the
 outline changes only the width of the west band. Slot k (0 to 3) has its west
-edge at ``x = W - 559.78 - 540 (3 - k)``, which is 611, 1,151, 1,691 and 2,231 at
-W = 2,790, so neighbouring SRAMs are 60.22 um apart. The south row sits 40 um
+edge at ``x = W - 559.78 - 540 (3 - k)``, which is 535, 1,075, 1,615 and 2,155 in
+the frozen core (on the 0.46 um site), so neighbouring SRAMs are about 60 um apart. The south row sits 40 um
 above the core edge and the north row 40 um below it. Each top edge is then
 moved by less than 7 um so that the upper pins fall on free routing tracks.
 
@@ -797,11 +797,26 @@ tree and repair buffers), the core has
 - height ``H = sqrt(A / 2)``, rounded to the 2.72 um row,
 - width ``W = 2 H``, rounded to the 0.46 um site.
 
-C is filled in from the first synthesis. Our estimate is 38,000 cells at an
-average of 12 um², which is C = 456,000 um². It gives A = 3.89 mm², H = 1,395
-um and W = 2,790 um, with the SRAMs filling 34% of the core and the cells 12%.
-The west band is then 611 um wide and holds about 21,000 cells at under 30%
-density.
+The plan estimated 38,000 cells at an average of 12 um², which is C = 456,000
+um², A = 3.89 mm², H = 1,395 um and W = 2,790 um.
+
+The outline was frozen from the synthesis of the RTL at commit 998468d, which
+gave C = 358,947 um²:
+
+=====================  ==========================================================
+Quantity               Value
+=====================  ==========================================================
+A                      (358,947 + 1,334,988) / 0.46 = 3,682,467 um²
+Core height H          sqrt(A / 2) = 1,356.9 um, rounded to 499 rows = 1,357.28 um
+Core width W           2 H = 2,714.56 um, rounded to 5,901 sites = 2,714.46 um
+Core origin            (10.12, 10.88) um, a pin margin of 22 sites and 4 rows
+Die                    2,734.70 x 1,379.04 um = 3,771,261 um²
+=====================  ==========================================================
+
+The SRAMs fill 36% of this core and the synthesized cells 10%. These numbers
+are written into the floorplan script, and the floorplan check holds the placed
+design to them. A later netlist is placed in the same outline, and the check
+reports its starting utilization (0.460 for the RTL at freeze).
 
 The outline keeps the ``smp`` reach while the port 0 clock pin of bank 5 stays
 within 3.2 mm, that is while H <= 1,429 um or C <= 544,000 um². A larger first

@@ -11,8 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}] }
 
 # CORE SIZE
-# Standard cells and SRAMs fill 46% of a core twice as wide as tall; the die leaves a margin for the pins.
-set utilization 0.46
+# The outline was frozen with the RTL, so it no longer follows the netlist. A new netlist is only reported
+# against it, since a moved die would be judged against limits set for this one.
+set core_width 2714.46
+set core_height 1357.28
+set margin_x 10.12
+set margin_y 10.88
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,16 +26,9 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set site_width 0.46
-set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, starting utilization [format %.3f $utilization]"
+
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

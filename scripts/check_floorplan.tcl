@@ -11,7 +11,6 @@ proc near {value target tolerance} { expr {abs($value - $target) <= $tolerance} 
 set handle [open $flow_dir/floorplan.tcl]
 set floorplan_text [read $handle]
 close $handle
-if {![regexp {set utilization 0\.46\M} $floorplan_text]} { fail "floorplan.tcl does not start at 46% utilization" }
 if {$signal_layers ne "met1-met4"} { fail "signals route on $signal_layers, not met1-met4" }
 if {$clock_layers ni {met3-met4 met2-met4 met1-met4}} { fail "clocks route on $clock_layers, outside met1-met4" }
 foreach {layer} [regexp -all -inline {add_pdn_stripe -grid core_grid -layer (met\d)} $floorplan_text] {
@@ -30,10 +29,26 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-if {![near [expr {$core_width / $core_height}] 2.0 0.01]} { fail "core [format %.1f $core_width] x [format %.1f $core_height] um is not 2:1" }
+
+# FROZEN OUTLINE
+# Core and die as fixed at RTL freeze, in um.
+set die [$block getDieArea]
+set outline [list \
+    die [list 0.0 0.0 2734.70 1379.04] [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    core [list 10.12 10.88 2724.58 1368.16] [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+foreach {name wanted box} $outline {
+    set found [lmap value $box { expr {$value / double($dbu)} }]
+    foreach value $found target $wanted {
+        if {![near $value $target 0.005]} {
+            fail "$name is [join [lmap value $found { format %.2f $value }] { }], not the frozen [join $wanted { }]"
+            break
+        }
+    }
+}
 
 # STARTING UTILIZATION
-# Cells of the synthesized netlist and SRAMs over the core, before taps and repair, from the floorplan DEF's components.
+# Cells of the synthesized netlist and SRAMs over the core, before taps and repair, from the floorplan DEF's
+# components. It is reported, not held, since the outline no longer follows the netlist.
 set handle [open $floorplan_def]
 set used 0.0
 set inside 0
@@ -46,9 +61,9 @@ while {[gets $handle line] >= 0} {
     set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 close $handle
+if {!$inside} { fail "no components in $floorplan_def" }
 set utilization [expr {$used / ($core_width * $core_height)}]
-if {![near $utilization 0.46 0.005]} { fail "starting utilization [format %.3f $utilization], not 0.46" }
-puts "core [format %.2f $core_width] x [format %.2f $core_height] um, starting utilization [format %.3f $utilization]"
+puts "core [format %.2f $core_width] x [format %.2f $core_height] um, starting utilization [format %.3f $utilization] of the frozen outline"
 
 # MACROS
 # South row: banks 0 to 2 and the tap buffer, MX. North row: banks 3 to 5, MY. Slots at a 540 um pitch,
