@@ -314,6 +314,22 @@ module window_correlator #(
     end
   end
 
+  // The tap writer reads the captures through a copy padded with zeros to the
+  // range of its index. At 12 and 24 lags the index passes the last capture
+  // between batches, and a read there gives x in simulation and in the
+  // reference of the equivalence proof.
+  logic signed [24:0] padded_i [2**INDEX_BITS];
+  logic signed [24:0] padded_q [2**INDEX_BITS];
+
+  always_comb begin
+    padded_i = '{default: '0};
+    padded_q = '{default: '0};
+    for (int index = 0; index < BATCH_TAPS; index++) begin
+      padded_i[index] = capture_i[index];
+      padded_q[index] = capture_q[index];
+    end
+  end
+
   // TAP WRITER
   function automatic logic [15:0] scale_tap(input logic signed [24:0] value, input logic [3:0] shift);
     logic signed [24:0] shifted;
@@ -370,7 +386,7 @@ module window_correlator #(
       tap_shift <= work_tap_shift;
       tap_write <= write_active;
       tap_write_addr <= write_tap;
-      tap_write_data <= {scale_tap(capture_q[write_index], tap_shift), scale_tap(capture_i[write_index], tap_shift)};
+      tap_write_data <= {scale_tap(padded_q[write_index], tap_shift), scale_tap(padded_i[write_index], tap_shift)};
       tap_final <= write_active && write_final && write_index == INDEX_BITS'(BATCH_TAPS - 1);
     end
   end
