@@ -6,7 +6,7 @@ EQUIV_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 EQUIV_CLOCKS = smp_clk sys_clk ref_clk test_clk
 EQUIV_SECONDS ?= 540
 
-.PHONY: equiv equiv-netlist equiv-candidate
+.PHONY: equiv equiv-netlist equiv-reference equiv-candidate test-equiv-x
 
 # The placed netlist, with its scan chains, against the RTL.
 equiv: equiv-netlist
@@ -17,16 +17,23 @@ equiv-netlist: synth place
 	NETLIST_DB=$(FLOW_DIR)/3_place.odb NETLIST_FILE=$(EQUIV_DIR)/placed.v $(PNR_RUN) tools/write_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -n 5 $(EQUIV_DIR)/netlist.log; exit 1; }
 
-# One candidate netlist in one work folder, as equiv and its test call it. The reference leaves out scan_out,
-# which the RTL ties low and the chains drive.
-equiv-candidate:
-	@test -n "$(EQUIV_CANDIDATE)" -a -n "$(EQUIV_WORK)" || { echo "equiv-candidate: set EQUIV_CANDIDATE and EQUIV_WORK"; exit 1; }
-	@test -d $(SYNTH_DIR)/stages || { echo "equiv: $(SYNTH_DIR)/stages is missing; synthesis writes it"; exit 1; }
-	@rm -rf $(EQUIV_WORK)/in $(EQUIV_WORK)/job.yaml $(EQUIV_WORK)/report.json $(EQUIV_WORK)/eqcheck.log
+# The RTL as the reference, without scan_out, which the RTL ties low and the chains drive. The job stops
+# before any proof when the reference holds an x from the RTL or a read past an end.
+EQUIV_SOURCES = $(RTL_FILES)
+
+equiv-reference: | $(SRAM_LIB)
+	@test -n "$(EQUIV_WORK)" || { echo "equiv-reference: set EQUIV_WORK"; exit 1; }
+	@rm -rf $(EQUIV_WORK)/in $(EQUIV_WORK)/ref.log $(EQUIV_WORK)/job.yaml $(EQUIV_WORK)/report.json $(EQUIV_WORK)/eqcheck.log
 	@mkdir -p $(EQUIV_WORK)/in
 	gatesyn ref --top ptu --lib $(EQUIV_CELL_LIB) --lib $(realpath $(SRAM_LIB)) --remove-port scan_out \
-	  --findings $(EQUIV_WORK)/in/findings.txt -o $(EQUIV_WORK)/in/ref.v $(RTL_FILES) > $(EQUIV_WORK)/ref.log 2>&1 \
+	  --findings $(EQUIV_WORK)/in/findings.txt -o $(EQUIV_WORK)/in/ref.v $(EQUIV_SOURCES) > $(EQUIV_WORK)/ref.log 2>&1 \
 	  || { tail -n 5 $(EQUIV_WORK)/ref.log; exit 1; }
+	tools/equiv_job.py --work $(EQUIV_WORK) --reference-only
+
+# One candidate netlist in one work folder, as equiv and its tests call it.
+equiv-candidate: equiv-reference
+	@test -n "$(EQUIV_CANDIDATE)" || { echo "equiv-candidate: set EQUIV_CANDIDATE and EQUIV_WORK"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "equiv: $(SYNTH_DIR)/stages is missing; synthesis writes it"; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages
 	tools/equiv_job.py --netlist $(EQUIV_CANDIDATE) --work $(EQUIV_WORK) --lib $(EQUIV_CELL_LIB) \
 	  --lib $(realpath $(SRAM_LIB)) $(addprefix --clock ,$(EQUIV_CLOCKS)) --seconds $(EQUIV_SECONDS) --threads $(THREADS)
@@ -41,3 +48,26 @@ equiv-candidate:
 	  124) echo "equiv: FAIL, timed out"; exit 1 ;; \
 	  *) echo "equiv: FAIL, could not run"; exit 1 ;; \
 	esac
+
+# BAD INPUT
+# The window correlator before its captures were padded read them past the end at 12 lags. The reference
+# built with that file must stop the job on its x.
+EQUIV_X_WORK = $(realpath $(BUILD))/checks/equiv_x
+EQUIV_X_COMMIT := 998468d
+EQUIV_X_FILE := rtl/window_correlator.sv
+
+test-equiv-x: | $(SRAM_LIB)
+	@rm -rf $(EQUIV_X_WORK)
+	@mkdir -p $(EQUIV_X_WORK)/rtl
+	git show $(EQUIV_X_COMMIT):$(EQUIV_X_FILE) > $(EQUIV_X_WORK)/$(EQUIV_X_FILE)
+	@start=$$(date +%s); \
+	if $(MAKE) -s equiv-reference EQUIV_WORK=$(EQUIV_X_WORK) \
+	  EQUIV_SOURCES="$(patsubst $(EQUIV_X_FILE),$(EQUIV_X_WORK)/$(EQUIV_X_FILE),$(RTL_FILES))" > $(EQUIV_X_WORK)/job.out 2>&1; then \
+	  cat $(EQUIV_X_WORK)/job.out; echo "test-equiv-x: FAIL, the job took a reference with a read past the end"; exit 1; \
+	fi; \
+	grep "^equiv job" $(EQUIV_X_WORK)/job.out; \
+	grep -q "^equiv job: reference: findings.txt:[0-9]*: x: x Index in ptu" $(EQUIV_X_WORK)/job.out \
+	  && grep -q "^equiv job: reference: findings.txt:[0-9]*: read past an end: .*window_correlator.sv:373" $(EQUIV_X_WORK)/job.out \
+	  && grep -q "^equiv job: FAIL" $(EQUIV_X_WORK)/job.out \
+	  || { echo "test-equiv-x: FAIL, the job stopped for another reason"; tail -n 5 $(EQUIV_X_WORK)/job.out; exit 1; }; \
+	echo "test-equiv-x: pass, the job stopped on the x of the old window correlator in $$(( $$(date +%s) - start )) s"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# tools/equiv_job.py --netlist NET.v --work WORK --lib LIB.. --clock PORT.. (WORK/in holds the reference)
+# tools/equiv_job.py --work WORK [--reference-only | --netlist NET.v --lib LIB.. --clock PORT..]
 import argparse
 import os
 import re
@@ -20,32 +20,79 @@ def without_scan_out(text):
     return text
 
 
+# Kinds of finding that gatesyn ref writes. Those in X_KINDS leave the reference with an x that the RTL
+# carries, and the job stops on them.
+NAME_KINDS = ("wire", "memory", "module", "file", "box")
+X_KINDS = ("x", "z", "undriven", "full_case", "parallel_case", "stop")
+OTHER_KINDS = ("init", "latch", "async", "case_equality", "timing", "checks", "library", "warning")
+PAST_END = ("can pass the end", "SV-276")
+
+
+def reference_faults(work):
+    faults = []
+    top_seen = False
+    with open(os.path.join(work, "in", "findings.txt")) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            words = line.split(" ")
+            kind = words[0]
+            if len(words) < 2 or not words[1] or kind not in NAME_KINDS + X_KINDS + OTHER_KINDS:
+                faults.append(f"findings.txt:{number}: unparsed: {line}")
+                continue
+            if line == "module ptu":
+                top_seen = True
+            if any(text in line for text in PAST_END):
+                faults.append(f"findings.txt:{number}: read past an end: {line}")
+            elif kind == "x":
+                # An x constant is the default arm of a case or if multiplexer, which the reference writes for
+                # nearly every case statement and which no condition selects. It is left to the proof: golden_x
+                # stays free, so the netlist must agree under every value of it. Any other x stops the job.
+                if not re.fullmatch(r"x Const in \S+", line):
+                    faults.append(f"findings.txt:{number}: x: {line}")
+            elif kind in X_KINDS:
+                faults.append(f"findings.txt:{number}: {kind}: {line}")
+    if not top_seen:
+        faults.append("findings.txt: no line 'module ptu', so the findings are not whole")
+    with open(os.path.join(work, "ref.log"), errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            if any(text in line for text in PAST_END):
+                faults.append(f"ref.log:{number}: read past an end: {line.strip()}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--reference-only", action="store_true")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lib", action="append")
+    parser.add_argument("--clock", action="append")
     parser.add_argument("--seconds", type=int, default=540)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    if not args.reference_only and not (args.netlist and args.lib and args.clock):
+        parser.error("--netlist, --lib and --clock are needed unless --reference-only is given")
 
     work = os.path.realpath(args.work)
     if work != os.path.abspath(args.work):
         sys.exit(f"equiv job: {args.work} passes through a symbolic link; give the real path")
-    for name in ("ref.v", "ref.v.boxes", "findings.txt", "stages"):
-        if not os.path.exists(os.path.join(work, "in", name)):
-            sys.exit(f"equiv job: {work}/in/{name} is missing")
+    needed = ["ref.log", "in/ref.v", "in/ref.v.boxes", "in/findings.txt"]
+    if not args.reference_only:
+        needed.append("in/stages")
+    for name in needed:
+        if not os.path.exists(os.path.join(work, name)):
+            sys.exit(f"equiv job: {work}/{name} is missing")
 
-    # An x of the reference (a read past the end of an array, a case without a default) may take any value in
-    # the netlist, as synthesis is free to choose one.
-    golden_x = "free"
-    with open(os.path.join(work, "in", "findings.txt")) as handle:
-        for line in handle:
-            kind = line.split(" ", 1)[0]
-            if kind in ("x", "undriven", "full_case", "parallel_case") or "can pass the end" in line:
-                print("equiv: reference finding:", line.strip())
-                golden_x = "dont_care"
+    # No x of the reference is relaxed. An x that the RTL carries stops the job here, before the proof.
+    faults = reference_faults(work)
+    for fault in faults:
+        print("equiv job: reference:", fault)
+    if faults:
+        sys.exit(f"equiv job: FAIL, {len(faults)} findings of the reference above (an x, a read past an end "
+                 "or an unparsed line); mend the RTL, the proof does not run on it")
+    print("equiv job: the reference holds no x from the RTL")
+    if args.reference_only:
+        return
 
     with open(args.netlist) as handle:
         text = handle.read()
@@ -62,7 +109,7 @@ verilog_design1_top: 'ptu'
 verilog_design2_top: 'ptu'
 liberty_files: [{libraries}]
 mode: replace
-golden_x: {golden_x}
+golden_x: free
 coarse_cells: true
 clock: [{", ".join(args.clock)}]
 control_rule: off
