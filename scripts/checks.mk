@@ -34,6 +34,20 @@ tree-check-def:
 	fi; \
 	echo "tree-check $(TREE_CORNER): pass"
 
+# CELL CAUSES
+# Reads the stages that FLOW_DIR holds as they stand, so it runs after gds and rebuilds nothing.
+CELL_REPORT ?= $(CHECK_DIR)/cells/causes.rpt
+.PHONY: cell-causes
+cell-causes:
+	@mkdir -p $(dir $(CELL_REPORT))
+	@rm -f $(CELL_REPORT)
+	@CELL_FLOW_DIR=$(FLOW_DIR) CELL_REPORT=$(CELL_REPORT) timeout 600 $(PNR_RUN) scripts/cell_causes.tcl > $(CELL_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; \
+	if [ -s $(CELL_REPORT) ]; then cat $(CELL_REPORT); else tail -n 5 $(CELL_REPORT:.rpt=.log); fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^CELL CAUSES DONE" $(CELL_REPORT:.rpt=.log); then \
+	  echo "cell-causes: FAIL, see $(CELL_REPORT:.rpt=.log)"; exit 1; \
+	fi
+
 # SCAN SHIFT
 scan-netlist: $(SCAN_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/scan
