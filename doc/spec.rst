@@ -787,6 +787,12 @@ cell count comes nearest 38,000. A lag accumulator costs about 350 cells. Trial
 layouts at L = 8, 12, 16 and 24 all placed above 44,000 cells, and L = 12 had the
 fewest of those that routed, so we set L = 12 (run record on the lag count).
 
+The planned cell count is now the measured one, about 40,800 placed cells
+without taps and fill. Of these, about 31,400 come from synthesis and about
+9,300 are added by the layout flow: repair buffers and inverters (including the
+``scan_en`` and ``test_mode`` trees), about 600 clock tree cells and about 700
+hold delay cells. The breakdown by cause is in the run record on the lag count.
+
 Core outline
 ~~~~~~~~~~~~
 
