@@ -133,31 +133,36 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	@cat $(LOG_DIR)/final.time
 
 # HAND-OFF VIEWS
-# Each view is written in a session of its own, each Liberty corner too.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu.spef ptu_func.sdc ptu_shift.sdc
-VIEW_RUN = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/view_$(@F).log 2>&1 \
-	  || { tail -n 5 $(LOG_DIR)/view_$(@F).log; exit 1; }
+# Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
+# Liberty and SDC sessions read that SPEF.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LOG_DIR = $(HANDOFF_DIR)/logs
+HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu_power.v ptu_ss.spef ptu_ff.spef ptu_func.sdc ptu_shift.sdc
+VIEW_RUN = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_LOG_DIR)/$(@F).log; exit 1; }
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@ls -l $^
+
+$(HANDOFF_LOG_DIR):
+	mkdir -p $@
 
 $(HANDOFF_DIR)/ptu.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ptu.lef: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/ptu.lef: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
 	VIEW=lef $(VIEW_RUN)
 
-$(HANDOFF_DIR)/ptu_%.lib: $(FLOW_DIR)/6_final.gds
-	VIEW=liberty FLOW_CORNERS=$* $(VIEW_RUN)
-
-$(HANDOFF_DIR)/ptu.v: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_power.v &: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
 	VIEW=netlist $(VIEW_RUN)
 
-$(HANDOFF_DIR)/ptu.spef: $(FLOW_DIR)/6_final.gds
-	VIEW=spef $(VIEW_RUN)
+$(HANDOFF_DIR)/ptu_%.spef: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
+	VIEW=spef FLOW_CORNERS=$* $(VIEW_RUN)
 
-$(HANDOFF_DIR)/ptu_%.sdc: $(FLOW_DIR)/6_final.gds constraints/%.sdc
+$(HANDOFF_DIR)/ptu_%.lib: $(HANDOFF_DIR)/ptu_%.spef $(SDC_FILES) | $(HANDOFF_LOG_DIR)
+	VIEW=liberty FLOW_CORNERS=$* $(VIEW_RUN)
+
+$(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef constraints/%.sdc | $(HANDOFF_LOG_DIR)
 	VIEW=sdc MODE=$* $(VIEW_RUN)
 
 # LAYOUT PICTURE
@@ -172,7 +177,7 @@ picture: $(FLOW_DIR)/6_final.gds
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
 .PHONY: handoff picture signoff
-signoff: gds $(OWN_CHECKS) $(FLOW_DIR)/power_sources.toml
+signoff: gds handoff $(OWN_CHECKS) $(FLOW_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" signoff/ptu.toml || \
 	  { echo "signoff: the feed points in signoff/ptu.toml are not those of this floorplan; run make power-sources"; exit 1; }; \
 	done < $(FLOW_DIR)/power_sources.toml
