@@ -8,6 +8,9 @@ EQUIV_SECONDS ?= 540
 
 .PHONY: equiv equiv-netlist equiv-reference equiv-candidate test-equiv-x
 
+# This file is read before the Makefile sets SRAM_LIB, so the SRAM prerequisites are expanded a second time.
+.SECONDEXPANSION:
+
 # The placed netlist, with its scan chains, against the RTL.
 equiv: equiv-netlist
 	@$(MAKE) -s equiv-candidate EQUIV_CANDIDATE=$(EQUIV_DIR)/placed.v EQUIV_WORK=$(EQUIV_DIR)
@@ -21,7 +24,7 @@ equiv-netlist: synth place
 # before any proof when the reference holds an x from the RTL or a read past an end.
 EQUIV_SOURCES = $(RTL_FILES)
 
-equiv-reference: | $(SRAM_LIB)
+equiv-reference: | $$(SRAM_LIB)
 	@test -n "$(EQUIV_WORK)" || { echo "equiv-reference: set EQUIV_WORK"; exit 1; }
 	@rm -rf $(EQUIV_WORK)/in $(EQUIV_WORK)/ref.log $(EQUIV_WORK)/job.yaml $(EQUIV_WORK)/report.json $(EQUIV_WORK)/eqcheck.log
 	@mkdir -p $(EQUIV_WORK)/in
@@ -56,7 +59,7 @@ EQUIV_X_WORK = $(realpath $(BUILD))/checks/equiv_x
 EQUIV_X_COMMIT := 998468d
 EQUIV_X_FILE := rtl/window_correlator.sv
 
-test-equiv-x: | $(SRAM_LIB)
+test-equiv-x: | $$(SRAM_LIB)
 	@rm -rf $(EQUIV_X_WORK)
 	@mkdir -p $(EQUIV_X_WORK)/rtl
 	git show $(EQUIV_X_COMMIT):$(EQUIV_X_FILE) > $(EQUIV_X_WORK)/$(EQUIV_X_FILE)
