@@ -229,7 +229,7 @@ signoff-function:
 	signoff run signoff/ptu.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv fourstate fourstate-netlist ci-scan
+ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist ci-scan
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan
