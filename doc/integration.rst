@@ -1,173 +1,451 @@
 Gangkhar-PTU integration notes
 ==============================
 
-``ptu`` is one flat hard block in sky130hd, with seven SRAMs inside, that the
-transceiver top places as a macro. Its core is a rectangle twice as wide as
-tall, 2,714.46 by 1,357.28 um inside a die of 2,734.70 by 1,379.04 um, fixed at
-RTL freeze. The LEF gives the final outline. Signals use met1 to met4 and power
-uses met4 and met5 across the whole block, so the top cannot route over it.
-How the block is built and why is in the specification. What is seen at its
+``ptu`` is the preamble-tracking and RMARKER timestamp unit of the transceiver.
+It is one flat hard block in sky130hd with seven
+sky130_sram_1kbyte_1rw1r_32x256_8 macros inside, and the transceiver top places
+it as a macro. The top drives its four clocks and three resets at its pins,
+meets the port budgets below and joins its supply straps at the west and east
+edges. What the block does is in the specification, and what is seen at its
 ports is in the interface notes.
 
-Views
------
+Outline
+-------
 
-The Makefile builds every view from a clean checkout.
+The outline was fixed at RTL freeze and is derived in the specification
+(Budgets, Core outline). The LEF carries the same die.
 
-==============  ==================================================================
-View            Content
-==============  ==================================================================
-GDS             the routed block, with the SRAMs and standard cells merged in
-LEF             outline, pins, obstructions on met1 to met5, supply pins on met5
-Liberty         one view at ss (100 C, 1.60 V) and one at ff (-40 C, 1.95 V)
-netlist         the routed netlist with scan chains stitched
-SPEF            routed parasitics at the slow and the fast extraction corner
-SDC             one file for each mode, ``func`` and ``shift``
-==============  ==================================================================
+=========  ===========================================================
+Item       Value (um)
+=========  ===========================================================
+Die        2,734.70 x 1,379.04
+Core       2,714.46 x 1,357.28, with its origin at (10.12, 10.88)
+Margins    10.12 on the west and east (22 sites), 10.88 on the south and
+           north (4 rows)
+=========  ===========================================================
 
-The SRAMs have only a typical timing view, which sign-off derates by 10%.
-Margins on paths into and out of them are estimates. No port path passes
-through an SRAM, so the port arcs of the block's Liberty do not rest on that
-view.
+Signals are routed on met1 to met4 and the supply on met4 and met5. The LEF
+blocks met1 to met4 over the whole die, so the top routes nothing across the
+block below met5. Between our supply straps met5 is left open, but a wire that
+the top puts there is missing from our parasitics.
 
-Pins and sides
+Pins
+----
+
+The coordinates below are the centres of the pin shapes in ``handoff/ptu.lef``,
+in um from the lower-left corner of the die. Pins on the west and east edges
+are met3 shapes of 0.80 by 0.30 um, and pins on the north and south edges are
+met2 shapes of 0.14 by 0.48 um. The bits of a bus are not in order along the
+edge, so the LEF is the reference for each bit.
+
+=====  =====  ===============================================  ====  ===================
+Side   Layer  Ports                                            Pins  Along the edge (um)
+=====  =====  ===============================================  ====  ===================
+west   met3   ``smp_rst_n``                                    1     y 48.62
+west   met3   ``smp_clk``                                      1     y 49.98
+west   met3   ``fe_i``, ``fe_q``, ``fe_valid``                 73    y 536.86 to 765.34
+north  met2   ``fr_time``                                      40    x 469.43 to 505.31
+north  met2   ``fr_rmarker``, ``fr_delim``                     2     x 506.23, 507.15
+north  met2   ``fr_chip``                                      3     x 508.07 to 509.91
+east   met3   ``cfg_data``                                     32    y 811.58 to 853.74
+east   met3   ``cfg_ready``, ``cfg_valid``                     2     y 855.10, 856.46
+east   met3   ``res_data``                                     32    y 857.82 to 899.98
+east   met3   ``res_ready``, ``res_valid``                     2     y 901.34, 902.70
+east   met3   ``sys_clk``, ``sys_rst_n``                       2     y 904.06, 905.42
+south  met2   ``ref_clk``, ``por_n``, ``pm_stop_req``,         5     x 506.23 to 509.91
+              ``pm_stop_ack``, ``pm_lock``
+south  met2   ``scan_en``                                      1     x 530.15
+south  met2   ``test_mode``, ``test_clk``                      2     x 608.35, 609.27
+south  met2   ``scan_in``, ``scan_out``                        32    x 693.45 to 2,586.35
+=====  =====  ===============================================  ====  ===================
+
+Each ``scan_in[k]`` stands 4.6 um west of its ``scan_out[k]``, with a pair
+about every 126 um. VDD and VSS are met5 pins (Supply).
+
+Hand-off views
 --------------
 
-- West: ``smp_clk`` and ``smp_rst_n`` near the south-west corner, then the
-  front-end samples ``fe_valid``, ``fe_i`` and ``fe_q``.
-- North, in the western part: the framer ports ``fr_delim``, ``fr_time``,
-  ``fr_rmarker`` and ``fr_chip``.
-- East, in the northern part: ``sys_clk``, ``sys_rst_n`` and the packet streams
-  ``cfg_`` and ``res_``.
-- South, in the western part: ``ref_clk``, ``por_n`` and the power manager's
-  ``pm_`` ports. Further east along the south edge: ``test_clk``,
-  ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+``make handoff`` writes the views from the routed database of the layout flow
+into ``build/handoff``, one session per view, and ``make signoff`` builds them
+before it runs the sign-off command. The LEF, both Liberty views and both SDC
+files are committed in ``handoff/``. Sign-off compares each committed file with
+the one just built, so a view that was not renewed after a layout change fails
+it. The GDS, the netlists and the SPEF are built only, because the repository
+keeps no layout data.
 
-The positions and layers are given in the specification (Floorplan, Pins).
+========  ==================  ========================  ==========  ============================================
+View      File                Corner                    Kept        Made from the routed layout as
+========  ==================  ========================  ==========  ============================================
+GDS       ``ptu.gds``                                   built only  the layout with the drawn standard cells and
+                                                                    SRAMs merged in
+LEF       ``ptu.lef``                                   committed   an abstract with each signal pin on its side
+                                                                    and layer, met1 to met4 blocked over the die
+                                                                    and VDD and VSS as met5 pins
+Liberty   ``ptu_ss.lib``      ss, 100 C, 1.60 V,        committed   a timing model from the ss SPEF, with the
+                              maximum RC                            insertion of each clock pin, setup and hold
+                                                                    checks at each input and early and late arcs
+                                                                    at each output
+Liberty   ``ptu_ff.lib``      ff, -40 C, 1.95 V,        committed   the same from the ff SPEF
+                              minimum RC
+netlist   ``ptu.v``                                     built only  the routed netlist with its scan chains,
+                                                                    without supply ports
+netlist   ``ptu_power.v``                               built only  the same with VDD and VSS ports
+SPEF      ``ptu_ss.spef``     maximum RC                built only  extraction with the kit's maximum RC rules
+SPEF      ``ptu_ff.spef``     minimum RC                built only  extraction with the kit's minimum RC rules
+SDC       ``ptu_func.sdc``    ss and ff                 committed   the functional constraints, read against the
+                                                                    layout and written back resolved
+SDC       ``ptu_shift.sdc``   ss and ff                 committed   the shift constraints, resolved the same way
+========  ==================  ========================  ==========  ============================================
+
+These are the two RC corners that sign-off times, ss with the kit's maximum RC
+rules and ff with its minimum ones. The SRAM has only a typical view (TT,
+1.8 V, 25 C), which both corners use with a 10% derate.
+
+The SDC files are for timing our netlist with its SPEF, for instance in a flat
+timing run of the top. They are written per bit, with propagated clocks, the
+port drivers and loads, the case values of the mode and the derates. The shift
+budgets, which count from the mean arrival of ``test_clk``, are written
+against the clock pin of one register, and the false paths of shift mode to D
+and DE list each pin. The Liberty models already hold these constraints in
+their arcs, so the SDC files do not go with them.
+
+Each Liberty model holds both modes, so that every port has arcs. For the
+functional mode the top should hold ``test_mode``, ``scan_en`` and ``scan_in``
+at 0 by case analysis, as our functional constraints do, because the model also
+carries their shift checks against the functional clocks (``scan_in`` has a
+3.1 ns hold against ``smp_clk`` at ss). For shift mode it holds ``test_mode``
+and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
+constraints do. The early arc of each output is the one marked with an
+``sdf_cond``.
 
 Clocks
 ------
 
-Each clock enters at its own pin and is distributed inside the block. The top
-delivers it to the pin and needs no balancing into the block.
+Each clock enters at its pin and is distributed inside the block. Each
+budget counts from the clock at our pin, so our insertion delay is already
+inside it, and the top balances its trees to our pins, not to our registers.
 
-======  ==========  ===============  ==================================================
-Clock   Pin edge    Insertion, plan  Behaviour the top must provide
-======  ==========  ===============  ==================================================
-smp     west        3.6 ns           83.2 MHz from the synthesizer divider, stopped only
-                                     through the stop handshake or on a loss of lock
-sys     east        2.0 ns           50 MHz from the MAC, may stop at any phase
-ref     south       2.0 ns           38.4 MHz from the crystal, always on
-test    south       about 4 ns       25 MHz, in shift mode only
-======  ==========  ===============  ==================================================
+=============  =====  ======  ===================  ===============================================
+Pin            Side   Period  Source               What the top must provide
+                      (ns)
+=============  =====  ======  ===================  ===============================================
+``smp_clk``    west   12.019  synthesizer divider  83.2 MHz, stopped only through the stop
+                                                   handshake or on a loss of lock, and free of
+                                                   runt pulses where the handshake asks
+``sys_clk``    east   20.000  MAC                  50 MHz, which may stop at any phase
+``ref_clk``    south  26.042  crystal              38.4 MHz, always on, and running whenever a
+                                                   reset is to be released
+``test_clk``   south  40.000  test pin             25 MHz, in shift mode only
+=============  =====  ======  ===================  ===============================================
+
+The four clocks are asynchronous to each other for timing. ``smp`` is locked to
+``ref`` at 13:6, but its phase after each restart is unknown. Sign-off used a
+setup uncertainty of 3% of each period and a hold uncertainty of 50 ps, and
+each clock pin takes a slew of up to 0.75 ns. The insertion, pulse width and
+minimum period of each clock pin are given under As built.
 
 ``smp`` is a divided clock, so the front end and the framer must run on that
 same divided clock. The top defines ``smp`` as a generated clock at the
 divider and times the ``fe_`` and ``fr_`` ports against its arrival at our
-``smp_clk`` pin, not against the synthesizer's undivided output. The four
-clocks are asynchronous to each other for timing.
+``smp_clk`` pin, not against the synthesizer's undivided output.
 
 Port budgets
 ------------
 
-Every budget counts from the clock at our pin, so the block's own insertion is
-already inside it. The top must meet the input windows and may rely on the
-output times.
+These are the specification's budgets (Port timing), to which sign-off held the
+block. An input may change only inside its window after the clock at our pin.
+An output is valid by the stated time and holds until the next clock at our
+pin.
 
-==============================================  =====  =====================================================
-Ports                                           Clock  What the top must meet, or gets
-==============================================  =====  =====================================================
-``fe_valid``, ``fe_i``, ``fe_q``                smp    changes only between 0.8 and 4.8 ns after the pin clock
-``fr_delim``                                    smp    changes only between 0 and 6.0 ns after the pin clock
-``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    valid 5.4 ns after the pin clock, held past the next one
-``cfg_valid``, ``cfg_data``, ``res_ready``      sys    changes only between 0 and 9.0 ns after the pin clock
-``cfg_ready``, ``res_valid``, ``res_data``      sys    valid 9.0 ns after the pin clock, held past the next one
-``pm_lock``, ``pm_stop_req``                    ref    changes only between 0 and 10.4 ns after the pin clock
-``pm_stop_ack``                                 ref    valid 10.4 ns after the pin clock, held past the next one
-``scan_in``                                     test   changes only between 18 and 22 ns after the clock
-``scan_out``                                    test   valid 15 ns after the clock, held past the next one
-==============================================  =====  =====================================================
+==============================================  =====  =============  ============
+Ports                                           Clock  Input changes  Output valid
+                                                       (ns)           (ns)
+==============================================  =====  =============  ============
+``fe_valid``, ``fe_i``, ``fe_q``                smp    0.8 to 4.8
+``fr_delim``                                    smp    0 to 6.0
+``fr_time``, ``fr_rmarker``, ``fr_chip``        smp                   5.4
+``cfg_valid``, ``cfg_data``, ``res_ready``      sys    0 to 9.0
+``cfg_ready``, ``res_valid``, ``res_data``      sys                   9.0
+``pm_lock``, ``pm_stop_req``                    ref    0 to 10.4
+``pm_stop_ack``                                 ref                   10.4
+``scan_in``                                     test   18 to 22
+``scan_out``                                    test                  15
+==============================================  =====  =============  ============
 
 The scan budgets are the exception. They count from the mean arrival of
-``test_clk`` at the block's registers, about 4 ns after our pin.
+``test_clk`` at our registers, about 4 ns after our pin, because the tester
+changes ``scan_in`` at the falling edge of ``test_clk`` and samples
+``scan_out`` before it. In shift mode the other ports carry the same budgets as
+the scan ports.
 
-The block's figures assume that every input is driven by the equivalent of a
-sky130_fd_sc_hd__buf_4 at the pin and that no output drives more than 20 fF. A
-longer wire on the top needs its own buffer next to our pin. The power manager
-drives ``pm_lock`` and ``pm_stop_req`` from ``ref``. They are synchronized inside
-as well, so a change outside the window costs at most one ``ref`` cycle of
-response and never a wrong state.
-``test_mode`` and ``scan_en`` are static within a mode and have no budget.
+Each input was signed off driven by a sky130_fd_sc_hd__buf_4 at the pin, and
+each output into 20 fF. A longer wire on the top needs a buffer of its own next to
+our pin, or a timing run with the Liberty model and the real driver and load.
+``pm_lock`` and ``pm_stop_req`` are synchronized inside as well, so a change
+outside their window costs at most one ``ref`` cycle of response and never a
+wrong state. ``test_mode`` and ``scan_en`` are static within a mode and have no
+budget. The reset pins have none either (Resets).
 
-Power
------
+Supply
+------
 
-VDD and VSS reach the block only through its met5 straps, which run the full
-width of the block, about 51 for each net. The top must join every strap at
-both of its ends, on the west and the east edge, and at no other point. These
-ends are the feed points for which the block's IR drop is signed off.
+VDD and VSS reach the block only through its met5 straps, which are the supply
+pins of the LEF. Each strap is 3.2 um wide and runs the full width of the die.
+Each net has its straps at a 27.2 um pitch, and the two nets alternate every
+13.6 um. The top must join every strap at both of its ends, on the west and the
+east edge, with its met5. Sign-off fed the grid at those points, 1.0 um
+inside each edge, as listed in the ``[power]`` table of the sign-off
+configuration, and at no point along a strap.
 
-Drops of the block and the top add. The requirements allow 2.5% static drop per
-rail, 40 mV at ss and 1.60 V, and that whole figure is the block's share,
-counted from the strap ends. The top must therefore hold the drop from its
-supply to our strap ends within what the transceiver's own budget leaves after
-those 40 mV. Our estimate for the block is about 4 mV per rail, which rests on
-5 mW charged to each SRAM and an estimated 25 mW of logic. The top may plan
-with the signed-off figure once there is one. The block draws about 60 mW,
-37.5 mA per rail.
+=====  ======  ===========  ===================  ====================
+Net    Straps  Feed points  x (um)               Strap centres, y (um)
+=====  ======  ===========  ===================  ====================
+VDD    49      98           1.00 and 2,733.70    38.08 to 1,343.68
+VSS    50      100          1.00 and 2,733.70    24.48 to 1,357.28
+=====  ======  ===========  ===================  ====================
 
-Scan
-----
-
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each
-within one clock domain. Shift mode has ``test_mode`` and ``scan_en`` high and
-``test_clk`` running at 25 MHz. The tester changes ``scan_in`` at the falling
-edge of ``test_clk`` and samples ``scan_out`` before the next falling edge.
-Capture is not supported. In functional mode the top must hold ``test_mode``
-and ``scan_en`` low. The number of shift cycles for a load is the length of the
-longest chain in the netlist.
+The static drops of the block and the top add, and the requirement of 2.5% per
+rail at ss (40 mV at 1.60 V) covers both. Sign-off held the block alone to the
+whole 2.5%, counted from the strap ends. The specification plans 1.5% for the
+block (Power and IR drop), which leaves the top 1.0% (16 mV) from its supply to
+our strap ends. The block as signed off drops much less (As built), so the top
+can claim the difference once the release figure stands.
 
 Resets
 ------
 
-``por_n`` resets the whole block and must be asserted at power-up.
-``smp_rst_n`` and ``sys_rst_n`` reset their own domains and may be asserted
-alone, at any time and in any order. The block asserts each reset as soon as
-its pin falls and releases it on its own clock, so the top may release a reset
-at any time. The
-``smp`` and ``sys`` domains stay in reset until the ``ref`` domain is out, and a
-release of ``smp_rst_n`` while ``smp`` is stopped takes effect after the
-restart. A reset pin must be free of glitches, because even a short pulse can
-reset part of a domain. In shift mode ``test_mode`` holds every reset inside inactive.
+Each functional domain has a reset pin, active low. A reset is asserted
+as soon as its pin falls and is released inside the block after two edges of the
+domain's own clock. ``smp`` and ``sys`` stay in reset until ``ref`` is out, so
+the block orders the releases itself, and the top may release the pins in any
+order or together.
 
-What a reset of one domain does to the packet streams is specified in the
-interface notes (Resets). No port accepts a transfer while the logic behind it
-is in reset.
+=============  ======  ==================================================================
+Pin            Domain  Use
+=============  ======  ==================================================================
+``por_n``      ref     asserted at power-up, resets the whole block, and needs
+                       ``ref_clk`` running to be released
+``smp_rst_n``  smp     may be asserted alone at any time. A release while ``smp`` is
+                       stopped takes effect after the restart, and the banks are then
+                       cleared for 254 ``smp`` cycles
+``sys_rst_n``  sys     may be asserted alone at any time, and needs ``sys_clk`` running
+                       to be released
+=============  ======  ==================================================================
 
-Stop handshake
---------------
+A reset pin has no timing relation to any clock. Our constraints bound only the
+wire from the pin to its synchronizer (10 ns) and check no hold, and the
+Liberty model turns that bound into a setup arc with no hold check. A reset pin
+must be free of glitches, because even a short pulse can reset part of a
+domain. In shift mode ``test_mode`` holds every internal reset inactive.
 
-The power manager stops ``smp`` between exchanges with a four-phase handshake:
+No port accepts a transfer while the logic behind it is in reset.
+``cfg_ready`` is low while either side of the configuration FIFO is in reset or
+closed, and ``res_valid`` is low while ``packet_tx`` is in reset. What a reset
+of one domain does to packets in flight, and how the lost ones are counted, is
+in the interface notes (Resets).
+
+Stop and lock handshake
+-----------------------
+
+The power manager stops ``smp`` between exchanges with a four-phase handshake
+in the ``ref`` domain:
 
 1. It raises ``pm_stop_req``.
-2. The block closes its stop gate and raises ``pm_stop_ack``.
-3. The synthesizer may then stop, relock or emit runt pulses. ``pm_lock`` may
-   fall.
-4. The power manager lowers ``pm_stop_req``, and the block lowers
-   ``pm_stop_ack`` once ``smp`` runs again.
+2. The block closes its stop gate on a low phase of ``smp``, clears the gate's
+   enable flops and raises ``pm_stop_ack``.
+3. The synthesizer may then stop, relock or give runt pulses, and ``pm_lock``
+   may fall.
+4. The power manager lowers ``pm_stop_req``. Once ``pm_lock`` is high, the
+   block counts 16 ``ref`` cycles, opens the gate and lowers ``pm_stop_ack``
+   when ``smp`` runs.
 
 The first ``smp`` edge reaches the registers within 64 ``ref`` cycles of the
 later of ``pm_lock`` rising and ``pm_stop_req`` falling. ``smp_clk`` must be
 free of runt pulses from 16 ``ref`` cycles after that point, before the block
-starts to open its gate. A fall of ``pm_lock`` while ``smp`` runs is a loss of lock. The
-block then closes its stop gate by itself, fails the open exchange and restarts when
-``pm_lock`` returns, without answering on ``pm_stop_ack``. The MAC may stop
-``sys`` at any phase without a handshake.
+starts to open its gate. A stop request during a restart, before ``smp`` has
+reached the registers, ends the restart and is acknowledged as a stop. All
+``smp`` state holds through a stop, and after each restart ``fr_time`` jumps by
+the length of the stop.
 
-Status
-------
+A fall of ``pm_lock`` while ``smp`` runs is a loss of lock. The block then
+closes its gate by itself, holds the ``smp`` core in reset, fails the open
+exchange (receive status bit 1) and restarts when ``pm_lock`` returns, without
+answering on ``pm_stop_ack``. For 12 ``ref`` cycles after ``pm_lock`` falls,
+``smp_clk`` must give no runt pulse, and no high or low phase may be shorter
+than the nominal half period less 5%. The MAC may stop ``sys_clk`` at any phase
+without a handshake. The interface notes (Stops and restarts) give the full
+behaviour.
 
-The block passed sign-off from a clean checkout at the commit that the README
-names. The README lists the targets against the measured results. Figures that
-rest on the SRAM's typical-only view (its timing, the power and the IR drop)
-are estimates.
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Each stays
+within one clock domain, so no lockup latch is needed. In shift mode
+``test_mode`` and ``scan_en`` are high and ``test_clk`` runs at 25 MHz.
+``test_mode`` then clocks all registers from ``test_clk`` through the tree of
+their domain, holds the clock gates open and holds the internal resets
+inactive. The tester changes ``scan_in`` at the falling edge of ``test_clk``
+and samples ``scan_out`` before the next falling edge. Capture is not a mode,
+and the SRAMs are not scanned. In functional mode the top must hold
+``test_mode`` and ``scan_en`` low. A load takes as many ``test`` cycles as the
+longest chain has flops (As built).
+
+As built
+--------
+
+Every figure in this section comes from a run or from the committed views, and
+will be replaced by those of the release run. The run figures are from the
+full sign-off at d39ddc5, which the clean-clone runs at 05de099 and 1531a31
+repeated with the same layout and figures (run notes on the full sign-off, and
+the run table). The last of them ended with ``SIGNOFF PASS ptu: 30 passed``.
+The Liberty figures are read from the committed views, which were written at
+89b82d2, after those runs.
+
+Clock trees
+~~~~~~~~~~~
+
+Tree check of the full sign-off at d39ddc5, on the routed DEF with the kit's
+maximum RC rules at ss and minimum ones at ff and without derates. The mean
+register arrival is from the same run's sign-off timing. The 14 SRAM clock pins
+in ``smp`` are estimates.
+
+=====  ======  =====  ==============  =========  ============  =====================
+Clock  Corner  Sinks  Insertion (ns)  Skew (ns)  Mean at the   Limit, insertion and
+                                                 registers     skew (ns)
+                                                 (ns)
+=====  ======  =====  ==============  =========  ============  =====================
+smp    ss      6,865  3.098 to 3.510  0.413      3.309         4.0, 0.7
+sys    ss      920    2.219 to 2.303  0.084      2.273         3.5, 0.6
+ref    ss      108    1.597 to 1.620  0.023      1.657         3.5, 0.6
+smp    ff      6,865  1.152 to 1.309  0.157      1.251         4.0, 0.7
+sys    ff             not recorded               0.832
+ref    ff             not recorded               0.620
+=====  ======  =====  ==============  =========  ============  =====================
+
+The port registers of each clock lie within 0.48 ns of its mean.
+
+Clock pins in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Committed views, rising edge, 0.08 ns slew at the pin.
+
+============  ==============  ==============  ===========  ==============
+Pin           Insertion at    Insertion at    Minimum      Minimum period
+              ss (ns)         ff (ns)         pulse width  at ss, ff (ns)
+                                              at ss (ns)
+============  ==============  ==============  ===========  ==============
+``smp_clk``   3.139 to 3.516  1.168 to 1.331  1.63         11.97, 3.84
+``sys_clk``   2.277 to 2.354  0.836 to 0.869  1.35         12.15, 4.20
+``ref_clk``   1.565 to 1.571  0.586 to 0.593  0.92         12.48, 4.32
+``test_clk``  3.900 to 4.830  1.427 to 1.717  1.69         12.90, 5.57
+============  ==============  ==============  ===========  ==============
+
+The ss model gives ``smp`` a minimum period of 11.97 ns, 0.05 ns under its
+period, although the worst functional setup slack that sign-off found at ss was
+0.350 ns. We have not traced the path behind the model's figure.
+
+Ports in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Committed views, worst bit of each group, 0.08 ns slew on data and clock and
+20 fF on each output. Setup and hold are counted at our pins against the
+rising edge at our clock pin. The margin is the smallest against the budget,
+before the top's uncertainty.
+
+==============================================  =====  ============  ============  ===========  =============
+Ports                                           Clock  ss (ns)       ff (ns)       Margin at    Input
+                                                                                   ss, ff (ns)  capacitance
+                                                                                                at ss (fF)
+==============================================  =====  ============  ============  ===========  =============
+Inputs                                                 setup, hold   setup, hold
+``fe_valid``, ``fe_i``, ``fe_q``                smp    3.92, 0.14    1.18, 0.12    0.66, 0.68   29
+``fr_delim``                                    smp    3.91, -2.11   1.05, -0.67   2.10, 0.67   28
+``cfg_valid``, ``cfg_data``, ``res_ready``      sys    7.41, -1.61   2.41, -0.48   1.61, 0.48   34
+``pm_lock``, ``pm_stop_req``                    ref    1.77, -0.74   0.46, -0.21   0.74, 0.21   17
+``scan_in``                                     test   -2.13, 4.30   -0.87, 1.54                69
+Outputs                                                early, late   early, late
+``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    4.27, 4.65    1.54, 1.65    0.75, 3.75
+``cfg_ready``, ``res_valid``, ``res_data``      sys    3.46, 6.38    1.23, 2.15    2.62, 6.85
+``pm_stop_ack``                                 ref    2.50, 2.56    0.89, 0.91    7.84, 9.49
+``scan_out``                                    test   5.44, 6.89    1.98, 2.36
+==============================================  =====  ============  ============  ===========  =============
+
+The closest margins are the hold of the ``fe_`` inputs and the valid time of
+the ``fr_`` outputs at ss. The largest input capacitance of a reset pin is
+52 fF (``smp_rst_n``) and that of a clock pin 7 fF.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Clean-clone sign-off at 1531a31, at ss (1.60 V, 100 C) with the activity of
+the testbench's workload run.
+
+========================  ============================  ==========================================
+Item                      Figure                        Rests on
+========================  ============================  ==========================================
+Total power               108.5 mW, 67.8 mA a rail
+SRAMs                     57.7 mW, 53% of the total     the SRAM's typical view and the 5 mW that
+                                                        the limits charge each SRAM
+Clock                     13.5 mW
+Other logic               37.3 mW                       the total less the two rows above
+Static IR drop, VDD       5.36 mV, 0.335%               the SRAM power, worst at ``u_bank_1``
+Static IR drop, VSS       5.32 mV, 0.332%               the SRAM power, worst at ``u_bank_1``
+========================  ============================  ==========================================
+
+The SRAM share is an estimate. Sign-off adds to the SRAM's typical Liberty
+power the 5 mW that the limits charge each macro, 35 mW for the seven, so 22.7
+mW of the share comes from the typical view. The limits charge power per
+master, and the tap buffer is the same master as the banks, so it is charged
+5 mW where the requirement takes 2 mW, which is 3 mW more. The drop is worst at
+a bank, so the IR figures rest on the same estimate.
+
+Bench figures at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off record of d39ddc5.
+
+==================================================================  ==========  ==========
+Figure                                                              Measured    Limit
+==================================================================  ==========  ==========
+First ``smp`` edge after lock, in ``ref`` cycles                    23          64
+First result word after the delimiter, in ``smp`` cycles at L = 12  2,128       2,233
+==================================================================  ==========  ==========
+
+Scan chains
+~~~~~~~~~~~
+
+Last scan shift run in the verification notes (Scan shift), 7,863 flops, with
+no mismatch. The full sign-off at d39ddc5 stitched 7,865 scan flops into its 16
+chains and did not record the length of each.
+
+======  ======  ====================
+Domain  Chains  Flops in each chain
+======  ======  ====================
+smp     14      488 or 489
+sys     1       920
+ref     1       108
+======  ======  ====================
+
+A load therefore takes 920 ``test`` cycles, 36.8 us at 25 MHz.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAM has only a typical timing view, which sign-off uses at ss and ff
+  with a 10% derate. The margins of paths into and out of the SRAMs, the
+  insertion and skew at their 14 clock pins, their 57.7 mW share of the power
+  and the IR drop are therefore estimates.
+- Crosstalk was not analysed. Sign-off times with extracted parasitics and 5%
+  OCV, which covers neither the delay change nor the glitches from
+  neighbouring wires, including those from top wires beside our pins.
+- The block carries no metal fill, and metal density was not checked. The
+  top's fill and its density check must run on the merged GDS with our shapes
+  in it, and any fill that the top adds over the block, on met5 for instance,
+  is missing from our parasitics.
+- DRC and LVS took the SRAMs as the kit's black boxes.
+- Sign-off does not judge current density in the supply grid.
+- The four-state simulation of the synthesized netlist leaves ``cfg_ready``,
+  ``res_valid``, ``fr_rmarker`` and ``fr_chip`` unknown after reset, because
+  the synchronized pointers of the ``smp`` side have no reset and ``smp`` has
+  no edge until the restart (verification notes, Four-state reset). A
+  gate-level simulation of the top will see the same. The RTL run is clean.
