@@ -178,4 +178,12 @@ module async_fifo #(
     .lost          (rd_lost)
   );
 
+  // GRAY CODE CHECK
+  // Each push or pop must move its pointer in exactly one bit, because the other clock may sample it mid-change.
+  assert property (@(posedge wr_clock) $past(push && !write_clear_pointer) |-> $onehot(write_gray ^ $past(write_gray)))
+    else $error("write pointer moved in more than one bit");
+
+  assert property (@(posedge rd_clock) $past(pop && !read_clear_pointer) |-> $onehot(read_gray ^ $past(read_gray)))
+    else $error("read pointer moved in more than one bit");
+
 endmodule

@@ -186,4 +186,13 @@ module clock_control (
     .q       (smp_running)
   );
 
+  // CLEAR ORDER CHECK
+  // The clear may be asserted only a cycle after the run request has fallen, and the run request may rise only a
+  // cycle after the clear was released, so that the enable flops never enter or leave their clear with a high input.
+  assert property (@(posedge ref_clock) disable iff (!ref_rst_n) $fell(clear_flop_n) |-> !$past(run_request))
+    else $error("stop gate clear asserted before the run request fell");
+
+  assert property (@(posedge ref_clock) disable iff (!ref_rst_n) $rose(run_request) |-> $past(clear_flop_n))
+    else $error("run request raised before the stop gate clear was released");
+
 endmodule
