@@ -145,3 +145,15 @@ committed = "handoff/ptu_shift.sdc"
 built = "build/handoff/ptu_shift.sdc"
 
 # FAULTS OF THIS BLOCK
+[[fault]]
+patch = "tests/faults/enable_unsynchronized.patch"
+build = "make -f Makefile -f tests/faults/faults.mk placed-def THREADS=2"
+fails = "crossings:synchroniser/u_clock_control.run_request"
+
+[[fault]]
+patch = "tests/faults/binary_pointer.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/early_clear.patch"
+fails = "bench:run/test=lock"
