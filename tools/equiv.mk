@@ -56,13 +56,13 @@ equiv-candidate: equiv-reference
 # The window correlator before its captures were padded read them past the end at 12 lags. The reference
 # built with that file must stop the job on its x.
 EQUIV_X_WORK = $(realpath $(BUILD))/checks/equiv_x
-EQUIV_X_COMMIT := 998468d
+EQUIV_X_CASE := tests/cases/equiv_x/window_correlator.sv
 EQUIV_X_FILE := rtl/window_correlator.sv
 
 test-equiv-x: | $$(SRAM_LIB)
 	@rm -rf $(EQUIV_X_WORK)
 	@mkdir -p $(EQUIV_X_WORK)/rtl
-	git show $(EQUIV_X_COMMIT):$(EQUIV_X_FILE) > $(EQUIV_X_WORK)/$(EQUIV_X_FILE)
+	cp $(EQUIV_X_CASE) $(EQUIV_X_WORK)/$(EQUIV_X_FILE)
 	@start=$$(date +%s); \
 	if $(MAKE) -s equiv-reference EQUIV_WORK=$(EQUIV_X_WORK) \
 	  EQUIV_SOURCES="$(patsubst $(EQUIV_X_FILE),$(EQUIV_X_WORK)/$(EQUIV_X_FILE),$(RTL_FILES))" > $(EQUIV_X_WORK)/job.out 2>&1; then \
