@@ -6,7 +6,7 @@ TREE_CORNERS := ss ff
 SCAN_STAGE ?= 6_final
 SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,gds)
 
-.PHONY: tree-check tree-check-def scan-netlist scan-check test-checks test-checks-placed
+.PHONY: trunk-report trunk-report-db trunk-report-test tree-check tree-check-def scan-netlist scan-check test-checks test-checks-placed
 
 # CLOCK TREES
 # Both corners run even when the first fails, so that every figure is printed.
@@ -33,6 +33,42 @@ tree-check-def:
 	  echo "tree-check $(TREE_CORNER): FAIL, see $(TREE_REPORT:.rpt=.log)"; exit 1; \
 	fi; \
 	echo "tree-check $(TREE_CORNER): pass"
+
+# SMP TRUNK
+# Length, layers, rule, coupling and load transition of each trunk net, one corner a session. It fails on a
+# missing or misconnected trunk net, and at ss on a transition over the target.
+trunk-report: gds
+	@status=0; \
+	for corner in $(TREE_CORNERS); do \
+	  $(MAKE) -s trunk-report-db TRUNK_CORNER=$$corner TRUNK_DB=$(FLOW_DIR)/6_final.odb \
+	    TRUNK_REPORT=$(CHECK_DIR)/trunk/$$corner.rpt || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "trunk-report: pass"; else echo "trunk-report: FAIL"; fi; \
+	exit $$status
+
+trunk-report-db:
+	@test -n "$(TRUNK_DB)" -a -n "$(TRUNK_CORNER)" -a -n "$(TRUNK_REPORT)" || { echo "trunk-report-db: set TRUNK_DB, TRUNK_CORNER and TRUNK_REPORT"; exit 1; }
+	@mkdir -p $(dir $(TRUNK_REPORT))
+	@rm -f $(TRUNK_REPORT)
+	@TRUNK_CORNER=$(TRUNK_CORNER) TRUNK_DB=$(TRUNK_DB) TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_HUBS=$(TRUNK_HUBS) TRUNK_THREADS=$(THREADS) \
+	  timeout 900 $(PNR_RUN) scripts/trunk_report.tcl > $(TRUNK_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; \
+	if [ -s $(TRUNK_REPORT) ]; then cat $(TRUNK_REPORT); else tail -n 5 $(TRUNK_REPORT:.rpt=.log); fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^TRUNK PASS $(TRUNK_CORNER)" $(TRUNK_REPORT:.rpt=.log); then \
+	  echo "trunk-report $(TRUNK_CORNER): FAIL, see $(TRUNK_REPORT:.rpt=.log)"; exit 1; \
+	fi; \
+	echo "trunk-report $(TRUNK_CORNER): pass"
+
+# The report must fail on a layout of six hubs read as seven.
+trunk-report-test: gds
+	@mkdir -p $(CHECK_DIR)/trunk
+	@if $(MAKE) -s trunk-report-db TRUNK_CORNER=ff TRUNK_DB=$(FLOW_DIR)/6_final.odb TRUNK_HUBS=7 \
+	    TRUNK_REPORT=$(CHECK_DIR)/trunk/seven_hubs.rpt > $(CHECK_DIR)/trunk/seven_hubs.out 2>&1; then \
+	  echo "trunk-report-test: the report passed six hubs as seven"; exit 1; \
+	fi; \
+	grep -m 1 "TRUNK FAIL smp_feed_6_net is missing" $(CHECK_DIR)/trunk/seven_hubs.out || \
+	  { echo "trunk-report-test: the report failed for another reason"; tail -n 3 $(CHECK_DIR)/trunk/seven_hubs.out; exit 1; }; \
+	echo "trunk-report-test: pass"
 
 # CELL CAUSES
 # Reads the stages that FLOW_DIR holds as they stand, so it runs after gds and rebuilds nothing.
