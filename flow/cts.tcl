@@ -12,15 +12,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # spine, each 0.35 to 0.45 ns. The upper levels are built here instead, from clkinv_16, which takes about 60% of a
 # clkbuf_16's delay at ss. One root inverter beside the stop gate drives a feed inverter for each of six hubs, and each
 # feed drives a direct wire to its hub. A feed whose wire would be longer than 2.2 mm stands part of the way out
-# instead, which holds the hub's input slew near 0.5 ns at ss. Each hub drives groups of about 280 registers, with an
-# inverter at the centre of each, so that every path holds four inverters. The builder then makes the leaves under
-# each group.
+# instead. Each hub drives groups of about 280 registers, with an inverter at the centre of each, so that every path
+# holds four inverters. The builder then makes the leaves under each group. Feeds over 1.4 mm and SRAM branches over
+# 0.5 mm get a clkbuf_16, which keeps every trunk edge under the 0.5 ns target at ss. An inverter alone drove 2.3 mm
+# at 0.51 ns and a hub with long SRAM branches at 0.62 ns.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set hub_count 6
 set group_size 280
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set feed_reach 2200.0
+set repeat_length 1400.0
+set macro_reach 500.0
+set repeater_cell sky130_fd_sc_hd__clkbuf_16
 
 proc driver_of_port {port master_pattern} {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
@@ -113,6 +117,11 @@ foreach hub [lsort -real -index 0 [clusters $sinks $hub_count]] {
     set feed_x [expr {$gate_x + 8 + 2 * $hub_index + $out * ($hub_x - $gate_x)}]
     set feed_y [expr {$gate_y + $out * ($hub_y - $gate_y)}]
     set feed [clock_buffer smp_feed_$hub_index $trunk_cell $feed_x $feed_y $root_net]
+    # The repeater does not invert, so every path still holds four inverters.
+    if {abs($hub_x - $feed_x) + abs($hub_y - $feed_y) > $repeat_length} {
+        set feed [clock_buffer smp_feed_${hub_index}_repeat $repeater_cell [expr {($feed_x + $hub_x) / 2}] \
+            [expr {($feed_y + $hub_y) / 2}] $feed]
+    }
     set hub_net [clock_buffer smp_hub_$hub_index $trunk_cell $hub_x $hub_y $feed]
     lappend hub_points [list $hub_x $hub_y $hub_net]
     set group_index 0
@@ -133,8 +142,13 @@ foreach hub [lsort -real -index 0 [clusters $sinks $hub_count]] {
 # edge channels do not slow a whole group.
 foreach iterm $macro_pins {
     lassign [location $iterm] x y
-    set nearest [lindex [lsort -real -index 0 [lmap hub $hub_points { list [expr {abs([lindex $hub 0] - $x) + abs([lindex $hub 1] - $y)}] [lindex $hub 2] }]] 0 1]
+    lassign [lindex [lsort -real -index 0 [lmap hub $hub_points { list [expr {abs([lindex $hub 0] - $x) + abs([lindex $hub 1] - $y)}] {*}$hub }]] 0] distance hub_x hub_y nearest
     set name smp_macro_[string map {. _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    # A quarter of the way out, the repeater takes most of a long branch off the hub net.
+    if {$distance > $macro_reach} {
+        set nearest [clock_buffer ${name}_repeat $repeater_cell [expr {$hub_x + ($x - $hub_x) / 4}] \
+            [expr {$hub_y + ($y - $hub_y) / 4}] $nearest]
+    }
     set net [clock_buffer $name sky130_fd_sc_hd__clkinv_8 $x $y $nearest]
     $iterm disconnect
     $iterm connect $net

@@ -8,6 +8,16 @@ set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SMP TRUNK RULE
+# Double spacing cuts the coupling of the trunk's long nets. Double width slowed the trunk edges by 6 to 22%,
+# because the inverters, not the wires' resistance, set these edges, and the wider wire adds capacitance. The
+# router has no shielding command.
+set block [ord::get_db_block]
+create_ndr -name smp_trunk -spacing *2
+foreach net [$block getNets] {
+    if {[regexp {^smp_(root|feed_\d+|hub_\d+|\S+_repeat)_net$} [$net getName]]} { assign_ndr -ndr smp_trunk -net [$net getName] }
+}
+
 # GLOBAL ROUTE
 # Lower layers lose more capacity to pin access; met3 and met4 carry the long wires through the SRAM channels.
 set_global_routing_layer_adjustment met1 0.45
