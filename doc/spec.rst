@@ -506,30 +506,53 @@ sys     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6
 ref     0.8 to 1.0           0.5 mm, 0.23    0.75    2.0 (3.5)          0.3 (0.6)
 ======  ===================  ==============  ======  =================  ===============
 
-The tree builder's own ``smp`` tree missed this plan. It put nine or ten
-buffer levels of 0.35 to 0.45 ns each between the gate and the far banks, and
-reached 4.8 ns. The ``smp`` tree is therefore built in two parts. The upper part
-is placed by the flow: one clkinv_16 beside the stop gate drives a feed
-inverter for each of six hubs spread over the block, and each feed drives a
-direct wire to its hub. A feed whose wire would be longer than 2.2 mm is placed
-part of the way out instead. Each hub drives groups of about 280 registers,
-with an inverter at the centre of each, so every path holds four inverters and
-keeps the clock's polarity. Under each group the builder makes the leaves from
-buffers. Clock delay cells then
-bring each early group, each SRAM clock pin and the three registers ahead of the
-gate up to the latest group. The ``fe_`` and ``fr_`` registers are balanced with
-the rest of the domain, with no early branch.
+The tree builder's own ``smp`` tree missed this plan. It put nine or ten buffer
+levels of 0.35 to 0.45 ns each between the gate and the far banks, and reached
+4.8 ns. The ``smp`` tree is therefore built in two parts. The upper part is
+placed by the flow: one clkinv_16 beside the stop gate drives a feed inverter
+for each of six hubs spread over the block, and each feed drives a direct wire
+to its hub. A feed whose wire would be longer than 2.2 mm is placed part of the
+way out instead. A feed wire still longer than 1.4 mm gets a clkbuf_16 halfway
+along, and an SRAM clock pin more than 0.5 mm from its hub gets one a quarter of
+the way out from the hub. Each hub drives groups of about 280 registers, with an
+inverter at the centre of each, so every path holds four inverters and keeps the
+clock's polarity. Under each group the builder makes the leaves from buffers.
+Clock delay cells then bring each early group, each SRAM clock pin and the three
+registers ahead of the gate up to the latest group. The ``fe_`` and ``fr_``
+registers are balanced with the rest of the domain, with no early branch.
 
 As built (run record on the clock tree), every ``smp`` sink is clocked between
-3.10 and 3.51 ns at ss, 0.41 ns of skew, and between 1.15 and 1.31 ns at ff.
-The ``fr_`` outputs then need ``1.05 (3.51 + 1.0) = 4.74`` ns against the 5.04 ns
+3.18 and 3.52 ns at ss, 0.35 ns of skew, and between 1.17 and 1.33 ns at ff.
+The ``fr_`` outputs then need ``1.05 (3.52 + 1.0) = 4.75`` ns against the 5.04 ns
 left after uncertainty (4.87 ns with the Liberty's slowest clock-to-output and
 buffer). The ``fe_`` inputs, which may change 0.8 ns after the pin clock, need
-``(1.05 x 3.51 - 0.8 + 0.05) / 0.95 = 3.09`` ns of minimum delay at ss. The ff
+``(1.05 x 3.52 - 0.8 + 0.05) / 0.95 = 3.10`` ns of minimum delay at ss. The ff
 latencies above are measured by static timing at ff with the minimum RC, not
 scaled from ss. The delay cells that balance the early groups speed up more from
 ss to ff than the inverters do, so the ff skew is measured, not designed. The insertion and skew at the fourteen SRAM clock pins
 are estimates, because the SRAM has only a typical view.
+
+Trunk transition
+~~~~~~~~~~~~~~~~
+
+The trunk nets of ``smp`` are the root, feed, hub and group nets and the nets of
+the repeaters on feeds and SRAM branches. At ss with maximum RC, each of them
+must bring its edge to every load within 0.50 ns. The constraints hold every net
+to 0.75 ns, and sign-off checks that limit without crosstalk. A neighbour that
+switches against a trunk net can add up to the net's coupling capacitance again
+to the load of its driver, and the long trunk nets couple up to 31% of their
+capacitance at default spacing. A 0.50 ns edge then stays below 0.66 ns, which
+leaves 0.09 ns for the difference between our extraction and sign-off's. The
+trunk report (``make trunk-report``) measures every trunk net at ss and ff, and
+fails at ss on an edge over the target.
+
+The inverters, not the wires' resistance, set these edges. A clkinv_16 that
+drove a 2.3 mm feed gave its hub a 0.51 ns edge, and one whose hub net reached
+four SRAM clock pins gave 0.62 ns. Double-width wire made the trunk edges 6 to
+22% slower, because it adds capacitance. The trunk nets are therefore routed at
+default width with double spacing, and the repeaters above keep each of them
+under about 1.3 mm. The router has no shielding command. As built the slowest
+trunk edge is 0.47 ns at ss (hub 4) and 0.22 ns at ff.
 
 Stop gate
 ~~~~~~~~~
