@@ -95,3 +95,89 @@ The tree is balanced at ss only. At ff the delay cells speed up more than the
 inverters, and the skew there (0.16 ns) was measured, not designed. The
 builder's clustering is not reproducible across tool versions, so the groups
 and their delay cells may change with the placement.
+
+Trunk edges
+-----------
+
+The trunk report (``make trunk-report``) on the routed layout of the flow at
+62b6899 found slow edges at the three far hubs. Each of their feeds ran 1.7 to
+2.3 mm from one inverter, and the hub nets of hubs 3 and 4 ran 2.2 mm, most of
+it in the branches to their SRAM clock pins. The root, feed and hub nets were
+routed at default width and spacing on met3 and met4, with 11 to 31% of their
+capacitance to neighbours. The report at ss, with maximum RC and its layers
+column left out, read::
+
+    net             driver                  loads  length  rule     coupling  transition  at load
+                                                     (um)                (%)        (ns)
+    smp_feed_5_net  smp_feed_5 (clkinv_16)      1    2277  default      30.9       0.514  smp_hub_5/A
+    smp_hub_4_net   smp_hub_4 (clkinv_16)      10    2233  default      18.7       0.619  smp_macro_u_bank_1_u_macro_clk1_delay_0_0/A
+
+We set the trunk's target at 0.50 ns at ss (specification, Trunk transition),
+which these two nets and the hub 3 net (0.578 ns) missed. Each trial below
+reran the flow at THREADS=8 on the same netlist and placement, from the clock
+tree stage (the third from routing, on the second's tree):
+
+- Rule only. Double width and double spacing on the root, feed and hub nets cut
+  their coupling by about a third, but made every edge 6 to 22% slower: 0.581 ns
+  at hub 5 and 0.680 ns on the hub 4 net. The clkinv_16 drivers, not the wires'
+  resistance, set these edges, and the wider wire adds capacitance. Global
+  routing ended with one gcell edge over its adjusted capacity.
+- Rule and repeaters. A clkbuf_16 halfway along each feed longer than 1.4 mm
+  (feeds 3, 4 and 5) and a quarter of the way out on each SRAM branch longer
+  than 0.5 mm (7 of the 14 SRAM clock pins). The far hub's edge came to 0.408 ns
+  and the slowest edge to 0.527 ns (hub 4 net), but insertion rose by 0.35 ns
+  and skew by 0.14 ns at ss. The tree is balanced on the clock stage's wire
+  estimate at default width, and the double-width trunk routed slower than that.
+- Repeaters and double spacing alone, at default width. This is the flow's
+  clock tree and route stage now.
+
+The router has no shielding command, so none of the trials shields the trunk.
+
+====================================  =============  ===========  ============  ============
+Figure                                Before         Rule only    Rule and      Kept
+                                                                  repeaters
+====================================  =============  ===========  ============  ============
+Far hub input edge at ss (ns)         0.514          0.581        0.408         0.341
+Slowest trunk edge at ss (ns)         0.619          0.680        0.527         0.471
+Slowest trunk edge at ff (ns)         0.279          0.299        0.235         0.217
+smp insertion at ss (ns)              3.052, 3.359   not run      3.260, 3.710  3.176, 3.521
+smp skew at ss (ns)                   0.308          not run      0.450         0.345
+smp insertion at ff (ns)              1.125, 1.265   not run      1.201, 1.393  1.165, 1.330
+smp skew at ff (ns)                   0.140          not run      0.192         0.165
+Setup WNS, func at ss (ns)            0.239          not run      0.262         0.281
+Hold WNS, func at ff (ns)             0.099          not run      0.109         0.108
+Clock power, typical (mW)             13.54          not run      13.73         13.71
+Global route overflow                 0              1            0             0
+====================================  =============  ===========  ============  ============
+
+Insertion is the earliest and latest sink from the tree check (``make
+tree-check``). Setup, hold and clock power are from sign-off's timing, clocks,
+electrical and power checks (``--only timing,power``), which passed every item
+on the before, second and kept layouts. The setup figure is the ``fr_time[8]``
+output in each of them. The worst removal slack, on a ``ref`` reset path, stayed
+at 0.049 to 0.050 ns. Overflow counts the gcell edges over their adjusted
+capacity after repair, and every such edge still had free tracks.
+
+We kept the third change. It brings every trunk edge under the target, and every
+sign-off figure above holds, at 0.16 ns more insertion, 0.04 ns more skew at ss
+and 0.17 mW more clock power. The kept layout also passed sign-off's placement,
+antenna and routing checks. Its trunk report at ss reads, without the layers
+column::
+
+    smp_feed_5_repeat_net  smp_feed_5_repeat (clkbuf_16)   1    1090  smp_trunk  19.3  0.341  smp_hub_5/A
+    smp_hub_4_net          smp_hub_4 (clkinv_16)          10    1217  smp_trunk  20.6  0.471  smp_group_4_4/A
+    worst trunk transition at ss: 0.471 ns on smp_hub_4_net
+
+The report is shown failing on a bad input by ``make trunk-report-test``, which
+reads the six-hub layout as one of seven hubs and expects
+``TRUNK FAIL smp_feed_6_net is missing``. On the layout before the change it
+fails at ss on its three slow nets.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+DRC, LVS, IR drop and the gate-level simulations were not run on the kept
+layout. The router kept the rule's spacing off 1.05 mm of trunk wire near pins,
+most of it on two SRAM branches (bank 0 and the tap buffer), whose edges are
+0.20 ns. Crosstalk itself is not timed, only bounded by the target. The hub
+nets of hubs 3 and 4 (0.44 and 0.47 ns) are the closest to it.
