@@ -175,7 +175,7 @@ picture: $(FLOW_DIR)/6_final.gds
 # FULL SIGN-OFF
 # Every stage to GDS, the project's own checks where their make files are present, then the sign-off command.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
+OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check trunk-report scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
 .PHONY: handoff picture signoff
 signoff: gds handoff $(OWN_CHECKS) $(FLOW_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" signoff/ptu.toml || \

@@ -97,7 +97,7 @@ scan-check: scan-netlist
 # BAD INPUTS
 # Each check is shown to fail on an input with one known fault. The first group needs no layout beyond
 # placement (with SCAN_STAGE=3_place), so CI can run it.
-test-checks: test-checks-placed gds
+test-checks: test-checks-placed gds trunk-report-test
 	tests/checks/tree_cut.sh
 
 test-checks-placed: equiv-netlist scan-netlist
