@@ -5,8 +5,12 @@ The plan was reviewed before design work by working concrete cases through it,
 and each finding below was shown by a failing case. Rows DR-1 to DR-16 are the
 findings on the plan, rows R2-1 to R2-5 are later cases against the
 interface notes, and rows R3-1 to R3-4 are a review of the ``smp`` tree as
-built, which replaced the planned trunk after layout. Every row has been fixed in the specification or the interface
-notes, and each names the run or check that covers it.
+built, which replaced the planned trunk after layout. Rows R4-1 to R4-6 are a
+review of the first full pass, which read the RTL, constraints, flow, runs and
+documents but ran no flow, so each of its cases was then checked against a
+build. Every row has been fixed in the specification, the interface notes, the
+RTL or the flow, or says why no fix was made, and each names the run or check
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +192,69 @@ notes, and each names the run or check that covers it.
      - minor
      - corrected
      - sign-off output slack (0.350 ns worst setup)
+   * - R4-1
+     - The floorplan script sized the core from each synthesized netlist's
+       cell area. A change to the RTL, to a synthesis setting or to the tool
+       would have moved the die, and sign-off would have judged an outline
+       other than the frozen one.
+     - serious
+     - the core and die are numbers in the floorplan script, derived in the
+       specification's floorplan section from the cell area at RTL freeze;
+       the floorplan check holds the placed design to them and reports the
+       starting utilization of the current netlist
+     - floorplan check and its test on a die grown by 9.2 um, sign-off goal
+       on die area
+   * - R4-2
+     - At L = 12 the window correlator's three-bit capture write index read
+       entries 6 and 7 of a six-entry array. The reference then held an x, and
+       the equivalence job made every x of the reference a don't-care, which
+       weakened the proof of the whole design.
+     - moderate
+     - the captures are read through a copy padded with zeros to eight
+       entries; the equivalence job stops on any x or read past an end in the
+       reference instead of relaxing the proof
+     - equivalence of the placed netlist, the job's test on the old window
+       correlator, the bench and the unit testbenches at every L
+   * - R4-3
+     - The ``smp`` trunk drove feeds of up to 2.2 mm with no repeater, on
+       met3 and met4 at default width and spacing. Its slowest edge at ss was
+       0.62 ns (the hub 4 net) and the far hubs took 0.51 ns at their inputs,
+       while sign-off checks no crosstalk.
+     - moderate
+     - a buffer halfway along each feed over 1.4 mm and on each SRAM branch
+       over 0.5 mm, and a rule of double spacing on every trunk net, with a
+       target of 0.50 ns at ss stated in the specification (Clocking); double
+       width was tried and left out, because it slowed every trunk edge, and
+       the router has no shielding command
+     - trunk report at ss and ff in ``make signoff`` (slowest edge 0.47 ns),
+       its test on a layout read with seven hubs, tree check, sign-off
+       timing
+   * - R4-4
+     - The integration notes gave the top the plan's power (about 60 mW and
+       4 mV of IR drop), while sign-off measured 108.5 mW and 5.4 mV. A top
+       that sized its supply from the notes would have come out short.
+     - moderate
+     - the notes give the signed-off power and IR drop with the run that made
+       them, the share that rests on the SRAM's typical-only view, and the
+       3 mW by which the sign-off configuration overcharges the tap buffer
+     - sign-off power and IR checks of the release run
+   * - R4-5
+     - The hand-off SPEF was extracted once with the nominal rules, while
+       sign-off times ss with maximum RC and ff with minimum RC.
+     - minor
+     - one SPEF for each RC corner that sign-off uses, named by corner, and
+       each Liberty corner characterized from its own SPEF in a session of
+       its own
+     - ``make handoff``, sign-off's check of the committed views
+   * - R4-6
+     - About a quarter of the placed cells were added after synthesis, which
+       left the planned count of 38,000 well below the built design.
+     - minor
+     - no change to the frozen design; the added cells are counted by cause
+       from the database and the classes that follow a setting rather than a
+       need are named in the lag count notes; the planned count in the
+       specification is the measured one
+     - ``make cell-causes`` on the routed database
 
 The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation and the four-state
