@@ -113,7 +113,7 @@ Each Liberty model holds both modes, so that every port has arcs. For the
 functional mode the top should hold ``test_mode``, ``scan_en`` and ``scan_in``
 at 0 by case analysis, as our functional constraints do, because the model also
 carries their shift checks against the functional clocks (``scan_in`` has a
-3.1 ns hold against ``smp_clk`` at ss). For shift mode it holds ``test_mode``
+3.0 ns hold against ``smp_clk`` at ss). For shift mode it holds ``test_mode``
 and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
@@ -299,7 +299,8 @@ full sign-off at d39ddc5, which the clean-clone runs at 05de099 and 1531a31
 repeated with the same layout and figures (run notes on the full sign-off, and
 the run table). The last of them ended with ``SIGNOFF PASS ptu: 30 passed``.
 The Liberty figures are read from the committed views, which were written at
-89b82d2, after those runs.
+d8d070a from the layout with the repeated and double-spaced ``smp`` trunk,
+after those runs.
 
 Clock trees
 ~~~~~~~~~~~
@@ -334,21 +335,25 @@ Pin           Insertion at    Insertion at    Minimum      Minimum period
               ss (ns)         ff (ns)         pulse width  at ss, ff (ns)
                                               at ss (ns)
 ============  ==============  ==============  ===========  ==============
-``smp_clk``   3.139 to 3.516  1.168 to 1.331  1.63         11.97, 3.84
-``sys_clk``   2.277 to 2.354  0.836 to 0.869  1.35         12.15, 4.20
-``ref_clk``   1.565 to 1.571  0.586 to 0.593  0.92         12.48, 4.32
-``test_clk``  3.900 to 4.830  1.427 to 1.717  1.69         12.90, 5.57
+``smp_clk``   3.169 to 3.516  1.174 to 1.339  1.71         11.91, 3.81
+``sys_clk``   2.280 to 2.357  0.836 to 0.870  1.36         12.14, 4.18
+``ref_clk``   1.563 to 1.573  0.586 to 0.594  0.92         12.63, 4.36
+``test_clk``  3.893 to 4.791  1.427 to 1.707  1.77         13.05, 5.45
 ============  ==============  ==============  ===========  ==============
 
-The ss model gives ``smp`` a minimum period of 11.97 ns, 0.05 ns under its
-period, although the worst functional setup slack that sign-off found at ss was
-0.350 ns. We have not traced the path behind the model's figure.
+The ss model gives ``smp`` a minimum period of 11.91 ns, 0.11 ns under its
+period, although sign-off's timing of the same layout found a worst functional
+setup slack of 0.281 ns at ss (run notes on the ``smp`` clock tree). The
+figure is not the SRAM's own limit, which its typical view gives as 1.791 ns.
+We have not traced the path behind it.
 
 Ports in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Committed views, worst bit of each group, 0.08 ns slew on data and clock and
-20 fF on each output. Setup and hold are counted at our pins against the
+20 fF on each output. The output tables are read at 20 fF plus the output's
+own pin capacitance in the model, because their load axis is the total
+capacitance of the net. Setup and hold are counted at our pins against the
 rising edge at our clock pin. The margin is the smallest against the budget,
 before the top's uncertainty.
 
@@ -358,21 +363,21 @@ Ports                                           Clock  ss (ns)       ff (ns)    
                                                                                                 at ss (fF)
 ==============================================  =====  ============  ============  ===========  =============
 Inputs                                                 setup, hold   setup, hold
-``fe_valid``, ``fe_i``, ``fe_q``                smp    3.92, 0.14    1.18, 0.12    0.66, 0.68   29
-``fr_delim``                                    smp    3.91, -2.11   1.05, -0.67   2.10, 0.67   28
-``cfg_valid``, ``cfg_data``, ``res_ready``      sys    7.41, -1.61   2.41, -0.48   1.61, 0.48   34
-``pm_lock``, ``pm_stop_req``                    ref    1.77, -0.74   0.46, -0.21   0.74, 0.21   17
-``scan_in``                                     test   -2.13, 4.30   -0.87, 1.54                69
+``fe_valid``, ``fe_i``, ``fe_q``                smp    3.83, 0.40    1.20, 0.19    0.40, 0.61   25
+``fr_delim``                                    smp    3.85, -2.08   1.04, -0.66   2.08, 0.66   25
+``cfg_valid``, ``cfg_data``, ``res_ready``      sys    7.40, -1.59   2.38, -0.48   1.59, 0.48   38
+``pm_lock``, ``pm_stop_req``                    ref    1.94, -0.91   0.52, -0.27   0.91, 0.27   16
+``scan_in``                                     test   -2.16, 4.26   -0.88, 1.53                76
 Outputs                                                early, late   early, late
-``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    4.27, 4.65    1.54, 1.65    0.75, 3.75
-``cfg_ready``, ``res_valid``, ``res_data``      sys    3.46, 6.38    1.23, 2.15    2.62, 6.85
-``pm_stop_ack``                                 ref    2.50, 2.56    0.89, 0.91    7.84, 9.49
-``scan_out``                                    test   5.44, 6.89    1.98, 2.36
+``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    4.12, 4.49    1.48, 1.60    0.91, 3.80
+``cfg_ready``, ``res_valid``, ``res_data``      sys    3.44, 7.11    1.23, 2.32    1.89, 6.68
+``pm_stop_ack``                                 ref    2.49, 2.56    0.89, 0.91    7.84, 9.49
+``scan_out``                                    test   5.42, 6.85    1.98, 2.36
 ==============================================  =====  ============  ============  ===========  =============
 
-The closest margins are the hold of the ``fe_`` inputs and the valid time of
-the ``fr_`` outputs at ss. The largest input capacitance of a reset pin is
-52 fF (``smp_rst_n``) and that of a clock pin 7 fF.
+The closest margins are the hold of the ``pm_`` inputs at ff and the hold of
+the ``fe_`` inputs at ss. The largest input capacitance of a reset pin is
+50 fF (``smp_rst_n``) and that of a clock pin 7 fF.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
