@@ -8,8 +8,9 @@ CASES_CHECK_DIR := build/model/cases
 cases:
 	$(PYTHON) model/gen_cases.py $(CASES_DIR)
 
-# Regenerates into the build tree and fails on any difference, missing or extra file.
+# Regenerates into the build tree and fails on any difference, missing or extra file. The equivalence job's bad
+# input in equiv_x is kept by hand, not generated.
 check-cases:
 	rm -rf $(CASES_CHECK_DIR)
 	$(PYTHON) model/gen_cases.py $(CASES_CHECK_DIR)
-	diff -r -q $(CASES_DIR) $(CASES_CHECK_DIR)
+	diff -r -q -x equiv_x $(CASES_DIR) $(CASES_CHECK_DIR)
