@@ -679,15 +679,15 @@ wire to the pin.
 ========  ======================  ================  ==============
 Outputs   Largest insertion (ns)  Planned (ns)      As built (ns)
 ========  ======================  ================  ==============
-``fr_``   3.80                    3.0               3.51
-``sys``   7.0                     2.0               2.30
-``ref``   8.2                     2.0               1.62
+``fr_``   3.80                    3.0               3.52
+``sys``   7.0                     2.0               2.37
+``ref``   8.2                     2.0               1.58
 ========  ======================  ================  ==============
 
 The scan outputs count from the mean clock arrival, so the insertion cancels
 and they have about 13 ns for the skew of their register, its clock-to-output
 and the wire to the pin. Only the ``fr_`` outputs are close. The plan gave them
-an early branch at 3.0 ns, but the tree as built is balanced at 3.10 to 3.51 ns,
+an early branch at 3.0 ns, but the tree as built is balanced at 3.18 to 3.52 ns,
 which is within their 3.80 ns bound, so they share it with the rest of the
 domain.
 
@@ -718,11 +718,11 @@ Inputs                              I (ns)  t_min  D at ss  D_ff     D_ff     Se
 ==================================  ======  =====  =======  =======  =======  ======  ===============
 
 The table is the plan, at the planned insertion of 3.2 ns. With the tree as
-built (3.51 ns at ss, measured per register at ff) the ``fe_`` chains need about
+built (3.52 ns at ss, measured per register at ff) the ``fe_`` chains need about
 3.1 ns at ss and the ``fr_delim`` chain about 5.3 ns, so the table's sizes are
 too short. The flow does not use them: hold repair sizes every chain from the
 built tree at both corners, and places it beside its pin. The sign-off run that
-passed has its worst hold slack at 0.058 ns (func, ff). A dlygate4sd3_1 takes
+passed has its worst hold slack at 0.049 ns (func, ff). A dlygate4sd3_1 takes
 1.06 to 1.19 ns at ss, and the chains leave ample setup margin.
 
 Budgets
@@ -810,10 +810,10 @@ cell count comes nearest 38,000. A lag accumulator costs about 350 cells. Trial
 layouts at L = 8, 12, 16 and 24 all placed above 44,000 cells, and L = 12 had the
 fewest of those that routed, so we set L = 12 (run record on the lag count).
 
-The planned cell count is now the measured one, about 40,800 placed cells
-without taps and fill. Of these, about 31,400 come from synthesis and about
-9,300 are added by the layout flow: repair buffers and inverters (including the
-``scan_en`` and ``test_mode`` trees), about 600 clock tree cells and about 700
+The planned cell count is now the measured one, about 40,500 placed cells
+without taps and fill. Of these, about 31,300 come from synthesis and about
+9,200 are added by the layout flow: repair buffers and inverters (including the
+``scan_en`` and ``test_mode`` trees), about 600 clock tree cells and about 500
 hold delay cells. The breakdown by cause is in the run record on the lag count.
 
 Core outline

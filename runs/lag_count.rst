@@ -33,16 +33,15 @@ trial while L = 12 routed. We set L = 12. Its result bound is 24,400/12 + 200 =
 Where the placed cells come from
 --------------------------------
 
-The routed layout at L = 12 places 40,775 cells without taps and fill. Synthesis
+The routed layout at L = 12 places 40,466 cells without taps and fill. Synthesis
 gives 31,894 instances, seven of them SRAMs, and every register is kept one for
 one from the RTL so that the sign-off's register comparison and scan see each
 one. Scan replaces flip-flops under their own names and adds no cells. Layout
-then adds 9,348 cells and repair removes or rebuilds 467 of the synthesized ones.
+then adds 9,163 cells and repair removes or rebuilds 591 of the synthesized ones.
 
-The breakdown was made by ``make cell-causes CHECK_DIR=build/e THREADS=4`` on
-the base layout that ``make gds THREADS=4`` built in build/flow from the
-checkout at 57eaa4d. That checkout also held a routing rule for the smp trunk
-in the route script, not yet committed, which adds no cells. The script reads
+The breakdown was made by ``make cell-causes THREADS=8`` on the routed layout
+of the full sign-off at 2bf537f, with the repeated and double-spaced smp trunk.
+The script reads
 every stage database from floorplan to final, takes the stage at which each
 instance name first appears and the name that the step gives it, and follows
 each repair buffer or inverter back through the tree to the pin or port that
@@ -51,43 +50,44 @@ drives it. It left no cell unclassified.
 ====================================================  =======  =========  ======  ======
 Cause                                                 Buffers  Inverters  Other   Total
 ====================================================  =======  =========  ======  ======
-Synthesized cells kept (SRAMs included)               16       2,097      29,314  31,427
-Placement repair (timing-driven global placement)     2,849    2,773      0       5,622
-``scan_en`` tree                                      362      437        0       799
-``test_mode`` tree                                    33       5          0       38
-Slew, capacitance and fanout repair                   240      0          0       240
-Setup repair (289 rebuilt logic cells)                301      390        289     980
-Port buffers                                          179      0          0       179
-Clock trees: smp trunk, tree builder, balance delays  243      350        0       593
-Hold repair                                           695      0          0       695
-Antenna diodes                                        0        0          86      86
-Antenna repeaters and loads                           63       0          0       63
+Synthesized cells kept (SRAMs included)               16       2,082      29,205  31,303
+Placement repair (timing-driven global placement)     2,769    2,760      0       5,529
+``scan_en`` tree                                      364      441        0       805
+``test_mode`` tree                                    38       3          0       41
+Slew, capacitance and fanout repair                   226      0          0       226
+Setup repair (381 rebuilt logic cells)                309      399        381     1,089
+Port buffers                                          177      0          0       177
+Clock trees: smp trunk, tree builder, balance delays  254      350        0       604
+Hold repair                                           491      0          0       491
+Antenna diodes                                        0        0          83      83
+Antenna repeaters and loads                           59       6          0       65
 Tie cells                                             0        0          53      53
 Unclassified                                          0        0          0       0
-Added after synthesis                                 4,965    3,955      428     9,348
-Placed cells                                                                      40,775
+Added after synthesis                                 4,687    3,959      517     9,163
+Placed cells                                                                      40,466
 Tap cells (not counted)                                                           30,590
 ====================================================  =======  =========  ======  ======
 
-The clock row holds 55 trunk cells, 495 from the tree builder and 43 balance
-delay cells. By stage the placed count runs 31,894 after the floorplan, 40,074
-after placement, 40,264 after the clock tree and 40,775 after routing. The ECO
+The clock row holds 65 trunk cells (ten of them the repeaters on long feeds and
+SRAM branches), 495 from the tree builder and 44 balance delay cells. By stage
+the placed count runs 31,894 after the floorplan, 40,074 after placement,
+40,169 after the clock tree and 40,466 after routing. The ECO
 step found nothing to repair. The earlier figure of about 13,500 added cells came
 from an older layout and is replaced by this table.
 
-Repair buffers mostly sit on single nets. Of the 6,553 placement, slew and
-setup repair buffers and inverters, 5,645 lie in 3,780 trees of fewer than 64
+Repair buffers mostly sit on single nets. Of the 6,463 placement, slew and
+setup repair buffers and inverters, 5,549 lie in 3,702 trees of fewer than 64
 loads, one or two repeaters a net, which points to slew and wire-length repair
-rather than to fanout. Only 908 lie in the 52 trees of 64 loads or more:
+rather than to fanout. Only 914 lie in the 52 trees of 64 loads or more:
 
-- 160 and 105 on the two smp reset nets from their synchronizers, which reach
+- 172 and 100 on the two smp reset nets from their synchronizers, which reach
   1,546 and 946 reset pins,
 - select and enable nets that synthesis leaves to layout to buffer, such as
   ``mac_last`` of the window correlator and ``rx_end`` of the code correlator,
   up to 679 loads each.
 
-By what drives the tree, 3,303 of those buffers and inverters follow logic
-outputs, 2,315 register outputs, 785 SRAM outputs and 149 ports.
+By what drives the tree, 3,239 of those buffers and inverters follow logic
+outputs, 2,300 register outputs, 775 SRAM outputs and 149 ports.
 
 Settings behind the counts
 --------------------------
@@ -103,15 +103,15 @@ Several classes follow a setting of the flow rather than a need of the design:
   buffers the tighter limit costs.
 - The ``scan_en`` and ``test_mode`` trees exist because the layout scripts set
   ``::test_signals_free``, so both nets are left to repair. ``scan_en`` has no
-  input delay, so its tree of 799 cells over 7,866 scan-enable pins is sized by
+  input delay, so its tree of 805 cells over 7,866 scan-enable pins is sized by
   the slew limit alone. Some tree is needed for shift, but at about ten loads a
   repeater, half of them inverter pairs, it is larger than a planned one.
 - Port buffers come from ``buffer_ports -inputs -outputs``, a buffer on every
   port, and from the 16 scan input buffers of the placement script. Repair
-  removed 32 of the 211 again.
+  removed 34 of the 211 again.
 - Hold repair fixes to ``-hold_margin 0.05`` on top of the 50 ps hold
   uncertainty of the constraints, 100 ps in all, in the clock tree and route
-  scripts (385 and 310 cells).
+  scripts (391 and 100 cells).
 - Antenna repair works with ``-ratio_margin 30``.
 
 Setup repair, the clock trees (the skew and insertion targets), the reset trees,
