@@ -23,9 +23,12 @@ Clean clone            05de099    full sign-off,      0.350     0         0.058 
                                   PASS
 Clean clone, docs      1531a31    full sign-off,      0.350     0         0.058     22        0      476,651 (50.2%)
                                   PASS
+Frozen outline,        2bf537f    full sign-off,      0.281     0         0.049     0 (2)     0      477,210 (50.2%)
+repeated trunk                    PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
+(2) From the kept trial of the same layout in the clock tree notes (Trunk edges).
 
 The first row was built from 6d02986 with the RTL of 2871e57, which was in the
 work tree before it was committed. Its record is in the clock tree notes,
@@ -41,3 +44,9 @@ whose RTL, constraints and flow equal those of 05de099 (only documents had
 changed). It gave the same layout and figures and ``SIGNOFF PASS ptu: 30
 passed`` in 45 minutes. The overflow of that row was not read again and is
 taken from 05de099.
+
+The row at 2bf537f is the layout after the review of the first full pass, with
+the outline fixed as numbers and the repeated ``smp`` trunk. It was built and
+signed off in the working build and wrote ``runs/signoff.csv`` again, since
+setup and hold slack moved by more than 2%. Its record, with the figures before
+and after, is the run notes on the full sign-off under the frozen outline.

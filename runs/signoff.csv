@@ -3,17 +3,17 @@ ptu,bench_lag_accumulators,12
 ptu,bench_loop_update_cycles,9
 ptu,bench_restart_ref_cycles,23
 ptu,bench_result_cycles,2128
-ptu,cell_area_um2,476651
+ptu,cell_area_um2,477210
 ptu,core_area_um2,3.68428e+06
 ptu,die_area_um2,3.77126e+06
-ptu,excepted_endpoints,14485
+ptu,excepted_endpoints,14489
 ptu,exceptions,23
-ptu,hold_slack_ns,0.058352
+ptu,hold_slack_ns,0.048934
 ptu,max_delays_ns,54.019
 ptu,period_ns,12.019
-ptu,power_mw,108.457
+ptu,power_mw,108.616
 ptu,result_latency_work,23136
-ptu,setup_slack_ns,0.350464
-ptu,synth_cells,31851
-ptu,timed_endpoints,29345
-ptu,wire_length_um,2.46898e+06
+ptu,setup_slack_ns,0.280681
+ptu,synth_cells,31887
+ptu,timed_endpoints,29347
+ptu,wire_length_um,2.48158e+06
