@@ -293,19 +293,16 @@ longest chain has flops (As built).
 As built
 --------
 
-Every figure in this section comes from a run or from the committed views, and
-will be replaced by those of the release run. The run figures are from the
-full sign-off at d39ddc5, which the clean-clone runs at 05de099 and 1531a31
-repeated with the same layout and figures (run notes on the full sign-off, and
-the run table). The last of them ended with ``SIGNOFF PASS ptu: 30 passed``.
-The Liberty figures are read from the committed views, which were written at
-d8d070a from the layout with the repeated and double-spaced ``smp`` trunk,
-after those runs.
+Every figure in this section comes from a run or from the committed views. The
+run figures are from the full sign-off at 2bf537f (run notes on the full
+sign-off under the frozen outline), which ended with ``SIGNOFF PASS ptu: 31
+passed``. The Liberty figures are read from the committed views, which were
+written at d8d070a from the same layout.
 
 Clock trees
 ~~~~~~~~~~~
 
-Tree check of the full sign-off at d39ddc5, on the routed DEF with the kit's
+Tree check of the full sign-off at 2bf537f, on the routed DEF with the kit's
 maximum RC rules at ss and minimum ones at ff and without derates. The mean
 register arrival is from the same run's sign-off timing. The 14 SRAM clock pins
 in ``smp`` are estimates.
@@ -315,15 +312,17 @@ Clock  Corner  Sinks  Insertion (ns)  Skew (ns)  Mean at the   Limit, insertion 
                                                  registers     skew (ns)
                                                  (ns)
 =====  ======  =====  ==============  =========  ============  =====================
-smp    ss      6,865  3.098 to 3.510  0.413      3.309         4.0, 0.7
-sys    ss      920    2.219 to 2.303  0.084      2.273         3.5, 0.6
-ref    ss      108    1.597 to 1.620  0.023      1.657         3.5, 0.6
-smp    ff      6,865  1.152 to 1.309  0.157      1.251         4.0, 0.7
-sys    ff             not recorded               0.832
-ref    ff             not recorded               0.620
+smp    ss      6,865  3.176 to 3.521  0.345      3.379         4.0, 0.7
+sys    ss      920    2.292 to 2.369  0.076      2.335         3.5, 0.6
+ref    ss      108    1.573 to 1.580  0.008      1.635         3.5, 0.6
+smp    ff      6,865  1.165 to 1.330  0.165      1.278         4.0, 0.7
+sys    ff      920    0.829 to 0.863  0.034      0.856         3.5, 0.6
+ref    ff      108    0.577 to 0.585  0.008      0.614         3.5, 0.6
 =====  ======  =====  ==============  =========  ============  =====================
 
-The port registers of each clock lie within 0.48 ns of its mean.
+The port registers of each clock lie within 0.15 ns of its mean at ss, and the
+``scan_in`` and ``scan_out`` registers within 0.44 ns of the mean of
+``test_clk`` (4.199 ns at ss).
 
 Clock pins in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,32 +381,25 @@ the ``fe_`` inputs at ss. The largest input capacitance of a reset pin is
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Clean-clone sign-off at 1531a31, at ss (1.60 V, 100 C) with the activity of
-the testbench's workload run.
+Full sign-off at 2bf537f, at ss (1.60 V, 100 C) with the activity of the
+testbench's workload run.
 
 ========================  ============================  ==========================================
 Item                      Figure                        Rests on
 ========================  ============================  ==========================================
-Total power               108.5 mW, 67.8 mA a rail
+Total power               108.6 mW, 67.9 mA a rail
 SRAMs                     57.7 mW, 53% of the total     the SRAM's typical view and the 5 mW that
                                                         the limits charge each SRAM
-Clock                     13.5 mW
-Other logic               37.3 mW                       the total less the two rows above
-Static IR drop, VDD       5.36 mV, 0.335%               the SRAM power, worst at ``u_bank_1``
-Static IR drop, VSS       5.32 mV, 0.332%               the SRAM power, worst at ``u_bank_1``
+Clock                     13.7 mW
+Other logic               37.2 mW                       the total less the two rows above
+Static IR drop, VDD       5.37 mV, 0.335%               the SRAM power, worst at ``u_bank_1``
+Static IR drop, VSS       5.32 mV, 0.333%               the SRAM power, worst at ``u_bank_1``
 ========================  ============================  ==========================================
-
-The SRAM share is an estimate. Sign-off adds to the SRAM's typical Liberty
-power the 5 mW that the limits charge each macro, 35 mW for the seven, so 22.7
-mW of the share comes from the typical view. The limits charge power per
-master, and the tap buffer is the same master as the banks, so it is charged
-5 mW where the requirement takes 2 mW, which is 3 mW more. The drop is worst at
-a bank, so the IR figures rest on the same estimate.
 
 Bench figures at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the sign-off record of d39ddc5.
+From the testbench runs of the full sign-off at 2bf537f.
 
 ==================================================================  ==========  ==========
 Figure                                                              Measured    Limit
@@ -419,38 +411,15 @@ First result word after the delimiter, in ``smp`` cycles at L = 12  2,128       
 Scan chains
 ~~~~~~~~~~~
 
-Last scan shift run in the verification notes (Scan shift), 7,863 flops, with
-no mismatch. The full sign-off at d39ddc5 stitched 7,865 scan flops into its 16
-chains and did not record the length of each.
+Scan shift simulation of the full sign-off at 2bf537f on the routed netlist,
+with no mismatch. A load takes 920 ``test`` cycles, 36.8 us at 25 MHz.
 
-======  ======  ====================
-Domain  Chains  Flops in each chain
-======  ======  ====================
-smp     14      488 or 489
-sys     1       920
-ref     1       108
-======  ======  ====================
+==========  ======  ==================  ======================
+Chains      Domain  Flops in each       Ports
+==========  ======  ==================  ======================
+14          smp     488 or 489          ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 3, 5 to 13 and 15
+1           ref     108                 ``scan_in[4]``, ``scan_out[4]``
+1           sys     920                 ``scan_in[14]``, ``scan_out[14]``
+==========  ======  ==================  ======================
 
-A load therefore takes 920 ``test`` cycles, 36.8 us at 25 MHz.
-
-Estimates and what was not checked
-----------------------------------
-
-- The SRAM has only a typical timing view, which sign-off uses at ss and ff
-  with a 10% derate. The margins of paths into and out of the SRAMs, the
-  insertion and skew at their 14 clock pins, their 57.7 mW share of the power
-  and the IR drop are therefore estimates.
-- Crosstalk was not analysed. Sign-off times with extracted parasitics and 5%
-  OCV, which covers neither the delay change nor the glitches from
-  neighbouring wires, including those from top wires beside our pins.
-- The block carries no metal fill, and metal density was not checked. The
-  top's fill and its density check must run on the merged GDS with our shapes
-  in it, and any fill that the top adds over the block, on met5 for instance,
-  is missing from our parasitics.
-- DRC and LVS took the SRAMs as the kit's black boxes.
-- Sign-off does not judge current density in the supply grid.
-- The four-state simulation of the synthesized netlist leaves ``cfg_ready``,
-  ``res_valid``, ``fr_rmarker`` and ``fr_chip`` unknown after reset, because
-  the synchronized pointers of the ``smp`` side have no reset and ``smp`` has
-  no edge until the restart (verification notes, Four-state reset). A
-  gate-level simulation of the top will see the same. The RTL run is clean.
+The 16 chains hold 7,865 flops in all.
