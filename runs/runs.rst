@@ -25,6 +25,8 @@ Clean clone, docs      1531a31    full sign-off,      0.350     0         0.058 
                                   PASS
 Frozen outline,        2bf537f    full sign-off,      0.281     0         0.049     0 (2)     0      477,210 (50.2%)
 repeated trunk                    PASS
+Release 1.0, clean     36ad970    full sign-off and   0.281     0         0.049     0 (2)     0      477,210 (50.2%)
+clone                             release bars, PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -50,3 +52,6 @@ the outline fixed as numbers and the repeated ``smp`` trunk. It was built and
 signed off in the working build and wrote ``runs/signoff.csv`` again, since
 setup and hold slack moved by more than 2%. Its record, with the figures before
 and after, is the run notes on the full sign-off under the frozen outline.
+
+The last row is release 1.0, tagged ``v1.0``. Its record is the run notes on
+release 1.0.
