@@ -50,5 +50,18 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("stream_gds: no layout for " + ", ".join(sorted(missing)[:10]))
 
+# PIN METAL
+# The DEF's pin shapes land on the pin datatype only, and the block's own wires cover them in part, so a wire of
+# the top that ends on a pin could stop short of our metal. Each pin shape of the top cell is drawn as well.
+pins_drawn = 0
+for metal in (67, 68, 69, 70, 71, 72):
+    source = layout.find_layer(metal, 16)
+    if source is None:
+        continue
+    target = layout.layer(metal, 20)
+    for shape in top.shapes(source).each():
+        top.shapes(target).insert(shape)
+        pins_drawn += 1
+
 layout.write(gds_file)
-print(f"stream_gds: {replaced} cells from the kit's layouts, top cell {top.name}, written to {gds_file}")
+print(f"stream_gds: {replaced} cells from the kit's layouts, {pins_drawn} pin shapes drawn, top cell {top.name}, written to {gds_file}")
