@@ -77,7 +77,8 @@ keeps no layout data.
 View      File                Corner                    Kept        Made from the routed layout as
 ========  ==================  ========================  ==========  ============================================
 GDS       ``ptu.gds``                                   built only  the layout with the drawn standard cells and
-                                                                    SRAMs merged in
+                                                                    SRAMs merged in, each pin shape drawn on its
+                                                                    metal as well as on the pin datatype
 LEF       ``ptu.lef``                                   committed   an abstract with each signal pin on its side
                                                                     and layer, met1 to met4 blocked over the die
                                                                     and VDD and VSS as met5 pins
