@@ -25,7 +25,7 @@ Clean clone, docs      1531a31    full sign-off,      0.350     0         0.058 
                                   PASS
 Frozen outline,        2bf537f    full sign-off,      0.281     0         0.049     0 (2)     0      477,210 (50.2%)
 repeated trunk                    PASS
-Release 1.0, clean     36ad970    full sign-off and   0.281     0         0.049     0 (2)     0      477,210 (50.2%)
+Release 1.0, clean     daa4e04    full sign-off and   0.281     0         0.049     0 (2)     0      477,210 (50.2%)
 clone                             release bars, PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
