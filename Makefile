@@ -3,7 +3,6 @@ include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
 include tests/units/units.mk
--include tools/equiv.mk tools/fourstate.mk scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -25,6 +24,9 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
+
+# Own checks and ECO 1, which name the folders above
+-include tools/equiv.mk tools/fourstate.mk scripts/checks.mk eco/eco1.mk eco/checks.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -135,10 +137,12 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
 # Liberty and SDC sessions read that SPEF.
+# Since ECO 1 the views come from the ECO's routed database.
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LAYOUT ?= $(BUILD)/eco1
 HANDOFF_LOG_DIR = $(HANDOFF_DIR)/logs
 HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu_power.v ptu_ss.spef ptu_ff.spef ptu_func.sdc ptu_shift.sdc
-VIEW_RUN = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 \
+VIEW_RUN = FLOW_BUILD=$(abspath $(HANDOFF_LAYOUT)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_LOG_DIR)/$(@F).log; exit 1; }
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@ls -l $^
@@ -146,17 +150,17 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
-$(HANDOFF_DIR)/ptu.gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/ptu.gds: $(HANDOFF_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ptu.lef: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/ptu.lef: $(HANDOFF_LAYOUT)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
 	VIEW=lef $(VIEW_RUN)
 
-$(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_power.v &: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_power.v &: $(HANDOFF_LAYOUT)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
 	VIEW=netlist $(VIEW_RUN)
 
-$(HANDOFF_DIR)/ptu_%.spef: $(FLOW_DIR)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/ptu_%.spef: $(HANDOFF_LAYOUT)/6_final.gds flow/views.tcl | $(HANDOFF_LOG_DIR)
 	VIEW=spef FLOW_CORNERS=$* $(VIEW_RUN)
 
 $(HANDOFF_DIR)/ptu_%.lib: $(HANDOFF_DIR)/ptu_%.spef $(SDC_FILES) | $(HANDOFF_LOG_DIR)
@@ -173,15 +177,23 @@ picture: $(FLOW_DIR)/6_final.gds
 	@ls -l $(FLOW_DIR)/layout.png
 
 # FULL SIGN-OFF
-# Every stage to GDS, the project's own checks where their make files are present, then the sign-off command.
+# Release 1.0 to GDS, then ECO 1 on its routed database, the project's own checks on both where their make files are
+# present, then the sign-off command on each. Both configurations run even when the first fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check trunk-report scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
+ECO1_CHECKS := $(if $(wildcard eco/checks.mk),eco1-checks)
 .PHONY: handoff picture signoff
-signoff: gds handoff $(OWN_CHECKS) $(FLOW_DIR)/power_sources.toml
-	@while read -r line; do grep -qxF "$$line" signoff/ptu.toml || \
-	  { echo "signoff: the feed points in signoff/ptu.toml are not those of this floorplan; run make power-sources"; exit 1; }; \
-	done < $(FLOW_DIR)/power_sources.toml
-	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS)
+signoff: gds handoff $(OWN_CHECKS) $(ECO1_CHECKS) $(FLOW_DIR)/power_sources.toml
+	@for config in signoff/ptu.toml signoff/ptu_eco1.toml; do \
+	  while read -r line; do grep -qxF "$$line" $$config || \
+	    { echo "signoff: the feed points in $$config are not those of this floorplan; run make power-sources"; exit 1; }; \
+	  done < $(FLOW_DIR)/power_sources.toml; \
+	done
+	@status=0; \
+	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ptu_eco1.toml --out $(BUILD)/signoff/eco1 -D layout=$(ECO1_DIR) -D start=$(FLOW_DIR) \
+	  -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb

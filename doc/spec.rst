@@ -909,3 +909,49 @@ mode). The SRAMs are not scanned.
 
 Capture is not a mode. The scan shift simulation shifts a pattern through every
 chain of the netlist and compares it at ``scan_out``.
+
+In release 1.0 most chains end on a register without a reset, so in functional
+mode their ``scan_out`` is unknown in a four-state simulation until that register
+is first written. From release 1.1 every chain ends on a register with an
+asynchronous reset (ECO 1).
+
+ECO 1
+-----
+
+Release 1.0 is frozen. Its RTL, constraints and layout scripts stay as they are,
+so that make rebuilds its routed database, and every later change is an ECO: a
+script run on that database, with any change of RTL or tests kept as a patch
+under ``eco/`` that make applies to a copy. Each ECO has its own sign-off
+configuration with the same limits, a frozen table that holds the release's
+pins, outline, clock trees and placement, and its own size targets.
+
+ECO 1 makes the routed netlist leave reset with every output known in a
+four-state simulation. In release 1.0 the synthesized netlist already does so,
+but the routed one does not. After scan insertion each ``scan_out[k]`` is driven
+by the last register of chain k, and 14 of the 16 chains end on a register
+without a reset (run record on the ECO 1 cause). The locked constraints state
+that the last register of each chain drives its scan output in every mode, so
+gating the ports with ``test_mode`` is not an option. Instead each chain that
+ends on a register without a reset takes one register with an asynchronous
+reset from its own chain, near its end, and moves it to the tail. That register
+must not be a synchronizer stage. Its successor in the chain takes its old scan
+input, it takes the old tail's output on its scan input, and the port buffer of
+``scan_out[k]`` takes its output. Chain lengths and domains do not change, and
+no RTL changes, so the ECO's synthesized netlist is the release's.
+
+The FIFO pointers keep their scheme. They have no reset, the side in reset holds
+its pointer, and the closing handshake clears both, because no run, in four or
+two states, fails with them (run record on the ECO 1 cause).
+
+Planned size, stated before the first run of the ECO:
+
+=========================================  =======
+Figure                                     Planned
+=========================================  =======
+cells added (hold or slew buffers only)    16 at most
+cells removed                              0
+cells resized                              0
+cells moved                                0
+nets whose pins change                     42 (3 a chain)
+nets rerouted, with the router's others    300 at most
+=========================================  =======

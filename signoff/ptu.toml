@@ -124,25 +124,7 @@ input_ns = [18.0, 22.0]
 output_ns = [0.0, 25.0]
 
 # HAND-OFF VIEWS
-[[rebuilt]]
-committed = "handoff/ptu.lef"
-built = "build/handoff/ptu.lef"
-
-[[rebuilt]]
-committed = "handoff/ptu_ss.lib"
-built = "build/handoff/ptu_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/ptu_ff.lib"
-built = "build/handoff/ptu_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/ptu_func.sdc"
-built = "build/handoff/ptu_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/ptu_shift.sdc"
-built = "build/handoff/ptu_shift.sdc"
+# Since ECO 1 the views are written from the ECO's layout, so signoff/ptu_eco1.toml compares them.
 
 # FAULTS OF THIS BLOCK
 [[fault]]
