@@ -240,8 +240,14 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/ptu.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
+# ECO 1 changes no RTL, so its function checks read the release's sources, and its synthesized netlist is the one
+# that fourstate-netlist runs.
+.PHONY: signoff-function-eco1
+signoff-function-eco1:
+	signoff run signoff/ptu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
+
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist ci-scan
+ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist ci-scan
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan
