@@ -19,7 +19,9 @@ options=(-DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top fourstate_tb --see
 if [ "$kind" = netlist ]; then
   options+=(-nospecify)
 fi
-for source in "$@"; do
+# FOURSTATE_TB names a patched copy of the testbench, as an ECO's checks give it.
+testbench=${FOURSTATE_TB:-tests/fourstate/fourstate_tb.sv}
+for source in "$@" "$testbench"; do
   [ -f "$source" ] || { echo "fourstate: $source is missing"; exit 1; }
 done
 
@@ -27,7 +29,7 @@ done
 # The simulator exits 1 on $error, and the testbench ends with its verdict, so both are needed for a pass.
 status=0
 timeout 600 poppy sim "${options[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/$sram.v" \
-  "$@" tests/fourstate/fourstate_tb.sv > "$log" 2>&1 || status=$?
+  "$@" "$testbench" > "$log" 2>&1 || status=$?
 grep -E '^FOURSTATE' "$log" | head -20 || true
 if [ $status -ne 0 ] || [ "$(grep -E '^FOURSTATE (PASS|FAIL)' "$log" | tail -1)" != "FOURSTATE PASS" ]; then
   grep -m 5 -E 'error|Error' "$log" || true
