@@ -26,7 +26,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
 
 # Own checks and ECO 1, which name the folders above
--include tools/equiv.mk tools/fourstate.mk scripts/checks.mk eco/eco1.mk eco/checks.mk
+-include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk eco/eco1.mk eco/checks.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
