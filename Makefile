@@ -247,7 +247,7 @@ signoff-function-eco1:
 	signoff run signoff/ptu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-eco1-synth ci-scan
+ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-eco1-synth test-powerup ci-scan
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan

@@ -4,7 +4,7 @@ ECO1_DIR ?= $(BUILD)/eco1
 ECO1_CHECK_DIR := $(CHECK_DIR)/eco1
 .PHONY: eco1-checks eco1-tree-check eco1-trunk-report eco1-scan-check
 
-eco1-checks: eco1-tree-check eco1-trunk-report eco1-scan-check fourstate-eco1-synth fourstate-eco1 test-fourstate-release
+eco1-checks: eco1-tree-check eco1-trunk-report eco1-scan-check fourstate-eco1-synth fourstate-eco1 test-fourstate-release powerup-eco1
 
 eco1-tree-check: $(ECO1_DIR)/6_final.gds
 	@status=0; \
@@ -67,3 +67,9 @@ test-fourstate-release: $(ECO1_FOURSTATE_TB) $(FLOW_DIR)/6_final.gds
 	@grep -q -E '^FOURSTATE ERROR at .*: scan_out is ' $(FOURSTATE_ROUTED)/release/sim/sim.log || \
 	  { echo "test-fourstate-release: release 1.0 failed, but not on scan_out"; exit 1; }
 	@echo "test-fourstate-release: release 1.0 fails on scan_out alone, as expected"
+
+# TWO-STATE POWER-UP
+# The power-up cases from chosen start values on the ECO's synthesized and routed netlists.
+.PHONY: powerup-eco1
+powerup-eco1: fourstate-eco1
+	$(MAKE) -s powerup POWERUP_NETLIST=$(FOURSTATE_ROUTED)/eco1/ptu.v POWERUP_DIR=$(ECO1_CHECK_DIR)/powerup
