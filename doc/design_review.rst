@@ -8,7 +8,9 @@ interface notes, and rows R3-1 to R3-4 are a review of the ``smp`` tree as
 built, which replaced the planned trunk after layout. Rows R4-1 to R4-6 are a
 review of the first full pass, which read the RTL, constraints, flow, runs and
 documents but ran no flow, so each of its cases was then checked against a
-build. Every row has been fixed in the specification, the interface notes, the
+build. Rows E1-1 to E1-8 are the review of ECO 1, which got only the
+specification, the cause and the planned fix, and worked the FIFO resets through
+a simulation of the FIFO alone. Every row has been fixed in the specification, the interface notes, the
 RTL or the flow, or says why no fix was made, and each names the run or check
 that covers it.
 
@@ -255,6 +257,77 @@ that covers it.
        need are named in the lag count notes; the planned count in the
        specification is the measured one
      - ``make cell-causes`` on the routed database
+
+   * - E1-1
+     - After ``smp_rst_n`` falls in mid-traffic, ``cfg_ready`` stays high and
+       words are taken for up to 3 ``sys`` edges (4 if the reset falls just
+       after an edge), while the interface notes said it is low whenever
+       either side of the configuration FIFO is in reset. The words are
+       counted as lost and none is executed.
+     - moderate
+     - no RTL change, since the ``sys`` side can only learn of the reset
+       through its synchronizer, and gating ``cfg_ready`` with the raw reset
+       could drop it just before the MAC samples it; the interface notes give
+       the bound and the count
+     - the review's simulation of the FIFO alone (ten seeds); not covered by
+       a run of the project
+   * - E1-2
+     - A loss of lock resets the ``smp`` core, which holds the result FIFO's
+       ``smp`` side and the result sequence number. Results not yet taken are
+       dropped and counted in ``LOST_RES``, and the sequence starts again at
+       0, which the interface notes did not say.
+     - minor
+     - the interface notes (Stops and restarts) state both
+     - ``+test=lock`` allows the sequence restart; a loss of lock with results
+       waiting is not run
+   * - E1-3
+     - A register with an asynchronous reset can still turn unknown later.
+       ``oldest_first`` of a FIFO handshake read an unwritten storage word and
+       turned x after a mid-traffic reset. As a chain tail it would put x back
+       on ``scan_out``.
+     - moderate
+     - every new tail stayed known through a four-state run of the release's
+       routed netlist with all 2,721 reset registers watched, in which 185
+       turned unknown; the ECO's four-state testbench adds a reset of each
+       side alone and a loss of lock
+     - ``make fourstate-eco1`` on the ECO's routed netlist
+   * - E1-4
+     - Near the south-west corner the nearest reset registers of some chains
+       are reset synchronizer stages and the stop gate's enable flops. A
+       first stage breaks the rule that no chain ends on a synchronizer's
+       first stage, a second stage drives the 3.2 mm reset tree, and the
+       enable flops run on the ungated clock.
+     - moderate
+     - the ECO script refuses a tail that starts a synchronizer or whose name
+       holds ``stage_`` or ``sync``, and none of those was chosen
+     - ECO script's own checks, sign-off crossings of the ECO configuration
+   * - E1-5
+     - The new tail's output also carries the wire to ``scan_out``, which adds
+       load to a functional net, and ``scan_out`` is bounded to 12 ns.
+     - minor
+     - the tail drives the port path at its first repeater that serves the
+       port alone; repair may buffer only the changed nets
+     - sign-off slack and electrical checks of the ECO, both modes, ss and ff
+   * - E1-6
+     - The new scan connections need hold in shift mode at ff.
+     - minor
+     - hold repair on the changed nets in the ECO round
+     - sign-off slack of the ECO in shift mode at ff, scan shift simulation
+   * - E1-7
+     - ``scan_out`` toggles in functional mode while the RTL ties it low, and
+       the chain order changes, so the top and test engineering must be told.
+     - minor
+     - the interface and integration notes say that ``scan_out`` carries no
+       function and that patterns are generated for each release
+     - none needed
+   * - E1-8
+     - The rule covers control outputs, and ``scan_out`` is of the same kind as
+       ``res_data``, which is data and unknown until the first result.
+     - minor
+     - the verification notes list the outputs that the four-state run checks
+       and why ``scan_out`` is among them; ``res_data`` counts only with
+       ``res_valid``
+     - four-state runs
 
 The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation and the four-state

@@ -45,6 +45,12 @@ both are high, ``cfg_valid`` and ``res_valid`` may not fall before their word
 has moved, and ``res_data`` holds while ``res_valid`` waits.
 ``pm_lock`` and ``pm_stop_req`` are synchronized in the ``ref`` domain and may
 change at any time. In functional mode ``test_mode`` and ``scan_en`` are low.
+In functional mode each ``scan_out[k]`` shows the last register of chain k and
+carries no function. From release 1.1 that register has an asynchronous reset,
+so ``scan_out`` is known from reset on. In release 1.0, 14 of the 16 chains end
+on a register without a reset, whose value is unknown in a four-state
+simulation until it is first written. The chain order of release 1.1 differs
+from that of 1.0, so scan patterns are generated for each release.
 
 Configuration packets
 ---------------------
@@ -195,7 +201,10 @@ The synthesizer must give no runt pulse on ``smp_clk`` for 12 ``ref`` cycles
 after ``pm_lock`` falls, which covers the wait for the stopped state and the
 clear. In that time no high or low phase may be shorter than the nominal half
 period less 5%. The clock gate's own assertion checks this in simulation. The ``smp`` core is held in reset until the restart. Registers, the code and the
-open-exchange state are kept. After the restart a reception or transmit that was
+open-exchange state are kept. The ``smp`` side of the result FIFO and the result
+sequence number belong to the core, so results that ``sys`` has not yet taken
+from the FIFO are dropped and counted in ``LOST_RES``, and the sequence number
+starts again at 0 after the restart. After the restart a reception or transmit that was
 open ends with a failed result (receive status bit 1). ``pm_stop_ack`` answers
 requested stops only.
 
@@ -234,9 +243,13 @@ Each FIFO word carries a first-word flag. A reader discards words up to the next
 first word, so a cut packet is never executed or sent in part. ``packet_tx``
 begins a result on ``res_`` only when it holds all of it, so a reset of ``smp``
 never cuts a packet that has started on ``res_``. No port accepts a transfer
-while the logic behind it is in reset: ``cfg_ready`` is low while either side of
-the configuration FIFO is in reset or closed, and ``res_valid`` is low while
-``packet_tx`` is in reset.
+while the logic of its own domain behind it is in reset: ``cfg_ready`` is low
+while the ``sys`` side of the configuration FIFO is in reset or closed, and
+``res_valid`` is low while ``packet_tx`` is in reset. The ``sys`` side learns of
+an ``smp`` reset through its synchronizer, so ``cfg_ready`` falls within 3
+``sys`` edges after ``smp_rst_n`` (4 if it falls just after an edge). Words
+taken in that time enter the FIFO, are never executed, and are counted with the
+packets that the closing FIFO drops.
 
 Lost packets are counted by the ``sys`` side, for resets of ``smp``; a reset of
 ``sys`` clears the counters and is not counted. ``LOST_CFG`` counts
