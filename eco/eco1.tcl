@@ -12,19 +12,20 @@ file mkdir $build_dir/reports
 
 # NEW TAILS
 # Each register keeps a known value from reset on in the four-state simulation of the release's routed netlist.
-# Chains 0 and 15 hold no register with a reset, so each takes one from a neighbouring chain of its clock, and
-# its old tail takes that register's place there, so that every chain keeps its length.
+# Each chain takes the register whose change, made on that chain alone, needed the fewest repair buffers, and of
+# those the one with the least new wire. A register from another chain of the same clock is swapped with the old
+# tail, which takes its place there, so that every chain keeps its length.
 set new_tails {
     0  {u_timestamp.settle_count[0]$_DFFE_PP0P_}
-    1  {u_sample_path.u_code_correlator.sum_first$_DFF_PP0_}
-    2  {u_sample_path.u_code_loop.accumulator[0]$_DFFE_PP0P_}
-    5  {u_config_regs.reg_code[1]$_DFFE_PP0P_}
+    1  {u_timestamp.toggle_last$_DFF_PP0_}
+    2  {u_sample_path.u_code_loop.accumulator[3]$_DFFE_PP0P_}
+    5  {u_config_regs.reg_code[28]$_DFFE_PP0P_}
     6  {u_config_regs.reg_code[51]$_DFFE_PP0P_}
-    7  {u_sample_path.u_code_loop.frame_position[8]$_DFF_PP0_}
+    7  {u_channel_estimator.u_window_correlator.window_origin[8]$_DFF_PP0_}
     8  {u_channel_estimator.u_window_correlator.issue_addr0[0][5]$_DFFE_PP0P_}
     9  {u_channel_estimator.u_window_correlator.issue_addr0[2][5]$_DFFE_PP0P_}
-    10 {u_channel_estimator.u_window_correlator.window_origin[0]$_DFF_PP0_}
-    11 {u_timestamp.divide_rest[5]$_DFFE_PP0P_}
+    10 {u_channel_estimator.u_window_correlator.mac_last$_DFF_PP0_}
+    11 {u_timestamp.divide_by[5]$_DFFE_PP0P_}
     12 {u_channel_estimator.u_window_correlator.write_base[1]$_DFFE_PP0P_}
     13 {u_channel_estimator.u_first_path.previous_odd[3]$_DFFE_PP0P_}
     14 {u_packet_rx.lost_cfg[5]$_DFFE_PP0P_}
@@ -212,6 +213,58 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {![has_reset [lindex $flops end]]} { error "eco1: chain $index still ends on [[lindex $flops end] getName]" }
 }
 puts "eco1: [dict size $changed_nets] nets with changed pins"
+
+# STRONGER DRIVERS
+# A register that now drives a new branch over 150 um takes a stronger size of its own kind where the row has free
+# sites on its right, so that it keeps its origin and repair needs fewer buffers.
+proc span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+}
+
+proc room_on_right {inst width} {
+    set box [$inst getBBox]
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMin] + $width}]
+    if {$x1 > [[[ord::get_db_block] getCoreArea] xMax]} { return 0 }
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1} continue
+        return 0
+    }
+    return 1
+}
+
+set upsized {}
+dict for {name net} $changed_nets {
+    if {[span $net] < 150.0} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set register [$driver getInst]
+    set master [[$register getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__sdf[a-z]+)_([12])$} $master -> kind size]} continue
+    foreach stronger {4 2} {
+        if {$stronger <= $size} continue
+        set bigger [[ord::get_db] findMaster ${kind}_$stronger]
+        if {$bigger eq "NULL" || ![room_on_right $register [$bigger getWidth]]} continue
+        $register swapMaster $bigger
+        lappend upsized "[plain_name [$register getName]] $master ${kind}_$stronger"
+        dict set changed_nets [$net getName] $net
+        break
+    }
+}
+puts "eco1: [llength $upsized] registers take a stronger size"
+foreach line $upsized { puts "eco1:   $line" }
 
 # REPAIR
 # Only the nets whose pins changed may take buffers or diodes, and no existing cell is resized: every other net and
