@@ -931,27 +931,49 @@ but the routed one does not. After scan insertion each ``scan_out[k]`` is driven
 by the last register of chain k, and 14 of the 16 chains end on a register
 without a reset (run record on the ECO 1 cause). The locked constraints state
 that the last register of each chain drives its scan output in every mode, so
-gating the ports with ``test_mode`` is not an option. Instead each chain that
-ends on a register without a reset takes one register with an asynchronous
-reset from its own chain, near its end, and moves it to the tail. That register
-must not be a synchronizer stage. Its successor in the chain takes its old scan
-input, it takes the old tail's output on its scan input, and the port buffer of
-``scan_out[k]`` takes its output. Chain lengths and domains do not change, and
-no RTL changes, so the ECO's synthesized netlist is the release's.
+gating the ports with ``test_mode`` is not an option. Instead each of those 14
+chains gets a new tail with an asynchronous reset, in one of two ways:
+
+- A register of the chain itself leaves its place, where its predecessor now
+  feeds its successor, and becomes the tail.
+- A register of another chain of the same clock is swapped with the old tail,
+  which takes its place there. Chains 0 and 15 hold no suitable register, and
+  some others gain shorter wires this way.
+
+Either way the chain lengths and domains do not change. The new tail drives the
+port path at its first repeater that serves ``scan_out[k]`` alone, so no
+repeater of the release is left without a load. A new tail must have an
+asynchronous reset, the chain's clock, and no synchronizer behind it or in its
+name, and it must have stayed known throughout a four-state run of the
+release's routed netlist in which every register with a reset was watched (185
+of 2,721 turned unknown at some time). Of those, each chain takes the one whose
+change, made on that chain alone, needed the fewest repair buffers. A register
+that then drives a new branch over 150 um takes a stronger size of its own kind
+where its row has free sites on its right, so it keeps its origin. No RTL
+changes, so the ECO's synthesized netlist is the release's.
 
 The FIFO pointers keep their scheme. They have no reset, the side in reset holds
 its pointer, and the closing handshake clears both, because no run, in four or
 two states, fails with them (run record on the ECO 1 cause).
 
-Planned size, stated before the first run of the ECO:
+The size was stated before the first run of the ECO. The first attempt, which
+moved a register of the chain itself and swapped only for chains 0 and 15,
+added 22 cells, because most new tails drove 300 to 1,200 um of new wire. The
+choice by measured buffers brought that to 18, and the stronger sizes to 5.
+The sign-off figures of the ECO as built:
 
-=========================================  =======
-Figure                                     Planned
-=========================================  =======
-cells added (hold or slew buffers only)    16 at most
-cells removed                              0
-cells resized                              0
-cells moved                                0
-nets whose pins change                     42 (3 a chain)
-nets rerouted, with the router's others    300 at most
-=========================================  =======
+=========================================  ==========  ============
+Figure                                     Planned     Came to
+=========================================  ==========  ============
+cells added (hold or slew buffers only)    16 at most  5
+cells removed                              0           0
+cells resized                              0           19
+cells moved                                0           0
+nets whose pins change                     42          49
+nets rerouted, with the router's others    300 at most 102
+=========================================  ==========  ============
+
+The sign-off configuration of ECO 1 holds the planned bounds on cells added,
+removed and moved and on nets rerouted as goals. The 19 resized registers and
+the 49 changed nets, against 0 and 42 planned, come from the stronger sizes and
+the swaps.
