@@ -9,8 +9,8 @@ cases:
 	$(PYTHON) model/gen_cases.py $(CASES_DIR)
 
 # Regenerates into the build tree and fails on any difference, missing or extra file. The equivalence job's bad
-# input in equiv_x is kept by hand, not generated.
+# input in equiv_x and the power-up start values in powerup are kept by hand, not generated.
 check-cases:
 	rm -rf $(CASES_CHECK_DIR)
 	$(PYTHON) model/gen_cases.py $(CASES_CHECK_DIR)
-	diff -r -q -x equiv_x $(CASES_DIR) $(CASES_CHECK_DIR)
+	diff -r -q -x equiv_x -x powerup $(CASES_DIR) $(CASES_CHECK_DIR)
