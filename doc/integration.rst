@@ -65,8 +65,9 @@ about every 126 um. VDD and VSS are met5 pins (Supply).
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database of the layout flow
-into ``build/handoff``, one session per view, and ``make signoff`` builds them
+``make handoff`` writes the views from the routed database of ECO 1 (from
+release 1.1, and from that of the layout flow in release 1.0) into
+``build/handoff``, one session per view, and ``make signoff`` builds them
 before it runs the sign-off command. The LEF, both Liberty views and both SDC
 files are committed in ``handoff/``. Sign-off compares each committed file with
 the one just built, so a view that was not renewed after a layout change fails
@@ -239,11 +240,21 @@ Liberty model turns that bound into a setup arc with no hold check. A reset pin
 must be free of glitches, because even a short pulse can reset part of a
 domain. In shift mode ``test_mode`` holds every internal reset inactive.
 
-No port accepts a transfer while the logic behind it is in reset.
-``cfg_ready`` is low while either side of the configuration FIFO is in reset or
-closed, and ``res_valid`` is low while ``packet_tx`` is in reset. What a reset
-of one domain does to packets in flight, and how the lost ones are counted, is
-in the interface notes (Resets).
+No port accepts a transfer while the logic of its own domain behind it is in
+reset. ``cfg_ready`` is low while the ``sys`` side of the configuration FIFO is
+in reset or closed, and falls within 3 ``sys`` edges of ``smp_rst_n`` (4 if it
+falls just after an edge). ``res_valid`` is low while ``packet_tx`` is in reset.
+What a reset of one domain does to packets in flight, and how the lost ones are
+counted, is in the interface notes (Resets).
+
+In a four-state simulation of the routed netlist from unknown register values,
+every output but ``res_data`` is known from two ``ref`` cycles after the
+resets are asserted in release 1.1, and ``res_data`` whenever ``res_valid`` is
+high. In release 1.0 the same holds except that 14 of the 16 ``scan_out`` ports
+stay unknown until their chain's last register is first written. The run follows the power-up order with ``smp`` stopped until the lock,
+then a reset of each side alone and a loss of lock (verification notes,
+Four-state reset). The FIFO pointers have no reset in either release and are
+cleared by the closing handshake before either side opens.
 
 Stop and lock handshake
 -----------------------
@@ -290,6 +301,12 @@ and samples ``scan_out`` before the next falling edge. Capture is not a mode,
 and the SRAMs are not scanned. In functional mode the top must hold
 ``test_mode`` and ``scan_en`` low. A load takes as many ``test`` cycles as the
 longest chain has flops (As built).
+
+In functional mode each ``scan_out[k]`` follows the last register of chain k
+and carries no function, so the top must not use it. From release 1.1 that
+register has an asynchronous reset (ECO 1). ECO 1 changed the order of 14
+chains, but not their lengths, so scan patterns must be generated from the
+netlist of the release that is built.
 
 As built
 --------
@@ -341,11 +358,33 @@ Pin           Insertion at    Insertion at    Minimum      Minimum period
 ``test_clk``  3.893 to 4.791  1.427 to 1.707  1.77         13.05, 5.45
 ============  ==============  ==============  ===========  ==============
 
-The ss model gives ``smp`` a minimum period of 11.91 ns, 0.11 ns under its
-period, although sign-off's timing of the same layout found a worst functional
-setup slack of 0.281 ns at ss (run notes on the ``smp`` clock tree). The
-figure is not the SRAM's own limit, which its typical view gives as 1.791 ns.
-We have not traced the path behind it.
+The ss model gives ``smp`` a minimum period of 11.90 ns, 0.12 ns under its
+period. It is an ordinary setup check between two ``smp`` registers. The model
+takes the period less the worst slack of any internal ``smp`` path, rise to
+rise and fall to fall, with the setup uncertainty of 0.361 ns, the derates and
+the common path pessimism removal kept in, and paths to or from ports left
+out. That path runs from ``u_window_correlator.slot_mac`` to
+``u_window_correlator.acc_i[1][23]`` through two full-adder carries and about
+20 gates, with 0.12 ns of slack on the hand-off SPEF. Sign-off times the same
+path at 0.51 ns and its worst internal ``smp`` path (``late_magnitude[15]`` of
+the code loop) at 0.40 ns, which is a minimum period of 11.62 ns. Its worst
+setup slack of 0.281 ns is at the ``fr_time[8]`` output, a port path that the
+minimum period does not count.
+
+The gap lies in the parasitics. The hand-off SPEF comes from the layout tool's
+own extractor, which reads the same maximum rules but gives 475 pF of net
+capacitance in all against 431 pF in sign-off's extraction, with the median net
+21% heavier. That adds 0.33 ns to the path above. The top therefore meets
+12.019 ns with the model, with 0.12 ns to spare, the uncertainty and derates
+included, and the figure is about 0.29 ns pessimistic against sign-off's
+parasitics. The SPEF is not heavier everywhere: ``fr_time[8]`` has 0.31 ns of
+slack on it against 0.28 ns in sign-off, so the model's clock-to-output of that
+pin at ss is about 0.03 ns optimistic. The ff figure (3.81 ns) comes from
+``u_config_fifo.read_binary[1]`` to ``u_config_regs.err[6]``, and sign-off's
+parasitics give 3.77 ns there. Pulse width (1.42 ns needed at ss) and the
+SRAM's own limit (1.79 ns in its typical view) are far from binding. We traced
+the figures on the release 1.0 views (11.91 ns) and checked that the path is the
+same on those of 1.1.
 
 Ports in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
