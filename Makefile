@@ -170,11 +170,11 @@ $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef 
 	VIEW=sdc MODE=$* $(VIEW_RUN)
 
 # LAYOUT PICTURE
-# OpenROAD draws the routed DEF; the committed copy is runs/layout.png.
-picture: $(FLOW_DIR)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(FLOW_DIR)/layout.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	@ls -l $(FLOW_DIR)/layout.png
+# OpenROAD draws the routed DEF of the layout that the views come from; the committed copy is runs/layout.png.
+picture: $(HANDOFF_LAYOUT)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(HANDOFF_LAYOUT)/6_final.def \
+	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
+	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
 # FULL SIGN-OFF
 # Release 1.0 to GDS, then ECO 1 on its routed database, the project's own checks on both where their make files are
