@@ -17,3 +17,21 @@ ptu,setup_slack_ns,0.280681
 ptu,synth_cells,31887
 ptu,timed_endpoints,29347
 ptu,wire_length_um,2.48158e+06
+ptu_eco1,bench_lag_accumulators,12
+ptu_eco1,bench_loop_update_cycles,9
+ptu_eco1,bench_restart_ref_cycles,23
+ptu_eco1,bench_result_cycles,2128
+ptu_eco1,cell_area_um2,477319
+ptu_eco1,core_area_um2,3.68428e+06
+ptu_eco1,die_area_um2,3.77126e+06
+ptu_eco1,excepted_endpoints,14489
+ptu_eco1,exceptions,23
+ptu_eco1,hold_slack_ns,0.048927
+ptu_eco1,max_delays_ns,54.019
+ptu_eco1,period_ns,12.019
+ptu_eco1,power_mw,108.582
+ptu_eco1,result_latency_work,23136
+ptu_eco1,setup_slack_ns,0.281694
+ptu_eco1,synth_cells,31887
+ptu_eco1,timed_endpoints,29347
+ptu_eco1,wire_length_um,2.48947e+06
