@@ -962,16 +962,16 @@ added 22 cells, because most new tails drove 300 to 1,200 um of new wire. The
 choice by measured buffers brought that to 18, and the stronger sizes to 5.
 The sign-off figures of the ECO as built:
 
-=========================================  ==========  ============
-Figure                                     Planned     Came to
-=========================================  ==========  ============
-cells added (hold or slew buffers only)    16 at most  5
-cells removed                              0           0
-cells resized                              0           19
-cells moved                                0           0
-nets whose pins change                     42          49
-nets rerouted, with the router's others    300 at most 102
-=========================================  ==========  ============
+=========================================  ===========  ==========
+Figure                                     Planned      Came to
+=========================================  ===========  ==========
+cells added (hold or slew buffers only)    16 at most   5
+cells removed                              0            0
+cells resized                              0            19
+cells moved                                0            0
+nets whose pins change                     42           49
+nets rerouted, with the router's others    300 at most  102
+=========================================  ===========  ==========
 
 The sign-off configuration of ECO 1 holds the planned bounds on cells added,
 removed and moved and on nets rerouted as goals. The 19 resized registers and

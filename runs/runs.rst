@@ -27,10 +27,18 @@ Frozen outline,        2bf537f    full sign-off,      0.281     0         0.049 
 repeated trunk                    PASS
 Release 1.0, clean     daa4e04    full sign-off and   0.281     0         0.049     0 (2)     0      477,210 (50.2%)
 clone                             release bars, PASS
+ECO 1, first attempt   ba684d0    ECO, sign-off       0.281     0         0.049     n/a (3)   0 (1)  not measured
+                                  timing, routing
+                                  and frozen only
+ECO 1, second          not        ECO, the same       0.281     0         0.049     n/a (3)   0 (1)  not measured
+attempt                committed  checks
+ECO 1, full sign-off   3cf75e7    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
+                                  both, PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
 (2) From the kept trial of the same layout in the clock tree notes (Trunk edges).
+(3) The ECO's global route is incremental and reports no overflow.
 
 The first row was built from 6d02986 with the RTL of 2871e57, which was in the
 work tree before it was committed. Its record is in the clock tree notes,
@@ -55,3 +63,10 @@ and after, is the run notes on the full sign-off under the frozen outline.
 
 The last row is release 1.0, tagged ``v1.0``. Its record is the run notes on
 release 1.0.
+
+The ECO 1 rows start from the routed database of release 1.0. The first two
+were judged with the sign-off command's slack, electrical, antenna, routing and
+frozen checks alone and added 22 and 18 cells against the 16 planned. The
+second was a working-tree change of the ECO script that the third replaced. The
+third row is ``make signoff`` on both configurations, whose ECO added 5 cells.
+Their record is the run notes on ECO 1.
