@@ -311,11 +311,17 @@ netlist of the release that is built.
 As built
 --------
 
-Every figure in this section comes from a run or from the committed views. The
-run figures are from the full sign-off at 2bf537f (run notes on the full
-sign-off under the frozen outline), which ended with ``SIGNOFF PASS ptu: 31
-passed``. The Liberty figures are read from the committed views, which were
-written at d8d070a from the same layout.
+Every figure in this section comes from a run or from the views. The run
+figures of release 1.1 are from ``make signoff`` at 3cf75e7 (run notes on
+ECO 1), which ended with ``SIGNOFF PASS ptu_eco1: 32 passed``. Where release
+1.0 differs, its figure is from the full sign-off at 2bf537f (run notes on the
+full sign-off under the frozen outline). The Liberty tables were read from the
+views of release 1.0, written at d8d070a. We compared the views of 1.1 with
+them arc by arc: at every port but ``scan_out`` the arcs moved by at most
+0.054 ns at ss (``res_data[4]``) and 0.016 ns at ff, within the rounding of
+the tables below but for that one bit. The arcs of ``scan_out`` now start at the
+new chain tails and changed by more, so its row holds for release 1.0 only,
+and the top reads 1.1's from ``handoff/ptu_ss.lib`` and ``handoff/ptu_ff.lib``.
 
 Clock trees
 ~~~~~~~~~~~
@@ -323,7 +329,9 @@ Clock trees
 Tree check of the full sign-off at 2bf537f, on the routed DEF with the kit's
 maximum RC rules at ss and minimum ones at ff and without derates. The mean
 register arrival is from the same run's sign-off timing. The 14 SRAM clock pins
-in ``smp`` are estimates.
+in ``smp`` are estimates. The tree check of ECO 1 at 3cf75e7 gave the same
+figures to within 0.002 ns (run notes on ECO 1), since the ECO changed no clock
+net.
 
 =====  ======  =====  ==============  =========  ============  =====================
 Clock  Corner  Sinks  Insertion (ns)  Skew (ns)  Mean at the   Limit, insertion and
@@ -352,7 +360,7 @@ Pin           Insertion at    Insertion at    Minimum      Minimum period
               ss (ns)         ff (ns)         pulse width  at ss, ff (ns)
                                               at ss (ns)
 ============  ==============  ==============  ===========  ==============
-``smp_clk``   3.169 to 3.516  1.174 to 1.339  1.71         11.91, 3.81
+``smp_clk``   3.169 to 3.516  1.174 to 1.339  1.71         11.91, 3.81 (1.1: 11.90)
 ``sys_clk``   2.280 to 2.357  0.836 to 0.870  1.36         12.14, 4.18
 ``ref_clk``   1.563 to 1.573  0.586 to 0.594  0.92         12.63, 4.36
 ``test_clk``  3.893 to 4.791  1.427 to 1.707  1.77         13.05, 5.45
@@ -422,7 +430,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Full sign-off at 2bf537f, at ss (1.60 V, 100 C) with the activity of the
-testbench's workload run.
+testbench's workload run. ECO 1 at 3cf75e7 gave 108.58 mW in all, 13.71 mW in
+the clock and 5.362 mV (0.335%) of drop on VDD.
 
 ========================  ============================  ==========================================
 Item                      Figure                        Rests on
@@ -452,7 +461,7 @@ Scan chains
 ~~~~~~~~~~~
 
 Scan shift simulation of the full sign-off at 2bf537f on the routed netlist,
-with no mismatch. A load takes 920 ``test`` cycles, 36.8 us at 25 MHz.
+with no mismatch, and the same on ECO 1's at 3cf75e7 with the same lengths. A load takes 920 ``test`` cycles, 36.8 us at 25 MHz.
 
 ==========  ======  ==================  ======================
 Chains      Domain  Flops in each       Ports

@@ -11,13 +11,15 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Signed off, release 1.0.** `make signoff` at 2bf537f rebuilt the layout under
-the frozen outline, passed the project's own tree, trunk, scan shift and
-four-state checks, and gave `SIGNOFF PASS ptu: 31 passed` (runs/signoff_frozen.rst).
-The release run, `make signoff` and the sign-off command's release bars from a
-clean clone at the commit tagged `v1.0`, is recorded in runs/runs.rst. Nothing is pending.
-Figures that rest on the SRAM's typical-only view (its timing, the power and
-the IR drop) are estimates.
+**Signed off, release 1.1.** Release 1.1 is release 1.0 with ECO 1, which ends
+every scan chain on a register with a reset so that the routed netlist leaves
+reset with every output known in four-state simulation. `make signoff` at
+3cf75e7 rebuilt release 1.0 unchanged, ran ECO 1 on its routed database, passed
+the project's own checks on both and gave `SIGNOFF PASS ptu: 30 passed` and
+`SIGNOFF PASS ptu_eco1: 32 passed` (runs/eco1.rst). The release run from a
+clean clone at the commit tagged `v1.1` is recorded in runs/runs.rst. Nothing
+is pending. Figures that rest on the SRAM's typical-only view (its timing, the
+power and the IR drop) are estimates.
 
 ## Targets and measured results
 
@@ -28,19 +30,22 @@ the IR drop) are estimates.
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.281 ns, hold +0.049 ns | full sign-off at 2bf537f |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.18 to 3.52 ns, 0.35 ns | `make tree-check` in `make signoff` at 2bf537f |
-| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.37 ns, 0.08 ns; ref 1.58 ns, 0.01 ns | `make tree-check` in `make signoff` at 2bf537f |
-| smp trunk edge at ss | 0.50 ns | 0.47 ns | `make trunk-report` in `make signoff` at 2bf537f |
-| Die area, frozen outline | 3,771,000 to 3,771,300 um² | 3,771,261 um² | full sign-off at 2bf537f |
-| Static IR drop per rail at ss | 2.5% | 0.34% (5.4 mV) at 108.6 mW | full sign-off at 2bf537f |
-| DRC, LVS, antennas, routing | clean | clean | full sign-off at 2bf537f |
-| Placed cells (estimate) | about 38,000 | 40,459 (sign-off count, without taps and fill) | full sign-off at 2bf537f |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 2bf537f, and CI |
-| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 2bf537f, and CI |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.282 ns, hold +0.049 ns | full sign-off of ECO 1 at 3cf75e7 |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.18 to 3.52 ns, 0.35 ns | `make eco1-tree-check` in `make signoff` at 3cf75e7 |
+| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.37 ns, 0.08 ns; ref 1.58 ns, 0.01 ns | `make eco1-tree-check` in `make signoff` at 3cf75e7 |
+| smp trunk edge at ss | 0.50 ns | 0.47 ns | `make eco1-trunk-report` in `make signoff` at 3cf75e7 |
+| Die area, frozen outline | 3,771,000 to 3,771,300 um² | 3,771,261 um² | full sign-off of ECO 1 at 3cf75e7 |
+| Static IR drop per rail at ss | 2.5% | 0.34% (5.4 mV) at 108.6 mW | full sign-off of ECO 1 at 3cf75e7 |
+| DRC, LVS, antennas, routing | clean | clean | full sign-off of ECO 1 at 3cf75e7 |
+| No unknown output after reset, four states, routed netlist | none | none (release 1.0: 14 `scan_out` bits) | `make fourstate-eco1`, `make test-fourstate-release` at 3cf75e7 |
+| ECO 1 size (the specification's plan) | at most 16 cells added, 0 removed or moved, 300 nets rerouted | 5 added, 0 removed or moved, 19 resized, 102 rerouted | full sign-off of ECO 1 at 3cf75e7 |
+| Placed cells (estimate) | about 38,000 | 40,464 (sign-off count, without taps and fill) | full sign-off of ECO 1 at 3cf75e7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 3cf75e7, and CI |
+| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 3cf75e7, and CI |
 
 Bench figures are from the commit that last changed this table; flow figures
-name their run in `runs/runs.rst`.
+name their run in `runs/runs.rst`. Release 1.0's own figures are in its
+run notes (runs/signoff_frozen.rst).
 
 ## Test command
 
@@ -48,12 +53,15 @@ name their run in `runs/runs.rst`.
 
 CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
 compares them, runs the sign-off command's lock, design, bench, coverage and
-mutant checks, synthesizes and places the block with its flow checks and the
+mutant checks and the lock, design and bench checks of the ECO 1
+configuration, synthesizes and places the block with its flow checks and the
 floorplan check (which is also shown failing on a flipped macro), and runs the
 sign-off command's early checks on the placed DEF, then proves the placed
-netlist equal to the RTL, runs the four-state simulations and the scan shift
-simulation, and shows each own check failing on a bad input, the equivalence
-job among them on a reference with an x. It took about six minutes on 15 cores.
+netlist equal to the RTL, runs the four-state simulations (with the ECO's
+testbench on the synthesized netlist too) and the scan shift simulation, and
+shows each own check failing on a bad input, the equivalence job among them on
+a reference with an x and the power-up runs on a broken copy. It took about six
+and a half minutes on 15 cores.
 
 Other targets:
 
@@ -66,17 +74,20 @@ Other targets:
 | `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
 | `make equiv` | proves the placed netlist, with its scan chains, equal to the RTL |
 | `make fourstate`, `make fourstate-netlist` | four-state simulation in which no control output may be unknown after reset |
+| `make eco1` | ECO 1 on the routed database of release 1.0, into `build/eco1/` |
+| `make eco1-checks` | the tree, trunk and scan checks on ECO 1's layout, its four-state runs, release 1.0's failing routed run, and the power-up runs |
+| `make powerup`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
 | `make tree-check` | insertion and skew of every clock at ss and ff on the routed layout |
 | `make scan-check` | shifts a pattern through all 16 scan chains of the routed netlist |
 | `make trunk-report` | length, layers, rule and edge of every smp trunk net at ss and ff, failing over 0.50 ns at ss |
 | `make cell-causes` | counts the placed cells by the step of the flow that added them |
 | `make test-checks`, `make test-equiv-x`, `make test-floorplan-check` | show the own checks failing on a bad input each |
 | `make check-floorplan` | holds the placed design to the frozen outline and the SRAM positions |
-| `make picture` | draws the routed layout into `build/flow/layout.png` |
+| `make picture` | draws ECO 1's routed layout into `build/eco1/layout.png` |
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
-| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner and the SDC of each mode, in `build/handoff/` |
-| `make signoff` | rebuilds every stage to GDS, builds the hand-off views, runs the own checks and then the whole sign-off |
+| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner and the SDC of each mode, from ECO 1's layout, in `build/handoff/` |
+| `make signoff` | rebuilds release 1.0 to GDS, runs ECO 1 on it, builds the hand-off views, runs the own checks of both and then the whole sign-off of both configurations |
 
 ## Tools
 
@@ -87,7 +98,8 @@ The project needs:
 - the open tools that it and the flow call: OpenROAD and OpenSTA, Yosys,
   Verilator, KLayout, Magic and Netgen,
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
-- the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`.
+- the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
+- GNU `patch`, which applies the ECO's testbench patch.
 
 Synthesis, place and route, simulation and equivalence checking use the tools
 that `tools/README.rst` names, with their versions and the step each runs.
@@ -100,11 +112,12 @@ Everything that names them is in `tools/`.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results, and the equivalence job's bad input |
+| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input and the power-up start values |
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `eco/` | ECO 1: its layout script, its make files and its testbench patch |
+| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, and the locked limits |
 | `handoff/` | the committed LEF, ss and ff Liberty and SDC views that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -123,6 +136,36 @@ L = 12 its write index could read past their end (design review, R4-2). The
 FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
 a review or a failing test.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, as the transceiver top takes it now:
+the same RTL, constraints and layout scripts, so that make rebuilds release
+1.0, and ECO 1 as a script on its routed database (doc/spec.rst, ECO 1). Its
+figures come from `make signoff` at 3cf75e7 (runs/eco1.rst), which the
+release commit rebuilds unchanged, and it is tagged `v1.1`.
+
+- What changed: 14 scan chains end on a register with a reset, 5 buffers were
+  added and 19 registers resized in place, and 102 nets were routed again.
+  Scan patterns must be generated for the new chain order. The hand-off views
+  come from ECO 1's layout. The four-state notes were corrected: the
+  synthesized netlist has passed since the RTL freeze, and release 1.0 failed
+  only at the routed netlist, on `scan_out` (runs/eco1_cause.rst).
+- Signed off: both configurations, each with every check of release 1.0, and
+  for ECO 1 the frozen pins, pin order, outline, clock trees and placement of
+  release 1.0, the ECO's size goals, the committed views against the rebuilt
+  ones and the block's three faults; the own tree, trunk, scan shift,
+  four-state and power-up checks on both layouts.
+- Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
+  view. The configuration charges the tap buffer 5 mW where the requirement
+  gives 2 mW.
+- Not checked: crosstalk, density under the top's fill, and scan patterns
+  (the project has no pattern generator; the shift simulation covers the
+  chains).
+- Open: nothing is pending. The weaknesses below stay listed.
+
+Release 1.0 stays buildable at its tag: `git checkout v1.0` and `make signoff`
+rebuild it with its own configuration.
 
 ## Release 1.0
 
@@ -148,21 +191,21 @@ Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
 coverage in CI, the flow through placement in CI with its checks, the full
 layout to GDS under the frozen outline with its sign-off, the hand-off views
-and the integration notes.
+and the integration notes, and ECO 1 with its own sign-off.
 
 Open weaknesses, none of them failing a check:
 
-- The placed cell count (40,459) lies above the estimate of 38,000, for the
+- The placed cell count (40,464) lies above the estimate of 38,000, for the
   reasons in runs/lag_count.rst.
 - Three mutants survive that no test at the ports reaches in the run time
   (doc/verification.rst).
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
-- The four-state simulation of the synthesized netlist leaves four outputs
-  unknown after reset (doc/verification.rst, Four-state reset); the RTL run and
-  the gate-level runs of sign-off pass.
-- The ss Liberty view gives `smp_clk` a minimum period of 11.91 ns, which we
-  have not traced to a path (doc/integration.rst).
+- The ss Liberty view gives `smp_clk` a minimum period of 11.90 ns, set by a
+  window correlator path on the hand-off SPEF, which is heavier than sign-off's
+  extraction; sign-off's parasitics give 11.62 ns (doc/integration.rst).
+- After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges;
+  they are counted as lost and never executed (design review, E1-1).
 
 Flat timing across a hierarchy does not apply, since `ptu` is one flat level.
 The tests use seeded ternary test codes with the structure of the standard's
