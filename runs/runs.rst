@@ -34,6 +34,9 @@ ECO 1, second          not        ECO, the same       0.281     0         0.049 
 attempt                committed  checks
 ECO 1, full sign-off   3cf75e7    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
                                   both, PASS
+Release 1.1, clean     d64bfef    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
+clone                             both and release
+                                  bars, PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -70,3 +73,6 @@ frozen checks alone and added 22 and 18 cells against the 16 planned. The
 second was a working-tree change of the ECO script that the third replaced. The
 third row is ``make signoff`` on both configurations, whose ECO added 5 cells.
 Their record is the run notes on ECO 1.
+
+The last row is release 1.1, tagged ``v1.1``. Its record is the run notes on
+release 1.1, which also give the rebuild of release 1.0 at its tag.
