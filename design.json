@@ -95,7 +95,9 @@
    "+test=lock",
    "+test=stops",
    "+test=sysstop",
-   "+test=long"
+   "+test=statuserr",
+   "+test=smpreset",
+   "+test=lockpor"
   ]
  },
  "spec": "doc/spec.rst",

@@ -232,6 +232,12 @@ module ptu_tb;
   logic [7:0] order_expected [$];        // result types in the order they must leave
   logic [39:0] strobe_times [$];
 
+  // A STATUS sent just before a reset may give its result or not. While statuses_unchecked is set, a status result
+  // with no STATUS pending is counted instead of failing the run.
+  bit statuses_unchecked = 1'b0;
+  int statuses_seen = 0;
+  logic [3:0][31:0] last_status = '0;
+
   int next_sequence = 0;
   bit sequence_restart = 1'b1;           // an smp reset since the last result
   bit sequence_gap = 1'b0;               // a sys reset since the last result
@@ -351,6 +357,11 @@ module ptu_tb;
     int lost_res;
     int err;
     logic [31:0] elapsed;
+    last_status = packet.words[3:0];
+    statuses_seen++;
+    if (status_expected.size() == 0 && statuses_unchecked) begin
+      return;
+    end
     if (status_expected.size() == 0) begin
       error($sformatf("status result %08x with no STATUS pending", packet.words[0]));
       return;
@@ -1060,6 +1071,7 @@ module ptu_tb;
   task automatic test_paths();
     load("weak_path");
     load("frame_end");
+    load("long");
     u_samples.idle_noise = 1'b1;
     power_on();
     receive(slot_of["weak_path"], 1'b1, 1'b0);
@@ -1068,6 +1080,10 @@ module ptu_tb;
     // a delimiter on the last word of a frame, and a peak tap with negative Q
     receive(slot_of["frame_end"], 1'b1, 1'b0);
     wait_results("frame_end");
+
+    // the 256-symbol limit
+    receive(slot_of["long"], 1'b1, 1'b0);
+    wait_results("long", 400);
   endtask
 
   task automatic test_transmit();
@@ -1371,12 +1387,13 @@ module ptu_tb;
     check_idle(0, "final status");
   endtask
 
-  task automatic test_long();
-    load("long");
-    u_samples.idle_noise = 1'b1;
-    power_on();
-    receive(slot_of["long"], 1'b1, 1'b0);
-    wait_results("long", 400);
+  task automatic test_statuserr();
+  endtask
+
+  task automatic test_smpreset();
+  endtask
+
+  task automatic test_lockpor();
   endtask
 
   // RUN
@@ -1422,7 +1439,7 @@ module ptu_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     case (test_name)
       "stops":      watchdog_us = 900.0;
-      "long":       watchdog_us = 700.0;
+      "paths":      watchdog_us = 800.0;
       "resets":     watchdog_us = 600.0;
       "sysstop":    watchdog_us = 800.0;
       default:      watchdog_us = 400.0;
@@ -1437,7 +1454,9 @@ module ptu_tb;
       "lock":       test_lock();
       "sysstop":    test_sysstop();
       "resets":     test_resets();
-      "long":       test_long();
+      "statuserr":  test_statuserr();
+      "smpreset":   test_smpreset();
+      "lockpor":    test_lockpor();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

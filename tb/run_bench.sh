@@ -51,7 +51,7 @@ else
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(+test=workload +test=slips +test=rearm +test=paths +test=transmit +test=resets +test=lock
-        +test=stops +test=sysstop +test=long)
+        +test=stops +test=sysstop +test=statuserr +test=smpreset +test=lockpor)
 fi
 
 failed=0

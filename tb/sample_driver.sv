@@ -19,6 +19,7 @@ module sample_driver (
   int word_index = 0;
   logic [39:0] stamp0 = '0;
   realtime delim_edge_ns = 0.0;
+  logic [39:0] stray_stamp = '0;       // stamp of the word that carried the last stray delimiter
   int errors = 0;
 
   initial begin
@@ -143,6 +144,7 @@ module sample_driver (
     fr_delim = 1'b1;
     @(posedge smp_clk iff !runt);
     #(drive_delay());
+    stray_stamp = fr_time;
     drive_idle();
     playing = 1'b0;
   endtask
