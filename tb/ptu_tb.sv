@@ -1387,7 +1387,72 @@ module ptu_tb;
     check_idle(0, "final status");
   endtask
 
+  // A status result holds the counters of the cycle in which it is formed, whose stamp is its word 3, and a stray
+  // delimiter is counted from the cycle two stamps after the word that carries it. Each trial aims a stray delimiter
+  // at one of the cycles around the one in which the STATUS will be taken, from the latency that the trial before
+  // it showed, and goes on until every cycle of the window has been hit.
   task automatic test_statuserr();
+    int err;
+    int latency;
+    int aim;
+    int delay;
+    int distance;
+    int expected;
+    int seen;
+    int reached [int];
+    bit missing;
+    logic [39:0] start_time;
+    status_t status;
+    power_on();
+    wait_smp(300);
+    err = 0;
+    latency = 4;
+    missing = 1'b1;
+    for (int trial = 0; trial < 120 && missing; trial++) begin
+      aim = trial % 6 - 1;
+      delay = 6 + latency - aim;
+      if (delay < 0)
+        delay = 0;
+      status = status_idle(err);
+      status.err_max = err + 1;
+      start_time = seen_time;
+      fork
+        begin
+          wait_smp(delay);
+          u_samples.stray_delimiter();
+        end
+        begin
+          wait_smp(8);
+          send_status(status);
+          wait_results("status around a stray delimiter");
+        end
+      join
+
+      // which side of the snapshot the delimiter fell on
+      latency = int'(last_status[3] - start_time[31:0]) / 768 - 8;
+      distance = int'(signed'(last_status[3] - u_samples.stray_stamp[31:0]));
+      expected = distance >= 1536 ? err + 1 : err;
+      seen = int'(last_status[1][23:16]);
+      if (seen != expected)
+        error($sformatf("ERR %0d in a status formed at %0d, with a stray delimiter at %0d: expected %0d", seen,
+                        last_status[3], u_samples.stray_stamp[31:0], expected));
+      if (distance % 768 != 0)
+        error($sformatf("status time %0d is not on the stamp grid of the delimiter at %0d", last_status[3],
+                        u_samples.stray_stamp[31:0]));
+      else
+        reached[distance / 768] = reached.exists(distance / 768) ? reached[distance / 768] + 1 : 1;
+      err++;
+      wait_smp(20 + $urandom_range(7));
+      missing = 1'b0;
+      for (int cycles = -1; cycles <= 4; cycles++)
+        missing |= !reached.exists(cycles);
+    end
+
+    foreach (reached[cycles])
+      $display("stray delimiter %0d cycles before the status: %0d trials", cycles, reached[cycles]);
+    if (missing)
+      error("the trials did not reach every cycle from 1 after the status to 4 before it");
+    check_idle(err, "final status");
   endtask
 
   task automatic test_smpreset();
