@@ -29,6 +29,14 @@ module config_driver (
     cfg_valid = 1'b0;
   endfunction
 
+  // The MAC stops after the packet on the port, so only the words that finish it stay.
+  function automatic void keep(int count);
+    while (words.size() > count) begin
+      void'(words.pop_back());
+      queued--;
+    end
+  endfunction
+
   function automatic bit idle();
     return words.size() == 0;
   endfunction

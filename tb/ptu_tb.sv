@@ -1455,7 +1455,252 @@ module ptu_tb;
     check_idle(err, "final status");
   endtask
 
+  // CONFIGURATION WORDS TAKEN
+  bit taken_log = 1'b0;
+  realtime taken_ns [$];
+  realtime sys_edges_ns [$];
+
+  always @(posedge sys_clk)
+    if (taken_log) begin
+      sys_edges_ns.push_back($realtime);
+      if (cfg_valid && cfg_ready)
+        taken_ns.push_back($realtime);
+    end
+
+  function automatic int edges_between(realtime from_ns, realtime to_ns);
+    int count;
+    count = 0;
+    foreach (sys_edges_ns[n])
+      if (sys_edges_ns[n] > from_ns && sys_edges_ns[n] <= to_ns)
+        count++;
+    return count;
+  endfunction
+
+  task automatic smp_reset_pulse();
+    smp_rst_n = 1'b0;
+    antenna_delay = '0;
+    sequence_restart = 1'b1;
+    jump_allowed = 1'b1;
+    repeat (20) @(posedge smp_clk);
+    #($urandom_range(12000) / 1000.0);
+    smp_rst_n = 1'b1;
+    settle_time("smp reset");
+  endtask
+
+  // An smp reset at each phase of a window of sys cycles around the edge at which packet_tx takes the first word of
+  // a waiting result, and then while the MAC sends WRITE and STATUS packets back to back.
   task automatic test_smpreset();
+    int lost_res;
+    int lost_cfg;
+    int delivered;
+    int seen_before;
+    int first_word [$];
+    int packet_of [$];
+    bit is_write [$];
+    logic [15:0] value [$];
+    int packets;
+    int words;
+    int taken;
+    int window;
+    int cut_min;
+    int cut_max;
+    int kept;
+    int last_write;
+    int statuses_after;
+    bit window_write;
+    int traces_checked;
+    bit executed;
+    realtime start_ns;
+    realtime fall_ns;
+    realtime low_ns;
+    logic [15:0] delay;
+    status_t status;
+    power_on();
+    wait_smp(300);
+    lost_res = 0;
+    lost_cfg = 0;
+
+    // RESULT FIFO CLOSING WHILE PACKET_TX TAKES A FIRST WORD
+    // Two status results wait: packet_tx holds the first and the second is in the FIFO. res_ready rises at the
+    // third sys edge of the trial, and the reset falls 0 to 235 ns after its first edge, in steps of 5 ns.
+    for (int trial = 0; trial < 48; trial++) begin
+      u_results.ready_percent = 0;
+      statuses_unchecked = 1'b1;
+      seen_before = statuses_seen;
+      send(32'h0400_0000);
+      send(32'h0400_0000);
+      wait_config_sent("two statuses");
+      wait_smp(60);
+      @(posedge sys_clk);
+      start_ns = $realtime;
+      fork
+        begin
+          repeat (2) @(posedge sys_clk);
+          u_results.ready_percent = 100;
+        end
+        begin
+          #(5.0 * trial + 2.5);
+          smp_reset_pulse();
+        end
+      join
+      delivered = statuses_seen - seen_before;
+      statuses_unchecked = 1'b0;
+      if (delivered > 2)
+        error($sformatf("reset %0.0f ns into the trial: %0d status results from two statuses", $realtime - start_ns,
+                        delivered));
+      lost_res += 2 - delivered;
+      status = status_idle(0);
+      status.lost_res_min = lost_res;
+      status.lost_res_max = lost_res;
+      status.state_mask = 5'b0;
+      status.state_value = 5'b0;
+      send_status(status);
+      wait_results("status after a reset in the result FIFO's hand-over");
+      if (last_status[0][7:0] != 0)
+        error($sformatf("first result after an smp reset has sequence number %0d", last_status[0][7:0]));
+      lost_res = int'(last_status[1][15:8]);
+    end
+    $display("smp resets around a result hand-over: %0d results dropped in 48 trials", lost_res);
+
+    // CONFIGURATION STREAM
+    // WRITE and STATUS packets go back to back from the first edge of the trial, and the reset falls 60 to 117.5 ns
+    // after it, in steps of 2.5 ns, so across three words. Once cfg_ready is low the MAC sends only the rest of the
+    // packet on the port. Each WRITE sets ANTENNA_DELAY to a value of its own, which a TX shows.
+    u_results.ready_percent = 100;
+    traces_checked = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      first_word.delete();
+      packet_of.delete();
+      is_write.delete();
+      value.delete();
+      taken_ns.delete();
+      sys_edges_ns.delete();
+      words = 0;
+      for (int packet = 0; packet < 6; packet++) begin
+        first_word.push_back(words);
+        is_write.push_back(packet % 2 == trial % 2);
+        value.push_back(16'(1000 * trial + packet + 1));
+        packet_of.push_back(packet);
+        words++;
+        if (is_write[packet]) begin
+          packet_of.push_back(packet);
+          words++;
+        end
+      end
+      statuses_unchecked = 1'b1;
+      @(posedge sys_clk);
+      start_ns = $realtime;
+      taken_log = 1'b1;
+      for (int packet = 0; packet < 6; packet++)
+        if (is_write[packet]) begin
+          send(32'h0101_0007);
+          send({16'd0, value[packet]});
+        end else begin
+          send(32'h0400_0000);
+        end
+      fork
+        begin
+          #(61.25 + 2.5 * trial);
+          fall_ns = $realtime;
+          smp_rst_n = 1'b0;
+          antenna_delay = '0;
+          sequence_restart = 1'b1;
+          jump_allowed = 1'b1;
+          @(posedge sys_clk iff !cfg_ready);
+          low_ns = $realtime;
+          taken = taken_ns.size();
+          kept = taken < words ? 1 : 0;
+          for (int word = taken + 1; word < words && packet_of[word] == packet_of[taken]; word++)
+            kept++;
+          u_config.keep(kept);
+          repeat (20) @(posedge smp_clk);
+          #($urandom_range(12000) / 1000.0);
+          smp_rst_n = 1'b1;
+          seen_before = statuses_seen;
+          settle_time("smp reset in the configuration stream");
+        end
+      join
+      wait_config_sent("rest of the packet on the port");
+      wait_smp(100);
+      statuses_unchecked = 1'b0;
+
+      // words taken after the fall, and what was executed after the restart
+      window = 0;
+      for (int word = 0; word < taken_ns.size(); word++)
+        if (taken_ns[word] > fall_ns && taken_ns[word] <= low_ns) begin
+          window++;
+          if (edges_between(fall_ns, taken_ns[word]) > 3)
+            error($sformatf("a word was taken at sys edge %0d after smp_rst_n fell", edges_between(fall_ns,
+                            taken_ns[word])));
+        end
+      cut_min = 0;
+      cut_max = 0;
+      last_write = -1;
+      statuses_after = 0;
+      window_write = 0;
+      for (int packet = 0; packet < 6; packet++) begin
+        int last;
+        last = packet < 5 ? first_word[packet + 1] - 1 : words - 1;
+        if (first_word[packet] >= taken_ns.size())
+          continue;
+        executed = taken_ns[first_word[packet]] > low_ns;
+        if (executed && is_write[packet])
+          last_write = packet;
+        if (executed && !is_write[packet])
+          statuses_after++;
+        if (executed)
+          continue;
+        if (last >= taken_ns.size() || taken_ns[last] > fall_ns) begin
+          cut_min++;
+          cut_max++;
+          if (is_write[packet])
+            window_write = 1;
+        end else if (taken_ns[last] > fall_ns - 6 * SYS_PERIOD_NS) begin
+          cut_max++;
+        end
+      end
+      if (window > 3)
+        error($sformatf("%0d words taken after smp_rst_n fell, before cfg_ready went low", window));
+      if (window_write && last_write < 0)
+        traces_checked++;
+      if (statuses_seen - seen_before != statuses_after)
+        error($sformatf("%0d status results after the restart, from %0d STATUS packets taken after it",
+                        statuses_seen - seen_before, statuses_after));
+
+      // a TX shows ANTENNA_DELAY as the restart left it, then the first packets after it
+      antenna_delay = last_write >= 0 ? value[last_write] : '0;
+      delay = antenna_delay;
+      send_transmit(seen_time + STEP * 120 + 40'($urandom_range(767)), 1'b0);
+      send_write(7, 16'hA000 + 16'(trial));
+      send_transmit(seen_time + STEP * 240 + 40'($urandom_range(767)), 1'b0);
+      status = status_idle(0);
+      status.lost_cfg_min = lost_cfg + cut_min;
+      status.lost_cfg_max = lost_cfg + cut_max;
+      status.lost_res_min = lost_res;
+      status.lost_res_max = lost_res + 3;
+      status.state_mask = 5'b0;
+      status.state_value = 5'b0;
+      send_status(status);
+      wait_results($sformatf("packets after an smp reset %0.1f ns into the stream (ANTENNA_DELAY %0d)",
+                             fall_ns - start_ns, delay));
+      taken_log = 1'b0;
+      lost_cfg = int'(last_status[1][7:0]);
+      lost_res = int'(last_status[1][15:8]);
+      wait_smp(20);
+    end
+    $display("smp resets in the configuration stream: LOST_CFG %0d, LOST_RES %0d after 24 trials", lost_cfg,
+             lost_res);
+    $display("%0d trials with a lost WRITE and none executed after the restart", traces_checked);
+    if (traces_checked < 8)
+      error($sformatf("only %0d trials could show a WRITE taken after smp_rst_n fell", traces_checked));
+    wait_smp(300);
+    status = status_idle(0);
+    status.lost_cfg_min = lost_cfg;
+    status.lost_cfg_max = lost_cfg;
+    status.lost_res_min = lost_res;
+    status.lost_res_max = lost_res;
+    send_status(status);
+    wait_results("counters after the smp reset trials");
   endtask
 
   task automatic test_lockpor();
