@@ -1393,7 +1393,260 @@ module ptu_tb;
   task automatic test_smpreset();
   endtask
 
+  // POWER-ON RESET AROUND LOCK
+  function automatic void check_stop_ack(input bit expected, input string what);
+    if (pm_stop_ack !== expected)
+      error($sformatf("%s: pm_stop_ack is %b, expected %b", what, pm_stop_ack, expected));
+  endfunction
+
+  task automatic wait_stop_ack(input bit level, input string what);
+    int limit;
+    limit = 100;
+    while (pm_stop_ack !== level && limit > 0) begin
+      @(posedge ref_clk);
+      limit--;
+    end
+    if (pm_stop_ack !== level)
+      error($sformatf("%s: pm_stop_ack did not go to %b within 100 ref cycles", what, level));
+  endtask
+
+  // A power-on reset pulse while smp is stopped. The bench forgets what the reset clears, and
+  // pm_stop_ack must stay low for the whole pulse. A STATUS is queued in the pulse, so that it is
+  // the first word on the configuration port after the reset. It may meet the bank clear.
+  task automatic power_on_reset(input string what);
+    status_t status;
+    frozen = 1'b0;
+    jump_allowed = 1'b1;
+    por_n = 1'b0;
+    u_config.flush();
+    u_results.abort();
+    antenna_delay = '0;
+    next_sequence = 0;
+    sequence_restart = 1'b1;
+    anchored = 1'b0;
+    status = status_idle(0);
+    status.state_mask = 5'b0;
+    status.state_value = 5'b0;
+    status.check_time = 1'b0;
+    send_status(status);
+    #1.0;
+    check_stop_ack(1'b0, {what, ", as por_n falls"});
+    repeat (6 + $urandom_range(4)) begin
+      @(posedge ref_clk);
+      #1.0;
+      check_stop_ack(1'b0, {what, ", during por_n"});
+    end
+    #($urandom_range(20000) / 1000.0);
+    por_n = 1'b1;
+  endtask
+
+  // The synthesizer powers up with runts and locks. The fr_time change that the reset made is
+  // taken up on the first edges of the port clock before the restart is timed.
+  task automatic relock(input string what);
+    realtime later_ns;
+    bit seen;
+    u_synthesizer.power_up(2 + $urandom_range(3));
+    #(50.0 + $urandom_range(250000) / 1000.0);
+    check_stop_ack(1'b0, {what, ", before lock"});
+    change_mark = 1'b1;
+    pm_lock = 1'b1;
+    later_ns = $realtime;
+    wait_first_change(what, 200, seen);
+    if (seen)
+      restart_ref_cycles = max_int(restart_ref_cycles,
+                                   int'($ceil((first_change_ns - later_ns) / REF_PERIOD_NS)));
+    check_stop_ack(1'b0, {what, ", after the restart"});
+    settle_time(what);
+  endtask
+
+  // Lock is lost while smp runs and the output dies. Returns when pm_lock fell.
+  task automatic drop_lock(output realtime fell_ns);
+    jump_allowed = 1'b1;
+    sequence_restart = 1'b1;
+    #($urandom_range(12000) / 1000.0);
+    pm_lock = 1'b0;
+    fell_ns = $realtime;
+    u_synthesizer.lose_lock($urandom_range(1) ? 6 : 0, 1.08);
+  endtask
+
+  // No runt may come within 12 ref cycles of pm_lock falling.
+  task automatic wait_runt_free(input realtime fell_ns);
+    while ($realtime < fell_ns + 12.0 * REF_PERIOD_NS)
+      @(posedge ref_clk);
+    #($urandom_range(200000) / 1000.0);
+  endtask
+
   task automatic test_lockpor();
+    int slot;
+    int seen_before;
+    int formed;
+    int delivered;
+    int dropped;
+    bit held_at_port;
+    bit seen;
+    bit completed;
+    realtime fell_ns;
+    realtime later_ns;
+    logic [39:0] start_time;
+    receive_t failed;
+    status_t status;
+    load("basic");
+    slot = slot_of["basic"];
+    u_samples.idle_noise = 1'b1;
+    power_on();
+    check_idle(0, "status after power-on");
+
+    // por_n in a loss of lock, with the flag set and the synthesizer not yet relocked
+    drop_lock(fell_ns);
+    wait_ref(4 + $urandom_range(6));
+    check_stop_ack(1'b0, "loss of lock");
+    power_on_reset("por_n in a loss of lock");
+    wait_ref(2 + $urandom_range(10));
+    check_stop_ack(1'b0, "after por_n in a loss of lock");
+    wait_runt_free(fell_ns);
+    relock("restart after por_n in a loss of lock");
+    wait_results("status queued in por_n in a loss of lock");
+    check_idle(0, "status after por_n in a loss of lock");
+    receive(slot, 1'b1, 1'b0);
+    wait_results("basic after por_n in a loss of lock");
+
+    // por_n in the settle wait after a relock, while the flag is still set
+    drop_lock(fell_ns);
+    wait_runt_free(fell_ns);
+    u_synthesizer.power_up(2 + $urandom_range(3));
+    #(50.0 + $urandom_range(250000) / 1000.0);
+    pm_lock = 1'b1;
+    wait_ref(3 + $urandom_range(8));
+    power_on_reset("por_n in the settle wait");
+    repeat (3)
+      @(negedge smp_clk);
+    check_stop_ack(1'b0, "after por_n in the settle wait");
+    change_mark = 1'b1;
+    wait_first_change("restart after por_n in the settle wait", 200, seen);
+    check_stop_ack(1'b0, "after the restart from the settle wait");
+    settle_time("restart after por_n in the settle wait");
+    wait_results("status queued in por_n in the settle wait");
+    check_idle(0, "status after por_n in the settle wait");
+
+    // por_n while smp is stopped on request with lock kept, which acknowledges the request again
+    #($urandom_range(26042) / 1000.0);
+    stop_window = 1'b1;
+    pm_stop_req = 1'b1;
+    wait_stop_ack(1'b1, "stop before por_n");
+    frozen = 1'b1;
+    jump_allowed = 1'b1;
+    wait_ref(4 + $urandom_range(20));
+    power_on_reset("por_n in a requested stop");
+    wait_stop_ack(1'b1, "stop request held through por_n");
+    repeat (3)
+      @(negedge smp_clk);
+    frozen = 1'b1;
+    wait_ref(4 + $urandom_range(20));
+    check_stop_ack(1'b1, "stop request held through por_n");
+    #($urandom_range(26042) / 1000.0);
+    frozen = 1'b0;
+    change_mark = 1'b1;
+    pm_stop_req = 1'b0;
+    later_ns = $realtime;
+    wait_first_change("restart after por_n in a requested stop", 200, seen);
+    if (seen)
+      restart_ref_cycles = max_int(restart_ref_cycles,
+                                   int'($ceil((first_change_ns - later_ns) / REF_PERIOD_NS)));
+    wait_stop_ack(1'b0, "restart after por_n in a requested stop");
+    stop_window = 1'b0;
+    settle_time("restart after por_n in a requested stop");
+    wait_results("status queued in por_n in a requested stop");
+    check_idle(0, "status after por_n in a requested stop");
+
+    // por_n with pm_lock low throughout. The stop request is withdrawn before it, so the
+    // acknowledge stands only until the reset and must not rise again.
+    #($urandom_range(26042) / 1000.0);
+    stop_window = 1'b1;
+    pm_stop_req = 1'b1;
+    wait_stop_ack(1'b1, "stop before the synthesizer is off");
+    frozen = 1'b1;
+    jump_allowed = 1'b1;
+    u_synthesizer.power_down();
+    #(1.0 + $urandom_range(5000) / 1000.0);
+    pm_lock = 1'b0;
+    wait_ref(4 + $urandom_range(10));
+    pm_stop_req = 1'b0;
+    wait_ref(4 + $urandom_range(10));
+    check_stop_ack(1'b1, "stop request withdrawn with lock low");
+    power_on_reset("por_n with lock low");
+    @(posedge ref_clk);
+    stop_window = 1'b0;
+    wait_ref(20 + $urandom_range(40));
+    check_stop_ack(1'b0, "after por_n with lock low");
+    relock("restart after por_n with lock low");
+    wait_results("status queued in por_n with lock low");
+    check_idle(0, "status after por_n with lock low");
+
+    // Loss of lock in a reception while three status results wait behind a low res_ready. A result
+    // that stands at the port must still leave whole, and the others must be dropped and counted.
+    send_config(slot);
+    wait_config_sent("basic before the stalled results");
+    start_time = seen_time + STEP * ARM_LEAD;
+    send_arm(start_time);
+    words_before = case_words[slot] / 2;
+    failed.slot = slot;
+    failed.stamp0 = '0;
+    failed.failed = 1'b1;
+    failed.delim_ns = 0.0;
+    failed.measure = 1'b0;
+    u_samples.reset_progress();
+    seen_before = statuses_seen;
+    fork
+      play_case(slot, start_time, 1'b0, completed);
+      begin
+        wait (u_samples.word0_seen);
+        u_results.ready_percent = 0;
+        statuses_unchecked = 1'b1;
+        formed = 3;
+        repeat (formed)
+          send(32'h0400_0000);
+        wait_config_sent("statuses behind a low res_ready");
+        wait (u_samples.word_index >= words_before);
+        if (statuses_seen != seen_before)
+          error("a status result moved while res_ready was low");
+        held_at_port = res_valid;
+        if (res_valid && res_data[31:16] != 16'h8303)
+          error($sformatf("word %08x stands at the port instead of a status header", res_data));
+        receive_expected.push_back(failed);
+        u_samples.abort = 1'b1;
+        lose_lock($urandom_range(1) ? 6 : 0);
+      end
+    join
+    if (completed)
+      error("the reception went on through a loss of lock");
+    u_results.ready_percent = 100;
+    wait_results("failed reception after the stalled results");
+    wait_smp(300);
+    statuses_unchecked = 1'b0;
+    delivered = statuses_seen - seen_before;
+    dropped = formed - delivered;
+    if (delivered != int'(held_at_port))
+      error($sformatf("%0d status results left after the loss of lock, %0d stood at the port", delivered,
+                      held_at_port));
+    if (dropped < 1)
+      error("every status result formed before the loss of lock was delivered, so none was dropped");
+
+    // The sys side's counters in a status result may be those of its forming or of its leaving.
+    if (delivered > 0 && (last_status[0][31:16] != 16'h8303 || last_status[1][23:16] != 0
+                          || last_status[1][7:0] != 0 || last_status[2][4:0] != 5'b10001
+                          || !(last_status[1][15:8] == 0 || int'(last_status[1][15:8]) == dropped)))
+      error($sformatf("held status result %08x %08x %08x is not the one formed", last_status[0],
+                      last_status[1], last_status[2]));
+    if (next_sequence != 1)
+      error($sformatf("the failed result after the loss of lock was not number 0 (next %0d)",
+                      next_sequence));
+    status = status_idle(0);
+    status.lost_res_min = dropped;
+    status.lost_res_max = dropped;
+    send_status(status);
+    wait_results("LOST_RES after the loss of lock");
+    if (u_results.taken != 0)
+      error($sformatf("a result packet stopped after %0d words", u_results.taken));
   endtask
 
   // RUN
