@@ -1941,10 +1941,10 @@ module ptu_tb;
     if (dropped < 1)
       error("every status result formed before the loss of lock was delivered, so none was dropped");
 
-    // The sys side's counters in a status result may be those of its forming or of its leaving.
+    // The sys side's counters in a status result are those that stand when its header leaves, after the drops.
     if (delivered > 0 && (last_status[0][31:16] != 16'h8303 || last_status[1][23:16] != 0
                           || last_status[1][7:0] != 0 || last_status[2][4:0] != 5'b10001
-                          || !(last_status[1][15:8] == 0 || int'(last_status[1][15:8]) == dropped)))
+                          || int'(last_status[1][15:8]) != dropped))
       error($sformatf("held status result %08x %08x %08x is not the one formed", last_status[0],
                       last_status[1], last_status[2]));
     if (next_sequence != 1)
