@@ -3,6 +3,7 @@ include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
 include tests/units/units.mk
+include tests/proofs/proofs.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -247,7 +248,7 @@ signoff-function-eco1:
 	signoff run signoff/ptu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-eco1-synth test-powerup ci-scan
+ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-eco1-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan

@@ -139,3 +139,11 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/early_clear.patch"
 fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/faults/status_err_late.patch"
+fails = "bench:run/test=statuserr"
+
+[[fault]]
+patch = "tests/faults/oldest_first_early.patch"
+fails = "bench:run/test=smpreset"
