@@ -136,6 +136,16 @@ transmit pending, bit 4 time valid); word 3 is the ``smp`` system time, bits 31:
 when the result was formed. The counters saturate at 255 and are cleared by
 their domain's reset.
 
+A status result holds ``ERR`` and the state as they stand in the cycle in which
+it is formed, whose stamp T_s is word 3. A packet error counts before every
+STATUS that follows its packet. A stray delimiter counts in ``ERR`` from the
+cycle two stamps after the word that carries it, because the word is captured in
+the input register, compared with the open reception in the next cycle and
+counted at the edge after that. A stray delimiter on the word with stamp T_d is
+therefore in a status result with T_s >= T_d + 1536, and otherwise in the next
+one. ``LOST_CFG`` and ``LOST_RES`` are counted by the ``sys`` side, and a status
+result carries the values that stand when its header leaves on ``res_``.
+
 Results leave in the order in which they were formed. A receive result is
 formed when ``first_path`` ends, a transmit result in the cycle of its strobe (or
 when found late), and a status result when its command is executed.

@@ -1452,6 +1452,20 @@ module ptu_tb;
       $display("stray delimiter %0d cycles before the status: %0d trials", cycles, reached[cycles]);
     if (missing)
       error("the trials did not reach every cycle from 1 after the status to 4 before it");
+
+    // a bad packet right before a STATUS counts in it, and one right after does not
+    u_config.gap_percent = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      send(trial % 2 == 0 ? 32'h0000_0000 : 32'h0101_0009);
+      if (trial % 2 == 1)
+        send($urandom);
+      err++;
+      send_status(status_idle(err));
+      send(32'h0601_0000);
+      send($urandom);
+      wait_results("status between two bad packets");
+      err++;
+    end
     check_idle(err, "final status");
   endtask
 
