@@ -1409,7 +1409,11 @@ module ptu_tb;
     latency = 4;
     missing = 1'b1;
     for (int trial = 0; trial < 120 && missing; trial++) begin
+      // the next cycle of the window that no trial has reached yet
       aim = trial % 6 - 1;
+      for (int step = 5; step >= 0; step--)
+        if (!reached.exists((trial + step) % 6 - 1))
+          aim = (trial + step) % 6 - 1;
       delay = 6 + latency - aim;
       if (delay < 0)
         delay = 0;
