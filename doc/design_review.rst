@@ -10,9 +10,11 @@ review of the first full pass, which read the RTL, constraints, flow, runs and
 documents but ran no flow, so each of its cases was then checked against a
 build. Rows E1-1 to E1-8 are the review of ECO 1, which got only the
 specification, the cause and the planned fix, and worked the FIFO resets through
-a simulation of the FIFO alone. Every row has been fixed in the specification, the interface notes, the
-RTL or the flow, or says why no fix was made, and each names the run or check
-that covers it.
+a simulation of the FIFO alone. Rows M1-1 to M1-3 are the three mutants that
+survived the runs of release 1.1, each a case that no run reached. Every row has
+been fixed in the specification, the interface notes, the RTL, the testbench or
+the flow, or says why no fix was made, and each names the run or check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +271,9 @@ that covers it.
        through its synchronizer, and gating ``cfg_ready`` with the raw reset
        could drop it just before the MAC samples it; the interface notes give
        the bound and the count
-     - the review's simulation of the FIFO alone (ten seeds); not covered by
-       a run of the project
+     - ``+test=smpreset``, 24 resets over three ``sys`` cycles of a
+       back-to-back WRITE and STATUS stream (edge bound, ``LOST_CFG``, no
+       WRITE taken after the fall executed, the packets after the restart)
    * - E1-2
      - A loss of lock resets the ``smp`` core, which holds the result FIFO's
        ``smp`` side and the result sequence number. Results not yet taken are
@@ -278,8 +281,9 @@ that covers it.
        0, which the interface notes did not say.
      - minor
      - the interface notes (Stops and restarts) state both
-     - ``+test=lock`` allows the sequence restart; a loss of lock with results
-       waiting is not run
+     - ``+test=lockpor``, a loss of lock in a reception with three status
+       results behind a low ``res_ready`` (each delivered once or counted in
+       ``LOST_RES``, the failed result numbered 0)
    * - E1-3
      - A register with an asynchronous reset can still turn unknown later.
        ``oldest_first`` of a FIFO handshake read an unwritten storage word and
@@ -328,8 +332,34 @@ that covers it.
        and why ``scan_out`` is among them; ``res_data`` counts only with
        ``res_valid``
      - four-state runs
+   * - M1-1
+     - ``held_err`` in ``timestamp`` loaded one cycle late changed no run's
+       result, and the interface notes did not say which status counts an
+       event in the cycle in which a status is formed.
+     - minor
+     - the interface notes give the rule (a stray delimiter counts from two
+       stamps after its word, a status holds the counters of the cycle of its
+       word 3); no RTL change
+     - ``+test=statuserr``, and the ``status_err_late`` fault
+   * - M1-2
+     - ``oldest_first`` in the result FIFO's read side sampled one cycle early
+       changed no run's result. It miscounts ``LOST_RES`` when ``packet_tx``
+       takes a first word at the edge at which it learns of an ``smp`` reset.
+     - minor
+     - no RTL change; a run now reaches that edge
+     - ``+test=smpreset``, 48 resets around the hand-over of a waiting result,
+       and the ``oldest_first_early`` fault
+   * - M1-3
+     - The reset of ``lock_fail`` in ``clock_control`` can be lost, and no run
+       shows it.
+     - none
+     - no change; the flag is cleared on the way into every restart, before
+       the gated ``smp`` clock has an edge, and the mutant stays a survivor
+       with that proof as its reason
+     - ``+test=lockpor`` (``por_n`` during a loss of lock, after a relock, in a
+       requested stop and with ``pm_lock`` low), ``make proof-lock-fail``
 
 The ``+test`` names are the testbench's run names. The tree measurement
-script, the floorplan check, the scan shift simulation and the four-state
-simulation are the project's own scripts, and the other checks are those of
-sign-off.
+script, the floorplan check, the scan shift simulation, the four-state
+simulation and the ``lock_fail`` proof are the project's own scripts, and the
+other checks are those of sign-off.

@@ -28,7 +28,7 @@ power and the IR drop) are estimates.
 | Lag accumulators L | 8 to 32, filling every batch | 12 | `make bench`, workload run |
 | Result latency after the delimiter | 24,400/L + 200 = 2,233 cycles | 2,128 cycles | `make bench`, workload run |
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
-| Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops and lock runs |
+| Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
 | Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.282 ns, hold +0.049 ns | full sign-off of ECO 1 at 3cf75e7 |
 | smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.18 to 3.52 ns, 0.35 ns | `make eco1-tree-check` in `make signoff` at 3cf75e7 |
@@ -60,14 +60,16 @@ sign-off command's early checks on the placed DEF, then proves the placed
 netlist equal to the RTL, runs the four-state simulations (with the ECO's
 testbench on the synthesized netlist too) and the scan shift simulation, and
 shows each own check failing on a bad input, the equivalence job among them on
-a reference with an x and the power-up runs on a broken copy. It took about six
+a reference with an x and the power-up runs on a broken copy. It also proves
+that the lost reset of `lock_fail` changes no output and shows that proof
+failing on a mutant that does. It took about six
 and a half minutes on 15 cores.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | builds the testbench and runs its ten runs |
+| `make bench` | builds the testbench and runs its twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes |
 | `make units` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator |
@@ -77,6 +79,7 @@ Other targets:
 | `make eco1` | ECO 1 on the routed database of release 1.0, into `build/eco1/` |
 | `make eco1-checks` | the tree, trunk and scan checks on ECO 1's layout, its four-state runs, release 1.0's failing routed run, and the power-up runs |
 | `make powerup`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
+| `make proof-lock-fail`, `make test-proof-lock-fail` | proves that the lost reset of `lock_fail` changes no output of the clock and reset control, and shows the proof failing on a mutant that does |
 | `make tree-check` | insertion and skew of every clock at ss and ff on the routed layout |
 | `make scan-check` | shifts a pattern through all 16 scan chains of the routed netlist |
 | `make trunk-report` | length, layers, rule and edge of every smp trunk net at ss and ff, failing over 0.50 ns at ss |
@@ -96,7 +99,8 @@ The project needs:
 - the sign-off command `signoff`, which alone decides sign-off (only SIGNOFF
   PASS is signed off),
 - the open tools that it and the flow call: OpenROAD and OpenSTA, Yosys,
-  Verilator, KLayout, Magic and Netgen,
+  Verilator, KLayout, Magic and Netgen, and SymbiYosys for the `lock_fail`
+  proof,
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
 - GNU `patch`, which applies the ECO's testbench patch.
@@ -197,15 +201,16 @@ Open weaknesses, none of them failing a check:
 
 - The placed cell count (40,464) lies above the estimate of 38,000, for the
   reasons in runs/lag_count.rst.
-- Three mutants survive that no test at the ports reaches in the run time
-  (doc/verification.rst).
+- One mutant survives, the lost reset of `lock_fail`, which a proof shows to
+  change no output (doc/verification.rst, Mutants).
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
 - The ss Liberty view gives `smp_clk` a minimum period of 11.90 ns, set by a
   window correlator path on the hand-off SPEF, which is heavier than sign-off's
   extraction; sign-off's parasitics give 11.62 ns (doc/integration.rst).
-- After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges;
-  they are counted as lost and never executed (design review, E1-1).
+- After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges.
+  They are counted as lost and never executed, which the smpreset run checks
+  at 24 phases (design review, E1-1).
 
 Flat timing across a hierarchy does not apply, since `ptu` is one flat level.
 The tests use seeded ternary test codes with the structure of the standard's
