@@ -181,7 +181,7 @@ picture: $(HANDOFF_LAYOUT)/6_final.gds
 # Release 1.0 to GDS, then ECO 1 on its routed database, the project's own checks on both where their make files are
 # present, then the sign-off command on each. Both configurations run even when the first fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check trunk-report scan-check) $(if $(wildcard tools/fourstate.mk),fourstate)
+OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check trunk-report scan-check) $(if $(wildcard tools/fourstate.mk),fourstate) proof-lock-fail
 ECO1_CHECKS := $(if $(wildcard eco/checks.mk),eco1-checks)
 .PHONY: handoff picture signoff
 signoff: gds handoff $(OWN_CHECKS) $(ECO1_CHECKS) $(FLOW_DIR)/power_sources.toml
