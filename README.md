@@ -21,6 +21,15 @@ clean clone at the commit tagged `v1.1` is recorded in runs/runs.rst. Nothing
 is pending. Figures that rest on the SRAM's typical-only view (its timing, the
 power and the IR drop) are estimates.
 
+**Testbench after release 1.1.** The testbench has three new runs, which catch
+two of the three mutants that release 1.1 left alive and cover the review
+cases E1-1 and E1-2. The RTL, constraints and layouts are those of release 1.1.
+`make signoff` from a clean clone at 8f5c0cb gave `SIGNOFF PASS ptu: 31
+passed` and `SIGNOFF PASS ptu_eco1: 33 passed`, with 30 of 30 mutants caught
+over all modules and 19 of 20 in control logic on both, against 29 and 18
+before (runs/bench_runs_after_1_1.rst). The mutant that survives, the lost
+reset of `lock_fail`, has a proof that it changes no output.
+
 ## Targets and measured results
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -40,11 +49,11 @@ power and the IR drop) are estimates.
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: 14 `scan_out` bits) | `make fourstate-eco1`, `make test-fourstate-release` at 3cf75e7 |
 | ECO 1 size (the specification's plan) | at most 16 cells added, 0 removed or moved, 300 nets rerouted | 5 added, 0 removed or moved, 19 resized, 102 rerouted | full sign-off of ECO 1 at 3cf75e7 |
 | Placed cells (estimate) | about 38,000 | 40,464 (sign-off count, without taps and fill) | full sign-off of ECO 1 at 3cf75e7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | full sign-off at 3cf75e7, and CI |
-| RTL coverage | 90% lines and branches | 97.0% lines, 96.1% branches | full sign-off at 3cf75e7, and CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `make signoff` from a clean clone at 8f5c0cb, both configurations, and CI |
+| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches | `make signoff` from a clean clone at 8f5c0cb, and CI |
 
-Bench figures are from the commit that last changed this table; flow figures
-name their run in `runs/runs.rst`. Release 1.0's own figures are in its
+Bench figures without a run named are from the commit that last changed this
+table; flow figures name their run in `runs/runs.rst`. Release 1.0's own figures are in its
 run notes (runs/signoff_frozen.rst).
 
 ## Test command
@@ -62,8 +71,7 @@ testbench on the synthesized netlist too) and the scan shift simulation, and
 shows each own check failing on a bad input, the equivalence job among them on
 a reference with an x and the power-up runs on a broken copy. It also proves
 that the lost reset of `lock_fail` changes no output and shows that proof
-failing on a mutant that does. It took about six
-and a half minutes on 15 cores.
+failing on a mutant that does. It took about seven minutes on 15 cores.
 
 Other targets:
 
@@ -118,6 +126,7 @@ Everything that names them is in `tools/`.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input and the power-up start values |
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
+| `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `eco/` | ECO 1: its layout script, its make files and its testbench patch |
@@ -195,14 +204,17 @@ Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
 coverage in CI, the flow through placement in CI with its checks, the full
 layout to GDS under the frozen outline with its sign-off, the hand-off views
-and the integration notes, and ECO 1 with its own sign-off.
+and the integration notes, ECO 1 with its own sign-off, and the runs that
+catch the mutants left by release 1.1 and cover review cases E1-1 and E1-2.
 
 Open weaknesses, none of them failing a check:
 
 - The placed cell count (40,464) lies above the estimate of 38,000, for the
   reasons in runs/lag_count.rst.
 - One mutant survives, the lost reset of `lock_fail`, which a proof shows to
-  change no output (doc/verification.rst, Mutants).
+  change no output of the clock and reset control in functional mode
+  (doc/verification.rst, Mutants). That nothing else reads the flag was read
+  from the RTL, not proved, and shift mode is outside the proof.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
 - The ss Liberty view gives `smp_clk` a minimum period of 11.90 ns, set by a
