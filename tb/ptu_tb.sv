@@ -1540,7 +1540,7 @@ module ptu_tb;
 
     // RESULT FIFO CLOSING WHILE PACKET_TX TAKES A FIRST WORD
     // Two status results wait: packet_tx holds the first and the second is in the FIFO. res_ready rises at the
-    // third sys edge of the trial, and the reset falls 0 to 235 ns after its first edge, in steps of 5 ns.
+    // third sys edge of the trial, and the reset falls 2.5 to 237.5 ns after its first edge, in steps of 5 ns.
     for (int trial = 0; trial < 48; trial++) begin
       u_results.ready_percent = 0;
       statuses_unchecked = 1'b1;
@@ -1581,8 +1581,8 @@ module ptu_tb;
     $display("smp resets around a result hand-over: %0d results dropped in 48 trials", lost_res);
 
     // CONFIGURATION STREAM
-    // WRITE and STATUS packets go back to back from the first edge of the trial, and the reset falls 60 to 117.5 ns
-    // after it, in steps of 2.5 ns, so across three words. Once cfg_ready is low the MAC sends only the rest of the
+    // WRITE and STATUS packets go back to back from the first edge of the trial, and the reset falls 61.25 to
+    // 118.75 ns after it, in steps of 2.5 ns and never on an edge, so across three words. Once cfg_ready is low the MAC sends only the rest of the
     // packet on the port. Each WRITE sets ANTENNA_DELAY to a value of its own, which a TX shows.
     u_results.ready_percent = 100;
     traces_checked = 0;
