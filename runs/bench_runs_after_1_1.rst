@@ -107,6 +107,11 @@ setup and hold slack (ns)          0.281, 0.049          0.282, 0.049
 record                             20 of 20 held         20 of 20 held
 =================================  ====================  ====================
 
+The same command from a clean clone at e18ff40, which adds the ``lock_fail``
+proof to the own checks of ``make signoff`` and changes only comments and
+documents besides, gave the same two verdicts and figures in 57 minutes, the
+proof passing among the own checks. CI passed there in 5 min 29 s.
+
 The layouts and their figures are those of release 1.1, and no recorded figure
 moved, so ``runs/signoff.csv`` is unchanged. Coverage rose from 97.00% and
 96.07%. The faults check showed ``status_err_late`` failing the statuserr run

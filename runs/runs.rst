@@ -39,6 +39,8 @@ clone                             both and release
                                   bars, PASS
 Testbench runs after   8f5c0cb    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
 1.1, clean clone                  both, PASS
+The same, proof in     e18ff40    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
+make signoff                      both, PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -76,7 +78,7 @@ second was a working-tree change of the ECO script that the third replaced. The
 third row is ``make signoff`` on both configurations, whose ECO added 5 cells.
 Their record is the run notes on ECO 1.
 
-The row before the last is release 1.1, tagged ``v1.1``. Its record is the run
+The row of release 1.1 at d64bfef is tagged ``v1.1``. Its record is the run
 notes on release 1.1, which also give the rebuild of release 1.0 at its tag.
 
-The last row changed the testbench alone and rebuilt both layouts unchanged. Its record is the run notes on the testbench runs after release 1.1.
+The last two rows changed the testbench alone and rebuilt both layouts unchanged. Its record is the run notes on the testbench runs after release 1.1.

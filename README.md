@@ -27,7 +27,8 @@ cases E1-1 and E1-2. The RTL, constraints and layouts are those of release 1.1.
 `make signoff` from a clean clone at 8f5c0cb gave `SIGNOFF PASS ptu: 31
 passed` and `SIGNOFF PASS ptu_eco1: 33 passed`, with 30 of 30 mutants caught
 over all modules and 19 of 20 in control logic on both, against 29 and 18
-before (runs/bench_runs_after_1_1.rst). The mutant that survives, the lost
+before (runs/bench_runs_after_1_1.rst). The same run from a clean clone at
+e18ff40 gave the same verdicts and figures. The mutant that survives, the lost
 reset of `lock_fail`, has a proof that it changes no output.
 
 ## Targets and measured results
