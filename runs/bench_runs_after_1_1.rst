@@ -65,9 +65,10 @@ walk of the closing FIFO stops one word     smpreset                       fails
 early on the write side
 oldest unread word not counted on the       smpreset                       fails, ``LOST_RES`` one low
 read side
-oldest unread word not counted on the       smpreset                       passes; a back-to-back stream
-write side                                                                 never leaves a packet tail
-                                                                           oldest
+oldest unread word not counted on the       smpreset, resets               passes smpreset, where a
+write side                                                                 back-to-back stream never leaves
+                                                                           a packet tail oldest; fails
+                                                                           resets
 cut packet of the write side not counted    smpreset, resets               passes smpreset, fails resets
 result FIFO drops not counted               lockpor                        fails, ``LOST_RES`` 0
 sequence number kept through a loss of      lockpor                        fails; every other run passes
