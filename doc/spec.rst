@@ -977,3 +977,179 @@ The sign-off configuration of ECO 1 holds the planned bounds on cells added,
 removed and moved and on nets rerouted as goals. The 19 resized registers and
 the 49 changed nets, against 0 and 42 planned, come from the stronger sizes and
 the swaps.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+Release 1.2 is a new layout of the RTL of release 1.1, with the same ports,
+pins, pin order and outline. Synthesis, the floorplan and the power grid do not
+change, so the frozen items rebuild as they were. The layout of release 1.1
+places 40,464 cells against the estimate of about 38,000 and draws 108.6 mW at
+ss on the workload. Its flow added 9,163 cells after synthesis, and several
+classes of them follow a setting of the flow rather than a need of the design
+(run record on the lag count). Release 1.2 sets each class from the design's
+needs, adds spare cells for metal-only ECOs, and stitches the scan chains anew.
+
+Targets
+~~~~~~~
+
+- At most 38,000 placed cells without spares, taps and fill, counted by
+  ``make cell-causes`` (the SRAMs count, as in the 1.1 table).
+- At most 105.0 mW at ss on the workload, with SRAMs, clock and other logic
+  reported apart. The saving derived below is smaller than the 3.6 mW that this
+  needs, so the goal stays at 105.0 mW and is not raised to a larger saving.
+- Every other target of this specification, as in release 1.1.
+
+Cells by cause
+~~~~~~~~~~~~~~
+
+The first column is the 1.1 count from the lag count notes. The expected count
+comes from trial layouts of the 1.1 floorplan with the change of each row, built
+to the routed database with the layout scripts of this release.
+
+=================================  ======  ========  ==================================================  ========
+Class                              1.1     Need or   Change                                              Expected
+                                           setting
+=================================  ======  ========  ==================================================  ========
+Placement repair                   5,529   setting   placement by wire length, one repair after it       0
+Slew, capacitance, fanout repair   226     need      one ``repair_design`` on the legal placement        3,600
+Setup repair                       1,089   setting   sizes and pin swaps after the tree, buffers only    300
+                                                     on global routes, slack beyond the target given
+                                                     back for area and power
+``scan_en`` tree                   805     setting   planned tree by region                              130
+``test_mode`` tree                 41      setting   planned tree                                        8
+Hold repair                        491     need      margin from the measured gap (below)                470
+Port buffers                       177     need      kept on every port, placed at the pin               209
+Clock trees                        604     need      smp trunk as in 1.1, builder settings as in 1.1     620
+Antenna diodes and repeaters       148     need      as in 1.1                                           200
+Tie cells                          53      need      as in 1.1                                           50
+=================================  ======  ========  ==================================================  ========
+
+With 31,303 synthesized cells kept, that is about 37,000 placed cells, 1,000
+under the target. The port buffers of 1.1 were 211 before repair took 34 out
+again, and the 1.2 count includes the 16 scan input buffers.
+
+Placement repair. In 1.1, timing-driven global placement repaired slew and
+capacitance twice while the cells were still heaped (overflow 0.3 and 0.18),
+added 12.7% of cell area in its first pass, and kept those cells. They were
+bought against the placer's own estimates: the ``repair_design`` that followed
+on the legal placement still found 243 slew and 174 capacitance violations. A
+trial without kept buffers, repaired once on the legal placement, needed about
+4,000 repeaters, and setup repair then rebuilt them with 2,900 more because the
+timing-driven placer, without its buffers, left paths 5 ns late. Placed by wire
+length alone, the paths are 0.6 ns late at worst before the tree, and sizing
+closes them. Wire length alone draws registers into the SRAM channels, which
+stretched the smp groups across the rows and made the latest group 0.4 ns
+later, so the channels' soft blockages are held hard until the cells are legal.
+The port buffers are then placed at their pins, and the ``fr_`` output
+registers, with the gate that holds their value, beside their pins before the
+chains are stitched.
+
+Setup repair. After the tree, the repair of 1.1 sized most cells of the design
+together and rebuilt the buffer trees of paths that met (about 10,000 cells
+resized, 2,900 buffers added for 22 failing endpoints in the trial). In 1.2 it
+sizes and swaps pins only, and gives slack beyond its target back for area and
+power. Buffering for wire is left to the repair on global routes, where wires
+are known.
+
+``scan_en``. The 7,865 SCE pins take 3.4 to 3.9 fF each at ss, about 29 pF,
+and their wires about 16 pF more. A clkinv_16 reaches the 0.75 ns slew limit at
+0.70 pF, so a leaf inverter takes about 80 pins in 0.50 pF (0.55 ns), which is
+at least 90 leaves. A region inverter drives up to 8 leaf inputs and 1 mm of
+wire, and clkbuf_16 feeds carry the root's signal to the regions, so every SCE
+pin sees two inversions. That is 6 levels: 1 root beside the pin, 7 feeds, 16
+regions and 106 leaves, with the sys fence and polarity kept apart. The latest
+arrival at ss is about 4 ns against the 40 ns shift period, so ``scan_en`` may
+change a whole period before the first shift edge. ``test_mode`` takes 8 cells
+in 5 levels. Both trees are dont_touch, and ``scan_tree_report`` checks their
+slew, load, polarity and arrival on any stage.
+
+Hold. The hold uncertainty of 50 ps stands in the constraints, and repair adds
+its own margin on top. In 1.1 that margin was 0.05 ns. The layout's own timing
+of the routed 1.1 database, on its extracted wires at both corners, gave a worst
+hold slack of 0.060 ns, and sign-off gave 0.049 ns at ff, a gap of 11 ps. The
+margin of 1.2 is 0.02 ns, the gap and 9 ps to spare. Of the hold cells, few
+follow the margin: the trial found 800 endpoints under the 50 ps target before
+any margin, most of them shift paths between neighbouring registers, so the
+count barely falls.
+
+Port buffers. Sign-off's electrical check wants a buffer at every port that
+switches, and the Liberty view then gives the top one known cell at each port.
+Every port keeps its buffer, so this class is a need. Each buffer stands at its
+pin, so that the top's driver and the 20 fF load see a short wire.
+
+Clock trees. The tree report of 1.1 gives 13.7 mW to the clock network. Of the
+8.0 mW of its 295 clkinv_16, 6.6 mW is the switching of their loads, the clock
+pins and wires, and 1.4 mW their own. Smaller leaf cells would save part of the
+latter but bring the leaves' slew (163 ps at ss, 133 ps at typical against the
+limit of 150 ps) to the limit, so the builder keeps its cells, and the leaves
+their fanout of 64 at most. The clock gates stay where they sit: the stop gate
+beside the clock multiplexer, and the ``smp`` trunk keeps its six hubs, groups of
+280 and balance. The 38 spare flip-flops join the nearest group once the groups
+stand, so that they move no group's centre.
+
+Power. The repeaters of 1.1 draw 1.4 mW of their own (internal power) and the
+logic cells 1.6 mW. The switching of the wires and pins that repeaters drive
+stays when they go, since the loads stay. Removing 2,500 repeaters, at about
+0.14 uW each, saves about 0.4 mW, and sizing with slack given back another 0.3
+to 0.5 mW. The plan so derives about 1 mW, to 107.6 mW. The flip-flops (24.5
+mW), the clock network (13.7 mW) and the SRAMs (57.7 mW, of which 35 mW is the
+charge that the limits set) cannot move without a change of the RTL.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters stand on a grid of 226.2 um centred on the core, 12 columns by 6 rows,
+wherever a 40 by 16 um box around the point is clear of the SRAMs (with a 10 um
+halo) and of every channel. That leaves 38 clusters: 12 in the west band, 19 in
+the spine, 1 east of bank 5 and 6 in the sys corner, which join the sys fence.
+Any point of the open standard-cell area lies within 304 um of a cluster, and
+every register within 320 um, the bound that ``spare_report`` holds.
+
+A cluster holds 10 gates and a tie cell:
+
+==========  ======  ========================================
+Cell        Count   For
+==========  ======  ========================================
+inv_2       2       polarity, small delay
+buf_2       1       a repeater or hold delay
+nand2_1     2       gating, decode
+nor2_1      1       gating, decode
+a21oi_1     1       an and-or term
+mux2_1      1       a select
+xor2_1      1       a compare or parity bit
+dfrtp_1     1       a register with reset
+conb_1      1       ties every input
+==========  ======  ========================================
+
+That is 380 gates and 38 ties, 1% of the placed cells. Every input but a
+flip-flop's clock is tied low, which holds each spare flip-flop in reset. A
+spare flip-flop is clocked by the domain of the nearest register, because the
+timing checks count a register without a clock as an error. Gates and ties are
+dont_touch. Flip-flops are released around the clock tree, whose builder must
+reconnect their clock pins, and held again before repair. Names follow
+``spare_<column>_<row>_<kind>_<n>`` and ``spare_<column>_<row>_tie``. An ECO that
+uses a spare clears its dont_touch first.
+
+Scan
+~~~~
+
+The chains are stitched anew on the 1.2 placement by the rule of release 1.0,
+with one more condition: each chain ends on a register with an asynchronous
+reset that does not start a synchronizer. A strip whose registers hold none
+swaps its last register for the nearest such register of another strip of the
+same clock, so every chain keeps its length, which stays within those of 1.1.
+The routed netlist then leaves reset with every output known, as ECO 1 made
+release 1.1.
+
+Risks
+~~~~~
+
+- Hold at ff after the placement repeaters go. The hold cells stay, and the
+  margin follows the measured gap, so the sign-off hold slack at ff is watched
+  against 1.1's 0.049 ns.
+- Long nets that lose their repeaters. Slew and antennas are repaired on the
+  legal placement and on global routes, and sign-off checks both.
+- Skew and insertion. The trunk is the same, but its groups follow the new
+  placement, so the latest group and the ``fr_`` budgets are checked again.
+- IR drop. Power moves little, so the drop of 1.1 (0.34%) should hold.
