@@ -4,3 +4,8 @@
 # register comparison and scan.
 set layout_options(clock_tree_synthesis) {-max_skew 0.4 -no_gate_clones}
 set layout_options(repair_timing) {-copy_registers off}
+# set_opt_config: -spend_slack gives setup repair's slack beyond the target back for area and power, in place of the
+# global sizing pass that buffered and upsized paths that already met.
+set layout_options(opt_config) {-spend_slack 1}
+# repair_timing after the clock tree: sizes and pin swaps only. Buffering for wires waits for the global routes.
+set layout_options(repair_setup_tree) {-sequence size,swap}
