@@ -25,6 +25,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
+PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl
 
 # Own checks and ECO 1, which name the folders above
 -include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk eco/eco1.mk eco/checks.mk
@@ -47,7 +48,7 @@ $(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_DIR)/ptu.v
 	$(call content_stamp,$(SYNTH_DIR)/ptu.v flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl $(PLACE_SCRIPTS) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(STAMP_DIR)/cts.sha: FORCE | $(FLOW_DIR)/3_place.odb
 	$(call content_stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR_VERSION))

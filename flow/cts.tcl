@@ -5,7 +5,13 @@ set ::test_signals_free 1
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells
+set_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SPARE FLIP-FLOPS
+# The trunk and the tree builder reconnect their clock pins, which dont_touch forbids, so they are held again after.
+set spare_flops [get_cells -quiet spare_*_dfrtp_*]
+unset_dont_touch $spare_flops
 
 # SMP TRUNK
 # The tree builder's own smp tree took 4.2 to 4.5 ns at ss: nine or ten levels of buffers that wander across the
@@ -102,8 +108,11 @@ proc clock_buffer {name master x y input_net} {
 
 set sinks {}
 set macro_pins {}
+set spare_pins {}
 foreach iterm [$gated_net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    # Spare flip-flops join the nearest group once the groups stand, so that they move no group's centre.
+    if {[string match spare_* [[$iterm getInst] getName]]} { lappend spare_pins $iterm; continue }
     if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm } else { lappend sinks [list {*}[location $iterm] $iterm] }
 }
 lassign [location [$stop_gate findITerm GCLK]] gate_x gate_y
@@ -134,9 +143,16 @@ foreach hub [lsort -real -index 0 [clusters $sinks $hub_count]] {
             $iterm connect $net
         }
         lappend group_nets [$net getName]
+        lappend group_points [list $x $y $net]
         incr group_index
     }
     incr hub_index
+}
+foreach iterm $spare_pins {
+    lassign [location $iterm] x y
+    set nearest [lindex [lsort -real -index 0 [lmap group $group_points { list [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}] [lindex $group 2] }]] 0 1]
+    $iterm disconnect
+    $iterm connect $nearest
 }
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the nearest hub, so that the long wires into the
 # edge channels do not slow a whole group.
@@ -265,10 +281,12 @@ set ::test_signals_free 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+set_dont_touch $spare_flops
+
 # REPAIR
 repair_design
-repair_timing -setup {*}$layout_options(repair_timing)
-repair_timing -hold -hold_margin 0.05 {*}$layout_options(repair_timing)
+repair_timing -setup {*}$layout_options(repair_setup_tree) {*}$layout_options(repair_timing)
+repair_timing -hold -hold_margin 0.02 {*}$layout_options(repair_timing)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

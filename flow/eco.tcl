@@ -5,10 +5,11 @@ set ::clock_tree_built 1
 set ::test_signals_free 1
 read_sdc $func_sdc
 set_dont_use $dont_use_cells
+set_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set setup_margin 0.02
-set hold_margin 0.05
+set hold_margin 0.02
 
 # PARASITICS
 # Extracted from the routed wires with the platform's rules; sign-off's own extraction reads about the same.

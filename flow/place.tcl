@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
-# The flow leaves scan_en and test_mode free, so that repair buffers them and sees the shift paths too.
+# The flow leaves scan_en and test_mode free, so that repair sees the shift paths too. Both nets get planned trees
+# below, which repair leaves as they are.
 set ::test_signals_free 1
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells
+set_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -110,8 +112,97 @@ dict for {name flag} $members { $group addInst [$block findInst $name] }
 puts "place: the sys fence holds [dict size $members] cells"
 
 # GLOBAL PLACEMENT
+# The floorplan's channel blockages are soft, so that repair buffers may go there. Placement by wire length alone
+# drew registers into them, which stretched the smp groups across the SRAM rows, so they stand hard until the
+# cells are legalized.
+set held_channels {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend held_channels [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+global_placement -density 0.50 -pad_left 1 -pad_right 1
+
+# CLOCK ROOTS
+# Each clock multiplexer goes beside its clock pin, and each gate on a root beside its multiplexer, so that the trees
+# start at the pins.
+proc move_beside {inst x y} {
+    set site 460
+    set row 2720
+    $inst setLocation [expr {$x / $site * $site}] [expr {$y / $row * $row}]
+}
+set core [$block getCoreArea]
+set clock_roots {}
+foreach port {smp_clk sys_clk ref_clk} {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 4000), [$core xMax] - 12000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 4000), [$core yMax] - 8000)}]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set mux [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} continue
+        move_beside $mux $x $y
+        lappend clock_roots $mux
+        set gated 0
+        foreach load [[[$mux findITerm X] getNet] getITerms] {
+            set gate [$load getInst]
+            if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+                move_beside $gate [expr {$x + 6000}] $y
+                lappend clock_roots $gate
+                set gated 1
+            }
+        }
+        # Where the root has a gate, the few registers ahead of it, such as the stop gate's enable synchronizer,
+        # join it there.
+        set loads [[[$mux findITerm X] getNet] getITerms]
+        if {$gated && [llength $loads] < 16} {
+            set offset 12000
+            foreach load $loads {
+                set register [$load getInst]
+                if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} continue
+                move_beside $register [expr {$x + $offset}] $y
+                incr offset 8000
+            }
+        }
+    }
+}
+
+# FRAMER OUTPUT REGISTERS
+# The fr_ outputs are due 5.4 ns after the clock at the pin, so the register behind each one, through its port
+# buffer and any buffers or inverters, goes beside the pin.
+proc output_register {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { return NULL }
+        if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm Q] ne "NULL"} { return $driver }
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+set moved 0
+set muxes 0
+foreach bterm [$block getBTerms] {
+    if {![string match fr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set register [output_register [$bterm getName]]
+    if {$register eq "NULL"} continue
+    set pin_box [$bterm getBBox]
+    set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2 - 4000)}]
+    move_beside $register $x [expr {[$core yMax] - 6000}]
+    incr moved
+    # A register that holds its value through a gate on D (a multiplexer or and-or that Q feeds back into) takes
+    # that gate along, so that Q does not run back to the logic and the port path stays short.
+    set data_driver NULL
+    foreach iterm [[[$register findITerm D] getNet] getITerms] { if {[$iterm isOutputSignal]} { set data_driver [$iterm getInst] } }
+    if {$data_driver eq "NULL"} continue
+    set q_net [[$register findITerm Q] getNet]
+    if {[lsearch -exact [lmap iterm [$data_driver getITerms] { $iterm getNet }] $q_net] < 0} continue
+    move_beside $data_driver $x [expr {[$core yMax] - 8720}]
+    incr muxes
+}
+puts "place: $moved fr_ output registers and $muxes of their hold gates moved beside their pins"
 
 # SCAN CHAINS
 # Sixteen chains, each inside one clock domain, shared among the domains by their number of flops.
@@ -191,25 +282,61 @@ proc starts_synchronizer {inst clock} {
     return 0
 }
 
+# The tail must have a reset, so that scan_out is known from reset on in the routed netlist, and must not start a
+# synchronizer.
+proc can_end_chain {inst clock} {
+    set reset [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+    return [expr {$reset && ![starts_synchronizer $inst $clock]}]
+}
+
 set chains {}
 dict for {clock flops} $domains {
     set count [dict get $shares $clock]
     set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [center $inst] 0] $inst }]]
     set total [llength $by_x]
+    set orders {}
     for {set strip 0} {$strip < $count} {incr strip} {
         set first [expr {$strip * $total / $count}]
         set last [expr {($strip + 1) * $total / $count - 1}]
         set members [lmap item [lrange $by_x $first $last] { lindex $item 1 }]
         set half [expr {[llength $members] / 2}]
-        set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1] [serpentine [lrange $members $half end] 0]]
-        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![starts_synchronizer [lindex $order $index] $clock]} break
-        }
-        if {$index < 0} { error "place: a chain in $clock holds only synchronizer stages" }
-        set last [lindex $order $index]
-        set order [concat [lreplace $order $index $index] [list $last]]
-        lappend chains [list $clock [lindex [center [lindex $order 0]] 0] $order]
+        lappend orders [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1] [serpentine [lrange $members $half end] 0]]
     }
+
+    # Each strip ends on its last register that can end a chain. A strip without one swaps its last register for
+    # the one of another strip that lies nearest to its end, so that every chain keeps its length.
+    for {set strip 0} {$strip < $count} {incr strip} {
+        set order [lindex $orders $strip]
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            if {[can_end_chain [lindex $order $index] $clock]} break
+        }
+        if {$index >= 0} {
+            set tail [lindex $order $index]
+            lset orders $strip [concat [lreplace $order $index $index] [list $tail]]
+            continue
+        }
+        lassign [center [lindex $order end]] end_x end_y
+        set best {}
+        for {set donor 0} {$donor < $count} {incr donor} {
+            if {$donor == $strip} continue
+            set position 0
+            foreach inst [lindex $orders $donor] {
+                if {$position < [llength [lindex $orders $donor]] - 1 && [can_end_chain $inst $clock]} {
+                    lassign [center $inst] x y
+                    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $donor $position] }
+                }
+                incr position
+            }
+        }
+        if {![llength $best]} { error "place: no register in $clock can end chain strip $strip" }
+        lassign $best distance donor position
+        set borrowed [lindex $orders $donor $position]
+        lset orders $donor $position [lindex $order end]
+        lset orders $strip end $borrowed
+        puts "place: $clock strip $strip ends on [$borrowed getName] from strip $donor, [format %.0f [expr {$distance / 1000.0}]] um away"
+    }
+    foreach order $orders { lappend chains [list $clock [lindex [center [lindex $order 0]] 0] $order] }
 }
 
 # Chains take the scan port pairs in order from west to east, as the floorplan spreads them.
@@ -294,79 +421,42 @@ for {set index 0} {$index < $chain_count} {incr index} {
 global_connect
 puts "place: scan chains (in, clock, flops): [join $report {, }]"
 
-# CLOCK ROOTS
-# Each clock multiplexer goes beside its clock pin, and each gate on a root beside its multiplexer, so that the trees
-# start at the pins.
-proc move_beside {inst x y} {
-    set site 460
-    set row 2720
-    $inst setLocation [expr {$x / $site * $site}] [expr {$y / $row * $row}]
-}
-set core [$block getCoreArea]
-set clock_roots {}
-foreach port {smp_clk sys_clk ref_clk} {
-    set pin_box [[$block findBTerm $port] getBBox]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 4000), [$core xMax] - 12000)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 4000), [$core yMax] - 8000)}]
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-        set mux [$iterm getInst]
-        if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} continue
-        move_beside $mux $x $y
-        lappend clock_roots $mux
-        set gated 0
-        foreach load [[[$mux findITerm X] getNet] getITerms] {
-            set gate [$load getInst]
-            if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
-                move_beside $gate [expr {$x + 6000}] $y
-                lappend clock_roots $gate
-                set gated 1
-            }
-        }
-        # Where the root has a gate, the few registers ahead of it, such as the stop gate's enable synchronizer,
-        # join it there.
-        set loads [[[$mux findITerm X] getNet] getITerms]
-        if {$gated && [llength $loads] < 16} {
-            set offset 12000
-            foreach load $loads {
-                set register [$load getInst]
-                if {[[$load getMTerm] getName] ne "CLK" || [$register findITerm Q] eq "NULL"} continue
-                move_beside $register [expr {$x + $offset}] $y
-                incr offset 8000
-            }
-        }
-    }
-}
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
 
-# FRAMER OUTPUT REGISTERS
-# The fr_ outputs are due 5.4 ns after the clock at the pin, so the register behind each one, through its port
-# buffer and any buffers or inverters, goes beside the pin.
-proc output_register {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "NULL"} { return NULL }
-        if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm Q] ne "NULL"} { return $driver }
-        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} { return NULL }
-        set net [[$driver findITerm A] getNet]
-    }
-    return NULL
-}
-set moved 0
-foreach bterm [$block getBTerms] {
-    if {![string match fr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-    set register [output_register [$bterm getName]]
-    if {$register eq "NULL"} continue
-    set pin_box [$bterm getBBox]
-    set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2 - 4000)}]
-    move_beside $register $x [expr {[$core yMax] - 6000}]
-    incr moved
-}
-puts "place: $moved fr_ output registers moved beside their pins"
+# SCAN ENABLE AND TEST MODE TREES
+source [file join [file dirname [info script]] scan_tree.tcl]
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+detailed_placement
+foreach blockage $held_channels { odb::dbBlockage_destroy $blockage }
+
+# PORT BUFFERS BESIDE THE PINS
+# Placement without timing leaves a port buffer where its wires are shortest, which can be far from its pin. Each
+# goes to its pin, so that the top's driver and load see a short wire and the port budgets start at the pin. This
+# follows the hard channels, which would push the scan ports' buffers out of the south channel.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] != 1} { return NULL }
+    set cell [lindex $cells 0]
+    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$cell getMaster] getName]]} { return NULL }
+    return $cell
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    set buffer [port_buffer $bterm]
+    if {$buffer eq "NULL" || [$buffer isFixed]} continue
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 6000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 5000)}]
+    move_beside $buffer $x $y
+    incr moved
+}
+puts "place: $moved port buffers moved beside their pins"
 detailed_placement
 # The clock roots stay beside their pins through the clock tree and later repairs.
 foreach root $clock_roots { $root setPlacementStatus FIRM }

@@ -6,6 +6,7 @@ set ::test_signals_free 1
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_cells
+set_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SMP TRUNK RULE
@@ -32,7 +33,7 @@ estimate_parasitics -global_routing
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 repair_design
 repair_timing -setup {*}$layout_options(repair_timing)
-repair_timing -hold -hold_margin 0.05 {*}$layout_options(repair_timing)
+repair_timing -hold -hold_margin 0.02 {*}$layout_options(repair_timing)
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 global_connect

@@ -12,7 +12,7 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 
 # TOOL OPTIONS
 # Options that only the installed tool knows are added from tools/, and are empty for another tool.
-array set layout_options {clock_tree_synthesis {} repair_timing {}}
+array set layout_options {clock_tree_synthesis {} repair_timing {} repair_setup_tree {} opt_config {}}
 if {[file exists $project_dir/tools/layout_options.tcl]} { source $project_dir/tools/layout_options.tcl }
 
 # SRAM VIEWS
@@ -71,6 +71,12 @@ set clock_layers met3-met4
 # FILES
 set func_sdc $project_dir/constraints/func.sdc
 set shift_sdc $project_dir/constraints/shift.sdc
+
+# Settings that steer sizing and buffering live in the design, so each stage sets them after reading it.
+proc set_repair_settings {} {
+    global layout_options
+    if {[llength $layout_options(opt_config)]} { set_opt_config {*}$layout_options(opt_config) }
+}
 
 proc save_stage {name} {
     global build_dir

@@ -90,7 +90,7 @@ set causes {
     synthesized       "synthesized cells kept"
     sram              "SRAM macros"
     taps              "tap cells"
-    placement_repair  "placement repair (timing-driven global placement)"
+    placement_repair  "placement repair (inside global placement)"
     design_repair     "slew, capacitance and fanout repair"
     setup_repair      "setup repair"
     scan_en_tree      "scan_en tree"
@@ -103,6 +103,7 @@ set causes {
     antenna_diodes    "antenna diodes"
     antenna_repeaters "antenna repeaters and loads"
     tie_cells         "tie cells"
+    spares            "spare cells and their ties"
     unclassified      "unclassified"
 }
 proc cause_of {inst stage master} {
@@ -110,6 +111,9 @@ proc cause_of {inst stage master} {
     if {[[$inst getMaster] isBlock]} { return sram }
     if {[string match TAP_* $name]} { return taps }
     if {$stage eq "2_floorplan"} { return synthesized }
+    if {[string match spare_* $name]} { return spares }
+    if {[regexp {^scan_en_(root|region_\d+|leaf_\d+)$} $name]} { return scan_en_tree }
+    if {[regexp {^test_mode_(root|region_\d+|leaf_\d+)$} $name]} { return test_mode_tree }
     if {[string match ANTENNA_* $name]} { return antenna_diodes }
     if {[regexp {^ant(buf|load)\d+$} $name]} { return antenna_repeaters }
     if {[string match sky130_fd_sc_hd__conb_* $master]} { return tie_cells }
@@ -165,12 +169,14 @@ foreach {cause label} $causes {
     set sum [tcl::mathop::+ {*}$row]
     lappend lines [format "%-52s %8d %8d %8d %8d" $label {*}$row $sum]
     set totals [lmap total $totals value $row { expr {$total + $value} }]
-    if {$cause ni {synthesized sram}} { set added [lmap total $added value $row { expr {$total + $value} }] }
+    if {$cause ni {synthesized sram taps spares}} { set added [lmap total $added value $row { expr {$total + $value} }] }
 }
-lappend lines [format "%-52s %8d %8d %8d %8d" "added after synthesis" {*}$added [tcl::mathop::+ {*}$added]]
+lappend lines [format "%-52s %8d %8d %8d %8d" "added after synthesis (without taps and spares)" {*}$added [tcl::mathop::+ {*}$added]]
 lappend lines [format "%-52s %8d %8d %8d %8d" "all cells but fill" {*}$totals [tcl::mathop::+ {*}$totals]]
 set taps [expr {[count taps buffers] + [count taps inverters] + [count taps other]}]
 lappend lines [format "%-52s %35d" "placed cells (without taps and fill)" [expr {[tcl::mathop::+ {*}$totals] - $taps}]]
+set spare_count [expr {[count spares buffers] + [count spares inverters] + [count spares other]}]
+lappend lines [format "%-52s %35d" "placed cells (without spares, taps and fill)" [expr {[tcl::mathop::+ {*}$totals] - $taps - $spare_count}]]
 lappend lines [format "%-52s %35d" "fill and decap cells" $fill]
 lappend lines ""
 lappend lines "Cells by stage (without taps and fill): [join [lmap {stage number} $stage_counts { string cat "$stage $number" }] {, }]"
