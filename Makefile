@@ -14,6 +14,10 @@ SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
 STAMP_DIR ?= $(BUILD)/stamps
 LOG_DIR := $(FLOW_DIR)/logs
+# Release 1.1, rebuilt from its commit as the start of release 1.2 (see START OF RELEASE 1.2)
+RELEASE_1_1 := d64bfefab827c866a383fcb314b96bb33373579c
+START_DIR := $(BUILD)/release_1_1
+START_DEF := $(START_DIR)/build/eco1/6_final.def
 # The layout scripts write where FLOW_DIR points, so a trial layout can be built beside the one under sign-off.
 export FLOW_BUILD = $(abspath $(FLOW_DIR))
 
@@ -27,8 +31,8 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
 PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl
 
-# Own checks and ECO 1, which name the folders above
--include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk eco/eco1.mk eco/checks.mk
+# Own checks, which name the folders above
+-include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -139,9 +143,8 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
 # Liberty and SDC sessions read that SPEF.
-# Since ECO 1 the views come from the ECO's routed database.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_LAYOUT ?= $(BUILD)/eco1
+HANDOFF_LAYOUT ?= $(FLOW_DIR)
 HANDOFF_LOG_DIR = $(HANDOFF_DIR)/logs
 HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu_power.v ptu_ss.spef ptu_ff.spef ptu_func.sdc ptu_shift.sdc
 VIEW_RUN = FLOW_BUILD=$(abspath $(HANDOFF_LAYOUT)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 \
@@ -178,31 +181,42 @@ picture: $(HANDOFF_LAYOUT)/6_final.gds
 	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
 	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
+# START OF RELEASE 1.2
+# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1, so sign-off compares it with the routed
+# layout of 1.1 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
+# files and scripts, in a folder of its own.
+$(START_DEF):
+	rm -rf $(START_DIR)
+	mkdir -p $(START_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(START_DIR)
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) eco1 THREADS=$(THREADS) > release_1_1.log 2>&1 \
+	  || { tail -n 20 release_1_1.log; exit 1; }
+	@ls -l $@
+
+.PHONY: start
+start: $(START_DEF)
+
 # FULL SIGN-OFF
-# Release 1.0 to GDS, then ECO 1 on its routed database, the project's own checks on both where their make files are
-# present, then the sign-off command on each. Both configurations run even when the first fails.
+# Release 1.2 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.1, and the
+# sign-off command on the release 1.2 configuration. Releases 1.0 and 1.1 are signed off at their own commits.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-OWN_CHECKS := $(if $(wildcard scripts/checks.mk),tree-check trunk-report scan-check) $(if $(wildcard tools/fourstate.mk),fourstate) proof-lock-fail
-ECO1_CHECKS := $(if $(wildcard eco/checks.mk),eco1-checks)
+SIGNOFF_CONFIG := signoff/ptu_1_2.toml
+OWN_CHECKS := tree-check trunk-report scan-check scan-tree-report spare-report cell-causes-check fourstate \
+	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks
 .PHONY: handoff picture signoff
-signoff: gds handoff $(OWN_CHECKS) $(ECO1_CHECKS) $(FLOW_DIR)/power_sources.toml
-	@for config in signoff/ptu.toml signoff/ptu_eco1.toml; do \
-	  while read -r line; do grep -qxF "$$line" $$config || \
-	    { echo "signoff: the feed points in $$config are not those of this floorplan; run make power-sources"; exit 1; }; \
-	  done < $(FLOW_DIR)/power_sources.toml; \
-	done
-	@status=0; \
-	signoff run signoff/ptu.toml --out $(BUILD)/signoff/full -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ptu_eco1.toml --out $(BUILD)/signoff/eco1 -D layout=$(ECO1_DIR) -D start=$(FLOW_DIR) \
-	  -D netlist=$(SYNTH_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+signoff: gds handoff $(OWN_CHECKS) $(START_DEF) $(FLOW_DIR)/power_sources.toml
+	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
+	  { echo "signoff: the feed points in $(SIGNOFF_CONFIG) are not those of this floorplan; run make power-sources"; exit 1; }; \
+	done < $(FLOW_DIR)/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_2 -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) \
+	  -D start=$(START_DIR)/build/eco1 $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
 	$(PNR_RUN) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 5 $(LOG_DIR)/power_sources.log; exit 1; }
 
 power-sources: $(FLOW_DIR)/power_sources.toml
-	@echo "power-sources: copy $< into the [power] table of signoff/ptu.toml"
+	@echo "power-sources: copy $< into the [power] table of $(SIGNOFF_CONFIG)"
 
 # CI FLOW
 # Synthesis to placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -230,7 +244,7 @@ test-floorplan-check: $(FLOW_DIR)/3_place.odb
 	tests/flow/outline_changed.sh
 
 signoff-early: ci-flow
-	signoff run signoff/ptu.toml --early $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
@@ -240,16 +254,10 @@ clean-flow:
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: signoff-function ci
 signoff-function:
-	signoff run signoff/ptu.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
-
-# ECO 1 changes no RTL, so its function checks read the release's sources, and its synthesized netlist is the one
-# that fourstate-netlist runs.
-.PHONY: signoff-function-eco1
-signoff-function-eco1:
-	signoff run signoff/ptu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function signoff-function-eco1 ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-eco1-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
+ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan

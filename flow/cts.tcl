@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/3_place.odb
 set ::test_signals_free 1
 read_sdc $func_sdc
+free_scan_inputs
 set_wire_values
 set_dont_use $dont_use_cells
 set_repair_settings
@@ -279,6 +280,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set ::clock_tree_built 1
 set ::test_signals_free 1
 read_sdc $func_sdc
+free_scan_inputs
 estimate_parasitics -placement
 
 set_dont_touch $spare_flops

@@ -4,6 +4,7 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 set ::test_signals_free 1
 read_sdc $func_sdc
+free_scan_inputs
 set_dont_use $dont_use_cells
 set_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,13 +13,17 @@ set setup_margin 0.02
 set hold_margin 0.02
 
 # PARASITICS
-# Extracted from the routed wires with the platform's rules; sign-off's own extraction reads about the same.
+# Each corner is extracted from the routed wires with the kit's rules for it, as sign-off extracts them: the
+# maximum rules for ss and the minimum rules for ff. The platform's single set read some SCD nets 20% under
+# sign-off's slew.
 proc extract {name} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
-    read_spef $build_dir/$name.spef
+    global build_dir
+    foreach {corner rules} {ss max ff min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $build_dir/${name}_$corner.spef
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
+    }
 }
 proc violations {} {
     global setup_margin hold_margin

@@ -5,6 +5,7 @@ read_db $build_dir/2_floorplan.odb
 # below, which repair leaves as they are.
 set ::test_signals_free 1
 read_sdc $func_sdc
+free_scan_inputs
 set_wire_values
 set_dont_use $dont_use_cells
 set_repair_settings
@@ -184,6 +185,7 @@ proc output_register {port} {
 }
 set moved 0
 set muxes 0
+set framer_registers {}
 foreach bterm [$block getBTerms] {
     if {![string match fr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
     set register [output_register [$bterm getName]]
@@ -191,6 +193,7 @@ foreach bterm [$block getBTerms] {
     set pin_box [$bterm getBBox]
     set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2 - 4000)}]
     move_beside $register $x [expr {[$core yMax] - 6000}]
+    lappend framer_registers $register
     incr moved
     # A register that holds its value through a gate on D (a multiplexer or and-or that Q feeds back into) takes
     # that gate along, so that Q does not run back to the logic and the port path stays short.
@@ -282,11 +285,57 @@ proc starts_synchronizer {inst clock} {
     return 0
 }
 
-# The tail must have a reset, so that scan_out is known from reset on in the routed netlist, and must not start a
-# synchronizer.
+# The tail must stay known from reset on, so that scan_out is known in the routed netlist, and must not start a
+# synchronizer. A register stays known when it has a reset and everything that reaches its D, through logic and
+# through other registers, is a port, a tie cell or a register with a reset. A register without a reset or an SRAM
+# output on the way, or a fan-in of over 400 cells, rules it out, and so does a synchronizer stage of any kind,
+# whose output may feed a reset tree.
+proc has_reset {inst} {
+    return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+proc stays_known {inst} {
+    set seen [dict create [$inst getName] 1]
+    set work [list $inst]
+    while {[llength $work]} {
+        set cell [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE SCD SCE}} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $seen [$source getName]]} continue
+                if {[[$source getMaster] isBlock]} { return 0 }
+                set sequential [expr {[$source findITerm CLK] ne "NULL" || [$source findITerm GATE] ne "NULL"}]
+                if {$sequential && ![has_reset $source]} { return 0 }
+                dict set seen [$source getName] 1
+                if {[dict size $seen] > 400} { return 0 }
+                lappend work $source
+            }
+        }
+    }
+    return 1
+}
+# The rule above misses registers that a four-state run shows known, such as those behind the FIFO pointers, which
+# the closing handshake clears. The tails that ECO 1 chose by such a run count as well, since the sys domain has no
+# other.
+set known_tails {
+    {u_timestamp.settle_count[0]$_DFFE_PP0P_} {u_timestamp.toggle_last$_DFF_PP0_}
+    {u_sample_path.u_code_loop.accumulator[3]$_DFFE_PP0P_} {u_config_regs.reg_code[28]$_DFFE_PP0P_}
+    {u_config_regs.reg_code[51]$_DFFE_PP0P_} {u_channel_estimator.u_window_correlator.window_origin[8]$_DFF_PP0_}
+    {u_channel_estimator.u_window_correlator.issue_addr0[0][5]$_DFFE_PP0P_}
+    {u_channel_estimator.u_window_correlator.issue_addr0[2][5]$_DFFE_PP0P_}
+    {u_channel_estimator.u_window_correlator.mac_last$_DFF_PP0_} {u_timestamp.divide_by[5]$_DFFE_PP0P_}
+    {u_channel_estimator.u_window_correlator.write_base[1]$_DFFE_PP0P_}
+    {u_channel_estimator.u_first_path.previous_odd[3]$_DFFE_PP0P_} {u_packet_rx.lost_cfg[5]$_DFFE_PP0P_}
+    {u_channel_estimator.u_first_path.previous_odd[8]$_DFFE_PP0P_}
+}
 proc can_end_chain {inst clock} {
-    set reset [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
-    return [expr {$reset && ![starts_synchronizer $inst $clock]}]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {sync|stage_} $name]} { return 0 }
+    if {![has_reset $inst] || [starts_synchronizer $inst $clock]} { return 0 }
+    return [expr {$name in $::known_tails || [stays_known $inst]}]
 }
 
 set chains {}
@@ -413,6 +462,26 @@ foreach chain [lsort -integer -index 1 $chains] {
     lappend report "$port_index $clock [llength $order]"
     incr chain_index
 }
+# An fr_ register whose successor in its chain lies far off drives it through a small buffer of its own beside it,
+# so that the output path carries only the port buffer and the hold gate.
+set scan_buffers 0
+foreach register $framer_registers {
+    foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD"} continue
+        lassign [center $register] x y
+        lassign [center [$iterm getInst]] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < 50 * $dbu} continue
+        set name [string map {. _ [ _ ] _ $ _ \\ {}} [$register getName]]
+        set load $iterm
+        insert_buffer -load_pins [list [sta::db_to_sta_pin $load]] -buffer_cell sky130_fd_sc_hd__buf_2 \
+            -buffer_name ${name}_scan_buffer -net_name ${name}_scan
+        set buffer [[driver_of [$load getNet]] getInst]
+        move_beside $buffer [expr {$x + 2000}] [expr {$y - 2720}]
+        incr scan_buffers
+    }
+}
+puts "place: $scan_buffers fr_ registers drive their chain through a buffer of their own"
+
 # Scan inputs get port buffers now that they drive the chains.
 for {set index 0} {$index < $chain_count} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]

@@ -4,6 +4,7 @@ read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 set ::test_signals_free 1
 read_sdc $func_sdc
+free_scan_inputs
 set_wire_values
 set_dont_use $dont_use_cells
 set_repair_settings
@@ -31,7 +32,9 @@ estimate_parasitics -global_routing
 
 # ANTENNAS AND TIMING ON GLOBAL ROUTES
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-repair_design
+# The SRAM outputs' limit of 27.56 fF leaves little room, and the routed wire and antenna diodes came 1.4% over it
+# at sign-off, so repair keeps 10% of every capacitance limit in hand.
+repair_design -cap_margin 10
 repair_timing -setup {*}$layout_options(repair_timing)
 repair_timing -hold -hold_margin 0.02 {*}$layout_options(repair_timing)
 detailed_placement

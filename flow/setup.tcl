@@ -72,6 +72,10 @@ set clock_layers met3-met4
 set func_sdc $project_dir/constraints/func.sdc
 set shift_sdc $project_dir/constraints/shift.sdc
 
+# The functional constraints hold scan_in at 0, so the scan inputs' nets to the first flip-flops carry no slew and
+# repair would leave them. The layout lifts that case, as sign-off checks their slew in every mode.
+proc free_scan_inputs {} { unset_case_analysis [get_ports scan_in*] }
+
 # Settings that steer sizing and buffering live in the design, so each stage sets them after reading it.
 proc set_repair_settings {} {
     global layout_options

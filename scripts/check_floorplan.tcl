@@ -216,7 +216,7 @@ proc starts_synchronizer {inst clock} {
         if {$driver eq "NULL"} { return 1 }
         set driver_name [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__conb_* $driver_name]} { return 1 }
-        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $driver_name]} {
+        if {[regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $driver_name]} {
             set net [[$driver findITerm A] getNet]
             continue
         }
@@ -254,7 +254,7 @@ for {set index 0} {$index < 16} {incr index} {
             foreach load [driven_loads $current] {
                 set inst [$load getInst]
                 if {[[$load getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] }
-                if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
+                if {[regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
                     lappend queue [[$inst findITerm X] getNet]
                 }
             }

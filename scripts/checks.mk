@@ -84,6 +84,36 @@ cell-causes:
 	  echo "cell-causes: FAIL, see $(CELL_REPORT:.rpt=.log)"; exit 1; \
 	fi
 
+# CELL TARGET
+# The placed cells without spares, taps and fill, as cell-causes counts them, against the specification's 38,000.
+CELL_TARGET := 38000
+.PHONY: cell-causes-check
+cell-causes-check: gds
+	@$(MAKE) -s cell-causes
+	@count=$$(sed -n 's/^placed cells (without spares, taps and fill) *\([0-9]*\)$$/\1/p' $(CELL_REPORT)); \
+	test -n "$$count" || { echo "cell-causes-check: FAIL, no count in $(CELL_REPORT)"; exit 1; }; \
+	if [ $$count -le $(CELL_TARGET) ]; then echo "cell-causes-check: $$count placed cells, at most $(CELL_TARGET): pass"; \
+	else echo "cell-causes-check: $$count placed cells, over $(CELL_TARGET): FAIL"; exit 1; fi
+
+# SCAN ENABLE TREES AND SPARE CELLS
+# Each reads the routed database and fails on a broken rule.
+.PHONY: scan-tree-report spare-report
+scan-tree-report: gds
+	@mkdir -p $(CHECK_DIR)/trees
+	@SCAN_TREE_DB=$(FLOW_DIR)/6_final.odb SCAN_TREE_REPORT=$(CHECK_DIR)/trees/scan_tree.rpt timeout 900 \
+	  $(PNR_RUN) scripts/scan_tree_report.tcl > $(CHECK_DIR)/trees/scan_tree.log 2>&1; status=$$?; \
+	if [ -s $(CHECK_DIR)/trees/scan_tree.rpt ]; then cat $(CHECK_DIR)/trees/scan_tree.rpt; else tail -n 5 $(CHECK_DIR)/trees/scan_tree.log; fi; \
+	if [ $$status -ne 0 ]; then echo "scan-tree-report: FAIL, see $(CHECK_DIR)/trees/scan_tree.log"; exit 1; fi; \
+	echo "scan-tree-report: pass"
+
+spare-report: gds
+	@mkdir -p $(CHECK_DIR)/spares
+	@SPARE_DB=$(FLOW_DIR)/6_final.odb SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
+	  $(PNR_RUN) scripts/spare_report.tcl > $(CHECK_DIR)/spares/spares.log 2>&1; status=$$?; \
+	if [ -s $(CHECK_DIR)/spares/spares.rpt ]; then cat $(CHECK_DIR)/spares/spares.rpt; else tail -n 5 $(CHECK_DIR)/spares/spares.log; fi; \
+	if [ $$status -ne 0 ]; then echo "spare-report: FAIL, see $(CHECK_DIR)/spares/spares.log"; exit 1; fi; \
+	echo "spare-report: pass"
+
 # SCAN SHIFT
 scan-netlist: $(SCAN_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/scan
@@ -99,8 +129,59 @@ scan-check: scan-netlist
 # placement (with SCAN_STAGE=3_place), so CI can run it.
 test-checks: test-checks-placed gds trunk-report-test
 	tests/checks/tree_cut.sh
+	PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
+	PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
+	@mkdir -p $(CHECK_DIR)/cells
+	@if $(MAKE) -s cell-causes-check CELL_TARGET=1000 > $(CHECK_DIR)/cells/low_target.out 2>&1; then \
+	  echo "test-checks: cell-causes-check passed a target of 1000 cells"; exit 1; fi; \
+	grep -q "over 1000: FAIL" $(CHECK_DIR)/cells/low_target.out || \
+	  { echo "test-checks: cell-causes-check failed for another reason"; tail -n 3 $(CHECK_DIR)/cells/low_target.out; exit 1; }; \
+	echo "test-checks: cell-causes-check fails on a target of 1000 cells, as expected"
 
 test-checks-placed: equiv-netlist scan-netlist
 	tests/checks/fourstate_missing_reset.sh
 	tests/checks/scan_chain_cut.sh
 	tests/checks/equiv_mismatch.sh
+
+# FOUR-STATE RUNS OF THE ROUTED NETLIST
+# The power-up sequence with smp stopped until the lock, from a patched copy of the four-state testbench, on the
+# synthesized netlist and on the routed netlist, which the top simulates. Every output, scan_out included, must
+# be known after reset, so every chain must end on a register with a reset.
+ROUTED_CHECK_DIR := $(CHECK_DIR)/routed
+ROUTED_FOURSTATE_TB := $(BUILD)/tests/fourstate_tb_stopped_start.sv
+$(ROUTED_FOURSTATE_TB): tests/fourstate/fourstate_tb.sv tests/fourstate/stopped_start.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< tests/fourstate/stopped_start.patch > $@
+
+.PHONY: fourstate-routed-synth fourstate-routed routed-netlist powerup-routed
+fourstate-routed-synth: $(ROUTED_FOURSTATE_TB) synth
+	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/synth $(SYNTH_DIR)/ptu.v
+
+routed-netlist: gds
+	@mkdir -p $(ROUTED_CHECK_DIR)
+	NETLIST_DB=$(FLOW_DIR)/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/ptu.v $(PNR_RUN) tools/write_netlist.tcl \
+	  > $(ROUTED_CHECK_DIR)/netlist.log 2>&1 || { tail -n 5 $(ROUTED_CHECK_DIR)/netlist.log; exit 1; }
+
+fourstate-routed: $(ROUTED_FOURSTATE_TB) routed-netlist
+	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/sim $(ROUTED_CHECK_DIR)/ptu.v
+
+# Power-up from chosen start values on the synthesized and routed netlists.
+powerup-routed: routed-netlist
+	$(MAKE) -s powerup POWERUP_NETLIST=$(ROUTED_CHECK_DIR)/ptu.v POWERUP_DIR=$(ROUTED_CHECK_DIR)/powerup
+
+# The routed netlist of release 1.0, whose chains mostly end on registers without a reset, is the failing case:
+# it must fail, and on scan_out alone.
+.PHONY: test-fourstate-routed
+test-fourstate-routed: $(ROUTED_FOURSTATE_TB) $(START_DEF)
+	@mkdir -p $(ROUTED_CHECK_DIR)/release_1_0
+	NETLIST_DB=$(START_DIR)/build/flow/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/release_1_0/ptu.v $(PNR_RUN) \
+	  tools/write_netlist.tcl > $(ROUTED_CHECK_DIR)/release_1_0/netlist.log 2>&1 \
+	  || { tail -n 5 $(ROUTED_CHECK_DIR)/release_1_0/netlist.log; exit 1; }
+	@if FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/release_1_0/sim \
+	    $(ROUTED_CHECK_DIR)/release_1_0/ptu.v > $(ROUTED_CHECK_DIR)/release_1_0/result.txt 2>&1; then \
+	  echo "test-fourstate-routed: release 1.0 passed, but it must fail on scan_out"; exit 1; fi
+	@if grep -E '^FOURSTATE ERROR' $(ROUTED_CHECK_DIR)/release_1_0/sim/sim.log | grep -v -q ': scan_out is '; then \
+	  echo "test-fourstate-routed: an output other than scan_out is unknown"; exit 1; fi
+	@grep -q -E '^FOURSTATE ERROR at .*: scan_out is ' $(ROUTED_CHECK_DIR)/release_1_0/sim/sim.log || \
+	  { echo "test-fourstate-routed: release 1.0 failed, but not on scan_out"; exit 1; }
+	@echo "test-fourstate-routed: release 1.0 fails on scan_out alone, as expected"

@@ -4,9 +4,3 @@
 .PHONY: placed-def
 placed-def: $(FLOW_DIR)/3_place.odb
 	cp $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def
-
-# The same for the ECO configuration, whose final DEF lies in the ECO's folder.
-.PHONY: placed-def-eco1
-placed-def-eco1: placed-def
-	mkdir -p $(ECO1_DIR)
-	cp $(FLOW_DIR)/3_place.def $(ECO1_DIR)/6_final.def

@@ -1,13 +1,12 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
-# ECO 1 on the routed database of release 1.0: every scan chain ends on a flip-flop with a reset.
+# Release 1.2: a new layout of the RTL of release 1.1, with its ports, pins, pin order and outline.
 [vars]
-layout = "build/eco1"
-start = "build/flow"
+layout = "build/flow"
+start = "build/release_1_1/build/eco1"
 netlist = "build/synth"
 
-# ECO 1 changes no RTL, so the synthesized netlist is the release's own.
 [files]
 synth = "$netlist/ptu.v"
 def = "$layout/6_final.def"
@@ -126,30 +125,19 @@ input_ns = [18.0, 22.0]
 output_ns = [0.0, 25.0]
 
 # FROZEN
-# The ECO only moves one flip-flop to the end of each chain, so the release's pins, outline, placement and clock
-# trees must stand as they were.
+# The start is the routed layout of release 1.1 as released, rebuilt by make from its commit. The top has placed
+# that block, so its ports, pin shapes, pin order and outline must stand.
 [frozen]
 start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed database of release 1.0, which the top has already placed"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout of the same RTL inside the outline and pins that the transceiver top has already placed"
 
-# ECO SIZE
-# As planned in the specification (ECO 1).
+# TARGETS OF RELEASE 1.2
+# The placed-cell target (38,000 without spares, taps and fill) is held by make cell-causes-check, since sign-off
+# counts the spare cells among the placed cells.
 [[goal]]
-figure = "cells_added"
-max = 16
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 300
+figure = "power_mw"
+max = 105.0
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -175,7 +163,7 @@ built = "build/handoff/ptu_shift.sdc"
 # FAULTS OF THIS BLOCK
 [[fault]]
 patch = "tests/faults/enable_unsynchronized.patch"
-build = "make -f Makefile -f tests/faults/faults.mk placed-def-eco1 THREADS=2"
+build = "make -f Makefile -f tests/faults/faults.mk placed-def THREADS=2"
 fails = "crossings:synchroniser/u_clock_control.run_request"
 
 [[fault]]
