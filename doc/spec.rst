@@ -923,7 +923,9 @@ so that make rebuilds its routed database, and every later change is an ECO: a
 script run on that database, with any change of RTL or tests kept as a patch
 under ``eco/`` that make applies to a copy. Each ECO has its own sign-off
 configuration with the same limits, a frozen table that holds the release's
-pins, outline, clock trees and placement, and its own size targets.
+pins, outline, clock trees and placement, and its own size targets. This rule held
+through release 1.1. Release 1.2 is a new layout with new scripts, and the
+routed layout of 1.1 is rebuilt from its commit (see Release 1.2).
 
 ECO 1 makes the routed netlist leave reset with every output known in a
 four-state simulation. In release 1.0 the synthesized netlist already does so,
@@ -983,7 +985,12 @@ Release 1.2: power and area recovery
 
 Release 1.2 is a new layout of the RTL of release 1.1, with the same ports,
 pins, pin order and outline. Synthesis, the floorplan and the power grid do not
-change, so the frozen items rebuild as they were. The layout of release 1.1
+change, so the frozen items rebuild as they were. The layout scripts of 1.2
+replace those of 1.0 and become the base for later changes, and ECO 1 is
+retired with them. Releases 1.0 and 1.1 stay buildable from their commits, and
+make rebuilds the routed layout of 1.1 from its commit, with that commit's own
+scripts, as the start against which sign-off holds the frozen items of 1.2. The
+hand-off views come from the 1.2 layout. The layout of release 1.1
 places 40,464 cells against the estimate of about 38,000 and draws 108.6 mW at
 ss on the workload. Its flow added 9,163 cells after synthesis, and several
 classes of them follow a setting of the flow rather than a need of the design
@@ -1056,13 +1063,16 @@ are known.
 and their wires about 16 pF more. A clkinv_16 reaches the 0.75 ns slew limit at
 0.70 pF, so a leaf inverter takes about 80 pins in 0.50 pF (0.55 ns), which is
 at least 90 leaves. A region inverter drives up to 8 leaf inputs and 1 mm of
-wire, and clkbuf_16 feeds carry the root's signal to the regions, so every SCE
-pin sees two inversions. That is 6 levels: 1 root beside the pin, 7 feeds, 16
-regions and 106 leaves, with the sys fence and polarity kept apart. The latest
-arrival at ss is about 4 ns against the 40 ns shift period, so ``scan_en`` may
-change a whole period before the first shift edge. ``test_mode`` takes 8 cells
-in 5 levels. Both trees are dont_touch, and ``scan_tree_report`` checks their
-slew, load, polarity and arrival on any stage.
+wire. The root beside the pin and the feeds that carry its signal to the
+regions are clkbuf_16, which do not invert, and regions and leaves are
+clkinv_16, so every SCE pin sees exactly two inversions. A region out of a
+feed's reach gets further feeds at equal steps, which makes 6 levels in all
+from the pin: 1 root, 7 feeds, 16 regions and 106 leaves, 130 cells, with the
+sys fence and polarity kept apart. The latest arrival at ss is about 4 ns
+against the 40 ns shift period, so ``scan_en`` may change a whole period before
+the first shift edge. ``test_mode`` takes 8 cells in 5 levels. Both trees are
+dont_touch, and ``scan_tree_report`` checks their slew, load, polarity and
+arrival on any stage.
 
 Hold. The hold uncertainty of 50 ps stands in the constraints, and repair adds
 its own margin on top. In 1.1 that margin was 0.05 ns. The layout's own timing
@@ -1088,13 +1098,18 @@ beside the clock multiplexer, and the ``smp`` trunk keeps its six hubs, groups o
 280 and balance. The 38 spare flip-flops join the nearest group once the groups
 stand, so that they move no group's centre.
 
-Power. The repeaters of 1.1 draw 1.4 mW of their own (internal power) and the
-logic cells 1.6 mW. The switching of the wires and pins that repeaters drive
-stays when they go, since the loads stay. Removing 2,500 repeaters, at about
-0.14 uW each, saves about 0.4 mW, and sizing with slack given back another 0.3
-to 0.5 mW. The plan so derives about 1 mW, to 107.6 mW. The flip-flops (24.5
-mW), the clock network (13.7 mW) and the SRAMs (57.7 mW, of which 35 mW is the
-charge that the limits set) cannot move without a change of the RTL.
+Power. The 7,004 repair repeaters of 1.1 draw 0.99 mW of their own (internal
+power), 0.14 uW each, and the logic cells 1.6 mW. The switching of the wires
+and pins that repeaters drive stays when they go, since the loads stay.
+Removing about 2,900 repeaters saves about 0.4 mW, and sizing with slack given
+back another 0.3 to 0.5 mW. The 38 spare flip-flops, clocked every cycle, add
+about 0.15 mW with their leaf wires. The plan so derives 0.55 to 0.75 mW, to
+about 108 mW. The flip-flops (24.5 mW), the clock network (13.7 mW) and the
+SRAMs (57.7 mW, of which 35 mW is the charge that the limits set) cannot move
+much without a change of the RTL, such as clock gates on the registers with an
+enable. The goal of 105.0 mW stays as the specification's target. The layout
+is tried three ways against it (run record on release 1.2), and a miss is
+listed as pending with its best figure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1146,8 +1161,10 @@ Risks
 ~~~~~
 
 - Hold at ff after the placement repeaters go. The hold cells stay, and the
-  margin follows the measured gap, so the sign-off hold slack at ff is watched
-  against 1.1's 0.049 ns.
+  margin follows the measured gap. The gap of 11 ps is worst slack against worst
+  slack, not endpoint by endpoint, so sign-off's hold at ff on the 1.2 layout
+  decides, and the final repair on the routed database extracts each corner
+  with the kit's rules as sign-off does (maximum for ss, minimum for ff).
 - Long nets that lose their repeaters. Slew and antennas are repaired on the
   legal placement and on global routes, and sign-off checks both.
 - Skew and insertion. The trunk is the same, but its groups follow the new
