@@ -17,6 +17,24 @@ ptu,setup_slack_ns,0.280681
 ptu,synth_cells,31887
 ptu,timed_endpoints,29347
 ptu,wire_length_um,2.48158e+06
+ptu_1_2,bench_lag_accumulators,12
+ptu_1_2,bench_loop_update_cycles,9
+ptu_1_2,bench_restart_ref_cycles,23
+ptu_1_2,bench_result_cycles,2128
+ptu_1_2,cell_area_um2,486837
+ptu_1_2,core_area_um2,3.68428e+06
+ptu_1_2,die_area_um2,3.77126e+06
+ptu_1_2,excepted_endpoints,14485
+ptu_1_2,exceptions,23
+ptu_1_2,hold_slack_ns,0.064599
+ptu_1_2,max_delays_ns,54.019
+ptu_1_2,period_ns,12.019
+ptu_1_2,power_mw,109.434
+ptu_1_2,result_latency_work,23136
+ptu_1_2,setup_slack_ns,0.081228
+ptu_1_2,synth_cells,31887
+ptu_1_2,timed_endpoints,29345
+ptu_1_2,wire_length_um,2.44828e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
