@@ -11,7 +11,10 @@ documents but ran no flow, so each of its cases was then checked against a
 build. Rows E1-1 to E1-8 are the review of ECO 1, which got only the
 specification, the cause and the planned fix, and worked the FIFO resets through
 a simulation of the FIFO alone. Rows M1-1 to M1-3 are the three mutants that
-survived the runs of release 1.1, each a case that no run reached. Every row has
+survived the runs of release 1.1, each a case that no run reached. Rows P2-1 to
+P2-7 are the review of the plan of release 1.2, which got only the
+requirements and the specification with that plan, and hunted for what the
+recovery of cells and power can break. Every row has
 been fixed in the specification, the interface notes, the RTL, the testbench or
 the flow, or says why no fix was made, and each names the run or check that
 covers it.
@@ -358,6 +361,77 @@ covers it.
        with that proof as its reason
      - ``+test=lockpor`` (``por_n`` during a loss of lock, after a relock, in a
        requested stop and with ``pm_lock`` low), ``make proof-lock-fail``
+   * - P2-1
+     - A chain tail chosen for its reset alone can still turn unknown: the
+       review of ECO 1 saw 185 of 2,721 registers with a reset do so, so 16
+       tails drawn blindly include one with a chance of 0.68. On the first
+       1.2 layout two chains ended on ``write_addr`` registers whose D comes
+       from ``add_addr``, which has no reset, and ``scan_out`` went unknown.
+     - high
+     - a tail must also stay known: every register, port and tie cell that
+       reaches its D through logic and other registers has a reset (at most
+       400 cells), or it is one of the tails that ECO 1 chose by a four-state
+       run; synchronizer stages are never tails, and a strip without one swaps
+       with the nearest of another strip
+     - ``make fourstate-routed`` on the 1.2 routed netlist, ``make
+       test-fourstate-routed`` (release 1.0 must fail on ``scan_out``), ``make
+       scan-check``
+   * - P2-2
+     - The hold margin of 0.02 ns rests on worst slack against worst slack
+       (0.060 ns in the layout, 0.049 ns at sign-off); an endpoint whose own
+       gap is 25 ps would fail at ff.
+     - medium
+     - the last repair on the routed database extracts each corner with the
+       kit's rules as sign-off does (maximum for ss, minimum for ff), and
+       sign-off's hold at ff decides
+     - sign-off ``slack`` at ff on the 1.2 layout, ECO stage log
+   * - P2-3
+     - Placement by wire length moved the latest ``smp`` group 0.4 ns later,
+       so the ``fr_`` outputs would need 1.05 x (3.92 + 1.12) = 5.29 ns
+       against 5.04 ns.
+     - medium
+     - channels held hard until the cells are legal (latest group back at
+       3.70 ns in the layout's estimate), ``fr_`` registers and their hold
+       gates beside their pins before stitching, a scan buffer of their own
+       where the next register lies far, spare flip-flops joining groups only
+       after the groups stand
+     - sign-off ``slack`` on the ``fr_`` ports, ``make tree-check``
+   * - P2-4
+     - The plan's own derivation saves 0.55 to 0.75 mW, not the 3.6 mW that
+       the 105.0 mW goal needs, and the first count of 0.14 uW a repeater did
+       not match the cells removed.
+     - medium
+     - derivation corrected and the spare flip-flops added; the goal stays at
+       the specification's 105.0 mW, the layout is tried three ways against
+       it, and a miss stays pending with its best figure
+     - sign-off ``power`` and ``goals``
+   * - P2-5
+     - A spare flip-flop in a cluster beyond the line x + y = 3,200 um on the
+       ``smp`` clock would break the ``smp`` reach, and one on ``sys`` outside
+       the fence would leave its domain.
+     - low
+     - a spare flip-flop takes the clock of the nearest register; clusters in
+       the sys corner join the fence; the strip east of the tap buffer is a
+       channel, which no register may use
+     - floorplan check (``smp`` reach), ``make spare-report`` (every register
+       within 320 um of a cluster)
+   * - P2-6
+     - New layout scripts in place of those of release 1.0 break the rule that
+       make rebuilds every release, ECO 1 included.
+     - medium
+     - the specification makes release 1.2 the base and retires ECO 1; make
+       rebuilds release 1.1 from its commit as the start of the frozen checks
+     - ``make start`` (a DEF equal byte for byte to the released one), sign-off
+       ``frozen``
+   * - P2-7
+     - The ``scan_en`` tree's polarity was not defined: with an inverting root
+       every SCE pin would see three inversions and the chains would not
+       shift.
+     - low
+     - root and feeds are clkbuf_16, regions and leaves clkinv_16, two
+       inversions at every SCE pin, listed by level in the specification
+     - ``make scan-tree-report`` (polarity at each SCE pin), ``make
+       scan-check``
 
 The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation, the four-state

@@ -96,6 +96,7 @@ set causes {
     scan_en_tree      "scan_en tree"
     test_mode_tree    "test_mode tree"
     port_buffers      "port buffers"
+    scan_branches     "scan branch buffers of fr_ registers"
     clock_trunk       "smp clock trunk"
     clock_builder     "clock tree builder"
     clock_balance     "clock balance delay cells"
@@ -122,6 +123,7 @@ proc cause_of {inst stage master} {
     if {[regexp {_delay_\d+_\d+$|^(ref|sys)_test_delay\d*$} $name]} { return clock_balance }
     if {[string match clkbuf_* $name]} { return clock_builder }
     if {[regexp {^(input|output)\d+$|_port_buffer\d*$} $name]} { return port_buffers }
+    if {[regexp {_scan_buffer\d*$} $name]} { return scan_branches }
     if {[regexp {^(rebuffer|load_slew|max_cap|wire|fanout|split|remap|clone)\d+$} $name -> step]} {
         if {[is_repeater $master]} {
             set root [lindex [tree_root $inst] 1]
