@@ -41,11 +41,25 @@ Testbench runs after   8f5c0cb    full sign-off of    0.282     0         0.049 
 1.1, clean clone                  both, PASS
 The same, proof in     e18ff40    full sign-off of    0.282     0         0.049     n/a (3)   0      477,319 (50.2%)
 make signoff                      both, PASS
+Release 1.2 trials     not        routed; sign-off    0.078     0         0.066     not read  not    not measured
+(attempts 1 to 7)      committed  slack, electrical                                           run
+                                  and power only
+Release 1.2, working   3e1c582    full sign-off,      0.081     0         0.065     17 (4)    0      486,837 (50.5%)
+build                             FAIL (views not
+                                  yet committed,
+                                  power goal)
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
 (2) From the kept trial of the same layout in the clock tree notes (Trunk edges).
 (3) The ECO's global route is incremental and reports no overflow.
+(4) Global-route edges one track over adjusted capacity, all with free tracks.
+
+The release 1.2 rows are a new layout of the same RTL and outline. The trials
+row gives the figures of attempt 7, the last one judged by sign-off's slack,
+electrical and power checks alone; attempt 8 is the working-build row. Their
+record, with every attempt and the power tries, is the run notes on release
+1.2.
 
 The first row was built from 6d02986 with the RTL of 2871e57, which was in the
 work tree before it was committed. Its record is in the clock tree notes,
