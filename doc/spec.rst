@@ -1157,6 +1157,18 @@ same clock, so every chain keeps its length, which stays within those of 1.1.
 The routed netlist then leaves reset with every output known, as ECO 1 made
 release 1.1.
 
+As built
+~~~~~~~~
+
+The layout of release 1.2 places 37,859 cells without spares, taps and fill,
+with 3,544 slew and capacitance repeaters, 674 setup repair cells, 437 hold
+cells and 343 antenna cells (run record on release 1.2). It draws 109.43 mW,
+0.85 mW more than release 1.1 rather than the 0.6 mW less derived above: the
+repair on the legal placement chose buffers up to size 16, whose own power
+(2.34 mW) exceeds that of the placement repeaters of 1.1 (1.45 mW), and the
+spare flip-flops and their leaves add about 0.3 mW. The power goal is pending.
+Sign-off's worst hold slack at ff is 0.065 ns with the margin of 0.02 ns.
+
 Risks
 ~~~~~
 
