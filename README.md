@@ -11,27 +11,28 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Signed off, release 1.1.** Release 1.1 is release 1.0 with ECO 1, which ends
-every scan chain on a register with a reset so that the routed netlist leaves
-reset with every output known in four-state simulation. `make signoff` at
-3cf75e7 rebuilt release 1.0 unchanged, ran ECO 1 on its routed database, passed
-the project's own checks on both and gave `SIGNOFF PASS ptu: 30 passed` and
-`SIGNOFF PASS ptu_eco1: 32 passed` (runs/eco1.rst). The release run from a
-clean clone at the commit tagged `v1.1` is recorded in runs/runs.rst. Nothing
-is pending. Figures that rest on the SRAM's typical-only view (its timing, the
-power and the IR drop) are estimates.
+**Release 1.2, not signed off: one goal open.** Release 1.2 is a new layout
+of the RTL of release 1.1 with the same ports, pins, pin order and outline. It
+places 37,859 cells without spares, taps and fill (1.1: 40,466; target 38,000),
+adds 418 spare cells for metal-only ECOs, plans the `scan_en` tree, and ends
+every scan chain on a register that stays known from reset. `make signoff` at
+3e1c582 passed every check and own check but the power goal: 109.43 mW
+against 105.0 mW (1.1: 108.58 mW), which five tries could not reach, since
+the flip-flops, clock trees and SRAMs hold 96 mW and follow the RTL
+(runs/release_1_2.rst). The goal stands in `signoff/pending`, so the verdict
+is SIGNOFF OPEN and the release bars cannot pass. Figures that rest on the
+SRAM's typical-only view (its timing, the power and the IR drop) are
+estimates.
 
-**Testbench after release 1.1.** The testbench has three new runs, which catch
-two of the three mutants that release 1.1 left alive and cover the review
-cases E1-1 and E1-2. The RTL, constraints and layouts are those of release 1.1.
-`make signoff` from a clean clone at 8f5c0cb gave `SIGNOFF PASS ptu: 31
-passed` and `SIGNOFF PASS ptu_eco1: 33 passed`, with 30 of 30 mutants caught
-over all modules and 19 of 20 in control logic on both, against 29 and 18
-before (runs/bench_runs_after_1_1.rst). The same run from a clean clone at
-e18ff40 gave the same verdicts and figures. The mutant that survives, the lost
-reset of `lock_fail`, has a proof that it changes no output.
+Releases 1.0 and 1.1 were signed off (`SIGNOFF PASS`) and stay buildable at
+their commits, tagged `v1.0` and `v1.1`; `make start` rebuilds the routed
+layout of 1.1 from its commit, as the start against which sign-off holds the
+frozen pins and outline of 1.2.
 
 ## Targets and measured results
+
+Flow figures of release 1.2 are from `make signoff THREADS=8` at 3e1c582
+(runs/release_1_2.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,22 +41,23 @@ reset of `lock_fail`, has a proof that it changes no output.
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.282 ns, hold +0.049 ns | full sign-off of ECO 1 at 3cf75e7 |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.18 to 3.52 ns, 0.35 ns | `make eco1-tree-check` in `make signoff` at 3cf75e7 |
-| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.37 ns, 0.08 ns; ref 1.58 ns, 0.01 ns | `make eco1-tree-check` in `make signoff` at 3cf75e7 |
-| smp trunk edge at ss | 0.50 ns | 0.47 ns | `make eco1-trunk-report` in `make signoff` at 3cf75e7 |
-| Die area, frozen outline | 3,771,000 to 3,771,300 um² | 3,771,261 um² | full sign-off of ECO 1 at 3cf75e7 |
-| Static IR drop per rail at ss | 2.5% | 0.34% (5.4 mV) at 108.6 mW | full sign-off of ECO 1 at 3cf75e7 |
-| DRC, LVS, antennas, routing | clean | clean | full sign-off of ECO 1 at 3cf75e7 |
-| No unknown output after reset, four states, routed netlist | none | none (release 1.0: 14 `scan_out` bits) | `make fourstate-eco1`, `make test-fourstate-release` at 3cf75e7 |
-| ECO 1 size (the specification's plan) | at most 16 cells added, 0 removed or moved, 300 nets rerouted | 5 added, 0 removed or moved, 19 resized, 102 rerouted | full sign-off of ECO 1 at 3cf75e7 |
-| Placed cells (estimate) | about 38,000 | 40,464 (sign-off count, without taps and fill) | full sign-off of ECO 1 at 3cf75e7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `make signoff` from a clean clone at 8f5c0cb, both configurations, and CI |
-| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches | `make signoff` from a clean clone at 8f5c0cb, and CI |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.081 ns, hold +0.065 ns | sign-off in `make signoff` |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.27 to 3.71 ns, 0.44 ns | `make tree-check` in `make signoff` |
+| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.30 ns, 0.08 ns; ref 1.55 ns, 0.02 ns | `make tree-check` in `make signoff` |
+| smp trunk edge at ss | 0.50 ns | 0.49 ns | `make trunk-report` in `make signoff` |
+| Die area, frozen outline, pins and pin order | as release 1.1 | unchanged | sign-off `frozen` against 1.1 rebuilt |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) at 109.4 mW | sign-off in `make signoff` |
+| DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
+| No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
+| Placed cells without spares, taps and fill (1.2) | at most 38,000 | 37,859 (1.1: 40,466) | `make cell-causes-check` |
+| Power at ss on the workload (1.2 goal) | at most 105.0 mW | 109.43 mW (1.1: 108.58), **open** | sign-off `goals` |
+| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, every register within 300 um (bound 320) | `make spare-report` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off in `make signoff`, and CI |
+| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
-table; flow figures name their run in `runs/runs.rst`. Release 1.0's own figures are in its
-run notes (runs/signoff_frozen.rst).
+table; flow figures name their run in `runs/runs.rst`. Release 1.0 and 1.1
+figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst).
 
 ## Test command
 
@@ -63,16 +65,16 @@ run notes (runs/signoff_frozen.rst).
 
 CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
 compares them, runs the sign-off command's lock, design, bench, coverage and
-mutant checks and the lock, design and bench checks of the ECO 1
-configuration, synthesizes and places the block with its flow checks and the
-floorplan check (which is also shown failing on a flipped macro), and runs the
-sign-off command's early checks on the placed DEF, then proves the placed
-netlist equal to the RTL, runs the four-state simulations (with the ECO's
-testbench on the synthesized netlist too) and the scan shift simulation, and
-shows each own check failing on a bad input, the equivalence job among them on
-a reference with an x and the power-up runs on a broken copy. It also proves
-that the lost reset of `lock_fail` changes no output and shows that proof
-failing on a mutant that does. It took about seven minutes on 15 cores.
+mutant checks on the release 1.2 configuration, synthesizes and places the
+block with its flow checks and the floorplan check (which is also shown
+failing on a flipped macro), and runs the sign-off command's early checks on
+the placed DEF, then proves the placed netlist equal to the RTL, runs the
+four-state simulations (with the routed-netlist testbench on the synthesized
+netlist too) and the scan shift simulation, and shows each own check failing
+on a bad input, the equivalence job among them on a reference with an x and
+the power-up runs on a broken copy. It also proves that the lost reset of
+`lock_fail` changes no output and shows that proof failing on a mutant that
+does. It took about seven minutes on 15 cores.
 
 Other targets:
 
@@ -83,23 +85,25 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes |
 | `make units` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator |
 | `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
+| `make start` | rebuilds the routed layout of release 1.1 from its commit into `build/release_1_1/` |
 | `make equiv` | proves the placed netlist, with its scan chains, equal to the RTL |
 | `make fourstate`, `make fourstate-netlist` | four-state simulation in which no control output may be unknown after reset |
-| `make eco1` | ECO 1 on the routed database of release 1.0, into `build/eco1/` |
-| `make eco1-checks` | the tree, trunk and scan checks on ECO 1's layout, its four-state runs, release 1.0's failing routed run, and the power-up runs |
-| `make powerup`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
+| `make fourstate-routed`, `make fourstate-routed-synth`, `make test-fourstate-routed` | the same with the power-up order of the routed-netlist testbench, on the routed and synthesized netlists, and release 1.0's routed netlist as the failing case |
+| `make powerup`, `make powerup-routed`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
 | `make proof-lock-fail`, `make test-proof-lock-fail` | proves that the lost reset of `lock_fail` changes no output of the clock and reset control, and shows the proof failing on a mutant that does |
 | `make tree-check` | insertion and skew of every clock at ss and ff on the routed layout |
 | `make scan-check` | shifts a pattern through all 16 scan chains of the routed netlist |
+| `make scan-tree-report` | levels, polarity, slew, load and arrival of the `scan_en` and `test_mode` trees |
+| `make spare-report` | the spare cells by kind and region, their ties and loads, and each register's distance to a cluster |
 | `make trunk-report` | length, layers, rule and edge of every smp trunk net at ss and ff, failing over 0.50 ns at ss |
-| `make cell-causes` | counts the placed cells by the step of the flow that added them |
+| `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 38,000 |
 | `make test-checks`, `make test-equiv-x`, `make test-floorplan-check` | show the own checks failing on a bad input each |
 | `make check-floorplan` | holds the placed design to the frozen outline and the SRAM positions |
-| `make picture` | draws ECO 1's routed layout into `build/eco1/layout.png` |
+| `make picture` | draws the routed layout into `build/flow/layout.png` |
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
-| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner and the SDC of each mode, from ECO 1's layout, in `build/handoff/` |
-| `make signoff` | rebuilds release 1.0 to GDS, runs ECO 1 on it, builds the hand-off views, runs the own checks of both and then the whole sign-off of both configurations |
+| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner and the SDC of each mode, from the routed layout, in `build/handoff/` |
+| `make signoff` | builds release 1.2 to GDS and its hand-off views, rebuilds release 1.1 as the start, runs the own checks and then the whole sign-off of the release 1.2 configuration |
 
 ## Tools
 
@@ -112,7 +116,8 @@ The project needs:
   proof,
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
-- GNU `patch`, which applies the ECO's testbench patch.
+- GNU `patch`, which applies the routed-netlist testbench patch, and git,
+  which extracts release 1.1 for `make start`.
 
 Synthesis, place and route, simulation and equivalence checking use the tools
 that `tools/README.rst` names, with their versions and the step each runs.
@@ -129,9 +134,8 @@ Everything that names them is in `tools/`.
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
-| `eco/` | ECO 1: its layout script, its make files and its testbench patch |
-| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, and the locked limits |
+| `flow/` | floorplan, power grid, placement, scan, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
+| `signoff/` | the sign-off configuration of release 1.2, the locked limits and the pending goal |
 | `handoff/` | the committed LEF, ss and ff Liberty and SDC views that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -150,6 +154,36 @@ L = 12 its write index could read past their end (design review, R4-2). The
 FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
 a review or a failing test.
+
+## Release 1.2
+
+Release 1.2 is a new layout of the RTL of release 1.1 inside its ports, pins,
+pin order and outline, planned in the specification (Release 1.2). Its figures
+come from `make signoff` at 3e1c582 (runs/release_1_2.rst); the commits after
+it change documents only. It is tagged `v1.2`.
+
+- What changed: placement by wire length with the SRAM channels held until the
+  cells are legal, one repair on the legal placement, setup repair that sizes
+  after the tree and gives slack beyond its target back, a hold margin of
+  0.02 ns from the measured gap, planned `scan_en` and `test_mode` trees (138
+  cells for 719), 418 spare cells in 38 clusters, chains stitched anew and each
+  ending on a register that stays known from reset, and the last repair timed
+  with sign-off's extraction rules. The hand-off views come from this layout;
+  the LEF keeps the pins and outline of 1.1, and scan patterns must be made
+  from this netlist (doc/integration.rst).
+- Checked: every sign-off check of the configuration but the power goal, with
+  the frozen ports, pins, pin order and outline of release 1.1 rebuilt from its
+  commit, the committed views against the rebuilt ones and the block's five
+  faults; the own tree, trunk, scan shift, `scan_en` tree, spare cell, cell
+  target, four-state, power-up and proof checks.
+- Open: the power goal, 109.43 mW against 105.0 mW, with its reason in
+  `signoff/pending`. Five tries gave 109.07 to 110.18 mW.
+- Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
+  view. The configuration charges the tap buffer 5 mW where the requirement
+  gives 2 mW.
+- Not checked: crosstalk (the layout tool warns of noise on one `test_mode`
+  leaf net, static in functional mode), density under the top's fill, and
+  scan patterns.
 
 ## Release 1.1
 
@@ -178,8 +212,8 @@ release commit rebuilds unchanged, and it is tagged `v1.1`.
   chains).
 - Open: nothing is pending. The weaknesses below stay listed.
 
-Release 1.0 stays buildable at its tag: `git checkout v1.0` and `make signoff`
-rebuild it with its own configuration.
+Releases 1.0 and 1.1 stay buildable at their tags: `git checkout v1.1` (or
+`v1.0`) and `make signoff` rebuild them with their own configurations.
 
 ## Release 1.0
 
@@ -203,15 +237,18 @@ unchanged, and it is tagged `v1.0`.
 
 Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
-coverage in CI, the flow through placement in CI with its checks, the full
-layout to GDS under the frozen outline with its sign-off, the hand-off views
-and the integration notes, ECO 1 with its own sign-off, and the runs that
-catch the mutants left by release 1.1 and cover review cases E1-1 and E1-2.
+coverage in CI, the flow through placement in CI with its checks, releases 1.0
+and 1.1 signed off, and release 1.2 with its cell target, spare cells and every
+check but the power goal.
+
+Open: the power goal of release 1.2 (`signoff/pending`).
 
 Open weaknesses, none of them failing a check:
 
-- The placed cell count (40,464) lies above the estimate of 38,000, for the
-  reasons in runs/lag_count.rst.
+- Release 1.2 draws more power than 1.1 (109.43 against 108.58 mW): its
+  repair buffers are fewer but larger, and the spare flip-flops are clocked
+  (runs/release_1_2.rst). Its setup slack at ss is 0.081 ns, against 0.282 ns
+  in 1.1, since repair gives slack beyond its target back for area and power.
 - One mutant survives, the lost reset of `lock_fail`, which a proof shows to
   change no output of the clock and reset control in functional mode
   (doc/verification.rst, Mutants). That nothing else reads the flag was read
