@@ -65,14 +65,15 @@ about every 126 um. VDD and VSS are met5 pins (Supply).
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database of ECO 1 (from
-release 1.1, and from that of the layout flow in release 1.0) into
-``build/handoff``, one session per view, and ``make signoff`` builds them
-before it runs the sign-off command. The LEF, both Liberty views and both SDC
-files are committed in ``handoff/``. Sign-off compares each committed file with
-the one just built, so a view that was not renewed after a layout change fails
-it. The GDS, the netlists and the SPEF are built only, because the repository
-keeps no layout data.
+``make handoff`` writes the views from the routed database of release 1.2
+(``build/flow``) into ``build/handoff``, one session per view, and ``make
+signoff`` builds them before it runs the sign-off command. Release 1.1 took its
+views from the routed database of ECO 1, and release 1.0 from that of its own
+layout flow. The LEF, both Liberty views and both SDC files are committed in
+``handoff/``. Sign-off compares each committed file with the one just built, so
+a view that was not renewed after a layout change fails it. The GDS, the
+netlists and the SPEF are built only, because the repository keeps no layout
+data.
 
 ========  ==================  ========================  ==========  ============================================
 View      File                Corner                    Kept        Made from the routed layout as
@@ -115,10 +116,166 @@ Each Liberty model holds both modes, so that every port has arcs. For the
 functional mode the top should hold ``test_mode``, ``scan_en`` and ``scan_in``
 at 0 by case analysis, as our functional constraints do, because the model also
 carries their shift checks against the functional clocks (``scan_in`` has a
-3.0 ns hold against ``smp_clk`` at ss). For shift mode it holds ``test_mode``
+3.3 ns hold against ``smp_clk`` at ss). For shift mode it holds ``test_mode``
 and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a new layout of the RTL of release 1.1 (specification, Release
+1.2: power and area recovery). Synthesis, the floorplan and the power grid are
+those of 1.1. The new layout scripts place by wire length with one repair
+after it, put each port buffer at its pin, build planned ``scan_en`` and
+``test_mode`` trees, add 38 clusters of spare cells and stitch the scan chains
+anew. The port budgets, the clocks, the resets, the stop handshake and the
+supply straps stay as they were. What the top sees of the change follows.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of release 1.1. Sign-off's frozen
+check compares them with the routed layout of 1.1, rebuilt from its commit,
+and finds no change in any of the four. The LEF differs from that of 1.1 only
+in the antenna figures of the signal pins: with the ``ANTENNA`` lines taken out
+of both files, the two are equal line for line. A top that checks antennas
+must therefore read the new LEF. The functional SDC is unchanged. The shift SDC
+now writes the scan budgets against the clock pin of
+``u_channel_estimator.u_window_correlator.capture_q[4][2]`` and lists the D
+pins of the spare flip-flops among the false paths of shift mode.
+
+Timing arcs
+~~~~~~~~~~~
+
+Both Liberty views were written anew from the 1.2 layout. The table gives, for
+each port group, the change of the bit that moved most against the views of
+1.1 (committed at 3cf75e7), both read as under As built (0.08 ns slew, 20 fF on
+each output). A negative change is an earlier check or an earlier output.
+
+=================================================  ================  ================  ===============================
+Ports                                              Change at ss      Change at ff      Bit that moved most at ss
+                                                   (ns)              (ns)
+=================================================  ================  ================  ===============================
+Inputs                                             setup, hold       setup, hold
+``fe_valid``, ``fe_i``, ``fe_q``                   -3.15, +2.73      -1.11, +0.96      ``fe_i[27]``
+``fr_delim``                                       -0.20, +0.23      -0.07, +0.08
+``cfg_valid``, ``cfg_data``, ``res_ready``         -3.20, -0.55      -1.04, -0.18      ``cfg_data[25]``, ``cfg_data[7]``
+``pm_lock``, ``pm_stop_req``                       +0.03, -0.10      +0.00, -0.03
+``scan_in``                                        -1.32, +1.35      -0.48, +0.48      ``scan_in[4]``
+Outputs                                            early, late       early, late
+``fr_time``, ``fr_rmarker``, ``fr_chip``           +0.48, +0.49      +0.17, +0.17      ``fr_chip[0]``
+``cfg_ready``, ``res_valid``, ``res_data``         +0.41, +0.59      -0.11, +0.12      ``res_data[1]``, ``res_data[6]``
+``pm_stop_ack``                                    +0.29, +0.27      +0.08, +0.10
+``scan_out``                                       +1.69, +1.91      +0.60, +0.67      ``scan_out[2]``
+Clock pins, insertion                              earliest, latest  earliest, latest
+``smp_clk``                                        +0.09, +0.18      +0.06, +0.06
+``sys_clk``                                        -0.08, -0.07      -0.03, -0.04
+``ref_clk``                                        -0.04, -0.03      -0.01, -0.01
+``test_clk``                                       +0.83, +0.36      +0.29, +0.17
+=================================================  ================  ================  ===============================
+
+The largest changes are at single bits. ``fe_i[27]`` had a setup of 3.83 ns
+and a hold of -2.42 ns at ss, and now has 0.68 and 0.31 ns. The worst bit of
+each group, which the top budgets against, moved less. At ss the ``fe_`` setup
+fell from 3.83 to 1.24 ns and its hold from 0.40 to 0.33 ns, the ``cfg_`` setup rose from 7.40 to 7.42 ns, and the ``fr_``
+outputs are valid 0.25 ns later (4.74 ns against 4.49 ns), which leaves 0.66 ns
+of their 5.4 ns budget. ``test_clk`` reaches the registers 0.80 ns later than
+in 1.1, which moves the scan budgets and the arcs of ``scan_in`` and
+``scan_out`` with it. The chains behind those ports changed as well (Chain
+order below), so no ``scan_in`` or ``scan_out`` figure of 1.1 applies to 1.2.
+
+Power
+~~~~~
+
+``make signoff`` at 3cf75e7 for release 1.1 and at 3e1c582 for 1.2, at ss
+(1.60 V, 100 C) with the activity of the testbench's workload run. Other logic
+is the total less the clock and the SRAMs.
+
+===========  ===========  ===========
+Item         1.1 (mW)     1.2 (mW)
+===========  ===========  ===========
+Total        108.6        109.4
+Clock        13.7         13.9
+SRAMs        57.7         57.5
+Other logic  37.2         37.9
+===========  ===========  ===========
+
+Release 1.2 draws 0.85 mW more than 1.1 and misses its goal of 105.0 mW, which
+stands as pending. The specification (Release 1.2, As built) gives the cause.
+The clock figure includes the clock pins of the spare flip-flops.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 38 clusters of spare cells for metal-only changes of the
+block. They stand on a grid of 226.2 um centred on the core, 12 columns by 6
+rows, wherever a box of 40 by 16 um around the point is clear of the SRAMs
+(with a 10 um halo) and of the channels. Grid point (c, r) lies at x = 123.25 +
+226.2 c and y = 124.02 + 226.2 r um from the lower-left corner of the die, and
+its cells are placed within a few rows of it. No register lies farther than
+299.9 um from the centre of a cluster, counted along x and y. Each cluster
+holds these cells:
+
+==========  ===========  ======  ======================================
+Cell        Per cluster  In all  For
+==========  ===========  ======  ======================================
+inv_2       2            76      polarity, small delay
+buf_2       1            38      a repeater or hold delay
+nand2_1     2            76      gating, decode
+nor2_1      1            38      gating, decode
+a21oi_1     1            38      an and-or term
+mux2_1      1            38      a select
+xor2_1      1            38      a compare or parity bit
+dfrtp_1     1            38      a register with reset
+conb_1      1            38      the tie of the cluster
+==========  ===========  ======  ======================================
+
+That is 380 gates and 38 ties, 418 cells in all. By region, from the spare
+report of ``make signoff``:
+
+==========================  ========  ====================================  =======================================
+Region                      Clusters  Grid points (column, row)             Clock of the flip-flop
+==========================  ========  ====================================  =======================================
+west band                   12        columns 0 and 1, rows 0 to 5          ``smp``, but ``ref`` at (1, 0)
+spine between the SRAM      19        rows 2 and 3, columns 2 to 10, and    ``smp``, but ``sys`` at (8, 3) and
+rows                                  (11, 2)                               (9, 3) and ``ref`` at (2, 3)
+east of the north row       1         (9, 4)                                ``smp``
+``sys`` corner fence        6         (9, 5), (10, 4), (10, 5), (11, 3),    ``sys``
+                                      (11, 4), (11, 5)
+==========================  ========  ====================================  =======================================
+
+The cells of a cluster are named ``spare_<column>_<row>_<kind>_<n>`` (for
+example ``spare_9_4_nand2_1``), and its tie is ``spare_<column>_<row>_tie``.
+The tie's low output drives the net ``spare_<column>_<row>_low``, which holds
+every input but the flip-flop's clock, so each spare flip-flop sits in reset.
+Each flip-flop is clocked by the tree of the nearest registers' domain (28 on
+``smp``, 8 on ``sys`` and 2 on ``ref``), so it counts among the sinks under As
+built and takes ``test_clk`` in shift mode like any register. No spare is on a
+scan chain. Every spare and tie is dont_touch. An ECO that uses a spare clears
+its dont_touch, takes its inputs off the low net and connects them, and a
+spare flip-flop holds a value only once its ``RESET_B`` is connected too. Such
+an ECO keeps the outline, the pins and the base layers, and the top then takes
+the views that it renews.
+
+Chain order
+~~~~~~~~~~~
+
+The chains were stitched anew on the 1.2 placement. The 16 chains keep the
+ports, domains and lengths of 1.1 (As built, Scan chains): the ``ref`` chain is
+still ``scan_in[4]`` to ``scan_out[4]`` and the ``sys`` chain ``scan_in[14]``
+to ``scan_out[14]``. Against the routed netlist of 1.1 that ``make signoff``
+rebuilds, no chain keeps its order, the 14 ``smp`` chains share 361 to 459 of
+their registers with the chain of the same port, and six chains (0, 2, 3, 4, 5
+and 7) end on another register. Scan patterns of 1.1 therefore do not apply,
+and they must be generated from the routed netlist of 1.2 (``ptu.v`` of ``make
+handoff``). Each chain still ends on a register with an asynchronous reset that
+stays known from reset (Resets).
+
+``scan_en`` now drives a planned tree of 130 cells in 6 levels, which reaches
+its last SCE pin 3.76 ns after our pin at ss, and ``test_mode`` a tree of 8
+cells (2.14 ns). A change of ``scan_en`` a whole ``test_clk`` period before the
+first shift edge is therefore enough.
 
 Clocks
 ------
@@ -175,13 +332,13 @@ Ports                                           Clock  Input changes  Output val
 ==============================================  =====  =============  ============
 
 The scan budgets are the exception. They count from the mean arrival of
-``test_clk`` at our registers, about 4 ns after our pin, because the tester
-changes ``scan_in`` at the falling edge of ``test_clk`` and samples
+``test_clk`` at our registers, about 5 ns after our pin (As built), because
+the tester changes ``scan_in`` at the falling edge of ``test_clk`` and samples
 ``scan_out`` before it. In shift mode the other ports carry the same budgets as
 the scan ports.
 
-Each input was signed off driven by a sky130_fd_sc_hd__buf_4 at the pin, and
-each output into 20 fF. A longer wire on the top needs a buffer of its own next to
+Sign-off drove each input with a sky130_fd_sc_hd__buf_4 at the pin and loaded
+each output with 20 fF. A longer wire on the top needs a buffer of its own next to
 our pin, or a timing run with the Liberty model and the real driver and load.
 ``pm_lock`` and ``pm_stop_req`` are synchronized inside as well, so a change
 outside their window costs at most one ``ref`` cycle of response and never a
@@ -210,8 +367,8 @@ The static drops of the block and the top add, and the requirement of 2.5% per
 rail at ss (40 mV at 1.60 V) covers both. Sign-off held the block alone to the
 whole 2.5%, counted from the strap ends. The specification plans 1.5% for the
 block (Power and IR drop), which leaves the top 1.0% (16 mV) from its supply to
-our strap ends. The block as signed off drops much less (As built), so the top
-can claim the difference once the release figure stands.
+our strap ends. The block as built drops much less (As built), so the top can
+claim the difference once the release figure stands.
 
 Resets
 ------
@@ -249,11 +406,12 @@ counted, is in the interface notes (Resets).
 
 In a four-state simulation of the routed netlist from unknown register values,
 every output but ``res_data`` is known from two ``ref`` cycles after the
-resets are asserted in release 1.1, and ``res_data`` whenever ``res_valid`` is
-high. In release 1.0 the same holds except that 14 of the 16 ``scan_out`` ports
-stay unknown until their chain's last register is first written. The run follows the power-up order with ``smp`` stopped until the lock,
-then a reset of each side alone and a loss of lock (verification notes,
-Four-state reset). The FIFO pointers have no reset in either release and are
+resets are asserted in releases 1.1 and 1.2, and ``res_data`` whenever
+``res_valid`` is high. In release 1.0 the same holds except that 14 of the 16
+``scan_out`` ports stay unknown until their chain's last register is first
+written. The run follows the power-up order with ``smp`` stopped until the
+lock, then a reset of each side alone and a loss of lock (verification notes,
+Four-state reset). The FIFO pointers have no reset in any release and are
 cleared by the closing handshake before either side opens.
 
 Stop and lock handshake
@@ -304,105 +462,116 @@ longest chain has flops (As built).
 
 In functional mode each ``scan_out[k]`` follows the last register of chain k
 and carries no function, so the top must not use it. From release 1.1 that
-register has an asynchronous reset (ECO 1). ECO 1 changed the order of 14
-chains, but not their lengths, so scan patterns must be generated from the
-netlist of the release that is built.
+register has an asynchronous reset. Each release orders its chains in its own
+way (release 1.2 stitched them anew, see Chain order), so scan patterns must be
+generated from the netlist of the release that is built.
 
 As built
 --------
 
 Every figure in this section comes from a run or from the views. The run
-figures of release 1.1 are from ``make signoff`` at 3cf75e7 (run notes on
-ECO 1), which ended with ``SIGNOFF PASS ptu_eco1: 32 passed``. Where release
-1.0 differs, its figure is from the full sign-off at 2bf537f (run notes on the
-full sign-off under the frozen outline). The Liberty tables were read from the
-views of release 1.0, written at d8d070a. We compared the views of 1.1 with
-them arc by arc: at every port but ``scan_out`` the arcs moved by at most
-0.054 ns at ss (``res_data[4]``) and 0.016 ns at ff, within the rounding of
-the tables below but for that one bit. The arcs of ``scan_out`` now start at the
-new chain tails and changed by more, so its row holds for release 1.0 only,
-and the top reads 1.1's from ``handoff/ptu_ss.lib`` and ``handoff/ptu_ff.lib``.
+figures are from ``make signoff`` at 3e1c582 (run notes on release 1.2), with
+the layout scripts of that commit, which the later commits up to ec2b4cd leave
+unchanged. That run ended with ``SIGNOFF FAIL ptu_1_2 (not signed off): 30
+passed; failed: rebuilt, goals``. The rebuilt check failed because the
+hand-off views that the run wrote were committed only after it (39bf67b). The
+committed views equal them file for file, and the check passed when it was run
+again (run notes on release 1.2). The goals check failed on power alone
+(109.43 mW against the goal of 105.0 mW), which stands in ``signoff/pending``.
+Every other check and every own check passed, so power is the one open item of
+release 1.2. The Liberty tables were read from the committed views.
 
 Clock trees
 ~~~~~~~~~~~
 
-Tree check of the full sign-off at 2bf537f, on the routed DEF with the kit's
+Tree check of ``make signoff`` at 3e1c582, on the routed DEF with the kit's
 maximum RC rules at ss and minimum ones at ff and without derates. The mean
 register arrival is from the same run's sign-off timing. The 14 SRAM clock pins
-in ``smp`` are estimates. The tree check of ECO 1 at 3cf75e7 gave the same
-figures to within 0.002 ns (run notes on ECO 1), since the ECO changed no clock
-net.
+in ``smp`` are estimates. The sinks include the spare flip-flops (28 in
+``smp``, 8 in ``sys`` and 2 in ``ref``).
 
 =====  ======  =====  ==============  =========  ============  =====================
 Clock  Corner  Sinks  Insertion (ns)  Skew (ns)  Mean at the   Limit, insertion and
                                                  registers     skew (ns)
                                                  (ns)
 =====  ======  =====  ==============  =========  ============  =====================
-smp    ss      6,865  3.176 to 3.521  0.345      3.379         4.0, 0.7
-sys    ss      920    2.292 to 2.369  0.076      2.335         3.5, 0.6
-ref    ss      108    1.573 to 1.580  0.008      1.635         3.5, 0.6
-smp    ff      6,865  1.165 to 1.330  0.165      1.278         4.0, 0.7
-sys    ff      920    0.829 to 0.863  0.034      0.856         3.5, 0.6
-ref    ff      108    0.577 to 0.585  0.008      0.614         3.5, 0.6
+smp    ss      6,893  3.271 to 3.705  0.435      3.488         4.0, 0.7
+sys    ss      928    2.216 to 2.297  0.081      2.278         3.5, 0.6
+ref    ss      110    1.535 to 1.550  0.015      1.583         3.5, 0.6
+smp    ff      6,893  1.228 to 1.385  0.156      1.317         4.0, 0.7
+sys    ff      928    0.795 to 0.828  0.033      0.833         3.5, 0.6
+ref    ff      110    0.565 to 0.580  0.015      0.593         3.5, 0.6
 =====  ======  =====  ==============  =========  ============  =====================
 
-The port registers of each clock lie within 0.15 ns of its mean at ss, and the
-``scan_in`` and ``scan_out`` registers within 0.44 ns of the mean of
-``test_clk`` (4.199 ns at ss).
+The port registers of each clock lie within 0.22 ns of its mean at ss (the
+farthest is ``u_sample_path.u_fe_capture.input_delim`` in ``smp``), and the
+``scan_in`` and ``scan_out`` registers within 0.25 ns of the mean of
+``test_clk`` (5.004 ns at ss).
 
 Clock pins in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Committed views, rising edge, 0.08 ns slew at the pin.
+Committed views of release 1.2, rising edge, 0.08 ns slew at the pin.
 
 ============  ==============  ==============  ===========  ==============
 Pin           Insertion at    Insertion at    Minimum      Minimum period
               ss (ns)         ff (ns)         pulse width  at ss, ff (ns)
                                               at ss (ns)
 ============  ==============  ==============  ===========  ==============
-``smp_clk``   3.169 to 3.516  1.174 to 1.339  1.71         11.91, 3.81 (1.1: 11.90)
-``sys_clk``   2.280 to 2.357  0.836 to 0.870  1.36         12.14, 4.18
-``ref_clk``   1.563 to 1.573  0.586 to 0.594  0.92         12.63, 4.36
-``test_clk``  3.893 to 4.791  1.427 to 1.707  1.77         13.05, 5.45
+``smp_clk``   3.263 to 3.700  1.237 to 1.394  1.61         11.999, 4.18
+``sys_clk``   2.206 to 2.286  0.802 to 0.835  1.61         11.41, 3.94
+``ref_clk``   1.524 to 1.541  0.573 to 0.588  0.95         12.65, 4.36
+``test_clk``  4.720 to 5.156  1.720 to 1.877  2.19         13.07, 5.69
 ============  ==============  ==============  ===========  ==============
 
-The ss model gives ``smp`` a minimum period of 11.90 ns, 0.12 ns under its
-period. It is an ordinary setup check between two ``smp`` registers. The model
+The ss model gives ``smp`` a minimum period of 11.999 ns, 0.020 ns under its
+period, where release 1.1 gave 11.90 ns. We traced it as for 1.1. The model
 takes the period less the worst slack of any internal ``smp`` path, rise to
 rise and fall to fall, with the setup uncertainty of 0.361 ns, the derates and
-the common path pessimism removal kept in, and paths to or from ports left
-out. That path runs from ``u_window_correlator.slot_mac`` to
-``u_window_correlator.acc_i[1][23]`` through two full-adder carries and about
-20 gates, with 0.12 ns of slack on the hand-off SPEF. Sign-off times the same
-path at 0.51 ns and its worst internal ``smp`` path (``late_magnitude[15]`` of
-the code loop) at 0.40 ns, which is a minimum period of 11.62 ns. Its worst
-setup slack of 0.281 ns is at the ``fr_time[8]`` output, a port path that the
-minimum period does not count.
+the common path pessimism removal kept in, and paths to or from ports left out.
+We timed the routed layout with the hand-off SPEF and the model's own
+constraints, in a session set up as the one that writes the model. The worst
+such path runs from ``u_sample_path.u_derotator.frequency[0]`` to
+``frequency[23]``, the 24-bit add of the carrier NCO's frequency, through five
+full adders and 29 cells in all, with 0.0199 ns of slack, which is 11.999 ns to
+the picosecond. The same rule gives the ``sys`` and ``ref`` figures of both
+views to 1 ps. Sign-off times the same path at 0.334 ns and its worst
+internal ``smp`` path (``u_first_path.product_high[3]`` to ``threshold[16]``)
+at 0.298 ns, which is a minimum period of 11.72 ns. Its worst setup slack of
+0.081 ns is at the ``fr_time[25]`` output, a port path that the minimum period
+does not count.
 
-The gap lies in the parasitics. The hand-off SPEF comes from the layout tool's
-own extractor, which reads the same maximum rules but gives 475 pF of net
-capacitance in all against 431 pF in sign-off's extraction, with the median net
-21% heavier. That adds 0.33 ns to the path above. The top therefore meets
-12.019 ns with the model, with 0.12 ns to spare, the uncertainty and derates
-included, and the figure is about 0.29 ns pessimistic against sign-off's
-parasitics. The SPEF is not heavier everywhere: ``fr_time[8]`` has 0.31 ns of
-slack on it against 0.28 ns in sign-off, so the model's clock-to-output of that
-pin at ss is about 0.03 ns optimistic. The ff figure (3.81 ns) comes from
-``u_config_fifo.read_binary[1]`` to ``u_config_regs.err[6]``, and sign-off's
-parasitics give 3.77 ns there. Pulse width (1.42 ns needed at ss) and the
-SRAM's own limit (1.79 ns in its typical view) are far from binding. We traced
-the figures on the release 1.0 views (11.91 ns) and checked that the path is the
-same on those of 1.1.
+The gap lies in the parasitics, as in 1.1. The hand-off SPEF comes from the
+layout tool's own extractor, which reads the same maximum rules but gives
+477 pF of net capacitance in all against 434 pF in sign-off's extraction, with
+the median net 24% heavier. That adds 0.31 ns to the path above. The top
+therefore meets 12.019 ns with the model, with 0.020 ns to spare, the
+uncertainty and derates included, and the figure is about 0.28 ns pessimistic
+against sign-off's parasitics. The SPEF is not heavier everywhere:
+``fr_time[25]`` has 0.100 ns of slack on it against 0.081 ns in sign-off, so the
+model's clock-to-output of that pin at ss is about 0.02 ns optimistic.
+
+We could not trace the ff figure. The ff model states 4.18 ns, which would need
+an internal ``smp`` path with 7.84 ns of slack, and no path in the same session
+at ff has a setup slack between 7.80 and 7.87 ns. The worst internal path
+launched and captured on the rising edge is ``u_config_fifo.read_binary[1]`` to
+``u_config_regs.err[6]`` with 8.07 ns (3.94 ns), which sign-off times at
+8.11 ns, and the read of ``u_bank_5`` on the falling edge to
+``u_bank_writer.bank_read1[161]`` has 4.11 ns of slack over its half period.
+Neither gives 4.18 ns, but whatever sets it, the figure is far from the
+period. Pulse width
+(1.41 ns needed at ss) and the SRAM's own limit (1.79 ns in its typical view)
+are far from binding too.
 
 Ports in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Committed views, worst bit of each group, 0.08 ns slew on data and clock and
-20 fF on each output. The output tables are read at 20 fF plus the output's
-own pin capacitance in the model, because their load axis is the total
-capacitance of the net. Setup and hold are counted at our pins against the
-rising edge at our clock pin. The margin is the smallest against the budget,
-before the top's uncertainty.
+Committed views of release 1.2, worst bit of each group, 0.08 ns slew on data
+and clock and 20 fF on each output. The output tables are read at 20 fF plus
+the output's own pin capacitance in the model, because their load axis is the
+total capacitance of the net. Setup and hold are counted at our pins against
+the rising edge at our clock pin. The margin is the smallest against the
+budget, before the top's uncertainty.
 
 ==============================================  =====  ============  ============  ===========  =============
 Ports                                           Clock  ss (ns)       ff (ns)       Margin at    Input
@@ -410,45 +579,47 @@ Ports                                           Clock  ss (ns)       ff (ns)    
                                                                                                 at ss (fF)
 ==============================================  =====  ============  ============  ===========  =============
 Inputs                                                 setup, hold   setup, hold
-``fe_valid``, ``fe_i``, ``fe_q``                smp    3.83, 0.40    1.20, 0.19    0.40, 0.61   25
-``fr_delim``                                    smp    3.85, -2.08   1.04, -0.66   2.08, 0.66   25
-``cfg_valid``, ``cfg_data``, ``res_ready``      sys    7.40, -1.59   2.38, -0.48   1.59, 0.48   38
-``pm_lock``, ``pm_stop_req``                    ref    1.94, -0.91   0.52, -0.27   0.91, 0.27   16
-``scan_in``                                     test   -2.16, 4.26   -0.88, 1.53                76
+``fe_valid``, ``fe_i``, ``fe_q``                smp    1.24, 0.33    0.22, 0.18    0.47, 0.62   4
+``fr_delim``                                    smp    3.64, -1.85   0.97, -0.58   1.85, 0.58   4
+``cfg_valid``, ``cfg_data``, ``res_ready``      sys    7.42, -1.62   2.33, -0.49   1.62, 0.49   11
+``pm_lock``, ``pm_stop_req``                    ref    1.96, -1.01   0.52, -0.29   1.01, 0.29   4
+``scan_in``                                     test   -2.76, 4.81   -1.00, 1.76                98
 Outputs                                                early, late   early, late
-``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    4.12, 4.49    1.48, 1.60    0.91, 3.80
-``cfg_ready``, ``res_valid``, ``res_data``      sys    3.44, 7.11    1.23, 2.32    1.89, 6.68
-``pm_stop_ack``                                 ref    2.49, 2.56    0.89, 0.91    7.84, 9.49
-``scan_out``                                    test   5.42, 6.85    1.98, 2.36
+``fr_time``, ``fr_rmarker``, ``fr_chip``        smp    4.52, 4.74    1.64, 1.70    0.66, 3.70
+``cfg_ready``, ``res_valid``, ``res_data``      sys    3.48, 6.76    1.22, 2.33    2.24, 6.67
+``pm_stop_ack``                                 ref    2.78, 2.83    0.97, 1.01    7.57, 9.39
+``scan_out``                                    test   6.40, 8.09    2.26, 2.86
 ==============================================  =====  ============  ============  ===========  =============
 
-The closest margins are the hold of the ``pm_`` inputs at ff and the hold of
-the ``fe_`` inputs at ss. The largest input capacitance of a reset pin is
-50 fF (``smp_rst_n``) and that of a clock pin 7 fF.
+The closest margins are the hold of the ``pm_`` inputs at ff, the hold of the
+``fe_`` inputs at ss and that of the ``cfg_`` inputs at ff. The functional data
+inputs take 4 to 11 fF at ss, and the scan inputs 4 to 98 fF
+(``scan_in[8]``). The largest input capacitance of a reset pin is 12 fF
+(``sys_rst_n``), that of ``test_mode`` 20 fF and that of a clock pin 29 fF
+(``test_clk``, where 1.1 had 7 fF). The functional clock pins take 5 fF at
+most.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Full sign-off at 2bf537f, at ss (1.60 V, 100 C) with the activity of the
-testbench's workload run. ECO 1 at 3cf75e7 gave 108.58 mW in all, 13.71 mW in
-the clock and 5.362 mV (0.335%) of drop on VDD.
+``make signoff`` at 3e1c582, at ss (1.60 V, 100 C) with the activity of the
+testbench's workload run. The split of the power by class, against release
+1.1, is under Changes in release 1.2.
 
 ========================  ============================  ==========================================
 Item                      Figure                        Rests on
 ========================  ============================  ==========================================
-Total power               108.6 mW, 67.9 mA a rail
-SRAMs                     57.7 mW, 53% of the total     the SRAM's typical view and the 5 mW that
+Total power               109.4 mW, 68.4 mA a rail
+SRAMs                     57.5 mW, 53% of the total     the SRAM's typical view and the 5 mW that
                                                         the limits charge each SRAM
-Clock                     13.7 mW
-Other logic               37.2 mW                       the total less the two rows above
-Static IR drop, VDD       5.37 mV, 0.335%               the SRAM power, worst at ``u_bank_1``
-Static IR drop, VSS       5.32 mV, 0.333%               the SRAM power, worst at ``u_bank_1``
+Static IR drop, VDD       5.34 mV, 0.334%               the SRAM power, worst at ``u_bank_1``
+Static IR drop, VSS       5.30 mV, 0.332%               the SRAM power, worst at ``u_bank_1``
 ========================  ============================  ==========================================
 
 Bench figures at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the testbench runs of the full sign-off at 2bf537f.
+From the testbench runs of ``make signoff`` at 3e1c582.
 
 ==================================================================  ==========  ==========
 Figure                                                              Measured    Limit
@@ -460,8 +631,10 @@ First result word after the delimiter, in ``smp`` cycles at L = 12  2,128       
 Scan chains
 ~~~~~~~~~~~
 
-Scan shift simulation of the full sign-off at 2bf537f on the routed netlist,
-with no mismatch, and the same on ECO 1's at 3cf75e7 with the same lengths. A load takes 920 ``test`` cycles, 36.8 us at 25 MHz.
+Scan shift simulation of ``make signoff`` at 3e1c582 on the routed netlist of
+release 1.2, with no mismatch. The lengths and ports are those of release 1.1,
+in a new order (Changes in release 1.2). A load takes 920 ``test`` cycles,
+36.8 us at 25 MHz.
 
 ==========  ======  ==================  ======================
 Chains      Domain  Flops in each       Ports
@@ -471,4 +644,5 @@ Chains      Domain  Flops in each       Ports
 1           sys     920                 ``scan_in[14]``, ``scan_out[14]``
 ==========  ======  ==================  ======================
 
-The 16 chains hold 7,865 flops in all.
+The 16 chains hold 7,865 flops in all, and the 38 spare flip-flops are on none
+of them.
