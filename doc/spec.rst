@@ -1167,7 +1167,9 @@ cells and 343 antenna cells (run record on release 1.2). It draws 109.43 mW,
 repair on the legal placement chose buffers up to size 16, whose own power
 (2.34 mW) exceeds that of the placement repeaters of 1.1 (1.45 mW), and the
 spare flip-flops and their leaves add about 0.3 mW. The power goal is pending.
-Sign-off's worst hold slack at ff is 0.065 ns with the margin of 0.02 ns.
+Sign-off's worst hold slack at ff is 0.065 ns with the margin of 0.02 ns. The
+slowest ``smp`` trunk edge is 0.491 ns at ss (``smp_hub_3``), against 0.47 ns in
+1.1 and the 0.50 ns target.
 
 Risks
 ~~~~~

@@ -255,9 +255,10 @@ Open weaknesses, none of them failing a check:
   from the RTL, not proved, and shift mode is outside the proof.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
-- The ss Liberty view gives `smp_clk` a minimum period of 11.90 ns, set by a
-  window correlator path on the hand-off SPEF, which is heavier than sign-off's
-  extraction; sign-off's parasitics give 11.62 ns (doc/integration.rst).
+- The ss Liberty view of release 1.2 gives `smp_clk` a minimum period of
+  11.999 ns, 0.020 ns under the period, set by the carrier NCO's frequency add
+  on the hand-off SPEF, which is heavier than sign-off's extraction; sign-off's
+  parasitics give 11.72 ns (doc/integration.rst).
 - After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges.
   They are counted as lost and never executed, which the smpreset run checks
   at 24 phases (design review, E1-1).
