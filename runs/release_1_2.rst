@@ -114,6 +114,31 @@ than the margin would suggest, as the plan expected. Antenna repair rose by 195
 cells, because long nets that 1.1 cut with placement repeaters now run whole to
 global routing.
 
+Scan enable trees
+-----------------
+
+``make scan-tree-report`` on the routed layout, with its wires extracted at ss:
+
+=====================================  ==================  ==================
+Figure                                 ``scan_en``         ``test_mode``
+=====================================  ==================  ==================
+Levels from the pin                    6                   5
+Cells                                  130 (8 clkbuf_16,   8 (4 clkbuf_16,
+                                       122 clkinv_16)      4 clkinv_16)
+Largest fanout                         79                  6
+Sinks                                  7,865 SCE pins,     14, 6 of them fed
+                                       all through two     inverted as
+                                       inversions          synthesis wired
+                                                           them
+Worst slew (limit 0.75 ns)             0.573 ns            0.378 ns
+Worst load                             0.527 pF of         0.203 pF of
+                                       1.454 pF            1.017 pF
+Latest arrival (shift period 40 ns)    3.76 ns             2.14 ns
+=====================================  ==================  ==================
+
+The repair of 1.1 built 805 and 41 cells for the same nets. Every cell of both
+trees is dont_touch, and no later repair changed one.
+
 Power
 -----
 
