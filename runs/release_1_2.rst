@@ -142,7 +142,7 @@ trees is dont_touch, and no later repair changed one.
 Power
 -----
 
-Five ways were tried against the goal of 105.0 mW. Each was judged by
+Six ways were tried against the goal of 105.0 mW. Each was judged by
 sign-off's power check on the same workload.
 
 =====  ==============================================================  ==========  ======

@@ -17,7 +17,7 @@ places 37,859 cells without spares, taps and fill (1.1: 40,466; target 38,000),
 adds 418 spare cells for metal-only ECOs, plans the `scan_en` tree, and ends
 every scan chain on a register that stays known from reset. `make signoff` at
 3e1c582 passed every check and own check but the power goal: 109.43 mW
-against 105.0 mW (1.1: 108.58 mW), which five tries could not reach, since
+against 105.0 mW (1.1: 108.58 mW), which six tries could not reach, since
 the flip-flops, clock trees and SRAMs hold 96 mW and follow the RTL
 (runs/release_1_2.rst). The goal stands in `signoff/pending`, so the verdict
 is SIGNOFF OPEN and the release bars cannot pass. Figures that rest on the
@@ -25,7 +25,7 @@ SRAM's typical-only view (its timing, the power and the IR drop) are
 estimates.
 
 Releases 1.0 and 1.1 were signed off (`SIGNOFF PASS`) and stay buildable at
-their commits, tagged `v1.0` and `v1.1`; `make start` rebuilds the routed
+their commits daa4e04 and d64bfef, tagged `v1.0` and `v1.1`; `make start` rebuilds the routed
 layout of 1.1 from its commit, as the start against which sign-off holds the
 frozen pins and outline of 1.2.
 
@@ -177,7 +177,7 @@ it change documents only. It is tagged `v1.2`.
   faults; the own tree, trunk, scan shift, `scan_en` tree, spare cell, cell
   target, four-state, power-up and proof checks.
 - Open: the power goal, 109.43 mW against 105.0 mW, with its reason in
-  `signoff/pending`. Five tries gave 109.07 to 110.18 mW.
+  `signoff/pending`. Six tries gave 109.07 to 110.18 mW.
 - Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
   view. The configuration charges the tap buffer 5 mW where the requirement
   gives 2 mW.
@@ -187,7 +187,7 @@ it change documents only. It is tagged `v1.2`.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1, as the transceiver top takes it now:
+Release 1.1 is release 1.0 with ECO 1, as the transceiver top took it:
 the same RTL, constraints and layout scripts, so that make rebuilds release
 1.0, and ECO 1 as a script on its routed database (doc/spec.rst, ECO 1). Its
 figures come from `make signoff` at 3cf75e7 (runs/eco1.rst), which the
