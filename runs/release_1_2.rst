@@ -26,6 +26,26 @@ spare cells, the cell target, the four-state runs of the synthesized and routed
 netlists and the failing one of release 1.0, the power-up runs, the
 ``lock_fail`` proof and the bad-input tests.
 
+Release run from a clean clone
+------------------------------
+
+``make signoff THREADS=8`` in a fresh clone at b0c490b, whose layout scripts,
+make files and configuration are those of the release, took 35 minutes from
+checkout to verdict, rebuilt release 1.1 from its commit, passed every own
+check and gave::
+
+    SIGNOFF OPEN ptu_1_2 (not signed off): 32 passed; open: goals; not applicable: levels
+
+The record check held all 20 figures of the working build, and every figure
+above came out the same. ``signoff run signoff/ptu_1_2.toml --release`` on the
+same clone at the release commit, whose later commits change documents and the
+wording of the pending row only, counts the pending goal as failed::
+
+    SIGNOFF FAIL ptu_1_2 (not signed off): 32 passed; failed: goals; not applicable: levels
+
+CI (``.ci/run`` with an empty home) passed on a clean clone at b0c490b in
+5 min 51 s.
+
 Layout attempts
 ---------------
 

@@ -48,6 +48,10 @@ Release 1.2, working   3e1c582    full sign-off,      0.081     0         0.065 
 build                             FAIL (views not
                                   yet committed,
                                   power goal)
+Release 1.2, clean     b0c490b    full sign-off,      0.081     0         0.065     17 (4)    0      486,837 (50.5%)
+clone                             OPEN (power goal
+                                  pending); release
+                                  bars FAIL on it
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -59,7 +63,10 @@ The release 1.2 rows are a new layout of the same RTL and outline. The trials
 row gives the figures of attempt 7, the last one judged by sign-off's slack,
 electrical and power checks alone; attempt 8 is the working-build row. Their
 record, with every attempt and the power tries, is the run notes on release
-1.2.
+1.2. The clean-clone row is ``make signoff THREADS=8`` in a fresh clone at
+b0c490b, 35 minutes from checkout to verdict, with the record check holding all
+20 figures of the working build; ``--release`` then ran on the same clone at
+the release commit, whose later commits change documents only.
 
 The first row was built from 6d02986 with the RTL of 2871e57, which was in the
 work tree before it was committed. Its record is in the clock tree notes,

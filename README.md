@@ -19,8 +19,9 @@ every scan chain on a register that stays known from reset. `make signoff` at
 3e1c582 passed every check and own check but the power goal: 109.43 mW
 against 105.0 mW (1.1: 108.58 mW), which six tries could not reach, since
 the flip-flops, clock trees and SRAMs hold 96 mW and follow the RTL
-(runs/release_1_2.rst). The goal stands in `signoff/pending`, so the verdict
-is SIGNOFF OPEN and the release bars cannot pass. Figures that rest on the
+(runs/release_1_2.rst). The goal stands in `signoff/pending`. From a clean
+clone at b0c490b, `make signoff` gave `SIGNOFF OPEN ptu_1_2 (not signed off):
+32 passed; open: goals`, and `--release` fails on that goal alone. Figures that rest on the
 SRAM's typical-only view (its timing, the power and the IR drop) are
 estimates.
 
