@@ -14,7 +14,10 @@ a simulation of the FIFO alone. Rows M1-1 to M1-3 are the three mutants that
 survived the runs of release 1.1, each a case that no run reached. Rows P2-1 to
 P2-7 are the review of the plan of release 1.2, which got only the
 requirements and the specification with that plan, and hunted for what the
-recovery of cells and power can break. Every row has
+recovery of cells and power can break. Rows R12-1 to R12-3 are findings on
+release 1.2 as released, and rows R13-1 onwards are the review of the plan of
+release 1.3, which got only the specification with that plan and hunted for
+what clock gating can break. Every row has
 been fixed in the specification, the interface notes, the RTL, the testbench or
 the flow, or says why no fix was made, and each names the run or check that
 covers it.
@@ -432,6 +435,27 @@ covers it.
        inversions at every SCE pin, listed by level in the specification
      - ``make scan-tree-report`` (polarity at each SCE pin), ``make
        scan-check``
+   * - R12-1
+     - The pending row and README of release 1.2 say that the power goal needs
+       a change of the RTL. The RTL already writes its enables, and 2,226 bits
+       sit on enable flip-flops that can be gated without one.
+     - serious
+     - release 1.3 gates them after synthesis, on the same RTL
+     - sign-off ``power`` and ``goals`` on release 1.3
+   * - R12-2
+     - Cell area rose from 477,319 to 486,837 um² in a release meant to recover
+       area, from sizing after the tree and size-16 repeaters.
+     - medium
+     - release 1.3 holds area to 486,837 um² as a goal of its configuration
+     - sign-off ``goals`` (``cell_area_um2``)
+   * - R12-3
+     - The repeaters' own power rose from 1.45 to 2.34 mW, because repair
+       buffers long nets with size-16 cells.
+     - low
+     - repair picks the smallest cell that meets each load's limits, and a cap
+       at size 8 cost 0.3 mW in 1.2, so the plan keeps repair and compares
+       the repeater class in the run notes
+     - ``make power-classes`` in the run notes
 
 The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation, the four-state

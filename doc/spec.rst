@@ -1184,3 +1184,204 @@ Risks
 - Skew and insertion. The trunk is the same, but its groups follow the new
   placement, so the latest group and the ``fr_`` budgets are checked again.
 - IR drop. Power moves little, so the drop of 1.1 (0.34%) should hold.
+
+Release 1.3: clock gates
+------------------------
+
+Release 1.3 gates the clocks of the registers that hold an enable, with the
+RTL, constraints and testbench of release 1.2, inside its ports, pins, pin order
+and outline. Release 1.2 draws 109.43 mW at ss on the workload, and its
+flip-flops (24.4 mW) and clock trees (13.9 mW) are clocked on every edge,
+although most of the registers with an enable load a few times a packet.
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits, and make rebuilds
+the routed layout of 1.2 from its commit as the start against which sign-off
+holds the frozen items of 1.3.
+
+Where the gates come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns enables into the kit's clock gates by its own settings, but
+not in this design. Every register clock passes a test clock multiplexer
+(``clock_mux``, a mux2 of the kit placed by the RTL), and synthesis takes no
+enable behind one. With gating turned on it made no gate. In a trial with the
+three multiplexers replaced by wires it made 49 gates for 536 bits, each of
+which kept its multiplexer, and none for a register with a reset. Yosys's
+clock-gating pass stands in for that step (tools notes). It runs on
+synthesis's netlist, where every register with an enable and no reset sits
+on the kit's enable flip-flop (edfxtp), whose DE pin is the RTL's enable.
+Each set of such registers on one clock and one enable becomes plain
+flip-flops behind one ``sky130_fd_sc_hd__sdlclkp``, the kit's latch-based
+clock gate with a test enable. Every other cell and instance name stays as
+synthesis wrote it, so the register names that sign-off pairs with the RTL do
+not change. ``make gated`` writes the gated netlist and the gate list
+(``build/gated/clock_gates.tsv``: gate, clock, enable, test enable,
+registers).
+
+Enables
+~~~~~~~
+
+The duty of each enable was measured on the workload that sign-off's power
+check runs (the bench's ``+test=workload``, 191 us, 15,838 ``smp`` and 9,558
+``sys`` edges), on the gated synthesized netlist with the kit's cell models
+(``make enable-duty``). The enables have no names of their own in the RTL,
+so the run counts the gates' enable pins. The saving is what release 1.2
+spends on these registers, from sign-off's power of each instance: their own
+internal power, which the clock edges dominate, and their share of the leaf
+buffers that drive them, both times one less the duty.
+
+=================================================  =======  ======  ======  ==============  ============
+Registers                                          Domain   Bits    Gates   Duty            Saving (mW)
+=================================================  =======  ======  ======  ==============  ============
+``u_result_fifo.storage`` (16 words)               smp      528     16      0.0002-0.0003   2.00
+``u_config_fifo.storage`` (16 words)               sys      528     16      0.0005-0.0006   1.40
+``u_window_correlator.capture_i/q``                smp      300     1       0.0030          1.16
+``u_config_regs.staging``                          smp      224     1       0.0044          0.89
+``u_packet_tx.buffer`` (8 words)                   sys      256     8       0.0003-0.0064   0.79
+``u_code_correlator.result_i/q``                   smp      88      1       0.0057          0.35
+``u_derotator.lane_phase``                         smp      117     1       0.4906          0.27
+``u_fe_capture.delimiter_pairs, rx_stamp_delim``   smp      56      1       0.0002          0.22
+``u_code_correlator.g_sum[].running_i/q``          smp      96      1       0.4906          0.20
+``u_fe_capture.rx_stamp_start, rx_waited``         smp      33      1       0.0002          0.13
+Total                                                       2,226   47                      7.42
+=================================================  =======  ======  ======  ==============  ============
+
+Every set of at least 4 such bits gets a gate, since a gate's own power (about
+2 uW at ``smp``) is below that of one idle flip-flop's clock pin. The sets run
+from 32 bits (a ``packet_tx`` word) to 300 (the window correlator's
+captures). Layout copies a gate so that none drives more than 40 registers
+(below), which gives 66 gates. The two sets with a duty of 0.49 still save
+0.47 mW against 0.01 mW for their six gates.
+
+These stay ungated:
+
+- Registers with an enable and an asynchronous reset, about 2,140 bits (902 in
+  ``u_config_regs``, 652 in ``u_timestamp``, 313 in the channel estimator).
+  Synthesis holds their value in logic on D, since the kit has no flip-flop
+  with both, and the pass sees no enable there. Gating them needs synthesis to
+  infer the gates or the enables to stand apart in the netlist. They draw
+  6.64 mW in release 1.2, most of it on their clock pins, so this is the next
+  saving, listed for later.
+- Synchronizers, reset synchronizers, the FIFO pointers and handshakes, the
+  stop gate's own control and the ``ref`` domain: none has an enable flip-flop,
+  so none is gated. The FIFO storage words are gated on their write side only.
+  A word changes only when it is written, with or without the gate, so the
+  qualified crossing to the reader is unchanged.
+- No enable arrives late. The latest gate enable meets setup at ss with 2.28
+  ns of slack in the trial layout below.
+
+SRAM accesses on the same run, per rising ``smp`` edge: each bank's port 0 is
+selected at 0.944 of the edges and writes at 0.556, port 1 reads at 0.879;
+the tap buffer's port 0 at 0.023 and port 1 at 0.0045. The banks' reads on port
+0 beyond their writes (0.39 of the edges) and their sustained port 1 reads are
+the RTL's, so any saving there, such as deselecting a bank between windows,
+needs an RTL change and is listed for later.
+
+Power
+~~~~~
+
+By class at ss on the workload. The 1.2 column splits sign-off's power of each
+instance by connectivity (``make power-classes``: the clock tree is every cell
+that reaches a clock pin through buffers, inverters and multiplexer data
+inputs, and the stop gate counts with the clock gates). The expected column
+takes the savings above, and adds the gates' own power and the clock wire to
+the gates that a trial layout of these scripts gave.
+
+======================  ======  ========  ==========================================
+Class (mW)              1.2     Expected  Change
+======================  ======  ========  ==========================================
+SRAMs, as charged       57.54   57.54     none, the RTL's accesses
+Flip-flops              24.43   18.91     gated registers' internal power, -5.52
+Clock trees             13.99   12.29     leaf share of gated registers, -1.90,
+                                          wire up to the gates, +0.2
+Clock gates             0.01    0.13      66 gates, +0.12
+Repeaters               9.27    9.27      none
+Spare cells             0.09    0.09      none
+Other logic             4.10    4.10      none
+Total                   109.43  102.33
+======================  ======  ========  ==========================================
+
+Repair stays as in 1.2. It picks for each repeater the smallest cell that
+meets the slew and capacitance limits of its load, and gives slack beyond
+its target back. Release 1.2's try with no repeater above size 8 drew 0.3 mW
+more, as it took more cells for the same loads, so no cap on sizes is set and
+the repeater class is expected to stay.
+
+The derived total is 102.3 mW, 7.1 mW under 1.2 and 2.7 mW under the 105.0 mW
+goal, so the goal follows the plan. Six layouts of one netlist in release 1.2
+spread over 1.1 mW (run record on release 1.2), mostly in repeaters and clock
+trees, so the goal is the derived figure with half that spread, 103.0 mW. The
+run notes compare the measured figure with the derived one by class.
+
+Trees
+~~~~~
+
+Synthesis gives each enable one gate. After global placement, layout cuts each
+gate's registers by k-means on their locations into parts of at most 40, and
+each part gets a copy of the gate at its centre (``clock_gate_N_part_M``), with
+the same clock, enable and test enable, as sdlclkp_4. The gates are sinks of
+the ``smp`` groups and of the ``sys`` tree like any register, and the tree
+builder makes a small tree behind each gate: driving 40 registers over their
+wire directly, an sdlclkp_2 took 0.75 to 1.0 ns at ss. A gate's registers then
+come late by the gate and its tree, so after the tree is built each gate's
+clock pin moves up its branch, through buffers and pairs of inverters, to the
+highest net from which its registers are reached no earlier than the plain
+registers of its leaf. The balance of the ``smp`` groups then counts every
+register through its gate. In a trial of these scripts the latest group came
+to 3.61 ns at ss (1.2: 3.74), and the tree check gave ``smp`` 3.16 to 3.69 ns
+at ss (skew 0.52 ns, the registers behind gates 3.19 to 3.69 ns) and 1.15 to
+1.35 ns at ff, and ``sys`` 2.57 to 3.05 ns at ss (skew 0.49 ns against 0.6 ns).
+The ``sys`` tree has no balance of its own, so its gated registers come last
+there. The trunk is unchanged, so its slowest edge stays near 0.49 ns.
+
+Timing
+~~~~~~
+
+The gate latches its enable while its clock is low, so the enable must arrive
+before the gate's clock rises, which is earlier than the registers' clock by
+the gate and its tree. The layout times these clock-gating checks with the
+rest. In the trial the latest enable, ``clock_gate_46`` (``fe_capture``, from
+``u_timestamp.time_now``), met setup at ss with 2.28 ns, and the ``sys`` gates
+of ``packet_tx``, whose enables come from the result FIFO's words under the
+``smp`` to ``sys`` delay limit, with 4.6 ns. Hold at ff had 0.35 ns at least
+(``clock_gate_8``).
+
+Test
+~~~~
+
+Every gate's test enable (SCE) joins ``scan_en``, and so its planned tree. With
+``scan_en`` high every gate is open, so every register shifts on each test
+clock edge, and in capture (``scan_en`` low, ``test_mode`` high) the gates
+follow their enables, which keeps the enable logic under test. ``test_mode``
+would hold the gates open in capture as well and leave that logic untested.
+The scan shift check runs on the gated netlists and must fail on a gate whose
+test enable is tied low.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+The ``smp`` stop gate stays at the root and every inferred gate is behind it.
+A gate latches its enable while its clock is low and passes the clock only
+while it is high, so its output is a whole pulse of its input or nothing. The
+stop gate already gives whole pulses across a stop and a restart, so no runt
+reaches a register behind a second gate. In reset the enable of a gated
+register may be unknown, since those registers and many of the registers that
+make the enables have no reset. The gate's output is then unknown only in the
+high phase of a clock, and the registers behind it, which have no reset
+either, were as unknown before. The bench's stop and restart runs on the
+synthesized and routed netlists, the four-state runs of power-up and the
+power-up runs from chosen start values cover this on the gated netlists.
+
+Equivalence
+~~~~~~~~~~~
+
+The gated netlists are proved equal to the RTL by the equivalence job, with
+the scan enable held low (equivalence notes in the tools notes).
+
+Targets
+~~~~~~~
+
+- At most 103.0 mW at ss on the workload (above), a goal of the sign-off
+  configuration.
+- At most 37,859 placed cells without spares, taps and fill and at most
+  486,837 um² of standard-cell area (both release 1.2's), with the cause table.
+- Every other target of this specification, as in release 1.2.
