@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# tools/equiv_job.py --work WORK [--reference-only | --netlist NET.v --lib LIB.. --clock PORT..]
+# tools/equiv_job.py --work WORK [--reference-only | [--golden GOLDEN.v] --netlist NET.v --lib LIB.. --clock PORT..]
 import argparse
 import os
 import re
@@ -14,7 +14,10 @@ def without_scan_out(text):
     if ports == header.group(1):
         sys.exit("equiv job: scan_out is not a port of the netlist")
     text = text[:header.start(1)] + ports + text[header.end(1):]
-    text, count = re.subn(r"\boutput\s*\[15:0\]\s*scan_out\s*;", "wire [15:0] scan_out;", text, count=1)
+    # Yosys declares the port a second time as a wire, the layout's netlist does not.
+    wire = "wire [15:0] scan_out;"
+    has_wire = re.search(r"\bwire\s*\[15:0\]\s*scan_out\s*;", text) is not None
+    text, count = re.subn(r"\boutput\s*\[15:0\]\s*scan_out\s*;", "" if has_wire else wire, text, count=1)
     if count != 1:
         sys.exit("equiv job: no declaration of scan_out")
     return text
@@ -60,10 +63,38 @@ def reference_faults(work):
     return faults
 
 
+def netlist_job(args, work):
+    for role, path in (("golden", args.golden), ("net", args.netlist)):
+        with open(path) as handle:
+            text = handle.read()
+        with open(os.path.join(work, "in", f"{role}.v"), "w") as handle:
+            handle.write(without_scan_out(text))
+
+    # Both netlists keep the registers of synthesis under their names, so they are paired one to one. The latch
+    # of a clock gate has no partner and leaves the proof undecided, so each library clock gate stands for the
+    # enable of its flip-flops. The setup and hold of that enable against the clock are left to timing.
+    libraries = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
+    return f"""input_paths: ['in/golden.v', 'in/net.v']
+verilog_design1_top: 'ptu'
+verilog_design2_top: 'ptu'
+liberty_files: [{libraries}]
+mode: strict
+clock: [{", ".join(args.clock)}]
+control_rule: off
+constants: {{scan_en: 0, test_mode: 0}}
+clock_gates: as_enables
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: {args.seconds}
+threads: {args.threads}
+"""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--reference-only", action="store_true")
+    parser.add_argument("--golden")
     parser.add_argument("--netlist")
     parser.add_argument("--lib", action="append")
     parser.add_argument("--clock", action="append")
@@ -72,10 +103,18 @@ def main():
     args = parser.parse_args()
     if not args.reference_only and not (args.netlist and args.lib and args.clock):
         parser.error("--netlist, --lib and --clock are needed unless --reference-only is given")
+    if args.golden and args.reference_only:
+        parser.error("--golden takes the place of the reference")
 
     work = os.path.realpath(args.work)
     if work != os.path.abspath(args.work):
         sys.exit(f"equiv job: {args.work} passes through a symbolic link; give the real path")
+    if args.golden:
+        if not os.path.isdir(os.path.join(work, "in")):
+            sys.exit(f"equiv job: {work}/in is missing")
+        with open(os.path.join(work, "job.yaml"), "w") as handle:
+            handle.write(netlist_job(args, work))
+        return
     needed = ["ref.log", "in/ref.v", "in/ref.v.boxes", "in/findings.txt"]
     if not args.reference_only:
         needed.append("in/stages")

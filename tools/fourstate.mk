@@ -5,7 +5,7 @@
 fourstate:
 	tools/fourstate.sh rtl build/checks/fourstate/rtl $(RTL_FILES)
 
-# The synthesized netlist in the same testbench. Registers without a reset start at x here, which the RTL's
+# The gated netlist in the same testbench. Registers without a reset start at x here, which the RTL's
 # if statements hide.
-fourstate-netlist: synth
-	tools/fourstate.sh netlist build/checks/fourstate/netlist $(SYNTH_DIR)/ptu.v
+fourstate-netlist: gated
+	tools/fourstate.sh netlist build/checks/fourstate/netlist $(GATED_DIR)/ptu.v

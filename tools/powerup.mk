@@ -8,9 +8,9 @@ POWERUP_SEEDS ?= 1 2 3 4 5
 POWERUP_CASE_DIR := tests/cases/powerup
 .PHONY: powerup test-powerup
 
-powerup: synth
+powerup: gated
 	@status=0; \
-	for netlist in synthesized:$(SYNTH_DIR)/ptu.v routed:$(POWERUP_NETLIST); do \
+	for netlist in synthesized:$(GATED_DIR)/ptu.v routed:$(POWERUP_NETLIST); do \
 	  kind=$${netlist%%:*}; file=$${netlist#*:}; \
 	  for case in $(POWERUP_CASES); do \
 	    tools/powerup.sh $$file $(POWERUP_DIR)/$$kind/$$case $(POWERUP_CASE_DIR)/$$case.txt || status=1; \
@@ -24,11 +24,11 @@ powerup: synth
 
 # The broken copy sets each handshake's counting flag by reset, so the drop walk counts the start values
 # as lost packets. Every case must then fail on its lost-packet counters, and on nothing else.
-test-powerup: synth
+test-powerup: gated
 	@status=0; \
 	for run in $(addsuffix :,$(POWERUP_CASES)) $(addprefix random:,$(POWERUP_SEEDS)); do \
 	  case=$${run%%:*}; seed=$${run#*:}; out=$(POWERUP_DIR)/broken/$$case$${seed:+_$$seed}; \
-	  if tools/powerup.sh $(SYNTH_DIR)/ptu.v $$out $(POWERUP_CASE_DIR)/$$case.txt "$$seed" broken > /dev/null; then \
+	  if tools/powerup.sh $(GATED_DIR)/ptu.v $$out $(POWERUP_CASE_DIR)/$$case.txt "$$seed" broken > /dev/null; then \
 	    echo "test-powerup: $$case$${seed:+ $$seed} passed on the broken copy"; status=1; \
 	  elif ! grep -q -E '^POWERUP ERROR .*LOST_RES [1-9]|^POWERUP ERROR .*LOST_CFG [1-9]' $$out/sim.log; then \
 	    echo "test-powerup: $$case$${seed:+ $$seed} failed, but not on a lost-packet counter"; status=1; \
