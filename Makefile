@@ -11,13 +11,18 @@ SHELL := /bin/bash
 
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
+GATED_DIR ?= $(BUILD)/gated
 FLOW_DIR ?= $(BUILD)/flow
 STAMP_DIR ?= $(BUILD)/stamps
 LOG_DIR := $(FLOW_DIR)/logs
-# Release 1.1, rebuilt from its commit as the start of release 1.2 (see START OF RELEASE 1.2)
+# Release 1.2, rebuilt from its commit as the start of release 1.3 (see START OF RELEASE 1.3), and release 1.1,
+# whose build also holds the routed layout of release 1.0 that a four-state test must see fail
+RELEASE_1_2 := c988348162726a7d5bf8a50743e5dceba458fe53
+START_DIR := $(BUILD)/release_1_2
+START_DEF := $(START_DIR)/build/flow/6_final.def
 RELEASE_1_1 := d64bfefab827c866a383fcb314b96bb33373579c
-START_DIR := $(BUILD)/release_1_1
-START_DEF := $(START_DIR)/build/eco1/6_final.def
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco1/6_final.def
 # The layout scripts write where FLOW_DIR points, so a trial layout can be built beside the one under sign-off.
 export FLOW_BUILD = $(abspath $(FLOW_DIR))
 
@@ -29,10 +34,10 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
-PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl
+PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl flow/clock_gates.tcl
 
 # Own checks, which name the folders above
--include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk
+-include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -48,8 +53,11 @@ endef
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc $(SRAM_LIB_SOURCE),$(SYNTH_VERSION) $(RTL_FILES) $(THREADS))
 
-$(STAMP_DIR)/floorplan.sha: FORCE | $(SYNTH_DIR)/ptu.v
-	$(call content_stamp,$(SYNTH_DIR)/ptu.v flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(STAMP_DIR)/gating.sha: FORCE | $(SYNTH_DIR)/ptu.v
+	$(call content_stamp,$(SYNTH_DIR)/ptu.v $(GATING_FILES),$(GATING_VERSION) $(GATE_LEAST_BITS))
+
+$(STAMP_DIR)/floorplan.sha: FORCE | $(GATED_DIR)/ptu.v
+	$(call content_stamp,$(GATED_DIR)/ptu.v flow/floorplan.tcl flow/pins.tsv $(FLOW_COMMON),$(PNR_VERSION))
 
 $(STAMP_DIR)/place.sha: FORCE | $(FLOW_DIR)/2_floorplan.odb
 	$(call content_stamp,$(FLOW_DIR)/2_floorplan.odb flow/place.tcl $(PLACE_SCRIPTS) $(FLOW_COMMON),$(PNR_VERSION))
@@ -88,11 +96,38 @@ $(SYNTH_DIR)/ptu.v: $(STAMP_DIR)/synth.sha | $(SRAM_LIB)
 	  $(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(SRAM_LIB) $(RTL_FILES) 2>&1 | tee $(LOG_DIR)/synth.log
 	@cat $(LOG_DIR)/synth.time
 
+# CLOCK GATES
+# Synthesis leaves each register with an enable and no reset on the kit's enable flip-flop. Yosys's clock-gating pass
+# turns each set of at least GATE_LEAST_BITS such registers on one clock and enable into plain flip-flops behind one
+# latch-based clock gate with a test enable (synth/clock_gating.tcl); every other cell and name stays. A set whose
+# enable starts on another clock keeps its enable flip-flops (scripts/enable_cones.py, which lists every set's start
+# clocks and resets in enable_cones.tsv). The gated netlist is the one that layout and sign-off read.
+# scripts/clock_gate_list.py lists each gate, its clock, its enable and its registers.
+GATE_LEAST_BITS := 4
+GATING_FILES := synth/clock_gating.tcl synth/enable_cells.v synth/gated_cells.v scripts/enable_cones.py constraints/func.sdc
+GATING_VERSION := $(shell yosys -V 2>/dev/null)
+GATING_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+.PHONY: gated
+gated: $(GATED_DIR)/ptu.v $(GATED_DIR)/clock_gates.tsv
+$(GATED_DIR)/ptu.v: $(STAMP_DIR)/gating.sha | $(SRAM_LIB)
+	@mkdir -p $(GATED_DIR) $(LOG_DIR)
+	python3 scripts/enable_cones.py $(SYNTH_DIR)/ptu.v constraints/func.sdc $(GATED_DIR)/enable_cones.tsv $(GATED_DIR)/gated.sel
+	GATING_INPUT=$(SYNTH_DIR)/ptu.v GATING_OUTPUT=$@.tmp GATING_LIBERTY=$(GATING_LIBERTY) GATING_MACRO_LIBERTY=$(SRAM_LIB) \
+	  GATING_LEAST_BITS=$(GATE_LEAST_BITS) GATING_SELECTION=$(GATED_DIR)/gated.sel \
+	  yosys -q -l $(LOG_DIR)/gating.log -c synth/clock_gating.tcl > /dev/null \
+	  || { tail -n 20 $(LOG_DIR)/gating.log; exit 1; }
+	mv $@.tmp $@
+
+$(GATED_DIR)/clock_gates.tsv: $(GATED_DIR)/ptu.v scripts/clock_gate_list.py
+	python3 scripts/clock_gate_list.py $< > $@.tmp
+	mv $@.tmp $@
+	@tail -n 1 $@
+
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha | $(SRAM_LIB) $(SRAM_LEF)
 	@mkdir -p $(LOG_DIR)
-	FLOW_NETLIST=$(SYNTH_DIR)/ptu.v /usr/bin/time -f "floorplan %e s" -o $(LOG_DIR)/floorplan.time \
+	FLOW_NETLIST=$(GATED_DIR)/ptu.v /usr/bin/time -f "floorplan %e s" -o $(LOG_DIR)/floorplan.time \
 	  $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
 	@! grep -E "$(PNR_UNMATCHED)" $(LOG_DIR)/floorplan.log
 	@cat $(LOG_DIR)/floorplan.time
@@ -181,35 +216,47 @@ picture: $(HANDOFF_LAYOUT)/6_final.gds
 	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
 	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
-# START OF RELEASE 1.2
-# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1, so sign-off compares it with the routed
-# layout of 1.1 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
-# files and scripts, in a folder of its own.
+# START OF RELEASE 1.3
+# Release 1.3 keeps the ports, pins, pin order and outline of release 1.2, so sign-off compares it with the routed
+# layout of 1.2 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
+# files and scripts, in a folder of its own. Release 1.1 is rebuilt the same way.
 $(START_DEF):
 	rm -rf $(START_DIR)
 	mkdir -p $(START_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(START_DIR)
-	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) eco1 THREADS=$(THREADS) > release_1_1.log 2>&1 \
+	git archive $(RELEASE_1_2) | tar -x -C $(START_DIR)
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=$(THREADS) > release_1_2.log 2>&1 \
+	  || { tail -n 20 release_1_2.log; exit 1; }
+	@ls -l $@
+
+$(RELEASE_1_1_DEF):
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	cd $(RELEASE_1_1_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) eco1 THREADS=$(THREADS) > release_1_1.log 2>&1 \
 	  || { tail -n 20 release_1_1.log; exit 1; }
 	@ls -l $@
 
-.PHONY: start
+.PHONY: start pin-table
 start: $(START_DEF)
 
+# The floorplan places every signal pin as the routed layout of release 1.2 has it. This remakes that table.
+pin-table: $(START_DEF) | $(SRAM_LIB) $(SRAM_LEF)
+	PIN_DEF=$(START_DEF) PIN_TABLE=flow/pins.tsv $(PNR_RUN) scripts/pin_table.tcl
+
 # FULL SIGN-OFF
-# Release 1.2 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.1, and the
-# sign-off command on the release 1.2 configuration. Releases 1.0 and 1.1 are signed off at their own commits.
+# Release 1.3 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.2, and the
+# sign-off command on the release 1.3 configuration. Releases 1.0, 1.1 and 1.2 are signed off at their own commits.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_CONFIG := signoff/ptu_1_2.toml
+SIGNOFF_CONFIG := signoff/ptu_1_3.toml
 OWN_CHECKS := tree-check trunk-report scan-check scan-tree-report spare-report cell-causes-check fourstate \
 	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks
 .PHONY: handoff picture signoff
-signoff: gds handoff $(OWN_CHECKS) $(START_DEF) $(FLOW_DIR)/power_sources.toml
+signoff: gds handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(FLOW_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
 	  { echo "signoff: the feed points in $(SIGNOFF_CONFIG) are not those of this floorplan; run make power-sources"; exit 1; }; \
 	done < $(FLOW_DIR)/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_2 -D layout=$(FLOW_DIR) -D netlist=$(SYNTH_DIR) \
-	  -D start=$(START_DIR)/build/eco1 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_3 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
+	  -D start=$(START_DIR)/build/flow $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
@@ -247,7 +294,7 @@ signoff-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(GATED_DIR) $(FLOW_DIR) $(STAMP_DIR)
 
 # SIGN-OFF GROUPS FOR CI
 # The function checks need only the sources; each run gets its own folder, since a run empties it.
@@ -257,7 +304,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv test-equiv-x fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
+ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv equiv-netlist test-equiv-x fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan

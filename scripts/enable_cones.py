@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Enable cones of the enable flip-flops of a synthesized netlist, ahead of clock gating.
+
+Usage: enable_cones.py NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION
+
+Each set of enable flip-flops (edfxtp) on one clock and one enable is traced back from its DE pin through
+combinational cells to the registers, SRAM outputs and ports that start its enable. A set may be gated only if
+every start is of its own clock: a register or SRAM clocked from the same clock port, or an input port with an
+input delay on that clock. A start on another clock, or an input without a clock (the resets and the power
+manager's inputs), would let the enable change at any phase of the gate's clock. CONES.tsv lists every set with
+its starts' clocks and the resets of its start registers; SELECTION lists the flip-flops of the sets that may be
+gated, in the form of Yosys's select -write.
+"""
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+SEQUENTIAL_OUTPUTS = ('Q', 'Q_N', 'GCLK')
+OUTPUTS = ('X', 'Y', 'HI', 'LO', 'COUT', 'SUM') + SEQUENTIAL_OUTPUTS
+CLOCK_PORTS = {'smp_clk': 'smp', 'sys_clk': 'sys', 'ref_clk': 'ref'}
+STATIC_PORTS = ('test_mode', 'scan_en', 'scan_in*')
+
+
+def fail(message):
+    sys.exit('enable_cones: ' + message)
+
+
+def read_netlist(path):
+    text = open(path).read()
+    module = re.search(r'^\s*module\s+ptu\s*\((.*?)\);', text, re.S | re.M)
+    if not module:
+        fail('no module ptu in ' + path)
+    inputs = set()
+    for width, names in re.findall(r'^\s*input\s+(\[[^\]]*\]\s*)?([^;]+);', text, re.M):
+        for name in names.split(','):
+            inputs.add(name.strip())
+    cells = {}
+    for master, name, body in re.findall(r'^\s*(sky130_\w+)\s+(\S+)\s*\((.*?)\);', text, re.S | re.M):
+        pins = {}
+        for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', body):
+            pins[pin] = net.strip()
+        cells[name] = (master, pins)
+    if not cells:
+        fail('no cells in ' + path)
+    return inputs, cells
+
+
+def input_clocks(path):
+    """Input port patterns and the clock of their input delay."""
+    found = []
+    for line in open(path):
+        match = re.match(r'\s*set_input_delay\s+-clock\s+(\w+)\s.*\[get_ports\s+\{?([^}\]]+)\}?\]', line)
+        if match:
+            found.append((match.group(1), match.group(2).split()))
+    if not found:
+        fail('no set_input_delay in ' + path)
+    return found
+
+
+def port_base(net):
+    return re.sub(r'\[\d+\]$', '', net)
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    netlist, sdc, cones_path, selection_path = sys.argv[1:]
+    inputs, cells = read_netlist(netlist)
+    port_clock = input_clocks(sdc)
+
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver[net] = (name, pin)
+            elif re.match(r'dout\d', pin):
+                for bit in net.strip('{} ').split(','):
+                    driver[bit.strip()] = (name, pin)
+
+    def is_sequential(name):
+        master, pins = cells[name]
+        return ('CLK' in pins and ('Q' in pins or 'Q_N' in pins)) or 'GCLK' in pins or 'clk0' in pins
+
+    def clock_of_net(net, depth=0):
+        if depth > 40:
+            fail('clock trace of %s does not end' % net)
+        if net in CLOCK_PORTS:
+            return CLOCK_PORTS[net]
+        if net not in driver:
+            fail('clock net %s has no driver' % net)
+        name, pin = driver[net]
+        master, pins = cells[name]
+        if 'GCLK' in pins:
+            return clock_of_net(pins['CLK'], depth + 1)
+        if 'mux2' in master:
+            return clock_of_net(pins['A0'], depth + 1)
+        if re.search(r'__(clk)?(buf|inv)_\d+$', master):
+            return clock_of_net(pins['A'], depth + 1)
+        fail('clock net %s is driven by %s (%s)' % (net, name, master))
+
+    def register_clock(name):
+        master, pins = cells[name]
+        net = pins.get('CLK') or pins.get('clk0')
+        return clock_of_net(net)
+
+    def port_clock_of(net):
+        base = port_base(net)
+        for pattern in STATIC_PORTS:
+            if fnmatch.fnmatch(base, pattern) or fnmatch.fnmatch(net, pattern):
+                return 'static'
+        for clock, patterns in port_clock:
+            for pattern in patterns:
+                if fnmatch.fnmatch(base, pattern) or fnmatch.fnmatch(net, pattern):
+                    return clock
+        return 'none'
+
+    cone_cache = {}
+
+    def starts(net):
+        """Start points of a net: ('register', name), ('port', net) or ('tie', name)."""
+        if net in cone_cache:
+            return cone_cache[net]
+        cone_cache[net] = set()
+        found = set()
+        if net in inputs or port_base(net) in inputs:
+            found.add(('port', net))
+        elif net not in driver:
+            fail('net %s has no driver' % net)
+        else:
+            name, pin = driver[net]
+            master, pins = cells[name]
+            if is_sequential(name):
+                found.add(('register', name))
+            elif 'conb' in master:
+                found.add(('tie', name))
+            else:
+                for input_pin, input_net in pins.items():
+                    if input_pin in OUTPUTS or input_net == '':
+                        continue
+                    found |= starts(input_net)
+        cone_cache[net] = found
+        return found
+
+    def reset_sources(name):
+        master, pins = cells[name]
+        sources = set()
+        for pin in ('RESET_B', 'SET_B'):
+            if pin in pins:
+                for kind, start in starts(pins[pin]):
+                    if kind != 'tie' and not (kind == 'port' and port_clock_of(start) == 'static'):
+                        sources.add(start.lstrip('\\'))
+        return sources
+
+    sys.setrecursionlimit(100000)
+    sets = defaultdict(list)
+    for name, (master, pins) in cells.items():
+        if re.match(r'sky130_fd_sc_hd__edfxtp_\d$', master):
+            sets[(pins['CLK'], pins['DE'])].append(name)
+    if not sets:
+        fail('no enable flip-flops in ' + netlist)
+
+    rows = []
+    allowed = []
+    for (clock_net, enable), members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
+        own = clock_of_net(clock_net)
+        clocks = set()
+        resets = set()
+        for kind, start in starts(enable):
+            if kind == 'register':
+                clocks.add(register_clock(start))
+                resets |= reset_sources(start)
+            elif kind == 'port':
+                clock = port_clock_of(start)
+                if clock != 'static':
+                    clocks.add(clock)
+        foreign = sorted(clock for clock in clocks if clock != own)
+        module = sorted(members)[0].lstrip('\\').rsplit('.', 1)[0]
+        rows.append([module, own, enable, str(len(members)), ','.join(sorted(clocks)) or '-',
+                     ','.join(sorted(resets)) or '-', 'no, starts on ' + ','.join(foreign) if foreign else 'yes'])
+        if not foreign:
+            allowed.extend(members)
+
+    with open(cones_path, 'w') as out:
+        out.write('module\tclock\tenable\tbits\tstart_clocks\tstart_resets\tgated\n')
+        for row in rows:
+            out.write('\t'.join(row) + '\n')
+    with open(selection_path, 'w') as out:
+        for name in sorted(allowed):
+            out.write('ptu/%s\n' % name.lstrip('\\'))
+    gated = [row for row in rows if row[-1] == 'yes']
+    print('enable_cones: %d sets of %d bits; %d sets of %d bits may be gated, %d sets start on another clock'
+          % (len(rows), sum(int(row[3]) for row in rows), len(gated), sum(int(row[3]) for row in gated),
+             len(rows) - len(gated)))
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,34 @@
+# Clock gates from the enables of the synthesized netlist, run by Yosys (yosys -c synth/clock_gating.tcl).
+# Environment: GATING_INPUT (synthesized netlist), GATING_OUTPUT (gated netlist), GATING_LIBERTY (cell library),
+# GATING_MACRO_LIBERTY (SRAM view), GATING_LEAST_BITS (fewest register bits that share an enable to get a gate),
+# GATING_SELECTION (the enable flip-flops that may be gated, from scripts/enable_cones.py).
+#
+# Synthesis leaves every register with an enable and no reset on the kit's enable flip-flop (edfxtp), whose DE pin
+# is the RTL's enable. Each set of such registers on one clock and one enable becomes plain flip-flops behind one
+# sky130_fd_sc_hd__sdlclkp_1, the kit's latch-based clock gate with a test enable. The test enable (SCE) is tied low
+# here, and layout joins it to the scan_en tree with the flip-flops' own scan enables. Sets below the least size keep
+# their enable flip-flops, and so do the sets whose enable starts on another clock or at an input without one, which
+# the selection leaves out. Every other cell and every instance name stays as synthesis wrote it.
+foreach name {GATING_INPUT GATING_OUTPUT GATING_LIBERTY GATING_MACRO_LIBERTY GATING_LEAST_BITS GATING_SELECTION} {
+    if {![info exists ::env($name)]} { error "clock_gating: $name is not set" }
+}
+set here [file dirname [file normalize [info script]]]
+yosys read_liberty -lib $::env(GATING_LIBERTY)
+yosys read_liberty -lib $::env(GATING_MACRO_LIBERTY)
+yosys read_verilog $::env(GATING_INPUT)
+yosys hierarchy -check -top ptu
+yosys select -set gated -read $::env(GATING_SELECTION)
+yosys techmap -map $here/enable_cells.v @gated
+yosys select -clear
+yosys clockgate -pos sky130_fd_sc_hd__sdlclkp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(GATING_LEAST_BITS)
+yosys techmap -map $here/gated_cells.v
+# The gates and their output nets get names of their own, in the order that the pass made them.
+yosys rename -enumerate -pattern clock_gate_% t:sky130_fd_sc_hd__sdlclkp_1
+yosys autoname t:sky130_fd_sc_hd__sdlclkp_1
+# The tied test enables take one tie cell, as the rest of the netlist does.
+yosys hilomap -singleton -locell sky130_fd_sc_hd__conb_1 LO -hicell sky130_fd_sc_hd__conb_1 HI
+yosys rename -enumerate -pattern clock_gate_tie_% t:sky130_fd_sc_hd__conb_1 n:\$* %i
+yosys autoname t:sky130_fd_sc_hd__conb_1
+yosys select -assert-none t:\$*
+yosys stat
+yosys write_verilog -noattr -noexpr $::env(GATING_OUTPUT)
