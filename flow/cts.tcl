@@ -196,6 +196,11 @@ foreach iterm $ahead_pins {
 foreach port {smp_clk sys_clk ref_clk} { set_dont_touch [get_nets -of_objects [get_ports $port]] }
 set tree_nets $group_nets
 foreach port {sys_clk ref_clk} { lappend tree_nets [[[[driver_of_port $port sky130_fd_sc_hd__mux2_*] findITerm X] getNet] getName] }
+# The registers behind a gate get a tree of their own, so that the gate drives a buffer and not their wire: a gate
+# that drove 40 registers over 0.19 pF of wire took 1.0 ns at ss.
+foreach inst [$block getInsts] {
+    if {[string match clock_gate_* [$inst getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
     {*}$layout_options(clock_tree_synthesis)
@@ -203,27 +208,89 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# SMP BALANCE
-# The groups differ by their distance from the root, so each early group gets clock delay cells ahead of its
-# driver, in three passes, up to the latest group's mean arrival at ss.
-proc registers_below {net} {
+# CLOCK GATES UP THE TREE
+# The builder takes a gate's clock pin for a register's, so the registers behind it come late by the gate and the tree
+# behind it, about as much as two leaf levels. A gate under an smp group therefore moves to the group's net, beside
+# the leaf tree's root. A gate elsewhere moves up its branch, through buffers and pairs of inverters (so the polarity
+# holds), to the highest net that its registers still reach no earlier than the plain registers of its leaf net.
+# Clock pins below a net; a clock gate of synthesis counts by the registers that it drives, or not at all.
+proc registers_below {net {through_gates 1}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set output [$inst findITerm X]
         if {$output eq "NULL"} { set output [$inst findITerm Y] }
-        if {[regexp {__clk(buf|inv|dlybuf4s\d+)_\d+$} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend found {*}[registers_below [$output getNet]]
+        if {[string match clock_gate_* [$inst getName]]} {
+            if {$through_gates} { lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]] }
+        } elseif {[regexp {__clk(buf|inv|dlybuf4s\d+)_\d+$} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[registers_below [$output getNet] $through_gates]
         } else {
             lappend found [sta::db_to_sta_pin $iterm]
         }
     }
     return $found
 }
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene ss -digits 4 $pin]
+    if {![regexp {\(\w+ \^\) r (\S+):(\S+)} $text -> early late]} { error "cts: no rising arrival at [get_full_name $pin]" }
+    return [expr {($early + $late) / 2}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+estimate_parasitics -placement
+set lifted 0
+foreach gate [$block getInsts] {
+    if {![string match clock_gate_* [$gate getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set gate_arrival [arrival [sta::db_to_sta_pin $clock_pin]]
+    set times [lmap pin [registers_below [[$gate findITerm GCLK] getNet]] { arrival $pin }]
+    set gate_delay [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $gate_arrival}]
+    set target [$clock_pin getNet]
+    set group_net NULL
+    set net $target
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+        if {[$net getName] in $group_nets} { set group_net $net; break }
+        set upper [net_driver $net]
+        if {$upper eq "NULL" || ![regexp {__clk(buf|inv)_\d+$} [[$upper getMaster] getName]]} break
+        set net [[$upper findITerm A] getNet]
+    }
+    set driver [expr {$group_net eq "NULL" ? [net_driver $target] : "NULL"}]
+    if {$group_net ne "NULL"} { set target $group_net }
+    while {$driver ne "NULL"} {
+        # A buffer is one step up, and an inverter only with the inverter that drives it.
+        set master [[$driver getMaster] getName]
+        if {[regexp {__clkbuf_\d+$} $master]} {
+            set input [$driver findITerm A]
+        } elseif {[regexp {__clkinv_\d+$} $master]} {
+            set upper [net_driver [[$driver findITerm A] getNet]]
+            if {$upper eq "NULL" || ![regexp {__clkinv_\d+$} [[$upper getMaster] getName]]} break
+            set input [$upper findITerm A]
+        } else {
+            break
+        }
+        if {$gate_arrival - [arrival [sta::db_to_sta_pin $input]] > $gate_delay} break
+        set target [$input getNet]
+        set driver [net_driver $target]
+    }
+    if {$target ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $target
+        incr lifted
+    }
+}
+puts "cts: $lifted clock gates moved up their branches"
+estimate_parasitics -placement
+
+# SMP BALANCE
+# The groups differ by their distance from the root, so each early group gets clock delay cells ahead of its
+# driver, in three passes, up to the latest group's mean arrival at ss. A group counts its plain registers, and each
+# gate on a group net is balanced by its own registers in the same way, with delay cells ahead of its clock pin.
 proc mean_arrival {net} {
     set times {}
-    foreach pin [registers_below $net] {
+    foreach pin [registers_below $net [string match clock_gate_* [[net_driver $net] getName]]] {
         with_output_to_variable text [list report_arrival -scene ss -digits 4 $pin]
         if {[regexp {\(smp \^\) r (\S+):(\S+)} $text -> early late]} { lappend times [expr {($early + $late) / 2}] }
     }
@@ -236,21 +303,37 @@ set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.500 11.2
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.833 10.6
 }
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
+}
 proc input_capacitance {inst} {
     set master [[$inst getMaster] getName]
-    return [get_property [lindex [get_lib_pins */$master/A] 0] capacitance]
+    set pin [[[clock_input $inst] getMTerm] getName]
+    return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
 }
-set balance_nets [concat $group_nets [lmap iterm $macro_pins { [$iterm getNet] getName }] [list [$ahead_net getName]]]
+set gate_groups {}
+foreach gate [$block getInsts] {
+    if {[string match clock_gate_* [$gate getName]] && [[[$gate findITerm CLK] getNet] getName] in $group_nets} {
+        dict set gate_groups [[[$gate findITerm GCLK] getNet] getName] [[[$gate findITerm CLK] getNet] getName]
+    }
+}
+set balance_nets [concat $group_nets [dict keys $gate_groups] [lmap iterm $macro_pins { [$iterm getNet] getName }] [list [$ahead_net getName]]]
 for {set pass 0} {$pass < 3} {incr pass} {
     set means {}
     foreach name $balance_nets { dict set means $name [mean_arrival [$block findNet $name]] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    # Gates follow their group, which the groups' own delay cells move in the same pass.
+    set latest [tcl::mathfunc::max {*}[lmap {name mean} $means { expr {[dict exists $gate_groups $name] ? 0 : $mean} }]]
     set added 0
     dict for {name mean} $means {
         set net [$block findNet $name]
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        set deficit [expr {$latest - $mean}]
-        set stem [regsub {_net$} $name {}]
+        if {[dict exists $gate_groups $name]} {
+            set deficit [expr {[dict get $means [dict get $gate_groups $name]] - $mean}]
+        } else {
+            set deficit [expr {$latest - $mean}]
+        }
+        set stem [expr {[string match clock_gate_* [$driver getName]] ? [$driver getName] : [regsub {_net$} $name {}]}]
         set link 0
         while 1 {
             set load [input_capacitance $driver]
@@ -259,7 +342,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
                 if {$intrinsic + $slope * $load <= $deficit + 0.03} { set chosen $master; set delay [expr {$intrinsic + $slope * $load}] }
             }
             if {$chosen eq ""} break
-            set input [$driver findITerm A]
+            set input [clock_input $driver]
             set upstream [$input getNet]
             set box [$driver getBBox]
             $input disconnect

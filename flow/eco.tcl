@@ -43,10 +43,14 @@ extract 5_eco_before
 set broken [limit_violations $build_dir/reports/eco_limits_before.rpt]
 puts "eco: $broken slew, capacitance and fanout violations"
 
-if {[violations] || $broken} {
-    # REPAIR
-    # Only new and resized cells may move, and only their nets are routed again. The route stage's fill holds decap
-    # cells, which count as logic, so every filler is taken out by name and laid again at the end.
+# REPAIR
+# Only new and resized cells may move, and only their nets are routed again. The route stage's fill holds decap
+# cells, which count as logic, so every filler is taken out by name and laid again at the end. A round that leaves
+# a violation on its own extraction is followed by another, up to three: a repeater that drove 674 um to the next
+# one stayed over the slew limit after the first.
+proc eco_round {round} {
+    global build_dir setup_margin hold_margin layout_options
+    set block [ord::get_db_block]
     foreach inst [$block getInsts] { if {[string match FILLER_* [$inst getName]]} { odb::dbInst_destroy $inst } }
     global_route -start_incremental
     set before {}
@@ -81,7 +85,7 @@ if {[violations] || $broken} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+    puts "eco: round $round, [llength $changed] cells added or resized, [dict size $touched] nets routed again"
     global_route -end_incremental
 
     # ROUTE AND FILL
@@ -91,13 +95,16 @@ if {[violations] || $broken} {
     filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
     global_connect
     check_placement -verbose
-
-    # REPORTS
-    extract 5_eco
-    violations
-    puts "eco: [limit_violations $build_dir/reports/eco_limits.rpt] slew, capacitance and fanout violations left"
-    report_design_area
-} else {
-    puts "eco: nothing to repair"
 }
+
+set round 0
+while {([violations] || $broken) && $round < 3} {
+    incr round
+    eco_round $round
+    extract 5_eco
+    set broken [limit_violations $build_dir/reports/eco_limits.rpt]
+    puts "eco: $broken slew, capacitance and fanout violations left"
+}
+if {$round == 0} { puts "eco: nothing to repair" }
+report_design_area
 save_stage 5_eco

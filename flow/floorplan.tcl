@@ -129,34 +129,27 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 pdngen
 
 # PINS
-# smp enters at the south-west corner, the front end along the west edge, the framer at the north-west,
-# the packet streams and sys on the east edge, ref and the power manager at the south-west, scan along the south.
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns { if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break } }
-    }
-    return $names
+# The transceiver top has placed the block, so every signal pin keeps the shape and place that it has in release 1.2
+# (flow/pins.tsv, made by make pin-table from that layout). The pin placer's own choice follows the netlist, and the
+# clock gates of release 1.3 moved 145 pins with it.
+set tech [ord::get_db_tech]
+set pin_file [open $flow_dir/pins.tsv]
+set placed 0
+while {[gets $pin_file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line "\t"] name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: pins.tsv names $name, which is no port" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed
 }
-set width [expr {$die_width}]
-set height [expr {$die_height}]
-set_io_pin_constraint -pin_names [port_names {smp_clk smp_rst_n}] -region left:[expr {$core_y0}]-[expr {$core_y0 + 40}]
-set_io_pin_constraint -pin_names [port_names {fe_*}] -region left:[expr {$core_y0 + 100}]-[expr {$core_y1 - 100}]
-set_io_pin_constraint -pin_names [port_names {fr_*}] -region top:[expr {$core_x0 + 100}]-[expr {$core_x0 + 500}]
-set_io_pin_constraint -pin_names [port_names {sys_clk sys_rst_n cfg_* res_*}] -region right:[expr {$core_y0 + 800}]-[expr {$core_y1 - 50}]
-set_io_pin_constraint -pin_names [port_names {ref_clk por_n pm_*}] -region bottom:[expr {$core_x0 + 50}]-[expr {$core_x0 + 500}]
-set_io_pin_constraint -pin_names [port_names {test_*}] -region bottom:[expr {$core_x0 + 520}]-[expr {$core_x0 + 600}]
-# Scan pins in pairs (scan_in[k] beside scan_out[k]) spread evenly along the south edge, one pair for each chain's strip.
-set scan_pairs 16
-set pair_pitch [expr {($core_x1 - $core_x0 - 700.0) / $scan_pairs}]
-for {set index 0} {$index < $scan_pairs} {incr index} {
-    set x [expr {$core_x0 + 620.0 + ($index + 0.5) * $pair_pitch}]
-    set x [expr {round($x / 0.46) * 0.46 + 0.23}]
-    place_pin -pin_name "scan_in\[$index\]" -layer met2 -location [list $x 0.5] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$index\]" -layer met2 -location [list [expr {$x + 4.6}] 0.5] -force_to_die_boundary
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} { error "floorplan: [$bterm getName] has no pin" }
 }
-set_io_pin_constraint -pin_names [port_names {scan_en}] -region bottom:[expr {$core_x0 + 520}]-[expr {$core_x0 + 600}]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: $placed pins placed as in release 1.2"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -34,6 +34,23 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "place: $swapped flip-flops swapped for scan flip-flops"
+# The clock gates' test enables, tied low by synthesis, join test_mode as the stop gate's does, so that every register
+# behind a gate shifts; the tie cell goes.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set gate_ties {}
+foreach inst [$block getInsts] {
+    if {![string match clock_gate_* [$inst getName]] || [$inst findITerm SCE] eq "NULL"} continue
+    set sce [$inst findITerm SCE]
+    set tie_net [$sce getNet]
+    $sce disconnect
+    $sce connect $test_mode_net
+    if {$tie_net ne "NULL"} { dict set gate_ties [$tie_net getName] $tie_net }
+}
+dict for {name net} $gate_ties {
+    if {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} continue
+    foreach iterm [$net getITerms] { set tie [$iterm getInst]; $iterm disconnect; odb::dbInst_destroy $tie }
+    odb::dbNet_destroy $net
+}
 global_connect
 
 # PORT BUFFERS
@@ -147,7 +164,8 @@ foreach port {smp_clk sys_clk ref_clk} {
         set gated 0
         foreach load [[[$mux findITerm X] getNet] getITerms] {
             set gate [$load getInst]
-            if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+            if {[string match sky130_fd_sc_hd__*dlclkp_* [[$gate getMaster] getName]] && [[$load getMTerm] getName] eq "CLK" \
+                && ![string match clock_gate_* [$gate getName]]} {
                 move_beside $gate [expr {$x + 6000}] $y
                 lappend clock_roots $gate
                 set gated 1
@@ -206,6 +224,9 @@ foreach bterm [$block getBTerms] {
     incr muxes
 }
 puts "place: $moved fr_ output registers and $muxes of their hold gates moved beside their pins"
+
+# CLOCK GATES OF SYNTHESIS
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 # SCAN CHAINS
 # Sixteen chains, each inside one clock domain, shared among the domains by their number of flops.
@@ -496,36 +517,45 @@ source [file join [file dirname [info script]] spares.tcl]
 # SCAN ENABLE AND TEST MODE TREES
 source [file join [file dirname [info script]] scan_tree.tcl]
 
-# REPAIR AND LEGALIZE
-estimate_parasitics -placement
-repair_design
-detailed_placement
-foreach blockage $held_channels { odb::dbBlockage_destroy $blockage }
-
 # PORT BUFFERS BESIDE THE PINS
 # Placement without timing leaves a port buffer where its wires are shortest, which can be far from its pin. Each
-# goes to its pin, so that the top's driver and load see a short wire and the port budgets start at the pin. This
-# follows the hard channels, which would push the scan ports' buffers out of the south channel.
+# goes to its pin, so that the top's driver and load see a short wire and the port budgets start at the pin. They
+# move before repair, which would otherwise buffer the wire to where the port buffer lay, and again after it, which
+# follows the hard channels that would push the scan ports' buffers out of the south channel.
 proc port_buffer {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} { return NULL }
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]
     if {[llength $cells] != 1} { return NULL }
     set cell [lindex $cells 0]
-    if {![regexp {^sky130_fd_sc_hd__buf_\d+$} [[$cell getMaster] getName]]} { return NULL }
+    if {![regexp {^sky130_fd_sc_hd__(buf|bufbuf)_\d+$} [[$cell getMaster] getName]]} { return NULL }
     return $cell
 }
-set moved 0
-foreach bterm [$block getBTerms] {
-    set buffer [port_buffer $bterm]
-    if {$buffer eq "NULL" || [$buffer isFixed]} continue
-    set pin_box [$bterm getBBox]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 6000)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 5000)}]
-    move_beside $buffer $x $y
-    incr moved
+proc move_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer eq "NULL" || [$buffer isFixed]} continue
+        set pin_box [$bterm getBBox]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 6000)}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 5000)}]
+        move_beside $buffer $x $y
+        incr moved
+    }
+    return $moved
 }
-puts "place: $moved port buffers moved beside their pins"
+puts "place: [move_port_buffers] port buffers moved beside their pins before repair"
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+foreach blockage $held_channels { odb::dbBlockage_destroy $blockage }
+
+# PORT BUFFERS BESIDE THE PINS, AFTER REPAIR
+puts "place: [move_port_buffers] port buffers moved beside their pins after repair"
 detailed_placement
 # The clock roots stay beside their pins through the clock tree and later repairs.
 foreach root $clock_roots { $root setPlacementStatus FIRM }
