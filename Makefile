@@ -116,6 +116,7 @@ $(GATED_DIR)/ptu.v: $(STAMP_DIR)/gating.sha | $(SRAM_LIB)
 	  GATING_LEAST_BITS=$(GATE_LEAST_BITS) GATING_SELECTION=$(GATED_DIR)/gated.sel \
 	  yosys -q -l $(LOG_DIR)/gating.log -c synth/clock_gating.tcl > /dev/null \
 	  || { tail -n 20 $(LOG_DIR)/gating.log; exit 1; }
+	python3 scripts/enable_cones.py --gates $@.tmp constraints/func.sdc
 	mv $@.tmp $@
 
 $(GATED_DIR)/clock_gates.tsv: $(GATED_DIR)/ptu.v scripts/clock_gate_list.py

@@ -88,6 +88,8 @@ proc root_kind {label} {
 # rebuffer, so the stage tells them apart.
 set causes {
     synthesized       "synthesized cells kept"
+    clock_gates       "clock gates of synthesis"
+    gate_copies       "clock gate copies (placement)"
     sram              "SRAM macros"
     taps              "tap cells"
     placement_repair  "placement repair (inside global placement)"
@@ -111,6 +113,8 @@ proc cause_of {inst stage master} {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} { return sram }
     if {[string match TAP_* $name]} { return taps }
+    if {[regexp {^clock_gate_\d+$} $name]} { return clock_gates }
+    if {[regexp {^clock_gate_\d+_part_\d+$} $name]} { return gate_copies }
     if {$stage eq "2_floorplan"} { return synthesized }
     if {[string match spare_* $name]} { return spares }
     if {[regexp {^scan_en_(root|region_\d+|leaf_\d+)$} $name]} { return scan_en_tree }
@@ -171,7 +175,7 @@ foreach {cause label} $causes {
     set sum [tcl::mathop::+ {*}$row]
     lappend lines [format "%-52s %8d %8d %8d %8d" $label {*}$row $sum]
     set totals [lmap total $totals value $row { expr {$total + $value} }]
-    if {$cause ni {synthesized sram taps spares}} { set added [lmap total $added value $row { expr {$total + $value} }] }
+    if {$cause ni {synthesized clock_gates sram taps spares}} { set added [lmap total $added value $row { expr {$total + $value} }] }
 }
 lappend lines [format "%-52s %8d %8d %8d %8d" "added after synthesis (without taps and spares)" {*}$added [tcl::mathop::+ {*}$added]]
 lappend lines [format "%-52s %8d %8d %8d %8d" "all cells but fill" {*}$totals [tcl::mathop::+ {*}$totals]]
@@ -179,11 +183,13 @@ set taps [expr {[count taps buffers] + [count taps inverters] + [count taps othe
 lappend lines [format "%-52s %35d" "placed cells (without taps and fill)" [expr {[tcl::mathop::+ {*}$totals] - $taps}]]
 set spare_count [expr {[count spares buffers] + [count spares inverters] + [count spares other]}]
 lappend lines [format "%-52s %35d" "placed cells (without spares, taps and fill)" [expr {[tcl::mathop::+ {*}$totals] - $taps - $spare_count}]]
+set gate_count [expr {[count clock_gates other] + [count gate_copies other]}]
+lappend lines [format "%-52s %35d" "  of them clock gates (synthesis and copies)" $gate_count]
 lappend lines [format "%-52s %35d" "fill and decap cells" $fill]
 lappend lines ""
 lappend lines "Cells by stage (without taps and fill): [join [lmap {stage number} $stage_counts { string cat "$stage $number" }] {, }]"
 set floorplan_count [dict get $stage_counts 2_floorplan]
-set kept [expr {[count synthesized buffers] + [count synthesized inverters] + [count synthesized other] + [count sram other]}]
+set kept [expr {[count synthesized buffers] + [count synthesized inverters] + [count synthesized other] + [count clock_gates other] + [count sram other]}]
 lappend lines "Synthesized cells removed or rebuilt by repair: [expr {$floorplan_count - $kept}]"
 lappend lines ""
 lappend lines "Repair buffers and inverters (placement, slew and setup repair) by what drives their tree:"
@@ -215,8 +221,12 @@ if {[dict exists $examples unclassified]} {
     lappend lines "Unclassified, first ten: [join [dict get $examples unclassified] {, }]"
 }
 
+# A cell of no known cause would hide in the totals, so it fails the report.
+set unclassified [expr {[count unclassified buffers] + [count unclassified inverters] + [count unclassified other]}]
+if {$unclassified} { lappend lines "CELL CAUSES FAIL $unclassified cells of no known cause" }
 set handle [open $report_file w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
-puts "CELL CAUSES DONE [count unclassified buffers] [count unclassified inverters] [count unclassified other] unclassified"
+if {$unclassified} { error "cell causes: $unclassified unclassified cells" }
+puts "CELL CAUSES DONE 0 unclassified"

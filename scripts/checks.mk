@@ -86,7 +86,8 @@ cell-causes:
 
 # CELL TARGET
 # The placed cells without spares, taps and fill, as cell-causes counts them, against the specification's 38,000.
-CELL_TARGET := 38000
+# Release 1.3 holds the count of release 1.2.
+CELL_TARGET := 37859
 .PHONY: cell-causes-check
 cell-causes-check: gds
 	@$(MAKE) -s cell-causes
@@ -131,6 +132,8 @@ test-checks: test-checks-placed gds trunk-report-test
 	tests/checks/tree_cut.sh
 	PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
 	PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
+	PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
+	PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
 	@mkdir -p $(CHECK_DIR)/cells
 	@if $(MAKE) -s cell-causes-check CELL_TARGET=1000 > $(CHECK_DIR)/cells/low_target.out 2>&1; then \
 	  echo "test-checks: cell-causes-check passed a target of 1000 cells"; exit 1; fi; \
@@ -138,14 +141,17 @@ test-checks: test-checks-placed gds trunk-report-test
 	  { echo "test-checks: cell-causes-check failed for another reason"; tail -n 3 $(CHECK_DIR)/cells/low_target.out; exit 1; }; \
 	echo "test-checks: cell-causes-check fails on a target of 1000 cells, as expected"
 
-test-checks-placed: equiv-netlist scan-netlist
+test-checks-placed: equiv-placed-netlist scan-netlist gated
 	tests/checks/fourstate_missing_reset.sh
+	tests/checks/fourstate_gate_closed.sh
 	tests/checks/scan_chain_cut.sh
+	tests/checks/gate_test_enable_tied.sh
+	GATING_LIBERTY=$(GATING_LIBERTY) GATING_MACRO_LIBERTY=$(SRAM_LIB) tests/checks/gate_enable_foreign.sh
 	tests/checks/equiv_mismatch.sh
 
 # FOUR-STATE RUNS OF THE ROUTED NETLIST
 # The power-up sequence with smp stopped until the lock, from a patched copy of the four-state testbench, on the
-# synthesized netlist and on the routed netlist, which the top simulates. Every output, scan_out included, must
+# gated netlist and on the routed netlist, which the top simulates. Every output, scan_out included, must
 # be known after reset, so every chain must end on a register with a reset.
 ROUTED_CHECK_DIR := $(CHECK_DIR)/routed
 ROUTED_FOURSTATE_TB := $(BUILD)/tests/fourstate_tb_stopped_start.sv
@@ -154,8 +160,8 @@ $(ROUTED_FOURSTATE_TB): tests/fourstate/fourstate_tb.sv tests/fourstate/stopped_
 	patch -s -o - $< tests/fourstate/stopped_start.patch > $@
 
 .PHONY: fourstate-routed-synth fourstate-routed routed-netlist powerup-routed
-fourstate-routed-synth: $(ROUTED_FOURSTATE_TB) synth
-	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/synth $(SYNTH_DIR)/ptu.v
+fourstate-routed-synth: $(ROUTED_FOURSTATE_TB) gated
+	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/synth $(GATED_DIR)/ptu.v
 
 routed-netlist: gds
 	@mkdir -p $(ROUTED_CHECK_DIR)
@@ -165,16 +171,16 @@ routed-netlist: gds
 fourstate-routed: $(ROUTED_FOURSTATE_TB) routed-netlist
 	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/sim $(ROUTED_CHECK_DIR)/ptu.v
 
-# Power-up from chosen start values on the synthesized and routed netlists.
+# Power-up from chosen start values on the gated and routed netlists.
 powerup-routed: routed-netlist
 	$(MAKE) -s powerup POWERUP_NETLIST=$(ROUTED_CHECK_DIR)/ptu.v POWERUP_DIR=$(ROUTED_CHECK_DIR)/powerup
 
 # The routed netlist of release 1.0, whose chains mostly end on registers without a reset, is the failing case:
 # it must fail, and on scan_out alone.
 .PHONY: test-fourstate-routed
-test-fourstate-routed: $(ROUTED_FOURSTATE_TB) $(START_DEF)
+test-fourstate-routed: $(ROUTED_FOURSTATE_TB) $(RELEASE_1_1_DEF)
 	@mkdir -p $(ROUTED_CHECK_DIR)/release_1_0
-	NETLIST_DB=$(START_DIR)/build/flow/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/release_1_0/ptu.v $(PNR_RUN) \
+	NETLIST_DB=$(RELEASE_1_1_DIR)/build/flow/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/release_1_0/ptu.v $(PNR_RUN) \
 	  tools/write_netlist.tcl > $(ROUTED_CHECK_DIR)/release_1_0/netlist.log 2>&1 \
 	  || { tail -n 5 $(ROUTED_CHECK_DIR)/release_1_0/netlist.log; exit 1; }
 	@if FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/release_1_0/sim \

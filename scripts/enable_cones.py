@@ -2,6 +2,8 @@
 """Enable cones of the enable flip-flops of a synthesized netlist, ahead of clock gating.
 
 Usage: enable_cones.py NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION
+       enable_cones.py --gates GATED.v CONSTRAINTS.sdc
+
 
 Each set of enable flip-flops (edfxtp) on one clock and one enable is traced back from its DE pin through
 combinational cells to the registers, SRAM outputs and ports that start its enable. A set may be gated only if
@@ -10,6 +12,9 @@ input delay on that clock. A start on another clock, or an input without a clock
 manager's inputs), would let the enable change at any phase of the gate's clock. CONES.tsv lists every set with
 its starts' clocks and the resets of its start registers; SELECTION lists the flip-flops of the sets that may be
 gated, in the form of Yosys's select -write.
+
+With --gates, the enable pin of every clock gate (clock_gate_*) of a gated netlist is traced the same way, and the
+run fails if one starts on another clock.
 """
 import fnmatch
 import re
@@ -63,9 +68,13 @@ def port_base(net):
 
 
 def main():
-    if len(sys.argv) != 5:
+    check_gates = len(sys.argv) == 4 and sys.argv[1] == '--gates'
+    if not check_gates and len(sys.argv) != 5:
         sys.exit(__doc__)
-    netlist, sdc, cones_path, selection_path = sys.argv[1:]
+    if check_gates:
+        netlist, sdc = sys.argv[2:]
+    else:
+        netlist, sdc, cones_path, selection_path = sys.argv[1:]
     inputs, cells = read_netlist(netlist)
     port_clock = input_clocks(sdc)
 
@@ -152,7 +161,36 @@ def main():
                         sources.add(start.lstrip('\\'))
         return sources
 
+    def enable_clocks(enable):
+        clocks = set()
+        resets = set()
+        for kind, start in starts(enable):
+            if kind == 'register':
+                clocks.add(register_clock(start))
+                resets |= reset_sources(start)
+            elif kind == 'port':
+                clock = port_clock_of(start)
+                if clock != 'static':
+                    clocks.add(clock)
+        return clocks, resets
+
     sys.setrecursionlimit(100000)
+    if check_gates:
+        gates = {name: pins for name, (master, pins) in cells.items()
+                 if name.startswith('clock_gate_') and 'GCLK' in pins}
+        if not gates:
+            fail('no clock_gate_* in ' + netlist)
+        foreign = []
+        for name, pins in sorted(gates.items()):
+            own = clock_of_net(pins['CLK'])
+            clocks, resets = enable_clocks(pins['GATE'])
+            if clocks - {own}:
+                foreign.append('%s (%s) from %s' % (name, own, ','.join(sorted(clocks - {own}))))
+        if foreign:
+            fail('FAIL %d gates take an enable from another clock: %s' % (len(foreign), '; '.join(foreign[:5])))
+        print('enable_cones: %d gates, every enable starts on its own clock' % len(gates))
+        return
+
     sets = defaultdict(list)
     for name, (master, pins) in cells.items():
         if re.match(r'sky130_fd_sc_hd__edfxtp_\d$', master):
@@ -164,16 +202,7 @@ def main():
     allowed = []
     for (clock_net, enable), members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
         own = clock_of_net(clock_net)
-        clocks = set()
-        resets = set()
-        for kind, start in starts(enable):
-            if kind == 'register':
-                clocks.add(register_clock(start))
-                resets |= reset_sources(start)
-            elif kind == 'port':
-                clock = port_clock_of(start)
-                if clock != 'static':
-                    clocks.add(clock)
+        clocks, resets = enable_clocks(enable)
         foreign = sorted(clock for clock in clocks if clock != own)
         module = sorted(members)[0].lstrip('\\').rsplit('.', 1)[0]
         rows.append([module, own, enable, str(len(members)), ','.join(sorted(clocks)) or '-',

@@ -65,33 +65,38 @@ proc clock_sinks {} {
     return $groups
 }
 
-# Names of the sinks behind a clock gate, found by walking each gate's output through the tree's buffers.
-proc gated_sinks {} {
+# The gate nearest above each sink, found by walking each gate's output through the tree's buffers. A walk stops
+# at the next gate down, so a register behind a clock gate under the smp stop gate belongs to the clock gate.
+proc sink_gates {} {
     set found {}
-    set work {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend work [[$inst findITerm GCLK] getNet] }
-    }
-    set seen {}
-    while {[llength $work]} {
-        set net [lindex $work end]
-        set work [lrange $work 0 end-1]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d)_\d+$} $master]} {
-                foreach out [$inst getITerms] { if {[$out getIoType] eq "OUTPUT"} { lappend work [$out getNet] } }
-            } elseif {[string match *dlclkp* $master]} {
-                lappend work [[$inst findITerm GCLK] getNet]
-            } else {
-                dict set found [get_full_name [sta::db_to_sta_pin $iterm]] 1
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+        set work [list [[$gate findITerm GCLK] getNet]]
+        set seen {}
+        while {[llength $work]} {
+            set net [lindex $work end]
+            set work [lrange $work 0 end-1]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d)_\d+$} $master]} {
+                    foreach out [$inst getITerms] { if {[$out getIoType] eq "OUTPUT"} { lappend work [$out getNet] } }
+                } elseif {![string match *dlclkp* $master]} {
+                    dict set found [get_full_name [sta::db_to_sta_pin $iterm]] [$gate getName]
+                }
             }
         }
     }
     return $found
+}
+
+proc sink_part {gates name} {
+    if {![dict exists $gates $name]} { return "ahead of the gates" }
+    if {[string match clock_gate_* [dict get $gates $name]]} { return "behind a clock gate" }
+    return "behind the stop gate"
 }
 
 # Late arrival of the clock's rising edge at a pin, counted from the source pin at time zero.
@@ -105,7 +110,7 @@ proc rise_arrival {clock pin} {
 
 # MEASURE
 set groups [clock_sinks]
-set gated [gated_sinks]
+set gates [sink_gates]
 set failures {}
 if {[dict exists $groups none]} {
     set unclocked [dict get $groups none]
@@ -123,27 +128,19 @@ dict for {clock limit} $limits {
     set earliest 1e9
     set latest -1e9
     set beyond 0
+    set parts {}
     foreach pin $sinks {
+        set name [get_full_name $pin]
         set time [rise_arrival $clock $pin]
-        if {$time < $earliest} { set earliest $time; set first_pin [get_full_name $pin] }
-        if {$time > $latest} { set latest $time; set last_pin [get_full_name $pin] }
+        if {$time < $earliest} { set earliest $time; set first_pin $name }
+        if {$time > $latest} { set latest $time; set last_pin $name }
         if {$time > $insertion_limit} { incr beyond }
+        set part [sink_part $gates $name]
+        set kind [expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? "macros" : "registers"}]
+        dict lappend parts $part [list $time $kind]
     }
     set skew [expr {$latest - $earliest}]
     set result pass
-    # Where some sinks of a clock lie ahead of its gates (the stop gate's own synchronizer), each part is shown
-    # as well; the verdict stays on all sinks.
-    set parts {}
-    foreach pin $sinks {
-        set part [expr {[dict exists $gated [get_full_name $pin]] ? "behind a gate" : "ahead of the gates"}]
-        dict lappend parts $part [rise_arrival $clock $pin]
-    }
-    if {[dict size $parts] > 1} {
-        dict for {part times} $parts {
-            set times [lsort -real $times]
-            lappend notes [format "       %-18s %5d sinks, %.3f to %.3f ns" $part [llength $times] [lindex $times 0] [lindex $times end]]
-        }
-    }
     if {$latest > $insertion_limit} {
         lappend failures "$clock insertion [format %.3f $latest] ns at $last_pin exceeds $insertion_limit ns ($beyond of [llength $sinks] sinks)"
         set result FAIL
@@ -155,8 +152,56 @@ dict for {clock limit} $limits {
     lappend lines [format "%-6s %-6s %6d %8.3f %8.3f %8.3f %8.2f %8.2f  %s" \
         $clock $corner [llength $sinks] $earliest $latest $skew $insertion_limit $skew_limit $result]
     lappend lines "       earliest $first_pin, latest $last_pin"
-    if {[info exists notes]} { lappend lines {*}$notes; unset notes }
+
+    # Each part by the gate nearest above it; the verdict stays on all sinks.
+    foreach part {"ahead of the gates" "behind the stop gate" "behind a clock gate"} {
+        if {![dict exists $parts $part]} continue
+        set times [lsort -real [lmap entry [dict get $parts $part] { lindex $entry 0 }]]
+        set registers [llength [lsearch -all -index 1 [dict get $parts $part] registers]]
+        set macros [expr {[llength $times] - $registers}]
+        lappend lines [format "       %-20s %5d registers %3d SRAM pins, %.3f to %.3f ns" \
+            $part $registers $macros [lindex $times 0] [lindex $times end]]
+    }
 }
+
+# REGISTERS
+# Every flip-flop of the layout must be a sink of some clock, spares included, and every clock gate must reach
+# registers.
+set flops 0
+set spares 0
+set sink_names {}
+set gated_registers {}
+set gate_names {}
+dict for {clock pins} $groups {
+    foreach pin $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        dict set sink_names [$inst getName] 1
+        set name [get_full_name $pin]
+        if {$clock eq "none" || [[$inst getMaster] isBlock] || [sink_part $gates $name] ne "behind a clock gate"} continue
+        dict incr gated_registers $clock
+        dict set gate_names [dict get $gates $name] 1
+    }
+}
+set missing {}
+set clock_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+        if {[string match clock_gate_* [$inst getName]]} {
+            incr clock_gates
+            if {![dict exists $gate_names [$inst getName]]} { lappend failures "[$inst getName] reaches no register" }
+        }
+        continue
+    }
+    if {[$inst findITerm CLK] eq "NULL" || ([$inst findITerm Q] eq "NULL" && [$inst findITerm Q_N] eq "NULL")} continue
+    if {[string match spare_* [$inst getName]]} { incr spares } else { incr flops }
+    if {![dict exists $sink_names [$inst getName]]} { lappend missing [$inst getName] }
+}
+if {[llength $missing]} { lappend failures "[llength $missing] flip-flops are no clock's sink, such as [lindex $missing 0]" }
+set gated_total [tcl::mathop::+ 0 {*}[dict values $gated_registers]]
+lappend lines "flip-flops [expr {$flops + $spares}] ($flops of the design, $spares spares), [llength $missing] missing from the sinks"
+lappend lines "registers behind clock gates $gated_total on [dict size $gate_names] of $clock_gates gates\
+ ([join [lmap {clock count} $gated_registers { string cat "$clock $count" }] {, }])"
 
 # REPORT
 set handle [open $report_file w]

@@ -54,6 +54,7 @@ for {set hub 0} {$hub < $hub_count} {incr hub} {
 }
 lappend expected {*}[lsort [lsearch -all -inline $repeaters smp_macro_*]]
 set failures {}
+set empty_gates {}
 for {set hub 0} {$hub < $hub_count} {incr hub} {
     if {![dict exists $groups $hub]} {
         lappend failures "hub $hub drives no smp_group_${hub}_* net"
@@ -86,6 +87,45 @@ proc worst_slew {pins} {
         }
     }
     return [list $worst $worst_pin]
+}
+
+# Register clock pins below a net, through buffers, inverters, delay cells and clock gates, each as {pin gate} with
+# the clock gate above the register or none. A register behind a gate is measured at its own pin, through the gate.
+proc registers_below {net} {
+    set found {}
+    set work [list [list $net none]]
+    while {[llength $work]} {
+        lassign [lindex $work end] net gate
+        set work [lrange $work 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *dlclkp* $master]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                set output [[$inst findITerm GCLK] getNet]
+                if {$output eq "NULL" || ![llength [registers_below $output]]} { lappend ::empty_gates [$inst getName] }
+                if {$output ne "NULL"} { lappend work [list $output [expr {[string match clock_gate_* [$inst getName]] ? [$inst getName] : $gate}]] }
+            } elseif {[regexp {__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d)_\d+$} $master]} {
+                foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend work [list [$out getNet] $gate] } }
+            } elseif {![[$inst getMaster] isBlock] && [$inst findITerm CLK] eq $iterm} {
+                lappend found [list [sta::db_to_sta_pin $iterm] $gate]
+            }
+        }
+    }
+    return $found
+}
+
+# Late arrival of smp's rising edge at a clock pin, kept for the rows that share the pin.
+proc rise_arrival {pin} {
+    global arrivals
+    set name [get_full_name $pin]
+    if {![info exists arrivals($name)]} {
+        with_output_to_variable text [list report_arrival -digits 4 $pin]
+        if {![regexp {\(smp \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "trunk report: no arrival of smp at $name" }
+        set arrivals($name) $late
+    }
+    return $arrivals($name)
 }
 
 # MEASURE
@@ -124,8 +164,27 @@ foreach driver $expected {
     }
     set rule [$net getNonDefaultRule]
     set master [regsub {^sky130_fd_sc_hd__} [[$source getMaster] getName] {}]
+    set registers [registers_below $net]
+    set gated [llength [lsearch -all -not -index 1 $registers none]]
+    set times [lsort -real [lmap register $registers { rise_arrival [lindex $register 0] }]]
+    set arrival [expr {[llength $times] ? [format "%.3f-%.3f" [lindex $times 0] [lindex $times end]] : "-"}]
     lappend rows [list $net "$driver ($master)" [llength $loads] [expr {[$wire getLength] / double($dbu)}] \
-        [join $layers ", "] [expr {$rule eq "NULL" ? "default" : [$rule getName]}] {*}[worst_slew $loads]]
+        [join $layers ", "] [expr {$rule eq "NULL" ? "default" : [$rule getName]}] {*}[worst_slew $loads] \
+        [llength $registers] $gated $arrival]
+}
+
+# REGISTERS BEHIND THE TRUNK
+# Every register below smp_root, with those behind clock gates apart. A clock gate on the trunk that reaches no
+# register means a cut branch.
+set root_net [$block findNet smp_root_net]
+set trunk_registers {}
+if {$root_net ne "NULL"} { set trunk_registers [registers_below $root_net] }
+set trunk_gated [lsearch -all -inline -not -index 1 $trunk_registers none]
+set gate_count [llength [lsort -unique [lmap register $trunk_gated { lindex $register 1 }]]]
+foreach gate [lsort -unique $empty_gates] { lappend failures "$gate below the trunk reaches no register" }
+if {[llength $trunk_registers]} {
+    set times [lsort -real [lmap register $trunk_registers { rise_arrival [lindex $register 0] }]]
+    set gated_times [lsort -real [lmap register $trunk_gated { rise_arrival [lindex $register 0] }]]
 }
 
 # COUPLING
@@ -134,21 +193,26 @@ foreach driver $expected {
 extract_parasitics -ext_model_file $rules_file -coupling_threshold 0.01
 set net_width [tcl::mathfunc::max 18 {*}[lmap row $rows { string length [[lindex $row 0] getName] }]]
 set driver_width [tcl::mathfunc::max 26 {*}[lmap row $rows { string length [lindex $row 1] }]]
-set heading "%-${net_width}s %-${driver_width}s %5s %7s  %-38s %-10s %8s %10s  %s"
-set row_format "%-${net_width}s %-${driver_width}s %5d %7.0f  %-38s %-10s %8.1f %10.3f  %s"
-set lines [list [format $heading net driver loads length layers rule coupling transition "at load"]]
-lappend lines [format $heading "" "" "" (um) (um) "" (%) (ns) ""]
+set heading "%-${net_width}s %-${driver_width}s %5s %7s  %-38s %-10s %8s %10s %9s %6s %12s  %s"
+set row_format "%-${net_width}s %-${driver_width}s %5d %7.0f  %-38s %-10s %8.1f %10.3f %9d %6d %12s  %s"
+set lines [list [format $heading net driver loads length layers rule coupling transition registers gated arrival "at load"]]
+lappend lines [format $heading "" "" "" (um) (um) "" (%) (ns) "" "" (ns) ""]
 set worst 0
 foreach row $rows {
-    lassign $row net driver loads length layers rule slew pin
+    lassign $row net driver loads length layers rule slew pin registers gated arrival
     set share [expr {100 * [$net getTotalCouplingCap 0] / max(1e-9, [$net getTotalCapacitance 0 1])}]
-    lappend lines [format $row_format [$net getName] $driver $loads $length $layers $rule $share $slew $pin]
+    lappend lines [format $row_format [$net getName] $driver $loads $length $layers $rule $share $slew $registers $gated $arrival $pin]
     if {$slew > $worst} { set worst $slew; set worst_net [$net getName] }
     if {[dict exists $targets $corner] && $slew > [dict get $targets $corner]} {
         lappend failures "[$net getName] transition [format %.3f $slew] ns at $pin exceeds [dict get $targets $corner] ns"
     }
 }
 if {[info exists worst_net]} { lappend lines "worst trunk transition at $corner: [format %.3f $worst] ns on $worst_net" }
+lappend lines "registers below smp_root: [llength $trunk_registers], [llength $trunk_gated] of them behind $gate_count clock gates"
+if {[llength $trunk_registers]} {
+    lappend lines [format "smp arrival at their clock pins at %s: %.3f to %.3f ns, behind clock gates %s" $corner \
+        [lindex $times 0] [lindex $times end] [expr {[llength $gated_times] ? [format "%.3f to %.3f ns" [lindex $gated_times 0] [lindex $gated_times end]] : "none"}]]
+}
 
 # REPORT
 set handle [open $report_file w]
