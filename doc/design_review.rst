@@ -456,6 +456,99 @@ covers it.
        at size 8 cost 0.3 mW in 1.2, so the plan keeps repair and compares
        the repeater class in the run notes
      - ``make power-classes`` in the run notes
+   * - R13-1
+     - The enables of the eight ``u_packet_tx.buffer`` gates decode the result
+       FIFO's words, written on ``smp``, and that of ``u_config_regs.staging``
+       the configuration FIFO's, written on ``sys``. A word written just before
+       the gate's clock rises can put its latch into a runt.
+     - serious
+     - ``make gated`` traces every enable to its starts, gates only sets whose
+       starts are all on their own clock (38 of 47, 1,746 bits), and fails on
+       a gated netlist that breaks the rule
+     - ``make gated`` (``scripts/enable_cones.py --gates``), failing case
+       ``tests/checks/gate_enable_foreign.sh``
+   * - R13-2
+     - Gates moved up to the group nets add loads to the trunk, whose slowest
+       edge in 1.2 had 9 ps to the 0.50 ns target.
+     - serious
+     - the trunk report counts the gates' clock pins among the loads of the
+       group nets; the slowest edge is measured on the 1.3 layout
+     - ``make trunk-report`` (0.421 ns at ss in the trial)
+   * - R13-3
+     - The plan gave no minimum, maximum or skew per clock, and a gate behind
+       its group's leaves came up to 0.45 ns after the plain registers.
+     - minor
+     - gates of the ``smp`` groups on the group net and balanced by their own
+       registers; the tree check reports each clock's range at ss and ff with
+       every register counted through its gate
+     - ``make tree-check``, sign-off ``clocks`` and hold at ff
+   * - R13-4
+     - Sign-off's power might not see the gated clocks, and the gates would
+       then only add power.
+     - serious
+     - none needed: sign-off's power check runs the workload on the routed
+       netlist, gates included, and its flip-flop power fell from 24.43 to
+       about 19 to 20 mW in the trials; the project does not audit that check
+     - sign-off ``power``, ``make power-classes`` in the run notes
+   * - R13-5
+     - The goal was not derived from a full class table, and terms of the size
+       of its margin were left out.
+     - minor
+     - a class table with the 1.2 figures, the terms left out named, and the
+       goal computed as the derived 104.0 mW with half of 1.2's layout spread,
+       104.5 mW
+     - sign-off ``goals``, run notes by class
+   * - R13-6
+     - The plan put the test enables on ``scan_en`` while Shift mode says that
+       every clock gate's test enable is ``test_mode``.
+     - minor
+     - test enables on ``test_mode``, as the stop gate's, in its planned tree
+     - ``make scan-check`` (fails on a gate with SCE tied low),
+       ``make scan-tree-report``
+   * - R13-7
+     - A reset asserted at any phase changes registers in the enable cones, so
+       a gate may pass a runt to registers that must keep their value.
+     - minor
+     - the cone report lists each set's resets; every gated set belongs to a
+       unit that the same reset restarts, and ``staging``, which keeps its
+       value across a loss of lock, is ungated
+     - ``build/gated/enable_cones.tsv``, four-state runs with resets and a loss
+       of lock on the gated netlists
+   * - R13-8
+     - The netlist runs have no delays, so they show no runt and may hide a
+       race between a plain register and a gated one.
+     - minor
+     - the specification states the delay mode; runts and races rest on the
+       clock-gating checks, hold and minimum pulse width
+     - sign-off ``slack`` in both modes at every corner
+   * - R13-9
+     - The cell target had no margin and no count by cause.
+     - minor
+     - the target stays at 1.2's 37,859, as this release sets it; the trial's
+       count by cause is in the plan, with 103 cells to spare
+     - ``make cell-causes-check``
+   * - R13-10
+     - The equivalence of the gated netlists was not defined, and the gate's
+       latch has no RTL counterpart.
+     - minor
+     - a chain of proofs to the placed netlist with gates read as enables and
+       ``scan_en`` and ``test_mode`` held low; an undecided proof fails
+     - ``make equiv-netlist``, ``tests/checks/equiv_mismatch.sh``, sign-off
+       ``equiv``
+   * - R13-11
+     - Figures in the plan disagreed: 13.9 mW of clock against 13.99 mW in the
+       table, and about 2,140 ungated reset bits from parts that added up to
+       1,867; a unit was named by its parent.
+     - minor
+     - the figures and the names corrected
+     - this review
+   * - R13-12
+     - The gates exist only in netlists, and a spare flip-flop behind a gate
+       would give a later ECO a gated clock.
+     - note
+     - the specification says so; spare flip-flops take the net with most
+       registers of their clock, which is never a gate's
+     - ``make tree-check`` (registers behind gates equal the gated sets)
 
 The ``+test`` names are the testbench's run names. The tree measurement
 script, the floorplan check, the scan shift simulation, the four-state

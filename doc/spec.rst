@@ -1191,11 +1191,14 @@ Release 1.3: clock gates
 Release 1.3 gates the clocks of the registers that hold an enable, with the
 RTL, constraints and testbench of release 1.2, inside its ports, pins, pin order
 and outline. Release 1.2 draws 109.43 mW at ss on the workload, and its
-flip-flops (24.4 mW) and clock trees (13.9 mW) are clocked on every edge,
+flip-flops (24.43 mW) and clock trees (13.99 mW) are clocked on every edge,
 although most of the registers with an enable load a few times a packet.
 Releases 1.0, 1.1 and 1.2 stay buildable from their commits, and make rebuilds
 the routed layout of 1.2 from its commit as the start against which sign-off
-holds the frozen items of 1.3.
+holds the frozen items of 1.3. The gates and their enables exist only in the
+netlists, so the RTL bench, coverage, mutants and the RTL's own crossing
+check do not see them. The netlist runs, the equivalence chain and sign-off
+cover them.
 
 Where the gates come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1213,8 +1216,16 @@ Each set of such registers on one clock and one enable becomes plain
 flip-flops behind one ``sky130_fd_sc_hd__sdlclkp``, the kit's latch-based
 clock gate with a test enable. Every other cell and instance name stays as
 synthesis wrote it, so the register names that sign-off pairs with the RTL do
-not change. ``make gated`` writes the gated netlist and the gate list
-(``build/gated/clock_gates.tsv``: gate, clock, enable, test enable,
+not change.
+
+A set is gated only if every start of its enable, traced back through logic to
+registers, SRAM outputs and inputs, lies on the set's own clock. An enable from
+another clock could change at any phase of the gate's clock, and the gate's
+latch would then pass a runt. ``make gated`` traces every enable
+(``build/gated/enable_cones.tsv``, with the start clocks and the resets of each
+cone), leaves such sets on their enable flip-flops, and fails on a gated
+netlist in which a gate's enable starts on another clock. It writes the gate
+list (``build/gated/clock_gates.tsv``: gate, clock, enable, test enable,
 registers).
 
 Enables
@@ -1235,39 +1246,41 @@ Registers                                          Domain   Bits    Gates   Duty
 ``u_result_fifo.storage`` (16 words)               smp      528     16      0.0002-0.0003   2.00
 ``u_config_fifo.storage`` (16 words)               sys      528     16      0.0005-0.0006   1.40
 ``u_window_correlator.capture_i/q``                smp      300     1       0.0030          1.16
-``u_config_regs.staging``                          smp      224     1       0.0044          0.89
-``u_packet_tx.buffer`` (8 words)                   sys      256     8       0.0003-0.0064   0.79
 ``u_code_correlator.result_i/q``                   smp      88      1       0.0057          0.35
 ``u_derotator.lane_phase``                         smp      117     1       0.4906          0.27
 ``u_fe_capture.delimiter_pairs, rx_stamp_delim``   smp      56      1       0.0002          0.22
 ``u_code_correlator.g_sum[].running_i/q``          smp      96      1       0.4906          0.20
 ``u_fe_capture.rx_stamp_start, rx_waited``         smp      33      1       0.0002          0.13
-Total                                                       2,226   47                      7.42
+``u_config_regs.staging``, enable from ``sys``     smp      224     0       0.0044          (0.89)
+``u_packet_tx.buffer`` (8 words), from ``smp``     sys      256     0       0.0003-0.0064   (0.79)
+Gated                                                       1,746   38                      5.74
 =================================================  =======  ======  ======  ==============  ============
 
-Every set of at least 4 such bits gets a gate, since a gate's own power (about
-2 uW at ``smp``) is below that of one idle flip-flop's clock pin. The sets run
-from 32 bits (a ``packet_tx`` word) to 300 (the window correlator's
-captures). Layout copies a gate so that none drives more than 40 registers
-(below), which gives 66 gates. The two sets with a duty of 0.49 still save
-0.47 mW against 0.01 mW for their six gates.
+Every set of at least 4 such bits on its own clock gets a gate, since a gate's
+own power (about 2 uW at ``smp``, with its clock wire about 5 uW) is below that
+of a few idle flip-flops' clock pins. The sets run from 33 bits (a FIFO word) to
+300 (the window correlator's captures). Layout copies a gate so that none
+drives more than 40 registers or registers spread over more than 500 um
+(below), which gave 57 gates in a trial. The two sets with a duty of 0.49 still
+save 0.47 mW against about 0.03 mW for their gates.
 
 These stay ungated:
 
-- Registers with an enable and an asynchronous reset, about 2,140 bits (902 in
-  ``u_config_regs``, 652 in ``u_timestamp``, 313 in the channel estimator).
-  Synthesis holds their value in logic on D, since the kit has no flip-flop
-  with both, and the pass sees no enable there. Gating them needs synthesis to
-  infer the gates or the enables to stand apart in the netlist. They draw
-  6.64 mW in release 1.2, most of it on their clock pins, so this is the next
-  saving, listed for later.
+- ``u_config_regs.staging`` and the eight ``u_packet_tx.buffer`` words, whose
+  enables decode the words of the configuration and result FIFOs, written on
+  the other clock. They would save 1.68 mW.
+- Registers with an enable and an asynchronous reset, 2,138 bits (902 in
+  ``u_config_regs``, 652 in ``u_timestamp``, 163 in ``u_window_correlator``,
+  150 in ``u_first_path`` and 271 in smaller units). Synthesis holds their
+  value in logic on D, since the kit has no flip-flop with both, and the pass
+  sees no enable there. Gating them needs synthesis to infer the gates or the
+  enables to stand apart in the netlist. They draw 6.64 mW in release 1.2,
+  most of it on their clock pins, so this is the next saving, listed for later.
 - Synchronizers, reset synchronizers, the FIFO pointers and handshakes, the
-  stop gate's own control and the ``ref`` domain: none has an enable flip-flop,
-  so none is gated. The FIFO storage words are gated on their write side only.
-  A word changes only when it is written, with or without the gate, so the
-  qualified crossing to the reader is unchanged.
-- No enable arrives late. The latest gate enable meets setup at ss with 2.28
-  ns of slack in the trial layout below.
+  stop gate's own control and the ``ref`` domain: none has an enable
+  flip-flop, so none is gated. The FIFO storage words are gated on their write
+  side only. A word changes only when it is written, with or without the gate,
+  so the qualified crossing to the reader is unchanged.
 
 SRAM accesses on the same run, per rising ``smp`` edge: each bank's port 0 is
 selected at 0.944 of the edges and writes at 0.556, port 1 reads at 0.879;
@@ -1283,22 +1296,27 @@ By class at ss on the workload. The 1.2 column splits sign-off's power of each
 instance by connectivity (``make power-classes``: the clock tree is every cell
 that reaches a clock pin through buffers, inverters and multiplexer data
 inputs, and the stop gate counts with the clock gates). The expected column
-takes the savings above, and adds the gates' own power and the clock wire to
-the gates that a trial layout of these scripts gave.
+takes the savings of the gated sets above, and adds the gates' own power and
+the clock wire to them at their values in a trial layout of these scripts.
 
 ======================  ======  ========  ==========================================
 Class (mW)              1.2     Expected  Change
 ======================  ======  ========  ==========================================
 SRAMs, as charged       57.54   57.54     none, the RTL's accesses
-Flip-flops              24.43   18.91     gated registers' internal power, -5.52
-Clock trees             13.99   12.29     leaf share of gated registers, -1.90,
+Flip-flops              24.43   20.03     gated registers' internal power, -4.40
+Clock trees             13.99   12.85     leaf share of gated registers, -1.34,
                                           wire up to the gates, +0.2
-Clock gates             0.01    0.13      66 gates, +0.12
+Clock gates             0.01    0.11      57 gates, +0.10
 Repeaters               9.27    9.27      none
 Spare cells             0.09    0.09      none
 Other logic             4.10    4.10      none
-Total                   109.43  102.33
+Total                   109.43  104.00
 ======================  ======  ========  ==========================================
+
+Terms left out: the enable flip-flops' own multiplexer power, which the plain
+flip-flops no longer draw (a saving), the gates' subtrees at their duty, and
+hold cells that the new clock arrivals may need. The run notes measure them by
+class.
 
 Repair stays as in 1.2. It picks for each repeater the smallest cell that
 meets the slew and capacitance limits of its load, and gives slack beyond
@@ -1306,32 +1324,41 @@ its target back. Release 1.2's try with no repeater above size 8 drew 0.3 mW
 more, as it took more cells for the same loads, so no cap on sizes is set and
 the repeater class is expected to stay.
 
-The derived total is 102.3 mW, 7.1 mW under 1.2 and 2.7 mW under the 105.0 mW
+The derived total is 104.0 mW, 5.4 mW under 1.2 and 1.0 mW under the 105.0 mW
 goal, so the goal follows the plan. Six layouts of one netlist in release 1.2
 spread over 1.1 mW (run record on release 1.2), mostly in repeaters and clock
-trees, so the goal is the derived figure with half that spread, 103.0 mW. The
-run notes compare the measured figure with the derived one by class.
+trees, so the goal is the derived figure with half that spread, rounded down,
+104.5 mW. If three well-founded layouts miss it, it stays pending with the best
+figure.
 
 Trees
 ~~~~~
 
 Synthesis gives each enable one gate. After global placement, layout cuts each
-gate's registers by k-means on their locations into parts of at most 40, and
-each part gets a copy of the gate at its centre (``clock_gate_N_part_M``), with
-the same clock, enable and test enable, as sdlclkp_4. The gates are sinks of
-the ``smp`` groups and of the ``sys`` tree like any register, and the tree
-builder makes a small tree behind each gate: driving 40 registers over their
-wire directly, an sdlclkp_2 took 0.75 to 1.0 ns at ss. A gate's registers then
-come late by the gate and its tree, so after the tree is built each gate's
-clock pin moves up its branch, through buffers and pairs of inverters, to the
-highest net from which its registers are reached no earlier than the plain
-registers of its leaf. The balance of the ``smp`` groups then counts every
-register through its gate. In a trial of these scripts the latest group came
-to 3.61 ns at ss (1.2: 3.74), and the tree check gave ``smp`` 3.16 to 3.69 ns
-at ss (skew 0.52 ns, the registers behind gates 3.19 to 3.69 ns) and 1.15 to
-1.35 ns at ff, and ``sys`` 2.57 to 3.05 ns at ss (skew 0.49 ns against 0.6 ns).
-The ``sys`` tree has no balance of its own, so its gated registers come last
-there. The trunk is unchanged, so its slowest edge stays near 0.49 ns.
+gate's registers by k-means on their locations into parts of at most 40
+registers and 500 um of half perimeter, and each part gets a copy of the gate
+at its centre (``clock_gate_N_part_M``), with the same clock, enable and test
+enable, as sdlclkp_4. The tree builder makes a small tree behind each gate, as
+an sdlclkp_2 driving 40 registers over their wire directly took 0.75 to 1.0 ns
+at ss, and a part spread over 830 um took 1.45 ns with its tree.
+
+A gate with its tree takes about as long as two leaf levels of a group, so
+every gate under an ``smp`` group moves to the group's own net, beside the root
+of the group's leaf tree, with the same polarity. The balance of the ``smp``
+groups then works in two parts: each group counts its plain registers and gets
+delay cells ahead of its driver up to the latest group, and each gate counts
+the registers behind it and gets delay cells ahead of its clock pin up to its
+own group's mean, in the same passes. The ``sys`` tree has no groups, so a
+``sys`` gate moves up its branch, through buffers and pairs of inverters, to
+the highest net from which its registers are still reached no earlier than the
+plain registers of its leaf.
+
+The gates' clock pins are loads of the group nets, which the trunk report
+counts with the rest. In the trial the tree check gave ``smp`` 3.15 to 3.66 ns
+at ss (skew 0.51 ns, the registers behind gates 3.21 to 3.65 ns) and 1.16 to
+1.38 ns at ff, ``sys`` 2.06 to 2.60 ns at ss (skew 0.55 ns against 0.6 ns, the
+gated registers last), and the slowest trunk edge was 0.421 ns at ss
+(``smp_hub_3``).
 
 Timing
 ~~~~~~
@@ -1339,49 +1366,72 @@ Timing
 The gate latches its enable while its clock is low, so the enable must arrive
 before the gate's clock rises, which is earlier than the registers' clock by
 the gate and its tree. The layout times these clock-gating checks with the
-rest. In the trial the latest enable, ``clock_gate_46`` (``fe_capture``, from
-``u_timestamp.time_now``), met setup at ss with 2.28 ns, and the ``sys`` gates
-of ``packet_tx``, whose enables come from the result FIFO's words under the
-``smp`` to ``sys`` delay limit, with 4.6 ns. Hold at ff had 0.35 ns at least
-(``clock_gate_8``).
+rest. In the trial the latest enable, of the gate of ``u_fe_capture``'s
+``rx_stamp_start`` (from ``u_timestamp.time_now``), met setup at ss with 1.98
+ns, the ``sys`` gates of the configuration FIFO (from ``cfg_valid``) with 5.8
+ns, and hold at ff had 0.61 ns at least.
 
 Test
 ~~~~
 
-Every gate's test enable (SCE) joins ``scan_en``, and so its planned tree. With
-``scan_en`` high every gate is open, so every register shifts on each test
-clock edge, and in capture (``scan_en`` low, ``test_mode`` high) the gates
-follow their enables, which keeps the enable logic under test. ``test_mode``
-would hold the gates open in capture as well and leave that logic untested.
-The scan shift check runs on the gated netlists and must fail on a gate whose
+Every gate's test enable (SCE) joins ``test_mode``, as the stop gate's does
+(Shift mode), and so the planned ``test_mode`` tree, which takes the 57 gates
+as loads. With ``test_mode`` high every gate is open, so every register shifts
+on each test clock edge. ``scan_en`` would do as much in shift, but test mode
+holds ``test_mode`` static, so the gates' test enables never switch. The
+scan shift check runs on the gated netlists and must fail on a gate whose
 test enable is tied low.
 
-Stop and restart
-~~~~~~~~~~~~~~~~
+Stop, restart and reset
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``smp`` stop gate stays at the root and every inferred gate is behind it.
 A gate latches its enable while its clock is low and passes the clock only
-while it is high, so its output is a whole pulse of its input or nothing. The
-stop gate already gives whole pulses across a stop and a restart, so no runt
-reaches a register behind a second gate. In reset the enable of a gated
-register may be unknown, since those registers and many of the registers that
-make the enables have no reset. The gate's output is then unknown only in the
-high phase of a clock, and the registers behind it, which have no reset
-either, were as unknown before. The bench's stop and restart runs on the
-synthesized and routed netlists, the four-state runs of power-up and the
-power-up runs from chosen start values cover this on the gated netlists.
+while it is high, so its output is a whole pulse of its input or nothing as
+long as its enable changes on its own clock. The stop gate gives whole pulses
+across a stop and a restart, and every gated enable starts on its own clock,
+so no runt reaches a register behind a second gate in operation.
+
+A reset asserts at any phase. The enable cones of the ``smp`` sets hold
+registers of ``smp_core_rst_n`` (and ``smp_cfg_rst_n`` for ``u_fe_capture``),
+and those of the configuration FIFO's words registers of ``sys_core_rst_n``.
+An assertion can so change an enable just before a gate's clock rises and
+upset the registers behind it. These registers have no reset, and each
+belongs to a unit that the same reset restarts: the FIFO words are unread once
+the pointers clear, and the correlators' and the front end's captures are
+written again before they are read. The four-state runs start every such
+register unknown and reset each side alone and on a loss of lock, and show for
+those sequences that no output reads one before it is written again. No set whose contents
+must outlast a reset in its enable cone is gated; the configuration
+``staging``, which keeps its words across a loss of lock, is ungated for its
+enable's clock already.
+
+The project's netlist runs use the kit's functional models without delays,
+so a runt cannot appear in them. Runts and races are covered by the timing of
+the clock-gating checks and the minimum pulse width in every mode and corner.
 
 Equivalence
 ~~~~~~~~~~~
 
-The gated netlists are proved equal to the RTL by the equivalence job, with
-the scan enable held low (equivalence notes in the tools notes).
+The equivalence checker proves the gated netlists in a chain: the synthesized
+netlist against the RTL, the gated netlist against the synthesized one, and
+the placed netlist, with its gate copies, against the gated one. The last two
+pair every register by name and read each library clock gate as the enable of
+the flip-flops behind it, with ``scan_en`` and ``test_mode`` held low; an
+undecided proof fails. The latch inside the gate has no RTL counterpart, so its
+setup and hold rest on timing alone. A direct proof of the gated netlist
+against the RTL ended undecided (tools notes). Sign-off's own equivalence
+check covers the routed layout against the gated netlist.
 
 Targets
 ~~~~~~~
 
-- At most 103.0 mW at ss on the workload (above), a goal of the sign-off
+- At most 104.5 mW at ss on the workload (above), a goal of the sign-off
   configuration.
-- At most 37,859 placed cells without spares, taps and fill and at most
-  486,837 um² of standard-cell area (both release 1.2's), with the cause table.
+- At most 486,837 um² of standard-cell area, the sign-off figure of release
+  1.2, also a goal of the configuration.
+- At most 37,859 placed cells without spares, taps and fill (release 1.2's),
+  held by ``make cell-causes-check``. The trial placed 37,756: the 57 gates,
+  the trees behind them and their delay cells against fewer setup repair
+  cells.
 - Every other target of this specification, as in release 1.2.
