@@ -1,14 +1,15 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
-# Release 1.2: a new layout of the RTL of release 1.1, with its ports, pins, pin order and outline.
+# Release 1.3: the RTL of release 1.2 with clock gates on its enables, laid out inside the ports, pins, pin order and
+# outline of release 1.2.
 [vars]
 layout = "build/flow"
-start = "build/release_1_1/build/eco1"
-netlist = "build/synth"
+start = "build/release_1_2/build/flow"
+netlist = "build/gated"
 
 [files]
-synth = "$netlist/ptu.v"
+synth = "$netlist/ptu.v"            # synthesis's netlist with the clock gates of make gated
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -125,19 +126,24 @@ input_ns = [18.0, 22.0]
 output_ns = [0.0, 25.0]
 
 # FROZEN
-# The start is the routed layout of release 1.1 as released, rebuilt by make from its commit. The top has placed
+# The start is the routed layout of release 1.2 as released, rebuilt by make from its commit. The top has placed
 # that block, so its ports, pin shapes, pin order and outline must stand.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of the same RTL inside the outline and pins that the transceiver top has already placed"
+reason = "the same RTL with clock gates, laid out inside the outline and pins that the transceiver top has already placed"
 
-# TARGETS OF RELEASE 1.2
-# The placed-cell target (38,000 without spares, taps and fill) is held by make cell-causes-check, since sign-off
-# counts the spare cells among the placed cells.
+# TARGETS OF RELEASE 1.3
+# The power goal is the figure that the plan of release 1.3 derives (specification, Release 1.3, Power), and the
+# area goal release 1.2's figure. The target of 37,859 placed cells without spares, taps and fill is held by
+# make cell-causes-check, since sign-off counts the spare cells among the placed cells.
 [[goal]]
 figure = "power_mw"
-max = 105.0
+max = 104.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 486837
 
 # HAND-OFF VIEWS
 [[rebuilt]]
