@@ -500,9 +500,13 @@ covers it.
      - sign-off ``goals``, run notes by class
    * - R13-6
      - The plan put the test enables on ``scan_en`` while Shift mode says that
-       every clock gate's test enable is ``test_mode``.
+       every clock gate's test enable is ``test_mode``, and argued from a
+       capture mode that the block does not have.
      - minor
-     - test enables on ``test_mode``, as the stop gate's, in its planned tree
+     - test enables on ``scan_en`` with the scan flip-flops', in its planned
+       tree; Shift mode rewritten and the capture argument dropped. A trial on
+       ``test_mode`` failed sign-off's comparison of layout and netlist on the
+       1,746 gated registers, since that comparison holds only ``scan_en`` low
      - ``make scan-check`` (fails on a gate with SCE tied low),
        ``make scan-tree-report``
    * - R13-7

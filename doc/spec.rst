@@ -622,8 +622,9 @@ Shift mode
 
 With ``test_mode`` high, each ``clock_mux`` selects ``test_clk``, so every
 register shifts on the ``test`` clock through the tree of its own domain. The
-test enable of every clock gate is ``test_mode``, which holds the stop gate and
-every functional gate open whatever their enable flops hold. ``test_mode`` also
+test enable of the stop gate is ``test_mode``, which holds it open whatever its
+enable flops hold. The clock gates that release 1.3 adds after synthesis take
+``scan_en`` with the scan flip-flops, so they are open while a chain shifts. ``test_mode`` also
 holds every internal reset and the stop gate's clear inactive, so no register
 is cleared while its chain shifts. ``test_clk`` enters on the south edge and
 reaches the ``sys`` multiplexer at the east edge through about 3.3 mm of
@@ -1374,13 +1375,15 @@ ns, and hold at ff had 0.61 ns at least.
 Test
 ~~~~
 
-Every gate's test enable (SCE) joins ``test_mode``, as the stop gate's does
-(Shift mode), and so the planned ``test_mode`` tree, which takes the 57 gates
-as loads. With ``test_mode`` high every gate is open, so every register shifts
-on each test clock edge. ``scan_en`` would do as much in shift, but test mode
-holds ``test_mode`` static, so the gates' test enables never switch. The
-scan shift check runs on the gated netlists and must fail on a gate whose
-test enable is tied low.
+Every gate's test enable (SCE) joins ``scan_en`` with the scan flip-flops' own
+enables, in the planned ``scan_en`` tree, which takes the 57 gates as loads
+beside its 7,865 flip-flops. With ``scan_en`` high every gate is open, so every
+register shifts on each test clock edge. Layout inserts both, and sign-off
+compares the layout with the netlist at ``scan_en`` low, where the gates follow
+their enables as in the netlist. ``test_mode``, which holds the stop gate, would
+make the layout differ from the netlist wherever it is high. In functional mode
+``scan_en`` is held low by the constraints. The scan shift check runs on the
+gated netlists and must fail on a gate whose test enable is tied low.
 
 Stop, restart and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,16 +34,16 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "place: $swapped flip-flops swapped for scan flip-flops"
-# The clock gates' test enables, tied low by synthesis, join test_mode as the stop gate's does, so that every register
-# behind a gate shifts; the tie cell goes.
-set test_mode_net [[$block findBTerm test_mode] getNet]
+# The clock gates' test enables, tied low by synthesis, join the scan enable with the flip-flops' own, so that every
+# register behind a gate shifts; the tie cell goes. Sign-off compares the layout with the netlist at scan_en low, which
+# test_mode would not be.
 set gate_ties {}
 foreach inst [$block getInsts] {
     if {![string match clock_gate_* [$inst getName]] || [$inst findITerm SCE] eq "NULL"} continue
     set sce [$inst findITerm SCE]
     set tie_net [$sce getNet]
     $sce disconnect
-    $sce connect $test_mode_net
+    $sce connect $scan_enable
     if {$tie_net ne "NULL"} { dict set gate_ties [$tie_net getName] $tie_net }
 }
 dict for {name net} $gate_ties {
