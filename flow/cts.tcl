@@ -206,6 +206,34 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
     {*}$layout_options(clock_tree_synthesis)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# TREE CELLS IN THE SYS FENCE
+# The builder's cells join no group, so legalization would push a leaf of the sys fence out of it, and one that
+# drove its registers from 170 um away broke the 150 ps clock slew limit at tt. A tree cell whose loads all lie in the
+# fence joins it, level by level from the leaves up.
+set fenced 0
+for {set level 0} {$level < 6} {incr level} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![regexp {__clk(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" || [$inst isDoNotTouch]} continue
+        set groups {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend groups [[$iterm getInst] getGroup] }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+            [lindex $groups 0] addInst $inst
+            incr joined
+        }
+    }
+    incr fenced $joined
+    if {$joined == 0} break
+}
+puts "cts: $fenced clock tree cells joined the fence of their loads"
+detailed_placement
 estimate_parasitics -placement
 
 # CLOCK GATES UP THE TREE

@@ -47,7 +47,8 @@ puts "eco: $broken slew, capacitance and fanout violations"
 # Only new and resized cells may move, and only their nets are routed again. The route stage's fill holds decap
 # cells, which count as logic, so every filler is taken out by name and laid again at the end. A round that leaves
 # a violation on its own extraction is followed by another, up to three: a repeater that drove 674 um to the next
-# one stayed over the slew limit after the first.
+# one stayed over the slew limit after the first. The margins keep 10% of capacitance and 5% of slew in hand, as an
+# SRAM output that this extraction held at its 27.6 fF limit read 28.3 fF at sign-off.
 proc eco_round {round} {
     global build_dir setup_margin hold_margin layout_options
     set block [ord::get_db_block]
@@ -55,7 +56,7 @@ proc eco_round {round} {
     global_route -start_incremental
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]] }
-    repair_design
+    repair_design -cap_margin 10 -slew_margin 5
     repair_timing -setup -setup_margin $setup_margin {*}$layout_options(repair_timing)
     repair_timing -hold -hold_margin $hold_margin {*}$layout_options(repair_timing)
 
