@@ -352,10 +352,18 @@ set known_tails {
     {u_channel_estimator.u_first_path.previous_odd[3]$_DFFE_PP0P_} {u_packet_rx.lost_cfg[5]$_DFFE_PP0P_}
     {u_channel_estimator.u_first_path.previous_odd[8]$_DFFE_PP0P_}
 }
+# A register behind a clock gate ends no chain either, as its gate's enable may be unknown after reset.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_gate_* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
 proc can_end_chain {inst clock} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {sync|stage_} $name]} { return 0 }
-    if {![has_reset $inst] || [starts_synchronizer $inst $clock]} { return 0 }
+    if {![has_reset $inst] || [behind_gate $inst] || [starts_synchronizer $inst $clock]} { return 0 }
     return [expr {$name in $::known_tails || [stays_known $inst]}]
 }
 

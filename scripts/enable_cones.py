@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Enable cones of the enable flip-flops of a synthesized netlist, ahead of clock gating.
 
-Usage: enable_cones.py NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION
+Usage: enable_cones.py NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION HOLDS.tsv LEAST_BITS
        enable_cones.py --gates GATED.v CONSTRAINTS.sdc
 
 
@@ -12,6 +12,13 @@ input delay on that clock. A start on another clock, or an input without a clock
 manager's inputs), would let the enable change at any phase of the gate's clock. CONES.tsv lists every set with
 its starts' clocks and the resets of its start registers; SELECTION lists the flip-flops of the sets that may be
 gated, in the form of Yosys's select -write.
+
+A register with an asynchronous reset or set has no enable flip-flop in the kit, so synthesis holds its value in an
+a22o on D: Q and the inverted enable in one product, the data and the enable in the other. Such a register counts
+as an enable register of that enable when the inversion is an inverter between the two nets. Its set may be gated
+only if, besides the clock rule, every reset in its enable cone is the register's own, so that no reset can move
+the enable without clearing the register too, and only if it holds at least LEAST_BITS registers. HOLDS.tsv lists
+each such register that may be gated with its data and enable nets, for the gating pass to rewire.
 
 With --gates, the enable pin of every clock gate (clock_gate_*) of a gated netlist is traced the same way, and the
 run fails if one starts on another clock.
@@ -69,12 +76,13 @@ def port_base(net):
 
 def main():
     check_gates = len(sys.argv) == 4 and sys.argv[1] == '--gates'
-    if not check_gates and len(sys.argv) != 5:
+    if not check_gates and len(sys.argv) != 7:
         sys.exit(__doc__)
     if check_gates:
         netlist, sdc = sys.argv[2:]
     else:
-        netlist, sdc, cones_path, selection_path = sys.argv[1:]
+        netlist, sdc, cones_path, selection_path, holds_path, least_bits = sys.argv[1:]
+        least_bits = int(least_bits)
     inputs, cells = read_netlist(netlist)
     port_clock = input_clocks(sdc)
 
@@ -191,36 +199,95 @@ def main():
         print('enable_cones: %d gates, every enable starts on its own clock' % len(gates))
         return
 
+    def inverted(net):
+        """The input of the inverter that drives net, if one does."""
+        if net in driver:
+            name, pin = driver[net]
+            master, pins = cells[name]
+            if re.search(r'__(clk)?inv_\d+$', master):
+                return pins['A']
+        return None
+
+    def hold_enable(name):
+        """(data, enable) of a register with a reset or set whose a22o on D holds Q, else None."""
+        master, pins = cells[name]
+        if not re.match(r'sky130_fd_sc_hd__df[rs]tp_\d$', master) or pins['D'] not in driver:
+            return None
+        gate, pin = driver[pins['D']]
+        gate_master, gate_pins = cells[gate]
+        if not re.match(r'sky130_fd_sc_hd__a22o_\d$', gate_master):
+            return None
+        q = pins['Q']
+        for hold, data in ((('A1', 'A2'), ('B1', 'B2')), (('B1', 'B2'), ('A1', 'A2'))):
+            terms = [gate_pins[pin] for pin in hold]
+            if q not in terms or terms.count(q) != 1:
+                continue
+            held = terms[1 - terms.index(q)]
+            first, second = (gate_pins[pin] for pin in data)
+            if q in (first, second):
+                return None
+            for enable, value in ((first, second), (second, first)):
+                if inverted(held) == enable or inverted(enable) == held:
+                    return value, enable
+        return None
+
     sets = defaultdict(list)
+    holds = {}
     for name, (master, pins) in cells.items():
         if re.match(r'sky130_fd_sc_hd__edfxtp_\d$', master):
-            sets[(pins['CLK'], pins['DE'])].append(name)
+            sets[(pins['CLK'], pins['DE'], '-')].append(name)
+            continue
+        found = hold_enable(name)
+        if found:
+            holds[name] = found
+            reset_pin = 'RESET_B' if 'RESET_B' in pins else 'SET_B'
+            sets[(pins['CLK'], found[1], pins[reset_pin])].append(name)
     if not sets:
         fail('no enable flip-flops in ' + netlist)
 
     rows = []
     allowed = []
-    for (clock_net, enable), members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
+    hold_rows = []
+    for (clock_net, enable, reset), members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
         own = clock_of_net(clock_net)
         clocks, resets = enable_clocks(enable)
         foreign = sorted(clock for clock in clocks if clock != own)
         module = sorted(members)[0].lstrip('\\').rsplit('.', 1)[0]
-        rows.append([module, own, enable, str(len(members)), ','.join(sorted(clocks)) or '-',
-                     ','.join(sorted(resets)) or '-', 'no, starts on ' + ','.join(foreign) if foreign else 'yes'])
-        if not foreign:
+        verdict = 'yes'
+        if foreign:
+            verdict = 'no, starts on ' + ','.join(foreign)
+        elif reset != '-':
+            own_resets = set()
+            for kind, start in starts(reset):
+                if kind != 'tie' and not (kind == 'port' and port_clock_of(start) == 'static'):
+                    own_resets.add(start.lstrip('\\'))
+            others = sorted(resets - own_resets)
+            if others:
+                verdict = 'no, its enable sees the reset ' + ','.join(others)
+            elif len(members) < least_bits:
+                verdict = 'no, %d bits' % len(members)
+        rows.append([module, own, enable, 'hold' if reset != '-' else 'edfxtp', str(len(members)),
+                     ','.join(sorted(clocks)) or '-', ','.join(sorted(resets)) or '-', verdict])
+        if verdict == 'yes':
             allowed.extend(members)
+            if reset != '-':
+                hold_rows.extend((name, holds[name][0], holds[name][1]) for name in members)
 
     with open(cones_path, 'w') as out:
-        out.write('module\tclock\tenable\tbits\tstart_clocks\tstart_resets\tgated\n')
+        out.write('module\tclock\tenable\tkind\tbits\tstart_clocks\tstart_resets\tgated\n')
         for row in rows:
             out.write('\t'.join(row) + '\n')
     with open(selection_path, 'w') as out:
         for name in sorted(allowed):
             out.write('ptu/%s\n' % name.lstrip('\\'))
+    with open(holds_path, 'w') as out:
+        for name, data, enable in sorted(hold_rows):
+            out.write('%s\t%s\t%s\n' % (name, data, enable))
     gated = [row for row in rows if row[-1] == 'yes']
-    print('enable_cones: %d sets of %d bits; %d sets of %d bits may be gated, %d sets start on another clock'
-          % (len(rows), sum(int(row[3]) for row in rows), len(gated), sum(int(row[3]) for row in gated),
-             len(rows) - len(gated)))
+    print('enable_cones: %d sets of %d bits (%d of them held in logic beside a reset); %d sets of %d bits may be '
+          'gated, %d of them held in logic' % (len(rows), sum(int(row[4]) for row in rows),
+                                              sum(int(row[4]) for row in rows if row[3] == 'hold'),
+                                              len(gated), sum(int(row[4]) for row in gated), len(hold_rows)))
 
 
 if __name__ == '__main__':

@@ -1,7 +1,8 @@
 # Clock gates from the enables of the synthesized netlist, run by Yosys (yosys -c synth/clock_gating.tcl).
 # Environment: GATING_INPUT (synthesized netlist), GATING_OUTPUT (gated netlist), GATING_LIBERTY (cell library),
 # GATING_MACRO_LIBERTY (SRAM view), GATING_LEAST_BITS (fewest register bits that share an enable to get a gate),
-# GATING_SELECTION (the enable flip-flops that may be gated, from scripts/enable_cones.py).
+# GATING_SELECTION (the enable flip-flops that may be gated) and GATING_HOLDS (the registers with a reset whose value
+# an a22o holds, with its data and enable), both from scripts/enable_cones.py.
 #
 # Synthesis leaves every register with an enable and no reset on the kit's enable flip-flop (edfxtp), whose DE pin
 # is the RTL's enable. Each set of such registers on one clock and one enable becomes plain flip-flops behind one
@@ -9,7 +10,7 @@
 # here, and layout joins it to the scan_en tree with the flip-flops' own scan enables. Sets below the least size keep
 # their enable flip-flops, and so do the sets whose enable starts on another clock or at an input without one, which
 # the selection leaves out. Every other cell and every instance name stays as synthesis wrote it.
-foreach name {GATING_INPUT GATING_OUTPUT GATING_LIBERTY GATING_MACRO_LIBERTY GATING_LEAST_BITS GATING_SELECTION} {
+foreach name {GATING_INPUT GATING_OUTPUT GATING_LIBERTY GATING_MACRO_LIBERTY GATING_LEAST_BITS GATING_SELECTION GATING_HOLDS} {
     if {![info exists ::env($name)]} { error "clock_gating: $name is not set" }
 }
 set here [file dirname [file normalize [info script]]]
@@ -19,7 +20,27 @@ yosys read_verilog $::env(GATING_INPUT)
 yosys hierarchy -check -top ptu
 yosys select -set gated -read $::env(GATING_SELECTION)
 yosys techmap -map $here/enable_cells.v @gated
+
+# HELD REGISTERS
+# Each register with a reset that GATING_HOLDS lists takes the data and enable of the a22o that held it.
+set holds [open $::env(GATING_HOLDS)]
+set held {}
+while {[gets $holds line] >= 0} {
+    lassign [split $line "\t"] cell data enable
+    lappend held [list $cell $data $enable]
+}
+close $holds
+if {[llength $held]} {
+    yosys select -set held {*}[lmap row $held { string cat "ptu/" [lindex $row 0] }]
+    yosys techmap -map $here/hold_cells.v @held
+    foreach row $held {
+        lassign $row cell data enable
+        yosys connect -port $cell D $data
+        yosys connect -port $cell E $enable
+    }
+}
 yosys select -clear
+yosys opt_clean
 yosys clockgate -pos sky130_fd_sc_hd__sdlclkp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(GATING_LEAST_BITS)
 yosys techmap -map $here/gated_cells.v
 # The gates and their output nets get names of their own, in the order that the pass made them.
