@@ -238,8 +238,8 @@ estimate_parasitics -placement
 
 # CLOCK GATES UP THE TREE
 # The builder takes a gate's clock pin for a register's, so the registers behind it come late by the gate and the tree
-# behind it, about as much as two leaf levels. A gate under an smp group therefore moves to the group's net, beside
-# the leaf tree's root. A gate elsewhere moves up its branch, through buffers and pairs of inverters (so the polarity
+# behind it, about as much as two leaf levels. A gate under an smp group therefore moves up to the group's net,
+# beside the leaf tree's root, through a branch buffer (below). A gate elsewhere moves up its branch, through buffers and pairs of inverters (so the polarity
 # holds), to the highest net that its registers still reach no earlier than the plain registers of its leaf net.
 # Clock pins below a net; a clock gate of synthesis counts by the registers that it drives, or not at all.
 proc registers_below {net {through_gates 1}} {
@@ -270,6 +270,7 @@ proc net_driver {net} {
 }
 estimate_parasitics -placement
 set lifted 0
+set group_gates {}
 foreach gate [$block getInsts] {
     if {![string match clock_gate_* [$gate getName]]} continue
     set clock_pin [$gate findITerm CLK]
@@ -286,7 +287,10 @@ foreach gate [$block getInsts] {
         set net [[$upper findITerm A] getNet]
     }
     set driver [expr {$group_net eq "NULL" ? [net_driver $target] : "NULL"}]
-    if {$group_net ne "NULL"} { set target $group_net }
+    if {$group_net ne "NULL"} {
+        dict lappend group_gates [$group_net getName] $clock_pin
+        continue
+    }
     while {$driver ne "NULL"} {
         # A buffer is one step up, and an inverter only with the inverter that drives it.
         set master [[$driver getMaster] getName]
@@ -309,16 +313,41 @@ foreach gate [$block getInsts] {
         incr lifted
     }
 }
-puts "cts: $lifted clock gates moved up their branches"
+# The gates of a group hang on a branch of their own: a buffer on the feed ahead of the group's hub, which does not
+# invert, as the hub and group inverters together do not. The gate and the tree behind it take about 0.35 ns more
+# than the group's leaves, about one inverter of the trunk, so the gates start that much earlier. Gates on the group
+# net itself made that group the latest, a buffer on it or an inverter beside the group's made the gates late. Each
+# branch is balanced as a group, by the registers behind its gates. The buffer grows with its gates, since a
+# clkbuf_4 reached 1.2 ns of slew at 26 of them.
+set branch_nets {}
+dict for {name pins} $group_gates {
+    set stem [regsub {_net$} $name {}]
+    set count [llength $pins]
+    set master [expr {$count <= 3 ? "sky130_fd_sc_hd__clkbuf_4" : ($count <= 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16")}]
+    set hub [net_driver [[[net_driver [$block findNet $name]] findITerm A] getNet]]
+    if {![string match smp_hub_* [$hub getName]]} { error "cts: $name is not fed by a hub" }
+    set feed [[$hub findITerm A] getNet]
+    # Beside the hub, so that the feed, whose edge is near the 0.50 ns target, carries no more wire.
+    lassign [location [$hub findITerm A]] hub_x hub_y
+    set branch [clock_buffer ${stem}_gates $master [expr {$hub_x + 6}] $hub_y $feed]
+    lappend branch_nets [$branch getName]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $branch
+        incr lifted
+    }
+}
+puts "cts: $lifted clock gates moved up their branches, those of the smp groups to branches of [llength $branch_nets] groups"
+detailed_placement
 estimate_parasitics -placement
 
 # SMP BALANCE
 # The groups differ by their distance from the root, so each early group gets clock delay cells ahead of its
-# driver, in three passes, up to the latest group's mean arrival at ss. A group counts its plain registers, and each
-# gate on a group net is balanced by its own registers in the same way, with delay cells ahead of its clock pin.
-proc mean_arrival {net} {
+# driver, in three passes, up to the latest group's mean arrival at ss. A group counts its plain registers, and a
+# branch of gates the registers behind them.
+proc mean_arrival {net {through_gates 0}} {
     set times {}
-    foreach pin [registers_below $net [string match clock_gate_* [[net_driver $net] getName]]] {
+    foreach pin [registers_below $net $through_gates] {
         with_output_to_variable text [list report_arrival -scene ss -digits 4 $pin]
         if {[regexp {\(smp \^\) r (\S+):(\S+)} $text -> early late]} { lappend times [expr {($early + $late) / 2}] }
     }
@@ -340,28 +369,17 @@ proc input_capacitance {inst} {
     set pin [[[clock_input $inst] getMTerm] getName]
     return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
 }
-set gate_groups {}
-foreach gate [$block getInsts] {
-    if {[string match clock_gate_* [$gate getName]] && [[[$gate findITerm CLK] getNet] getName] in $group_nets} {
-        dict set gate_groups [[[$gate findITerm GCLK] getNet] getName] [[[$gate findITerm CLK] getNet] getName]
-    }
-}
-set balance_nets [concat $group_nets [dict keys $gate_groups] [lmap iterm $macro_pins { [$iterm getNet] getName }] [list [$ahead_net getName]]]
+set balance_nets [concat $group_nets $branch_nets [lmap iterm $macro_pins { [$iterm getNet] getName }] [list [$ahead_net getName]]]
 for {set pass 0} {$pass < 3} {incr pass} {
     set means {}
-    foreach name $balance_nets { dict set means $name [mean_arrival [$block findNet $name]] }
-    # Gates follow their group, which the groups' own delay cells move in the same pass.
-    set latest [tcl::mathfunc::max {*}[lmap {name mean} $means { expr {[dict exists $gate_groups $name] ? 0 : $mean} }]]
+    foreach name $balance_nets { dict set means $name [mean_arrival [$block findNet $name] [expr {$name in $branch_nets}]] }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
     set added 0
     dict for {name mean} $means {
         set net [$block findNet $name]
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {[dict exists $gate_groups $name]} {
-            set deficit [expr {[dict get $means [dict get $gate_groups $name]] - $mean}]
-        } else {
-            set deficit [expr {$latest - $mean}]
-        }
-        set stem [expr {[string match clock_gate_* [$driver getName]] ? [$driver getName] : [regsub {_net$} $name {}]}]
+        set deficit [expr {$latest - $mean}]
+        set stem [regsub {_net$} $name {}]
         set link 0
         while 1 {
             set load [input_capacitance $driver]
