@@ -123,7 +123,7 @@ proc cause_of {inst stage master} {
     if {[regexp {^ant(buf|load)\d+$} $name]} { return antenna_repeaters }
     if {[string match sky130_fd_sc_hd__conb_* $master]} { return tie_cells }
     if {[regexp {^hold\d+$} $name]} { return hold }
-    if {[regexp {^smp_(root|feed_\d+(_repeat)?|hub_\d+|group_\d+_\d+|macro_.*_clk\d(_repeat)?|ahead)$} $name]} { return clock_trunk }
+    if {[regexp {^smp_(root|feed_\d+(_repeat)?|hub_\d+|group_\d+_\d+(_gates)?|macro_.*_clk\d(_repeat)?|ahead)$} $name]} { return clock_trunk }
     if {[regexp {_delay_\d+_\d+$|^(ref|sys)_test_delay\d*$} $name]} { return clock_balance }
     if {[string match clkbuf_* $name]} { return clock_builder }
     if {[regexp {^(input|output)\d+$|_port_buffer\d*$} $name]} { return port_buffers }
