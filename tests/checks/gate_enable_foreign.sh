@@ -15,7 +15,8 @@ mkdir -p "$work"
 # EVERY SET GATED
 grep -oE '^\s*sky130_fd_sc_hd__edfxtp_1\s+\S+' "$synth" | awk '{ name = $2; sub(/^\\/, "", name); print "ptu/" name }' > "$work/all.sel"
 [ -s "$work/all.sel" ] || { echo "gate_enable_foreign: no enable flip-flops in $synth"; exit 1; }
-GATING_INPUT="$synth" GATING_OUTPUT="$work/ptu.v" GATING_LEAST_BITS=4 GATING_SELECTION="$work/all.sel" \
+: > "$work/holds.tsv"
+GATING_INPUT="$synth" GATING_OUTPUT="$work/ptu.v" GATING_LEAST_BITS=4 GATING_SELECTION="$work/all.sel" GATING_HOLDS="$work/holds.tsv" \
     yosys -q -l "$work/gating.log" -c synth/clock_gating.tcl > /dev/null ||
     { echo "gate_enable_foreign: the gating pass failed"; tail -3 "$work/gating.log"; exit 1; }
 
