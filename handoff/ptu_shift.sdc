@@ -11,448 +11,448 @@ create_clock -name test -period 40.0000 [get_ports {test_clk}]
 set_clock_uncertainty -setup 1.2000 test
 set_clock_uncertainty -hold 0.0500 test
 set_propagated_clock [get_clocks {test}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[0]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[10]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[11]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[12]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[13]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[14]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[15]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[16]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[16]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[17]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[17]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[18]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[18]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[19]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[19]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[1]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[20]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[20]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[21]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[21]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[22]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[22]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[23]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[23]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[24]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[24]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[25]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[25]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[26]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[26]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[27]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[27]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[28]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[28]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[29]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[29]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[2]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[30]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[30]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[31]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[31]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[3]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[4]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[5]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[6]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[7]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[8]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[9]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_valid}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_valid}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[0]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[0]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[10]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[10]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[11]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[11]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[12]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[12]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[13]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[13]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[14]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[14]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[15]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[15]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[16]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[16]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[17]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[17]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[18]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[18]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[19]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[19]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[1]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[1]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[20]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[20]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[21]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[21]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[22]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[22]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[23]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[23]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[24]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[24]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[25]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[25]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[26]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[26]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[27]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[27]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[28]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[28]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[29]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[29]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[2]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[2]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[30]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[30]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[31]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[31]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[32]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[32]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[33]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[33]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[34]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[34]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[35]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[35]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[3]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[3]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[4]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[4]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[5]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[5]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[6]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[6]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[7]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[7]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[8]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[8]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[9]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_i[9]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[0]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[0]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[10]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[10]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[11]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[11]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[12]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[12]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[13]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[13]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[14]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[14]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[15]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[15]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[16]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[16]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[17]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[17]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[18]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[18]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[19]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[19]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[1]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[1]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[20]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[20]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[21]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[21]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[22]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[22]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[23]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[23]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[24]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[24]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[25]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[25]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[26]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[26]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[27]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[27]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[28]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[28]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[29]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[29]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[2]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[2]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[30]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[30]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[31]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[31]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[32]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[32]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[33]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[33]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[34]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[34]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[35]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[35]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[3]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[3]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[4]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[4]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[5]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[5]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[6]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[6]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[7]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[7]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[8]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[8]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[9]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_q[9]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_valid}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fe_valid}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_delim}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_delim}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_lock}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_lock}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_stop_req}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_stop_req}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_ready}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_ready}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_ready}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {cfg_ready}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[0]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[0]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[1]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[1]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[2]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_chip[2]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_rmarker}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_rmarker}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[0]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[0]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[10]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[10]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[11]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[11]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[12]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[12]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[13]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[13]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[14]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[14]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[15]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[15]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[16]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[16]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[17]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[17]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[18]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[18]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[19]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[19]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[1]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[1]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[20]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[20]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[21]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[21]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[22]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[22]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[23]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[23]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[24]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[24]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[25]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[25]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[26]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[26]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[27]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[27]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[28]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[28]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[29]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[29]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[2]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[2]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[30]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[30]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[31]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[31]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[32]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[32]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[33]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[33]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[34]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[34]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[35]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[35]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[36]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[36]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[37]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[37]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[38]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[38]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[39]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[39]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[3]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[3]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[4]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[4]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[5]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[5]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[6]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[6]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[7]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[7]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[8]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[8]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[9]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {fr_time[9]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_stop_ack}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {pm_stop_ack}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_valid}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {res_valid}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[0]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[10]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[11]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[12]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[13]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[14]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[15]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[16]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[16]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[17]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[17]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[18]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[18]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[19]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[19]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[1]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[20]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[20]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[21]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[21]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[22]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[22]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[23]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[23]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[24]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[24]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[25]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[25]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[26]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[26]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[27]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[27]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[28]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[28]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[29]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[29]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[2]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[30]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[30]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[31]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[31]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[3]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[4]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[5]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[6]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[7]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[8]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[9]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_valid}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_valid}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[0]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[0]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[10]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[10]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[11]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[11]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[12]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[12]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[13]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[13]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[14]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[14]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[15]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[15]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[16]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[16]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[17]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[17]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[18]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[18]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[19]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[19]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[1]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[1]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[20]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[20]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[21]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[21]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[22]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[22]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[23]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[23]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[24]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[24]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[25]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[25]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[26]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[26]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[27]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[27]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[28]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[28]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[29]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[29]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[2]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[2]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[30]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[30]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[31]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[31]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[32]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[32]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[33]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[33]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[34]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[34]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[35]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[35]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[3]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[3]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[4]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[4]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[5]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[5]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[6]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[6]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[7]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[7]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[8]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[8]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[9]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_i[9]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[0]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[0]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[10]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[10]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[11]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[11]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[12]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[12]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[13]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[13]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[14]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[14]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[15]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[15]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[16]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[16]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[17]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[17]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[18]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[18]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[19]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[19]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[1]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[1]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[20]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[20]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[21]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[21]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[22]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[22]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[23]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[23]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[24]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[24]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[25]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[25]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[26]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[26]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[27]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[27]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[28]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[28]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[29]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[29]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[2]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[2]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[30]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[30]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[31]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[31]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[32]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[32]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[33]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[33]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[34]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[34]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[35]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[35]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[3]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[3]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[4]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[4]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[5]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[5]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[6]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[6]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[7]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[7]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[8]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[8]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[9]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_q[9]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_valid}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fe_valid}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_delim}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_delim}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_lock}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_lock}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_stop_req}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_stop_req}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_ready}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_ready}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 18.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 22.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_ready}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {cfg_ready}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[0]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[0]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[1]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[1]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[2]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_chip[2]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_rmarker}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_rmarker}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[0]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[0]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[10]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[10]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[11]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[11]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[12]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[12]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[13]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[13]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[14]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[14]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[15]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[15]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[16]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[16]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[17]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[17]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[18]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[18]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[19]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[19]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[1]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[1]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[20]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[20]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[21]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[21]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[22]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[22]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[23]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[23]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[24]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[24]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[25]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[25]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[26]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[26]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[27]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[27]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[28]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[28]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[29]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[29]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[2]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[2]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[30]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[30]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[31]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[31]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[32]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[32]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[33]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[33]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[34]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[34]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[35]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[35]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[36]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[36]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[37]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[37]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[38]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[38]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[39]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[39]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[3]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[3]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[4]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[4]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[5]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[5]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[6]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[6]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[7]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[7]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[8]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[8]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[9]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {fr_time[9]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_stop_ack}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {pm_stop_ack}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_valid}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {res_valid}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {test}] -min -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 25.0000 -clock [get_clocks {test}] -max -add_delay -reference_pin [get_pins {u_timestamp.fr_rmarker$_DFF_PP0_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {por_n}]\
            [get_ports {smp_rst_n}]\
@@ -2644,605 +2644,305 @@ set_false_path\
            [get_pins {u_channel_estimator.u_window_correlator.base_remainder[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_channel_estimator.u_window_correlator.base_remainder[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[3][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[4][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_i[5][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[3][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[4][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][0]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][10]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][11]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][12]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][13]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][14]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][15]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][16]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][17]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][18]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][19]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][1]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][20]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][21]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][22]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][23]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][23]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][24]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][24]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][2]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][3]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][4]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][5]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][6]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][7]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][8]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_channel_estimator.u_window_correlator.capture_q[5][9]$_DFFE_PP_/DE}]\
            [get_pins {u_channel_estimator.u_window_correlator.data_chip[0]$_DFF_P_/D}]\
            [get_pins {u_channel_estimator.u_window_correlator.data_chip[1]$_DFF_P_/D}]\
            [get_pins {u_channel_estimator.u_window_correlator.data_final$_DFF_P_/D}]\
@@ -3826,1061 +3526,533 @@ set_false_path\
            [get_pins {u_config_fifo.read_gray[3]$_DFFE_PP_/D}]\
            [get_pins {u_config_fifo.read_gray[4]$_DFFE_PP_/D}]\
            [get_pins {u_config_fifo.storage[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[10][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[10][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[11][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[11][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[12][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[12][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[13][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[13][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[14][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[14][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[15][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[15][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[3][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[4][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[5][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[6][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[6][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[7][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[7][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[8][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[8][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][0]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][0]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][10]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][10]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][11]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][11]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][12]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][12]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][13]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][13]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][14]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][14]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][15]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][15]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][16]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][16]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][17]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][17]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][18]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][18]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][19]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][19]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][1]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][1]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][20]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][20]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][21]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][21]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][22]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][22]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][23]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][23]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][24]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][24]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][25]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][25]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][26]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][26]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][27]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][27]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][28]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][28]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][29]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][29]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][2]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][2]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][30]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][30]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][31]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][31]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][32]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][32]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][3]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][3]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][4]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][4]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][5]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][5]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][6]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][6]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][7]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][7]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][8]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][8]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.storage[9][9]$_DFFE_PP_/D}]\
-           [get_pins {u_config_fifo.storage[9][9]$_DFFE_PP_/DE}]\
            [get_pins {u_config_fifo.u_read_gray_sync.q[0]$_DFF_PP0_/D}]\
            [get_pins {u_config_fifo.u_read_gray_sync.q[1]$_DFF_PP0_/D}]\
            [get_pins {u_config_fifo.u_read_gray_sync.q[2]$_DFF_PP0_/D}]\
@@ -6982,1061 +6154,533 @@ set_false_path\
            [get_pins {u_result_fifo.read_gray[3]$_DFFE_PP_/D}]\
            [get_pins {u_result_fifo.read_gray[4]$_DFFE_PP_/D}]\
            [get_pins {u_result_fifo.storage[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[10][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[10][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[11][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[11][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[12][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[12][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[13][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[13][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[14][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[14][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[15][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[15][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[3][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[4][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[5][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[6][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[6][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[7][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[7][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[8][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[8][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][0]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][0]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][10]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][10]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][11]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][11]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][12]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][12]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][13]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][13]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][14]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][14]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][15]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][15]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][16]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][16]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][17]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][17]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][18]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][18]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][19]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][19]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][1]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][1]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][20]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][20]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][21]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][21]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][22]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][22]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][23]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][23]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][24]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][24]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][25]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][25]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][26]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][26]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][27]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][27]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][28]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][28]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][29]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][29]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][2]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][2]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][30]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][30]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][31]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][31]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][32]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][32]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][3]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][3]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][4]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][4]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][5]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][5]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][6]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][6]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][7]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][7]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][8]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][8]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.storage[9][9]$_DFFE_PP_/D}]\
-           [get_pins {u_result_fifo.storage[9][9]$_DFFE_PP_/DE}]\
            [get_pins {u_result_fifo.u_read_gray_sync.q[0]$_DFF_PP0_/D}]\
            [get_pins {u_result_fifo.u_read_gray_sync.q[1]$_DFF_PP0_/D}]\
            [get_pins {u_result_fifo.u_read_gray_sync.q[2]$_DFF_PP0_/D}]\
@@ -8289,197 +6933,101 @@ set_false_path\
            [get_pins {u_sample_path.u_code_correlator.chip_first$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_code_correlator.chip_valid$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_i[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[0].running_q[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_i[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[1].running_q[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_i[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.g_sum[2].running_q[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.high_new[0][0]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_code_correlator.high_new[0][1]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_code_correlator.high_new[1][0]$_DFF_P_/D}]\
@@ -8530,181 +7078,93 @@ set_false_path\
            [get_pins {u_sample_path.u_code_correlator.low_old[2][0]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_code_correlator.low_old[2][1]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_i[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_i[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[0][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[0][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.result_q[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_code_correlator.result_q[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_code_correlator.rx_end$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_code_correlator.select_high[0]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_code_correlator.select_high[1]$_DFF_P_/D}]\
@@ -9211,242 +7671,125 @@ set_false_path\
            [get_pins {u_sample_path.u_derotator.lane_phase[0][8]$_DFFE_PP_/D}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[0][9]$_DFFE_PP_/D}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[1][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[1][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][0]$_DFFE_PP_/D}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[2][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[2][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[3][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[3][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][0]$_DFFE_PP_/D}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][1]$_DFFE_PP_/D}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[4][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[4][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lane_phase[5][9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_derotator.lane_phase[5][9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_derotator.lookup_i[0]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_derotator.lookup_i[10]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_derotator.lookup_i[11]$_DFF_P_/D}]\
@@ -9617,37 +7960,21 @@ set_false_path\
            [get_pins {u_sample_path.u_derotator.product_q[9]$_DFF_P_/D}]\
            [get_pins {u_sample_path.u_fe_capture.delim_dropped$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.delimiter_pairs[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.drain_count[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_sample_path.u_fe_capture.drain_count[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_sample_path.u_fe_capture.drain_count[2]$_DFFE_PP0P_/D}]\
@@ -9745,151 +8072,78 @@ set_false_path\
            [get_pins {u_sample_path.u_fe_capture.reception_busy$_DFFE_PP0P_/D}]\
            [get_pins {u_sample_path.u_fe_capture.reception_open$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[24]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[24]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[25]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[25]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[26]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[26]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[27]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[27]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[28]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[28]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[29]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[29]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[30]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[30]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[31]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[31]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[32]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[32]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[33]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[33]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[34]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[34]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[35]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[35]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[36]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[36]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[37]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[37]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[38]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[38]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[39]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[39]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_delim[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[0]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[0]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[10]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[10]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[11]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[11]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[12]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[12]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[13]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[13]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[14]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[14]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[15]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[15]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[16]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[16]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[17]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[17]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[18]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[18]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[19]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[19]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[1]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[1]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[20]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[20]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[21]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[21]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[22]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[22]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[23]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[23]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[24]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[24]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[25]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[25]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[26]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[26]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[27]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[27]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[28]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[28]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[29]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[29]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[2]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[2]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[30]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[30]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[31]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[31]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[3]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[3]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[4]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[4]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[5]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[5]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[6]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[6]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[7]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[7]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[8]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[8]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[9]$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_stamp_start[9]$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.rx_waited$_DFFE_PP_/D}]\
-           [get_pins {u_sample_path.u_fe_capture.rx_waited$_DFFE_PP_/DE}]\
            [get_pins {u_sample_path.u_fe_capture.stage_accumulate$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_fe_capture.stage_end$_DFF_PP0_/D}]\
            [get_pins {u_sample_path.u_fe_capture.stage_first$_DFF_PP0_/D}]\
