@@ -35,6 +35,24 @@ ptu_1_2,setup_slack_ns,0.081228
 ptu_1_2,synth_cells,31887
 ptu_1_2,timed_endpoints,29345
 ptu_1_2,wire_length_um,2.44828e+06
+ptu_1_3,bench_lag_accumulators,12
+ptu_1_3,bench_loop_update_cycles,9
+ptu_1_3,bench_restart_ref_cycles,23
+ptu_1_3,bench_result_cycles,2128
+ptu_1_3,cell_area_um2,475238
+ptu_1_3,core_area_um2,3.68428e+06
+ptu_1_3,die_area_um2,3.77126e+06
+ptu_1_3,excepted_endpoints,12227
+ptu_1_3,exceptions,23
+ptu_1_3,hold_slack_ns,0.063256
+ptu_1_3,max_delays_ns,54.019
+ptu_1_3,period_ns,12.019
+ptu_1_3,power_mw,103.168
+ptu_1_3,result_latency_work,23136
+ptu_1_3,setup_slack_ns,0.166736
+ptu_1_3,synth_cells,31595
+ptu_1_3,timed_endpoints,27763
+ptu_1_3,wire_length_um,2.4038e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
