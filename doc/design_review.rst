@@ -463,8 +463,8 @@ covers it.
        the gate's clock rises can put its latch into a runt.
      - serious
      - ``make gated`` traces every enable to its starts, gates only sets whose
-       starts are all on their own clock (38 of 47, 1,746 bits), and fails on
-       a gated netlist that breaks the rule
+       starts are all on their own clock (as built, 55 sets of 2,102 bits), and
+       fails on a gated netlist that breaks the rule
      - ``make gated`` (``scripts/enable_cones.py --gates``), failing case
        ``tests/checks/gate_enable_foreign.sh``
    * - R13-2
@@ -473,7 +473,7 @@ covers it.
      - serious
      - the trunk report counts the gates' clock pins among the loads of the
        group nets; the slowest edge is measured on the 1.3 layout
-     - ``make trunk-report`` (0.421 ns at ss in the trial)
+     - ``make trunk-report`` (0.447 ns at ss in ``make signoff`` at b16852a)
    * - R13-3
      - The plan gave no minimum, maximum or skew per clock, and a gate behind
        its group's leaves came up to 0.45 ns after the plain registers.
@@ -488,7 +488,7 @@ covers it.
      - serious
      - none needed: sign-off's power check runs the workload on the routed
        netlist, gates included, and its flip-flop power fell from 24.43 to
-       about 19 to 20 mW in the trials; the project does not audit that check
+       19.29 mW; the project does not audit that check
      - sign-off ``power``, ``make power-classes`` in the run notes
    * - R13-5
      - The goal was not derived from a full class table, and terms of the size
@@ -528,8 +528,8 @@ covers it.
    * - R13-9
      - The cell target had no margin and no count by cause.
      - minor
-     - the target stays at 1.2's 37,859, as this release sets it; the trial's
-       count by cause is in the plan, with 103 cells to spare
+     - the target stays at 1.2's 37,859, as this release sets it; the count
+       by cause is in the run notes (37,387 as built)
      - ``make cell-causes-check``
    * - R13-10
      - The equivalence of the gated netlists was not defined, and the gate's

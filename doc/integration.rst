@@ -121,6 +121,123 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds clock gates to the netlist of release 1.2 (specification,
+Release 1.3: clock gates). Synthesis, the floorplan, the power grid and the
+pins are those of 1.2, and so are the port budgets, the clocks, the resets,
+the stop handshake and the supply straps. What the top sees of the change
+follows. The figures are from ``make signoff`` at b16852a in a clean clone,
+whose layout scripts the later commits leave unchanged (run notes on release
+1.3).
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of release 1.2. The floorplan
+places every pin from a table made from the routed layout of 1.2, and
+sign-off's frozen check finds no change against that layout, rebuilt from its
+commit. The LEF differs from 1.2's only in the antenna figures of the signal
+pins, and the functional SDC is unchanged.
+
+Clock gates
+~~~~~~~~~~~
+
+55 latch-based gates (``sky130_fd_sc_hd__sdlclkp``), placed as 82 copies,
+hold the clocks of 2,102 registers: 1,564 in ``smp``, 528 in ``sys`` (the
+configuration FIFO's words) and 10 in ``ref``. They sit inside the block, on
+the trees of its own clocks, and need nothing from the top. Their test enables
+are on ``scan_en``, so every register shifts in shift mode, and they follow
+their enables in functional mode, where ``scan_en`` is low.
+
+Timing arcs
+~~~~~~~~~~~
+
+Both Liberty views were written anew. The table gives the worst bit of each
+port group in the views of 1.2 and 1.3, read at 0.08 ns slew and 20 fF. The
+setup of an input is counted at our pin against the rising edge at our clock
+pin, and an output's figure is its clock-to-output.
+
+=================================================  ==============  ==============  =============
+Ports                                              1.2, ss (ns)    1.3, ss (ns)    1.3, ff (ns)
+=================================================  ==============  ==============  =============
+Inputs                                             setup, hold     setup, hold     setup, hold
+``fe_valid``, ``fe_i``, ``fe_q``                   1.25, 0.33      3.50, 0.36      1.10, 0.19
+``fr_delim``                                       3.64, -1.85     3.93, -2.07     1.07, -0.67
+``cfg_valid``, ``cfg_data``, ``res_ready``         7.42, -1.62     9.20, -1.49     2.92, -0.52
+``pm_lock``, ``pm_stop_req``                       1.96, -1.01     2.45, -1.35     0.66, -0.41
+``scan_in``                                        -2.76, 4.81     -2.93, 4.72     -1.10, 1.68
+Outputs                                            early, late     early, late     early, late
+``fr_time``, ``fr_rmarker``, ``fr_chip``           4.51, 4.73      4.48, 4.63      1.60, 1.65
+``cfg_ready``, ``res_valid``, ``res_data``         3.45, 6.76      3.42, 7.69      1.20, 2.46
+``pm_stop_ack``                                    2.76, 2.80      3.12, 3.22      1.08, 1.14
+``scan_out``                                       6.39, 8.07      6.39, 8.97      2.30, 3.13
+=================================================  ==============  ==============  =============
+
+The setup of the ``fe_`` inputs rises from 1.25 to 3.50 ns at ss
+(``fe_q[10]``), and that of the ``cfg_`` inputs from 7.42 to 9.20 ns
+(``cfg_data[18]``). These inputs now also reach the enables of clock gates,
+and a gate's enable is checked against the gate's clock, which comes before
+the registers' clock by the gate and the tree behind it. Both stay inside their
+budgets: 4.8 ns of input delay leaves 6.86 ns of the ``smp`` period after the
+uncertainty, and 9.0 ns leaves 10.40 ns of the ``sys`` period. ``cfg_ready``
+is valid 0.93 ns later (7.69 ns, against 8.40 ns that the 11.0 ns output delay
+leaves), and ``pm_stop_ack`` 0.42 ns later, as the gated registers of ``sys``
+and ``ref`` come last in their trees. The ``fr_`` outputs are valid 0.10 ns
+earlier.
+
+Clock pins
+~~~~~~~~~~
+
+==========  ==============  ==============  ==============
+Pin         Insertion at    Insertion at    Minimum period
+            ss (ns)         ff (ns)         at ss, ff (ns)
+==========  ==============  ==============  ==============
+``smp``     3.195 to 3.704  1.161 to 1.346  11.883, 4.031
+``sys``     2.208 to 2.683  0.788 to 0.941  12.876, 4.379
+``ref``     1.556 to 1.841  0.572 to 0.644  12.572, 4.319
+==========  ==============  ==============  ==============
+
+The insertion is that of the tree check on the routed layout, and the minimum
+periods are those of the committed views. The ss model gives ``smp`` a
+minimum period of 11.883 ns against 11.999 ns for 1.2. We traced it as for
+1.2, timing the routed layout with the hand-off SPEF and the model's own
+constraints: the worst internal ``smp`` path runs from
+``u_bank_writer.bank_read1[129]`` to ``u_window_correlator.slot_i[6][16]``
+with 0.136 ns of slack, which is 11.883 ns. The ``sys`` figure rose from
+11.41 to 12.876 ns, which we did not trace. It lies far from the 20 ns period.
+
+Power
+~~~~~
+
+``make signoff`` at ss (1.60 V, 100 C) with the activity of the testbench's
+workload run, split by class with ``make power-classes``.
+
+======================  ==========  ==========
+Class                   1.2 (mW)    1.3 (mW)
+======================  ==========  ==========
+Total                   109.43      103.17
+SRAMs, as charged       57.54       57.55
+Flip-flops              24.43       19.29
+Clock trees and gates   14.00       12.76
+Repeaters, logic and    13.46       13.57
+spare cells
+======================  ==========  ==========
+
+Static IR drop is 5.26 mV (0.328%) on VDD, against 5.34 mV in 1.2.
+
+Scan
+~~~~
+
+The 16 chains keep their ports, domains and lengths, and were stitched anew on
+the 1.3 placement, so scan patterns must be generated from the routed netlist
+of 1.3 (``ptu.v`` of ``make handoff``). No chain ends on a register behind a
+clock gate. ``scan_en`` drives a planned tree of 137 cells that now also
+reaches the 82 gates' test enables, and its last pin 4.28 ns after our pin at
+ss, so a change of ``scan_en`` a whole ``test_clk`` period before the first
+shift edge is still enough.
+
 Changes in release 1.2
 ----------------------
 
@@ -469,8 +586,10 @@ generated from the netlist of the release that is built.
 As built
 --------
 
-Every figure in this section comes from a run or from the views. The run
-figures are from ``make signoff`` at 3e1c582 (run notes on release 1.2), with
+This section gives the figures of release 1.2, and those of release 1.3 that
+differ stand under Changes in release 1.3. Every figure in this section comes
+from a run or from the views. The run figures are from ``make signoff`` at
+3e1c582 (run notes on release 1.2), with
 the layout scripts of that commit, which the later commits up to ec2b4cd leave
 unchanged. That run ended with ``SIGNOFF FAIL ptu_1_2 (not signed off): 30
 passed; failed: rebuilt, goals``. The rebuilt check failed because the

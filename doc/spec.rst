@@ -1438,3 +1438,35 @@ Targets
   the trees behind them and their delay cells against fewer setup repair
   cells.
 - Every other target of this specification, as in release 1.2.
+
+As built
+~~~~~~~~
+
+The layout of release 1.3 places 55 gates from the gating step as 82, with
+2,102 registers behind them, and draws 103.17 mW at ss on the workload (run
+record on release 1.3). It differs from the plan in three points:
+
+- Registers with a reset are gated too where synthesis holds their value in
+  an a22o whose inverted enable is an inverter of the enable. The gating step
+  takes the a22o's data and enable, and gates such a set under the clock rule
+  and one more: every reset in its enable cone must be the registers' own, so
+  that no reset can move the enable without clearing them. That adds 356 bits
+  (309 of ``u_timestamp``, 33 of ``u_first_path``, 4 of
+  ``u_window_correlator`` and 10 of ``u_ref_time``) and saves 0.94 mW by the
+  plan's rule. It followed three layouts that missed the goal at 104.66 to
+  104.78 mW, in the repeaters and logic that move between layouts. Three of
+  these sets (``u_timestamp.hold_*``, 119 bits) load on 0.998 of the edges, so
+  their gates save nothing.
+- The gates of each ``smp`` group hang on a buffer of their own, beside the
+  group's hub on the feed ahead of it, and each such branch is balanced as a
+  group by the registers behind its gates. On the group net itself, up to 26
+  gates made that group the latest and the ``fr_`` outputs late, and a branch at
+  the group's own level made the gates late. The buffer stands beside the hub,
+  so that the feed carries no more wire. The slowest trunk edge is 0.447 ns.
+- The test enables join ``scan_en``, as Test above says after the review.
+
+The cell count is 37,387 and the cell area 475,238 um², under release 1.2's.
+The ``smp`` tree spans 3.195 to 3.704 ns at ss (skew 0.509 ns). The ``sys`` and
+``ref`` trees have no balance, so their gated registers arrive last, with
+skews of 0.475 and 0.285 ns at ss against 0.6 ns. The ss Liberty view gives
+``smp_clk`` a minimum period of 11.883 ns (1.2: 11.999 ns).

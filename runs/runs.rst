@@ -52,6 +52,16 @@ Release 1.2, clean     b0c490b    full sign-off,      0.081     0         0.065 
 clone                             OPEN (power goal
                                   pending); release
                                   bars FAIL on it
+Release 1.3 trials     not        routed; sign-off    0.374     0         0.077     not read  not    not measured
+(tries 1 to 19)        committed  slack, electrical,                                          run
+                                  clocks and power
+                                  only
+Release 1.3, clean     b16852a    full sign-off,      0.167     0         0.063     26 (4)    0      475,238 (50.2%)
+clone                             FAIL (views not
+                                  yet committed)
+Release 1.3, clean     d0d2113    full sign-off,      0.167     0         0.063     26 (4)    0      475,238 (50.2%)
+clone, views                      PASS; release bars
+                                  PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -103,3 +113,16 @@ The row of release 1.1 at d64bfef is tagged ``v1.1``. Its record is the run
 notes on release 1.1, which also give the rebuild of release 1.0 at its tag.
 
 The last two rows changed the testbench alone and rebuilt both layouts unchanged. Its record is the run notes on the testbench runs after release 1.1.
+
+The release 1.3 rows add clock gates to the netlist of release 1.2. The trials
+row gives the figures of try 15, the last one judged by sign-off's slack,
+electrical, clock and power checks alone before the kept layout; the record
+of every try is the run notes on release 1.3. The first clean-clone row is
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at b16852a,
+27 minutes from checkout to verdict, which wrote the record of ``ptu_1_3``; its
+layout equals the kept trial's file for file. The second is ``make signoff
+THREADS=8`` in a fresh clone at d0d2113 with the views and the record, 27
+minutes, with the record check holding all 20 of its items; ``--release`` then ran
+on the same clone at the release commit, whose later commits change documents
+only.
+

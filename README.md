@@ -11,29 +11,28 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Release 1.2, not signed off: one goal open.** Release 1.2 is a new layout
-of the RTL of release 1.1 with the same ports, pins, pin order and outline. It
-places 37,859 cells without spares, taps and fill (1.1: 40,466; target 38,000),
-adds 418 spare cells for metal-only ECOs, plans the `scan_en` tree, and ends
-every scan chain on a register that stays known from reset. `make signoff` at
-3e1c582 passed every check and own check but the power goal: 109.43 mW
-against 105.0 mW (1.1: 108.58 mW), which six tries could not reach, since
-the flip-flops, clock trees and SRAMs hold 96 mW and follow the RTL
-(runs/release_1_2.rst). The goal stands in `signoff/pending`. From a clean
-clone at b0c490b, `make signoff` gave `SIGNOFF OPEN ptu_1_2 (not signed off):
-32 passed; open: goals`, and `--release` fails on that goal alone. Figures that rest on the
-SRAM's typical-only view (its timing, the power and the IR drop) are
-estimates.
+**Release 1.3, signed off (`SIGNOFF PASS`).** Release 1.3 gates the clocks of the
+registers that hold an enable, on the RTL, constraints and testbench of release
+1.2 and inside its ports, pins, pin order and outline. Synthesis makes no gate
+behind the test clock multiplexers, so Yosys's clock-gating pass gates its
+netlist: 55 gates, placed as 82, hold 2,102 registers whose enables start on
+their own clock. The block draws 103.17 mW at ss on the workload (1.2: 109.43
+mW, goal 104.5 mW from the plan), places 37,387 cells without spares, taps and
+fill (1.2: 37,859) and has 475,238 um² of cell area (1.2: 486,837). The run
+record is runs/release_1_3.rst. Figures that rest on the SRAM's typical-only
+view (its timing, the power and the IR drop) are estimates.
 
-Releases 1.0 and 1.1 were signed off (`SIGNOFF PASS`) and stay buildable at
-their commits daa4e04 and d64bfef, tagged `v1.0` and `v1.1`; `make start` rebuilds the routed
-layout of 1.1 from its commit, as the start against which sign-off holds the
-frozen pins and outline of 1.2.
+Releases 1.0, 1.1 and 1.2 stay buildable at their commits daa4e04, d64bfef and
+c988348, tagged `v1.0`, `v1.1` and `v1.2`; 1.0 and 1.1 were signed off, and 1.2
+missed its power goal, which release 1.3 meets. The head signs off release 1.3
+only (`signoff/ptu_1_3.toml`). `make start` rebuilds the routed layout of 1.2
+from its commit, as the start against which sign-off holds the frozen pins and
+outline of 1.3.
 
 ## Targets and measured results
 
-Flow figures of release 1.2 are from `make signoff THREADS=8` at 3e1c582
-(runs/release_1_2.rst).
+Flow figures of release 1.3 are from `make signoff THREADS=8` at b16852a in a
+clean clone (runs/release_1_3.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,23 +41,26 @@ Flow figures of release 1.2 are from `make signoff THREADS=8` at 3e1c582
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.081 ns, hold +0.065 ns | sign-off in `make signoff` |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.27 to 3.71 ns, 0.44 ns | `make tree-check` in `make signoff` |
-| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.30 ns, 0.08 ns; ref 1.55 ns, 0.02 ns | `make tree-check` in `make signoff` |
-| smp trunk edge at ss | 0.50 ns | 0.49 ns | `make trunk-report` in `make signoff` |
-| Die area, frozen outline, pins and pin order | as release 1.1 | unchanged | sign-off `frozen` against 1.1 rebuilt |
-| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) at 109.4 mW | sign-off in `make signoff` |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.167 ns, hold +0.063 ns | sign-off in `make signoff` |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.20 to 3.70 ns, 0.51 ns | `make tree-check` in `make signoff` |
+| sys and ref insertion and skew at ss | 3.5 ns, 0.6 ns | sys 2.68 ns, 0.48 ns; ref 1.84 ns, 0.29 ns | `make tree-check` in `make signoff` |
+| smp trunk edge at ss | 0.50 ns | 0.45 ns | `make trunk-report` in `make signoff` |
+| Die area, frozen outline, pins and pin order | as release 1.2 | unchanged | sign-off `frozen` against 1.2 rebuilt |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) at 103.2 mW | sign-off in `make signoff` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
-| Placed cells without spares, taps and fill (1.2) | at most 38,000 | 37,859 (1.1: 40,466) | `make cell-causes-check` |
-| Power at ss on the workload (1.2 goal) | at most 105.0 mW | 109.43 mW (1.1: 108.58), **open** | sign-off `goals` |
-| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, every register within 300 um (bound 320) | `make spare-report` |
+| Placed cells without spares, taps and fill (1.3) | at most 37,859 | 37,387 (1.2: 37,859) | `make cell-causes-check` |
+| Cell area (1.3 goal) | at most 486,837 um² | 475,238 um² (1.2: 486,837) | sign-off `goals` |
+| Power at ss on the workload (1.3 goal, from the plan) | at most 104.5 mW | 103.17 mW (1.2: 109.43) | sign-off `goals` |
+| Clock gates | on every set of at least 4 registers whose enable starts on its own clock, test enables on `scan_en` | 55 gates, 82 placed, 2,102 registers | `make gated`, `make scan-check` |
+| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, every register within 290 um (bound 320) | `make spare-report` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off in `make signoff`, and CI |
 | RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
-table; flow figures name their run in `runs/runs.rst`. Release 1.0 and 1.1
-figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst).
+table; flow figures name their run in `runs/runs.rst`. Release 1.0, 1.1 and 1.2
+figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst,
+runs/release_1_2.rst).
 
 ## Test command
 
@@ -66,16 +68,17 @@ figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst).
 
 CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
 compares them, runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the release 1.2 configuration, synthesizes and places the
-block with its flow checks and the floorplan check (which is also shown
-failing on a flipped macro), and runs the sign-off command's early checks on
-the placed DEF, then proves the placed netlist equal to the RTL, runs the
+mutant checks on the release 1.3 configuration, synthesizes the block, gates
+its clocks and places it with its flow checks and the floorplan check (which is
+also shown failing on a flipped macro), and runs the sign-off command's early
+checks on the placed DEF, then proves the synthesized netlist equal to the RTL
+and the gated and placed netlists equal to it in a chain, runs the
 four-state simulations (with the routed-netlist testbench on the synthesized
 netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about seven minutes on 15 cores.
+does. It took 3 min 42 s on 15 cores at d0d2113.
 
 Other targets:
 
@@ -83,11 +86,14 @@ Other targets:
 |---|---|
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes |
+| `make synth`, `gated`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes; `gated` adds the clock gates and lists them with their enables |
 | `make units` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator |
 | `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
-| `make start` | rebuilds the routed layout of release 1.1 from its commit into `build/release_1_1/` |
-| `make equiv` | proves the placed netlist, with its scan chains, equal to the RTL |
+| `make start` | rebuilds the routed layout of release 1.2 from its commit into `build/release_1_2/` |
+| `make pin-table` | remakes `flow/pins.tsv`, the pins of release 1.2 that the floorplan places, from that layout |
+| `make equiv`, `make equiv-netlist` | prove the synthesized netlist equal to the RTL and the gated one equal to it, and the placed netlist, with its scan chains and gate copies, equal to the gated one |
+| `make enable-duty` | runs the workload on the gated netlist and gives each gate's enable duty and each SRAM port's accesses |
+| `make power-classes` | splits sign-off's power of each instance by class of cell |
 | `make fourstate`, `make fourstate-netlist` | four-state simulation in which no control output may be unknown after reset |
 | `make fourstate-routed`, `make fourstate-routed-synth`, `make test-fourstate-routed` | the same with the power-up order of the routed-netlist testbench, on the routed and synthesized netlists, and release 1.0's routed netlist as the failing case |
 | `make powerup`, `make powerup-routed`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
@@ -97,14 +103,14 @@ Other targets:
 | `make scan-tree-report` | levels, polarity, slew, load and arrival of the `scan_en` and `test_mode` trees |
 | `make spare-report` | the spare cells by kind and region, their ties and loads, and each register's distance to a cluster |
 | `make trunk-report` | length, layers, rule and edge of every smp trunk net at ss and ff, failing over 0.50 ns at ss |
-| `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 38,000 |
+| `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 37,859 |
 | `make test-checks`, `make test-equiv-x`, `make test-floorplan-check` | show the own checks failing on a bad input each |
 | `make check-floorplan` | holds the placed design to the frozen outline and the SRAM positions |
 | `make picture` | draws the routed layout into `build/flow/layout.png` |
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
 | `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner and the SDC of each mode, from the routed layout, in `build/handoff/` |
-| `make signoff` | builds release 1.2 to GDS and its hand-off views, rebuilds release 1.1 as the start, runs the own checks and then the whole sign-off of the release 1.2 configuration |
+| `make signoff` | builds release 1.3 to GDS and its hand-off views, rebuilds release 1.2 as the start and release 1.1 for a failing case, runs the own checks and then the whole sign-off of the release 1.3 configuration |
 
 ## Tools
 
@@ -112,13 +118,14 @@ The project needs:
 
 - the sign-off command `signoff`, which alone decides sign-off (only SIGNOFF
   PASS is signed off),
-- the open tools that it and the flow call: OpenROAD and OpenSTA, Yosys,
-  Verilator, KLayout, Magic and Netgen, and SymbiYosys for the `lock_fail`
-  proof,
+- the open tools that it and the flow call: OpenROAD and OpenSTA, Yosys
+  (whose clock-gating pass gates the synthesized netlist, since synthesis makes
+  no gate behind the test clock multiplexers), Verilator, KLayout, Magic and
+  Netgen, and SymbiYosys for the `lock_fail` proof,
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
 - GNU `patch`, which applies the routed-netlist testbench patch, and git,
-  which extracts release 1.1 for `make start`.
+  which extracts releases 1.2 and 1.1 for `make start` and a failing case.
 
 Synthesis, place and route, simulation and equivalence checking use the tools
 that `tools/README.rst` names, with their versions and the step each runs.
@@ -135,8 +142,9 @@ Everything that names them is in `tools/`.
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, placement, scan, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
-| `signoff/` | the sign-off configuration of release 1.2, the locked limits and the pending goal |
+| `synth/` | the clock-gating step that follows synthesis, with its cell maps |
+| `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
+| `signoff/` | the sign-off configuration of release 1.3, the locked limits and the pending list, which is empty |
 | `handoff/` | the committed LEF, ss and ff Liberty and SDC views that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -156,12 +164,50 @@ FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
 a review or a failing test.
 
+## Release 1.3
+
+Release 1.3 is the RTL of release 1.2 with clock gates, laid out inside its
+ports, pins, pin order and outline, planned in the specification (Release 1.3)
+after a review (design review, R12-1 to R13-12). Its figures come from
+`make signoff` at b16852a in a clean clone (runs/release_1_3.rst), whose
+layout the release commit rebuilds unchanged, as the run at d0d2113 showed. It
+is tagged `v1.3`.
+
+- What changed: Yosys's clock-gating pass on the synthesized netlist, since
+  synthesis makes no gate behind the test clock multiplexers. Each set of at
+  least 4 registers on one clock and one enable, held on an enable flip-flop
+  or, with a reset, in an a22o, gets a latch-based gate with a test enable, if
+  its enable starts on its own clock and sees no reset but its own: 55 gates
+  for 2,102 registers. Layout copies them to 82 gates of at most 40 registers,
+  puts the test enables on `scan_en`, hangs the gates of each `smp` group on a
+  branch beside its hub and balances it, and places the pins from the table of
+  release 1.2. The hand-off views come from this layout; the LEF keeps the pins
+  and outline of 1.2, and scan patterns must be made from this netlist
+  (doc/integration.rst).
+- Signed off: every check of the configuration, with the goals of 104.5 mW and
+  486,837 um², the frozen ports, pins, pin order and outline of release 1.2
+  rebuilt from its commit, the committed views against the rebuilt ones and the
+  block's five faults; the own tree, trunk, scan shift, `scan_en` tree, spare
+  cell, cell target, four-state, power-up and proof checks. From a clean clone
+  at d0d2113 `make signoff` gave `SIGNOFF PASS ptu_1_3: 33 passed; not
+  applicable: levels` in 27 minutes, and `--release` passes with nothing open
+  at the release commit. The equivalence chain of the gated netlists runs in
+  CI.
+- Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
+  view. The configuration charges the tap buffer 5 mW where the requirement
+  gives 2 mW.
+- Not checked: crosstalk, density under the top's fill, scan patterns, and
+  runts at the gates in simulation (the netlist runs have no delays; the gates'
+  timing rests on sign-off's clock-gating checks and pulse widths).
+- Open: nothing is pending. The weaknesses below stay listed.
+
 ## Release 1.2
 
 Release 1.2 is a new layout of the RTL of release 1.1 inside its ports, pins,
 pin order and outline, planned in the specification (Release 1.2). Its figures
 come from `make signoff` at 3e1c582 (runs/release_1_2.rst); the commits after
-it change documents only. It is tagged `v1.2`.
+it change documents only. It is tagged `v1.2` and is not signed off: its power
+goal stayed open, and release 1.3 meets it.
 
 - What changed: placement by wire length with the SRAM channels held until the
   cells are legal, one repair on the legal placement, setup repair that sizes
@@ -177,8 +223,10 @@ it change documents only. It is tagged `v1.2`.
   commit, the committed views against the rebuilt ones and the block's five
   faults; the own tree, trunk, scan shift, `scan_en` tree, spare cell, cell
   target, four-state, power-up and proof checks.
-- Open: the power goal, 109.43 mW against 105.0 mW, with its reason in
-  `signoff/pending`. Six tries gave 109.07 to 110.18 mW.
+- Open: the power goal, 109.43 mW against 105.0 mW, listed as pending at its
+  commit. Six tries gave 109.07 to 110.18 mW. The pending row said that the
+  cut needed a change of the RTL; release 1.3 found that it did not
+  (design review, R12-1).
 - Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
   view. The configuration charges the tap buffer 5 mW where the requirement
   gives 2 mW.
@@ -213,8 +261,9 @@ release commit rebuilds unchanged, and it is tagged `v1.1`.
   chains).
 - Open: nothing is pending. The weaknesses below stay listed.
 
-Releases 1.0 and 1.1 stay buildable at their tags: `git checkout v1.1` (or
-`v1.0`) and `make signoff` rebuild them with their own configurations.
+Releases 1.0, 1.1 and 1.2 stay buildable at their tags: `git checkout v1.2`
+(or `v1.1`, `v1.0`) and `make signoff` rebuild them with their own
+configurations.
 
 ## Release 1.0
 
@@ -239,27 +288,33 @@ unchanged, and it is tagged `v1.0`.
 Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
 coverage in CI, the flow through placement in CI with its checks, releases 1.0
-and 1.1 signed off, and release 1.2 with its cell target, spare cells and every
-check but the power goal.
+and 1.1 signed off, release 1.2 with every check but its power goal, and
+release 1.3 with clock gates, which meets that goal.
 
-Open: the power goal of release 1.2 (`signoff/pending`).
+Open: nothing is pending.
 
 Open weaknesses, none of them failing a check:
 
-- Release 1.2 draws more power than 1.1 (109.43 against 108.58 mW): its
-  repair buffers are fewer but larger, and the spare flip-flops are clocked
-  (runs/release_1_2.rst). Its setup slack at ss is 0.081 ns, against 0.282 ns
-  in 1.1, since repair gives slack beyond its target back for area and power.
+- 1,782 registers with an enable and a reset stay ungated, because synthesis
+  holds their value in logic other than a single a22o, or their enable starts
+  on another clock or sees another reset (902 of them in u_config_regs; they
+  drew 5.53 mW in release 1.2). So do the words of u_packet_tx and
+  u_config_regs.staging, whose enables start on the other clock (1.68 mW). Three gated sets of u_timestamp
+  load on 0.998 of the edges and save nothing (runs/release_1_3.rst).
+- The gated registers of `sys` and `ref` arrive last in their trees, which
+  have no balance: skews of 0.475 and 0.285 ns at ss against 0.6 ns.
+- Hold repair rose from 437 to 710 cells with the gates, mostly on shift paths
+  between neighbours behind and beside a gate.
 - One mutant survives, the lost reset of `lock_fail`, which a proof shows to
   change no output of the clock and reset control in functional mode
   (doc/verification.rst, Mutants). That nothing else reads the flag was read
   from the RTL, not proved, and shift mode is outside the proof.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
-- The ss Liberty view of release 1.2 gives `smp_clk` a minimum period of
-  11.999 ns, 0.020 ns under the period, set by the carrier NCO's frequency add
-  on the hand-off SPEF, which is heavier than sign-off's extraction; sign-off's
-  parasitics give 11.72 ns (doc/integration.rst).
+- The ss Liberty view gives `smp_clk` a minimum period of 11.883 ns, 0.136 ns
+  under the period, set by the path from `u_bank_writer.bank_read1[129]` to
+  `u_window_correlator.slot_i[6][16]` on the hand-off SPEF, which is heavier
+  than sign-off's extraction (doc/integration.rst).
 - After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges.
   They are counted as lost and never executed, which the smpreset run checks
   at 24 phases (design review, E1-1).
