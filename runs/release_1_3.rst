@@ -53,17 +53,17 @@ Gates in synthesis
 ------------------
 
 Synthesis's own clock gating, named on the kit's sdlclkp_1, made no gate in
-the design. Its notes gave ``0 clock gates for 0 bits ... 1144 with a late or
-untimed enable`` with the synthesis margins on and off, with and without the
-register policy that keeps every register, and with ``-shut_in_reset``. On
-small test designs the cause showed: a register clocked through a multiplexer
-gets no gate, whether the multiplexer is a kit cell, an assign or a kept module,
-and with the clock defined on its output. Every register of the block is
-clocked through ``clock_mux``. With the three multiplexers replaced by wires,
-in a trial that layout never read, it made 49 gates for 536 bits, each of which
-kept its multiplexer, and none for a register with a reset, since their enables
-lie on the crossing paths that the constraints relax. Yosys's clock-gating
-pass on the synthesized netlist took the step over (tools notes).
+the design, with the synthesis margins on and off, with and without the
+register policy that keeps every register, and with gates shut in reset
+(tools notes, with its messages). On small test designs the cause showed: a
+register clocked through a multiplexer gets no gate, whether the multiplexer is
+a kit cell, an assign or a kept module, and with the clock defined on its
+output. Every register of the block is clocked through ``clock_mux``. With the
+three multiplexers replaced by wires, in a trial that layout never read, it made
+49 gates for 536 bits, each of which kept its multiplexer, and none for a
+register with a reset, since their enables lie on the crossing paths that the
+constraints relax. Yosys's clock-gating pass on the synthesized netlist took
+the step over.
 
 Layout attempts
 ---------------
