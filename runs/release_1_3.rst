@@ -44,10 +44,10 @@ passed every own check and gave::
     SIGNOFF PASS ptu_1_3: 33 passed; not applicable: levels
 
 The record check held all 20 of its items to the first run. ``signoff run
-signoff/ptu_1_3.toml --release`` on the same clone at the release commit, whose
-later commits change documents only, passed with nothing open (README, Release
-1.3). CI (``.ci/run`` with an empty home) passed on a clean clone at d0d2113 in
-3 min 42 s.
+signoff/ptu_1_3.toml --release`` on the same clone at 4e1e723, after which only
+documents changed, gave ``SIGNOFF PASS ptu_1_3: 33 passed; not applicable:
+levels`` with nothing open, in 26 minutes. CI (``.ci/run`` with an empty home)
+passed on clean clones at d0d2113 in 3 min 42 s and at 4e1e723 in 5 min 41 s.
 
 Gates in synthesis
 ------------------

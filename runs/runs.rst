@@ -123,6 +123,5 @@ of every try is the run notes on release 1.3. The first clean-clone row is
 layout equals the kept trial's file for file. The second is ``make signoff
 THREADS=8`` in a fresh clone at d0d2113 with the views and the record, 27
 minutes, with the record check holding all 20 of its items; ``--release`` then ran
-on the same clone at the release commit, whose later commits change documents
-only.
+on the same clone at 4e1e723, after which only documents changed, and passed.
 

@@ -190,9 +190,10 @@ is tagged `v1.3`.
   block's five faults; the own tree, trunk, scan shift, `scan_en` tree, spare
   cell, cell target, four-state, power-up and proof checks. From a clean clone
   at d0d2113 `make signoff` gave `SIGNOFF PASS ptu_1_3: 33 passed; not
-  applicable: levels` in 27 minutes, and `--release` passes with nothing open
-  at the release commit. The equivalence chain of the gated netlists runs in
-  CI.
+  applicable: levels` in 27 minutes, and `signoff run signoff/ptu_1_3.toml
+  --release` on that clone at 4e1e723, after which only documents changed,
+  gave the same verdict with nothing open. The equivalence chain of the gated
+  netlists runs in CI.
 - Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
   view. The configuration charges the tap buffer 5 mW where the requirement
   gives 2 mW.
