@@ -72,7 +72,16 @@ A chip is coded 01 for +1, 11 for -1 and 00 or 10 for 0. Bits 31:30 of the last
 CODE word are not used. A packet with an unknown opcode, or with an N that its
 opcode does not allow, is read to its end, dropped and counted in ``ERR``.
 Commands are executed in the order of their packets. ARM and TX wait until the
-``smp`` copy of system time is valid after a reset or restart.
+``smp`` copy of system time is valid after a reset or restart. Time valid
+(STATUS state bit 4) is low from the release of the ``smp`` core reset, and from
+the first ``smp`` edge after every restart, until the ``smp`` copy has been
+loaded from the ``ref`` copy. A STATUS result formed in that window shows it low.
+
+T_start and T_tx are ordered against system time modulo 2^40 (the half-range
+rule of the specification, Time order): a time up to 2^39 - 1 steps (8.6 s)
+ahead of system time is in the future and one up to 2^39 - 1 steps behind has
+passed, on either side of the wrap of system time every 17.2 s. A start time
+exactly 2^39 away is waited for; a transmit time exactly 2^39 away has passed.
 
 Registers
 ---------
@@ -180,6 +189,10 @@ Where requests meet
 - A TX whose strobe cycle has passed, or falls in the first word after it is
   executed, is reported late. A
   second TX while one is pending waits for the first strobe.
+- An ARM or TX that arrives while ``smp`` is stopped, or in the cycles after a
+  restart before the reload, waits until time valid is high again and is then
+  compared with the reloaded time: a start or transmit time that passed during
+  the stop starts the reception at once or is reported late.
 - While the configuration FIFO is full, ``cfg_ready`` is low.
 
 Stops and restarts
@@ -201,7 +214,12 @@ clock that never arrives can still be stopped.
 
 All ``smp`` state holds through a stop. After each restart the ``smp`` copy of
 system time is loaded again from the ``ref`` copy, so ``fr_time`` jumps by the
-length of the stop. The MAC stops ``smp`` between exchanges. A reception open
+length of the stop. Time valid falls at the first ``smp`` edge after the
+restart and rises with the reload, so no command is executed on the time that
+held through the stop. An ARM or TX that was already executed and still waits
+for its time when ``smp`` stops is compared with that held time until the
+reload, about 12 ``smp`` cycles after the restart, so the MAC stops ``smp`` only
+between exchanges, as it does. The MAC stops ``smp`` between exchanges. A reception open
 across a stop loses the samples of the stop, and its RMARKER is not meaningful.
 
 On a loss of lock while ``smp`` runs, the controller lowers the run request

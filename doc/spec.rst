@@ -38,6 +38,22 @@ The register behind ``fr_time`` is updated at the same edge, and from edge k to
 edge k+1 ``fr_time`` shows the stamp T(k) of that word's lane 0. Lane j of the
 word is at time T(k) + 128 j. Every time in this document is such a stamp.
 
+Time order
+~~~~~~~~~~
+
+System time is 40 bits wide and wraps every 2^40 steps, 17.2 s, so a device in
+service crosses the wrap several times a minute. Two times A and B are ordered
+by the half-range rule: with ``d = (A - B) mod 2^40``, A is later than B when
+``1 <= d <= 2^39 - 1``, A equals B when d = 0, and A is earlier than B when
+``2^39 + 1 <= d <= 2^40 - 1``. A time up to 8.6 s ahead is therefore in the
+future and one up to 8.6 s behind is in the past, on either side of the wrap.
+At d = 2^39 exactly the two readings meet, and each command below states which
+it takes: a reception start exactly 2^39 away is still waited for, and a
+transmit time exactly 2^39 away has passed. Every "later", "at or after" and
+"not later" between times in this document follows this rule. Release 1.4 and
+earlier compared T(k) with T_start and T_r with the stamp as unsigned 40-bit
+numbers and so got the order wrong across the wrap (release 1.5 corrects it).
+
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -63,8 +79,8 @@ Reception
 ~~~~~~~~~
 
 A reception starts with the ARM command, which gives a start time T_start. The
-first word with T(k) >= T_start and ``fe_valid`` high is word 0 of the
-reception, and cycle index t counts valid words from it. At word 0 the
+first word at or after T_start, that is with ``(T(k) - T_start) mod 2^40 <
+2^39``, and with ``fe_valid`` high is word 0 of the reception, and cycle index t counts valid words from it. At word 0 the
 configuration registers are copied into the working set of the reception, the
 NCO is loaded, the slip count s is set to 0 and both loops are cleared.
 
@@ -208,7 +224,7 @@ with zero at one address a cycle:
   window pass pending, which covers a reception that never got a delimiter.
 
 An ARM whose start time falls during a clear starts at the first valid word
-after the clear with T(k) >= T_start. The bank clear and its state are shown in
+after the clear that is at or after T_start. The bank clear and its state are shown in
 ``STATUS``.
 
 Window correlator
@@ -268,8 +284,12 @@ The TX command gives a time T_tx, rounded to the chip grid as
 ``T_r = (T_tx + 64) & ~127``. In the word whose stamp satisfies
 ``T(k) <= T_r < T(k) + 768``, ``fr_rmarker`` is high for that one cycle and
 ``fr_chip = (T_r - T(k)) / 128``. The reported TX RMARKER is
-``T_r + ANTENNA_DELAY``. A TX whose T_r is not later than the stamp at which the
-command takes effect is reported late and gives no strobe.
+``T_r + ANTENNA_DELAY``. A TX whose T_r is not later than the stamp T_e at which
+the command takes effect, that is with ``(T_r - T_e) mod 2^40`` equal to 0 or at
+least 2^39, is reported late and gives no strobe. T_e is the stamp of the third
+word after the word in which ``timestamp`` takes the request from
+``config_regs`` (``tx_valid`` high), so T_r = T_e is late and T_r = T_e + 1 is
+strobed in word T_e. T_r is rounded modulo 2^40.
 
 Clock offset
 ~~~~~~~~~~~~
