@@ -1847,3 +1847,154 @@ to 2.415 ns at ss (skew 0.128 ns) and ``ref`` 1.685 to 1.761 ns (0.077 ns), and
 Hold repair placed 382 cells, 351 of them on input paths, below 1.2's 437 and
 the plan's 438 to 485. The layout places 37,229 cells without spares, taps and
 fill, with 473,318 um² of cell area.
+
+Release 1.5: functional ECO on the spares
+-----------------------------------------
+
+Release 1.5 fixes two faults that a user sees at the ports, and carries the fix
+into the routed layout of release 1.4 by a metal-only ECO: the same cells in the
+same places, with only wires and vias changed, as a block does once its masks
+are made. The constraints and the limits stay as they are.
+
+- F1, the wrap of system time. The transmit compare (``tx_distance``, 41 bits
+  with bit 40 as its sign) and the start compare of an ARM (``word_stamp >=
+  arm_time``) took times as unsigned 40-bit numbers. A TX about 20 us ahead
+  across the wrap was reported late, a TX slightly late across the wrap waited
+  17 s and held every later TX, and an ARM that just missed its start across
+  the wrap waited 17 s. Both compares now follow the half-range rule (Time
+  order).
+- F2, time valid across a requested stop. Time valid was cleared only by a core
+  reset, so an ARM or TX sent during a stop was executed on the first cycles
+  after the restart, before the reload, on the time that held through the stop.
+  Time valid now falls at the first ``smp`` edge after every restart and rises
+  with the reload.
+
+RTL change
+~~~~~~~~~~
+
+- ``timestamp``: ``tx_distance`` is 40 bits, taken modulo 2^40, and bit 39 is
+  its sign in the miss and in-cycle terms. Its bits 39 to 0 are those of 1.4,
+  so only the readers of bit 40 change.
+- ``fe_capture``: the start is reached when bit 39 of ``word_stamp -
+  arm_time`` is 0, that is ``word_stamp[39] ^ arm_time[39] ^ (word_stamp[38:0]
+  >= arm_time[38:0])`` is 1.
+- ``clock_control`` passes the stop gate's clear (``gate_clear_n``, low from
+  the stop until the release of a restart, held high in test mode) to
+  ``timestamp``. There it clears ``run_mark``, a register on the core clock
+  whose data is 1. The core clock is stopped whenever the clear changes, so
+  ``run_mark`` reads 0 at the first gated edge after every restart and 1 from
+  the next on. ``timestamp`` sends ``time_valid & run_mark`` to its readers
+  (ARM ready, TX ready and STATUS state bit 4) and back into ``time_valid``,
+  which a load sets as before. The clear is a ref signal that reaches an
+  asynchronous clear only, with the clock stopped at both of its edges, under
+  the reset crossing that the stop gate's enable flops already have.
+
+The netlist of the fix is synthesized with the gating step of 1.4. Synthesis
+groups some enables differently from 1.4's run, so it gates 2,033 registers
+behind 57 gates against 1,983 behind 52. The layout keeps 1.4's gates, and
+equivalence proves gates as enables.
+
+Patch
+~~~~~
+
+``make patch`` runs ``scripts/eco_patch.py`` on the routed netlist of 1.4 and
+the new netlist. It matches registers by name, simulates both netlists on
+2,048 random vectors of the register outputs, ports and SRAM outputs (with
+registers that load one data net held equal, as in every reachable state), and
+lists every register and output whose next state differs. Before the patch,
+503 differ, all of them in the cones named above (the working set copied at
+word 0, the receive stamps, the ARM and TX state). The patch reuses nets of 1.4
+wherever they compute what the new netlist needs:
+
+- The transmit compare. ``u_timestamp.tx_distance[40]`` has no place in the new
+  netlist. Its three functional readers (``_28291_/C``, ``_28294_/B1`` and
+  ``_45483_/A``, the zero, miss and in-cycle terms) move to
+  ``u_timestamp.tx_distance[39]``, which the script finds by trying the bus's
+  registers from the top down. No cell is used. The register stays in place,
+  on its chain, with its own next-state cone, and drives only that cone and its
+  scan successor.
+- The start compare. Synthesis forms ``word_stamp >= arm_time`` only inside
+  ``_29762_`` (a21boi_2), as the AND of ``_04636_`` and ``net2517`` with the ARM
+  context on B1_N. The three pins of their cones that read bit 39
+  (``_29745_/A``, ``_29746_/A2``, ``_29760_/A1_N``) are tied low, so the AND
+  becomes the compare of bits 38 to 0. ``spare_6_3_nand2_1`` takes that compare,
+  ``spare_5_3_xor2_0`` and ``spare_5_3_inv_0`` form the inverted xor of both
+  bit 39s, and ``spare_6_3_xor2_0`` joins them into the modular term on
+  ``_29762_/A1``. ``_29762_/A2`` is tied high.
+- Time valid. ``spare_6_3_dfrtp_0`` becomes ``run_mark``, with its data on the
+  HI output of ``spare_6_3_tie`` and its clock on the leaf that it already had,
+  which carries the same gating as ``time_valid``'s. Its clear comes from the
+  stop gate's clear (``net674``) in the south-west corner, 2.2 mm away, through
+  spare buf_2 repeaters at clusters 1_2, 3_2 and 5_2, about 455 um apart.
+  ``spare_6_3_nand2_0`` and ``spare_6_3_inv_0`` form ``time_valid & run_mark``
+  for the four readers of ``time_valid``, its own data term included.
+
+After the patch no register or output differs on a second set of vectors. The
+patch uses 10 of the 380 spare gates and flip-flops:
+
+==========  =====  =============================================
+Cell        Used   Clusters
+==========  =====  =============================================
+buf_2       3      1_2, 3_2, 5_2
+xor2_1      2      5_3, 6_3
+nand2_1     2      6_3 (both)
+inv_2       2      5_3, 6_3
+dfrtp_1     1      6_3
+conb_1      (1)    6_3, its free HI output
+==========  =====  =============================================
+
+Cluster 6_3 lies 25 um from ``_29762_`` and 116 um from ``time_valid``. Every
+cell stays where it is, the two tied cones stay in place and keep their
+function for the lower bits, and no register becomes dead except
+``tx_distance[40]``. ``run_mark`` is not on a scan chain, since the spare
+flip-flops are plain dfrtp cells. Its faults and those of the repeaters on its
+clear are not reached by scan, and in shift mode its clear is held high.
+
+Nets and masks
+~~~~~~~~~~~~~~
+
+The patch changes the pins of 25 nets: the 11 new ones and 14 of 1.4. Those
+that lose a pin are ``tx_distance[40]``, ``time_valid``, ``net1636`` (a
+repeated copy of ``time_now[39]``) and the spare tie nets of clusters 1_2, 3_2,
+5_2 and 5_3. Those that gain one are ``tx_distance[39]``, ``time_now[39]``,
+``arm_time[39]``, ``_04636_``, ``net2517`` and ``net674``, and the tie net of
+cluster 6_3 does both. The ECO stage
+(``flow/eco_spares.tcl``) clears the dont_touch of the used spares, makes the
+connections, removes the old ones and routes only those nets. The base layers
+stay as they are, fill included. The new wires go on met1 to met3, so met4,
+via3, via4 and met5 keep 1.4's shapes, and the masks that change are met1 to
+met3 with their vias (mcon, via, via2). The longest new net is a repeater
+segment of about 458 um.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_timing.tcl`` makes the patch's connections in the routed
+database of 1.4 and times every path through a used spare with wires
+estimated from the placement:
+
+=======================================  ========  =======  ========  =======
+Path through the patch                   Setup ss  Hold ss  Setup ff  Hold ff
+=======================================  ========  =======  ========  =======
+lower compare to ``fe_capture``          1.046     2.769    7.671     0.840
+bit 39 to ``fe_capture``                 3.311     2.769    8.463     0.867
+``run_mark`` to the STATUS register      9.436     1.590    11.061    0.454
+gate clear to ``run_mark`` (recovery)    6.956     none     10.166    none
+=======================================  ========  =======  ========  =======
+
+The recovery of ``run_mark`` is bounded by the ref to ``smp`` maximum delay of
+the constraints; removal is not timed there, and the clock is stopped at both
+edges of the clear. The worst setup slack of 1.4, 0.324 ns at ss, lies on the
+derotator, away from the patch. Sign-off times the routed ECO with extracted
+wires.
+
+Targets
+~~~~~~~
+
+- F1 and F2 fixed: the new bench runs fail on the RTL and the routed netlist of
+  1.4 and pass on the fixed RTL, the new netlist and the ECO's netlist.
+- Metal-only: sign-off's frozen check holds the ports, pins, pin order,
+  outline, placement, base layers and clock tree of 1.4's routed layout, and
+  met4, via4 and met5.
+- Every target of release 1.4 kept, with power at most 103.5 mW and cell area
+  at most 473,318 um² as goals, and the chain table of 1.4 unchanged.
