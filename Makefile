@@ -15,16 +15,25 @@ GATED_DIR ?= $(BUILD)/gated
 FLOW_DIR ?= $(BUILD)/flow
 STAMP_DIR ?= $(BUILD)/stamps
 LOG_DIR := $(FLOW_DIR)/logs
-# Release 1.3, rebuilt from its commit as the start of release 1.4 (see START OF RELEASE 1.4), and release 1.1,
-# whose build also holds the routed layout of release 1.0 that a four-state test must see fail
-RELEASE_1_3 := 4b6ffefd6933a28cda5b8dafc2fbf31a148ec215
-START_DIR := $(BUILD)/release_1_3
+# Release 1.4, rebuilt from its commit as the start of release 1.5 (see START OF RELEASE 1.5); release 1.3, whose
+# layout without lockup latches a timing check must see fail; and release 1.1, whose build also holds the routed
+# layout of release 1.0 that a four-state test must see fail
+RELEASE_1_4 := 1a1ed649519d0e820638d38119290d0f2d5103b2
+START_DIR := $(BUILD)/release_1_4
 START_DEF := $(START_DIR)/build/flow/6_final.def
+START_NETLIST := $(START_DIR)/build/handoff/ptu.v
+RELEASE_1_3 := 4b6ffefd6933a28cda5b8dafc2fbf31a148ec215
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
+RELEASE_1_3_DEF := $(RELEASE_1_3_DIR)/build/flow/6_final.def
 RELEASE_1_1 := d64bfefab827c866a383fcb314b96bb33373579c
 RELEASE_1_1_DIR := $(BUILD)/release_1_1
 RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco1/6_final.def
 # The layout scripts write where FLOW_DIR points, so a trial layout can be built beside the one under sign-off.
 export FLOW_BUILD = $(abspath $(FLOW_DIR))
+# The released layout: release 1.4's routed database with the functional ECO of release 1.5 (see RELEASE 1.5
+# LAYOUT). FLOW_DIR holds the layout of the netlist of the day, which CI places.
+LAYOUT_DIR ?= $(BUILD)/eco2
+LAYOUT_SPEF := 6_final
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
@@ -180,11 +189,49 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	  $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LOG_DIR)/final.log
 	@cat $(LOG_DIR)/final.time
 
+# RELEASE 1.5 LAYOUT
+# Release 1.5 is release 1.4's routed database with a functional patch on its spare cells: the same cells in the
+# same places, only wires changed. scripts/eco_patch.py derives the patch from the routed netlist of 1.4 and the
+# resynthesized netlist, and checks it by simulation; flow/eco_spares.tcl rewires the spares and routes only the
+# changed nets. The folder links the stages of 1.4 below the ECO, which the cell causes read.
+ECO_PATCH := $(LAYOUT_DIR)/eco_patch.tsv
+ECO_COMPARES := u_timestamp.time_now:u_config_regs.arm_time:40
+FUNCTION_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+START_STAGES := 2_floorplan 3_place 4_cts 5_route 5_eco
+.PHONY: layout patch
+layout: $(LAYOUT_DIR)/6_final.gds
+patch: $(ECO_PATCH)
+
+$(STAMP_DIR)/patch.sha: FORCE | $(START_NETLIST) $(GATED_DIR)/ptu.v
+	$(call content_stamp,$(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v scripts/eco_patch.py,$(ECO_COMPARES))
+
+$(ECO_PATCH): $(STAMP_DIR)/patch.sha
+	@mkdir -p $(LAYOUT_DIR)/logs
+	python3 scripts/eco_patch.py $(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $@.tmp \
+	  $(addprefix --compare ,$(ECO_COMPARES)) > $(LAYOUT_DIR)/logs/eco_patch.log 2>&1 \
+	  || { grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log | tail -n 20; exit 1; }
+	@grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log
+	mv $@.tmp $@
+
+$(STAMP_DIR)/layout.sha: FORCE | $(ECO_PATCH)
+	$(call content_stamp,$(ECO_PATCH) $(START_DIR)/build/flow/6_final.odb flow/eco_spares.tcl flow/setup.tcl \
+	  flow/stream_gds.py $(SDC_FILES),$(PNR_VERSION))
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/layout.sha | $(SRAM_LEF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	for stage in $(START_STAGES); do ln -sfn $(abspath $(START_DIR))/build/flow/$$stage.odb $(LAYOUT_DIR)/$$stage.odb; done
+	ECO_START=$(abspath $(START_DIR))/build/flow ECO_PATCH=$(abspath $(ECO_PATCH)) FLOW_BUILD=$(abspath $(LAYOUT_DIR)) \
+	  /usr/bin/time -f "eco %e s" -o $(LAYOUT_DIR)/logs/eco.time $(PNR_RUN) flow/eco_spares.tcl 2>&1 \
+	  | tee $(LAYOUT_DIR)/logs/eco.log
+	@! grep -E "$(PNR_UNMATCHED)" $(LAYOUT_DIR)/logs/eco.log
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LAYOUT_DIR)/logs/eco.log
+	@cat $(LAYOUT_DIR)/logs/eco.time
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
 # Liberty and SDC sessions read that SPEF.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_LAYOUT ?= $(FLOW_DIR)
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_LOG_DIR = $(HANDOFF_DIR)/logs
 HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu_power.v ptu_ss.spef ptu_ff.spef ptu_func.sdc ptu_shift.sdc \
 	ptu_scan_chains.tsv
@@ -228,15 +275,23 @@ picture: $(HANDOFF_LAYOUT)/6_final.gds
 	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
 	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
-# START OF RELEASE 1.4
-# Release 1.4 keeps the ports, pins, pin order and outline of release 1.3, so sign-off compares it with the routed
-# layout of 1.3 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
-# files and scripts, in a folder of its own. Release 1.1 is rebuilt the same way.
-$(START_DEF):
+# START OF RELEASE 1.5
+# Release 1.5 changes only wires of release 1.4's routed layout, so sign-off compares it with that layout exactly as
+# released. It is rebuilt here from the release commit, by that commit's own make files and scripts, in a folder of
+# its own, with the routed netlist that the patch starts from. Releases 1.3 and 1.1 are rebuilt the same way.
+$(START_DEF) $(START_NETLIST) &:
 	rm -rf $(START_DIR)
 	mkdir -p $(START_DIR)
-	git archive $(RELEASE_1_3) | tar -x -C $(START_DIR)
-	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=$(THREADS) > release_1_3.log 2>&1 \
+	git archive $(RELEASE_1_4) | tar -x -C $(START_DIR)
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds build/handoff/ptu.v THREADS=$(THREADS) \
+	  > release_1_4.log 2>&1 || { tail -n 20 release_1_4.log; exit 1; }
+	@ls -l $(START_DEF) $(START_NETLIST)
+
+$(RELEASE_1_3_DEF):
+	rm -rf $(RELEASE_1_3_DIR)
+	mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
+	cd $(RELEASE_1_3_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=$(THREADS) > release_1_3.log 2>&1 \
 	  || { tail -n 20 release_1_3.log; exit 1; }
 	@ls -l $@
 
@@ -252,29 +307,34 @@ $(RELEASE_1_1_DEF):
 start: $(START_DEF)
 
 # The floorplan places every signal pin as the routed layouts of releases 1.2 and 1.3 have it. This remakes that table.
-pin-table: $(START_DEF) | $(SRAM_LIB) $(SRAM_LEF)
-	PIN_DEF=$(START_DEF) PIN_TABLE=flow/pins.tsv $(PNR_RUN) scripts/pin_table.tcl
+pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
+	PIN_DEF=$(RELEASE_1_3_DEF) PIN_TABLE=flow/pins.tsv $(PNR_RUN) scripts/pin_table.tcl
 
 # FULL SIGN-OFF
-# Release 1.4 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.3, and the
-# sign-off command on the release 1.4 configuration. Releases 1.0 to 1.3 are signed off at their own commits.
+# Release 1.5 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.4, and the
+# sign-off command on the release 1.5 configuration. Releases 1.0 to 1.4 are signed off at their own commits.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_CONFIG := signoff/ptu_1_4.toml
+SIGNOFF_CONFIG := signoff/ptu_1_5.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
 	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks
 .PHONY: handoff picture signoff
-signoff: gds handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(FLOW_DIR)/power_sources.toml
+signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(LAYOUT_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
 	  { echo "signoff: the feed points in $(SIGNOFF_CONFIG) are not those of this floorplan; run make power-sources"; exit 1; }; \
-	done < $(FLOW_DIR)/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_4 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
+	done < $(LAYOUT_DIR)/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_5 -D layout=$(LAYOUT_DIR) -D netlist=$(GATED_DIR) \
 	  -D start=$(START_DIR)/build/flow $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
 	$(PNR_RUN) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 5 $(LOG_DIR)/power_sources.log; exit 1; }
 
-power-sources: $(FLOW_DIR)/power_sources.toml
+# The released layout keeps the floorplan of release 1.4, which its folder links.
+$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/6_final.gds
+	FLOW_BUILD=$(abspath $(LAYOUT_DIR)) $(PNR_RUN) flow/power_sources.tcl > $(LAYOUT_DIR)/logs/power_sources.log 2>&1 \
+	  || { tail -n 5 $(LAYOUT_DIR)/logs/power_sources.log; exit 1; }
+
+power-sources: $(LAYOUT_DIR)/power_sources.toml
 	@echo "power-sources: copy $< into the [power] table of $(SIGNOFF_CONFIG)"
 
 # CI FLOW

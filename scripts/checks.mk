@@ -4,7 +4,8 @@ CHECK_DIR := build/checks
 TREE_CORNERS := ss ff
 # The routed netlist is the default; SCAN_STAGE=3_place checks the chains as placement leaves them.
 SCAN_STAGE ?= 6_final
-SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,gds)
+SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,layout)
+SCAN_DIR := $(if $(filter 3_place,$(SCAN_STAGE)),$(FLOW_DIR),$(LAYOUT_DIR))
 
 .PHONY: trunk-report trunk-report-db trunk-report-test tree-check tree-check-def scan-netlist scan-check test-checks test-checks-placed
 
@@ -12,11 +13,11 @@ SCAN_LAYOUT := $(if $(filter 3_place,$(SCAN_STAGE)),place,gds)
 # Both corners run even when the first fails, so that every figure is printed. The limits are release 1.4's targets:
 # the specification's for smp, and 0.15 ns of skew for sys and ref.
 TREE_LIMITS ?= smp 4.0 0.7 sys 3.5 0.15 ref 3.5 0.15
-tree-check: gds
+tree-check: layout
 	@mkdir -p $(CHECK_DIR)/tree
 	@status=0; \
 	for corner in $(TREE_CORNERS); do \
-	  $(MAKE) -s tree-check-def TREE_CORNER=$$corner TREE_DEF=$(FLOW_DIR)/6_final.def \
+	  $(MAKE) -s tree-check-def TREE_CORNER=$$corner TREE_DEF=$(LAYOUT_DIR)/6_final.def \
 	    TREE_REPORT=$(CHECK_DIR)/tree/$$corner.rpt || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "tree-check: pass"; else echo "tree-check: FAIL"; fi; \
@@ -39,10 +40,10 @@ tree-check-def:
 # SMP TRUNK
 # Length, layers, rule, coupling and load transition of each trunk net, one corner a session. It fails on a
 # missing or misconnected trunk net, and at ss on a transition over the target.
-trunk-report: gds
+trunk-report: layout
 	@status=0; \
 	for corner in $(TREE_CORNERS); do \
-	  $(MAKE) -s trunk-report-db TRUNK_CORNER=$$corner TRUNK_DB=$(FLOW_DIR)/6_final.odb \
+	  $(MAKE) -s trunk-report-db TRUNK_CORNER=$$corner TRUNK_DB=$(LAYOUT_DIR)/6_final.odb \
 	    TRUNK_REPORT=$(CHECK_DIR)/trunk/$$corner.rpt || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "trunk-report: pass"; else echo "trunk-report: FAIL"; fi; \
@@ -62,9 +63,9 @@ trunk-report-db:
 	echo "trunk-report $(TRUNK_CORNER): pass"
 
 # The report must fail on a layout of six hubs read as seven.
-trunk-report-test: gds
+trunk-report-test: layout
 	@mkdir -p $(CHECK_DIR)/trunk
-	@if $(MAKE) -s trunk-report-db TRUNK_CORNER=ff TRUNK_DB=$(FLOW_DIR)/6_final.odb TRUNK_HUBS=7 \
+	@if $(MAKE) -s trunk-report-db TRUNK_CORNER=ff TRUNK_DB=$(LAYOUT_DIR)/6_final.odb TRUNK_HUBS=7 \
 	    TRUNK_REPORT=$(CHECK_DIR)/trunk/seven_hubs.rpt > $(CHECK_DIR)/trunk/seven_hubs.out 2>&1; then \
 	  echo "trunk-report-test: the report passed six hubs as seven"; exit 1; \
 	fi; \
@@ -73,13 +74,13 @@ trunk-report-test: gds
 	echo "trunk-report-test: pass"
 
 # CELL CAUSES
-# Reads the stages that FLOW_DIR holds as they stand, so it runs after gds and rebuilds nothing.
+# Reads the stages that LAYOUT_DIR holds as they stand, so it runs after the layout and rebuilds nothing.
 CELL_REPORT ?= $(CHECK_DIR)/cells/causes.rpt
 .PHONY: cell-causes
 cell-causes:
 	@mkdir -p $(dir $(CELL_REPORT))
 	@rm -f $(CELL_REPORT)
-	@CELL_FLOW_DIR=$(FLOW_DIR) CELL_REPORT=$(CELL_REPORT) timeout 600 $(PNR_RUN) scripts/cell_causes.tcl > $(CELL_REPORT:.rpt=.log) 2>&1; \
+	@CELL_FLOW_DIR=$(LAYOUT_DIR) CELL_REPORT=$(CELL_REPORT) timeout 600 $(PNR_RUN) scripts/cell_causes.tcl > $(CELL_REPORT:.rpt=.log) 2>&1; \
 	status=$$?; \
 	if [ -s $(CELL_REPORT) ]; then cat $(CELL_REPORT); else tail -n 5 $(CELL_REPORT:.rpt=.log); fi; \
 	if [ $$status -ne 0 ] || ! grep -q "^CELL CAUSES DONE" $(CELL_REPORT:.rpt=.log); then \
@@ -92,7 +93,7 @@ cell-causes:
 CELL_TARGET := 37387
 HOLD_TARGET := 437
 .PHONY: cell-causes-check
-cell-causes-check: gds
+cell-causes-check: layout
 	@$(MAKE) -s cell-causes
 	@count=$$(sed -n 's/^placed cells (without spares, taps and fill) *\([0-9]*\)$$/\1/p' $(CELL_REPORT)); \
 	hold=$$(sed -n 's/^  of them hold repair cells *\([0-9]*\)$$/\1/p' $(CELL_REPORT)); \
@@ -108,9 +109,9 @@ cell-causes-check: gds
 # Each hold cell by the path that it serves, and each domain's clock arrivals per mode and corner, on the routed
 # layout. Neither judges; the targets are held by cell-causes-check and tree-check.
 .PHONY: hold-classes clock-arrivals
-hold-classes: gds
+hold-classes: layout
 	@mkdir -p $(CHECK_DIR)/hold
-	@timeout 600 $(PNR_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold/classes.log 2>&1; status=$$?; \
+	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 600 $(PNR_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold/classes.log 2>&1; status=$$?; \
 	sed -n '/^HOLD CLASSES/,/^HOLD CLASSES DONE/p' $(CHECK_DIR)/hold/classes.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^HOLD CLASSES DONE" $(CHECK_DIR)/hold/classes.log; then \
 	  echo "hold-classes: FAIL, see $(CHECK_DIR)/hold/classes.log"; exit 1; fi
@@ -120,26 +121,26 @@ hold-classes: gds
 # a latch path that is not timed, on a negative slack and on a count other than the plan's two. The layout of
 # release 1.3, which has no latch, must fail it.
 .PHONY: lockup-timing test-lockup-timing
-lockup-timing: gds
+lockup-timing: layout
 	@mkdir -p $(CHECK_DIR)/lockup
-	@timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl > $(CHECK_DIR)/lockup/timing.log 2>&1; status=$$?; \
+	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl > $(CHECK_DIR)/lockup/timing.log 2>&1; status=$$?; \
 	grep -E "^LOCKUP" $(CHECK_DIR)/lockup/timing.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^LOCKUP TIMING DONE" $(CHECK_DIR)/lockup/timing.log; then \
 	  echo "lockup-timing: FAIL, see $(CHECK_DIR)/lockup/timing.log"; exit 1; fi; \
 	echo "lockup-timing: pass"
 
-test-lockup-timing: $(START_DEF)
+test-lockup-timing: $(RELEASE_1_3_DEF)
 	@mkdir -p $(CHECK_DIR)/lockup
-	@if FLOW_BUILD=$(abspath $(START_DIR))/build/flow timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl \
+	@if FLOW_BUILD=$(abspath $(RELEASE_1_3_DIR))/build/flow FLOW_SPEF=5_eco timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl \
 	    > $(CHECK_DIR)/lockup/no_latch.log 2>&1; then \
 	  echo "test-lockup-timing: the report passed a layout without latches"; exit 1; fi; \
 	grep -m 1 "LOCKUP FAIL 0 lockup latches, 2 expected" $(CHECK_DIR)/lockup/no_latch.log || \
 	  { echo "test-lockup-timing: the report failed for another reason"; tail -n 3 $(CHECK_DIR)/lockup/no_latch.log; exit 1; }; \
 	echo "test-lockup-timing: pass"
 
-clock-arrivals: gds
+clock-arrivals: layout
 	@mkdir -p $(CHECK_DIR)/arrivals
-	@timeout 900 $(PNR_RUN) scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals/arrivals.log 2>&1; status=$$?; \
+	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals/arrivals.log 2>&1; status=$$?; \
 	grep -E "^ARRIVAL" $(CHECK_DIR)/arrivals/arrivals.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^CLOCK ARRIVALS DONE" $(CHECK_DIR)/arrivals/arrivals.log; then \
 	  echo "clock-arrivals: FAIL, see $(CHECK_DIR)/arrivals/arrivals.log"; exit 1; fi
@@ -147,17 +148,17 @@ clock-arrivals: gds
 # SCAN ENABLE TREES AND SPARE CELLS
 # Each reads the routed database and fails on a broken rule.
 .PHONY: scan-tree-report spare-report
-scan-tree-report: gds
+scan-tree-report: layout
 	@mkdir -p $(CHECK_DIR)/trees
-	@SCAN_TREE_DB=$(FLOW_DIR)/6_final.odb SCAN_TREE_REPORT=$(CHECK_DIR)/trees/scan_tree.rpt timeout 900 \
+	@SCAN_TREE_DB=$(LAYOUT_DIR)/6_final.odb SCAN_TREE_REPORT=$(CHECK_DIR)/trees/scan_tree.rpt timeout 900 \
 	  $(PNR_RUN) scripts/scan_tree_report.tcl > $(CHECK_DIR)/trees/scan_tree.log 2>&1; status=$$?; \
 	if [ -s $(CHECK_DIR)/trees/scan_tree.rpt ]; then cat $(CHECK_DIR)/trees/scan_tree.rpt; else tail -n 5 $(CHECK_DIR)/trees/scan_tree.log; fi; \
 	if [ $$status -ne 0 ]; then echo "scan-tree-report: FAIL, see $(CHECK_DIR)/trees/scan_tree.log"; exit 1; fi; \
 	echo "scan-tree-report: pass"
 
-spare-report: gds
+spare-report: layout
 	@mkdir -p $(CHECK_DIR)/spares
-	@SPARE_DB=$(FLOW_DIR)/6_final.odb SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
+	@SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
 	  $(PNR_RUN) scripts/spare_report.tcl > $(CHECK_DIR)/spares/spares.log 2>&1; status=$$?; \
 	if [ -s $(CHECK_DIR)/spares/spares.rpt ]; then cat $(CHECK_DIR)/spares/spares.rpt; else tail -n 5 $(CHECK_DIR)/spares/spares.log; fi; \
 	if [ $$status -ne 0 ]; then echo "spare-report: FAIL, see $(CHECK_DIR)/spares/spares.log"; exit 1; fi; \
@@ -166,7 +167,7 @@ spare-report: gds
 # SCAN SHIFT
 scan-netlist: $(SCAN_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/scan
-	NETLIST_DB=$(FLOW_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
+	NETLIST_DB=$(SCAN_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
 	  $(PNR_RUN) tools/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan/netlist.log; exit 1; }
 
 # Every chain holds 491 or 492 flops.
@@ -197,12 +198,12 @@ scan-length:
 # BAD INPUTS
 # Each check is shown to fail on an input with one known fault. The first group needs no layout beyond
 # placement (with SCAN_STAGE=3_place), so CI can run it.
-test-checks: test-checks-placed gds trunk-report-test test-lockup-timing
-	tests/checks/tree_cut.sh
-	PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
-	PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
-	PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
-	PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
+test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
+	TREE_DEF=$(LAYOUT_DIR)/6_final.def tests/checks/tree_cut.sh
+	SCAN_TREE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
+	SPARE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
+	GATE_CUT_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
+	GATE_RENAMED_FLOW=$(LAYOUT_DIR) PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
 	@mkdir -p $(CHECK_DIR)/cells
 	@if $(MAKE) -s cell-causes-check CELL_TARGET=1000 > $(CHECK_DIR)/cells/low_target.out 2>&1; then \
 	  echo "test-checks: cell-causes-check passed a target of 1000 cells"; exit 1; fi; \
@@ -236,9 +237,9 @@ $(ROUTED_FOURSTATE_TB): tests/fourstate/fourstate_tb.sv tests/fourstate/stopped_
 fourstate-routed-synth: $(ROUTED_FOURSTATE_TB) gated
 	FOURSTATE_TB=$(ROUTED_FOURSTATE_TB) tools/fourstate.sh netlist $(ROUTED_CHECK_DIR)/synth $(GATED_DIR)/ptu.v
 
-routed-netlist: gds
+routed-netlist: layout
 	@mkdir -p $(ROUTED_CHECK_DIR)
-	NETLIST_DB=$(FLOW_DIR)/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/ptu.v $(PNR_RUN) tools/write_netlist.tcl \
+	NETLIST_DB=$(LAYOUT_DIR)/6_final.odb NETLIST_FILE=$(ROUTED_CHECK_DIR)/ptu.v $(PNR_RUN) tools/write_netlist.tcl \
 	  > $(ROUTED_CHECK_DIR)/netlist.log 2>&1 || { tail -n 5 $(ROUTED_CHECK_DIR)/netlist.log; exit 1; }
 
 fourstate-routed: $(ROUTED_FOURSTATE_TB) routed-netlist

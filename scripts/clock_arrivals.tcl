@@ -3,14 +3,15 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # Earliest and latest clock arrival at the scan flip-flops of each domain, per mode and corner, with the extracted
 # parasitics of the routed layout and the constraints' derates.
 set stage [expr {[info exists ::env(ARRIVAL_STAGE)] ? $::env(ARRIVAL_STAGE) : "6_final"}]
-foreach file [list $build_dir/$stage.odb $build_dir/5_eco_ss.spef $build_dir/5_eco_ff.spef] {
+set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : "5_eco"}]
+foreach file [list $build_dir/$stage.odb $build_dir/${spef}_ss.spef $build_dir/${spef}_ff.spef] {
     if {![file exists $file]} { error "clock arrivals: $file is missing" }
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_spef -corner ss $build_dir/5_eco_ss.spef
-read_spef -corner ff $build_dir/5_eco_ff.spef
+read_spef -corner ss $build_dir/${spef}_ss.spef
+read_spef -corner ff $build_dir/${spef}_ff.spef
 set block [ord::get_db_block]
 
 # DOMAINS

@@ -69,11 +69,11 @@ power-classes: $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json
 # list that this writes is committed as synth/ungated_sets.tsv for the gating step.
 UNGATED_DUTY_DIR := build/duty_1_3
 .PHONY: ungated-sets
-ungated-sets: $(START_DEF)
+ungated-sets: $(RELEASE_1_3_DEF)
 	@mkdir -p $(UNGATED_DUTY_DIR)
-	python3 scripts/clock_gate_list.py $(START_DIR)/build/gated/ptu.v > $(UNGATED_DUTY_DIR)/clock_gates.tsv
-	$(MAKE) enable-duty DUTY_DIR=$(UNGATED_DUTY_DIR) DUTY_NETLIST=$(START_DIR)/build/gated/ptu.v \
+	python3 scripts/clock_gate_list.py $(RELEASE_1_3_DIR)/build/gated/ptu.v > $(UNGATED_DUTY_DIR)/clock_gates.tsv
+	$(MAKE) enable-duty DUTY_DIR=$(UNGATED_DUTY_DIR) DUTY_NETLIST=$(RELEASE_1_3_DIR)/build/gated/ptu.v \
 	  DUTY_GATES=$(UNGATED_DUTY_DIR)/clock_gates.tsv
-	python3 scripts/ungated_sets.py $(UNGATED_DUTY_DIR)/enable_duty.tsv $(START_DIR)/build/gated/ptu.v \
+	python3 scripts/ungated_sets.py $(UNGATED_DUTY_DIR)/enable_duty.tsv $(RELEASE_1_3_DIR)/build/gated/ptu.v \
 	  > synth/ungated_sets.tsv.tmp
 	mv synth/ungated_sets.tsv.tmp synth/ungated_sets.tsv

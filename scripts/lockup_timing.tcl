@@ -3,15 +3,16 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # Shift-mode setup and hold into and out of each lockup latch, with the routed layout's extracted parasitics, and
 # each latch's clock arrival against that of the flop that feeds it. A latch path that is not timed fails.
 set stage [expr {[info exists ::env(LOCKUP_STAGE)] ? $::env(LOCKUP_STAGE) : "6_final"}]
+set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : "5_eco"}]
 set expected [expr {[info exists ::env(LOCKUP_COUNT)] ? $::env(LOCKUP_COUNT) : 2}]
-foreach file [list $build_dir/$stage.odb $build_dir/5_eco_ss.spef $build_dir/5_eco_ff.spef] {
+foreach file [list $build_dir/$stage.odb $build_dir/${spef}_ss.spef $build_dir/${spef}_ff.spef] {
     if {![file exists $file]} { error "lockup timing: $file is missing" }
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc
-read_spef -corner ss $build_dir/5_eco_ss.spef
-read_spef -corner ff $build_dir/5_eco_ff.spef
+read_spef -corner ss $build_dir/${spef}_ss.spef
+read_spef -corner ff $build_dir/${spef}_ff.spef
 set block [ord::get_db_block]
 
 proc slack_of {arguments} {
