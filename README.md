@@ -42,7 +42,7 @@ clean clone (runs/release_1_4.rst).
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.382 ns, hold +0.038 ns | sign-off in `make signoff` |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.324 ns, hold +0.041 ns | sign-off in `make signoff` |
 | smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.09 to 3.65 ns, 0.56 ns | `make tree-check` in `make signoff` |
 | sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.42 ns, 0.13 ns; ref 1.76 ns, 0.08 ns | `make tree-check` in `make signoff` |
 | smp trunk edge at ss | 0.50 ns | 0.44 ns | `make trunk-report` in `make signoff` |
@@ -339,8 +339,9 @@ unchanged, and it is tagged `v1.0`.
 Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
 coverage in CI, the flow through placement in CI with its checks, releases 1.0
-and 1.1 signed off, release 1.2 with every check but its power goal, and
-release 1.3 with clock gates, which meets that goal.
+and 1.1 signed off, release 1.2 with every check but its power goal,
+release 1.3 with clock gates, which meets that goal, and release 1.4 with
+balanced scan chains, lockup latches and balanced `sys` and `ref` trees.
 
 Open: nothing is pending.
 
