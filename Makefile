@@ -269,9 +269,10 @@ $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef 
 	VIEW=sdc MODE=$* $(VIEW_RUN)
 
 # LAYOUT PICTURE
-# OpenROAD draws the routed DEF of the layout that the views come from; the committed copy is runs/layout.png.
+# OpenROAD draws the routed DEF of the layout that the views come from, with the spare clusters that the ECO uses
+# marked; the committed copy is runs/layout.png.
 picture: $(HANDOFF_LAYOUT)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(HANDOFF_LAYOUT)/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(HANDOFF_LAYOUT)/6_final.def PICTURE_MARK=$(ECO_PATCH) \
 	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
 	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
