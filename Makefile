@@ -227,6 +227,20 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/layout.sha | $(SRAM_LEF)
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LAYOUT_DIR)/logs/eco.log
 	@cat $(LAYOUT_DIR)/logs/eco.time
 
+# The routed netlist of the ECO must agree with the new netlist on every register and output, but the dead register
+# and the spares, on a fresh set of vectors; the routed netlist of 1.4 must not.
+ECO_DEAD := u_timestamp.tx_distance[40]
+.PHONY: patch-check test-patch-check
+patch-check: routed-netlist $(ECO_PATCH)
+	python3 scripts/eco_patch.py $(ROUTED_CHECK_DIR)/ptu.v - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
+	  $(addprefix --dead ,$(ECO_DEAD)) | grep -v "^  differs" ; test $${PIPESTATUS[0]} -eq 0
+
+test-patch-check: $(START_NETLIST) $(ECO_PATCH)
+	@if python3 scripts/eco_patch.py $(START_NETLIST) - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
+	    $(addprefix --dead ,$(ECO_DEAD)) > $(LAYOUT_DIR)/logs/patch_check_1_4.log 2>&1; then \
+	  echo "test-patch-check: the routed netlist of 1.4 passed"; exit 1; fi; \
+	head -n 1 $(LAYOUT_DIR)/logs/patch_check_1_4.log; echo "test-patch-check: the routed netlist of 1.4 fails, as expected"
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
 # Liberty and SDC sessions read that SPEF.
@@ -317,7 +331,8 @@ pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_CONFIG := signoff/ptu_1_5.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
-	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks
+	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks patch-check \
+	test-patch-check
 .PHONY: handoff picture signoff
 signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(LAYOUT_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \

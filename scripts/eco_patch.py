@@ -395,14 +395,39 @@ def reach(netlist, places, rows, used, net, cell, pin):
     netlist.connect(cell, pin, source)
 
 
+def check_patched(old, new, functions, args):
+    """The routed netlist after the ECO against the new netlist."""
+    renamed = {}
+    used = []
+    for line in open(args.patch):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "use":
+            used.append(fields[1])
+        if fields[0] == "connect" and fields[2] == "Q" and fields[1] in used:
+            renamed[register_key(fields[1])] = register_key(fields[3])
+    differ, _, _ = compare(old, new, functions, args.seed + 5, renamed)
+    left = [(kind, key) for kind, key in differ
+            if not (kind == "old register only" and (key.startswith("spare_") or key in args.dead))]
+    print(f"eco_patch: {len(left)} registers and outputs differ from the new netlist, "
+          f"{len(renamed)} spare flip-flops renamed, dead registers {', '.join(args.dead) or 'none'}")
+    for kind, key in left:
+        print(f"  differs\t{kind}\t{key}")
+    if left:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old", help="routed netlist of the start release")
-    parser.add_argument("old_def", help="its routed DEF, for the places of spares and loads")
+    parser.add_argument("old_def", help="its routed DEF, for the places of spares and loads (unused with --check)")
     parser.add_argument("new", help="resynthesized netlist with the fix")
     parser.add_argument("liberty", help="Liberty with the cells' functions")
-    parser.add_argument("--patch", required=True, help="patch table for the ECO stage")
+    parser.add_argument("--patch", required=True, help="patch table for the ECO stage (read with --check)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare a patched netlist with the new one: every register and output must agree but "
+                             "the dead registers and spares, with the spare flip-flops of the patch table renamed")
     parser.add_argument("--seed", type=int, default=15)
+    parser.add_argument("--dead", action="append", default=[], help="a register of the start left dead (--check)")
     parser.add_argument("--compare", action="append", default=[],
                         help="FIRST:SECOND:WIDTH, register buses whose compare the new netlist takes modulo 2^WIDTH")
     args = parser.parse_args()
@@ -410,6 +435,9 @@ def main():
     functions = read_functions(args.liberty)
     old = Netlist(args.old)
     new = Netlist(args.new)
+    if args.check:
+        check_patched(old, new, functions, args)
+        return
     places = read_places(args.old_def)
     renamed = {}
     rows = []
