@@ -196,6 +196,7 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 # changed nets. The folder links the stages of 1.4 below the ECO, which the cell causes read.
 ECO_PATCH := $(LAYOUT_DIR)/eco_patch.tsv
 ECO_COMPARES := u_timestamp.time_now:u_config_regs.arm_time:40
+ECO_BOUNDARY := u_timestamp.tx_distance:40
 FUNCTION_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 START_STAGES := 2_floorplan 3_place 4_cts 5_route 5_eco
 .PHONY: layout patch
@@ -203,12 +204,12 @@ layout: $(LAYOUT_DIR)/6_final.gds
 patch: $(ECO_PATCH)
 
 $(STAMP_DIR)/patch.sha: FORCE | $(START_NETLIST) $(GATED_DIR)/ptu.v
-	$(call content_stamp,$(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v scripts/eco_patch.py,$(ECO_COMPARES))
+	$(call content_stamp,$(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v scripts/eco_patch.py,$(ECO_COMPARES) $(ECO_BOUNDARY))
 
 $(ECO_PATCH): $(STAMP_DIR)/patch.sha
 	@mkdir -p $(LAYOUT_DIR)/logs
 	python3 scripts/eco_patch.py $(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $@.tmp \
-	  $(addprefix --compare ,$(ECO_COMPARES)) > $(LAYOUT_DIR)/logs/eco_patch.log 2>&1 \
+	  $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) > $(LAYOUT_DIR)/logs/eco_patch.log 2>&1 \
 	  || { grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log | tail -n 20; exit 1; }
 	@grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log
 	mv $@.tmp $@
@@ -233,11 +234,13 @@ ECO_DEAD := u_timestamp.tx_distance[40]
 .PHONY: patch-check test-patch-check
 patch-check: routed-netlist $(ECO_PATCH)
 	python3 scripts/eco_patch.py $(ROUTED_CHECK_DIR)/ptu.v - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
-	  $(addprefix --dead ,$(ECO_DEAD)) | grep -v "^  differs" ; test $${PIPESTATUS[0]} -eq 0
+	  $(addprefix --dead ,$(ECO_DEAD)) $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) \
+	  | grep -v "^  differs" ; test $${PIPESTATUS[0]} -eq 0
 
 test-patch-check: $(START_NETLIST) $(ECO_PATCH)
 	@if python3 scripts/eco_patch.py $(START_NETLIST) - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
-	    $(addprefix --dead ,$(ECO_DEAD)) > $(LAYOUT_DIR)/logs/patch_check_1_4.log 2>&1; then \
+	    $(addprefix --dead ,$(ECO_DEAD)) $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) \
+	    > $(LAYOUT_DIR)/logs/patch_check_1_4.log 2>&1; then \
 	  echo "test-patch-check: the routed netlist of 1.4 passed"; exit 1; fi; \
 	head -n 1 $(LAYOUT_DIR)/logs/patch_check_1_4.log; echo "test-patch-check: the routed netlist of 1.4 fails, as expected"
 

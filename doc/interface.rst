@@ -73,15 +73,23 @@ CODE word are not used. A packet with an unknown opcode, or with an N that its
 opcode does not allow, is read to its end, dropped and counted in ``ERR``.
 Commands are executed in the order of their packets. ARM and TX wait until the
 ``smp`` copy of system time is valid after a reset or restart. Time valid
-(STATUS state bit 4) is low from the release of the ``smp`` core reset, and from
+(STATUS state bit 4) is low during and after an ``smp`` core reset, and from
 the first ``smp`` edge after every restart, until the ``smp`` copy has been
-loaded from the ``ref`` copy. A STATUS result formed in that window shows it low.
+loaded from the ``ref`` copy. A STATUS result formed in that window shows it
+low. ARM and TX wait in ``config_regs`` while it is low, and so does every
+command behind them in the configuration FIFO, a STATUS included.
 
 T_start and T_tx are ordered against system time modulo 2^40 (the half-range
 rule of the specification, Time order): a time up to 2^39 - 1 steps (8.6 s)
 ahead of system time is in the future and one up to 2^39 - 1 steps behind has
 passed, on either side of the wrap of system time every 17.2 s. A start time
-exactly 2^39 away is waited for; a transmit time exactly 2^39 away has passed.
+exactly 2^39 away is waited for, and a transmit time whose rounded T_r lies
+exactly 2^39 after the stamp at which the TX takes effect has passed. T_start
+and T_tx must therefore lie within 8.6 s of system time when they take effect.
+Release 1.4 and earlier took them as unsigned numbers, so an ARM with T_start
+= 0 started at once at any time. From release 1.5 it starts at once only while
+system time lies below 2^39, and otherwise waits up to 8.6 s; MAC software that
+arms with a past time must give one less than 8.6 s old.
 
 Registers
 ---------
@@ -186,13 +194,18 @@ Where requests meet
   ``first_path`` has handed over its result.
 - While the result FIFO cannot take a whole receive result, ``first_path`` holds
   its result and the next window pass waits. The sample path never waits.
-- A TX whose strobe cycle has passed, or falls in the first word after it is
-  executed, is reported late. A
+- A TX whose T_r is not later than the stamp of the third word after it
+  reaches ``timestamp`` is reported late (specification, Transmit RMARKER). A
   second TX while one is pending waits for the first strobe.
+- A load of system time while a TX waits forms its distance again from the new
+  time, so a TX whose T_r the load passed over is reported late. An ARM that
+  waits compares every word's stamp, so after a load it starts on the first
+  valid word at or after T_start.
 - An ARM or TX that arrives while ``smp`` is stopped, or in the cycles after a
   restart before the reload, waits until time valid is high again and is then
   compared with the reloaded time: a start or transmit time that passed during
-  the stop starts the reception at once or is reported late.
+  the stop, by less than 8.6 s, starts the reception at once or is reported
+  late.
 - While the configuration FIFO is full, ``cfg_ready`` is low.
 
 Stops and restarts
@@ -216,11 +229,14 @@ All ``smp`` state holds through a stop. After each restart the ``smp`` copy of
 system time is loaded again from the ``ref`` copy, so ``fr_time`` jumps by the
 length of the stop. Time valid falls at the first ``smp`` edge after the
 restart and rises with the reload, so no command is executed on the time that
-held through the stop. An ARM or TX that was already executed and still waits
-for its time when ``smp`` stops is compared with that held time until the
-reload, about 12 ``smp`` cycles after the restart, so the MAC stops ``smp`` only
-between exchanges, as it does. The MAC stops ``smp`` between exchanges. A reception open
-across a stop loses the samples of the stop, and its RMARKER is not meaningful.
+held through the stop. A stop waits for a load already under way, and a load
+not yet begun is made after the next restart, with the ``ref`` time of that
+moment. The MAC must not stop ``smp`` while an ARM or TX waits for its time or
+a reception is open. An ARM or TX that still waits when ``smp`` stops is
+compared with the held time until the reload, about 15 ``smp`` cycles after the
+restart, so it can start or strobe on that time; the reload then forms a
+waiting TX again. A reception open across a stop loses the samples of the
+stop, and its RMARKER is not meaningful.
 
 On a loss of lock while ``smp`` runs, the controller lowers the run request
 first, so that the gate closes through its synchronizer, and asserts the clear

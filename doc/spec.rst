@@ -288,8 +288,10 @@ The TX command gives a time T_tx, rounded to the chip grid as
 the command takes effect, that is with ``(T_r - T_e) mod 2^40`` equal to 0 or at
 least 2^39, is reported late and gives no strobe. T_e is the stamp of the third
 word after the word in which ``timestamp`` takes the request from
-``config_regs`` (``tx_valid`` high), so T_r = T_e is late and T_r = T_e + 1 is
-strobed in word T_e. T_r is rounded modulo 2^40.
+``config_regs`` (``tx_valid`` high). Stamps and T_r lie on the grid of 128
+steps, so T_r = T_e is late and T_r = T_e + 128 is strobed in the word of
+T_e. T_r is rounded modulo 2^40, so every T_tx from T_e + 2^39 - 64 to T_e +
+2^39 + 63 is late.
 
 Clock offset
 ~~~~~~~~~~~~
@@ -1884,10 +1886,22 @@ RTL change
   whose data is 1. The core clock is stopped whenever the clear changes, so
   ``run_mark`` reads 0 at the first gated edge after every restart and 1 from
   the next on. ``timestamp`` sends ``time_valid & run_mark`` to its readers
-  (ARM ready, TX ready and STATUS state bit 4) and back into ``time_valid``,
-  which a load sets as before. The clear is a ref signal that reaches an
-  asynchronous clear only, with the clock stopped at both of its edges, under
-  the reset crossing that the stop gate's enable flops already have.
+  (``config_regs``' ARM ready and TX ready, which hold an ARM or TX and every
+  command behind it, and STATUS state bit 4) and back into ``time_valid``,
+  which a load sets as before. ``run_mark`` and ``time_valid`` are plain
+  registers behind the stop gate only, with no clock gate of their own.
+- The clear is a ref signal that reaches an asynchronous clear only. It is
+  asserted after the stop gate has closed (a loss of lock that finds the clock
+  dead asserts it after 8 ``ref`` cycles, with the core reset asserted too) and
+  released one ``ref`` cycle before the run request rises, which must then pass
+  two ungated ``smp`` edges and the gate before the first gated edge. With D
+  at 1, ``run_mark`` is safe at release by that sequence, about 50 ns against a
+  path of about 5 ns. The constraints' maximum delay from ``ref`` to ``smp``
+  (12.019 ns) bounds the path as a recovery check, and sign-off's reset
+  crossing from ``u_clock_control.clear_flop_n`` covers the new endpoint. A
+  pulse on the clear while ``smp`` runs would hold time valid low until the
+  next restart. The clear is buffered like the block's reset nets, which span
+  the die as well, and crosstalk is not analysed for either.
 
 The netlist of the fix is synthesized with the gating step of 1.4. Synthesis
 groups some enables differently from 1.4's run, so it gates 2,033 registers
@@ -1929,7 +1943,11 @@ wherever they compute what the new netlist needs:
   ``spare_6_3_nand2_0`` and ``spare_6_3_inv_0`` form ``time_valid & run_mark``
   for the four readers of ``time_valid``, its own data term included.
 
-After the patch no register or output differs on a second set of vectors. The
+After the patch no register or output differs on a second set of vectors.
+Random vectors seldom reach the boundaries that the fix is about (equal lower
+39 bits, a zero distance), so lanes with those values are added to the
+vectors, and the proof is sign-off's equivalence of the ECO's netlist with the
+new netlist, in which an undecided point fails. The
 patch uses 10 of the 380 spare gates and flip-flops:
 
 ==========  =====  =============================================

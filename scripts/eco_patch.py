@@ -235,7 +235,42 @@ def random_leaves(seed, keys, *netlists):
             if len(members) > 1:
                 for key in members[1:]:
                     values[("register", key, "Q")] = values[("register", members[0], "Q")]
+    for bus, width, lanes in DIRECTED:
+        for lane, value in lanes:
+            for bit in range(width):
+                key = ("register", f"{bus}[{bit}]", "Q")
+                if key in values:
+                    values[key] = values[key] & ~(1 << lane) | ((value >> bit) & 1) << lane
     return values
+
+
+# Lanes of the random vectors that take chosen values of a bus, so that boundaries which random values never
+# reach are simulated too: (bus, width, [(lane, value), ...]).
+DIRECTED = []
+
+
+def direct(compares, buses):
+    """Lanes 0 to 127: the two buses of each compare equal in their lower bits, with the top bits equal in even
+    lanes and different in odd ones. Lanes 128 on: each listed bus at 0, one grid step and the half range."""
+    generator = random.Random(7)
+    for pair in compares:
+        first, second, width = pair.split(":")
+        width = int(width)
+        firsts, seconds = [], []
+        for lane in range(128):
+            value = generator.getrandbits(width)
+            top = 1 << (width - 1)
+            firsts.append((lane, value))
+            seconds.append((lane, value ^ (top if lane % 2 else 0)))
+        DIRECTED.append((first, width, firsts))
+        DIRECTED.append((second, width, seconds))
+    for entry in buses:
+        bus, width = entry.split(":")
+        width = int(width)
+        half = 1 << (width - 1)
+        values = [0, 1, 127, 128, 767, 768, 1536, half - 128, half - 1, half, half + 1, half + 128,
+                  (1 << width) - 128, (1 << width) - 1]
+        DIRECTED.append((bus, width, [(128 + index, value) for index, value in enumerate(values)]))
 
 
 def leaf_keys(netlist):
@@ -428,10 +463,13 @@ def main():
                              "the dead registers and spares, with the spare flip-flops of the patch table renamed")
     parser.add_argument("--seed", type=int, default=15)
     parser.add_argument("--dead", action="append", default=[], help="a register of the start left dead (--check)")
+    parser.add_argument("--boundary", action="append", default=[],
+                        help="BUS:WIDTH, a register bus whose boundary values join the vectors")
     parser.add_argument("--compare", action="append", default=[],
                         help="FIRST:SECOND:WIDTH, register buses whose compare the new netlist takes modulo 2^WIDTH")
     args = parser.parse_args()
 
+    direct(args.compare, args.boundary)
     functions = read_functions(args.liberty)
     old = Netlist(args.old)
     new = Netlist(args.new)

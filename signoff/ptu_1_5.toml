@@ -134,13 +134,13 @@ output_ns = [0.0, 25.0]
 
 # FROZEN
 # The start is the routed layout of release 1.4 as released, rebuilt by make from its commit. The ECO may change only
-# wires on met1 to met3 and their vias: the same cells in the same places with the same fill, and met4, via4 and met5
+# wires on met1 to met3 and their vias: the same cells in the same places with the same fill, and via3, met4, via4 and met5
 # as they are. The top has placed the block, so its ports, pin shapes, pin order and outline stand too.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["met4", "via4", "met5"]
-reason = "a metal-only functional ECO of release 1.4 on its spare cells: base layers, met4, via4 and met5 stay as released, and the outline and pins that the transceiver top has placed stand"
+layers = ["via3", "met4", "via4", "met5"]
+reason = "a metal-only functional ECO of release 1.4 on its spare cells: base layers, via3, met4, via4 and met5 stay as released, and the outline and pins that the transceiver top has placed stand"
 
 # TARGETS OF RELEASE 1.5
 # The power goal is the specification's 103.5 mW, and the area goal release 1.4's figure. The ECO adds, removes,
