@@ -272,7 +272,7 @@ $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_power.v &: $(HANDOFF_LAYOUT)/6_final.gds
 
 # The chain table for the top's scan patterns, traced in the routed netlist.
 $(HANDOFF_DIR)/ptu_scan_chains.tsv: $(HANDOFF_DIR)/ptu.v scripts/scan_chains.py | $(HANDOFF_LOG_DIR)
-	python3 scripts/scan_chains.py $< --lengths $(HANDOFF_LOG_DIR)/scan_lengths.txt --logic $(HANDOFF_LOG_DIR)/scan_logic.v \
+	python3 scripts/scan_chains.py $< --lengths $(HANDOFF_LOG_DIR)/scan_lengths.txt --logic $(HANDOFF_LOG_DIR)/scan_logic.v $(SCAN_OFF_CHAIN) \
 	  --table $@.tmp > $(HANDOFF_LOG_DIR)/scan_chains.log 2>&1 || { tail -n 5 $(HANDOFF_LOG_DIR)/scan_chains.log; exit 1; }
 	mv $@.tmp $@
 

@@ -170,13 +170,15 @@ scan-netlist: $(SCAN_LAYOUT)
 	NETLIST_DB=$(SCAN_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
 	  $(PNR_RUN) tools/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan/netlist.log; exit 1; }
 
-# Every chain holds 491 or 492 flops.
+# Every chain holds 491 or 492 flops. On the routed layout the spare flip-flops that the ECO made functional stay
+# off the chains, and the trace must find exactly those.
 SCAN_MIN_LENGTH ?= 491
 SCAN_MAX_LENGTH ?= 492
+SCAN_OFF_CHAIN = $(if $(filter 3_place,$(SCAN_STAGE)),,$$(awk -F'\t' '$$1 == "use" && $$2 ~ /_dfrtp_/ { print "--off-chain " $$2 }' $(ECO_PATCH)))
 scan-check: scan-netlist
 	scripts/scan_chains.py $(CHECK_DIR)/scan/netlist.v --lengths $(CHECK_DIR)/scan/lengths.txt --logic $(CHECK_DIR)/scan/logic.v \
 	  --table $(CHECK_DIR)/scan/chains.tsv \
-	  --min-length $(SCAN_MIN_LENGTH) --max-length $(SCAN_MAX_LENGTH)
+	  --min-length $(SCAN_MIN_LENGTH) --max-length $(SCAN_MAX_LENGTH) $(SCAN_OFF_CHAIN)
 	tools/scan_shift.sh $(CHECK_DIR)/scan/logic.v $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim
 
 # SCAN WIRE LENGTH
@@ -204,6 +206,8 @@ test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
 	SPARE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
 	GATE_CUT_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
 	GATE_RENAMED_FLOW=$(LAYOUT_DIR) PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
+	$(MAKE) -s scan-netlist
+	ECO_PATCH=$(ECO_PATCH) tests/checks/scan_spare_unlisted.sh
 	@mkdir -p $(CHECK_DIR)/cells
 	@if $(MAKE) -s cell-causes-check CELL_TARGET=1000 > $(CHECK_DIR)/cells/low_target.out 2>&1; then \
 	  echo "test-checks: cell-causes-check passed a target of 1000 cells"; exit 1; fi; \
@@ -214,12 +218,12 @@ test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
 test-checks-placed: equiv-placed-netlist scan-netlist gated
 	tests/checks/fourstate_missing_reset.sh
 	tests/checks/fourstate_gate_closed.sh
-	tests/checks/scan_chain_cut.sh
-	tests/checks/scan_sync_split.sh
-	tests/checks/scan_latch_removed.sh
-	tests/checks/scan_latch_wrong_clock.sh
-	tests/checks/scan_chain_long.sh
-	tests/checks/gate_test_enable_tied.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_chain_cut.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_sync_split.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_latch_removed.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_latch_wrong_clock.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_chain_long.sh
+	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/gate_test_enable_tied.sh
 	GATING_LIBERTY=$(GATING_LIBERTY) GATING_MACRO_LIBERTY=$(SRAM_LIB) tests/checks/gate_enable_foreign.sh
 	tests/checks/equiv_mismatch.sh
 

@@ -313,6 +313,8 @@ def main():
     parser.add_argument("--min-length", type=int, default=491, help="fewest flops on a chain")
     parser.add_argument("--max-length", type=int, default=492, help="most flops on a chain")
     parser.add_argument("--table", help="file for the chain table that goes to the top")
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="a spare flip-flop that an ECO made functional, which stays off the chains")
     args = parser.parse_args()
 
     cells, drivers, loads, logic = read_netlist(args.netlist)
@@ -364,10 +366,23 @@ def main():
         print(f"SCAN FAIL {len(plain)} flip-flops are neither scan flops nor spares, such as {plain[0]}")
         failures += 1
     spares = sum(1 for name, (master, pins) in cells.items() if name.startswith("spare_") and "CLK" in pins)
+    # A spare flip-flop that drives logic must be one that an ECO lists, so that no other functional register can
+    # leave the chains under a spare's name.
+    functional = sorted(name for name, (master, pins) in cells.items()
+                        if name.startswith("spare_") and "CLK" in pins and loads.get(pins.get("Q", ""), []))
+    for name in functional:
+        if name not in args.off_chain:
+            print(f"SCAN FAIL spare flip-flop {name} drives logic but is not listed as off the chains")
+            failures += 1
+    for name in args.off_chain:
+        if name not in functional:
+            print(f"SCAN FAIL {name} is listed as a functional spare off the chains but drives no logic")
+            failures += 1
     failures += check_gates(cells, drivers, loads, chain_of)
     if failures:
         sys.exit(1)
-    print(f"chains: {CHAINS}, flops: {len(chained)}, lockup latches: {latch_total}, spare flip-flops off the chains: {spares}")
+    print(f"chains: {CHAINS}, flops: {len(chained)}, lockup latches: {latch_total}, spare flip-flops off the chains: {spares}"
+          f"{', of them functional: ' + ', '.join(functional) if functional else ''}")
     if args.table:
         with open(args.table, "w") as handle:
             handle.write("\n".join(table) + "\n")

@@ -10,7 +10,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "gate_test_enable_tied: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log" ||
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log" ||
     { echo "gate_test_enable_tied: the good netlist fails its trace"; tail -3 "$work/trace.log"; exit 1; }
 
 # TIED COPY
@@ -28,7 +28,7 @@ open(target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
 PY
 
 failures=0
-if scripts/scan_chains.py "$work/tied.v" --lengths "$work/tied_lengths.txt" --logic "$work/tied_logic.v" > "$work/tied_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/tied.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/tied_lengths.txt" --logic "$work/tied_logic.v" > "$work/tied_trace.log" 2>&1; then
     echo "gate_test_enable_tied: the chain trace passed a gate closed in shift"
     failures=$((failures + 1))
     chains=""

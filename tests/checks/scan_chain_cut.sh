@@ -9,7 +9,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "scan_chain_cut: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
 first=$(awk '$1 == "chain" && $2 == 6 { print $8 }' "$work/trace.log")
 [ -n "$first" ] || { echo "scan_chain_cut: no chain 6 in the trace"; exit 1; }
 
@@ -28,7 +28,7 @@ open(target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
 PY
 
 failures=0
-if scripts/scan_chains.py "$work/cut.v" --lengths "$work/cut_lengths.txt" --logic "$work/cut_logic.v" > "$work/cut_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/cut.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/cut_lengths.txt" --logic "$work/cut_logic.v" > "$work/cut_trace.log" 2>&1; then
     echo "scan_chain_cut: the chain trace passed a cut chain"
     failures=$((failures + 1))
 else

@@ -9,7 +9,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "scan_chain_long: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
 
 # SPLICED COPY
 # The tenth flop of the donor leaves its chain, whose eleventh flop takes its scan input instead, and goes in
@@ -49,7 +49,7 @@ PY
 read -r receiver donor moved <<< "$long"
 echo "scan_chain_long: $moved moved from chain $donor to chain $receiver"
 
-if scripts/scan_chains.py "$work/long.v" --lengths "$work/long_lengths.txt" --logic "$work/long_logic.v" > "$work/long_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/long.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/long_lengths.txt" --logic "$work/long_logic.v" > "$work/long_trace.log" 2>&1; then
     echo "scan_chain_long: the chain trace passed a chain of 493 flops"
     exit 1
 fi

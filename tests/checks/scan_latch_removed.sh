@@ -9,7 +9,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "scan_latch_removed: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
 
 # BYPASSED COPY
 # The latch goes, and the flop after it takes its scan input from the latch's D net.
@@ -33,7 +33,7 @@ PY
 )
 echo "scan_latch_removed: scan_lockup_$chain taken out of chain $chain"
 
-if scripts/scan_chains.py "$work/removed.v" --lengths "$work/removed_lengths.txt" --logic "$work/removed_logic.v" > "$work/removed_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/removed.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/removed_lengths.txt" --logic "$work/removed_logic.v" > "$work/removed_trace.log" 2>&1; then
     echo "scan_latch_removed: the chain trace passed a change of domain without a latch"
     exit 1
 fi

@@ -10,7 +10,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "scan_latch_wrong_clock: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
 
 # WRONG CLOCK
 # GATE_N moves to the clock net of the first flop after the latch.
@@ -47,7 +47,7 @@ PY
 )
 echo "scan_latch_wrong_clock: scan_lockup_$chain clocked from the capturing domain"
 
-if scripts/scan_chains.py "$work/wrong.v" --lengths "$work/wrong_lengths.txt" --logic "$work/wrong_logic.v" > "$work/wrong_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/wrong.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/wrong_lengths.txt" --logic "$work/wrong_logic.v" > "$work/wrong_trace.log" 2>&1; then
     echo "scan_latch_wrong_clock: the chain trace passed a latch on the capturing clock"
     exit 1
 fi

@@ -10,7 +10,7 @@ mkdir -p "$work"
 [ -s "$good" ] || { echo "scan_sync_split: $good is missing; make scan-netlist writes it"; exit 1; }
 
 # GOOD NETLIST
-scripts/scan_chains.py "$good" --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
+scripts/scan_chains.py "$good" ${SCAN_TRACE_ARGS:-} --lengths "$work/lengths.txt" --logic "$work/logic.v" > "$work/trace.log"
 
 # SWAPPED COPY
 # In the chain piece P, F, S, X the order becomes P, S, F, X by rewiring three scan inputs.
@@ -46,7 +46,7 @@ PY
 )
 echo "scan_sync_split: $first swapped with its second stage"
 
-if scripts/scan_chains.py "$work/split.v" --lengths "$work/split_lengths.txt" --logic "$work/split_logic.v" > "$work/split_trace.log" 2>&1; then
+if scripts/scan_chains.py "$work/split.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/split_lengths.txt" --logic "$work/split_logic.v" > "$work/split_trace.log" 2>&1; then
     echo "scan_sync_split: the chain trace passed a split synchronizer"
     exit 1
 fi
