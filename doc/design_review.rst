@@ -21,7 +21,10 @@ what clock gating can break. Rows R13-A to R13-C and E-3 are findings on
 release 1.3 as released and on the chains kept since release 1.0, and rows
 R14-1 onwards are the review of the plan of release 1.4, which got only the
 specification with that plan and hunted for what rebalancing the chains and
-trees can break. Every row has
+trees can break. Rows F1 and F2 are the two faults that release 1.5 fixes,
+R14-A and R14-B findings on release 1.4 as released, and rows R15-1 onwards the
+review of the plan of release 1.5, which got only the specification, the
+interface notes and the plan and hunted for what the fix can break. Every row has
 been fixed in the specification, the interface notes, the RTL, the testbench or
 the flow, or says why no fix was made, and each names the run or check that
 covers it.
@@ -744,6 +747,155 @@ covers it.
        domain.
      - minor
      - those sentences now say up to which release they hold
+     - this review
+   * - F1
+     - Release 1.4 compares the transmit and start times with system time as
+       unsigned 40-bit numbers. A TX executed at 2^40 - 768,000 with T_tx =
+       500,000 is reported late; a TX with T_tx = 2^40 - 1,000 executed at
+       5,000 waits 17 s and holds every later TX; an ARM that just missed its
+       start across the wrap waits 17 s, and one set just past the wrap starts
+       at once.
+     - serious
+     - the half-range rule (specification, Time order) in both compares;
+       ``tx_distance`` 40 bits with bit 39 as sign, the start reached when bit
+       39 of ``word_stamp - arm_time`` is 0; carried into the layout by the
+       ECO on spares
+     - ``+test=wrap`` and ``+test=wrapnear`` (both fail on the RTL of 1.4),
+       ``make patch-check``, sign-off ``equiv`` and ``rtl``
+   * - F2
+     - After a requested stop, an ARM sent during the stop with a start time
+       already past runs within three cycles of the restart, before the
+       reload, and word 0 takes the held stamp; a STATUS then shows time
+       valid.
+     - serious
+     - ``run_mark``, cleared by the stop gate's clear, takes time valid low at
+       the first gated edge after every restart until the reload
+     - ``+test=stoptime`` (fails on the RTL of 1.4), ``make patch-check``,
+       sign-off ``equiv``
+   * - R14-A
+     - The README's setup and hold row gave +0.382 and +0.038 ns from a trial
+       (b513b69), where the release run at 3e7f4f8 gave +0.324 and +0.041 ns.
+     - minor
+     - the row gives the release run's figures, and each release's figures
+       name their run
+     - this review
+   * - R14-B
+     - The README's Status section did not name release 1.4 among what is
+       closed.
+     - minor
+     - it does, and release 1.5 is added there with its release
+     - this review
+   * - R15-1
+     - The clear of ``run_mark`` runs 2.2 mm from the stop gate; a pulse on it
+       while ``smp`` runs would hold time valid low until the next restart.
+     - minor
+     - the clear is repeated by three buf_2 spares and is no longer than the
+       block's reset nets; the specification states the consequence.
+       Crosstalk stays unanalysed for both, as listed among the weaknesses
+     - sign-off ``electrical`` (slew on each segment), not covered for noise
+   * - R15-2
+     - The plan borrowed the stop gate's argument for the clear's release,
+       and did not say which constraint bounds the new endpoint.
+     - minor
+     - the specification gives ``run_mark``'s own sequence (clock stopped at
+       assertion, released about 50 ns before the first gated edge); the
+       ``ref`` to ``smp`` maximum delay bounds it as recovery, and the reset
+       crossing from ``clear_flop_n`` covers it
+     - sign-off ``slack`` (recovery), ``crossings``
+   * - R15-3
+     - A TX or ARM still waiting when ``smp`` stops is compared with the held
+       time until the reload, and the plan did not say what the reload does
+       to a waiting TX.
+     - serious
+     - a load forms a waiting TX again, so a passed T_r is reported late (as
+       in 1.4); the interface makes the MAC rule a must. A command waiting
+       across a stop can still act on the held time in the cycles before the
+       reload, which is listed as a weakness, since fixing it needs gates on
+       the strobe and word 0 beyond the two faults
+     - ``+test=stops`` (every restart), open for a command waiting across a
+       stop
+   * - R15-4
+     - A stop during a time load could leave the load half done.
+     - minor
+     - none needed: a stop waits for a load under way (``time_load_busy``),
+       and a load not yet begun is made after the next restart with the
+       ``ref`` time of that moment; the interface now says so
+     - ``+test=stops``, ``+test=stoptime``
+   * - R15-5
+     - Random vectors never reach equal lower bits or a zero distance, and the
+       plan named no proof of the ECO netlist.
+     - serious
+     - the patch check adds lanes with equal lower bits and with the
+       distance's boundaries; sign-off's equivalence of the ECO netlist with
+       the new netlist is the proof
+     - ``make patch-check``, ``make test-patch-check``, sign-off ``equiv``
+   * - R15-6
+     - The documents gave no way to reach the wrap in simulation and no list
+       of runs.
+     - minor
+     - the verification notes state the preset of system time and the cases
+       of each new run
+     - ``+test=wrap``, ``+test=wrapnear``, ``+test=stoptime``
+   * - R15-7
+     - T_e + 1 cannot occur on the 128-step grid, and the interface named a
+       different word from the specification for a late TX.
+     - minor
+     - T_e + 128, the rounding range at 2^39, and one wording in both
+       documents
+     - ``+test=wrap``
+   * - R15-8
+     - An ARM with T_start = 0 started at once in 1.4 at any time; in 1.5 it
+       waits up to 8.6 s while system time lies at or above 2^39.
+     - minor
+     - the interface states the 8.6 s rule for software and the change
+     - ``+test=wrap`` (a start more than 2^39 behind waits)
+   * - R15-9
+     - The plan's count of nets that lose and gain pins did not add up.
+     - minor
+     - the run notes give the nets from the ECO's own comparison of pins and
+       wires
+     - the ECO's wire comparison
+   * - R15-10
+     - The frozen check did not hold via3, and removing old connections could
+       touch met4.
+     - serious
+     - via3 joins the frozen layers; the ECO routes below met4 and compares
+       every layer of every net with the start
+     - sign-off ``frozen``, the ECO's wire comparison
+   * - R15-11
+     - Long patch wires can break antenna, slew or capacitance limits, and a
+       metal-only ECO cannot add a diode.
+     - minor
+     - the router mends antennas with metal alone; the limits are checked on
+       the routed ECO
+     - sign-off ``antenna`` and ``electrical``
+   * - R15-12
+     - The plan's timing table left out the moved pins of ``tx_distance`` and
+       the paths through nets that gained a load.
+     - minor
+     - sign-off times every path of the routed and extracted ECO; the run
+       notes give the paths through the patch from it
+     - sign-off ``slack``
+   * - R15-13
+     - Patterns from 1.4 fail parts of 1.5; ``run_mark`` is off the chains;
+       the scan trace let any spare stay off the chains.
+     - serious
+     - the integration notes say that patterns come from the 1.5 netlist and
+       that ``run_mark`` reads 1 after the first test clock; the trace fails
+       on a spare flip-flop that drives logic unless the ECO lists it
+     - ``make scan-check``, ``tests/checks/scan_spare_unlisted.sh``
+   * - R15-14
+     - ARM ready and TX ready, and the gating of ``run_mark``'s leaf, were not
+       defined.
+     - minor
+     - the specification names them and states that both registers are
+       behind the stop gate only
+     - ``make patch-check`` (gates read as enables)
+   * - R15-15
+     - A repeated sentence, "low from the release of the reset", and a late
+       time that can lie more than 8.6 s behind.
+     - minor
+     - reworded in the interface notes
      - this review
 
 The ``+test`` names are the testbench's run names. The tree measurement
