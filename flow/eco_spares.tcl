@@ -18,6 +18,7 @@ proc find_object {kind name} {
     return $object
 }
 proc plain_name {name} { return [string map {\\ {}} $name] }
+proc is_spare {inst} { return [regexp {^spare_\d+_\d+_(tie|[a-z0-9]+_\d+)$} [$inst getName]] }
 
 # PATCH TABLE
 set actions {}
@@ -26,7 +27,7 @@ set line_number 0
 while {[gets $handle line] >= 0} {
     incr line_number
     if {[regexp {^\s*(#|$)} $line]} continue
-    set fields [split [string trimright $line] \t]
+    set fields [lmap field [split [string trimright $line] \t] { string trim $field }]
     if {[llength $fields] != 4} { error "eco_spares: $patch_file:$line_number has [llength $fields] fields, not 4" }
     lappend actions [concat $line_number $fields]
 }
@@ -50,14 +51,16 @@ foreach action $actions {
         use {
             set inst [find_object Inst $inst_name]
             if {$inst eq "NULL"} { error "eco_spares: $where: no instance $inst_name" }
-            if {![regexp {^spare_\d+_\d+_(tie|[a-z0-9]+_\d+)$} [$inst getName]]} { error "eco_spares: $where: $inst_name is no spare cell" }
+            if {![is_spare $inst]} { error "eco_spares: $where: $inst_name is no spare cell" }
             $inst setDoNotTouch 0
             lappend used [$inst getName]
         }
         connect {
             set inst [find_object Inst $inst_name]
             if {$inst eq "NULL"} { error "eco_spares: $where: no instance $inst_name" }
-            if {[$inst isDoNotTouch]} { error "eco_spares: $where: $inst_name is dont_touch, so a use line must come first" }
+            if {[$inst isDoNotTouch] && [is_spare $inst]} {
+                error "eco_spares: $where: $inst_name is a spare still held, so a use line must come first"
+            }
             set iterm [$inst findITerm $pin_name]
             if {$iterm eq "NULL"} { error "eco_spares: $where: $inst_name has no pin $pin_name" }
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { error "eco_spares: $where: $inst_name/$pin_name is a supply pin" }
