@@ -58,6 +58,12 @@ foreach action $actions {
         connect {
             set inst [find_object Inst $inst_name]
             if {$inst eq "NULL"} { error "eco_spares: $where: no instance $inst_name" }
+            # A tie cell works already, so a connect to its free output counts as its use line.
+            if {[$inst isDoNotTouch] && [regexp {^spare_\d+_\d+_tie$} [$inst getName]]} {
+                puts "eco_spares: $where: [$inst getName] is used through its connect line"
+                $inst setDoNotTouch 0
+                lappend used [$inst getName]
+            }
             if {[$inst isDoNotTouch] && [is_spare $inst]} {
                 error "eco_spares: $where: $inst_name is a spare still held, so a use line must come first"
             }
