@@ -53,10 +53,7 @@ proc add_shape_windows {net shape} {
 }
 
 # KEPT WIRES
-# A kept wire above the top layer must be routed up to its own top, or the router lays it anew. The layers above the
-# top layer are then obstructed everywhere but around the shapes that lie there and the pins of the changed nets,
-# so that no new metal or cut goes onto them. An obstruction counts as a wire of minimum width, as its real width
-# would ask wide-metal spacing of every shape beside it.
+# A kept wire above the top layer must be routed up to its own top, or the router lays it anew.
 set route_top $top_layer
 foreach name $kept {
     $iterator begin [[$block findNet $name] getWire]
@@ -118,6 +115,9 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held with $shapes shapes and $grown grown by their rule's spacing, [dict size $routed] nets to route"
 
 # OBSTRUCTIONS
+# With a kept wire above the top layer, the layers up to its top are obstructed everywhere but around the shapes that
+# lie there and the pins of the changed nets, so that no new metal or cut goes onto them. An obstruction counts as a
+# wire of minimum width, as its real width would ask wide-metal spacing of every shape beside it.
 if {$guard} {
     foreach name $kept {
         set net [$block findNet $name]
@@ -164,7 +164,8 @@ if {$guard} {
 }
 
 # ROUTE
-# The changed nets stay below met4, so that met4, met5 and their vias keep their masks.
+# New wire stays on the top layer and below, met3 unless ECO_TOP_LAYER names another, so that the layers above keep
+# their masks.
 set_routing_layers -signal met1-$top_layer -clock met1-$top_layer
 set cells {}
 foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
@@ -176,8 +177,8 @@ detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_
     -verbose 1 {*}$route_options
 
 # ROUTED WIRES
-# The grown shapes of held nets may overlap each other and nearby pins, which the report counts too. Those
-# violations exist only here, and the ECO session checks the real shapes again.
+# The grown shapes of held nets and the obstructions may meet other held shapes and pins, which the report counts
+# too. Those violations exist only here, and the ECO session checks the real shapes again.
 set plain_names [lmap name [dict keys $routed] { string map {\\ {}} $name }]
 set handle [open $build_dir/reports/eco_route_drc.rpt]
 set ours 0

@@ -125,7 +125,12 @@ proc highest_level {wire} {
     set level 0
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
         set level [expr {max($level, [$layer getRoutingLevel])}]
     }
     return $level
