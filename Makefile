@@ -215,8 +215,8 @@ $(ECO_PATCH): $(STAMP_DIR)/patch.sha
 	mv $@.tmp $@
 
 $(STAMP_DIR)/layout.sha: FORCE | $(ECO_PATCH)
-	$(call content_stamp,$(ECO_PATCH) $(START_DIR)/build/flow/6_final.odb flow/eco_spares.tcl flow/setup.tcl \
-	  flow/stream_gds.py $(SDC_FILES),$(PNR_VERSION))
+	$(call content_stamp,$(ECO_PATCH) $(START_DIR)/build/flow/6_final.odb flow/eco_spares.tcl flow/eco_route.tcl \
+	  scripts/wire_diff.py flow/setup.tcl flow/stream_gds.py $(PNR_OPTIONS) $(SDC_FILES),$(PNR_VERSION))
 
 $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/layout.sha | $(SRAM_LEF)
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -243,6 +243,10 @@ test-patch-check: $(START_NETLIST) $(ECO_PATCH)
 	    > $(LAYOUT_DIR)/logs/patch_check_1_4.log 2>&1; then \
 	  echo "test-patch-check: the routed netlist of 1.4 passed"; exit 1; fi; \
 	head -n 1 $(LAYOUT_DIR)/logs/patch_check_1_4.log; echo "test-patch-check: the routed netlist of 1.4 fails, as expected"
+
+# The own timing checks of the released layout read the hand-off views' extraction.
+$(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
+	ln -sfn $(abspath $<) $@
 
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the

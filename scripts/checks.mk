@@ -121,7 +121,7 @@ hold-classes: layout
 # a latch path that is not timed, on a negative slack and on a count other than the plan's two. The layout of
 # release 1.3, which has no latch, must fail it.
 .PHONY: lockup-timing test-lockup-timing
-lockup-timing: layout
+lockup-timing: layout $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
 	@mkdir -p $(CHECK_DIR)/lockup
 	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl > $(CHECK_DIR)/lockup/timing.log 2>&1; status=$$?; \
 	grep -E "^LOCKUP" $(CHECK_DIR)/lockup/timing.log; \
@@ -138,7 +138,7 @@ test-lockup-timing: $(RELEASE_1_3_DEF)
 	  { echo "test-lockup-timing: the report failed for another reason"; tail -n 3 $(CHECK_DIR)/lockup/no_latch.log; exit 1; }; \
 	echo "test-lockup-timing: pass"
 
-clock-arrivals: layout
+clock-arrivals: layout $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
 	@mkdir -p $(CHECK_DIR)/arrivals
 	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals/arrivals.log 2>&1; status=$$?; \
 	grep -E "^ARRIVAL" $(CHECK_DIR)/arrivals/arrivals.log; \
@@ -158,7 +158,7 @@ scan-tree-report: layout
 
 spare-report: layout
 	@mkdir -p $(CHECK_DIR)/spares
-	@SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
+	@SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_USED=$(ECO_PATCH) SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
 	  $(PNR_RUN) scripts/spare_report.tcl > $(CHECK_DIR)/spares/spares.log 2>&1; status=$$?; \
 	if [ -s $(CHECK_DIR)/spares/spares.rpt ]; then cat $(CHECK_DIR)/spares/spares.rpt; else tail -n 5 $(CHECK_DIR)/spares/spares.log; fi; \
 	if [ $$status -ne 0 ]; then echo "spare-report: FAIL, see $(CHECK_DIR)/spares/spares.log"; exit 1; fi; \
@@ -203,7 +203,8 @@ scan-length:
 test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
 	TREE_DEF=$(LAYOUT_DIR)/6_final.def tests/checks/tree_cut.sh
 	SCAN_TREE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
-	SPARE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
+	SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_USED=$(ECO_PATCH) PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
+	ECO_START_DEF=$(START_DEF) tests/checks/wire_diff_moved.sh
 	GATE_CUT_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
 	GATE_RENAMED_FLOW=$(LAYOUT_DIR) PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
 	$(MAKE) -s scan-netlist

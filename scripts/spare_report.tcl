@@ -28,6 +28,24 @@ set distance_limit 320.0
 set property [odb::dbStringProperty_find $block spare_clusters]
 if {$property eq "NULL"} { error "spare_report: [$block getName] records no spare clusters" }
 set clusters [$property getValue]
+
+# USED BY AN ECO
+# SPARE_USED names an ECO's patch table. The spares that it uses, and the tie outputs that it connects, are
+# functional and are counted as used; the pins that it ties to a cluster's tie nets may load them.
+set used {}
+set tied_pins {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set handle [open $::env(SPARE_USED)]
+    while {[gets $handle line] >= 0} {
+        lassign [split $line "\t"] action instance pin net
+        if {$action eq "use" || ($action eq "connect" && [string match spare_*_tie $instance])} { lappend used $instance }
+        if {$action eq "connect" && ([string match spare_*_low $net] || [string match eco_spare_*_high $net])} {
+            lappend tied_pins $instance/$pin
+        }
+    }
+    close $handle
+    if {![llength $used]} { error "spare_report: $::env(SPARE_USED) uses no spare" }
+}
 set spares {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -69,6 +87,7 @@ foreach stem $clusters {
             set inst [dict get $spares $name]
             lappend members $inst
             if {[[$inst getMaster] getName] ne $master_name} { fail "$name is a [[$inst getMaster] getName], not a $master_name" }
+            if {$name in $used} continue
             if {![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
@@ -92,11 +111,14 @@ foreach stem $clusters {
     if {$tie_net ne "NULL"} {
         foreach iterm [$tie_net getITerms] {
             set load [$iterm getInst]
-            if {![string match ${stem}_* [$load getName]]} { fail "$tie_name also drives [$load getName]/[[$iterm getMTerm] getName]" }
+            set pin_name [$load getName]/[[$iterm getMTerm] getName]
+            if {![string match ${stem}_* [$load getName]] && $pin_name ni $tied_pins} { fail "$tie_name also drives $pin_name" }
         }
         if {[llength [$tie_net getBTerms]]} { fail "$tie_name drives a port" }
     }
-    if {[dict exists $spares $tie_name] && ![[dict get $spares $tie_name] isDoNotTouch]} { fail "$tie_name is not dont_touch" }
+    if {[dict exists $spares $tie_name] && $tie_name ni $used && ![[dict get $spares $tie_name] isDoNotTouch]} {
+        fail "$tie_name is not dont_touch"
+    }
     if {[llength $members]} {
         set sum_x 0
         set sum_y 0
@@ -167,6 +189,10 @@ foreach inst [$block getInsts] {
 set farthest [expr {$farthest / double($dbu)}]
 lappend lines "" "farthest register from a cluster: [format %.1f $farthest] um (limit $distance_limit), $farthest_name"
 if {$farthest > $distance_limit} { fail "$farthest_name lies [format %.1f $farthest] um from the nearest spare cluster, over $distance_limit" }
+if {[llength $used]} {
+    lappend lines "" "used by the ECO: [llength $used] ([join [lsort $used] {, }])"
+    foreach name $used { if {![dict exists $spares $name]} { fail "the ECO uses $name, which is no spare" } }
+}
 lappend lines "" "failures: [llength $failures]"
 foreach failure $failures { lappend lines "  $failure" }
 
