@@ -1977,6 +1977,139 @@ module ptu_tb;
       error($sformatf("a result packet stopped after %0d words", u_results.taken));
   endtask
 
+  // TIME ORDER
+  // Times are ordered modulo 2^40. A time less than half the range ahead is in the future and one less than half the
+  // range behind has passed. At exactly half the range a start is waited for and a transmit has passed.
+  localparam logic [39:0] HALF_RANGE = 40'h80_0000_0000;
+
+  function automatic bit start_reached(logic [39:0] stamp, logic [39:0] start_time);
+    return 40'(stamp - start_time) < HALF_RANGE;
+  endfunction
+
+  function automatic bit transmit_passed(logic [39:0] transmit_time, logic [39:0] effect_stamp);
+    logic [39:0] ahead;
+    ahead = ((transmit_time + 40'd64) & ~40'd127) - effect_stamp;
+    return ahead == 0 || ahead >= HALF_RANGE;
+  endfunction
+
+  // A TX takes effect between 3 and 100 words after it is sent here. Each time sent from the port must give the same
+  // outcome for every word of that window, or the run fails.
+  function automatic void send_transmit_ruled(input string what, input logic [39:0] transmit_time);
+    bit late;
+    string outcome;
+    late = transmit_passed(transmit_time, seen_time + STEP * 3);
+    if (late != transmit_passed(transmit_time, seen_time + STEP * 100))
+      error($sformatf("%s: a transmit at %010x has no outcome of its own", what, transmit_time));
+    send_transmit(transmit_time, late);
+    outcome = late ? "late" : "strobed";
+    $display("%s: TX at %010x sent at %010x, %s", what, transmit_time, seen_time, outcome);
+  endfunction
+
+  // STARTS AGAINST THE FIRST VALID WORD
+  // fe_valid is low outside the played words, and short is played from the stamp first on with lead valid words
+  // ahead of its word 0. The case's result must come from the first played word that the start rule accepts. With
+  // none, the ARM waits, and the case's delimiter is a stray one that ERR counts.
+  task automatic arm_trial(input string what, input logic [39:0] start_time, input logic [39:0] first, inout int err);
+    int slot;
+    int lead;
+    int words;
+    bit completed;
+    receive_t entry;
+    slot = slot_of["short"];
+    words = case_words[slot];
+    lead = -1;
+    for (int w = 0; w < words && lead < 0; w++)
+      if (start_reached(first + STEP * 40'(w), start_time))
+        lead = w;
+    if (lead > 2)
+      error($sformatf("%s: the rule starts the reception %0d words into the play", what, lead));
+    u_samples.load(case_file(slot, "stim.hex"), words);
+    if (lead > 0) begin
+      for (int w = words - 1; w >= 0; w--)
+        u_samples.stim[w + lead] = u_samples.stim[w];
+      for (int w = 0; w < lead; w++)
+        u_samples.stim[w] = {3'b000, 1'b1, 4'($urandom), $urandom, 4'($urandom), $urandom};
+    end
+    send_arm(start_time);
+    wait_config_sent(what);
+    u_samples.play(first, words + (lead > 0 ? lead : 0), 1'b0, completed);
+    if (u_samples.stamp0 != first)
+      error($sformatf("%s: the play began at %010x, not at %010x", what, u_samples.stamp0, first));
+    $display("%s: start %010x, first valid word %010x, word 0 %s", what, start_time, first,
+             lead < 0 ? "none" : $sformatf("%010x", first + STEP * 40'(lead)));
+    if (lead >= 0) begin
+      entry.slot = slot;
+      entry.stamp0 = first + STEP * 40'(lead);
+      entry.failed = 1'b0;
+      entry.delim_ns = u_samples.delim_edge_ns;
+      entry.measure = 1'b0;
+      entry.waited = 1'b0;
+      entry.delay_change = 0;
+      if (completed)
+        receive_expected.push_back(entry);
+      wait_results(what);
+      wait_smp(300);
+    end else begin
+      err++;
+      wait_smp(20);
+      send_status(status_idle(err));
+      wait_results({what, ", status after the stray delimiter"});
+    end
+  endtask
+
+  task automatic test_wrap();
+    int err;
+    logic [39:0] first;
+    logic [39:0] pending_time;
+    status_t status;
+    load("short");
+    power_on();
+    send_config(slot_of["short"]);
+    wait_config_sent("short");
+    err = 0;
+
+    // STARTS
+    u_samples.idle_noise = 1'b0;
+    first = seen_time + STEP * 200;
+    arm_trial("start at the first valid word", first, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start one step after a valid word", first + 40'd1, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start long past", seen_time - STEP * 1000, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start 1000 steps before the wrap", 40'd0 - 40'd1000, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start 2^39 - 1 behind", first - HALF_RANGE + 40'd1, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start 2^39 away", first + HALF_RANGE, first, err);
+    first = seen_time + STEP * 200;
+    arm_trial("start 2^39 - 1 ahead", first + HALF_RANGE - 40'd1, first, err);
+
+    // TRANSMITS
+    send_write(7, $urandom_range(16'hFFFF));
+    send_transmit_ruled("transmit 1000 steps before the wrap", 40'd0 - 40'd1000);
+    send_transmit_ruled("transmit after it", seen_time + STEP * 300 + 40'($urandom_range(767)));
+    wait_results("transmits before and after the wrap");
+    send_transmit_ruled("transmit more than 2^39 ahead", seen_time + HALF_RANGE + STEP * 200);
+    send_transmit_ruled("transmit 2^38 behind", seen_time - (HALF_RANGE >> 1));
+    send_transmit_ruled("transmit after them", seen_time + STEP * 300 + 40'($urandom_range(767)));
+    wait_results("transmits half the range away");
+
+    // A TX sent 2^39 ahead of the word at the port is less than that ahead when it takes effect, so it waits.
+    pending_time = seen_time + HALF_RANGE;
+    if (transmit_passed(pending_time, seen_time + STEP * 3) || transmit_passed(pending_time, seen_time + STEP * 100))
+      error("the pending transmit would be late");
+    send(32'h0302_0000);
+    send(pending_time[31:0]);
+    send({24'd0, pending_time[39:32]});
+    wait_config_sent("transmit 2^39 ahead");
+    wait_smp(200);
+    status = status_idle(err);
+    status.state_value = 5'b11000;
+    send_status(status);
+    wait_results("status with a transmit pending 2^39 ahead");
+  endtask
+
   // RUN
   string test_name = "";
   real watchdog_us = 0.0;
@@ -2023,6 +2156,7 @@ module ptu_tb;
       "paths":      watchdog_us = 800.0;
       "resets":     watchdog_us = 600.0;
       "sysstop":    watchdog_us = 800.0;
+      "wrap":       watchdog_us = 600.0;
       default:      watchdog_us = 400.0;
     endcase
     case (test_name)
@@ -2038,6 +2172,7 @@ module ptu_tb;
       "statuserr":  test_statuserr();
       "smpreset":   test_smpreset();
       "lockpor":    test_lockpor();
+      "wrap":       test_wrap();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
