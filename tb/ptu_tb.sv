@@ -293,6 +293,10 @@ module ptu_tb;
       return;
     end
     entry = receive_expected.pop_front();
+    if (entry.slot < 0) begin
+      check_restart_receive(packet, entry.stamp0);
+      return;
+    end
     if (entry.failed) begin
       if (!packet.words[0][9])
         error($sformatf("receive result after a loss of lock has flags %02x, not the failed flag",
@@ -1981,6 +1985,7 @@ module ptu_tb;
   // Times are ordered modulo 2^40. A time less than half the range ahead is in the future and one less than half the
   // range behind has passed. At exactly half the range a start is waited for and a transmit has passed.
   localparam logic [39:0] HALF_RANGE = 40'h80_0000_0000;
+  localparam int RESTART_START_WORDS = 32;  // words after the reload within which a passed start takes word 0
 
   function automatic bit start_reached(logic [39:0] stamp, logic [39:0] start_time);
     return 40'(stamp - start_time) < HALF_RANGE;
@@ -2003,6 +2008,63 @@ module ptu_tb;
     send_transmit(transmit_time, late);
     outcome = late ? "late" : "strobed";
     $display("%s: TX at %010x sent at %010x, %s", what, transmit_time, seen_time, outcome);
+  endfunction
+
+  // WORDS AFTER A RESTART
+  // The port shows the reload only as the jump of fr_time, so the restart checks keep the stamp and fe_valid of
+  // every word that the block captures.
+  bit word_log_on = 1'b0;
+  bit captured_valid = 1'b0;
+  logic [39:0] log_last = '0;
+  logic [39:0] logged_stamp [$];
+  bit logged_valid [$];
+  bit reload_seen = 1'b0;
+  logic [39:0] reload_stamp = '0;        // first stamp after the reload
+
+  always @(posedge smp_clk)
+    captured_valid = fe_valid;
+
+  always @(negedge smp_clk)
+    if (word_log_on && fr_time != log_last) begin
+      logged_stamp.push_back(fr_time);
+      logged_valid.push_back(captured_valid);
+      if (!reload_seen && fr_time - log_last != STEP) begin
+        reload_seen = 1'b1;
+        reload_stamp = fr_time;
+      end
+      log_last = fr_time;
+    end
+
+  // An ARM whose start passed during a stop takes word 0 at a valid word from the reload on. The interface notes give
+  // no latency for a command, and commands ahead of the ARM delay it, so any valid word in the first 32 is taken.
+  function automatic void check_restart_receive(packet_t packet, logic [39:0] reload);
+    logic [39:0] latest;
+    bit bounded;
+    bit accepted;
+    string pattern;
+    latest = '0;
+    bounded = 1'b0;
+    foreach (logged_stamp[n])
+      if (!bounded && logged_valid[n] && start_reached(logged_stamp[n], reload + STEP * RESTART_START_WORDS)) begin
+        latest = logged_stamp[n];
+        bounded = 1'b1;
+      end
+    accepted = 1'b0;
+    foreach (logged_stamp[n])
+      if (logged_valid[n] && logged_stamp[n][31:0] == packet.words[7] && start_reached(logged_stamp[n], reload)
+          && (!bounded || start_reached(latest, logged_stamp[n])))
+        accepted = 1'b1;
+    if (!accepted)
+      error($sformatf("receive result after a restart has word 0 at %0d, not a valid word from the reload at %0d on",
+                      packet.words[7], reload[31:0]));
+    if (!packet.words[0][8] || packet.words[0][9])
+      error($sformatf("receive result after a restart has flags %02x, expected bit 0 alone", packet.words[0][15:8]));
+    pattern = "";
+    foreach (logged_stamp[n])
+      if (start_reached(logged_stamp[n], reload) && pattern.len() < RESTART_START_WORDS)
+        pattern = {pattern, logged_valid[n] ? "1" : "0"};
+    $display("receive result after a restart: word 0 at %0d, reload at %0d, fe_valid from the reload on %s",
+             packet.words[7], reload[31:0], pattern);
   endfunction
 
   // STARTS AGAINST THE FIRST VALID WORD
@@ -2110,6 +2172,148 @@ module ptu_tb;
     wait_results("status with a transmit pending 2^39 ahead");
   endtask
 
+  // COMMANDS DURING A STOP
+  // A STATUS, an ARM, two TX and a STATUS are sent while smp is stopped on request, with the first TX or the first
+  // STATUS at the head. The start time passed before the stop. The first transmit time passes during it, 11 words
+  // after the held time, so that a TX executed on the held time would strobe before the reload, which comes about 14
+  // words after the restart. The second transmit time lies after the restart. Time valid is low from the restart to
+  // the reload, so the ARM and TX wait for the reloaded time and the last status comes after them.
+  task automatic stop_with_commands(input bit power_cycle, input bit transmit_first, input string what);
+    logic [39:0] held;
+    logic [39:0] now;
+    logic [39:0] passed_time;
+    logic [3:0][31:0] statuses [2];
+    int seen_before;
+    int limit;
+    bit seen;
+    bit captured;
+    bit valid;
+    bit after;
+    receive_t entry;
+    status_t status;
+
+    #($urandom_range(26042) / 1000.0);
+    stop_window = 1'b1;
+    pm_stop_req = 1'b1;
+    wait_stop_ack(1'b1, what);
+    frozen = 1'b1;
+    jump_allowed = 1'b1;
+    held = seen_time;
+    if (power_cycle) begin
+      u_synthesizer.power_down();
+      #(1.0 + $urandom_range(5000) / 1000.0);
+      pm_lock = 1'b0;
+    end
+    #(2000.0 + $urandom_range(500000) / 1000.0);
+
+    // COMMANDS
+    now = 40'(longint'(anchor_offset + $realtime * STEPS_PER_NS));
+    passed_time = held + STEP * 11;
+    if (!transmit_passed(passed_time, now))
+      error($sformatf("%s: the stop is too short for the transmit at %010x to pass in it", what, passed_time));
+    status = status_idle(0);
+    status.state_mask = 5'b0;
+    status.state_value = 5'b0;
+    status.check_time = 1'b0;
+    seen_before = statuses_seen;
+    captured = 1'b0;
+    fork
+      begin
+        while (statuses_seen < seen_before + 1)
+          @(posedge ref_clk);
+        statuses[0] = last_status;
+        while (statuses_seen < seen_before + 2)
+          @(posedge ref_clk);
+        statuses[1] = last_status;
+        captured = 1'b1;
+      end
+    join_none
+    if (transmit_first)
+      send_transmit(passed_time, 1'b1);
+    send_status(status);
+    send_arm(held - STEP * 50);
+    if (!transmit_first)
+      send_transmit(passed_time, 1'b1);
+    send_transmit(now + STEP * 1200 + 40'($urandom_range(767)), 1'b0);
+    send_status(status);
+    wait_config_sent(what);
+    #(500.0 + $urandom_range(500000) / 1000.0);
+
+    // RESTART
+    if (power_cycle) begin
+      u_synthesizer.power_up(2 + $urandom_range(3));
+      #(20.0 + $urandom_range(180000) / 1000.0);
+      pm_lock = 1'b1;
+      #(20.0 + $urandom_range(180000) / 1000.0);
+    end
+    logged_stamp.delete();
+    logged_valid.delete();
+    reload_seen = 1'b0;
+    log_last = seen_time;
+    word_log_on = 1'b1;
+    pm_stop_req = 1'b0;
+    frozen = 1'b0;
+    change_mark = 1'b1;
+    wait_first_change(what, 200, seen);
+    limit = 100;
+    while (pm_stop_ack && limit > 0) begin
+      @(posedge ref_clk);
+      limit--;
+    end
+    if (pm_stop_ack)
+      error($sformatf("%s: pm_stop_ack stayed high after smp ran again", what));
+    stop_window = 1'b0;
+    settle_time(what);
+    if (!reload_seen)
+      error($sformatf("%s: no reload of fr_time after the restart", what));
+    $display("%s: held %0d, %0d words before the reload", what, held, (reload_stamp - held) / STEP);
+
+    // the reception ends on a delimiter a little after the reload
+    wait_smp(20);
+    u_samples.stray_delimiter();
+    word_log_on = 1'b0;
+    entry.slot = -1;                     // checked against the reload, not a case
+    entry.stamp0 = reload_stamp;
+    entry.failed = 1'b0;
+    entry.delim_ns = 0.0;
+    entry.measure = 1'b0;
+    entry.waited = 1'b0;
+    entry.delay_change = 0;
+    receive_expected.push_back(entry);
+    wait_results(what);
+
+    // STATUS RESULTS
+    // Time valid high needs a word 3 from the reload on, and time valid low one before it.
+    if (!captured)
+      error($sformatf("%s: %0d of two status results", what, statuses_seen - seen_before));
+    for (int n = 0; n < 2 && captured; n++) begin
+      valid = statuses[n][2][4];
+      after = 32'(statuses[n][3] - reload_stamp[31:0]) < 32'h8000_0000;
+      $display("%s: status %0d formed at %0d with time valid %0d, reload at %0d", what, n + 1, statuses[n][3], valid,
+               reload_stamp[31:0]);
+      if (valid && !after)
+        error($sformatf("%s: status %0d shows time valid at %0d, before the reload at %0d", what, n + 1,
+                        statuses[n][3], reload_stamp[31:0]));
+      if (!valid && after)
+        error($sformatf("%s: status %0d shows time valid low at %0d, after the reload at %0d", what, n + 1,
+                        statuses[n][3], reload_stamp[31:0]));
+      if (n == 1 && !valid)
+        error($sformatf("%s: the status behind the ARM and TX was formed before the reload", what));
+    end
+    wait_smp(300);
+  endtask
+
+  task automatic test_stoptime();
+    power_on();
+    u_samples.idle_noise = 1'b1;
+    send_write(7, $urandom_range(16'hFFFF));
+    send_status(status_idle(0));
+    wait_results("status before the stops");
+    stop_with_commands(1'b0, 1'b0, "stop with a STATUS first");
+    stop_with_commands(1'b1, 1'b1, "stop with the synthesizer off and a TX first");
+    check_idle(0, "final status");
+  endtask
+
   // RUN
   string test_name = "";
   real watchdog_us = 0.0;
@@ -2173,6 +2377,7 @@ module ptu_tb;
       "smpreset":   test_smpreset();
       "lockpor":    test_lockpor();
       "wrap":       test_wrap();
+      "stoptime":   test_stoptime();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
