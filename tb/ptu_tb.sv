@@ -2314,6 +2314,285 @@ module ptu_tb;
     check_idle(0, "final status");
   endtask
 
+  // PRESET NEAR THE WRAP
+  // The wrapnear run needs system time near 2^40, which takes 17.2 s to reach from reset. The preset testbench in
+  // tests/units deposits time_preset on the ref copy when asked, and an smp reset then loads the smp copy from it,
+  // so both copies agree. That testbench also reports the effect stamp T_e of each TX, from the word in which
+  // timestamp sees tx_valid. Without it, as in sign-off's runs, the wrapnear run stops at its first preset.
+  bit time_preset_wanted = 1'b0;
+  bit time_preset_done = 1'b0;
+  logic [39:0] time_preset = '0;
+  logic [39:0] transmit_effect [$];
+
+  task automatic preset_time(input int words_before_wrap, input string what, input bit inside_word = 1'b0);
+    // The smp reset, the settling of fr_time and the bank clear take about 400 words.
+    time_preset = 40'd0 - STEP * 40'(words_before_wrap + 400);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      preset_once(what);
+      if (!inside_word || (40'd0 - seen_time) % STEP != 0)
+        break;
+      time_preset += 40'd384;
+    end
+    if (inside_word && (40'd0 - seen_time) % STEP == 0)
+      error($sformatf("%s: the wrap falls between two words after six presets", what));
+    $display("%s: fr_time %010x, %0d words before the wrap", what, seen_time, (40'd0 - seen_time) / STEP);
+  endtask
+
+  // The ref copy counts from the preset for a varying number of ref cycles before the load, which moves the wrap
+  // within a word by multiples of 128 steps.
+  task automatic preset_once(input string what);
+    time_preset_done = 1'b0;
+    time_preset_wanted = 1'b1;
+    wait_ref(4);
+    time_preset_wanted = 1'b0;
+    if (!time_preset_done) begin
+      error($sformatf("%s: nothing preset system time; run wrapnear from tests/units/run_wrap_preset.sh", what));
+      finish_run();
+    end
+    anchored = 1'b0;
+    smp_reset_pulse();
+    wait_smp(300);
+    transmit_effect.delete();
+    if (40'(seen_time - time_preset) > STEP * 1000)
+      error($sformatf("%s: fr_time %010x after a preset of the ref copy to %010x", what, seen_time, time_preset));
+  endtask
+
+  // stamp of the word whose span holds the wrap
+  function automatic logic [39:0] wrap_word();
+    logic [39:0] left;
+    left = 40'd0 - seen_time;
+    return seen_time + STEP * ((left - 40'd1) / STEP);
+  endfunction
+
+  task automatic wait_wrap();
+    while (fr_time >= HALF_RANGE)
+      @(negedge smp_clk);
+  endtask
+
+  task automatic wait_words_before_wrap(input int words);
+    while (40'd0 - fr_time > STEP * 40'(words))
+      @(negedge smp_clk);
+  endtask
+
+  // The port monitor compares strobe times as plain numbers, and its check that a strobe came would fire before the
+  // wrap for a strobe after it. Such a strobe enters its queue once the wrap has passed.
+  function automatic void defer_strobe_past_wrap();
+    logic [39:0] deferred;
+    if (strobe_times.size() == 0 || strobe_times[$] >= HALF_RANGE || fr_time < HALF_RANGE)
+      return;
+    deferred = strobe_times.pop_back();
+    fork
+      begin
+        wait_wrap();
+        strobe_times.push_back(deferred);
+      end
+    join_none
+  endfunction
+
+  // STROBE IN THE WORD OF THE WRAP
+  // That strobe is checked here modulo 2^40, with the port monitor's strobe check off around its word.
+  bit wrap_strobe_armed = 1'b0;
+  logic [39:0] wrap_strobe_word = '0;
+  logic [39:0] wrap_strobe_time = '0;
+
+  always @(negedge smp_clk)
+    if (wrap_strobe_armed && !smp_edge_runt) begin
+      if (fr_rmarker) begin
+        if (fr_time != wrap_strobe_word)
+          error($sformatf("fr_rmarker at fr_time %010x for a transmit at %010x", fr_time, wrap_strobe_time));
+        else if (fr_chip != 3'(40'(wrap_strobe_time - fr_time) / 128))
+          error($sformatf("fr_chip %0d for a transmit at %010x in the word at %010x", fr_chip, wrap_strobe_time,
+                          fr_time));
+        else
+          $display("strobe in the word of the wrap at %010x, fr_chip %0d", fr_time, fr_chip);
+        wrap_strobe_armed = 1'b0;
+      end else if (fr_time == wrap_strobe_word + STEP) begin
+        error($sformatf("no fr_rmarker in the word of the wrap at %010x", wrap_strobe_word));
+        wrap_strobe_armed = 1'b0;
+      end
+    end
+
+  task automatic watch_wrap_strobe();
+    while (40'(wrap_strobe_word - fr_time) > STEP * 3)
+      @(negedge smp_clk);
+    outputs_checked = 1'b0;
+    wrap_strobe_armed = 1'b1;
+    wait (!wrap_strobe_armed);
+    wait_smp(3);
+    outputs_checked = 1'b1;
+  endtask
+
+  // TRANSMIT PAIRS
+  // A first TX strobes at chip 0 of the word strobe_word, and a second one waits behind it. The block takes the second
+  // a fixed number of words after that strobe, which the first pair measures, so later pairs can aim its T_e. The
+  // second one's outcome is the rule's at the predicted T_e, and the pair fails if T_e came elsewhere.
+  int pair_words = -1;
+
+  task automatic transmit_pair(input string what, input logic [39:0] strobe_word, input logic [39:0] second_time,
+                               input bit expect_pending);
+    logic [39:0] effect;
+    logic [39:0] predicted;
+    bit late;
+    string outcome;
+    status_t status;
+    predicted = strobe_word + STEP * 40'(pair_words);
+    transmit_effect.delete();
+    send_transmit(strobe_word, 1'b0);
+    defer_strobe_past_wrap();
+    if (pair_words < 0) begin
+      late = 1'b1;                       // 50 words before the strobe, so past for any T_e after it
+    end else begin
+      late = transmit_passed(second_time, predicted);
+      if (expect_pending && late)
+        error($sformatf("%s: the rule makes the pending transmit late", what));
+    end
+    if (expect_pending) begin
+      send(32'h0302_0000);
+      send(second_time[31:0]);
+      send({24'd0, second_time[39:32]});
+    end else begin
+      send_transmit(second_time, late);
+      defer_strobe_past_wrap();
+    end
+    wait_results(what);
+    if (expect_pending) begin
+      wait_smp(50);
+      status = status_idle(0);
+      status.state_value = 5'b11000;
+      send_status(status);
+      wait_results({what, ", status"});
+    end
+    if (transmit_effect.size() != 2) begin
+      error($sformatf("%s: %0d transmits taken, not two", what, transmit_effect.size()));
+      return;
+    end
+    effect = transmit_effect[1];
+    if (pair_words < 0) begin
+      pair_words = int'((effect - strobe_word) / STEP);
+      $display("%s: the second transmit takes effect %0d words after the strobe", what, pair_words);
+    end else if (effect != predicted) begin
+      error($sformatf("%s: the second transmit took effect at %010x, not at %010x", what, effect, predicted));
+    end
+    outcome = expect_pending ? "pending" : late ? "late" : "strobed";
+    $display("%s: strobe word %010x, second TX at %010x, T_e %010x, %s", what, strobe_word, second_time, effect,
+             outcome);
+  endtask
+
+  task automatic test_wrapnear();
+    int slot;
+    int err;
+    bit completed;
+    logic [39:0] start_time;
+    logic [39:0] straddle;
+    logic [39:0] first;
+    logic [39:0] strobe_word;
+    load("short");
+    slot = slot_of["short"];
+    power_on();
+
+    // CASE A, AND AN ARM BEFORE THE WRAP FOR A START AFTER IT
+    preset_time(1300, "preset for a transmit across the wrap");
+    send_config(slot);
+    wait_config_sent("short");
+    u_samples.idle_noise = 1'b1;
+    wait_words_before_wrap(1000);
+    send_transmit_ruled("transmit 1000 words before the wrap for a time after it", 40'd500000);
+    defer_strobe_past_wrap();
+    start_time = STEP * 300 + 40'd100;
+    send_arm(start_time);
+    wait_config_sent("ARM before the wrap");
+    wait_wrap();
+    play_case(slot, start_time, 1'b0, completed);
+    wait_results("transmit and reception after the wrap");
+    wait_smp(300);
+
+    // CASES B AND C JUST AFTER THE WRAP
+    err = 0;
+    send_transmit_ruled("transmit 1000 steps before the wrap, sent after it", 40'd0 - 40'd1000);
+    send_transmit_ruled("transmit after it", seen_time + STEP * 300 + 40'($urandom_range(767)));
+    wait_results("transmits just after the wrap");
+    u_samples.idle_noise = 1'b0;
+    first = seen_time + STEP * 200;
+    arm_trial("start 1000 steps before the wrap, sent after it", 40'd0 - 40'd1000, first, err);
+
+    // A START ONE STEP AFTER THE WORD OF THE WRAP, AND A STROBE IN THAT WORD
+    preset_time(400, "preset for the word of the wrap", 1'b1);
+    send_config(slot);
+    wait_config_sent("short");
+    u_samples.idle_noise = 1'b0;
+    straddle = wrap_word();
+    send_transmit_ruled("transmit at chip 5 of the word of the wrap", straddle + 40'd640);
+    wrap_strobe_time = strobe_times.pop_back();
+    wrap_strobe_word = straddle;
+    fork
+      watch_wrap_strobe();
+    join_none
+    err = 0;
+    arm_trial("start one step after the word of the wrap", straddle + 40'd1, straddle, err);
+    if (wrap_strobe_armed)
+      error("the strobe in the word of the wrap was not checked");
+
+    // A START EQUAL TO THE FIRST WORD AFTER THE WRAP
+    preset_time(400, "preset for a start after the wrap", 1'b1);
+    send_config(slot);
+    wait_config_sent("short");
+    straddle = wrap_word();
+    err = 0;
+    arm_trial("start equal to the first word after the wrap", straddle + STEP, straddle, err);
+
+    // A START EQUAL TO A WORD BEFORE THE WRAP, WITH THE RECEPTION ACROSS IT
+    preset_time(400, "preset for a reception across the wrap");
+    send_config(slot);
+    wait_config_sent("short");
+    first = wrap_word() - STEP * 100;
+    err = 0;
+    arm_trial("start equal to a word 100 words before the wrap", first, first, err);
+
+    // EXACT TRANSMIT TIMES ON BOTH SIDES OF THE WRAP
+    preset_time(1400, "preset for exact transmit times", 1'b1);
+    send_write(7, $urandom_range(16'hFFFF));
+    wait_config_sent("antenna delay");
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("first pair", strobe_word, strobe_word - STEP * 50, 1'b0);
+    if (pair_words < 3 || pair_words > 100) begin
+      error($sformatf("the second transmit of a pair takes effect %0d words after the strobe", pair_words));
+      return;
+    end
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r equal to T_e before the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words), 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r one chip after T_e before the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + 40'd128, 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r 2^39 after T_e before the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + HALF_RANGE, 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r 2^39 and a chip after T_e before the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + HALF_RANGE + 40'd128, 1'b0);
+    straddle = wrap_word();
+    strobe_word = straddle - STEP * 40'(pair_words);
+    if (40'(strobe_word - seen_time) < STEP * 60 || strobe_word - seen_time >= HALF_RANGE)
+      error("no room before the wrap for the pair at the word of the wrap");
+    transmit_pair("T_e in the word of the wrap and T_r two words later", strobe_word, straddle + STEP * 2, 1'b0);
+    wait_wrap();
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r equal to T_e after the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words), 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r one chip after T_e after the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + 40'd128, 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r 2^39 after T_e after the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + HALF_RANGE, 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r 2^39 and a chip after T_e after the wrap", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + HALF_RANGE + 40'd128, 1'b0);
+    strobe_word = seen_time + STEP * 120;
+    transmit_pair("T_r a chip less than 2^39 after T_e", strobe_word,
+                  strobe_word + STEP * 40'(pair_words) + HALF_RANGE - 40'd128, 1'b1);
+  endtask
+
   // RUN
   string test_name = "";
   real watchdog_us = 0.0;
@@ -2361,6 +2640,7 @@ module ptu_tb;
       "resets":     watchdog_us = 600.0;
       "sysstop":    watchdog_us = 800.0;
       "wrap":       watchdog_us = 600.0;
+      "wrapnear":   watchdog_us = 900.0;
       default:      watchdog_us = 400.0;
     endcase
     case (test_name)
@@ -2378,6 +2658,7 @@ module ptu_tb;
       "lockpor":    test_lockpor();
       "wrap":       test_wrap();
       "stoptime":   test_stoptime();
+      "wrapnear":   test_wrapnear();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
