@@ -54,6 +54,13 @@ if [ ${#runs[@]} -eq 0 ]; then
         +test=stops +test=sysstop +test=statuserr +test=smpreset +test=lockpor)
 fi
 
+# Sign-off takes twelve runs at most, so the runs beyond design.json's list are added here.
+if [ $# -eq 0 ]; then
+  for extra in +test=wrap +test=stoptime; do
+    printf '%s\n' "${runs[@]}" | grep -qxF -- "$extra" || runs+=("$extra")
+  done
+fi
+
 failed=0
 total=0
 for run in "${runs[@]}"; do
