@@ -11,6 +11,7 @@ module clock_control (
   output logic smp_running,        // ref domain, the gate is open
   output logic lock_fail,          // ref domain, holds the smp core in reset
   output logic load_allowed,       // ref domain, a time load may be offered
+  output logic stop_clear_n,       // ref domain, low while the stop gate is held in clear
   input  logic time_load_busy      // ref domain, a time load is in flight
 );
 
@@ -128,6 +129,7 @@ module clock_control (
   end
 
   assign gate_clear_n = clear_flop_n | test_mode;
+  assign stop_clear_n = gate_clear_n;
 
   // HANDSHAKE AND LOCK FAILURE
   // The acknowledge rises once smp is stopped with its clear asserted and a

@@ -62,6 +62,7 @@ module fe_capture (
   logic        reception_busy;    // word 0 to rx_end
   logic        reception_open;    // word 0 to the delimiter
   logic        start_reached;
+  logic [39:0] start_behind;
   logic        start_waiting;
   logic        abandon;
   logic [3:0]  drain_count;
@@ -71,7 +72,11 @@ module fe_capture (
   logic [15:0] pair_count;
   logic [15:0] pair_base;
 
-  assign start_reached = arm_valid & ~reception_busy & (word_stamp >= arm_time);
+  // The start is reached once word_stamp - arm_time, taken modulo 2^40, is
+  // below 2^39: a start time up to 2^39 steps ahead is waited for, across the
+  // wrap of system time too.
+  assign start_behind = word_stamp - arm_time;
+  assign start_reached = arm_valid & ~reception_busy & ~start_behind[39];
   assign arm_taken = start_reached & bank_idle & input_valid;
 
   // A new ARM abandons a reception that has not seen its delimiter. It wins

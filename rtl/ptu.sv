@@ -42,6 +42,7 @@ module ptu (
   logic sys_clock;
   logic ref_clock;
   logic smp_running;
+  logic stop_clear_n;
   logic lock_fail;
   logic load_allowed;
   logic ref_core_rst_n;
@@ -198,6 +199,7 @@ module ptu (
     .smp_running     (smp_running),
     .lock_fail       (lock_fail),
     .load_allowed    (load_allowed),
+    .stop_clear_n    (stop_clear_n),
     .time_load_busy  (time_load_busy)
   );
 
@@ -406,9 +408,10 @@ module ptu (
   timestamp u_timestamp (
     .clock              (smp_gated_clock),
     .reset_n            (smp_core_rst_n),
+    .stop_clear_n       (stop_clear_n),
     .time_load_toggle   (time_load_toggle),
     .time_load_value    (time_load_value),
-    .time_valid         (time_valid),
+    .time_current       (time_valid),
     .word_stamp         (word_stamp),
     .fr_time            (fr_time),
     .fr_rmarker         (fr_rmarker),

@@ -2,11 +2,12 @@
 module timestamp (
   input  logic        clock,
   input  logic        reset_n,             // smp_core_rst_n
+  input  logic        stop_clear_n,        // ref domain, low while smp is stopped
 
   // TIME LOAD FROM REF
   input  logic        time_load_toggle,
   input  logic [39:0] time_load_value,
-  output logic        time_valid,
+  output logic        time_current,        // time_valid, and smp has run since its last restart
   output logic [39:0] word_stamp,
 
   // FRAMER
@@ -79,6 +80,8 @@ module timestamp (
   logic [39:0] load_value;
   logic [39:0] time_now;
   logic [39:0] time_next;
+  logic        time_valid;
+  logic        run_mark;
 
   sync_2ff u_toggle_sync (
     .clock   (clock),
@@ -107,9 +110,24 @@ module timestamp (
     end
   end
 
+  // RESTART MARK
+  // The stop gate's clear holds run_mark low while smp is stopped, and the
+  // clock is stopped whenever the clear changes. run_mark therefore reads 0
+  // on the first gated edge after every restart and 1 from the second on.
+  always_ff @(posedge clock or negedge stop_clear_n) begin
+    if (!stop_clear_n) begin
+      run_mark <= 1'b0;
+    end else begin
+      run_mark <= 1'b1;
+    end
+  end
+
   // SYSTEM TIME
-  // fr_time is a copy of time_now kept for the north pins.
+  // fr_time is a copy of time_now kept for the north pins. time_current falls
+  // on the first edge after a restart and stays low until the time is loaded
+  // again, so no command takes the time that held through the stop.
   assign time_next = load_pending ? load_value + LOAD_LATENCY : time_now + STEP;
+  assign time_current = time_valid & run_mark;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -119,17 +137,18 @@ module timestamp (
     end else begin
       time_now <= time_next;
       fr_time <= time_next;
-      if (load_pending) begin
-        time_valid <= 1'b1;
-      end
+      time_valid <= load_pending | time_current;
     end
   end
 
   assign word_stamp = time_now;
 
   // TRANSMIT COMPARE
-  // tx_distance holds T_r - T(k) for the stamp that fr_time shows after the
-  // next edge, so the strobe and its chip come straight from a register.
+  // tx_distance holds T_r - T(k) modulo 2^40 for the stamp that fr_time shows
+  // after the next edge, so the strobe and its chip come straight from a
+  // register. Bit 39 is its sign: T_r lies ahead of the stamp while the
+  // difference is 1 to 2^39 - 1, and a difference of 0 or 2^39 and more has
+  // passed, so the compare holds across the wrap of system time.
   // TX_START forms it two stamps ahead of time_now, and the first word is
   // checked one cycle later. After a load it is formed again from the new
   // time, and a strobe that fell before that is reported late.
@@ -145,7 +164,7 @@ module timestamp (
   logic [32:0] tx_chip;         // T_r in whole chips
   logic [15:0] tx_delay;
   logic [39:0] tx_report;
-  logic [40:0] tx_distance;
+  logic [39:0] tx_distance;
   logic        tx_late;
   logic        tx_zero;
   logic        tx_hit;
@@ -154,13 +173,13 @@ module timestamp (
   logic        tx_formed;
   logic [7:0]  tx_sequence;
 
-  assign tx_in_cycle = !tx_distance[40] && tx_distance[39:10] == '0 && tx_distance[9:8] != 2'b11;
+  assign tx_in_cycle = tx_distance[39:10] == '0 && tx_distance[9:8] != 2'b11;
   assign tx_zero = tx_distance == '0;
   assign tx_hit = !load_pending && tx_in_cycle
                   && ((tx_state == TX_FIRST && !tx_zero) || tx_state == TX_WAIT);
   assign tx_miss = !load_pending
-                   && ((tx_state == TX_FIRST && (tx_distance[40] || tx_zero))
-                       || (tx_state == TX_WAIT && tx_distance[40]));
+                   && ((tx_state == TX_FIRST && (tx_distance[39] || tx_zero))
+                       || (tx_state == TX_WAIT && tx_distance[39]));
   assign tx_formed = tx_hit || tx_miss;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -189,13 +208,13 @@ module timestamp (
         end
         TX_START: begin
           tx_report <= {tx_chip, 7'd0} + 40'(tx_delay);
-          tx_distance <= {1'b0, tx_chip, 7'd0} - {1'b0, time_now} - {STEP, 1'b0};
+          tx_distance <= {tx_chip, 7'd0} - time_now - {STEP[38:0], 1'b0};
           if (!load_pending) begin
             tx_state <= TX_FIRST;
           end
         end
         TX_FIRST, TX_WAIT: begin
-          tx_distance <= tx_distance - {1'b0, STEP};
+          tx_distance <= tx_distance - STEP;
           if (load_pending) begin
             tx_state <= TX_START;
           end else if (tx_formed) begin

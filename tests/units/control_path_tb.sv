@@ -199,9 +199,10 @@ module control_path_tb;
   timestamp u_timestamp (
     .clock              (smp_clock),
     .reset_n            (smp_core_rst_n),
+    .stop_clear_n       (smp_core_rst_n),
     .time_load_toggle   (time_load_toggle),
     .time_load_value    (time_load_value),
-    .time_valid         (time_valid),
+    .time_current       (time_valid),
     .word_stamp         (word_stamp),
     .fr_time            (fr_time),
     .fr_rmarker         (fr_rmarker),
