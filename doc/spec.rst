@@ -1941,7 +1941,10 @@ wherever they compute what the new netlist needs:
   stop gate's clear (``net674``) in the south-west corner, 2.2 mm away, through
   spare buf_2 repeaters at clusters 1_2, 3_2 and 5_2, about 455 um apart.
   ``spare_6_3_nand2_0`` and ``spare_6_3_inv_0`` form ``time_valid & run_mark``
-  for the four readers of ``time_valid``, its own data term included.
+  for the three functional readers of ``time_valid``, its own data term
+  included. ``time_valid`` ends chain 10, and the repeater that takes it to
+  ``scan_out[10]`` stays on it, since a load that serves only the scan path
+  keeps its net.
 
 After the patch no register or output differs on a second set of vectors.
 Random vectors seldom reach the boundaries that the fix is about (equal lower

@@ -88,6 +88,25 @@ class Netlist:
         return found
 
 
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+
+
+def scan_only(netlist, cell, pin):
+    """True where a load serves only the scan path: a scan data pin, or a buffer whose own loads reach only scan data
+    pins, scan outputs or nothing (an antenna load)."""
+    if pin == "SCD":
+        return True
+    master, pins = netlist.cells[cell]
+    if not BUFFER.match(master):
+        return False
+    net = pins.get("X")
+    if net is None:
+        return True
+    if net.startswith("scan_out"):
+        return True
+    return all(scan_only(netlist, c, p) for c, p in netlist.loads.get(net, []))
+
+
 def register_key(name):
     return re.sub(r"\$_.*$", "", name)
 
@@ -499,7 +518,7 @@ def main():
         q = pins["Q"]
         own = exclusive_cone(old, pins["D"]) if pins["D"] in old.drivers else set()
         readers = [(cell, pin) for cell, pin in old.loads.get(q, [])
-                   if cell not in own and pin != "SCD" and cell != name]
+                   if cell not in own and not scan_only(old, cell, pin) and cell != name]
         bus = re.sub(r"\[\d+\]$", "", key)
         module = bus.rsplit(".", 1)[0] + "."
         candidates = sorted((k for k in old_registers if re.sub(r"\[\d+\]$", "", k) == bus and k != key),
@@ -595,7 +614,7 @@ def main():
                 if register not in old_registers:
                     continue
                 source = old.cells[old_registers[register]][1]["Q"]
-                readers = [(c, p) for c, p in old.loads.get(source, []) if p != "SCD"]
+                readers = [(c, p) for c, p in old.loads.get(source, []) if not scan_only(old, c, p)]
                 near = places[old_registers[register]]
                 cluster_gates = None
                 for candidate in nearest_spares(places, "nand2", near, used, 12):
