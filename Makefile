@@ -244,6 +244,25 @@ test-patch-check: $(START_NETLIST) $(ECO_PATCH)
 	  echo "test-patch-check: the routed netlist of 1.4 passed"; exit 1; fi; \
 	head -n 1 $(LAYOUT_DIR)/logs/patch_check_1_4.log; echo "test-patch-check: the routed netlist of 1.4 fails, as expected"
 
+# NEW BENCH RUNS ON THE NETLISTS
+# Sign-off's gate simulation runs design.json's twelve runs. The runs of release 1.5 that reach the ports alone run
+# here on the new netlist and on the routed netlist of the ECO, and both must fail on the routed netlist of 1.4.
+NETLIST_RUNS := +test=wrap +test=stoptime
+.PHONY: bench-netlists test-bench-netlists
+bench-netlists: gated routed-netlist
+	RTL_FILES=$(GATED_DIR)/ptu.v BENCH_DIR=$(CHECK_DIR)/bench/synth tb/run_bench.sh $(NETLIST_RUNS)
+	RTL_FILES=$(ROUTED_CHECK_DIR)/ptu.v BENCH_DIR=$(CHECK_DIR)/bench/routed tb/run_bench.sh $(NETLIST_RUNS)
+
+test-bench-netlists: $(START_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bench
+	@if RTL_FILES=$(START_NETLIST) BENCH_DIR=$(CHECK_DIR)/bench/release_1_4 tb/run_bench.sh $(NETLIST_RUNS) \
+	    > $(CHECK_DIR)/bench/release_1_4.log 2>&1; then \
+	  echo "test-bench-netlists: the routed netlist of 1.4 passed"; exit 1; fi; \
+	grep -E "^test=" $(CHECK_DIR)/bench/release_1_4.log; \
+	grep -q "runs: 2, failed: 2" $(CHECK_DIR)/bench/release_1_4.log || \
+	  { echo "test-bench-netlists: not every run failed on the routed netlist of 1.4"; exit 1; }; \
+	echo "test-bench-netlists: every run fails on the routed netlist of 1.4, as expected"
+
 # The own timing checks of the released layout read the hand-off views' extraction.
 $(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
 	ln -sfn $(abspath $<) $@
@@ -339,7 +358,7 @@ pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
 SIGNOFF_CONFIG := signoff/ptu_1_5.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
 	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks patch-check \
-	test-patch-check
+	test-patch-check bench-netlists test-bench-netlists
 .PHONY: handoff picture signoff
 signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(LAYOUT_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \

@@ -132,6 +132,14 @@ modes = ["shift"]
 input_ns = [18.0, 22.0]
 output_ns = [0.0, 25.0]
 
+# RUNS OF RELEASE 1.5
+# design.json holds the bench's twelve runs. The runs on the wrap of system time and on commands sent during a stop
+# join coverage and mutants as a second set of the same bench; make bench-netlists runs them on both netlists.
+[[extra_bench]]
+top = "ptu_tb"
+files = ["tb/smp_synthesizer.sv", "tb/sample_driver.sv", "tb/config_driver.sv", "tb/result_monitor.sv", "tb/ptu_tb.sv"]
+plusargs = ["+test=wrap", "+test=stoptime"]
+
 # FROZEN
 # The start is the routed layout of release 1.4 as released, rebuilt by make from its commit. The ECO may change only
 # wires on met1 to met3 and their vias: the same cells in the same places with the same fill, and via3, met4, via4 and met5
