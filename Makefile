@@ -263,10 +263,6 @@ test-bench-netlists: $(START_NETLIST)
 	  { echo "test-bench-netlists: not every run failed on the routed netlist of 1.4"; exit 1; }; \
 	echo "test-bench-netlists: every run fails on the routed netlist of 1.4, as expected"
 
-# The own timing checks of the released layout read the hand-off views' extraction.
-$(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
-	ln -sfn $(abspath $<) $@
-
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, each Liberty corner too. Each RC corner is extracted once, and the
 # Liberty and SDC sessions read that SPEF.
@@ -307,6 +303,10 @@ $(HANDOFF_DIR)/ptu_%.lib: $(HANDOFF_DIR)/ptu_%.spef $(SDC_FILES) | $(HANDOFF_LOG
 
 $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef constraints/%.sdc | $(HANDOFF_LOG_DIR)
 	VIEW=sdc MODE=$* $(VIEW_RUN)
+
+# The own timing checks of the released layout read the hand-off views' extraction.
+$(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
+	ln -sfn $(abspath $<) $@
 
 # LAYOUT PICTURE
 # OpenROAD draws the routed DEF of the layout that the views come from, with the spare clusters that the ECO uses
