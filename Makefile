@@ -308,6 +308,20 @@ $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef 
 $(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
 	ln -sfn $(abspath $<) $@
 
+# PATHS THROUGH THE PATCH
+# The worst setup and hold path through every output of a used spare and every moved pin, one corner a session on
+# the hand-off netlist and extraction. It reports; sign-off judges the slack.
+.PHONY: eco-paths
+eco-paths: $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef $(HANDOFF_DIR)/ptu_func.sdc $(ECO_PATCH)
+	@mkdir -p $(CHECK_DIR)/eco
+	@for corner in ss ff; do \
+	  PATHS_CORNER=$$corner PATHS_VIEWS=$(HANDOFF_DIR) PATHS_PATCH=$(ECO_PATCH) PATHS_SRAM_LIB=$(SRAM_LIB) \
+	    timeout 900 sta -no_init -exit scripts/eco_paths.tcl > $(CHECK_DIR)/eco/paths_$$corner.log 2>&1; \
+	  grep -q "^ECO PATHS DONE" $(CHECK_DIR)/eco/paths_$$corner.log || \
+	    { tail -n 5 $(CHECK_DIR)/eco/paths_$$corner.log; echo "eco-paths: FAIL at $$corner"; exit 1; }; \
+	  grep "^ECO PATH " $(CHECK_DIR)/eco/paths_$$corner.log; \
+	done
+
 # LAYOUT PICTURE
 # OpenROAD draws the routed DEF of the layout that the views come from, with the spare clusters that the ECO uses
 # marked; the committed copy is runs/layout.png.
@@ -358,7 +372,7 @@ pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
 SIGNOFF_CONFIG := signoff/ptu_1_5.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
 	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks patch-check \
-	test-patch-check bench-netlists test-bench-netlists
+	test-patch-check bench-netlists test-bench-netlists eco-paths
 .PHONY: handoff picture signoff
 signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(LAYOUT_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
