@@ -30,7 +30,7 @@ RENAME_SOURCE="$flow/6_final.odb" RENAME_TARGET="$work/flow/6_final.odb" $PNR_RU
     { echo "gate_renamed: the rename failed"; tail -3 "$work/rename.log"; exit 1; }
 grep -m 1 "^RENAMED " "$work/rename.log" || { echo "gate_renamed: no copy was renamed"; exit 1; }
 
-if make -s cell-causes FLOW_DIR="$work/flow" CELL_REPORT="$work/causes.rpt" > "$work/causes.log" 2>&1; then
+if make -s cell-causes LAYOUT_DIR="$work/flow" CELL_REPORT="$work/causes.rpt" > "$work/causes.log" 2>&1; then
     echo "gate_renamed: the cell causes passed a clock gate of no known cause"
     exit 1
 fi
