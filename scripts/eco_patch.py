@@ -414,7 +414,9 @@ def exclusive_cone(netlist, roots):
     return cone
 
 
-SEGMENT = 600000  # longest wire in database units that a spare buf_2 or a present driver takes to a new load
+# Longest Manhattan span in database units from a spare buf_2 or a present driver to its next load on a new path.
+# Segments of 455 um left 0.79 ns of slew at ss on sign-off's extraction, over the 0.75 ns limit.
+SEGMENT = 350000
 
 
 def reach(netlist, places, rows, used, net, cell, pin):
@@ -728,22 +730,21 @@ def main():
         used.update(xors)
         nand = nearest_spares(places, "nand2", near, used)[0]
         used.add(nand)
-        between = centre(places, [old_registers[f"{first}[{width - 1}]"], old_registers[f"{second}[{width - 1}]"]])
-        inverter = None
-        for candidate in nearest_spares(places, "xor2", between, used, 12):
-            inverters = sorted(n for n in places if n.startswith(cluster_of(candidate) + "_inv_") and n not in used)
-            if inverters:
-                xors.insert(0, candidate)
-                inverter = inverters[0]
-                break
-        used.update((xors[0], inverter))
+        # The second register's top bit enters through a spare inverter beside it, so that its own weak output
+        # takes no long branch, and the xor2 of the first top bit with that inverse gives the inverted sum at once.
+        near_second = places[old_registers[f"{second}[{width - 1}]"]]
+        inverter = nearest_spares(places, "inv", near_second, used)[0]
+        used.add(inverter)
+        between = centre(places, [old_registers[f"{first}[{width - 1}]"], inverter])
+        xors.insert(0, nearest_spares(places, "xor2", between, used)[0])
+        used.add(xors[0])
         stem = f"eco_{first.rsplit('.', 1)[1]}_{second.rsplit('.', 1)[1]}"
         edits = [("use", cell, "-", "-") for cell in (xors[0], xors[1], nand, inverter)]
-        edits += [("net", "-", "-", f"{stem}_top"), ("net", "-", "-", f"{stem}_top_n"),
+        edits += [("net", "-", "-", f"{stem}_second_n"), ("net", "-", "-", f"{stem}_top_n"),
                   ("net", "-", "-", f"{stem}_lower"), ("net", "-", "-", f"{stem}_modular"),
-                  ("connect", xors[0], "A", top_a), ("connect", xors[0], "B", top_b),
-                  ("connect", xors[0], "X", f"{stem}_top"),
-                  ("connect", inverter, "A", f"{stem}_top"), ("connect", inverter, "Y", f"{stem}_top_n"),
+                  ("connect", inverter, "A", top_b), ("connect", inverter, "Y", f"{stem}_second_n"),
+                  ("connect", xors[0], "A", top_a), ("connect", xors[0], "B", f"{stem}_second_n"),
+                  ("connect", xors[0], "X", f"{stem}_top_n"),
                   ("connect", nand, "A", net_p), ("connect", nand, "B", net_q),
                   ("connect", nand, "Y", f"{stem}_lower"),
                   ("connect", xors[1], "A", f"{stem}_top_n"), ("connect", xors[1], "B", f"{stem}_lower"),

@@ -91,10 +91,18 @@ scheme = "reset"
 from = ["por_n", "smp_rst_n", "sys_rst_n"]
 reason = "outside resets, asserted asynchronously and released through each domain's reset_sync"
 
+# The stop gate's clear also clears run_mark, a single flop with its data at 1, which no reset synchronizer can serve:
+# it must read 0 at the first gated edge after a restart.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_control.clear_flop_n"]
+to = ["u_timestamp.run_mark"]
+reason = "the clear of run_mark is asserted only after the stop gate has closed and released about 50 ns before the first gated edge, which must pass two ungated smp edges and the gate, so it never changes near an edge of run_mark's clock (specification, Release 1.5: functional ECO on the spares); the stoptime run and the clock control unit bench cover the sequence"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_control.clear_flop_n", "u_clock_control.lock_fail", "u_reset_control.u_ref_reset.stage_2", "u_reset_control.u_smp_core_reset.stage_2"]
-reason = "the ref reset releases the smp and sys reset synchronizers after ref, a loss of lock holds the smp core in reset, the stop gate's clear comes from ref and also clears the restart mark in u_timestamp while smp is stopped, and an smp reset closes both sides of the FIFOs"
+reason = "the ref reset releases the smp and sys reset synchronizers after ref, a loss of lock holds the smp core in reset, the stop gate's clear comes from ref, and an smp reset closes both sides of the FIFOs"
 
 # Shift-mode budgets, counted from the mean test clock arrival at the registers
 [[timing.port]]
