@@ -216,3 +216,25 @@ fails = "bench:run/test=statuserr"
 [[fault]]
 patch = "tests/faults/oldest_first_early.patch"
 fails = "bench:run/test=smpreset"
+
+# MUTANTS OF THE CHANGED LOGIC
+# The sign bit, the half range and the clear of time valid, each caught by a run of release 1.5.
+[[fault]]
+patch = "tests/faults/wrap_sign_bit.patch"
+command = "make -s bench-wrap"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/wrap_sign_ignored.patch"
+command = "make -s unit-wrap_preset"
+says = "FAIL: wrapnear"
+
+[[fault]]
+patch = "tests/faults/wrap_quarter_range.patch"
+command = "make -s bench-wrap"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/restart_clear_lost.patch"
+command = "make -s bench-stoptime"
+says = "BENCH FAIL"

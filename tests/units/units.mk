@@ -12,3 +12,7 @@ units:
 	done; \
 	if [ -n "$$failed" ]; then echo "units failed:$$failed"; exit 1; fi; \
 	echo "units: all passed"
+
+# One script by its name, as a sign-off fault's command uses it: make unit-wrap_preset
+unit-%:
+	$(UNIT_DIR)/run_$*.sh
