@@ -723,39 +723,42 @@ def main():
             sys.exit(f"eco_patch: with bit {width - 1} tied, {net_p} AND {net_q} is not the compare of the lower bits")
 
         # The lower compare feeds the gate through a nand2 and an xor2 beside it, since that path is the long one.
-        # The top bits come straight from two registers, so their xor2 and inverter sit between those registers.
         top_a = old.cells[old_registers[f"{first}[{width - 1}]"]][1]["Q"]
         top_b = old.cells[old_registers[f"{second}[{width - 1}]"]][1]["Q"]
         xors = nearest_spares(places, "xor2", near, used)
         used.update(xors)
         nand = nearest_spares(places, "nand2", near, used)[0]
         used.add(nand)
-        # The second register's top bit enters through a spare inverter beside it, so that its own weak output
-        # takes no long branch, and the xor2 of the first top bit with that inverse gives the inverted sum at once.
-        near_second = places[old_registers[f"{second}[{width - 1}]"]]
-        inverter = nearest_spares(places, "inv", near_second, used)[0]
+        # The inverted sum of the top bits is a spare mux2 beside the gate, which selects the second top bit or its
+        # inverse by the first: mux(S = a, A0 = !b, A1 = b) = !(a ^ b). The first top bit comes from the copy of its
+        # register's output nearest to the gate, so that no weak output takes a long branch.
+        mux = nearest_spares(places, "mux2", near, used)[0]
+        used.add(mux)
+        inverter = nearest_spares(places, "inv", places[mux], used)[0]
         used.add(inverter)
-        between = centre(places, [old_registers[f"{first}[{width - 1}]"], inverter])
-        xors.insert(0, nearest_spares(places, "xor2", between, used)[0])
-        used.add(xors[0])
+        copies = [net for net, value in old_sim.values.items() if value == a[width - 1] and net in old.drivers
+                  and old.drivers[net][0] in places]
+        top_a = min(copies, key=lambda net: abs(places[old.drivers[net][0]][0] - places[mux][0])
+                    + abs(places[old.drivers[net][0]][1] - places[mux][1]))
+        print(f"eco_patch: the first top bit comes from {top_a}, driven by {old.drivers[top_a][0]}")
         stem = f"eco_{first.rsplit('.', 1)[1]}_{second.rsplit('.', 1)[1]}"
-        edits = [("use", cell, "-", "-") for cell in (xors[0], xors[1], nand, inverter)]
+        edits = [("use", cell, "-", "-") for cell in (mux, xors[0], nand, inverter)]
         edits += [("net", "-", "-", f"{stem}_second_n"), ("net", "-", "-", f"{stem}_top_n"),
                   ("net", "-", "-", f"{stem}_lower"), ("net", "-", "-", f"{stem}_modular"),
                   ("connect", inverter, "A", top_b), ("connect", inverter, "Y", f"{stem}_second_n"),
-                  ("connect", xors[0], "A", top_a), ("connect", xors[0], "B", f"{stem}_second_n"),
-                  ("connect", xors[0], "X", f"{stem}_top_n"),
+                  ("connect", mux, "S", top_a), ("connect", mux, "A0", f"{stem}_second_n"),
+                  ("connect", mux, "A1", top_b), ("connect", mux, "X", f"{stem}_top_n"),
                   ("connect", nand, "A", net_p), ("connect", nand, "B", net_q),
                   ("connect", nand, "Y", f"{stem}_lower"),
-                  ("connect", xors[1], "A", f"{stem}_top_n"), ("connect", xors[1], "B", f"{stem}_lower"),
-                  ("connect", xors[1], "X", f"{stem}_modular"),
+                  ("connect", xors[0], "A", f"{stem}_top_n"), ("connect", xors[0], "B", f"{stem}_lower"),
+                  ("connect", xors[0], "X", f"{stem}_modular"),
                   ("connect", gate, pin_p, f"{stem}_modular")]
         for row in edits:
             rows.append(row)
             if row[0] == "connect":
                 old.connect(row[1], row[2], row[3])
         tie(gate, pin_q, 1)
-        print(f"eco_patch: {gate}/{pin_p} takes the modular term from {xors[1]} ({xors[0]}, {nand}, {inverter}), "
+        print(f"eco_patch: {gate}/{pin_p} takes the modular term from {xors[0]} ({mux}, {nand}, {inverter}), "
               f"{gate}/{pin_q} is tied high")
 
     # CHECK
