@@ -2023,17 +2023,20 @@ Targets
 As built
 ~~~~~~~~
 
-Three trials on the whole sign-off changed the patch before the release (run
+Four trials on the whole sign-off changed the patch before the release (run
 notes on release 1.5). The scan trace of the hand-off netlist found that the
 repeater from ``time_valid``, the last flop of chain 10, to ``scan_out[10]``
 had moved onto the new AND term, so a load that serves only the scan path now
 keeps its net. Sign-off's extraction then gave 0.79 ns of slew at ss at the
 ends of the clear's 455 um segments and 0.755 ns on ``arm_time[39]``, whose
 flop drove a new branch to cluster 5_3, against the limit of 0.75 ns. The
-clear is now repeated every 230 um, and ``arm_time[39]`` enters through an
-inverter beside it. Sign-off's reset scheme wants a two-stage synchronizer on
-every clear from ``ref``, which ``run_mark`` cannot be, so its crossing is
-listed with its own reason.
+clear is now repeated every 230 um. An xor2 at 5_3 that then drove 228 um back
+to the gate gave 2.1 ns and 68 fF, so the inverted sum of the top bits is now
+a spare mux2 beside the gate, which selects ``arm_time[39]`` or its inverse by
+the buffered copy of ``time_now[39]`` that already reached that corner
+(``net1636``). Sign-off's reset scheme wants a two-stage synchronizer on every
+clear from ``ref``, which ``run_mark`` cannot be, so its crossing is listed
+with its own reason.
 
 The patch as built uses 14 spare cells and the HI output of one tie:
 
@@ -2041,14 +2044,13 @@ The patch as built uses 14 spare cells and the HI output of one tie:
 Cell        Used   Clusters
 ==========  =====  ==================================================
 buf_2       7      1_1, 1_2, 2_2, 3_2, 4_2, 5_2 and 6_2 (the clear)
-xor2_1      2      5_3 (bit 39 of ``time_now`` with the inverse of
-                   ``arm_time``'s), 6_3 (the modular term)
-nand2_1     2      6_3 (both)
-inv_2       2      6_3 (both: the AND for ``time_valid``, the inverse
-                   of ``arm_time[39]``)
+xor2_1      1      6_3 (the modular term)
+mux2_1      1      6_3 (the inverted sum of the top bits)
+nand2_1     2      6_3 (the lower compare, the AND for ``time_valid``)
+inv_2       2      6_3 (the AND for ``time_valid``, the inverse of
+                   ``arm_time[39]``)
 dfrtp_1     1      6_3 (``run_mark``)
 conb_1      (1)    6_3, its free HI output
 ==========  =====  ==================================================
 
-It changes the pins of 33 nets, 15 new ones and 18 of 1.4, and makes
-45 connections.
+It changes the pins of 31 nets, 15 new ones and 16 of 1.4.
