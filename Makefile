@@ -308,6 +308,24 @@ $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef 
 $(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
 	ln -sfn $(abspath $<) $@
 
+# MASKS
+# The GDS of the ECO against that of release 1.4, flattened, mask layer by mask layer: only the metal and cut layers
+# up to met3 may change. The routed layout of release 1.3 against 1.4 is its failing case. Each takes about ten
+# minutes, so neither is part of make signoff.
+MASKS_MAY_CHANGE := mcon,met1,via,met2,via2,met3
+.PHONY: mask-diff test-mask-diff
+mask-diff: $(LAYOUT_DIR)/6_final.gds $(START_DEF)
+	@mkdir -p $(CHECK_DIR)/masks
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(START_DIR)/build/flow/6_final.gds $< --may-change $(MASKS_MAY_CHANGE) \
+	  | tee $(CHECK_DIR)/masks/eco.txt
+
+test-mask-diff: $(START_DEF) $(RELEASE_1_3_DEF)
+	@mkdir -p $(CHECK_DIR)/masks
+	@if $(KLAYOUT_PYTHON) scripts/mask_diff.py $(RELEASE_1_3_DIR)/build/flow/6_final.gds $(START_DIR)/build/flow/6_final.gds \
+	    --may-change $(MASKS_MAY_CHANGE) > $(CHECK_DIR)/masks/release_1_3.txt 2>&1; then \
+	  echo "test-mask-diff: release 1.3 against 1.4 passed"; exit 1; fi; \
+	grep "MASK DIFF FAIL" $(CHECK_DIR)/masks/release_1_3.txt; echo "test-mask-diff: fails on release 1.3 against 1.4, as expected"
+
 # PATHS THROUGH THE PATCH
 # The worst setup and hold path through every output of a used spare and every moved pin, one corner a session on
 # the hand-off netlist and extraction. It reports; sign-off judges the slack.
