@@ -71,6 +71,24 @@ ptu_1_4,setup_slack_ns,0.323622
 ptu_1_4,synth_cells,31711
 ptu_1_4,timed_endpoints,27761
 ptu_1_4,wire_length_um,2.50097e+06
+ptu_1_5,bench_lag_accumulators,12
+ptu_1_5,bench_loop_update_cycles,9
+ptu_1_5,bench_restart_ref_cycles,23
+ptu_1_5,bench_result_cycles,2128
+ptu_1_5,cell_area_um2,473318
+ptu_1_5,core_area_um2,3.68428e+06
+ptu_1_5,die_area_um2,3.77126e+06
+ptu_1_5,excepted_endpoints,12241
+ptu_1_5,exceptions,23
+ptu_1_5,hold_slack_ns,0.041103
+ptu_1_5,max_delays_ns,54.019
+ptu_1_5,period_ns,12.019
+ptu_1_5,power_mw,103.318
+ptu_1_5,result_latency_work,23136
+ptu_1_5,setup_slack_ns,0.323623
+ptu_1_5,synth_cells,31823
+ptu_1_5,timed_endpoints,27762
+ptu_1_5,wire_length_um,2.50358e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
