@@ -121,6 +121,73 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 fixes two faults that the top sees at the ports, by a metal-only
+ECO on the spare cells of release 1.4 (specification, Release 1.5: functional
+ECO on the spares). The cells, their places, the fill, the pins, the outline,
+met4, via3, via4 and met5 are those of 1.4; only wires and vias on met1 to
+met3 changed. The figures are from ``make signoff`` at aef6942 in a clean
+clone (run notes on release 1.5).
+
+Function
+~~~~~~~~
+
+- T_start and T_tx are ordered against system time modulo 2^40 (the half-range
+  rule of the specification, Time order). A transmit or start time up to 8.6 s
+  ahead is in the future across the wrap of system time, which comes every
+  17.2 s. MAC software must give times within 8.6 s of system time. An ARM
+  with a start time more than 8.6 s in the past now waits, where 1.4 started
+  it at once (interface notes, Configuration packets).
+- Time valid (STATUS state bit 4) falls at the first ``smp`` edge after every
+  restart and rises with the reload, so an ARM or TX sent during a stop is
+  executed on the reloaded time. The MAC must not stop ``smp`` while an ARM or
+  TX waits for its time (interface notes, Stops and restarts).
+
+Pins, outline and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of 1.4, and sign-off's frozen
+check finds no change against the routed layout of 1.4 rebuilt from its
+commit. The LEF, the functional SDC and the chain table are equal to those of
+1.4. The Liberty views, the SPEF and the shift SDC were written anew from the
+ECO's layout.
+
+Scan
+~~~~
+
+The chains, their order and their lockup latches are those of 1.4, and
+``handoff/ptu_scan_chains.tsv`` is unchanged. The capture logic changed, so
+scan patterns must be generated from the routed netlist of 1.5 (``ptu.v`` of
+``make handoff``); patterns from 1.4 fail good parts. ``run_mark``
+(``spare_6_3_dfrtp_0``) is a plain register off the chains. In shift mode its
+clear is held high and its data is tied high, so it reads 1 from the first
+``test_clk`` edge on; the pattern generator must model it as such, not as an
+unknown. ``u_timestamp.tx_distance[40]`` no longer reaches any function but
+stays on chain 10 with its own next-state logic.
+
+Clock pins
+~~~~~~~~~~
+
+The tree check finds the insertion of 1.4 on every domain: ``smp`` 3.091 to
+3.653 ns at ss and 1.108 to 1.347 ns at ff, ``sys`` 2.288 to 2.415 ns and
+``ref`` 1.685 to 1.762 ns at ss. The minimum periods of the views are those of
+1.4 to within 4 ps: ``smp`` 11.924 ns at ss and 4.150 ns at ff, ``sys`` 12.382
+and 4.219 ns, ``ref`` 12.856 and 4.423 ns. We traced the ``smp`` figure again
+with the hand-off netlist, the ss SPEF and the functional SDC of the views in
+OpenSTA: the worst internal ``smp`` path still runs from
+``u_derotator.g_lane[5].cosine[0]`` to ``u_derotator.derotated_q[47]``, with
+0.096 ns of slack. The patch's own worst path, through the start compare, has
+0.140 ns at ss there (``make eco-paths``).
+
+Power
+~~~~~
+
+The block draws 103.32 mW at ss on the workload, against 103.31 mW in 1.4, and
+the static IR drop stays 5.27 mV (0.329%) on VDD. The cell area (473,318 um²)
+and the placed cells are those of 1.4.
+
 Changes in release 1.4
 ----------------------
 

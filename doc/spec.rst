@@ -2023,7 +2023,7 @@ Targets
 As built
 ~~~~~~~~
 
-Four trials on the whole sign-off changed the patch before the release (run
+Three trials on the whole sign-off changed the patch before the release (run
 notes on release 1.5). The scan trace of the hand-off netlist found that the
 repeater from ``time_valid``, the last flop of chain 10, to ``scan_out[10]``
 had moved onto the new AND term, so a load that serves only the scan path now

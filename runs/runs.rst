@@ -73,11 +73,19 @@ clone                             FAIL (views, area
 Release 1.4, clean     3e7f4f8    full sign-off,      0.324     0         0.041     31 (4)    0      473,318 (50.1%)
 clone                             PASS; release bars
                                   PASS at 11a9307
+Release 1.5 trials     not        the ECO, full       0.324     0         0.041     n/a (3)   0      473,318 (50.1%)
+(trials 1 to 6)        all        sign-off or parts;
+                       committed  FAIL until the
+                                  views
+Release 1.5, clean     aef6942    the ECO, full       0.324     0         0.041     n/a (3)   0      473,318 (50.1%)
+clone                             sign-off, PASS;
+                                  release bars PASS
+                                  at RELEASE_BARS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
 (2) From the kept trial of the same layout in the clock tree notes (Trunk edges).
-(3) The ECO's global route is incremental and reports no overflow.
+(3) An ECO's global route is incremental and reports no overflow.
 (4) Global-route edges one track over adjusted capacity, all with free tracks.
 
 The release 1.2 rows are a new layout of the same RTL and outline. The trials
@@ -147,3 +155,8 @@ verdict, which wrote the record of ``ptu_1_4``; ``--release`` then ran on the
 same clone at 11a9307, after which only documents changed, and passed. The edges of these rows are
 counted in the router's report after repair, which gives 31 for the rebuilt
 layout of release 1.3.
+
+The release 1.5 rows are the metal-only ECO of the routed layout of release 1.4,
+rebuilt from its commit; the ECO reroutes 31 nets and its slack, cell area and
+violations are those of 1.4. Its trials and the clean-clone run, 45 minutes
+from checkout to verdict, are in the run notes on release 1.5.
