@@ -39,6 +39,11 @@ new runs on both netlists (2 of 2 passing on each) and every failing case.
 met3 changed on the flattened GDS (``MASK DIFF PASS``), and failed on release
 1.3 against 1.4.
 
+``signoff run signoff/ptu_1_5.toml --release`` on the same clone at 32c5ae0,
+after which only documents changed, gave ``SIGNOFF PASS ptu_1_5: 33 passed; not
+applicable: levels`` with nothing open and the record check holding all 20 of
+its items to the first run, in 32 minutes.
+
 Trials
 ------
 

@@ -80,7 +80,7 @@ Release 1.5 trials     not        the ECO, full       0.324     0         0.041 
 Release 1.5, clean     aef6942    the ECO, full       0.324     0         0.041     n/a (3)   0      473,318 (50.1%)
 clone                             sign-off, PASS;
                                   release bars PASS
-                                  at RELEASE_BARS
+                                  at 32c5ae0
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.

@@ -11,29 +11,30 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Release 1.4, signed off (`SIGNOFF PASS`).** Release 1.4 rebalances the scan
-chains of the gated netlist of release 1.3 into 16 chains of 491 or 492 flops,
-with a lockup latch at each of the two changes of domain, so that a load takes
-492 `test` cycles instead of 920. It also balances the `sys` and `ref` trees
-behind their clock gates (skew at ss 0.128 and 0.077 ns, against 0.475 and
-0.285 ns), cuts hold repair from 710 to 382 cells and leaves three sets ungated
-whose gates saved nothing, on the same RTL and inside the same ports, pins,
-pin order and outline. The block draws 103.31 mW at ss on the workload (1.3:
-103.17 mW, goal 103.5 mW), places 37,229 cells without spares, taps and fill
-(1.3: 37,387) and has 473,318 um² of cell area (1.3: 475,238). The run
-record is runs/release_1_4.rst. Figures that rest on the SRAM's typical-only
-view (its timing, the power and the IR drop) are estimates.
+**Release 1.5, signed off (`SIGNOFF PASS`).** Release 1.5 fixes two faults
+that a user sees at the ports: the transmit and start compares now order times
+modulo 2^40, so they hold across the wrap of system time every 17.2 s, and time
+valid now falls at the first `smp` edge after every restart until the reload,
+so an ARM or TX sent during a stop runs on the reloaded time. The fix is a
+metal-only ECO on the spare cells of release 1.4: 14 spare cells and 31
+rerouted nets, the same cells in the same places, with only the masks from
+mcon to met3 changed. The block draws 103.32 mW at ss on the workload (1.4:
+103.31 mW, goal 103.5 mW) and keeps 1.4's 37,229 placed cells without spares,
+taps and fill and 473,318 um² of cell area. The run record is
+runs/release_1_5.rst. Figures that rest on the SRAM's typical-only view (its
+timing, the power and the IR drop) are estimates.
 
-Releases 1.0 to 1.3 stay buildable at their commits daa4e04, d64bfef, c988348
-and 4b6ffef, tagged `v1.0` to `v1.3`; all but 1.2, which missed its power goal,
-were signed off. The head signs off release 1.4 only (`signoff/ptu_1_4.toml`).
-`make start` rebuilds the routed layout of 1.3 from its commit, as the start
-against which sign-off holds the frozen pins and outline of 1.4.
+Releases 1.0 to 1.4 stay buildable at their commits daa4e04, d64bfef, c988348,
+4b6ffef and 1a1ed64, tagged `v1.0` to `v1.4`; all but 1.2, which missed its
+power goal, were signed off. The head signs off release 1.5 only
+(`signoff/ptu_1_5.toml`). `make start` rebuilds the routed layout and netlist
+of 1.4 from its commit, the database that the ECO changes and against which
+sign-off holds the frozen cells, places and masks of 1.5.
 
 ## Targets and measured results
 
-Flow figures of release 1.4 are from `make signoff THREADS=8` at 3e7f4f8 in a
-clean clone (runs/release_1_4.rst).
+Flow figures of release 1.5 are from `make signoff THREADS=8` at aef6942 in a
+clean clone (runs/release_1_5.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,32 +47,35 @@ clean clone (runs/release_1_4.rst).
 | smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.09 to 3.65 ns, 0.56 ns | `make tree-check` in `make signoff` |
 | sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.42 ns, 0.13 ns; ref 1.76 ns, 0.08 ns | `make tree-check` in `make signoff` |
 | smp trunk edge at ss | 0.50 ns | 0.44 ns | `make trunk-report` in `make signoff` |
-| Die area, frozen outline, pins and pin order | as release 1.3 | unchanged | sign-off `frozen` against 1.3 rebuilt |
+| Die area, frozen outline, pins and pin order | as release 1.4 | unchanged | sign-off `frozen` against 1.4 rebuilt |
+| Time order across the wrap and time valid across a stop (1.5) | F1 and F2 fixed | `wrap`, `stoptime` and `wrapnear` pass; each fails on 1.4 | `make bench`, `make units`, `make bench-netlists` |
+| Metal-only ECO (1.5) | same cells and places, fill, via3, met4, via4 and met5 as 1.4 | 0 cells added, removed, resized or moved; 31 nets rerouted; mcon to met3 changed | sign-off `frozen`, `make mask-diff` |
 | Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) at 103.3 mW | sign-off in `make signoff` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
 | Placed cells without spares, taps and fill (1.4) | at most 37,387 | 37,229 (1.3: 37,387) | `make cell-causes-check` |
 | Hold repair cells (1.4) | at most 437 | 382 (1.3: 710) | `make cell-causes-check` |
-| Cell area (1.4 goal) | at most 475,238 um² | 473,318 um² (1.3: 475,238) | sign-off `goals` |
-| Power at ss on the workload (1.4 goal) | at most 103.5 mW | 103.31 mW (1.3: 103.17) | sign-off `goals` |
+| Cell area (1.5 goal) | at most 473,318 um² | 473,318 um² (1.4: 473,318) | sign-off `goals` |
+| Power at ss on the workload (1.5 goal) | at most 103.5 mW | 103.32 mW (1.4: 103.31) | sign-off `goals` |
 | Scan chains (1.4) | 16 of 491 or 492 flops, a lockup latch at every change of domain | 9 of 492 and 7 of 491, 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
 | Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 52 gates, 77 placed, 1,983 registers | `make gated`, `make scan-check` |
-| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, every register within 290 um (bound 320) | `make spare-report` |
+| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, 15 used by the ECO of 1.5, every register within 285 um of a cluster (bound 320) | `make spare-report` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off in `make signoff`, and CI |
-| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches | sign-off in `make signoff`, and CI |
+| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches by the twelve runs (97.6% and 96.5% with the two new runs) | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
-table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.3
+table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.4
 figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst,
-runs/release_1_2.rst, runs/release_1_3.rst).
+runs/release_1_2.rst, runs/release_1_3.rst, runs/release_1_4.rst).
 
 ## Test command
 
     make ci
 
 CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
-compares them, runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the release 1.4 configuration, synthesizes the block, gates
+compares them, runs the unit testbenches (the run that presets system time
+near the wrap among them), runs the sign-off command's lock, design, bench,
+coverage and mutant checks on the release 1.5 configuration, synthesizes the block, gates
 its clocks and places it with its flow checks and the floorplan and scan check
 (which is also shown failing on a flipped macro, a changed outline and a
 bypassed lockup latch), and runs the sign-off command's early
@@ -82,19 +86,25 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took 4 min 11 s on 15 cores at 3e7f4f8.
+does. It took about 9 minutes on 15 cores at 20bc58b.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | builds the testbench and runs its twelve runs |
+| `make bench`, `make bench-NAME` | builds the testbench and runs its fourteen runs, or the run `+test=NAME` alone |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `gated`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes; `gated` adds the clock gates and lists them with their enables |
-| `make units` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator |
+| `make units`, `make unit-NAME` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator and the `wrapnear` run with system time preset near the wrap, or `tests/units/run_NAME.sh` alone |
 | `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
-| `make start` | rebuilds the routed layout of release 1.3 from its commit into `build/release_1_3/` |
-| `make pin-table` | remakes `flow/pins.tsv`, the pins of releases 1.2 and 1.3 that the floorplan places, from that layout |
+| `make start` | rebuilds the routed layout and netlist of release 1.4 from its commit into `build/release_1_4/` |
+| `make patch` | derives the patch of release 1.5 from the routed netlist of 1.4 and the resynthesized netlist, and checks it by simulation (`build/eco2/eco_patch.tsv`) |
+| `make layout` | the metal-only ECO of release 1.5 on the spare cells of 1.4's routed database, to database, DEF and GDS in `build/eco2/` |
+| `make patch-check`, `make test-patch-check` | the routed netlist of the ECO against the new netlist on every register and output, and the routed netlist of 1.4 as its failing case |
+| `make bench-netlists`, `make test-bench-netlists` | the `wrap` and `stoptime` runs on the new and the routed netlist, and on the routed netlist of 1.4, where both must fail |
+| `make eco-paths` | the worst setup and hold path through every used spare and moved pin at ss and ff |
+| `make mask-diff`, `make test-mask-diff` | the flattened GDS of the ECO against 1.4 on every mask layer, failing on a change outside mcon to met3, and release 1.3 against 1.4 as its failing case |
+| `make pin-table` | remakes `flow/pins.tsv`, the pins of releases 1.2 and 1.3 that the floorplan places, from the layout of 1.3 |
 | `make ungated-sets` | writes `synth/ungated_sets.tsv`, the sets whose gate copies would cost more than they save, from the duty of the gated netlist of 1.3 |
 | `make equiv`, `make equiv-netlist` | prove the synthesized netlist equal to the RTL and the gated one equal to it, and the placed netlist, with its scan chains and gate copies, equal to the gated one |
 | `make enable-duty` | runs the workload on the gated netlist and gives each gate's enable duty and each SRAM port's accesses |
@@ -114,11 +124,11 @@ Other targets:
 | `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 37,387 and the hold cells to 437 |
 | `make test-checks`, `make test-equiv-x`, `make test-floorplan-check` | show the own checks failing on a bad input each |
 | `make check-floorplan` | holds the placed design to the frozen outline and the SRAM positions |
-| `make picture` | draws the routed layout into `build/flow/layout.png` |
+| `make picture` | draws the released layout, with the spare clusters that the ECO uses marked, into `build/eco2/layout.png` |
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
-| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner, the SDC of each mode and the scan chain table, from the routed layout, in `build/handoff/` |
-| `make signoff` | builds release 1.4 to GDS and its hand-off views, rebuilds release 1.3 as the start and release 1.1 for a failing case, runs the own checks and then the whole sign-off of the release 1.4 configuration |
+| `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner, the SDC of each mode and the scan chain table, from the released layout, in `build/handoff/` |
+| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.5 by the ECO to GDS and its hand-off views, runs the own checks and then the whole sign-off of the release 1.5 configuration |
 
 ## Tools
 
@@ -133,7 +143,8 @@ The project needs:
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
 - GNU `patch`, which applies the routed-netlist testbench patch, and git,
-  which extracts releases 1.3 and 1.1 for `make start` and a failing case.
+  which extracts release 1.4 for `make start` and releases 1.3 and 1.1 for
+  failing cases.
 
 Synthesis, place and route, simulation and equivalence checking use the tools
 that `tools/README.rst` names, with their versions and the step each runs.
@@ -151,8 +162,8 @@ Everything that names them is in `tools/`.
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
 | `synth/` | the clock-gating step that follows synthesis, with its cell maps and the list of sets it leaves ungated |
-| `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
-| `signoff/` | the sign-off configuration of release 1.4, the locked limits and the pending list, which is empty |
+| `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts, and the spare-cell ECO of release 1.5 with its scratch routing session |
+| `signoff/` | the sign-off configurations of releases 1.4 and 1.5, the locked limits and the pending list, which is empty |
 | `handoff/` | the committed LEF, ss and ff Liberty, SDC views and scan chain table that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -171,6 +182,50 @@ L = 12 its write index could read past their end (design review, R4-2). The
 FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
 a review or a failing test.
+
+## Release 1.5
+
+Release 1.5 fixes two faults that the top sees at the ports, by a metal-only
+ECO on the spare cells of release 1.4, planned in the specification (Release
+1.5) after a review (design review, F1 to R15-15). Its figures come from
+`make signoff` at aef6942 in a clean clone (runs/release_1_5.rst). It is
+tagged `v1.5`.
+
+- What changed: the transmit and start compares order times modulo 2^40 by the
+  half-range rule, so a time up to 8.6 s ahead is in the future across the
+  wrap of system time every 17.2 s (F1), and time valid falls at the first
+  `smp` edge after every restart until the reload, so an ARM or TX sent during
+  a stop runs on the reloaded time (F2). The RTL was resynthesized with the
+  gating step of 1.4. The layout is 1.4's routed database with 14 spare cells
+  (seven buf_2, two nand2_1, two inv_2, an xor2_1, a mux2_1 and a dfrtp_1) and
+  the free output of one tie wired in, and 31 nets routed again on met1 to
+  met3; no cell was added, removed, resized or moved, and `u_timestamp.tx_distance[40]`
+  stays in place and on its chain with no function. The views were written
+  anew; the LEF, both SDC files and the chain table are those of 1.4, and scan
+  patterns must be made from this netlist (doc/integration.rst).
+- Signed off: every check of the configuration, with the goals of 103.5 mW and
+  473,318 um², the frozen ports, pins, pin order, outline, placement, base
+  layers and clock tree of release 1.4 rebuilt from its commit and its via3,
+  met4, via4 and met5, equivalence of the routed netlist with the new netlist
+  and the RTL, the new runs under coverage and mutants, and the block's nine
+  faults, four of them mutants of the changed logic; the own checks of 1.4 and
+  the patch check, the new runs on both netlists and the wire comparison, each
+  with its failing case. From a clean clone at aef6942 `make signoff` gave
+  `SIGNOFF PASS ptu_1_5: 32 passed; not applicable: levels, record` in 45
+  minutes, writing the record. `signoff run signoff/ptu_1_5.toml --release` on
+  that clone at 32c5ae0, after which only documents changed, gave `SIGNOFF
+  PASS ptu_1_5: 33 passed; not applicable: levels` with nothing open and the
+  record check holding all 20 of its items, in 32 minutes. `make mask-diff` on
+  that build passed with only mcon to met3 changed. CI passed at 20bc58b.
+- Estimates: power, IR drop and SRAM timing rest on the SRAM's typical-only
+  view. The configuration charges the tap buffer 5 mW where the requirement
+  gives 2 mW.
+- Not checked: crosstalk (the clear of `run_mark` runs about 1.8 mm through seven
+  repeaters), scan patterns, a scan shift simulation with delays and density
+  under the top's fill. An ARM or TX that already waits when `smp` stops can
+  still act on the held time in the cycles before the reload; the interface
+  notes forbid such a stop.
+- Open: nothing is pending. The weaknesses below stay listed.
 
 ## Release 1.4
 
@@ -340,12 +395,29 @@ Closed: the specification and interface notes, the reference model and cases,
 the full RTL at L = 12, the testbench with every run passing, mutants and
 coverage in CI, the flow through placement in CI with its checks, releases 1.0
 and 1.1 signed off, release 1.2 with every check but its power goal,
-release 1.3 with clock gates, which meets that goal, and release 1.4 with
-balanced scan chains, lockup latches and balanced `sys` and `ref` trees.
+release 1.3 with clock gates, which meets that goal, release 1.4 with
+balanced scan chains, lockup latches and balanced `sys` and `ref` trees, and
+release 1.5, the metal-only ECO that fixes the wrap of system time and time
+valid across a stop.
 
 Open: nothing is pending.
 
 Open weaknesses, none of them failing a check:
+
+- An ARM or TX that already waits for its time when `smp` stops can start or
+  strobe on the held time in the cycles before the reload, about 15 `smp`
+  cycles; the interface notes forbid such a stop, and a reload forms a waiting
+  TX again (design review, R15-3).
+- The clear of `run_mark` runs about 1.8 mm through seven spare repeaters, and
+  a pulse on it while `smp` runs would hold time valid low until the next
+  restart; crosstalk is not analysed on it or on any other net.
+- `run_mark` and its seven repeaters are off the scan chains, so scan does not
+  reach their faults; `u_timestamp.tx_distance[40]` stays on its chain with
+  no function.
+- The new runs `wrap` and `stoptime` count for coverage and mutants as a
+  second set of the bench, since design.json holds the twelve runs that
+  sign-off allows; `wrapnear` presets system time inside the block, so it runs
+  on the RTL alone.
 
 - 1,782 registers with an enable and a reset stay ungated, because synthesis
   holds their value in logic other than a single a22o, or their enable starts
