@@ -12,6 +12,3 @@ set layout_options(repair_setup_tree) {-sequence size,swap}
 # repair_timing on global routes: only the cells of failing paths. Sizing every cell together grew 1,400 cells for one
 # endpoint 0.08 ns short and took 0.2% of the area.
 set layout_options(repair_setup_route) {-few_cells}
-# detailed_route in the spare-cell ECO: -bridge_antennas mends antenna violations with metal alone. Without it the
-# router swapped a filler for a diode on a trial patch, and the cells of that stage are frozen.
-set layout_options(detailed_route_eco) {-bridge_antennas}
