@@ -107,28 +107,33 @@ $(SYNTH_DIR)/ptu.v: $(STAMP_DIR)/synth.sha | $(SRAM_LIB)
 
 # CLOCK GATES
 # Synthesis leaves each register with an enable and no reset on the kit's enable flip-flop, and holds one with a reset
-# in an a22o on D. Yosys's clock-gating pass turns each set of at least GATE_LEAST_BITS such registers on one clock and
-# enable into plain flip-flops behind one latch-based clock gate with a test enable (synth/clock_gating.tcl); every
-# other cell and name stays. A set keeps its enable if its enable starts on another clock, if it holds registers with
-# a reset and its enable sees another reset, or if synth/ungated_sets.tsv lists it (make ungated-sets). The cone
-# trace is scripts/enable_cones.py, which lists every set's start clocks and resets in enable_cones.tsv. The gated
-# netlist is the one that layout and sign-off read.
+# in logic on D. scripts/enable_cones.py finds the enable of such logic on smp from its truth table, and Yosys's
+# clock-gating pass turns each set of at least GATE_LEAST_BITS registers on one clock and enable into plain flip-flops
+# behind one latch-based clock gate with a test enable (synth/clock_gating.tcl); every other cell and name stays. An
+# enable that starts on another clock is gated by a net of its own clock that it implies, with the logic on D kept,
+# and scripts/cover_gates.py puts such gates ahead of enable flip-flops. A set keeps its enable if no such net
+# exists, if its enable sees another reset and is not low in it, or if synth/ungated_sets.tsv lists it (make
+# ungated-sets). The trace lists every set's start clocks, resets and outcome in enable_cones.tsv. The gated netlist is
+# the one that layout and sign-off read.
 # scripts/clock_gate_list.py lists each gate, its clock, its enable and its registers.
 GATE_LEAST_BITS := 4
-GATING_FILES := synth/clock_gating.tcl synth/enable_cells.v synth/hold_cells.v synth/gated_cells.v scripts/enable_cones.py \
-	synth/ungated_sets.tsv constraints/func.sdc
+UNGATED_LIST ?= synth/ungated_sets.tsv
+GATING_FILES := synth/clock_gating.tcl synth/enable_cells.v synth/hold_cells.v synth/inverted_enables.v synth/gated_cells.v \
+	scripts/enable_cones.py scripts/cover_gates.py $(UNGATED_LIST) constraints/func.sdc
 GATING_VERSION := $(shell yosys -V 2>/dev/null)
 GATING_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 .PHONY: gated
 gated: $(GATED_DIR)/ptu.v $(GATED_DIR)/clock_gates.tsv
 $(GATED_DIR)/ptu.v: $(STAMP_DIR)/gating.sha | $(SRAM_LIB)
 	@mkdir -p $(GATED_DIR) $(LOG_DIR)
-	python3 scripts/enable_cones.py $(SYNTH_DIR)/ptu.v constraints/func.sdc $(GATED_DIR)/enable_cones.tsv $(GATED_DIR)/gated.sel \
-	  $(GATED_DIR)/holds.tsv $(GATE_LEAST_BITS) synth/ungated_sets.tsv
+	python3 scripts/enable_cones.py --liberty $(GATING_LIBERTY) --covers $(GATED_DIR)/covers.tsv \
+	  $(SYNTH_DIR)/ptu.v constraints/func.sdc $(GATED_DIR)/enable_cones.tsv $(GATED_DIR)/gated.sel \
+	  $(GATED_DIR)/holds.tsv $(GATE_LEAST_BITS) $(UNGATED_LIST)
 	GATING_INPUT=$(SYNTH_DIR)/ptu.v GATING_OUTPUT=$@.tmp GATING_LIBERTY=$(GATING_LIBERTY) GATING_MACRO_LIBERTY=$(SRAM_LIB) \
 	  GATING_LEAST_BITS=$(GATE_LEAST_BITS) GATING_SELECTION=$(GATED_DIR)/gated.sel GATING_HOLDS=$(GATED_DIR)/holds.tsv \
 	  yosys -q -l $(LOG_DIR)/gating.log -c synth/clock_gating.tcl > /dev/null \
 	  || { tail -n 20 $(LOG_DIR)/gating.log; exit 1; }
+	python3 scripts/cover_gates.py $@.tmp $(GATED_DIR)/covers.tsv
 	python3 scripts/enable_cones.py --gates $@.tmp constraints/func.sdc
 	mv $@.tmp $@
 

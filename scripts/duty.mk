@@ -65,15 +65,18 @@ power-classes: $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json
 
 # SETS LEFT UNGATED
 # A gate copy that loads on more of its clock's edges than its bound costs more than it saves (specification,
-# Release 1.4, Gates). The duties come from the gated netlist of release 1.3, which the start build holds, and the
-# list that this writes is committed as synth/ungated_sets.tsv for the gating step.
-UNGATED_DUTY_DIR := build/duty_1_3
+# Release 1.4, Gates). The duties come from a netlist that gates every set that the rules allow, with no list, and
+# the list that this writes is committed as synth/ungated_sets.tsv for the gating step.
+UNGATED_DUTY_DIR := build/duty_all
 .PHONY: ungated-sets
-ungated-sets: $(RELEASE_1_3_DEF)
-	@mkdir -p $(UNGATED_DUTY_DIR)
-	python3 scripts/clock_gate_list.py $(RELEASE_1_3_DIR)/build/gated/ptu.v > $(UNGATED_DUTY_DIR)/clock_gates.tsv
-	$(MAKE) enable-duty DUTY_DIR=$(UNGATED_DUTY_DIR) DUTY_NETLIST=$(RELEASE_1_3_DIR)/build/gated/ptu.v \
-	  DUTY_GATES=$(UNGATED_DUTY_DIR)/clock_gates.tsv
-	python3 scripts/ungated_sets.py $(UNGATED_DUTY_DIR)/enable_duty.tsv $(RELEASE_1_3_DIR)/build/gated/ptu.v \
+ungated-sets: synth
+	@mkdir -p $(UNGATED_DUTY_DIR)/stamps
+	: > $(UNGATED_DUTY_DIR)/none.tsv
+	cp $(STAMP_DIR)/synth.sha $(UNGATED_DUTY_DIR)/stamps/
+	$(MAKE) gated GATED_DIR=$(UNGATED_DUTY_DIR)/gated STAMP_DIR=$(UNGATED_DUTY_DIR)/stamps \
+	  FLOW_DIR=$(UNGATED_DUTY_DIR)/flow UNGATED_LIST=$(UNGATED_DUTY_DIR)/none.tsv
+	$(MAKE) enable-duty DUTY_DIR=$(UNGATED_DUTY_DIR) DUTY_NETLIST=$(UNGATED_DUTY_DIR)/gated/ptu.v \
+	  DUTY_GATES=$(UNGATED_DUTY_DIR)/gated/clock_gates.tsv
+	python3 scripts/ungated_sets.py $(UNGATED_DUTY_DIR)/enable_duty.tsv $(UNGATED_DUTY_DIR)/gated/ptu.v \
 	  > synth/ungated_sets.tsv.tmp
 	mv synth/ungated_sets.tsv.tmp synth/ungated_sets.tsv

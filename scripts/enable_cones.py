@@ -1,24 +1,28 @@
 #!/usr/bin/env python3
-"""Enable cones of the enable flip-flops of a synthesized netlist, ahead of clock gating.
+"""Enable cones of the enable flip-flops and held registers of a synthesized netlist, ahead of clock gating.
 
-Usage: enable_cones.py NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION HOLDS.tsv LEAST_BITS [UNGATED.tsv]
+Usage: enable_cones.py --liberty LIB [--covers COVERS.tsv] NETLIST.v CONSTRAINTS.sdc CONES.tsv SELECTION HOLDS.tsv
+                       LEAST_BITS [UNGATED.tsv]
        enable_cones.py --gates GATED.v CONSTRAINTS.sdc
-
 
 Each set of enable flip-flops (edfxtp) on one clock and one enable is traced back from its DE pin through
 combinational cells to the registers, SRAM outputs and ports that start its enable. A set may be gated only if
 every start is of its own clock: a register or SRAM clocked from the same clock port, or an input port with an
 input delay on that clock. A start on another clock, or an input without a clock (the resets and the power
 manager's inputs), would let the enable change at any phase of the gate's clock. CONES.tsv lists every set with
-its starts' clocks and the resets of its start registers; SELECTION lists the flip-flops of the sets that may be
-gated, in the form of Yosys's select -write.
+its starts' clocks, the resets of its start registers and its outcome; SELECTION lists the flip-flops of the sets
+that may be gated, in the form of Yosys's select -write.
 
-A register with an asynchronous reset or set has no enable flip-flop in the kit, so synthesis holds its value in an
-a22o on D: Q and the inverted enable in one product, the data and the enable in the other. Such a register counts
-as an enable register of that enable when the inversion is an inverter between the two nets. Its set may be gated
-only if, besides the clock rule, every reset in its enable cone is the register's own, so that no reset can move
-the enable without clearing the register too, and only if it holds at least LEAST_BITS registers. HOLDS.tsv lists
-each such register that may be gated with its data and enable nets, for the gating pass to rewire.
+A register with an asynchronous reset or set has no enable flip-flop in the kit, so synthesis holds its value in
+logic on D. An a22o whose inverted enable is an inverter of its enable gives its enable and data directly. On the
+clocks of HOLD_CLOCKS, other hold logic is read from the truth table of D's cone (LIB gives the cells' functions):
+the enable is a net of the cone whose low level makes D equal Q, and the data a net that D equals while it is high,
+or D itself. Where the enable starts on another clock, the gate takes a net of the register's own clock that is high
+whenever the enable is, and D keeps its logic. A held set may be gated only if, besides the clock rule, every other
+reset in its enable cone holds the enable low while it is asserted, and only if it holds at least LEAST_BITS
+registers. HOLDS.tsv lists each such register with its data and enable nets, for the gating pass to rewire; an
+enable written ~NET is the inverse of NET. COVERS.tsv lists the enable flip-flops whose enable starts on another
+clock, with such a net, for scripts/cover_gates.py to put a gate ahead of them.
 
 UNGATED.tsv lists registers, one per line with the duty of their enable, whose sets stay on their enables because
 a gate would cost more than it saves (scripts/ungated_sets.py writes it). A listed register stays on its enable, and
@@ -37,6 +41,12 @@ SEQUENTIAL_OUTPUTS = ('Q', 'Q_N', 'GCLK')
 OUTPUTS = ('X', 'Y', 'HI', 'LO', 'COUT', 'SUM') + SEQUENTIAL_OUTPUTS
 CLOCK_PORTS = {'smp_clk': 'smp', 'sys_clk': 'sys', 'ref_clk': 'ref'}
 STATIC_PORTS = ('test_mode', 'scan_en', 'scan_in*')
+# Hold logic other than the a22o is searched within this many cells of D, over at most this many cone inputs,
+# exhaustively, on these clocks alone. The sys and ref sets beyond the a22o hold under 60 bits, whose gates would
+# save under 0.1 mW and make their trees late.
+HOLD_DEPTH = 6
+HOLD_LEAVES = 16
+HOLD_CLOCKS = ('smp',)
 
 
 def fail(message):
@@ -75,11 +85,42 @@ def input_clocks(path):
     return found
 
 
+def read_functions(path):
+    """The output functions of the library's cells, as Python functions of a dict of input values."""
+    functions = {}
+    cell = pin = None
+    for line in open(path):
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin and pin in OUTPUTS:
+            text = match.group(1).replace('!', '~').replace('*', '&').replace('+', '|')
+            text = re.sub(r'\b([A-Z]\w*)\b', r'values["\1"]', text)
+            functions.setdefault(cell, {})[pin] = eval('lambda values: ' + text)
+    if not functions:
+        fail('no cell functions in ' + path)
+    return functions
+
+
 def port_base(net):
     return re.sub(r'\[\d+\]$', '', net)
 
 
 def main():
+    functions = {}
+    covers_path = None
+    while len(sys.argv) > 2 and sys.argv[1] in ('--liberty', '--covers'):
+        if sys.argv[1] == '--liberty':
+            functions = read_functions(sys.argv[2])
+        else:
+            covers_path = sys.argv[2]
+        del sys.argv[1:3]
     check_gates = len(sys.argv) == 4 and sys.argv[1] == '--gates'
     if not check_gates and len(sys.argv) not in (7, 8):
         sys.exit(__doc__)
@@ -101,7 +142,11 @@ def main():
     port_clock = input_clocks(sdc)
 
     driver = {}
+    readers = defaultdict(list)
     for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUTS:
+                readers[net].append(name)
         for pin, net in pins.items():
             if pin in OUTPUTS:
                 driver[net] = (name, pin)
@@ -186,7 +231,7 @@ def main():
     def enable_clocks(enable):
         clocks = set()
         resets = set()
-        for kind, start in starts(enable):
+        for kind, start in starts(enable.lstrip('~')):
             if kind == 'register':
                 clocks.add(register_clock(start))
                 resets |= reset_sources(start)
@@ -245,13 +290,200 @@ def main():
                     return value, enable
         return None
 
+    def truth_table(root, q):
+        """Every net of the cone of root, as truth tables over its leaves, cut at the most cells from root (up to
+        HOLD_DEPTH) that leave at most HOLD_LEAVES leaves, or None. A net below the cut counts as a free input, so
+        what holds over the leaves holds in the netlist."""
+        for depth in range(HOLD_DEPTH, 0, -1):
+            table = cut_table(root, q, depth)
+            if table:
+                return table
+        return None
+
+    def cut_table(root, q, cut):
+        inner = set()
+        leaves = set()
+        frontier = [root]
+        for depth in range(cut + 1):
+            following = []
+            for net in frontier:
+                if net in inner:
+                    continue
+                if net == q or net not in driver or depth == cut:
+                    leaves.add(net)
+                    continue
+                name, pin = driver[net]
+                master, pins = cells[name]
+                if is_sequential(name) or 'conb' in master or master not in functions:
+                    leaves.add(net)
+                    continue
+                inner.add(net)
+                following.extend(net for input_pin, net in pins.items() if input_pin not in OUTPUTS)
+            frontier = following
+        leaves -= inner
+        if (q is not None and q not in leaves) or len(leaves) > HOLD_LEAVES:
+            return None
+        order = []
+        done = set()
+
+        def visit(net):
+            if net in done or net not in inner:
+                return
+            done.add(net)
+            master, pins = cells[driver[net][0]]
+            for input_pin, input_net in pins.items():
+                if input_pin not in OUTPUTS:
+                    visit(input_net)
+            order.append(net)
+
+        visit(root)
+        leaves = sorted(leaves)
+        size = 1 << len(leaves)
+        mask = (1 << size) - 1
+        values = {}
+        for index, leaf in enumerate(leaves):
+            pattern = ((1 << (1 << index)) - 1) << (1 << index)
+            width = 2 << index
+            word = 0
+            for start in range(0, size, width):
+                word |= pattern << start
+            values[leaf] = word & mask
+        seen_q = {q}
+        for net in order:
+            name, pin = driver[net]
+            master, pins = cells[name]
+            inputs = {input_pin: values[input_net] for input_pin, input_net in pins.items() if input_pin not in OUTPUTS}
+            values[net] = functions[master][pin](inputs) & mask
+            if any(input_net in seen_q for input_pin, input_net in pins.items() if input_pin not in OUTPUTS):
+                seen_q.add(net)
+        return values, mask, order + leaves, seen_q
+
+    def inverter_of(net):
+        for name in readers.get(net, ()):
+            master, pins = cells[name]
+            if re.search(r'__(clk)?inv_\d+$', master) and pins.get('A') == net:
+                return pins['Y']
+        return None
+
+    def hold_logic(name):
+        """(data, enable) of a register with a reset or set whose logic on D holds Q while a net of the cone is
+        low, or None. The enable is a net of the cone (or its inverse) whose low level holds Q: the one that is high
+        least often among those under which D equals a net of the cone, to which D then moves, or else the one that
+        is high least often, with D kept."""
+        master, pins = cells[name]
+        if not re.match(r'sky130_fd_sc_hd__df[rs]tp_\d$', master) or pins['D'] not in driver:
+            return None
+        q = pins['Q']
+        table = truth_table(pins['D'], q)
+        if table is None:
+            return None
+        values, mask, nets, seen_q = table
+        follows = values[pins['D']] ^ values[q]
+        own = register_clock(name)
+        best = None
+        for net in nets:
+            if net in seen_q or enable_clocks(net)[0] - {own}:
+                continue
+            for positive in (True, False):
+                enable = values[net] if positive else ~values[net] & mask
+                if enable in (0, mask) or ~enable & follows & mask:
+                    continue
+                ones = bin(enable).count('1')
+                if best is None or ones < best[0]:
+                    best = (ones, net, positive, enable)
+        if best is None:
+            return None
+        ones, net, positive, enable = best
+        if not positive:
+            net = inverter_of(net) or '~' + net
+        data = pins['D']
+        for candidate in nets:
+            if candidate != q and not enable & (values[pins['D']] ^ values[candidate]) & mask:
+                data = candidate
+                break
+        return data, net
+
+    def covering_enable(fine, own):
+        """The net of the cone of the enable fine (or its inverse) that starts on the clock own alone, is high
+        whenever fine is, and is high least often, or None."""
+        table = truth_table(fine.lstrip('~'), None)
+        if table is None:
+            return None
+        values, mask, nets, seen_q = table
+        target = ~values[fine[1:]] & mask if fine.startswith('~') else values[fine]
+        best = None
+        for net in nets:
+            if enable_clocks(net)[0] - {own}:
+                continue
+            for positive in (True, False):
+                enable = values[net] if positive else ~values[net] & mask
+                if enable == mask or target & ~enable & mask:
+                    continue
+                ones = bin(enable).count('1')
+                if best is None or ones < best[0]:
+                    best = (ones, net, positive)
+        if best is None:
+            return None
+        ones, net, positive = best
+        return net if positive else inverter_of(net) or '~' + net
+
+    def closed_in(enable, reset):
+        """True if the enable is low in functional mode whenever the reset register reset holds its reset, whatever
+        every register that it does not reset, every SRAM output and every other input holds: a three-valued
+        evaluation of the cone, with the test and scan inputs low."""
+        reset_cell = cells.get(reset) or cells.get('\\' + reset)
+        fixed = {reset_cell[1]['Q']: 0}
+        known = {}
+
+        def value(net):
+            if net in fixed:
+                return fixed[net]
+            if net in known:
+                return known[net]
+            known[net] = None
+            result = None
+            if (net in inputs or port_base(net) in inputs) and port_clock_of(net) == 'static':
+                result = 0
+            elif net in driver and not (net in inputs or port_base(net) in inputs):
+                name, pin = driver[net]
+                master, pins = cells[name]
+                if 'conb' in master:
+                    result = 1 if pin == 'HI' else 0
+                elif is_sequential(name):
+                    for clear, level in (('RESET_B', 0), ('SET_B', 1)):
+                        if clear in pins and value(pins[clear]) == 0:
+                            result = level if pin == 'Q' else 1 - level
+                elif master in functions and pin in functions[master]:
+                    inputs_of = [input_pin for input_pin in pins if input_pin not in OUTPUTS]
+                    given = {input_pin: value(pins[input_pin]) for input_pin in inputs_of}
+                    open_pins = [input_pin for input_pin in inputs_of if given[input_pin] is None]
+                    if len(open_pins) <= 8:
+                        seen = set()
+                        for combination in range(1 << len(open_pins)):
+                            trial = dict(given)
+                            for index, input_pin in enumerate(open_pins):
+                                trial[input_pin] = combination >> index & 1
+                            seen.add(functions[master][pin](trial) & 1)
+                        if len(seen) == 1:
+                            result = seen.pop()
+            known[net] = result
+            return result
+
+        return value(enable.lstrip('~')) == (1 if enable.startswith('~') else 0)
+
     sets = defaultdict(list)
     holds = {}
-    for name, (master, pins) in cells.items():
+    for name, (master, pins) in list(cells.items()):
         if re.match(r'sky130_fd_sc_hd__edfxtp_\d$', master):
             sets[(pins['CLK'], pins['DE'], '-')].append(name)
             continue
         found = hold_enable(name)
+        if re.match(r'sky130_fd_sc_hd__df[rs]tp_\d$', master) and register_clock(name) in HOLD_CLOCKS:
+            if found and enable_clocks(found[1])[0] - {register_clock(name)}:
+                cover = covering_enable(found[1], register_clock(name))
+                found = (pins['D'], cover) if cover else hold_logic(name) or found
+            elif not found:
+                found = hold_logic(name)
         if found:
             holds[name] = found
             reset_pin = 'RESET_B' if 'RESET_B' in pins else 'SET_B'
@@ -262,6 +494,7 @@ def main():
     rows = []
     allowed = []
     hold_rows = []
+    cover_rows = []
     listed = set()
     for (clock_net, enable, reset), members in sorted(sets.items(), key=lambda item: sorted(item[1])[0]):
         own = clock_of_net(clock_net)
@@ -274,6 +507,11 @@ def main():
         members = [member for member in members if member not in kept]
         if not members:
             verdict = 'no, duty %.4f' % max(ungated[member.lstrip('\\')] for member in kept)
+        elif foreign and reset == '-' and own in HOLD_CLOCKS and len(members) >= least_bits \
+                and covering_enable(enable, own):
+            cover = covering_enable(enable, own)
+            verdict = 'yes, on a gate of %s ahead of the enable flip-flops' % cover
+            cover_rows.extend((name, cover) for name in members)
         elif foreign:
             verdict = 'no, starts on ' + ','.join(foreign)
         elif reset != '-':
@@ -282,15 +520,18 @@ def main():
                 if kind != 'tie' and not (kind == 'port' and port_clock_of(start) == 'static'):
                     own_resets.add(start.lstrip('\\'))
             others = sorted(resets - own_resets)
-            if others:
-                verdict = 'no, its enable sees the reset ' + ','.join(others)
+            open_in = [other for other in others if not closed_in(enable, other)]
+            if open_in:
+                verdict = 'no, its enable sees the reset ' + ','.join(open_in)
             elif len(members) < least_bits:
                 verdict = 'no, %d bits' % len(members)
         if kept and members:
             verdict += ', %d listed bits left ungated' % len(kept)
         rows.append([module, own, enable, 'hold' if reset != '-' else 'edfxtp', str(len(members) + len(kept)),
                      ','.join(sorted(clocks)) or '-', ','.join(sorted(resets)) or '-', verdict])
-        if verdict.startswith('yes'):
+        if verdict.startswith('yes, on a gate'):
+            pass
+        elif verdict.startswith('yes'):
             allowed.extend(members)
             if reset != '-':
                 hold_rows.extend((name, holds[name][0], holds[name][1]) for name in members)
@@ -310,6 +551,12 @@ def main():
     with open(holds_path, 'w') as out:
         for name, data, enable in sorted(hold_rows):
             out.write('%s\t%s\t%s\n' % (name, data, enable))
+    if covers_path:
+        with open(covers_path, 'w') as out:
+            for name, enable in sorted(cover_rows):
+                out.write('%s\t%s\n' % (name, enable))
+    elif cover_rows:
+        fail('%d enable flip-flops may take a gate ahead of their enable, but no --covers file is given' % len(cover_rows))
     gated = [row for row in rows if row[-1].startswith('yes')]
     print('enable_cones: %d sets of %d bits (%d of them held in logic beside a reset); %d sets of %d bits may be '
           'gated, %d of them held in logic' % (len(rows), sum(int(row[4]) for row in rows),

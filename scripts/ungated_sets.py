@@ -54,7 +54,7 @@ def main():
         if gate and 'Q' in pins and duties[gate][0] > duties[gate][1]:
             rows.append((name.lstrip('\\'), gate, duties[gate][0]))
     print('# Registers left on their enables, as a gate copy would cost more than it saves at their duty.')
-    print('# Written by scripts/ungated_sets.py from make enable-duty on the gated netlist of release 1.3.')
+    print('# Written by scripts/ungated_sets.py (make ungated-sets) from make enable-duty on a netlist that gates every set.')
     for name, gate, duty in sorted(rows):
         print('%s\t%s\t%.4f' % (name, gate, duty))
     sys.stderr.write('ungated_sets: %d registers of %d gates above their bound\n' % (len(rows), len({row[1] for row in rows})))

@@ -14,3 +14,6 @@ endmodule
 module \$_DFF_PN1_ (input C, input D, input R, output Q);
   \sky130_fd_sc_hd__dfstp_1 _TECHMAP_REPLACE_ (.CLK(C), .D(D), .SET_B(R), .Q(Q));
 endmodule
+module \$_NOT_ (input A, output Y);
+  \sky130_fd_sc_hd__inv_1 _TECHMAP_REPLACE_ (.A(A), .Y(Y));
+endmodule
