@@ -15,13 +15,14 @@ GATED_DIR ?= $(BUILD)/gated
 FLOW_DIR ?= $(BUILD)/flow
 STAMP_DIR ?= $(BUILD)/stamps
 LOG_DIR := $(FLOW_DIR)/logs
-# Release 1.4, rebuilt from its commit as the start of release 1.5 (see START OF RELEASE 1.5); release 1.3, whose
-# layout without lockup latches a timing check must see fail; and release 1.1, whose build also holds the routed
-# layout of release 1.0 that a four-state test must see fail
-RELEASE_1_4 := 1a1ed649519d0e820638d38119290d0f2d5103b2
-START_DIR := $(BUILD)/release_1_4
-START_DEF := $(START_DIR)/build/flow/6_final.def
-START_NETLIST := $(START_DIR)/build/handoff/ptu.v
+# Release 1.5, rebuilt from its commit as the start of release 1.6 (see START OF RELEASE 1.6), whose build also holds
+# the routed layout and netlist of release 1.4; release 1.3, whose layout without lockup latches a timing check must
+# see fail; and release 1.1, whose build also holds the routed layout of release 1.0 that a four-state test must see
+# fail
+RELEASE_1_5 := 22304d6d22310f9f147c66ad748f13efe21275ec
+START_DIR := $(BUILD)/release_1_5
+START_DEF := $(START_DIR)/build/eco2/6_final.def
+RELEASE_1_4_NETLIST := $(START_DIR)/build/release_1_4/build/handoff/ptu.v
 RELEASE_1_3 := 4b6ffefd6933a28cda5b8dafc2fbf31a148ec215
 RELEASE_1_3_DIR := $(BUILD)/release_1_3
 RELEASE_1_3_DEF := $(RELEASE_1_3_DIR)/build/flow/6_final.def
@@ -30,10 +31,9 @@ RELEASE_1_1_DIR := $(BUILD)/release_1_1
 RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco1/6_final.def
 # The layout scripts write where FLOW_DIR points, so a trial layout can be built beside the one under sign-off.
 export FLOW_BUILD = $(abspath $(FLOW_DIR))
-# The released layout: release 1.4's routed database with the functional ECO of release 1.5 (see RELEASE 1.5
-# LAYOUT). FLOW_DIR holds the layout of the netlist of the day, which CI places.
-LAYOUT_DIR ?= $(BUILD)/eco2
-LAYOUT_SPEF := 6_final
+# The released layout is the flow's own, and the own timing checks read the extraction of its ECO stage.
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_SPEF := 5_eco
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
@@ -46,7 +46,7 @@ FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
 PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl flow/clock_gates.tcl
 
 # Own checks, which name the folders above
--include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk
+-include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk scripts/run_mark.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -194,73 +194,22 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	  $(KLAYOUT_PYTHON) flow/stream_gds.py $(FLOW_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LOG_DIR)/final.log
 	@cat $(LOG_DIR)/final.time
 
-# RELEASE 1.5 LAYOUT
-# Release 1.5 is release 1.4's routed database with a functional patch on its spare cells: the same cells in the
-# same places, only wires changed. scripts/eco_patch.py derives the patch from the routed netlist of 1.4 and the
-# resynthesized netlist, and checks it by simulation; flow/eco_spares.tcl rewires the spares and routes only the
-# changed nets. The folder links the stages of 1.4 below the ECO, which the cell causes read.
-ECO_PATCH := $(LAYOUT_DIR)/eco_patch.tsv
-ECO_COMPARES := u_timestamp.time_now:u_config_regs.arm_time:40
-ECO_BOUNDARY := u_timestamp.tx_distance:40
-FUNCTION_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-START_STAGES := 2_floorplan 3_place 4_cts 5_route 5_eco
-.PHONY: layout patch
-layout: $(LAYOUT_DIR)/6_final.gds
-patch: $(ECO_PATCH)
+# LAYOUT
+.PHONY: layout
+layout: $(FLOW_DIR)/6_final.gds
 
-$(STAMP_DIR)/patch.sha: FORCE | $(START_NETLIST) $(GATED_DIR)/ptu.v
-	$(call content_stamp,$(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v scripts/eco_patch.py,$(ECO_COMPARES) $(ECO_BOUNDARY))
-
-$(ECO_PATCH): $(STAMP_DIR)/patch.sha
-	@mkdir -p $(LAYOUT_DIR)/logs
-	python3 scripts/eco_patch.py $(START_NETLIST) $(START_DEF) $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $@.tmp \
-	  $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) > $(LAYOUT_DIR)/logs/eco_patch.log 2>&1 \
-	  || { grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log | tail -n 20; exit 1; }
-	@grep -v "^  before" $(LAYOUT_DIR)/logs/eco_patch.log
-	mv $@.tmp $@
-
-$(STAMP_DIR)/layout.sha: FORCE | $(ECO_PATCH)
-	$(call content_stamp,$(ECO_PATCH) $(START_DIR)/build/flow/6_final.odb flow/eco_spares.tcl flow/eco_route.tcl \
-	  scripts/wire_diff.py flow/setup.tcl flow/stream_gds.py $(PNR_OPTIONS) $(SDC_FILES),$(PNR_VERSION))
-
-$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/layout.sha | $(SRAM_LEF)
-	@mkdir -p $(LAYOUT_DIR)/logs
-	for stage in $(START_STAGES); do ln -sfn $(abspath $(START_DIR))/build/flow/$$stage.odb $(LAYOUT_DIR)/$$stage.odb; done
-	ECO_START=$(abspath $(START_DIR))/build/flow ECO_PATCH=$(abspath $(ECO_PATCH)) FLOW_BUILD=$(abspath $(LAYOUT_DIR)) \
-	  /usr/bin/time -f "eco %e s" -o $(LAYOUT_DIR)/logs/eco.time $(PNR_RUN) flow/eco_spares.tcl 2>&1 \
-	  | tee $(LAYOUT_DIR)/logs/eco.log
-	@! grep -E "$(PNR_UNMATCHED)" $(LAYOUT_DIR)/logs/eco.log
-	$(KLAYOUT_PYTHON) flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $(SRAM_LEF) $@ 2>&1 | tee -a $(LAYOUT_DIR)/logs/eco.log
-	@cat $(LAYOUT_DIR)/logs/eco.time
-
-# The routed netlist of the ECO must agree with the new netlist on every register and output, but the dead register
-# and the spares, on a fresh set of vectors; the routed netlist of 1.4 must not.
-ECO_DEAD := u_timestamp.tx_distance[40]
-.PHONY: patch-check test-patch-check
-patch-check: routed-netlist $(ECO_PATCH)
-	python3 scripts/eco_patch.py $(ROUTED_CHECK_DIR)/ptu.v - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
-	  $(addprefix --dead ,$(ECO_DEAD)) $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) \
-	  | grep -v "^  differs" ; test $${PIPESTATUS[0]} -eq 0
-
-test-patch-check: $(START_NETLIST) $(ECO_PATCH)
-	@if python3 scripts/eco_patch.py $(START_NETLIST) - $(GATED_DIR)/ptu.v $(FUNCTION_LIB) --patch $(ECO_PATCH) --check \
-	    $(addprefix --dead ,$(ECO_DEAD)) $(addprefix --compare ,$(ECO_COMPARES)) $(addprefix --boundary ,$(ECO_BOUNDARY)) \
-	    > $(LAYOUT_DIR)/logs/patch_check_1_4.log 2>&1; then \
-	  echo "test-patch-check: the routed netlist of 1.4 passed"; exit 1; fi; \
-	head -n 1 $(LAYOUT_DIR)/logs/patch_check_1_4.log; echo "test-patch-check: the routed netlist of 1.4 fails, as expected"
-
-# NEW BENCH RUNS ON THE NETLISTS
+# BENCH RUNS ON THE NETLISTS
 # Sign-off's gate simulation runs design.json's twelve runs. The runs of release 1.5 that reach the ports alone run
-# here on the new netlist and on the routed netlist of the ECO, and both must fail on the routed netlist of 1.4.
+# here on the gated netlist and on the routed netlist, and both must fail on the routed netlist of release 1.4.
 NETLIST_RUNS := +test=wrap +test=stoptime
 .PHONY: bench-netlists test-bench-netlists
 bench-netlists: gated routed-netlist
 	RTL_FILES=$(GATED_DIR)/ptu.v BENCH_DIR=$(CHECK_DIR)/bench/synth tb/run_bench.sh $(NETLIST_RUNS)
 	RTL_FILES=$(ROUTED_CHECK_DIR)/ptu.v BENCH_DIR=$(CHECK_DIR)/bench/routed tb/run_bench.sh $(NETLIST_RUNS)
 
-test-bench-netlists: $(START_NETLIST)
+test-bench-netlists: $(RELEASE_1_4_NETLIST)
 	@mkdir -p $(CHECK_DIR)/bench
-	@if RTL_FILES=$(START_NETLIST) BENCH_DIR=$(CHECK_DIR)/bench/release_1_4 tb/run_bench.sh $(NETLIST_RUNS) \
+	@if RTL_FILES=$(RELEASE_1_4_NETLIST) BENCH_DIR=$(CHECK_DIR)/bench/release_1_4 tb/run_bench.sh $(NETLIST_RUNS) \
 	    > $(CHECK_DIR)/bench/release_1_4.log 2>&1; then \
 	  echo "test-bench-netlists: the routed netlist of 1.4 passed"; exit 1; fi; \
 	grep -E "^test=" $(CHECK_DIR)/bench/release_1_4.log; \
@@ -296,7 +245,7 @@ $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_power.v &: $(HANDOFF_LAYOUT)/6_final.gds
 
 # The chain table for the top's scan patterns, traced in the routed netlist.
 $(HANDOFF_DIR)/ptu_scan_chains.tsv: $(HANDOFF_DIR)/ptu.v scripts/scan_chains.py | $(HANDOFF_LOG_DIR)
-	python3 scripts/scan_chains.py $< --lengths $(HANDOFF_LOG_DIR)/scan_lengths.txt --logic $(HANDOFF_LOG_DIR)/scan_logic.v $(SCAN_OFF_CHAIN) \
+	python3 scripts/scan_chains.py $< --lengths $(HANDOFF_LOG_DIR)/scan_lengths.txt --logic $(HANDOFF_LOG_DIR)/scan_logic.v \
 	  --table $@.tmp > $(HANDOFF_LOG_DIR)/scan_chains.log 2>&1 || { tail -n 5 $(HANDOFF_LOG_DIR)/scan_chains.log; exit 1; }
 	mv $@.tmp $@
 
@@ -309,61 +258,25 @@ $(HANDOFF_DIR)/ptu_%.lib: $(HANDOFF_DIR)/ptu_%.spef $(SDC_FILES) | $(HANDOFF_LOG
 $(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef constraints/%.sdc | $(HANDOFF_LOG_DIR)
 	VIEW=sdc MODE=$* $(VIEW_RUN)
 
-# The own timing checks of the released layout read the hand-off views' extraction.
-$(LAYOUT_DIR)/6_final_%.spef: $(HANDOFF_DIR)/ptu_%.spef
-	ln -sfn $(abspath $<) $@
-
-# MASKS
-# The GDS of the ECO against that of release 1.4, flattened, mask layer by mask layer: only the metal and cut layers
-# up to met3 may change. The routed layout of release 1.3 against 1.4 is its failing case. Each takes about ten
-# minutes, so neither is part of make signoff.
-MASKS_MAY_CHANGE := mcon,met1,via,met2,via2,met3
-.PHONY: mask-diff test-mask-diff
-mask-diff: $(LAYOUT_DIR)/6_final.gds $(START_DEF)
-	@mkdir -p $(CHECK_DIR)/masks
-	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(START_DIR)/build/flow/6_final.gds $< --may-change $(MASKS_MAY_CHANGE) \
-	  | tee $(CHECK_DIR)/masks/eco.txt
-
-test-mask-diff: $(START_DEF) $(RELEASE_1_3_DEF)
-	@mkdir -p $(CHECK_DIR)/masks
-	@if $(KLAYOUT_PYTHON) scripts/mask_diff.py $(RELEASE_1_3_DIR)/build/flow/6_final.gds $(START_DIR)/build/flow/6_final.gds \
-	    --may-change $(MASKS_MAY_CHANGE) > $(CHECK_DIR)/masks/release_1_3.txt 2>&1; then \
-	  echo "test-mask-diff: release 1.3 against 1.4 passed"; exit 1; fi; \
-	grep "MASK DIFF FAIL" $(CHECK_DIR)/masks/release_1_3.txt; echo "test-mask-diff: fails on release 1.3 against 1.4, as expected"
-
-# PATHS THROUGH THE PATCH
-# The worst setup and hold path through every output of a used spare and every moved pin, one corner a session on
-# the hand-off netlist and extraction. It reports; sign-off judges the slack.
-.PHONY: eco-paths
-eco-paths: $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_ss.spef $(HANDOFF_DIR)/ptu_ff.spef $(HANDOFF_DIR)/ptu_func.sdc $(ECO_PATCH)
-	@mkdir -p $(CHECK_DIR)/eco
-	@for corner in ss ff; do \
-	  PATHS_CORNER=$$corner PATHS_VIEWS=$(HANDOFF_DIR) PATHS_PATCH=$(ECO_PATCH) PATHS_SRAM_LIB=$(SRAM_LIB) \
-	    timeout 900 sta -no_init -exit scripts/eco_paths.tcl > $(CHECK_DIR)/eco/paths_$$corner.log 2>&1; \
-	  grep -q "^ECO PATHS DONE" $(CHECK_DIR)/eco/paths_$$corner.log || \
-	    { tail -n 5 $(CHECK_DIR)/eco/paths_$$corner.log; echo "eco-paths: FAIL at $$corner"; exit 1; }; \
-	  grep "^ECO PATH " $(CHECK_DIR)/eco/paths_$$corner.log; \
-	done
-
 # LAYOUT PICTURE
-# OpenROAD draws the routed DEF of the layout that the views come from, with the spare clusters that the ECO uses
-# marked; the committed copy is runs/layout.png.
+# OpenROAD draws the routed DEF of the layout that the views come from; the committed copy is runs/layout.png.
 picture: $(HANDOFF_LAYOUT)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(HANDOFF_LAYOUT)/6_final.def PICTURE_MARK=$(ECO_PATCH) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(SRAM_LEF) PICTURE_DEF=$(HANDOFF_LAYOUT)/6_final.def \
 	  PICTURE_PNG=$(HANDOFF_LAYOUT)/layout.png openroad -no_init -no_splash -exit flow/picture.tcl > $(HANDOFF_LAYOUT)/picture.log 2>&1
 	@ls -l $(HANDOFF_LAYOUT)/layout.png
 
-# START OF RELEASE 1.5
-# Release 1.5 changes only wires of release 1.4's routed layout, so sign-off compares it with that layout exactly as
-# released. It is rebuilt here from the release commit, by that commit's own make files and scripts, in a folder of
-# its own, with the routed netlist that the patch starts from. Releases 1.3 and 1.1 are rebuilt the same way.
-$(START_DEF) $(START_NETLIST) &:
+# START OF RELEASE 1.6
+# Release 1.6 keeps the ports, pins, pin order and outline of release 1.5, so sign-off compares it with the routed
+# layout of 1.5 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
+# files and scripts, in a folder of its own, and its build holds release 1.4's routed netlist too. Releases 1.3 and
+# 1.1 are rebuilt the same way.
+$(START_DEF) $(RELEASE_1_4_NETLIST) &:
 	rm -rf $(START_DIR)
 	mkdir -p $(START_DIR)
-	git archive $(RELEASE_1_4) | tar -x -C $(START_DIR)
-	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds build/handoff/ptu.v THREADS=$(THREADS) \
-	  > release_1_4.log 2>&1 || { tail -n 20 release_1_4.log; exit 1; }
-	@ls -l $(START_DEF) $(START_NETLIST)
+	git archive $(RELEASE_1_5) | tar -x -C $(START_DIR)
+	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) layout THREADS=$(THREADS) \
+	  > release_1_5.log 2>&1 || { tail -n 20 release_1_5.log; exit 1; }
+	@ls -l $(START_DEF) $(RELEASE_1_4_NETLIST)
 
 $(RELEASE_1_3_DEF):
 	rm -rf $(RELEASE_1_3_DIR)
@@ -389,31 +302,26 @@ pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
 	PIN_DEF=$(RELEASE_1_3_DEF) PIN_TABLE=flow/pins.tsv $(PNR_RUN) scripts/pin_table.tcl
 
 # FULL SIGN-OFF
-# Release 1.5 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.4, and the
-# sign-off command on the release 1.5 configuration. Releases 1.0 to 1.4 are signed off at their own commits.
+# Release 1.6 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.5, and the
+# sign-off command on the release 1.6 configuration. Releases 1.0 to 1.5 are signed off at their own commits.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_CONFIG := signoff/ptu_1_5.toml
+SIGNOFF_CONFIG := signoff/ptu_1_6.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
-	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks patch-check \
-	test-patch-check bench-netlists test-bench-netlists eco-paths
+	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks \
+	bench-netlists test-bench-netlists run-mark-margin test-run-mark-margin equiv-netlist
 .PHONY: handoff picture signoff
-signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(LAYOUT_DIR)/power_sources.toml
+signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(FLOW_DIR)/power_sources.toml
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
 	  { echo "signoff: the feed points in $(SIGNOFF_CONFIG) are not those of this floorplan; run make power-sources"; exit 1; }; \
-	done < $(LAYOUT_DIR)/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_5 -D layout=$(LAYOUT_DIR) -D netlist=$(GATED_DIR) \
-	  -D start=$(START_DIR)/build/flow $(SIGNOFF_FLAGS)
+	done < $(FLOW_DIR)/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_6 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
+	  -D start=$(START_DIR)/build/eco2 $(SIGNOFF_FLAGS)
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
 	$(PNR_RUN) flow/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -n 5 $(LOG_DIR)/power_sources.log; exit 1; }
 
-# The released layout keeps the floorplan of release 1.4, which its folder links.
-$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/6_final.gds
-	FLOW_BUILD=$(abspath $(LAYOUT_DIR)) $(PNR_RUN) flow/power_sources.tcl > $(LAYOUT_DIR)/logs/power_sources.log 2>&1 \
-	  || { tail -n 5 $(LAYOUT_DIR)/logs/power_sources.log; exit 1; }
-
-power-sources: $(LAYOUT_DIR)/power_sources.toml
+power-sources: $(FLOW_DIR)/power_sources.toml
 	@echo "power-sources: copy $< into the [power] table of $(SIGNOFF_CONFIG)"
 
 # CI FLOW
@@ -455,8 +363,32 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
+# RTL OF RELEASE 1.5
+# Release 1.6 keeps the RTL of release 1.5, so the synthesized netlist's proof against the RTL holds for that release;
+# a change to a file of rtl/ needs its own equivalence proof against 1.5 first. The list of hashes is written from the
+# release commit by make rtl-hashes and committed.
+RTL_HASHES := tests/cases/rtl_1_5.sha256
+.PHONY: rtl-hashes rtl-unchanged test-rtl-unchanged
+rtl-hashes:
+	@mkdir -p $(BUILD)/tests/rtl_1_5
+	git archive $(RELEASE_1_5) rtl | tar -x -C $(BUILD)/tests/rtl_1_5
+	cd $(BUILD)/tests/rtl_1_5 && sha256sum rtl/*.sv > $(abspath $(RTL_HASHES))
+
+rtl-unchanged:
+	@test "$$(ls rtl/*.sv | wc -l)" -eq "$$(wc -l < $(RTL_HASHES))" || { echo "rtl-unchanged: rtl/ has other files than release 1.5"; exit 1; }
+	@sha256sum --quiet -c $(RTL_HASHES) || { echo "rtl-unchanged: FAIL, rtl/ differs from release 1.5"; exit 1; }
+	@echo "rtl-unchanged: the $$(wc -l < $(RTL_HASHES)) files of rtl/ are those of release 1.5"
+
+test-rtl-unchanged:
+	@rm -rf $(BUILD)/tests/rtl_changed && mkdir -p $(BUILD)/tests/rtl_changed
+	@cp -r rtl $(BUILD)/tests/rtl_changed/
+	@sed -i '0,/assign/s/assign/assign \/\/ changed\n  assign/' $(BUILD)/tests/rtl_changed/rtl/timestamp.sv
+	@if (cd $(BUILD)/tests/rtl_changed && sha256sum --quiet -c $(abspath $(RTL_HASHES))) > /dev/null 2>&1; then \
+	  echo "test-rtl-unchanged: a changed timestamp.sv passed"; exit 1; fi
+	@echo "test-rtl-unchanged: a changed timestamp.sv fails, as expected"
+
 # CONTINUOUS INTEGRATION
-ci: check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv equiv-netlist test-equiv-x fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
+ci: rtl-unchanged test-rtl-unchanged check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv equiv-netlist test-equiv-x fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan

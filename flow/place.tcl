@@ -299,7 +299,7 @@ proc starts_synchronizer {inst clock} {
 proc has_reset {inst} {
     return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
 }
-proc stays_known {inst} {
+proc stays_known {inst {skipped {CLK GATE SCD SCE}}} {
     set seen [dict create [$inst getName] 1]
     set work [list $inst]
     while {[llength $work]} {
@@ -307,7 +307,7 @@ proc stays_known {inst} {
         set work [lrange $work 0 end-1]
         foreach iterm [$cell getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            if {[[$iterm getMTerm] getName] in {CLK GATE SCD SCE}} continue
+            if {[[$iterm getMTerm] getName] in $skipped} continue
             foreach driver [[$iterm getNet] getITerms] {
                 if {![$driver isOutputSignal]} continue
                 set source [$driver getInst]
@@ -337,19 +337,24 @@ set known_tails {
     {u_channel_estimator.u_first_path.previous_odd[3]$_DFFE_PP0P_} {u_packet_rx.lost_cfg[5]$_DFFE_PP0P_}
     {u_channel_estimator.u_first_path.previous_odd[8]$_DFFE_PP0P_}
 }
-# A register behind a clock gate ends no chain either, as its gate's enable may be unknown after reset.
+# A register behind a clock gate ends no chain either, unless the gate's enable stays known by the rule above, as
+# the enable may otherwise be unknown after reset. The four-state runs on the routed netlist show the known tails
+# known behind their gates too.
 proc behind_gate {inst} {
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match clock_gate_* [[$iterm getInst] getName]]} { return 1 }
+        if {[$iterm isOutputSignal] && [string match clock_gate_* [[$iterm getInst] getName]]} {
+            return [expr {![stays_known [$iterm getInst] {CLK SCE}]}]
+        }
     }
     return 0
 }
 proc can_end_chain {inst clock} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {sync|stage_} $name]} { return 0 }
-    if {![has_reset $inst] || [behind_gate $inst] || [starts_synchronizer $inst $clock]} { return 0 }
-    return [expr {$name in $::known_tails || [stays_known $inst]}]
+    if {![has_reset $inst] || [starts_synchronizer $inst $clock]} { return 0 }
+    if {$name in $::known_tails} { return 1 }
+    return [expr {![behind_gate $inst] && [stays_known $inst]}]
 }
 
 proc driver_of {net} {

@@ -90,7 +90,7 @@ cell-causes:
 # CELL TARGETS
 # The placed cells without spares, taps and fill, as cell-causes counts them, against the specification's 38,000.
 # Release 1.4 holds the count of release 1.3, and the hold repair cells to the 437 of release 1.2.
-CELL_TARGET := 37387
+CELL_TARGET := 37229
 HOLD_TARGET := 437
 .PHONY: cell-causes-check
 cell-causes-check: layout
@@ -121,7 +121,7 @@ hold-classes: layout
 # a latch path that is not timed, on a negative slack and on a count other than the plan's two. The layout of
 # release 1.3, which has no latch, must fail it.
 .PHONY: lockup-timing test-lockup-timing
-lockup-timing: layout $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
+lockup-timing: layout
 	@mkdir -p $(CHECK_DIR)/lockup
 	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/lockup_timing.tcl > $(CHECK_DIR)/lockup/timing.log 2>&1; status=$$?; \
 	grep -E "^LOCKUP" $(CHECK_DIR)/lockup/timing.log; \
@@ -138,7 +138,7 @@ test-lockup-timing: $(RELEASE_1_3_DEF)
 	  { echo "test-lockup-timing: the report failed for another reason"; tail -n 3 $(CHECK_DIR)/lockup/no_latch.log; exit 1; }; \
 	echo "test-lockup-timing: pass"
 
-clock-arrivals: layout $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
+clock-arrivals: layout
 	@mkdir -p $(CHECK_DIR)/arrivals
 	@FLOW_BUILD=$(abspath $(LAYOUT_DIR)) FLOW_SPEF=$(LAYOUT_SPEF) timeout 900 $(PNR_RUN) scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals/arrivals.log 2>&1; status=$$?; \
 	grep -E "^ARRIVAL" $(CHECK_DIR)/arrivals/arrivals.log; \
@@ -158,7 +158,7 @@ scan-tree-report: layout
 
 spare-report: layout
 	@mkdir -p $(CHECK_DIR)/spares
-	@SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_USED=$(ECO_PATCH) SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
+	@SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_REPORT=$(CHECK_DIR)/spares/spares.rpt timeout 900 \
 	  $(PNR_RUN) scripts/spare_report.tcl > $(CHECK_DIR)/spares/spares.log 2>&1; status=$$?; \
 	if [ -s $(CHECK_DIR)/spares/spares.rpt ]; then cat $(CHECK_DIR)/spares/spares.rpt; else tail -n 5 $(CHECK_DIR)/spares/spares.log; fi; \
 	if [ $$status -ne 0 ]; then echo "spare-report: FAIL, see $(CHECK_DIR)/spares/spares.log"; exit 1; fi; \
@@ -170,15 +170,13 @@ scan-netlist: $(SCAN_LAYOUT)
 	NETLIST_DB=$(SCAN_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
 	  $(PNR_RUN) tools/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan/netlist.log; exit 1; }
 
-# Every chain holds 491 or 492 flops. On the routed layout the spare flip-flops that the ECO made functional stay
-# off the chains, and the trace must find exactly those.
+# Every chain holds 491 or 492 flops.
 SCAN_MIN_LENGTH ?= 491
 SCAN_MAX_LENGTH ?= 492
-SCAN_OFF_CHAIN = $(if $(filter 3_place,$(SCAN_STAGE)),,$$(awk -F'\t' '$$1 == "use" && $$2 ~ /_dfrtp_/ { print "--off-chain " $$2 }' $(ECO_PATCH)))
 scan-check: scan-netlist
 	scripts/scan_chains.py $(CHECK_DIR)/scan/netlist.v --lengths $(CHECK_DIR)/scan/lengths.txt --logic $(CHECK_DIR)/scan/logic.v \
 	  --table $(CHECK_DIR)/scan/chains.tsv \
-	  --min-length $(SCAN_MIN_LENGTH) --max-length $(SCAN_MAX_LENGTH) $(SCAN_OFF_CHAIN)
+	  --min-length $(SCAN_MIN_LENGTH) --max-length $(SCAN_MAX_LENGTH)
 	tools/scan_shift.sh $(CHECK_DIR)/scan/logic.v $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim
 
 # SCAN WIRE LENGTH
@@ -203,12 +201,9 @@ scan-length:
 test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
 	TREE_DEF=$(LAYOUT_DIR)/6_final.def tests/checks/tree_cut.sh
 	SCAN_TREE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/scan_tree_cut.sh
-	SPARE_DB=$(LAYOUT_DIR)/6_final.odb SPARE_USED=$(ECO_PATCH) PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
-	ECO_START_DEF=$(START_DEF) tests/checks/wire_diff_moved.sh
+	SPARE_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/spare_cut.sh
 	GATE_CUT_DB=$(LAYOUT_DIR)/6_final.odb PNR_RUN="$(PNR_RUN)" tests/checks/gate_cut.sh
 	GATE_RENAMED_FLOW=$(LAYOUT_DIR) PNR_RUN="$(PNR_RUN)" tests/checks/gate_renamed.sh
-	$(MAKE) -s scan-netlist
-	ECO_PATCH=$(ECO_PATCH) tests/checks/scan_spare_unlisted.sh
 	@mkdir -p $(CHECK_DIR)/cells
 	@if $(MAKE) -s cell-causes-check CELL_TARGET=1000 > $(CHECK_DIR)/cells/low_target.out 2>&1; then \
 	  echo "test-checks: cell-causes-check passed a target of 1000 cells"; exit 1; fi; \
@@ -219,12 +214,13 @@ test-checks: test-checks-placed layout trunk-report-test test-lockup-timing
 test-checks-placed: equiv-placed-netlist scan-netlist gated
 	tests/checks/fourstate_missing_reset.sh
 	tests/checks/fourstate_gate_closed.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_chain_cut.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_sync_split.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_latch_removed.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_latch_wrong_clock.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/scan_chain_long.sh
-	SCAN_TRACE_ARGS="$(SCAN_OFF_CHAIN)" tests/checks/gate_test_enable_tied.sh
+	tests/checks/gate_reset_closed.sh
+	tests/checks/scan_chain_cut.sh
+	tests/checks/scan_sync_split.sh
+	tests/checks/scan_latch_removed.sh
+	tests/checks/scan_latch_wrong_clock.sh
+	tests/checks/scan_chain_long.sh
+	tests/checks/gate_test_enable_tied.sh
 	GATING_LIBERTY=$(GATING_LIBERTY) GATING_MACRO_LIBERTY=$(SRAM_LIB) tests/checks/gate_enable_foreign.sh
 	tests/checks/equiv_mismatch.sh
 
