@@ -24,7 +24,12 @@ specification with that plan and hunted for what rebalancing the chains and
 trees can break. Rows F1 and F2 are the two faults that release 1.5 fixes,
 R14-A and R14-B findings on release 1.4 as released, and rows R15-1 onwards the
 review of the plan of release 1.5, which got only the specification, the
-interface notes and the plan and hunted for what the fix can break. Every row has
+interface notes and the plan and hunted for what the fix can break. Rows R15-A
+to R15-C are findings on release 1.5 as released, and rows R16-1 onwards the
+review of the plan of release 1.6, which got only the requirements and the
+specification with that plan and hunted for what the gating of registers with
+a reset can break. That plan was written once the gating step and two trial
+layouts existed, and its figures come from them. Every row has
 been fixed in the specification, the interface notes, the RTL, the testbench or
 the flow, or says why no fix was made, and each names the run or check that
 covers it.
@@ -896,6 +901,147 @@ covers it.
        time that can lie more than 8.6 s behind.
      - minor
      - reworded in the interface notes
+     - this review
+   * - R15-A
+     - ``run_mark`` and its seven repeaters are off the scan chains, so scan
+       reaches none of their faults.
+     - minor
+     - the new layout of 1.6 stitches ``run_mark`` into a chain like any
+       register, and the repeaters are gone
+     - ``make scan-check``
+   * - R15-B
+     - ``u_timestamp.tx_distance[40]`` stays on chain 10 with no function.
+     - minor
+     - the new netlist has no such register, as the RTL of 1.5 is 40 bits wide
+     - ``make scan-check``, the chain table
+   * - R15-C
+     - The recovery and removal of ``run_mark``'s clear are not measured; they
+       rest on the sequence alone.
+     - minor
+     - the plan derives the sequence times, 50.08 and 64.10 ns, and
+       ``make run-mark-margin`` measures both margins on the routed views
+     - ``make run-mark-margin``, ``make test-run-mark-margin``
+   * - R16-1
+     - On a loss of lock the core reset asserts while ``smp`` still runs, and
+       an enable that reads core-reset registers (the working set's
+       ``arm_taken``, the command decode) can fall inside a gate's setup
+       window, so a runt can reach configuration registers that no reset then
+       clears.
+     - serious
+     - no fix. In 1.5 the same change reaches D through the hold logic at the
+       same instant, and a flip-flop whose D equals its Q keeps its value
+       through a runt, so the bits at risk are those being written in that
+       cycle in both netlists; the plan states the case. Asserting the core
+       reset only once ``smp`` has stopped would change the function. Listed
+       as a weakness: sign-off does not time an asynchronous assertion
+     - the ``lock`` and ``lockpor`` runs (function only)
+   * - R16-2
+     - The cell count does not follow: gates, trees and inverters add about
+       230 cells over 1.5's 37,229, which the plan kept as its target.
+     - serious
+     - the plan gives the trial's figures and expects the miss; it stays
+       pending with its cause after three attempts
+     - ``make cell-causes-check``
+   * - R16-3
+     - The area does not follow: sdlclkp_4 is 22.52 um², not 17.5, and the
+       new cells outweigh the hold logic that goes.
+     - serious
+     - the plan is corrected; the miss stays pending with its cause
+     - sign-off ``goals``
+   * - R16-4
+     - The gate counts of the plan disagree (39, 57, about 40).
+     - minor
+     - the plan takes one count from the trial: 87 gates of synthesis, 44
+       copies
+     - ``make cell-causes``
+   * - R16-5
+     - The power goal had 0.5 mW of margin and the accounting counted the
+       leaf share and the gates' wire loosely.
+     - minor
+     - the plan is derived again on the final gating rules (99.15 mW, goal
+       99.0 mW); the run notes compare the measured power by class
+     - sign-off ``goals``, ``make power-classes``
+   * - R16-6
+     - At 3.84 ns of ``smp`` insertion the ``fr_`` output budget may fail, and
+       late ``fe_`` registers need more hold cells.
+     - minor
+     - sign-off times the port budgets of the routed layout; the insertion
+       limit is read without derates, as in every release
+     - sign-off ``slack``, ``make tree-check``
+   * - R16-7
+     - The gate branches load the trunk nets more, so the trunk edge may
+       pass 0.50 ns.
+     - minor
+     - the trunk report runs on the new layout
+     - ``make trunk-report``
+   * - R16-8
+     - The plan gives no timing for the new gates' enables, whose latch is
+       clocked earlier than the registers.
+     - minor
+     - sign-off times every clock-gating check with the rest; the run notes
+       give the worst slack
+     - sign-off ``slack``
+   * - R16-9
+     - The plan said that ``u_packet_rx.lost_cfg[5]``, a ``sys`` tail, sits
+       behind a new gate while ``sys`` keeps 1.5's gates.
+     - minor
+     - corrected: the ``sys`` tail is ungated; ``u_config_regs.reg_code[51]``,
+       an ``smp`` tail, is behind a gate
+     - ``make fourstate-routed``, ``make scan-check``
+   * - R16-10
+     - ``sys`` skew had 0.02 ns of margin against 0.15 ns in 1.4.
+     - minor
+     - the tree check measures it on the new layout
+     - ``make tree-check``
+   * - R16-11
+     - Where D moves off its hold logic at a register fed across a crossing
+       (``u_timestamp.load_value``), the qualifier moves from D to the clock.
+     - minor
+     - no fix: the register still captures only on the enabled edge, and a
+       closed gate clocks nothing while the data changes; sign-off's crossing
+       check runs on the gated and routed netlists
+     - sign-off ``crossings``
+   * - R16-12
+     - A 25 ns margin on the ``run_mark`` clear passes any clear under about
+       27 ns, so it cannot catch what it was meant to.
+     - minor
+     - the margin is 38 ns, a clear within about 12 ns at ss against 8.5 ns in
+       1.5; a clear without repeaters shows in the slew limits; the check is
+       seen to fail on a delayed clear
+     - ``make run-mark-margin``, ``make test-run-mark-margin``
+   * - R16-13
+     - The decode enables read the FIFO pointers, which have no reset.
+     - minor
+     - the plan says so; the pointers are cleared by the closing handshake, and
+       the four-state runs start them unknown
+     - ``make fourstate-netlist``, ``make fourstate-routed``
+   * - R16-14
+     - The ungated registers did not add up to the 2,136.
+     - minor
+     - the plan gives a table of every register with an enable and a reset
+       by its outcome
+     - this review
+   * - R16-15
+     - The plan gave no figure for the 437 hold cells.
+     - minor
+     - the cell causes count hold cells on the new layout
+     - ``make cell-causes-check``
+   * - R16-16
+     - The plan named no run with a configuration write in the first cycle
+       after the core reset ends alone, or in mid-traffic.
+     - minor
+     - the ``resets`` run resets each side alone in mid-packet and sends an
+       access in the first cycle after, and the ``lock`` run resets the core
+       alone by a loss of lock and sends commands after the restart, on the
+       RTL and both netlists; no run aims a WRITE at the first cycle after the
+       core reset alone, which stays listed
+     - ``+test=resets``, ``+test=lock``, ``+test=smpreset``
+   * - R16-17
+     - The review came after the gating step and trial layouts, and the plan
+       did not say where the top's scan patterns come from.
+     - minor
+     - stated above; the integration notes say that patterns come from the 1.6
+       netlist and its chain table
      - this review
 
 The ``+test`` names are the testbench's run names. The tree measurement

@@ -2054,3 +2054,290 @@ conb_1      (1)    6_3, its free HI output
 ==========  =====  ==================================================
 
 It changes the pins of 31 nets, 15 new ones and 16 of 1.4.
+
+Release 1.6: clock gates on registers with a reset
+--------------------------------------------------
+
+Release 1.6 gates the clocks of the registers that hold their value in logic
+beside an asynchronous reset, with the RTL, constraints and testbench of
+release 1.5, in a new layout inside the ports, pins, pin order and outline of
+1.5. Release 1.5 draws 103.32 mW at ss on the workload, 19.24 mW of it in
+flip-flops and 12.23 mW in the clock trees, and the registers with an enable
+and a reset are its largest ungated load. The RTL is that of 1.5, unchanged,
+because the gating step can find these enables in the synthesized netlist.
+Releases 1.0 to 1.5 stay buildable from their commits, and make rebuilds the
+routed layout of 1.5 from its commit as the start against which sign-off holds
+the frozen items of 1.6.
+
+Registers
+~~~~~~~~~
+
+Synthesis names a register that the RTL writes under an enable beside an
+asynchronous reset or set ``$_DFFE_PP0P_`` (or ``PP1P``). The plan of release
+1.3 counted 2,138 of them on the netlist of 1.2. Release 1.3 gated 356, which
+left the 1,782 that the README of 1.3 and later gives. Release 1.4 took 119 of
+the 356 back onto their enables for their duty (Release 1.4, Gates). On the
+netlist of 1.5 there are 2,136 such registers (``tx_distance`` lost a bit),
+287 behind gates and 1,849 not:
+
+==================================  ======  ======  ==============================
+Module                              All     Gated   Why ungated in 1.5
+==================================  ======  ======  ==============================
+``u_config_regs``                   902     0       hold logic not an a22o, or
+                                                    enable from ``sys`` or seeing
+                                                    the core reset
+``u_timestamp``                     650     232     hold logic, duty of ``hold_*``
+``u_channel_estimator``             326     44      hold logic
+``u_sample_path``                   100     0       hold logic
+``u_ref_time``                      51      11      hold logic
+``u_packet_tx``, ``u_packet_rx``    38      0       hold logic
+FIFOs and clock control             69      0       hold logic, small sets
+total                               2,136   287
+==================================  ======  ======  ==============================
+
+The kit has no flip-flop with both an enable and a reset, so synthesis holds
+such a register's value in logic on D, and release 1.5's gating step took only
+an a22o whose inverted enable is an inverter of its enable. Synthesis writes
+most of them as other cells (o21ai with nand2, o22ai, o221ai, a221o and more),
+and the a22o sets of ``u_config_regs`` failed the step's clock or reset rule.
+
+Enables
+~~~~~~~
+
+The gating step finds each enable in the mapped netlist, so the RTL does not
+change:
+
+- Hold logic. For each register with a reset on ``smp`` whose D reads its Q,
+  the step evaluates the cone of D exhaustively, cut at up to 6 cells from D
+  where that leaves at most 16 inputs. A net below the cut counts as a free
+  input, so what holds over the inputs holds in the netlist. Among the nets of
+  the cone that do not read Q (or their inverses), the enable is the one that
+  is high least often of those whose low level makes D equal Q. Where a net of
+  the cone equals D whenever the enable is high, D moves to it and the hold
+  logic goes; otherwise D keeps its logic, which still holds the value.
+- Enables from the other clock. The enables of the command decode in
+  ``u_config_regs`` read ``word_first``, a bit of the configuration FIFO's
+  word, which is written on ``sys`` and read through the qualified crossing.
+  Such an enable is not gated as it is. Its gate takes the net of the
+  enable's cone, cut as above, that starts on ``smp`` alone, is high whenever
+  the enable is, and is high least often, so it is launched on ``smp`` and
+  adds no cell. The logic on D keeps the ``sys`` term, so the register's
+  function is unchanged. ``u_config_regs.staging``, 224 enable flip-flops
+  without a reset, keeps its cells and enables and gets such a gate ahead of
+  its clock pins (``scripts/cover_gates.py``).
+- Resets. Release 1.3 gated a held set only if every reset in its enable's
+  cone was the register's own. A set whose enable sees another reset is now
+  gated if its enable is low whenever that reset holds, which a three-valued
+  evaluation of the cone shows with every register of that reset at its reset
+  value, the test and scan inputs low and every other register, SRAM output
+  and input unknown. The gate is then closed in that reset, which keeps the
+  configuration across a core reset as the hold logic did.
+- Duty. A copy pays while its duty stays below ``1 - c / (n s)`` (Release
+  1.4, Gates). ``make ungated-sets`` gates every allowed set, measures its duty
+  on the workload and lists the registers of the sets above their bound in
+  ``synth/ungated_sets.tsv``: ``u_config_regs.shadow_*`` (19 bits at 0.9994)
+  and ``u_timestamp.hold_*`` (195 bits at 0.998).
+
+These stay ungated:
+
+- ``u_packet_tx.buffer`` (256 bits, ``sys``), whose enable decodes the result
+  FIFO's words from ``smp``. A ``sys`` gate ahead of it would hang on the ``sys``
+  gate branch, whose registers already arrive last (below), for about 0.6 mW.
+- The registers of ``sys`` and ``ref`` beyond the a22o sets of 1.5, which the
+  step does not search: 118 bits in the FIFO handshakes, ``u_packet_rx``,
+  ``u_packet_tx``, ``u_ref_time`` and the clock control. In a trial their
+  gates, 46 bits, would have saved under 0.1 mW and made the ``sys`` gated
+  registers arrive 0.3 ns apart.
+- Sets whose enable is not low in another reset, sets under 4 bits, the
+  registers of the duty list, and registers whose hold the cut finds no net
+  for (a cone too wide, or a register that loads on most edges).
+
+Of the 2,136 registers with an enable and a reset, 1.6 gates these:
+
+==============================================  ======
+Registers with an enable and a reset            Bits
+==============================================  ======
+gated (1.5 gated 287 of them)                   1,353
+on the duty list                                214
+in sets under 4 bits                            47
+enable not low in another reset                 12
+``sys`` and ``ref``, not searched               118
+``smp``, no enable found within the cut         392
+total                                           2,136
+==============================================  ======
+
+The gating step writes the gate list (``build/gated/clock_gates.tsv``: gate,
+clock, enable, test enable and registers) and fails on a gated netlist in
+which a gate's enable starts on another clock. The table gives the registers
+gated beyond release 1.5, on the gated netlist of these rules, with the mean
+duty of their gates on the workload (``make enable-duty``) and the saving at
+3.8 uW an idle bit (Release 1.4, Gates):
+
+=============================================  ========  =====  ======  =======  ============
+Registers                                      Kind      Bits   Gates   Duty     Saving (mW)
+=============================================  ========  =====  ======  =======  ============
+``u_config_regs``: ``reg_*``, ``work_*``,      reset     680    13      0.223    2.01
+``tx_*``, ``arm_time``, ``opcode``
+``u_config_regs.staging``                      enable    224    1       0.055    0.81
+``u_timestamp``: ``tx_*``, ``status_time``,    reset     209    10      0.016    0.78
+``held_*``, ``load_value``
+``u_channel_estimator.u_first_path``           reset     84     5       0.000    0.32
+``u_channel_estimator.u_window_correlator``    reset     59     5       0.077    0.21
+``u_sample_path``: code loop, derotator        reset     71     3       0.005    0.27
+``u_bank_writer``, result FIFO handshake       reset     8      2       0.016    0.03
+total                                                    1,335  39               4.42
+=============================================  ========  =====  ======  =======  ============
+
+``u_config_regs.reg_code`` (230 bits) keeps a duty of 0.558: its gate's net
+decodes the opcode alone, which holds ``OP_CODE`` most of the time, because
+the rest of its enable reads ``word_first``. From sign-off's power of each of
+these flip-flops in 1.5, times one less the duty, the flip-flops save 3.57 mW;
+the rest of the 4.42 mW is their share of the leaf buffers, 0.8 uW an idle
+bit.
+
+Power
+~~~~~
+
+By class at ss on the workload, from sign-off's power of each instance in 1.5
+(``make power-classes``), with the savings above. The gates of the new sets
+are about 54 more copies; in a trial layout the clock gate class rose by 0.13
+mW and the wire up to the gates is put at 0.2 mW:
+
+======================  ======  ========  ============================================
+Class (mW)              1.5     Expected  Change
+======================  ======  ========  ============================================
+SRAMs, as charged       57.56   57.56     none, the RTL's accesses
+Flip-flops              19.24   15.67     gated registers' own power, -3.57
+Clock trees             12.23   11.49     leaf share -0.94, wire up to the gates +0.2
+Clock gates             0.16    0.29      54 more copies, +0.13
+Repeaters               9.81    9.81      none
+Spare cells             0.09    0.09      none
+Other logic             4.24    4.24      hold logic kept on most sets
+Total                   103.32  99.15
+======================  ======  ========  ============================================
+
+The derived saving, 4.17 mW, is less than the 4.32 mW that 99.0 mW needs, so
+the goal stays 99.0 mW. Six layouts of one netlist in release 1.2 spread over
+1.1 mW, mostly in repeaters and clock trees, so a layout can land on either
+side of it. The tap buffer stays charged 5 mW.
+
+Placed cells and area, against 1.5's 37,229 cells and 473,318 um²:
+
+- 35 more gates of synthesis (87) and 19 more copies (44), 54 cells of
+  sdlclkp_4 at 22.5 um², about 1,220 um²;
+- the trees behind them, about 190 cells of the tree builder and 40 balance
+  delay cells, about 1,500 um²;
+- about 20 inverters of low enables;
+- the hold logic that moves to a data net goes, 160 cells and about 1,000 um²
+  in the gated netlist;
+- the 224 edfxtp of ``staging`` stay, and the gated registers with a reset stay
+  dfrtp and dfstp.
+
+That gives about 37,450 placed cells and 476,000 um², both over 1.5's
+figures, so the targets stay 1.5's. Most of the hold logic stays on D, where
+the gating step finds no net that D equals while enabled, so these two
+targets are expected to be missed; each miss after three attempts stays
+pending with its figure and cause.
+
+Trees
+~~~~~
+
+The new gates are gates of synthesis like those of 1.3: layout copies each so
+that none drives more than 40 registers or spreads over 500 um, places each
+copy at its registers' centre, hangs the ``smp`` copies on the gate branch of
+their group and balances them as in release 1.4. The ``smp`` tree then has
+about 2,800 registers behind gates against 1,445 in 1.5, and the trials gave
+3.21 to 3.87 ns at ss (skew 0.60 to 0.66 ns against 0.7 ns). ``sys`` and
+``ref`` keep the gates of 1.5. The ``sys`` gates sit at the configuration
+FIFO's words, whose place follows their smp readers, and the branch buffer
+beside the multiplexer drives their wire, so the gated registers arrive 0.1 to
+0.2 ns after the plain ones before the balance. Trials gave a ``sys`` skew of
+0.10 ns, and 0.22 to 0.31 ns where the balance added delay cells ahead of the
+plain leaves; a trial with the held ``sys`` sets gated gave 0.30 ns. The trunk
+report checks the trunk edge against 0.50 ns on the new loads of the gate
+branches.
+
+Reset and test
+~~~~~~~~~~~~~~
+
+- A gated register is reset through its own RESET_B or SET_B, which no gate
+  touches, so a reset clears it whatever its gate does.
+- The gate's enable is known in reset and in the first cycle after each reset
+  ends: it is a function of registers with a reset, of the FIFO pointers,
+  which the closing handshake clears, and of inputs, and where it sees another
+  reset it is low in that reset by the three-valued rule above. The four-state runs start every register without a reset unknown,
+  reset each side alone, and need every control output known; a gate with an
+  unknown enable would make its registers unknown.
+- Every test enable (SCE) joins the ``scan_en`` tree, as in 1.3, so every
+  register shifts with ``scan_en`` high. The chains stay 16 of 491 or 492
+  flops with a lockup latch at each change of domain. A chain's tail may sit
+  behind a gate only if its gate's enable stays known by the tail rule of
+  1.4, or if it is one of the tails that a four-state run has shown known
+  (``u_config_regs.reg_code[51]``, now behind a gate, ends an ``smp`` chain).
+- ``make test-checks`` must fail a bench run on a netlist whose gate in front
+  of ``u_config_regs.tx_antenna_delay`` is tied closed: its registers keep
+  their reset value, which the four-state runs cannot see.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+The stop gate stays at the root and every new gate is behind it. Each new
+gate's enable starts on ``smp`` alone (the ``--gates`` trace of ``make gated``),
+so its latch changes only between pulses and passes whole pulses, and the stop
+gate gives whole pulses across a stop and a restart. A reset of another
+domain may lower an enable at any phase as it asserts, and the core reset
+does so on a loss of lock while ``smp`` still runs. In the ungated netlist the
+same change reaches D through the hold logic at the same time. A register
+whose D equals its Q keeps its value through a runt, as both of its latches
+hold the same level, so the bits that such an assertion can upset are those
+being written in that cycle, through the gate as through D. A write that an
+asynchronous assertion cuts can so land in part in both netlists; the gate is
+then closed until that reset ends. The
+netlist runs of sign-off (stops, sysstop, smpreset, lockpor, resets) and the
+``wrap`` and ``stoptime`` runs of ``make bench-netlists`` run on the gated and
+the routed netlists. They use the kit's functional models, so a runt cannot
+appear in them; runts rest on the clock-gating checks and the minimum pulse
+width in every mode and corner.
+
+Restart mark
+~~~~~~~~~~~~
+
+``run_mark`` is cleared asynchronously by ``clear_flop_n`` of the stop gate, a
+``ref`` flop, and its data is 1. The clear is released at a ``ref`` edge, and
+the run request rises one ``ref`` period later, passes the two-stage ``smp``
+synchronizer and opens the stop gate for the following edge, so the first
+gated edge comes at least one ``ref`` and two ``smp`` periods after the release
+at the pins, 26.042 + 2 x 12.019 = 50.08 ns. On a stop the last gated edge is
+the one at which the synchronizer's second stage falls, and the clear is
+asserted after the stopped state has passed two ``ref`` edges of its own
+synchronizer and one more, at least 12.019 + 2 x 26.042 = 64.10 ns later.
+In 1.5 the clear reached ``run_mark`` 7.7 to 8.5 ns after the ``ref`` edge at
+ss over 1.8 mm of repeated wire, and 2.5 to 2.8 ns at ff. In 1.6 ``run_mark`` is
+placed by the placer like any register. ``make run-mark-margin`` measures on
+the routed views, at ss and at ff, the clear's arrival at RESET_B and the
+clock's at CLK, with the cell's recovery and removal, and fails where either
+margin is under 38 ns, that is where the clear takes more than about 12 ns
+from the ``ref`` edge at ss, against 8.5 ns in 1.5. A wire without repeaters
+shows in the slew and capacitance limits first.
+
+Equivalence
+~~~~~~~~~~~
+
+The equivalence checker proves the gated netlist against the synthesized one
+register by register, reading each library clock gate as the enable of its
+flip-flops, and the placed netlist against the gated one, as in release 1.3.
+The synthesized netlist is proved against the RTL, which is release 1.5's; CI
+also fails if a file of ``rtl/`` differs from release 1.5.
+
+Targets
+~~~~~~~
+
+- Power at ss on the workload at most 99.0 mW, a goal of the sign-off
+  configuration.
+- At most 37,229 placed cells without spares, taps and fill (``make
+  cell-causes-check``) and at most 473,318 um² of cell area (a goal).
+- At most 437 hold repair cells, and every register within 320 um of a spare
+  cluster (``make spare-report``).
+- The ``run_mark`` clear margins at least 38 ns at ss and ff.
+- Every other target of this specification, as in release 1.5, with the skew
+  of ``sys`` and ``ref`` at most 1.4's 0.15 ns.
