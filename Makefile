@@ -269,12 +269,14 @@ picture: $(HANDOFF_LAYOUT)/6_final.gds
 # Release 1.6 keeps the ports, pins, pin order and outline of release 1.5, so sign-off compares it with the routed
 # layout of 1.5 exactly as released. That layout is rebuilt here from the release commit, by that commit's own make
 # files and scripts, in a folder of its own, and its build holds release 1.4's routed netlist too. Releases 1.3 and
-# 1.1 are rebuilt the same way.
+# 1.1 are rebuilt the same way. The build of 1.5 extracts 1.4 with git from inside this checkout, where git would
+# take the folder for a path of the tree and extract nothing, so it gets this repository as its own.
 $(START_DEF) $(RELEASE_1_4_NETLIST) &:
 	rm -rf $(START_DIR)
 	mkdir -p $(START_DIR)
 	git archive $(RELEASE_1_5) | tar -x -C $(START_DIR)
-	cd $(START_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) layout THREADS=$(THREADS) \
+	cd $(START_DIR) && GIT_DIR=$(abspath $(shell git rev-parse --git-dir)) env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(MAKE) layout THREADS=$(THREADS) \
 	  > release_1_5.log 2>&1 || { tail -n 20 release_1_5.log; exit 1; }
 	@ls -l $(START_DEF) $(RELEASE_1_4_NETLIST)
 
