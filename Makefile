@@ -46,7 +46,7 @@ FLOW_COMMON := flow/setup.tcl $(PNR_OPTIONS) $(SDC_FILES)
 PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl flow/clock_gates.tcl
 
 # Own checks, which name the folders above
--include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk scripts/run_mark.mk
+-include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -223,6 +223,8 @@ test-bench-netlists: $(RELEASE_1_4_NETLIST)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_LOG_DIR = $(HANDOFF_DIR)/logs
+# The clear margin of run_mark reads the views, so its rules follow their folder.
+-include scripts/run_mark.mk
 HANDOFF_VIEWS := ptu.gds ptu.lef ptu_ss.lib ptu_ff.lib ptu.v ptu_power.v ptu_ss.spef ptu_ff.spef ptu_func.sdc ptu_shift.sdc \
 	ptu_scan_chains.tsv
 VIEW_RUN = FLOW_BUILD=$(abspath $(HANDOFF_LAYOUT)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(PNR_RUN) flow/views.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 \
