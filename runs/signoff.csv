@@ -89,6 +89,24 @@ ptu_1_5,setup_slack_ns,0.323623
 ptu_1_5,synth_cells,31823
 ptu_1_5,timed_endpoints,27762
 ptu_1_5,wire_length_um,2.50358e+06
+ptu_1_6,bench_lag_accumulators,12
+ptu_1_6,bench_loop_update_cycles,9
+ptu_1_6,bench_restart_ref_cycles,23
+ptu_1_6,bench_result_cycles,2128
+ptu_1_6,cell_area_um2,476230
+ptu_1_6,core_area_um2,3.68428e+06
+ptu_1_6,die_area_um2,3.77126e+06
+ptu_1_6,excepted_endpoints,12232
+ptu_1_6,exceptions,23
+ptu_1_6,hold_slack_ns,0.048757
+ptu_1_6,max_delays_ns,54.019
+ptu_1_6,period_ns,12.019
+ptu_1_6,power_mw,98.3709
+ptu_1_6,result_latency_work,23136
+ptu_1_6,setup_slack_ns,0.084158
+ptu_1_6,synth_cells,31663
+ptu_1_6,timed_endpoints,27864
+ptu_1_6,wire_length_um,2.45788e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
