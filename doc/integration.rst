@@ -121,6 +121,62 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 gates the clocks of the registers that hold their value in logic
+beside an asynchronous reset, in a new layout of the RTL of 1.5 (specification,
+Release 1.6). The function, the ports and their budgets are those of 1.5. The
+figures are from ``make signoff`` at af3678a in a clean clone (run notes on
+release 1.6).
+
+Pins, outline and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of 1.5, and sign-off's frozen
+check finds no change against the routed layout of 1.5 rebuilt from its
+commit. Every view was written anew from the new layout. The LEF differs from
+that of 1.5 only in the antenna lines of 123 of its 232 pins
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``, the partial metal and cut areas and
+the maximum ratios), since the port buffers behind them were placed and
+routed anew; no pin shape, layer, place or obstruction changed. The
+functional SDC is unchanged, and the shift SDC names the new scan flops.
+
+Scan
+~~~~
+
+The chains were stitched anew, so scan patterns and the chain table
+(``handoff/ptu_scan_chains.tsv``) must come from the 1.6 netlist (``ptu.v`` of
+``make handoff``). There are still 16 chains of 491 or 492 flops. The ``sys``
+chains are now at ports 13 and 15, with the lockup latch ``scan_lockup_15``
+after flop 428 of port 15 (1.5: port 14), and ``scan_lockup_3`` after flop
+108 of port 3 as before. ``run_mark`` is a scan flop on a chain like any other
+register, and ``u_timestamp.tx_distance[40]`` is gone. The new clock gates take
+``scan_en`` on their test enables, so every register shifts.
+
+Clock pins
+~~~~~~~~~~
+
+The tree check gives ``smp`` 3.231 to 3.838 ns at ss (skew 0.607 ns) and 1.147
+to 1.364 ns at ff, ``sys`` 2.387 to 2.488 ns and ``ref`` 1.915 to 1.956 ns at ss.
+``smp`` arrives about 0.19 ns later than in 1.5 at its latest registers, which
+are now behind gates, and ``ref`` 0.2 ns later. The minimum periods of the
+views are ``smp`` 11.996 ns at ss and 3.990 ns at ff, ``sys`` 10.917 and 3.998
+ns, ``ref`` 12.727 and 4.381 ns. We traced the ``smp`` figure with the hand-off
+netlist, the ss SPEF and the functional SDC of the views in OpenSTA: the worst
+internal ``smp`` path runs from ``u_derotator.phase_advance[1]`` to
+``u_derotator.lane_phase[4][21]``, a register behind a gate of release 1.3,
+with 0.023 ns of slack, which is 11.996 ns. Sign-off's own extraction gives
+0.084 ns on the same block.
+
+Power
+~~~~~
+
+The block draws 98.37 mW at ss on the workload, against 103.32 mW in 1.5: the
+flip-flops draw 15.66 mW (19.24) and the clock trees 11.24 mW (12.23). The
+static IR drop is 5.21 mV (0.325%) on VDD. The cell area is 476,230 um² (1.5:
+473,318), over the goal, with 37,453 placed cells; the outline is unchanged.
+
 Changes in release 1.5
 ----------------------
 

@@ -1856,7 +1856,9 @@ Release 1.5: functional ECO on the spares
 Release 1.5 fixes two faults that a user sees at the ports, and carries the fix
 into the routed layout of release 1.4 by a metal-only ECO: the same cells in the
 same places, with only wires and vias changed, as a block does once its masks
-are made. The constraints and the limits stay as they are.
+are made. The constraints and the limits stay as they are. The scripts of the
+ECO stand in the tree of release 1.5 (tag ``v1.5``); release 1.6 lays the block
+out anew and drops them.
 
 - F1, the wrap of system time. The transmit compare (``tx_distance``, 41 bits
   with bit 40 as its sign) and the start compare of an ARM (``word_stamp >=
@@ -2341,3 +2343,36 @@ Targets
 - The ``run_mark`` clear margins at least 38 ns at ss and ff.
 - Every other target of this specification, as in release 1.5, with the skew
   of ``sys`` and ``ref`` at most 1.4's 0.15 ns.
+
+As built
+~~~~~~~~
+
+The layout of release 1.6 places the 87 gates of the gating step as 131, with
+3,323 registers behind them, and draws 98.37 mW at ss on the workload (run
+record on release 1.6). Eight trials led to it:
+
+- A first netlist that also gated the held sets of ``sys`` and ``ref`` drew
+  100.23 mW, and its ``sys`` gated registers arrived 0.30 ns apart, so those
+  sets stay ungated (above).
+- The gate ahead of ``staging`` saved about 0.8 mW. Its inverter of a low
+  enable was first named like its output net, which the power check's netlist
+  reader refused.
+- A tighter gate enable for the sets whose enable reads a ``sys`` term, the AND
+  of every ``smp`` net that the enable implies in a new cell, drew 97.01 mW.
+  In that layout the configuration FIFO's gates sat 0.19 ns late, the balance
+  put delay cells ahead of the plain ``sys`` leaves and the ``sys`` skew came
+  to 0.31 ns, with 606 setup repair cells on the ``cfg_ready`` output. Four
+  changes to the ``sys`` tree on that netlist (a second branch buffer among the
+  gates, the gates beside the multiplexer, leaf buffers of the gates' own, and
+  a reserve on each delay cell) left the skew at 0.24 to 0.58 ns, so the
+  release keeps the enables above and its skew of 0.10 ns, and the lower power
+  stays a later step.
+- Choosing, among the enables of a held register, one under which D equals a
+  net first took 8 cells off the gated netlist, which is within the layout's
+  spread, so the rules stay as above.
+
+The ``smp`` tree spans 3.231 to 3.838 ns at ss (skew 0.607 ns), ``sys`` 2.387
+to 2.488 ns (0.102 ns) and ``ref`` 1.915 to 1.956 ns (0.041 ns). The layout has
+37,453 placed cells without spares, taps and fill, 375 of them hold cells, and
+476,230 um² of cell area. Both are over the targets of 1.5, as the plan
+expected; they stay pending with their causes.

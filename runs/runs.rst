@@ -81,6 +81,14 @@ Release 1.5, clean     aef6942    the ECO, full       0.324     0         0.041 
 clone                             sign-off, PASS;
                                   release bars PASS
                                   at 32c5ae0
+Release 1.6 trials     not        routed; project's   0.084     0         0.028     not read  not    476,230 to 477,110
+(trials 1 to 8)        committed  tree check and                                              run    (50.2%)
+                                  cell causes,
+                                  sign-off slack and
+                                  power only
+Release 1.6, clean     af3678a    full sign-off,      0.084     0         0.049     81 (4)    0      476,230 (50.2%)
+clone                             OPEN (cell area
+                                  goal pending)
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -160,3 +168,12 @@ The release 1.5 rows are the metal-only ECO of the routed layout of release 1.4,
 rebuilt from its commit; the ECO reroutes 31 nets and its slack, cell area and
 violations are those of 1.4. Its trials and the clean-clone run, 45 minutes
 from checkout to verdict, are in the run notes on release 1.5.
+
+The release 1.6 rows are a new layout of the RTL of release 1.5 with more
+clock gates. The trials row gives the range of the trials that sign-off's
+slack and power checks judged (WNS of trial 3, the kept one, and the lowest
+hold of trial 5); every trial, with its cause and fix, is in the run notes on
+release 1.6. The clean-clone row is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a fresh clone at af3678a, 54 minutes from checkout
+to verdict, whose layout equals that of trial 3 bar the DEF's header; it wrote
+the record of ``ptu_1_6``.
