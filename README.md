@@ -11,30 +11,30 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Release 1.5, signed off (`SIGNOFF PASS`).** Release 1.5 fixes two faults
-that a user sees at the ports: the transmit and start compares now order times
-modulo 2^40, so they hold across the wrap of system time every 17.2 s, and time
-valid now falls at the first `smp` edge after every restart until the reload,
-so an ARM or TX sent during a stop runs on the reloaded time. The fix is a
-metal-only ECO on the spare cells of release 1.4: 14 spare cells and 31
-rerouted nets, the same cells in the same places, with only the masks from
-mcon to met3 changed. The block draws 103.32 mW at ss on the workload (1.4:
-103.31 mW, goal 103.5 mW) and keeps 1.4's 37,229 placed cells without spares,
-taps and fill and 473,318 um² of cell area. The run record is
-runs/release_1_5.rst. Figures that rest on the SRAM's typical-only view (its
-timing, the power and the IR drop) are estimates.
+**Release 1.6, open on two targets (`SIGNOFF OPEN`).** Release 1.6 gates the
+clocks of the registers that hold their value in logic beside an asynchronous
+reset, with the RTL, constraints and testbench of release 1.5, in a new layout
+inside the ports, pins, pin order and outline of 1.5. 87 clock gates, placed
+as 131, now hold 3,323 registers (1.5: 82 copies, about 2,000 registers), and
+the block draws 98.37 mW at ss on the workload (1.5: 103.32 mW, goal 99.0
+mW). Every other check passes, but the layout has 476,230 um² of cell area and
+37,453 placed cells without spares, taps and fill, over the 473,318 um² and
+37,229 of 1.5 that are its targets; both stand in `signoff/pending` after
+three attempts, with their causes. The run record is runs/release_1_6.rst.
+Figures that rest on the SRAM's typical-only view (its timing, the power and
+the IR drop) are estimates.
 
-Releases 1.0 to 1.4 stay buildable at their commits daa4e04, d64bfef, c988348,
-4b6ffef and 1a1ed64, tagged `v1.0` to `v1.4`; all but 1.2, which missed its
-power goal, were signed off. The head signs off release 1.5 only
-(`signoff/ptu_1_5.toml`). `make start` rebuilds the routed layout and netlist
-of 1.4 from its commit, the database that the ECO changes and against which
-sign-off holds the frozen cells, places and masks of 1.5.
+Releases 1.0 to 1.5 stay buildable at their commits daa4e04, d64bfef, c988348,
+4b6ffef, 1a1ed64 and 22304d6, tagged `v1.0` to `v1.5`; all but 1.2, which
+missed its power goal, were signed off. The head signs off release 1.6 only
+(`signoff/ptu_1_6.toml`). `make start` rebuilds the routed layout of 1.5 from
+its commit, against which sign-off holds the frozen ports, pins, pin order and
+outline of 1.6.
 
 ## Targets and measured results
 
-Flow figures of release 1.5 are from `make signoff THREADS=8` at aef6942 in a
-clean clone (runs/release_1_5.rst).
+Flow figures of release 1.6 are from `make signoff THREADS=8` at af3678a in a
+clean clone (runs/release_1_6.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,39 +43,43 @@ clean clone (runs/release_1_5.rst).
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.324 ns, hold +0.041 ns | sign-off in `make signoff` |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.09 to 3.65 ns, 0.56 ns | `make tree-check` in `make signoff` |
-| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.42 ns, 0.13 ns; ref 1.76 ns, 0.08 ns | `make tree-check` in `make signoff` |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.084 ns, hold +0.049 ns | sign-off in `make signoff` |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.23 to 3.84 ns, 0.61 ns | `make tree-check` in `make signoff` |
+| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.49 ns, 0.10 ns; ref 1.96 ns, 0.04 ns | `make tree-check` in `make signoff` |
 | smp trunk edge at ss | 0.50 ns | 0.44 ns | `make trunk-report` in `make signoff` |
-| Die area, frozen outline, pins and pin order | as release 1.4 | unchanged | sign-off `frozen` against 1.4 rebuilt |
+| `run_mark` clear margins at ss and ff (1.6) | 38 ns | release 48.9 ns, assertion 63.9 ns at ss | `make run-mark-margin` in `make signoff` |
+| Die area, frozen outline, pins and pin order | as release 1.5 | unchanged | sign-off `frozen` against 1.5 rebuilt |
 | Time order across the wrap and time valid across a stop (1.5) | F1 and F2 fixed | `wrap`, `stoptime` and `wrapnear` pass; each fails on 1.4 | `make bench`, `make units`, `make bench-netlists` |
-| Metal-only ECO (1.5) | same cells and places, fill, via3, met4, via4 and met5 as 1.4 | 0 cells added, removed, resized or moved; 31 nets rerouted; mcon to met3 changed | sign-off `frozen`, `make mask-diff` |
-| Static IR drop per rail at ss | 2.5% | 0.33% (5.3 mV) at 103.3 mW | sign-off in `make signoff` |
+| Clock gates on registers with a reset (1.6) | every set whose enable the gating step finds on its own clock and whose copies pay | 1,353 of the 2,136 registers with an enable and a reset gated | `make gated` |
+| Static IR drop per rail at ss | 2.5% | 0.33% (5.2 mV) at 98.4 mW | sign-off in `make signoff` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
-| Placed cells without spares, taps and fill (1.4) | at most 37,387 | 37,229 (1.3: 37,387) | `make cell-causes-check` |
-| Hold repair cells (1.4) | at most 437 | 382 (1.3: 710) | `make cell-causes-check` |
-| Cell area (1.5 goal) | at most 473,318 um² | 473,318 um² (1.4: 473,318) | sign-off `goals` |
-| Power at ss on the workload (1.5 goal) | at most 103.5 mW | 103.32 mW (1.4: 103.31) | sign-off `goals` |
+| Placed cells without spares, taps and fill (1.6) | at most 37,229 | 37,453, pending (1.5: 37,229) | `make cell-causes-check` |
+| Hold repair cells (1.4) | at most 437 | 375 (1.5: 382) | `make cell-causes-check` |
+| Cell area (1.6 goal) | at most 473,318 um² | 476,230 um², pending (1.5: 473,318) | sign-off `goals` |
+| Power at ss on the workload (1.6 goal) | at most 99.0 mW | 98.37 mW (1.5: 103.32) | sign-off `goals` |
 | Scan chains (1.4) | 16 of 491 or 492 flops, a lockup latch at every change of domain | 9 of 492 and 7 of 491, 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
-| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 52 gates, 77 placed, 1,983 registers | `make gated`, `make scan-check` |
-| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, 15 used by the ECO of 1.5, every register within 285 um of a cluster (bound 320) | `make spare-report` |
+| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 87 gates, 131 placed, 3,323 registers | `make gated`, `make scan-check` |
+| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, all free, every register within 305 um of a cluster (bound 320) | `make spare-report` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off in `make signoff`, and CI |
 | RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches by the twelve runs (97.6% and 96.5% with the two new runs) | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
-table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.4
+table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.5
 figures are in their run notes (runs/signoff_frozen.rst, runs/eco1.rst,
-runs/release_1_2.rst, runs/release_1_3.rst, runs/release_1_4.rst).
+runs/release_1_2.rst, runs/release_1_3.rst, runs/release_1_4.rst,
+runs/release_1_5.rst).
 
 ## Test command
 
     make ci
 
-CI runs it from a clean clone (`.ci/run`). It regenerates the test cases and
-compares them, runs the unit testbenches (the run that presets system time
-near the wrap among them), runs the sign-off command's lock, design, bench,
-coverage and mutant checks on the release 1.5 configuration, synthesizes the block, gates
+CI runs it from a clean clone (`.ci/run`). It checks that `rtl/` is the RTL of
+release 1.5 (and sees that check fail on a changed copy), regenerates the test
+cases and compares them, runs the unit testbenches (the run that presets
+system time near the wrap among them), runs the sign-off command's lock,
+design, bench, coverage and mutant checks on the release 1.6 configuration,
+synthesizes the block, gates
 its clocks and places it with its flow checks and the floorplan and scan check
 (which is also shown failing on a flipped macro, a changed outline and a
 bypassed lockup latch), and runs the sign-off command's early
@@ -86,7 +90,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 9 minutes on 15 cores at 20bc58b.
+does. It took about 12 minutes on 15 cores at dbc11fc.
 
 Other targets:
 
@@ -97,15 +101,13 @@ Other targets:
 | `make synth`, `gated`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow, stage by stage, each redone only when its inputs' content changes; `gated` adds the clock gates and lists them with their enables |
 | `make units`, `make unit-NAME` | runs the unit testbenches of the FIFO, clock control, control path and channel estimator and the `wrapnear` run with system time preset near the wrap, or `tests/units/run_NAME.sh` alone |
 | `make eco` | repairs the routed database as a scripted stage, when any slack or electrical limit needs it |
-| `make start` | rebuilds the routed layout and netlist of release 1.4 from its commit into `build/release_1_4/` |
-| `make patch` | derives the patch of release 1.5 from the routed netlist of 1.4 and the resynthesized netlist, and checks it by simulation (`build/eco2/eco_patch.tsv`) |
-| `make layout` | the metal-only ECO of release 1.5 on the spare cells of 1.4's routed database, to database, DEF and GDS in `build/eco2/` |
-| `make patch-check`, `make test-patch-check` | the routed netlist of the ECO against the new netlist on every register and output, and the routed netlist of 1.4 as its failing case |
-| `make bench-netlists`, `make test-bench-netlists` | the `wrap` and `stoptime` runs on the new and the routed netlist, and on the routed netlist of 1.4, where both must fail |
-| `make eco-paths` | the worst setup and hold path through every used spare and moved pin at ss and ff |
-| `make mask-diff`, `make test-mask-diff` | the flattened GDS of the ECO against 1.4 on every mask layer, failing on a change outside mcon to met3, and release 1.3 against 1.4 as its failing case |
+| `make start` | rebuilds the routed layout of release 1.5 from its commit into `build/release_1_5/`, with the routed netlist of 1.4 in its build |
+| `make layout` | the layout to GDS in `build/flow/`, as `make gds` |
+| `make bench-netlists`, `make test-bench-netlists` | the `wrap` and `stoptime` runs on the gated and the routed netlist, and on the routed netlist of 1.4, where both must fail |
+| `make run-mark-margin`, `make test-run-mark-margin` | the recovery and removal margins of `run_mark`'s clear at ss and ff on the hand-off views, failing under 38 ns, and a delayed clear as its failing case |
+| `make rtl-unchanged`, `make test-rtl-unchanged`, `make rtl-hashes` | checks `rtl/` against the hashes of release 1.5 in `tests/cases/rtl_1_5.sha256`, shows the check failing on a changed copy, and writes the hashes from the release commit |
 | `make pin-table` | remakes `flow/pins.tsv`, the pins of releases 1.2 and 1.3 that the floorplan places, from the layout of 1.3 |
-| `make ungated-sets` | writes `synth/ungated_sets.tsv`, the sets whose gate copies would cost more than they save, from the duty of the gated netlist of 1.3 |
+| `make ungated-sets` | writes `synth/ungated_sets.tsv`, the sets whose gate copies would cost more than they save, from the duty of a netlist that gates every allowed set |
 | `make equiv`, `make equiv-netlist` | prove the synthesized netlist equal to the RTL and the gated one equal to it, and the placed netlist, with its scan chains and gate copies, equal to the gated one |
 | `make enable-duty` | runs the workload on the gated netlist and gives each gate's enable duty and each SRAM port's accesses |
 | `make power-classes` | splits sign-off's power of each instance by class of cell |
@@ -121,14 +123,14 @@ Other targets:
 | `make scan-tree-report` | levels, polarity, slew, load and arrival of the `scan_en` and `test_mode` trees |
 | `make spare-report` | the spare cells by kind and region, their ties and loads, and each register's distance to a cluster |
 | `make trunk-report` | length, layers, rule and edge of every smp trunk net at ss and ff, failing over 0.50 ns at ss |
-| `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 37,387 and the hold cells to 437 |
+| `make cell-causes`, `make cell-causes-check` | counts the placed cells by the step of the flow that added them, and holds the count to 37,229 (pending) and the hold cells to 437 |
 | `make test-checks`, `make test-equiv-x`, `make test-floorplan-check` | show the own checks failing on a bad input each |
 | `make check-floorplan` | holds the placed design to the frozen outline and the SRAM positions |
-| `make picture` | draws the released layout, with the spare clusters that the ECO uses marked, into `build/eco2/layout.png` |
+| `make picture` | draws the released layout into `build/flow/layout.png` |
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
 | `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner, the SDC of each mode and the scan chain table, from the released layout, in `build/handoff/` |
-| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.5 by the ECO to GDS and its hand-off views, runs the own checks and then the whole sign-off of the release 1.5 configuration |
+| `make signoff` | rebuilds release 1.5 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.6 to GDS and its hand-off views, runs the own checks and then the whole sign-off of the release 1.6 configuration |
 
 ## Tools
 
@@ -142,9 +144,9 @@ The project needs:
   Netgen, and SymbiYosys for the `lock_fail` proof,
 - Python 3 for the reference model, Tcl, GNU make, `bc` and `time`,
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`,
-- GNU `patch`, which applies the routed-netlist testbench patch, and git,
-  which extracts release 1.4 for `make start` and releases 1.3 and 1.1 for
-  failing cases.
+- GNU `patch`, which applies the routed-netlist testbench patch, git, which
+  extracts release 1.5 for `make start` and releases 1.3 and 1.1 for failing
+  cases, and `sha256sum` for the check of `rtl/`.
 
 Synthesis, place and route, simulation and equivalence checking use the tools
 that `tools/README.rst` names, with their versions and the step each runs.
@@ -157,13 +159,13 @@ Everything that names them is in `tools/`.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input and the power-up start values |
+| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input, the power-up start values and the hashes of release 1.5's RTL |
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
-| `synth/` | the clock-gating step that follows synthesis, with its cell maps and the list of sets it leaves ungated |
-| `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts, and the spare-cell ECO of release 1.5 with its scratch routing session |
-| `signoff/` | the sign-off configurations of releases 1.4 and 1.5, the locked limits and the pending list, which is empty |
+| `synth/` | the clock-gating step that follows synthesis, with its cell maps and the list of sets it leaves ungated (the enable search and the gates ahead of enable flip-flops are `scripts/enable_cones.py` and `scripts/cover_gates.py`) |
+| `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
+| `signoff/` | the sign-off configurations of releases 1.4, 1.5 and 1.6, the locked limits and the pending list, which holds the cell area and placed cells of 1.6 |
 | `handoff/` | the committed LEF, ss and ff Liberty, SDC views and scan chain table that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -182,6 +184,47 @@ L = 12 its write index could read past their end (design review, R4-2). The
 FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
 a review or a failing test.
+
+## Release 1.6
+
+Release 1.6 gates the registers with an enable and a reset, planned in the
+specification (Release 1.6) and reviewed on that plan (design review, R16-1 to
+R16-17, with R15-A to R15-C). Its figures come from `make signoff` at
+af3678a in a clean clone (runs/release_1_6.rst). It is tagged `v1.6`.
+
+- What changed: the gating step reads the enable of a register with a reset
+  on `smp` from the truth table of its hold logic, gates a set whose enable
+  reads the configuration FIFO's `sys` word flag by an `smp` net that the
+  enable implies (keeping the logic on D), gates the 224 staging words ahead
+  of their enable flip-flops in the same way, and accepts another reset in an
+  enable's cone where that reset holds the enable low. The RTL is that of 1.5,
+  which CI checks. The layout is new, from the scripts of 1.4, with
+  `run_mark` on a scan chain and without `tx_distance[40]`. Scan patterns and
+  the chain table must come from the 1.6 netlist; the LEF keeps every pin and
+  the outline (doc/integration.rst).
+- Measured: 98.37 mW at ss on the workload, 4.95 mW under 1.5, against 99.15
+  mW derived in the plan; flip-flops 15.66 mW (1.5: 19.24), clock trees 11.24
+  mW (12.23), clock gates 0.28 mW (0.16), repeaters 9.37 mW (9.81). 87 gates
+  of synthesis, placed as 131, hold 3,323 registers, 1,353 of them with a
+  reset. Cell area 476,230 um² (1.5: 473,318) and 37,453 placed cells (1.5:
+  37,229), with 375 hold cells (1.5: 382).
+- Checked: every check of the configuration but the area goal, with the
+  power goal of 99.0 mW, the frozen ports, pins, pin order and outline of
+  release 1.5 rebuilt from its commit, equivalence of the routed netlist with
+  the gated one and the RTL, the views, and the block's nine faults; the own
+  checks of 1.4 on the new layout, the `run_mark` clear margin, the new runs
+  on both netlists and the equivalence chain, each with its failing case. From
+  a clean clone at af3678a `make signoff` gave `SIGNOFF OPEN ptu_1_6 (not
+  signed off): 31 passed; open: goals; not applicable: levels, record` in 54
+  minutes, with the cell area the one open goal item, and wrote the record.
+  CI passed at dbc11fc.
+- Open: the cell area goal and the placed-cell target, each 0.6% over after
+  three attempts, limited by the 54 more gate copies, the trees behind them and
+  the hold logic that stays on D where no net equals D while the gate is open
+  (`signoff/pending`). `--release` therefore does not pass.
+- Not checked: a runt that an asynchronous reset assertion could put on a
+  gated register while `smp` runs, as on D in 1.5 (design review, R16-1),
+  crosstalk, scan patterns and a scan shift simulation with delays.
 
 ## Release 1.5
 
@@ -398,9 +441,11 @@ and 1.1 signed off, release 1.2 with every check but its power goal,
 release 1.3 with clock gates, which meets that goal, release 1.4 with
 balanced scan chains, lockup latches and balanced `sys` and `ref` trees, and
 release 1.5, the metal-only ECO that fixes the wrap of system time and time
-valid across a stop.
+valid across a stop, and release 1.6, which gates the registers with a reset
+and meets its power goal.
 
-Open: nothing is pending.
+Open: the cell area goal (476,230 against 473,318 um²) and the placed cells
+(37,453 against 37,229) of release 1.6, in `signoff/pending`.
 
 Open weaknesses, none of them failing a check:
 
@@ -408,33 +453,36 @@ Open weaknesses, none of them failing a check:
   strobe on the held time in the cycles before the reload, about 15 `smp`
   cycles; the interface notes forbid such a stop, and a reload forms a waiting
   TX again (design review, R15-3).
-- The clear of `run_mark` runs about 1.8 mm through seven spare repeaters, and
-  a pulse on it while `smp` runs would hold time valid low until the next
-  restart; crosstalk is not analysed on it or on any other net.
-- `run_mark` and its seven repeaters are off the scan chains, so scan does not
-  reach their faults; `u_timestamp.tx_distance[40]` stays on its chain with
-  no function.
+- A reset of another domain that asserts while `smp` runs, as the core reset
+  does on a loss of lock, can lower a gate's enable inside its setup window
+  and put a runt on the registers behind it; in 1.5 the same change reached D
+  through the hold logic, so the bits at risk are those being written in that
+  cycle either way. Sign-off does not time an asynchronous assertion, and no
+  run aims a write at the first cycle after the core reset alone (design
+  review, R16-1 and R16-16).
+- The `sys` skew of 0.10 ns rests on where the placer puts the configuration
+  FIFO's words: in layouts of other netlists their gates sat 0.14 to 0.19 ns
+  late and the balance left 0.22 to 0.31 ns (runs/release_1_6.rst).
+- `u_config_regs.reg_code` (230 bits) is gated by an opcode decode with a
+  duty of 0.56, since the rest of its enable reads a `sys` word flag; a gate
+  on the AND of every `smp` term saved 1.4 mW more in a trial whose `sys` tree
+  missed its skew.
+- 783 registers with an enable and a reset stay ungated: 214 on the duty list,
+  118 of `sys` and `ref`, 392 on `smp` whose hold the gating step cannot read
+  within its cut, and 59 in small sets or with an enable that another reset
+  does not hold low. So do the words of `u_packet_tx` (0.6 mW), whose enable
+  decodes words from `smp`.
 - The new runs `wrap` and `stoptime` count for coverage and mutants as a
   second set of the bench, since design.json holds the twelve runs that
   sign-off allows; `wrapnear` presets system time inside the block, so it runs
   on the RTL alone.
 
-- 1,782 registers with an enable and a reset stay ungated, because synthesis
-  holds their value in logic other than a single a22o, or their enable starts
-  on another clock or sees another reset (902 of them in u_config_regs; they
-  drew 5.53 mW in release 1.2). So do the words of u_packet_tx and
-  u_config_regs.staging, whose enables start on the other clock (1.68 mW).
-- The repeaters of functional nets draw 0.55 mW more than in release 1.3
-  (3,231 cells against 3,115), as global placement moved with the netlist;
-  power stays 0.19 mW under its goal (runs/release_1_4.rst).
 - The `smp` gate branches stay a few hundredths of a nanosecond early at ff,
   since the gate slows by 3.3 times from ff to ss and the trunk's inverters by
   2.0. The tree stage still sizes every cell together for its few failing
   endpoints (+1.2% of area); sizing only those left slews for global route to
   buffer and the count over its target (runs/release_1_4.rst).
-- The `ref` registers spread to x = 1,280 um with the netlist of 1.4 (1.3: 654
-  um), so `ref` chains and wires are longer; the tree still meets 0.15 ns.
-- Seven chains end on a borrowed register up to 1.9 mm from their last flop,
+- Six chains end on a borrowed register up to 1.8 mm from their last flop,
   as their strips hold none that stays known from reset.
 - One mutant survives, the lost reset of `lock_fail`, which a proof shows to
   change no output of the clock and reset control in functional mode
@@ -442,10 +490,10 @@ Open weaknesses, none of them failing a check:
   from the RTL, not proved, and shift mode is outside the proof.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
-- The ss Liberty view gives `smp_clk` a minimum period of 11.924 ns, 0.095 ns
-  under the period, set by the path from `u_derotator.g_lane[5].cosine[0]` to
-  `u_derotator.derotated_q[47]` on the hand-off SPEF, which is heavier than
-  sign-off's extraction (doc/integration.rst).
+- The ss Liberty view gives `smp_clk` a minimum period of 11.996 ns, 0.023 ns
+  under the period, set by the path from `u_derotator.phase_advance[1]` to
+  `u_derotator.lane_phase[4][21]` on the hand-off SPEF, which is heavier than
+  sign-off's extraction (0.084 ns of slack there; doc/integration.rst).
 - After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges.
   They are counted as lost and never executed, which the smpreset run checks
   at 24 phases (design review, E1-1).
