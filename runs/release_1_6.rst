@@ -21,6 +21,12 @@ the sign-off command::
 
 The one open item is the cell area goal, 476,230 um² against 473,318, which
 ``signoff/pending`` lists; the power goal passed at 98.37 mW against 99.0 mW.
+``signoff run signoff/ptu_1_6.toml --release`` on the same clone, after which
+only documents changed, counts a pending item as failed::
+
+    SIGNOFF FAIL ptu_1_6 (not signed off): 32 passed; failed: goals; not applicable: levels
+
+in 34 minutes, with the record check holding all 20 of its items.
 The record check wrote the 18 main figures of ``ptu_1_6`` into
 ``runs/signoff.csv``. The frozen check found the ports, pins, pin order and
 outline of the routed layout of 1.5 unchanged. Equivalence proved the routed
@@ -89,6 +95,30 @@ sdlclkp_4), the trees behind them (the tree builder's cells rose from 747 to
 on D where the step finds no net that D equals while the gate is open (930 of
 the gated registers with a reset). The three attempts on them are trials 3b,
 5 and 9; both targets stay pending.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote every view anew from the layout, and sign-off's rebuilt
+check found the committed ones equal to them. Against the LEF of release 1.5
+only antenna lines differ, in 123 of the 232 pins, and no pin shape, layer,
+place, size or obstruction line changed:
+
+==================================  ===========  ===========
+Line                                1.5 (lines)  1.6 (lines)
+==================================  ===========  ===========
+``ANTENNAPARTIALMETALAREA``         102          104
+``ANTENNAPARTIALMETALSIDEAREA``     102          104
+``ANTENNAMAXAREACAR``               76           76
+``ANTENNAMAXSIDEAREACAR``           76           76
+``ANTENNADIFFAREA``                 48           48
+``ANTENNAGATEAREA``                 23           23
+``ANTENNAMAXCUTCAR``                23           23
+``ANTENNAPARTIALCUTAREA``           10           12
+==================================  ===========  ===========
+
+The functional SDC is the same file; the shift SDC, both Liberty views and the
+chain table changed with the new scan flops and chains.
 
 Power
 -----

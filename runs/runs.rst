@@ -88,7 +88,9 @@ Release 1.6 trials     not        routed; project's   0.084     0         0.028 
                                   power only
 Release 1.6, clean     af3678a    full sign-off,      0.084     0         0.049     81 (4)    0      476,230 (50.2%)
 clone                             OPEN (cell area
-                                  goal pending)
+                                  goal pending);
+                                  release bars FAIL
+                                  on it
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.

@@ -90,7 +90,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 12 minutes on 15 cores at dbc11fc.
+does. It took about 13 minutes on 15 cores at d7c0081.
 
 Other targets:
 
@@ -217,11 +217,15 @@ af3678a in a clean clone (runs/release_1_6.rst). It is tagged `v1.6`.
   a clean clone at af3678a `make signoff` gave `SIGNOFF OPEN ptu_1_6 (not
   signed off): 31 passed; open: goals; not applicable: levels, record` in 54
   minutes, with the cell area the one open goal item, and wrote the record.
-  CI passed at dbc11fc.
+  `signoff run signoff/ptu_1_6.toml --release` on that clone gave `SIGNOFF
+  FAIL ptu_1_6 (not signed off): 32 passed; failed: goals; not applicable:
+  levels` in 34 minutes, the release bars counting the pending area goal as
+  failed, with the record check holding all 20 of its items. CI passed at
+  dbc11fc and d7c0081.
 - Open: the cell area goal and the placed-cell target, each 0.6% over after
   three attempts, limited by the 54 more gate copies, the trees behind them and
   the hold logic that stays on D where no net equals D while the gate is open
-  (`signoff/pending`). `--release` therefore does not pass.
+  (`signoff/pending`). `--release` therefore fails on that goal alone.
 - Not checked: a runt that an asynchronous reset assertion could put on a
   gated register while `smp` runs, as on D in 1.5 (design review, R16-1),
   crosstalk, scan patterns and a scan shift simulation with delays.
