@@ -1,7 +1,8 @@
 // Packet FIFO between two asynchronous clocks, with a closing handshake for the reset of either side.
 module async_fifo #(
   parameter int WIDTH = 33,   // bit WIDTH-1 is the first-word flag
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int GUARD = 3     // reader cycles between seeing a word and reading it
 ) (
   // WRITE SIDE
   input  logic                   wr_clock,
@@ -57,6 +58,7 @@ module async_fifo #(
   logic [1:0]  read_echo;
   logic        write_clear_pointer;
   logic        read_clear_pointer;
+  logic        write_closing;   // the writer's closing flag, in the read domain
 
   // STORAGE
   logic        push;
@@ -123,16 +125,47 @@ module async_fifo #(
     .partial       (wr_partial),
     .clear_pointer (write_clear_pointer),
     .open          (wr_open),
+    .peer_closing  (),
     .lost          (wr_lost)
   );
+
+  // READ GUARD
+  // A writer's reset may land on the edge that writes a word, which is then
+  // stored in part while the pointer advances. The reset sets the writer's
+  // closing flag at once, so a word is read only when the flag is still low
+  // GUARD cycles after its pointer was seen. GUARD must be at least one more
+  // than the writer's period in reader cycles, rounded up: 3 covers sys to
+  // smp and smp to sys. The walk that counts dropped packets still covers
+  // every word that the pointer shows.
+  logic [AW:0] write_guard [GUARD];
+  logic [AW:0] write_ready;
+
+  always_ff @(posedge rd_clock or negedge rd_reset_n) begin
+    if (!rd_reset_n) begin
+      for (int i = 0; i < GUARD; i++) begin
+        write_guard[i] <= '0;
+      end
+    end else if (read_clear_pointer) begin
+      for (int i = 0; i < GUARD; i++) begin
+        write_guard[i] <= '0;
+      end
+    end else begin
+      write_guard[0] <= write_seen;
+      for (int i = 1; i < GUARD; i++) begin
+        write_guard[i] <= write_guard[i - 1];
+      end
+    end
+  end
+
+  assign write_ready = write_guard[GUARD-1];
 
   // READ POINTER
   logic        pop;
   logic [AW:0] read_used;
   logic [AW:0] read_next;
 
-  assign read_used = write_seen - read_binary;
-  assign rd_empty = !rd_open || read_used == '0;
+  assign read_used = write_ready - read_binary;
+  assign rd_empty = !rd_open || write_closing || read_used == '0;
   assign rd_count = rd_open ? read_used : '0;
   assign rd_data = storage[read_binary[AW-1:0]];
   assign pop = rd_ready && !rd_empty;
@@ -175,6 +208,7 @@ module async_fifo #(
     .partial       (rd_partial),
     .clear_pointer (read_clear_pointer),
     .open          (rd_open),
+    .peer_closing  (write_closing),
     .lost          (rd_lost)
   );
 

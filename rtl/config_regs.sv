@@ -44,6 +44,7 @@ module config_regs (
   // RESULTS
   input  logic         time_valid,
   input  logic         rx_done,
+  input  logic         tx_compared,
   input  logic         tx_done,
   output logic         status_valid,
   output logic [7:0]   status_err,
@@ -116,7 +117,9 @@ module config_regs (
   logic         rx_abandoned;
   logic         pass_pending;     // rx_end seen, bank clear not yet started
   logic         rx_exchange;      // word 0 taken, receive result not yet written
-  logic         tx_pending;
+  logic         tx_pending;       // TX in the compare
+  logic [1:0]   tx_open;          // TX taken, result not yet written
+  logic [1:0]   tx_failed;        // failed transmit results to write
   logic         core_running;
   logic [7:0]   err;
 
@@ -158,7 +161,9 @@ module config_regs (
   // An ARM after the delimiter waits until the window pass has started the clear.
   assign rx_closing = rx_busy && !rx_open;
   assign arm_ready = time_valid && !rx_closing && !pass_pending;
-  assign tx_ready = time_valid && !tx_pending;
+  // Two transmit results, failed ones included, may wait for room. A third
+  // TX waits for one of them to be written.
+  assign tx_ready = time_valid && !tx_pending && 3'(tx_open) + 3'(tx_failed) < 3'd2;
   assign hold_header = (word_opcode == OP_ARM && !arm_ready) || (word_opcode == OP_TX && !tx_ready);
 
   always_comb begin
@@ -421,14 +426,16 @@ module config_regs (
       pass_pending <= 1'b0;
       rx_exchange <= 1'b0;
       tx_pending <= 1'b0;
+      tx_open <= '0;
+      tx_failed <= '0;
       fail_rx_valid <= 1'b0;
-      fail_tx_valid <= 1'b0;
     end else if (!core_running) begin
       pass_pending <= 1'b0;
       rx_exchange <= 1'b0;
       tx_pending <= 1'b0;
+      tx_open <= '0;
+      tx_failed <= tx_failed + tx_open;
       fail_rx_valid <= fail_rx_valid || rx_exchange;
-      fail_tx_valid <= fail_tx_valid || tx_pending;
     end else begin
       if (rx_end) begin
         pass_pending <= 1'b1;
@@ -444,16 +451,15 @@ module config_regs (
 
       if (execute_tx) begin
         tx_pending <= 1'b1;
-      end else if (tx_done) begin
+      end else if (tx_compared) begin
         tx_pending <= 1'b0;
       end
+      tx_open <= tx_open + 2'(execute_tx) - 2'(tx_done);
 
       if (fail_rx_done) begin
         fail_rx_valid <= 1'b0;
       end
-      if (fail_tx_done) begin
-        fail_tx_valid <= 1'b0;
-      end
+      tx_failed <= tx_failed - 2'(fail_tx_done);
     end
   end
 
@@ -472,6 +478,7 @@ module config_regs (
 
   assign status_valid = state == EXECUTE && opcode == OP_STATUS;
   assign status_err = err;
-  assign status_state = {time_valid, tx_pending, pass_busy, clear_busy, rx_open};
+  assign fail_tx_valid = tx_failed != '0;
+  assign status_state = {time_valid, tx_open != '0, pass_busy, clear_busy, rx_open};
 
 endmodule

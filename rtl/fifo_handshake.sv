@@ -24,6 +24,7 @@ module fifo_handshake #(
 
   output logic                   clear_pointer,
   output logic                   open,
+  output logic                   peer_closing,  // synchronized, ahead of open
   output logic                   lost
 );
 
@@ -43,6 +44,7 @@ module fifo_handshake #(
 
   assign peer_state = peer_sync[3:2];
   assign peer_echo_seen = peer_sync[1:0];
+  assign peer_closing = peer_state != 2'b00;
 
   // OWN CLOSING SEQUENCE
   // The visible pair (close, clear) steps 10, 11, 10, 00, one bit at a time,

@@ -108,6 +108,7 @@ module ptu (
   logic        tx_valid;
   logic [39:0] tx_time;
   logic [15:0] tx_antenna_delay;
+  logic        tx_compared;
   logic        tx_done;
   logic        rx_done;
   logic        status_valid;
@@ -419,6 +420,7 @@ module ptu (
     .tx_valid           (tx_valid),
     .tx_time            (tx_time),
     .tx_antenna_delay   (tx_antenna_delay),
+    .tx_compared        (tx_compared),
     .tx_done            (tx_done),
     .rx_end             (rx_end),
     .rx_stamp_start     (rx_stamp_start),
@@ -488,6 +490,7 @@ module ptu (
     .tx_antenna_delay   (tx_antenna_delay),
     .time_valid         (time_valid),
     .rx_done            (rx_done),
+    .tx_compared        (tx_compared),
     .tx_done            (tx_done),
     .status_valid       (status_valid),
     .status_err         (status_err),

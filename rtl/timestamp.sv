@@ -19,6 +19,7 @@ module timestamp (
   input  logic        tx_valid,
   input  logic [39:0] tx_time,
   input  logic [15:0] tx_antenna_delay,
+  output logic        tx_compared,         // the compare has ended and is free
   output logic        tx_done,
 
   // RECEPTION
@@ -123,9 +124,10 @@ module timestamp (
   end
 
   // SYSTEM TIME
-  // fr_time is a copy of time_now kept for the north pins. time_current falls
-  // on the first edge after a restart and stays low until the time is loaded
-  // again, so no command takes the time that held through the stop.
+  // fr_time is a copy of time_now kept for the north pins. time_current reads
+  // low from the first edge after a restart until the time is loaded again,
+  // since run_mark is cleared while smp is stopped, so no command takes the
+  // time that held through the stop.
   assign time_next = load_pending ? load_value + LOAD_LATENCY : time_now + STEP;
   assign time_current = time_valid & run_mark;
 
@@ -151,7 +153,10 @@ module timestamp (
   // passed, so the compare holds across the wrap of system time.
   // TX_START forms it two stamps ahead of time_now, and the first word is
   // checked one cycle later. After a load it is formed again from the new
-  // time, and a strobe that fell before that is reported late.
+  // time, and a strobe that fell before that is reported late. A formed
+  // result moves to the transmit result register, which frees the compare
+  // for the next TX. A second formed result waits in TX_FORMED until the
+  // first has been written.
   typedef enum logic [2:0] {
     TX_IDLE,
     TX_START,
@@ -171,6 +176,10 @@ module timestamp (
   logic        tx_miss;
   logic        tx_in_cycle;
   logic        tx_formed;
+  logic        tx_move;
+  logic        tx_held;          // a transmit result waits for the writer
+  logic [39:0] held_report;
+  logic        held_late;
   logic [7:0]  tx_sequence;
 
   assign tx_in_cycle = tx_distance[39:10] == '0 && tx_distance[9:8] != 2'b11;
@@ -181,6 +190,8 @@ module timestamp (
                    && ((tx_state == TX_FIRST && (tx_distance[39] || tx_zero))
                        || (tx_state == TX_WAIT && tx_distance[39]));
   assign tx_formed = tx_hit || tx_miss;
+  assign tx_move = tx_state == TX_FORMED && !tx_held;
+  assign tx_compared = tx_move;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -225,11 +236,26 @@ module timestamp (
           end
         end
         default: begin
-          if (tx_done) begin
+          if (tx_move) begin
             tx_state <= TX_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // TRANSMIT RESULT
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tx_held <= 1'b0;
+      held_report <= '0;
+      held_late <= 1'b0;
+    end else if (tx_move) begin
+      tx_held <= 1'b1;
+      held_report <= tx_report;
+      held_late <= tx_late;
+    end else if (tx_done) begin
+      tx_held <= 1'b0;
     end
   end
 
@@ -386,7 +412,7 @@ module timestamp (
   logic [7:0]  held_err;
   logic [4:0]  held_state;
   logic        take_transmit;
-  logic        tx_numbering;
+  logic        tx_blocks;
   logic        take_fail_receive;
   logic        take_fail_transmit;
   logic        take_receive;
@@ -396,30 +422,30 @@ module timestamp (
   logic        writer_end;
   logic [31:0] writer_word;
 
-  assign take_transmit = !writer_busy && tx_state == TX_FORMED && !tx_numbering && result_free >= 5'd3;
-  assign take_fail_receive = !writer_busy && tx_state != TX_FORMED && fail_rx_valid && result_free >= 5'd8;
-  assign take_fail_transmit = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && fail_tx_valid
+  assign tx_blocks = tx_held || tx_state == TX_FORMED;
+  assign take_transmit = !writer_busy && tx_held && result_free >= 5'd3;
+  assign take_fail_receive = !writer_busy && !tx_blocks && fail_rx_valid && result_free >= 5'd8;
+  assign take_fail_transmit = !writer_busy && !tx_blocks && !fail_rx_valid && fail_tx_valid
                               && result_free >= 5'd3;
-  assign fp_ready = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && !fail_tx_valid
+  assign fp_ready = !writer_busy && !tx_blocks && !fail_rx_valid && !fail_tx_valid
                     && fp_settle == 2'd3 && result_free >= 5'd8;
   assign take_receive = fp_ready && fp_valid;
-  assign take_status = !writer_busy && tx_state != TX_FORMED && !fail_rx_valid && !fail_tx_valid
+  assign take_status = !writer_busy && !tx_blocks && !fail_rx_valid && !fail_tx_valid
                        && !(fp_valid && fp_settle == 2'd3) && status_valid && result_free >= 5'd4;
   assign take_other = take_fail_receive || take_fail_transmit || take_receive || take_status;
   assign rx_hold = writer_busy && writer_kind == KIND_RECEIVE;
 
-  // The transmit result takes its number in the cycle after it is formed,
-  // which keeps the adder off the compare path. No other result can be taken
-  // in that cycle, so the order is the same.
+  // The transmit result takes its number as it moves to its register, at
+  // the earliest in the cycle after it is formed, which keeps the adder off
+  // the compare path. No other result can be taken in that cycle, so the
+  // order is the same.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      tx_numbering <= 1'b0;
       sequence_next <= '0;
       tx_sequence <= '0;
     end else begin
-      tx_numbering <= tx_formed;
-      sequence_next <= sequence_next + 8'(take_other || tx_numbering);
-      if (tx_numbering) begin
+      sequence_next <= sequence_next + 8'(take_other || tx_move);
+      if (tx_move) begin
         tx_sequence <= sequence_next;
       end
     end
@@ -499,9 +525,9 @@ module timestamp (
       end
       KIND_TRANSMIT: begin
         case (writer_index)
-          3'd0: writer_word = {TYPE_TRANSMIT, 8'd2, 7'd0, tx_late, writer_sequence};
-          3'd1: writer_word = tx_report[31:0];
-          default: writer_word = {24'd0, tx_report[39:32]};
+          3'd0: writer_word = {TYPE_TRANSMIT, 8'd2, 7'd0, held_late, writer_sequence};
+          3'd1: writer_word = held_report[31:0];
+          default: writer_word = {24'd0, held_report[39:32]};
         endcase
       end
       KIND_STATUS: begin
@@ -525,8 +551,10 @@ module timestamp (
     endcase
   end
 
+  // The first-word flag reads 0 while the writer is reset, so a word that the
+  // reset meets in its write never counts as a packet of its own.
   assign result_valid = writer_step;
-  assign result_data = {writer_index == '0, writer_word};
+  assign result_data = {writer_busy && writer_index == '0, writer_word};
   assign result_partial = writer_busy && writer_index != '0;
 
   assign rx_done = writer_end && writer_kind == KIND_RECEIVE;
