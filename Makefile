@@ -46,6 +46,7 @@ PLACE_SCRIPTS := $(wildcard flow/scan_tree.tcl) flow/spares.tcl flow/clock_gates
 
 # Own checks, which name the folders above
 -include tools/equiv.mk tools/fourstate.mk tools/powerup.mk scripts/checks.mk scripts/duty.mk
+include scripts/lag.mk
 
 .PHONY: all synth floorplan place cts route eco gds power-sources ci-flow check-floorplan check-floorplan-def test-floorplan-check signoff-early clean-flow FORCE
 all: place
@@ -344,6 +345,7 @@ signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(FLOW_DIR
 	done < $(FLOW_DIR)/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_7 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
 	  -D start=$(START_DIR)/build/flow $(SIGNOFF_FLAGS)
+	$(MAKE) -s lag-count test-lag-count LAG_BENCH=$(BUILD)/signoff/ptu_1_7/bench
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
@@ -417,7 +419,7 @@ test-rtl-unchanged:
 	@echo "test-rtl-unchanged: a changed timestamp.sv fails, as expected"
 
 # CONTINUOUS INTEGRATION
-ci: rtl-unchanged test-rtl-unchanged check-cases units signoff-function ci-flow test-floorplan-check signoff-early equiv equiv-netlist test-equiv-x test-hold-cofactors fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
+ci: rtl-unchanged test-rtl-unchanged check-cases units signoff-function lag-count test-lag-count ci-flow test-floorplan-check signoff-early equiv equiv-netlist test-equiv-x test-hold-cofactors fourstate fourstate-netlist fourstate-routed-synth test-powerup ci-scan proof-lock-fail test-proof-lock-fail
 
 # Scan shift and the bad-input tests of the own checks, on the placed netlist.
 .PHONY: ci-scan
