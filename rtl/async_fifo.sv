@@ -140,20 +140,12 @@ module async_fifo #(
   logic [AW:0] write_guard [GUARD];
   logic [AW:0] write_ready;
 
-  always_ff @(posedge rd_clock or negedge rd_reset_n) begin
-    if (!rd_reset_n) begin
-      for (int i = 0; i < GUARD; i++) begin
-        write_guard[i] <= '0;
-      end
-    end else if (read_clear_pointer) begin
-      for (int i = 0; i < GUARD; i++) begin
-        write_guard[i] <= '0;
-      end
-    end else begin
-      write_guard[0] <= write_seen;
-      for (int i = 1; i < GUARD; i++) begin
-        write_guard[i] <= write_guard[i - 1];
-      end
+  // The stages need no reset, because the reader opens only after the
+  // handshake, which takes far longer than GUARD cycles.
+  always_ff @(posedge rd_clock) begin
+    write_guard[0] <= write_seen;
+    for (int i = 1; i < GUARD; i++) begin
+      write_guard[i] <= write_guard[i - 1];
     end
   end
 

@@ -168,7 +168,6 @@ module timestamp (
   tx_state_t   tx_state;
   logic [32:0] tx_chip;         // T_r in whole chips
   logic [15:0] tx_delay;
-  logic [39:0] tx_report;
   logic [39:0] tx_distance;
   logic        tx_late;
   logic        tx_zero;
@@ -198,7 +197,6 @@ module timestamp (
       tx_state <= TX_IDLE;
       tx_chip <= '0;
       tx_delay <= '0;
-      tx_report <= '0;
       tx_distance <= '0;
       tx_late <= 1'b0;
       fr_rmarker <= 1'b0;
@@ -218,7 +216,6 @@ module timestamp (
           end
         end
         TX_START: begin
-          tx_report <= {tx_chip, 7'd0} + 40'(tx_delay);
           tx_distance <= {tx_chip, 7'd0} - time_now - {STEP[38:0], 1'b0};
           if (!load_pending) begin
             tx_state <= TX_FIRST;
@@ -252,7 +249,7 @@ module timestamp (
       held_late <= 1'b0;
     end else if (tx_move) begin
       tx_held <= 1'b1;
-      held_report <= tx_report;
+      held_report <= {tx_chip, 7'd0} + 40'(tx_delay);
       held_late <= tx_late;
     end else if (tx_done) begin
       tx_held <= 1'b0;
