@@ -2,7 +2,7 @@
 module async_fifo #(
   parameter int WIDTH = 33,   // bit WIDTH-1 is the first-word flag
   parameter int DEPTH = 16,
-  parameter int GUARD = 3     // reader cycles between seeing a word and reading it
+  parameter int GUARD = 2     // reader cycles between seeing a word and reading it
 ) (
   // WRITE SIDE
   input  logic                   wr_clock,
@@ -133,10 +133,11 @@ module async_fifo #(
   // A writer's reset may land on the edge that writes a word, which is then
   // stored in part while the pointer advances. The reset sets the writer's
   // closing flag at once, so a word is read only when the flag is still low
-  // GUARD cycles after its pointer was seen. GUARD must be at least one more
-  // than the writer's period in reader cycles, rounded up: 3 covers sys to
-  // smp and smp to sys. The walk that counts dropped packets still covers
-  // every word that the pointer shows.
+  // GUARD cycles after its pointer was seen. A reset on the write edge needs
+  // one cycle and one more for the synchronizer to settle. A reset anywhere
+  // in the writer cycle after the write needs the writer's period in reader
+  // cycles, rounded up, which is 2 from sys to smp. The walk that counts
+  // dropped packets still covers every word that the pointer shows.
   logic [AW:0] write_guard [GUARD];
   logic [AW:0] write_ready;
 

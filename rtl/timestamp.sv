@@ -242,17 +242,21 @@ module timestamp (
   end
 
   // TRANSMIT RESULT
+  // The report is read only while tx_held is set, so it needs no reset.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tx_held <= 1'b0;
-      held_report <= '0;
-      held_late <= 1'b0;
     end else if (tx_move) begin
       tx_held <= 1'b1;
-      held_report <= {tx_chip, 7'd0} + 40'(tx_delay);
-      held_late <= tx_late;
     end else if (tx_done) begin
       tx_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (tx_move) begin
+      held_report <= {tx_chip, 7'd0} + 40'(tx_delay);
+      held_late <= tx_late;
     end
   end
 
