@@ -1,14 +1,19 @@
 // Packet traffic through the async_fifo under random clock ratios, clock stops and resets of either side.
-module async_fifo_tb;
+module async_fifo_tb #(
+  parameter int GUARD = 2   // the instance's read guard, in reader cycles
+);
 
   localparam int DEPTH = 16;
   localparam int TRAFFIC_NS = 400000;
   localparam int QUIET_NS = 40000;
   localparam int REACTION_EDGES = 5;   // edges for a side to close after the other's reset
+  localparam int CUTS = 40;            // writer resets after a last word, in last_word_reset
 
   // RUN SETTINGS
   int unsigned seed = 1;
   string       resets = "both";        // both, reader, writer or none
+  string       test_case = "";         // last_word_reset, or random traffic
+  string       writer_speed = "fast";  // fast, slow, sys or smp, in last_word_reset
   int unsigned reset_gap_ns = 4000;    // longest time between reset events
   realtime     write_half;
   realtime     read_half;
@@ -39,7 +44,8 @@ module async_fifo_tb;
 
   async_fifo #(
     .WIDTH (33),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH),
+    .GUARD (GUARD)
   ) dut (
     .wr_clock   (wr_clock),
     .wr_reset_n (wr_reset_n),
@@ -106,10 +112,14 @@ module async_fifo_tb;
   logic        counted;
   logic        write_ready;
   logic        write_take;
+  logic        hold_last = 1'b0;
+  logic        holding;
 
-  assign write_ready = wr_open && (dropping || !wr_full);
+  // A held last word waits until the reader has taken every word before it.
+  assign holding = hold_last && !dropping && source_index + 1 == source_length && wr_free != 5'(DEPTH);
+  assign write_ready = wr_open && (dropping || !wr_full) && !holding;
   assign write_take = source_valid && write_ready;
-  assign wr_valid = source_valid && !dropping;
+  assign wr_valid = source_valid && !dropping && !holding;
   assign wr_data = {source_index == 0, source_id, source_index, source_length};
   assign wr_partial = remaining != 0 && !counted;
 
@@ -268,6 +278,43 @@ module async_fifo_tb;
     end
   end
 
+  // WRITER RESET AFTER A LAST WORD
+  // When enabled, two in three packets have the writer reset asserted from a
+  // quarter to just under a whole write period after the edge that pushes
+  // their last word. Such a packet must be dropped and counted by the reader.
+  bit          cut_enable = 1'b0;
+  int          cut_lengths [int];
+  int          cuts_single = 0;
+  int          cuts_longer = 0;
+
+  always @(posedge wr_clock) begin
+    if (cut_enable && wr_reset_n && write_take && !dropping && source_index + 1 == source_length) begin
+      if ($urandom_range(2) != 0) begin
+        cut_lengths[int'(source_id)] = int'(source_length);
+        if (source_length == 1) begin
+          cuts_single++;
+        end else begin
+          cuts_longer++;
+        end
+        fork
+          cut_writer();
+        join_none
+      end
+    end
+  end
+
+  // The delay is drawn in 10 ps steps and offset by 5 ps, so the reset never
+  // meets an edge of either clock, which all fall on the 10 ps grid.
+  task automatic cut_writer();
+    automatic int period_steps = int'(2.0 * write_half / 0.01ns);
+    #($urandom_range(period_steps - 5, (period_steps + 3) / 4) * 0.01ns + 0.005ns);
+    wr_reset_n = 1'b0;
+    #($urandom_range(100) * 1.0ns);
+    repeat (2) @(posedge wr_clock);
+    #(0.1ns);
+    wr_reset_n = 1'b1;
+  endtask
+
   // RESETS AND STOPS
   // Each reset is asserted at a random time and released on an edge of its own
   // clock, as the reset synchronizers do.
@@ -305,14 +352,59 @@ module async_fifo_tb;
   end
 
   initial begin
+    automatic int ratio_cycles;
+    automatic int guard_needed;
+    automatic int guard_simulated;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("resets=%s", resets));
     void'($value$plusargs("gap=%d", reset_gap_ns));
+    void'($value$plusargs("case=%s", test_case));
+    void'($value$plusargs("writer=%s", writer_speed));
     void'($urandom(seed));
     write_half = (2.0 + $urandom_range(180) / 10.0) * 1.0ns;
     read_half = (2.0 + $urandom_range(180) / 10.0) * 1.0ns;
+    if (test_case == "last_word_reset") begin
+      resets = "writer";
+      case (writer_speed)
+        "fast": begin
+          write_half = (2.0 + $urandom_range(20) / 10.0) * 1.0ns;
+          read_half = (8.0 + $urandom_range(120) / 10.0) * 1.0ns;
+        end
+        "slow": begin
+          write_half = (8.0 + $urandom_range(120) / 10.0) * 1.0ns;
+          read_half = (2.0 + $urandom_range(20) / 10.0) * 1.0ns;
+        end
+        "sys": begin
+          write_half = 10.0ns;
+          read_half = 6.01ns;
+        end
+        "smp": begin
+          write_half = 6.01ns;
+          read_half = 10.0ns;
+        end
+        default: begin
+          fail($sformatf("unknown writer %s", writer_speed));
+        end
+      endcase
+    end
     source_id = '0;
-    $display("seed %0d resets %s gap %0d ns write period %0.1f ns read period %0.1f ns", seed, resets, reset_gap_ns, 2.0 * write_half, 2.0 * read_half);
+    $display("seed %0d resets %s gap %0d ns write period %0.2f ns read period %0.2f ns", seed, resets, reset_gap_ns, 2.0 * write_half, 2.0 * read_half);
+
+    // A writer reset on the write edge needs a guard of 2, one cycle and one
+    // for the synchronizer to settle. A reset anywhere in the writer cycle
+    // after the write needs the write period in read periods, rounded up.
+    // Zero-delay simulation has no settling, so last_word_reset refuses only a
+    // guard below the larger of 1 and that ratio. Random traffic is not held
+    // to this.
+    ratio_cycles = int'($ceil(write_half / read_half - 1.0e-9));
+    guard_needed = ratio_cycles > 2 ? ratio_cycles : 2;
+    guard_simulated = ratio_cycles > 1 ? ratio_cycles : 1;
+    $display("guard %0d, %0d needed for this clock ratio (%0d in zero-delay simulation)", GUARD, guard_needed,
+             guard_simulated);
+    if (test_case == "last_word_reset" && GUARD < guard_simulated) begin
+      fail($sformatf("guard %0d is below the %0d that a write period of %0.2f ns against %0.2f ns needs in simulation",
+                     GUARD, guard_simulated, 2.0 * write_half, 2.0 * read_half));
+    end
 
     #(3.0 * (write_half + read_half));
     fork
@@ -326,41 +418,54 @@ module async_fifo_tb;
       end
     join
 
-    fork
-      begin
-        while ($realtime < TRAFFIC_NS * 1.0ns) begin
-          #($urandom_range(reset_gap_ns) * 1.0ns);
-          if (resets == "both" || resets == "writer") begin
-            if ($urandom_range(1)) reset_writer();
-          end
-          if (resets == "both" || resets == "reader") begin
-            if ($urandom_range(1)) reset_reader();
-          end
-          if (resets == "both" && $urandom_range(3) == 0) begin
-            fork
-              reset_writer();
-              reset_reader();
-            join
+    if (test_case == "last_word_reset") begin
+      // The reader takes every word at once, so it would deliver a packet as
+      // soon as its last word is published.
+      force rd_ready = 1'b1;
+      hold_last = 1'b1;
+      cut_enable = 1'b1;
+      wait (cuts_single + cuts_longer >= CUTS);
+      cut_enable = 1'b0;
+      wait (wr_reset_n);
+      release rd_ready;
+      hold_last = 1'b0;
+    end else begin
+      fork
+        begin
+          while ($realtime < TRAFFIC_NS * 1.0ns) begin
+            #($urandom_range(reset_gap_ns) * 1.0ns);
+            if (resets == "both" || resets == "writer") begin
+              if ($urandom_range(1)) reset_writer();
+            end
+            if (resets == "both" || resets == "reader") begin
+              if ($urandom_range(1)) reset_reader();
+            end
+            if (resets == "both" && $urandom_range(3) == 0) begin
+              fork
+                reset_writer();
+                reset_reader();
+              join
+            end
           end
         end
-      end
-      begin
-        while ($realtime < TRAFFIC_NS * 1.0ns) begin
-          #($urandom_range(3000) * 1.0ns);
-          write_stopped = $urandom_range(4) == 0;
-          #($urandom_range(400) * 1.0ns);
-          write_stopped = 1'b0;
+        begin
+          while ($realtime < TRAFFIC_NS * 1.0ns) begin
+            #($urandom_range(3000) * 1.0ns);
+            write_stopped = $urandom_range(4) == 0;
+            #($urandom_range(400) * 1.0ns);
+            write_stopped = 1'b0;
+          end
         end
-      end
-      begin
-        while ($realtime < TRAFFIC_NS * 1.0ns) begin
-          #($urandom_range(3000) * 1.0ns);
-          read_stopped = $urandom_range(4) == 0;
-          #($urandom_range(400) * 1.0ns);
-          read_stopped = 1'b0;
+        begin
+          while ($realtime < TRAFFIC_NS * 1.0ns) begin
+            #($urandom_range(3000) * 1.0ns);
+            read_stopped = $urandom_range(4) == 0;
+            #($urandom_range(400) * 1.0ns);
+            read_stopped = 1'b0;
+          end
         end
-      end
-    join
+      join
+    end
 
     // DRAIN
     resets_on = 1'b0;
@@ -399,6 +504,32 @@ module async_fifo_tb;
     end
     if (lost_write_side + lost_read_side > packets_started - packets_delivered + stale_allowance) begin
       fail("more packets counted than lost");
+    end
+
+    // LAST WORD AND WRITER RESET
+    if (test_case == "last_word_reset") begin
+      automatic int errors_before = errors;
+      automatic int cut_delivered = 0;
+      foreach (cut_lengths[id]) begin
+        if (delivered_at.exists(id)) begin
+          cut_delivered++;
+          fail($sformatf("packet %0d (length %0d) delivered, though the writer reset came right after its last word",
+                         id, cut_lengths[id]));
+        end
+      end
+      if (lost_read_side != cut_lengths.num()) begin
+        fail($sformatf("reader counted %0d packets, %0d were cut after their last word", lost_read_side, cut_lengths.num()));
+      end
+      if (packets_started - packets_delivered != cut_lengths.num()) begin
+        fail($sformatf("%0d packets lost, %0d were cut after their last word",
+                       packets_started - packets_delivered, cut_lengths.num()));
+      end
+      if (cuts_single == 0 || cuts_longer == 0) begin
+        fail($sformatf("cuts after %0d one-word and %0d longer packets, both kinds needed", cuts_single, cuts_longer));
+      end
+      $display("case last_word_reset writer %s guard %0d: %0d cuts (%0d of one word), %0d of them delivered, reader counted %0d: %s",
+               writer_speed, GUARD, cut_lengths.num(), cuts_single, cut_delivered, lost_read_side,
+               errors == errors_before ? "pass" : "FAIL");
     end
 
     if (errors == 0) begin

@@ -83,6 +83,7 @@ module control_path_tb;
   logic [15:0]  tx_antenna_delay;
   logic         time_valid;
   logic         rx_done;
+  logic         tx_compared;
   logic         tx_done;
   logic         status_valid;
   logic [7:0]   status_err;
@@ -185,6 +186,7 @@ module control_path_tb;
     .tx_antenna_delay   (tx_antenna_delay),
     .time_valid         (time_valid),
     .rx_done            (rx_done),
+    .tx_compared        (tx_compared),
     .tx_done            (tx_done),
     .status_valid       (status_valid),
     .status_err         (status_err),
@@ -210,6 +212,7 @@ module control_path_tb;
     .tx_valid           (tx_valid),
     .tx_time            (tx_time),
     .tx_antenna_delay   (tx_antenna_delay),
+    .tx_compared        (tx_compared),
     .tx_done            (tx_done),
     .rx_end             (rx_end),
     .rx_stamp_start     (rx_stamp_start),
@@ -467,6 +470,77 @@ module control_path_tb;
     end
   end
 
+  // CASE SELECTION
+  // A run with +case=NAME runs that case alone after the first reset.
+  string case_name = "";
+
+  // TRANSMIT TAKES AND STROBES
+  // Every strobe, every take of a TX by timestamp and every transmit result
+  // written, with its stamp and smp cycle.
+  int          smp_cycle = 0;
+  logic [39:0] strobe_stamps [$];
+  logic [2:0]  strobe_chips [$];
+  int          strobe_cycles [$];
+  logic [39:0] take_stamps [$];
+  int          take_cycles [$];
+  logic [39:0] done_stamps [$];
+  int          done_cycles [$];
+  int          failed_cycles [$];
+  int          status_commands = 0;
+  logic        status_seen = 1'b0;
+
+  always @(posedge smp_clock) begin
+    smp_cycle++;
+    if (fr_rmarker) begin
+      strobe_stamps.push_back(fr_time);
+      strobe_chips.push_back(fr_chip);
+      strobe_cycles.push_back(smp_cycle);
+    end
+    if (tx_valid) begin
+      take_stamps.push_back(word_stamp);
+      take_cycles.push_back(smp_cycle);
+    end
+    if (tx_done) begin
+      done_stamps.push_back(word_stamp);
+      done_cycles.push_back(smp_cycle);
+    end
+    if (fail_tx_done) begin
+      failed_cycles.push_back(smp_cycle);
+    end
+    if (status_valid && !status_seen) begin
+      status_commands++;
+    end
+    status_seen = status_valid;
+  end
+
+  // RESET AFTER A RESULT'S LAST WORD
+  // When armed, the smp core reset is asserted cut_delay after the edge that
+  // pushes the last word of a result into the FIFO.
+  int      result_index = 0;
+  int      result_last = 0;
+  bit      cut_armed = 1'b0;
+  realtime cut_delay = 3.1ns;
+
+  always @(posedge smp_clock) begin
+    if (result_valid && result_free != '0) begin
+      if (result_write_data[32]) begin
+        result_index = 0;
+        result_last = int'(result_write_data[23:16]);
+      end else begin
+        result_index++;
+      end
+      if (cut_armed && result_index == result_last) begin
+        cut_armed = 1'b0;
+        fork
+          begin
+            #(cut_delay);
+            smp_core_rst_n = 1'b0;
+          end
+        join_none
+      end
+    end
+  end
+
   // SEQUENCE NUMBERS
   int expected_sequence = 0;
 
@@ -494,252 +568,256 @@ module control_path_tb;
     wait (time_valid);
     repeat (4) @(posedge smp_clock);
 
-    // Registers and code reach the working set at word 0.
-    $display("step: Registers and code reach the working set at word 0.");
-    send('{header(8'h01, 8'd9, 16'h0000), 32'h3, 32'd510, 32'd7, 32'd12, 32'h1234, 32'd5, 32'd99, 32'd300, 32'habcdef});
-    for (int w = 0; w < 8; w++) begin
-      words.push_back($urandom());
-    end
-    code = {words[7][29:0], words[6], words[5], words[4], words[3], words[2], words[1], words[0]};
-    send('{header(8'h05, 8'd8, 16'd0), words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7]});
-    words.delete();
-    start = word_stamp + 40'd200000;
-    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
-    wait (arm_taken);
-    @(posedge smp_clock);
-    #1ns;
-    check(work_carrier_en && work_code_en, "CTRL");
-    check(work_code_phase == 9'd2, $sformatf("code phase %0d", work_code_phase));
-    check(work_kp_shift == 5'd7 && work_ki_shift == 5'd12, "loop shifts");
-    check(work_dll_threshold == 16'h1234 && work_tap_shift == 4'd5, "threshold and tap shift");
-    check(work_fp_fraction == 8'd99 && work_antenna_delay == 16'd300, "fraction and antenna delay");
-    check(work_nco_freq == 24'habcdef, "NCO frequency");
-    check(work_code == code, "code");
-    check(word_stamp >= start && word_stamp < start + 40'd2304, "word 0 stamp");
-
-    // Receive result from the reception report and first path.
-    $display("step: Receive result from the reception report and first path.");
-    give_delimiter();
-    rx_stamp_start <= start;
-    rx_stamp_delim <= start + 40'd5000000;
-    rx_q_delim <= 9'd37;
-    rx_slips <= 16'hfffe;
-    rx_freq <= 24'h800123;
-    rx_samples <= 18'd130048;
-    rx_waited <= 1'b1;
-    rx_end <= 1'b1;
-    @(posedge smp_clock);
-    rx_end <= 1'b0;
-    repeat (5) @(posedge smp_clock);
-    pass_busy <= 1'b1;
-    repeat (20) @(posedge smp_clock);
-    pass_busy <= 1'b0;
-    clear_busy <= 1'b1;
-    fp_pos <= 16'd60000;
-    fp_tap <= 7'd40;
-    fp_frac <= 7'd99;
-    peak_tap <= 7'd48;
-    peak_mag <= 17'h1abcd;
-    hand_over_first_path();
-    fp_pos <= '0;
-    next_result(packet);
-    offset = (128 * 37 - 60000) % 65024;
-    if (offset < 0) begin
-      offset += 65024;
-    end
-    expected = start + 40'd5000000 - 40'(offset) - 40'd300;
-    check(packet[0][31:8] == 24'h81070c, $sformatf("receive header %h", packet[0]));
-    check_sequence(packet[0]);
-    check(packet[1] == expected[31:0], $sformatf("RX RMARKER %h, expected %h", packet[1], expected[31:0]));
-    check(packet[2] == {16'd60000, 8'd0, expected[39:32]}, $sformatf("word 2 %h", packet[2]));
-    check(packet[3] == {8'd40, 8'd48, 1'b0, 7'd99, 8'd0}, $sformatf("word 3 %h", packet[3]));
-    check(packet[4] == 32'h1abcd, "peak magnitude");
-    check(packet[5] == 32'hff800123, "carrier integrator");
-    check(packet[6] == {16'hfffe, 16'd256}, $sformatf("word 6 %h", packet[6]));
-    check(packet[7] == start[31:0], "stamp of word 0");
-    rx_waited <= 1'b0;
-    repeat (10) @(posedge smp_clock);
-    clear_busy <= 1'b0;
-
-    // Transmit off the chip grid: strobe in the right cycle and chip.
-    $display("step: Transmit off the chip grid: strobe in the right cycle and chip.");
-    target = fr_time + 40'd100000 + 40'd77;
-    rounded = (target + 40'd64) & ~40'd127;
-    send('{header(8'h03, 8'd2, 16'd0), target[31:0], {24'd0, target[39:32]}});
-    next_result(packet);
-    check(strobes == 1, "one strobe");
-    check(strobe_time <= rounded && rounded < strobe_time + 40'd768, $sformatf("strobe at %0d for %0d", strobe_time, rounded));
-    check(40'(strobe_chip) * 40'd128 == rounded - strobe_time, $sformatf("chip %0d", strobe_chip));
-    check(packet[0][31:8] == 24'h820200, $sformatf("transmit header %h", packet[0]));
-    check_sequence(packet[0]);
-    expected = rounded + 40'd300;
-    check(packet[1] == expected[31:0] && packet[2] == {24'd0, expected[39:32]}, "TX RMARKER");
-
-    // A transmit time already passed is late and gives no strobe.
-    $display("step: A transmit time already passed is late and gives no strobe.");
-    target = fr_time - 40'd1000;
-    send('{header(8'h03, 8'd2, 16'd0), target[31:0], {24'd0, target[39:32]}});
-    next_result(packet);
-    check(strobes == 1, "no strobe for a late transmit");
-    check(packet[0][31:8] == 24'h820201, $sformatf("late transmit header %h", packet[0]));
-    check_sequence(packet[0]);
-
-    // Bad packets and writes to other addresses are counted in ERR.
-    $display("step: Bad packets and writes to other addresses are counted in ERR.");
-    send('{header(8'h09, 8'd2, 16'd0), 32'd1, 32'd2});
-    send('{header(8'h01, 8'd0, 16'd0)});
-    send('{header(8'h02, 8'd3, 16'd0), 32'd1, 32'd2, 32'd3});
-    send('{header(8'h01, 8'd4, 16'h0007), 32'd11, 32'd22, 32'd33, 32'd44});
-    @(posedge smp_clock);
-    delim_dropped <= 1'b1;
-    @(posedge smp_clock);
-    delim_dropped <= 1'b0;
-    request_status(packet);
-    check_sequence(packet[0]);
-    check(packet[1] == 32'h00060000, $sformatf("status word 1 %h", packet[1]));
-    check(packet[2][4] == 1'b1 && packet[2][3:0] == 4'd0, $sformatf("status word 2 %h", packet[2]));
-
-    // A reset of smp with results waiting is counted in LOST_RES, and the sequence restarts.
-    $display("step: A reset of smp with results waiting is counted in LOST_RES, and the sequence restarts.");
-    res_ready <= 1'b0;
-    request_status_no_wait();
-    request_status_no_wait();
-    repeat (100) @(posedge smp_clock);
-    smp_cfg_rst_n = 1'b0;
-    smp_core_rst_n = 1'b0;
-    #(200ns);
-    @(posedge smp_clock);
-    @(posedge smp_clock);
-    smp_cfg_rst_n = 1'b1;
-    smp_core_rst_n = 1'b1;
-    results.delete();
-    res_ready <= 1'b1;
-    wait (time_valid);
-    repeat (20) @(posedge sys_clock);
-    results.delete();
-    expected_sequence = 0;
-    request_status(packet);
-    check_sequence(packet[0]);
-    check(packet[1][15:8] >= 8'd1, $sformatf("LOST_RES %0d", packet[1][15:8]));
-    check(packet[1][23:16] == 8'd0, "ERR cleared by the smp reset");
-
-    // A loss of lock during a reception ends it with a failed result.
-    $display("step: A loss of lock during a reception ends it with a failed result.");
-    start = word_stamp + 40'd20000;
-    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
-    wait (arm_taken);
-    repeat (50) @(posedge smp_clock);
-    smp_core_rst_n = 1'b0;
-    #(500ns);
-    @(posedge smp_clock);
-    @(posedge smp_clock);
-    smp_core_rst_n = 1'b1;
-    next_result(packet);
-    check(packet[0][31:8] == 24'h810702, $sformatf("failed receive header %h", packet[0]));
-    for (int i = 1; i < 8; i++) begin
-      check(packet[i] == '0, "failed result word");
-    end
-
-    // A reset of sys in mid-packet.
-    $display("step: A reset of sys in mid-packet.");
-    send('{header(8'h01, 8'd3, 16'h0002), 32'd1, 32'd2});
-    repeat (20) @(posedge sys_clock);
-    #3ns;
-    sys_rst_n = 1'b0;
-    #(100ns);
-    @(posedge sys_clock);
-    @(posedge sys_clock);
-    sys_rst_n = 1'b1;
-    results.delete();
-    request_status(packet);
-    check(packet[1][7:0] == 8'd0 && packet[1][15:8] == 8'd0, "sys reset clears the lost counters");
-
-    // The cut WRITE changed nothing: KP_SHIFT keeps its reset value.
-    $display("step: The cut WRITE changed nothing: KP_SHIFT keeps its reset value.");
-    start = word_stamp + 40'd20000;
-    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
-    wait (arm_taken);
-    @(posedge smp_clock);
-    #1ns;
-    check(work_kp_shift == 5'd8, $sformatf("KP_SHIFT %0d after a cut WRITE", work_kp_shift));
-
-    // An ARM while a reception is open abandons it, counted once in ERR and with no result.
-    $display("step: An ARM while a reception is open abandons it, counted once in ERR and with no result.");
-    request_status(packet);
-    check(packet[2][0] == 1'b1, $sformatf("status word 2 %h with a reception open", packet[2]));
-    errors_before = int'(packet[1][23:16]);
-    stand_in_takes = 1'b0;
-    first_start = word_stamp + 40'd40000;
-    send('{header(8'h02, 8'd2, 16'd0), first_start[31:0], {24'd0, first_start[39:32]}});
-    repeat (30) @(posedge smp_clock);
-    check(!rx_open && abandons == 1, "the open reception was not abandoned");
-    check(arm_valid && arm_time == first_start, "the abandoning ARM does not wait for its start");
-    request_status(packet);
-    check(packet[0][31:24] == 8'h83, $sformatf("result %h after an abandon, where a status was asked for", packet[0]));
-    check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after an abandon, expected %0d",
-                                                                 packet[1][23:16], errors_before + 1));
-    check(packet[2][0] == 1'b0, $sformatf("status word 2 %h after an abandon", packet[2]));
-
-    // A second ARM while the first waits replaces it, with nothing counted.
-    $display("step: A second ARM while the first waits replaces it, with nothing counted.");
-    start = first_start + 40'd60000;
-    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
-    repeat (10) @(posedge smp_clock);
-    check(arm_valid && arm_time == start, $sformatf("waiting ARM for %0d, expected %0d", arm_time, start));
-    stand_in_takes = 1'b1;
-    wait (arm_taken);
-    check(word_stamp >= start && word_stamp < start + 40'd2304,
-          $sformatf("word 0 at %0d for a replacing ARM at %0d", word_stamp, start));
-    request_status(packet);
-    check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after a replaced ARM", packet[1][23:16]));
-    check(abandons == 1, "a replaced ARM abandoned a reception");
-
-    // An ARM after the delimiter waits in the FIFO until the window pass has started the clear.
-    $display("step: An ARM after the delimiter waits in the FIFO until the window pass has started the clear.");
-    give_delimiter();
-    start = word_stamp + 40'd20000;
-    send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
-    repeat (20) @(posedge smp_clock);
-    check(!arm_valid, "an ARM after the delimiter acted before rx_end");
-    rx_end <= 1'b1;
-    @(posedge smp_clock);
-    rx_end <= 1'b0;
-    pass_busy <= 1'b1;
-    repeat (20) @(posedge smp_clock);
-    check(!arm_valid, "an ARM after the delimiter acted during the window pass");
-    pass_busy <= 1'b0;
-    clear_busy <= 1'b1;
-    for (int cycle = 0; cycle < 16 && !arm_valid; cycle++) begin
+    if ($value$plusargs("case=%s", case_name)) begin
+      run_case();
+    end else begin
+      // Registers and code reach the working set at word 0.
+      $display("step: Registers and code reach the working set at word 0.");
+      send('{header(8'h01, 8'd9, 16'h0000), 32'h3, 32'd510, 32'd7, 32'd12, 32'h1234, 32'd5, 32'd99, 32'd300, 32'habcdef});
+      for (int w = 0; w < 8; w++) begin
+        words.push_back($urandom());
+      end
+      code = {words[7][29:0], words[6], words[5], words[4], words[3], words[2], words[1], words[0]};
+      send('{header(8'h05, 8'd8, 16'd0), words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7]});
+      words.delete();
+      start = word_stamp + 40'd200000;
+      send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+      wait (arm_taken);
       @(posedge smp_clock);
-    end
-    check(arm_valid && arm_time == start, "the held ARM did not act when the clear started");
-    check(abandons == 1, "a held ARM abandoned a reception");
-    hand_over_first_path();
-    next_result(packet);
-    check(packet[0][31:24] == 8'h81, $sformatf("result %h at the end of the window pass", packet[0]));
-    repeat (10) @(posedge smp_clock);
-    clear_busy <= 1'b0;
-    wait (arm_taken);
-    repeat (2) @(posedge smp_clock);
+      #1ns;
+      check(work_carrier_en && work_code_en, "CTRL");
+      check(work_code_phase == 9'd2, $sformatf("code phase %0d", work_code_phase));
+      check(work_kp_shift == 5'd7 && work_ki_shift == 5'd12, "loop shifts");
+      check(work_dll_threshold == 16'h1234 && work_tap_shift == 4'd5, "threshold and tap shift");
+      check(work_fp_fraction == 8'd99 && work_antenna_delay == 16'd300, "fraction and antenna delay");
+      check(work_nco_freq == 24'habcdef, "NCO frequency");
+      check(work_code == code, "code");
+      check(word_stamp >= start && word_stamp < start + 40'd2304, "word 0 stamp");
 
-    // A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.
-    $display("step: A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.");
-    give_delimiter();
-    send('{header(8'h02, 8'd2, 16'd0), 32'd0, 32'd0});
-    send('{header(8'h01, 8'd3, 16'h0002), 32'd1, 32'd2, 32'd3});
-    repeat (10) @(posedge sys_clock);
-    check(!arm_valid, "an ARM after the delimiter acted before rx_end");
-    smp_cfg_rst_n = 1'b0;
-    smp_core_rst_n = 1'b0;
-    #(200ns);
-    @(posedge smp_clock);
-    @(posedge smp_clock);
-    smp_cfg_rst_n = 1'b1;
-    smp_core_rst_n = 1'b1;
-    wait (time_valid);
-    results.delete();
-    request_status(packet);
-    check(packet[1][7:0] == 8'd2, $sformatf("LOST_CFG %0d, expected 2", packet[1][7:0]));
+      // Receive result from the reception report and first path.
+      $display("step: Receive result from the reception report and first path.");
+      give_delimiter();
+      rx_stamp_start <= start;
+      rx_stamp_delim <= start + 40'd5000000;
+      rx_q_delim <= 9'd37;
+      rx_slips <= 16'hfffe;
+      rx_freq <= 24'h800123;
+      rx_samples <= 18'd130048;
+      rx_waited <= 1'b1;
+      rx_end <= 1'b1;
+      @(posedge smp_clock);
+      rx_end <= 1'b0;
+      repeat (5) @(posedge smp_clock);
+      pass_busy <= 1'b1;
+      repeat (20) @(posedge smp_clock);
+      pass_busy <= 1'b0;
+      clear_busy <= 1'b1;
+      fp_pos <= 16'd60000;
+      fp_tap <= 7'd40;
+      fp_frac <= 7'd99;
+      peak_tap <= 7'd48;
+      peak_mag <= 17'h1abcd;
+      hand_over_first_path();
+      fp_pos <= '0;
+      next_result(packet);
+      offset = (128 * 37 - 60000) % 65024;
+      if (offset < 0) begin
+        offset += 65024;
+      end
+      expected = start + 40'd5000000 - 40'(offset) - 40'd300;
+      check(packet[0][31:8] == 24'h81070c, $sformatf("receive header %h", packet[0]));
+      check_sequence(packet[0]);
+      check(packet[1] == expected[31:0], $sformatf("RX RMARKER %h, expected %h", packet[1], expected[31:0]));
+      check(packet[2] == {16'd60000, 8'd0, expected[39:32]}, $sformatf("word 2 %h", packet[2]));
+      check(packet[3] == {8'd40, 8'd48, 1'b0, 7'd99, 8'd0}, $sformatf("word 3 %h", packet[3]));
+      check(packet[4] == 32'h1abcd, "peak magnitude");
+      check(packet[5] == 32'hff800123, "carrier integrator");
+      check(packet[6] == {16'hfffe, 16'd256}, $sformatf("word 6 %h", packet[6]));
+      check(packet[7] == start[31:0], "stamp of word 0");
+      rx_waited <= 1'b0;
+      repeat (10) @(posedge smp_clock);
+      clear_busy <= 1'b0;
+
+      // Transmit off the chip grid: strobe in the right cycle and chip.
+      $display("step: Transmit off the chip grid: strobe in the right cycle and chip.");
+      target = fr_time + 40'd100000 + 40'd77;
+      rounded = (target + 40'd64) & ~40'd127;
+      send('{header(8'h03, 8'd2, 16'd0), target[31:0], {24'd0, target[39:32]}});
+      next_result(packet);
+      check(strobes == 1, "one strobe");
+      check(strobe_time <= rounded && rounded < strobe_time + 40'd768, $sformatf("strobe at %0d for %0d", strobe_time, rounded));
+      check(40'(strobe_chip) * 40'd128 == rounded - strobe_time, $sformatf("chip %0d", strobe_chip));
+      check(packet[0][31:8] == 24'h820200, $sformatf("transmit header %h", packet[0]));
+      check_sequence(packet[0]);
+      expected = rounded + 40'd300;
+      check(packet[1] == expected[31:0] && packet[2] == {24'd0, expected[39:32]}, "TX RMARKER");
+
+      // A transmit time already passed is late and gives no strobe.
+      $display("step: A transmit time already passed is late and gives no strobe.");
+      target = fr_time - 40'd1000;
+      send('{header(8'h03, 8'd2, 16'd0), target[31:0], {24'd0, target[39:32]}});
+      next_result(packet);
+      check(strobes == 1, "no strobe for a late transmit");
+      check(packet[0][31:8] == 24'h820201, $sformatf("late transmit header %h", packet[0]));
+      check_sequence(packet[0]);
+
+      // Bad packets and writes to other addresses are counted in ERR.
+      $display("step: Bad packets and writes to other addresses are counted in ERR.");
+      send('{header(8'h09, 8'd2, 16'd0), 32'd1, 32'd2});
+      send('{header(8'h01, 8'd0, 16'd0)});
+      send('{header(8'h02, 8'd3, 16'd0), 32'd1, 32'd2, 32'd3});
+      send('{header(8'h01, 8'd4, 16'h0007), 32'd11, 32'd22, 32'd33, 32'd44});
+      @(posedge smp_clock);
+      delim_dropped <= 1'b1;
+      @(posedge smp_clock);
+      delim_dropped <= 1'b0;
+      request_status(packet);
+      check_sequence(packet[0]);
+      check(packet[1] == 32'h00060000, $sformatf("status word 1 %h", packet[1]));
+      check(packet[2][4] == 1'b1 && packet[2][3:0] == 4'd0, $sformatf("status word 2 %h", packet[2]));
+
+      // A reset of smp with results waiting is counted in LOST_RES, and the sequence restarts.
+      $display("step: A reset of smp with results waiting is counted in LOST_RES, and the sequence restarts.");
+      res_ready <= 1'b0;
+      request_status_no_wait();
+      request_status_no_wait();
+      repeat (100) @(posedge smp_clock);
+      smp_cfg_rst_n = 1'b0;
+      smp_core_rst_n = 1'b0;
+      #(200ns);
+      @(posedge smp_clock);
+      @(posedge smp_clock);
+      smp_cfg_rst_n = 1'b1;
+      smp_core_rst_n = 1'b1;
+      results.delete();
+      res_ready <= 1'b1;
+      wait (time_valid);
+      repeat (20) @(posedge sys_clock);
+      results.delete();
+      expected_sequence = 0;
+      request_status(packet);
+      check_sequence(packet[0]);
+      check(packet[1][15:8] >= 8'd1, $sformatf("LOST_RES %0d", packet[1][15:8]));
+      check(packet[1][23:16] == 8'd0, "ERR cleared by the smp reset");
+
+      // A loss of lock during a reception ends it with a failed result.
+      $display("step: A loss of lock during a reception ends it with a failed result.");
+      start = word_stamp + 40'd20000;
+      send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+      wait (arm_taken);
+      repeat (50) @(posedge smp_clock);
+      smp_core_rst_n = 1'b0;
+      #(500ns);
+      @(posedge smp_clock);
+      @(posedge smp_clock);
+      smp_core_rst_n = 1'b1;
+      next_result(packet);
+      check(packet[0][31:8] == 24'h810702, $sformatf("failed receive header %h", packet[0]));
+      for (int i = 1; i < 8; i++) begin
+        check(packet[i] == '0, "failed result word");
+      end
+
+      // A reset of sys in mid-packet.
+      $display("step: A reset of sys in mid-packet.");
+      send('{header(8'h01, 8'd3, 16'h0002), 32'd1, 32'd2});
+      repeat (20) @(posedge sys_clock);
+      #3ns;
+      sys_rst_n = 1'b0;
+      #(100ns);
+      @(posedge sys_clock);
+      @(posedge sys_clock);
+      sys_rst_n = 1'b1;
+      results.delete();
+      request_status(packet);
+      check(packet[1][7:0] == 8'd0 && packet[1][15:8] == 8'd0, "sys reset clears the lost counters");
+
+      // The cut WRITE changed nothing: KP_SHIFT keeps its reset value.
+      $display("step: The cut WRITE changed nothing: KP_SHIFT keeps its reset value.");
+      start = word_stamp + 40'd20000;
+      send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+      wait (arm_taken);
+      @(posedge smp_clock);
+      #1ns;
+      check(work_kp_shift == 5'd8, $sformatf("KP_SHIFT %0d after a cut WRITE", work_kp_shift));
+
+      // An ARM while a reception is open abandons it, counted once in ERR and with no result.
+      $display("step: An ARM while a reception is open abandons it, counted once in ERR and with no result.");
+      request_status(packet);
+      check(packet[2][0] == 1'b1, $sformatf("status word 2 %h with a reception open", packet[2]));
+      errors_before = int'(packet[1][23:16]);
+      stand_in_takes = 1'b0;
+      first_start = word_stamp + 40'd40000;
+      send('{header(8'h02, 8'd2, 16'd0), first_start[31:0], {24'd0, first_start[39:32]}});
+      repeat (30) @(posedge smp_clock);
+      check(!rx_open && abandons == 1, "the open reception was not abandoned");
+      check(arm_valid && arm_time == first_start, "the abandoning ARM does not wait for its start");
+      request_status(packet);
+      check(packet[0][31:24] == 8'h83, $sformatf("result %h after an abandon, where a status was asked for", packet[0]));
+      check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after an abandon, expected %0d",
+                                                                   packet[1][23:16], errors_before + 1));
+      check(packet[2][0] == 1'b0, $sformatf("status word 2 %h after an abandon", packet[2]));
+
+      // A second ARM while the first waits replaces it, with nothing counted.
+      $display("step: A second ARM while the first waits replaces it, with nothing counted.");
+      start = first_start + 40'd60000;
+      send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+      repeat (10) @(posedge smp_clock);
+      check(arm_valid && arm_time == start, $sformatf("waiting ARM for %0d, expected %0d", arm_time, start));
+      stand_in_takes = 1'b1;
+      wait (arm_taken);
+      check(word_stamp >= start && word_stamp < start + 40'd2304,
+            $sformatf("word 0 at %0d for a replacing ARM at %0d", word_stamp, start));
+      request_status(packet);
+      check(int'(packet[1][23:16]) == errors_before + 1, $sformatf("ERR %0d after a replaced ARM", packet[1][23:16]));
+      check(abandons == 1, "a replaced ARM abandoned a reception");
+
+      // An ARM after the delimiter waits in the FIFO until the window pass has started the clear.
+      $display("step: An ARM after the delimiter waits in the FIFO until the window pass has started the clear.");
+      give_delimiter();
+      start = word_stamp + 40'd20000;
+      send('{header(8'h02, 8'd2, 16'd0), start[31:0], {24'd0, start[39:32]}});
+      repeat (20) @(posedge smp_clock);
+      check(!arm_valid, "an ARM after the delimiter acted before rx_end");
+      rx_end <= 1'b1;
+      @(posedge smp_clock);
+      rx_end <= 1'b0;
+      pass_busy <= 1'b1;
+      repeat (20) @(posedge smp_clock);
+      check(!arm_valid, "an ARM after the delimiter acted during the window pass");
+      pass_busy <= 1'b0;
+      clear_busy <= 1'b1;
+      for (int cycle = 0; cycle < 16 && !arm_valid; cycle++) begin
+        @(posedge smp_clock);
+      end
+      check(arm_valid && arm_time == start, "the held ARM did not act when the clear started");
+      check(abandons == 1, "a held ARM abandoned a reception");
+      hand_over_first_path();
+      next_result(packet);
+      check(packet[0][31:24] == 8'h81, $sformatf("result %h at the end of the window pass", packet[0]));
+      repeat (10) @(posedge smp_clock);
+      clear_busy <= 1'b0;
+      wait (arm_taken);
+      repeat (2) @(posedge smp_clock);
+
+      // A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.
+      $display("step: A reset of smp counts the packets held behind a waiting ARM in LOST_CFG.");
+      give_delimiter();
+      send('{header(8'h02, 8'd2, 16'd0), 32'd0, 32'd0});
+      send('{header(8'h01, 8'd3, 16'h0002), 32'd1, 32'd2, 32'd3});
+      repeat (10) @(posedge sys_clock);
+      check(!arm_valid, "an ARM after the delimiter acted before rx_end");
+      smp_cfg_rst_n = 1'b0;
+      smp_core_rst_n = 1'b0;
+      #(200ns);
+      @(posedge smp_clock);
+      @(posedge smp_clock);
+      smp_cfg_rst_n = 1'b1;
+      smp_core_rst_n = 1'b1;
+      wait (time_valid);
+      results.delete();
+      request_status(packet);
+      check(packet[1][7:0] == 8'd2, $sformatf("LOST_CFG %0d, expected 2", packet[1][7:0]));
+    end
 
     if (errors == 0) begin
       $display("PASS");
@@ -751,6 +829,668 @@ module control_path_tb;
 
   task automatic request_status_no_wait();
     send('{header(8'h04, 8'd0, 16'd0)});
+  endtask
+
+  // NAMED CASES
+  logic [39:0] antenna_delay = 40'd300;
+
+  task automatic run_case();
+    int      spacings [4] = '{150, 400, 800, 1200};
+    int      aheads [3] = '{300, 700, 1200};
+    realtime smp_delays [3] = '{3.1ns, 4.5ns, 5.9ns};
+    realtime sys_delays [3] = '{5.05ns, 7.5ns, 9.5ns};
+    int      passes = 40;
+    bit      met;
+    int      meets = 0;
+    int      first_error;
+
+    case (case_name)
+      "transmit_wait": begin
+        foreach (spacings[i]) begin
+          transmit_behind_full_fifo(5, spacings[i]);
+        end
+        transmit_behind_full_fifo(4, 150);
+      end
+      "late_transmit_wait": begin
+        foreach (aheads[i]) begin
+          late_transmit_behind_full_fifo(aheads[i]);
+        end
+      end
+      "result_cut": begin
+        foreach (smp_delays[i]) begin
+          result_cut_at_last_word(smp_delays[i]);
+        end
+      end
+      "command_cut": begin
+        foreach (sys_delays[i]) begin
+          command_cut_at_last_word(1'b0, sys_delays[i]);
+          command_cut_at_last_word(1'b1, sys_delays[i]);
+        end
+      end
+      "third_transmit": begin
+        third_transmit_behind_full_fifo(300, 1300, 1'b1);
+        third_transmit_behind_full_fifo(1500, 800, 1'b0);
+      end
+      "transmit_lock_loss": begin
+        transmit_lock_loss(2, 1'b1);
+        transmit_lock_loss(1, 1'b0);
+        transmit_lock_loss(0, 1'b0);
+      end
+      "transmit_pending_bit": begin
+        transmit_pending_bit();
+      end
+      "status_meets_transmit": begin
+        for (int pass = 0; pass < passes; pass++) begin
+          status_meets_transmit(20 + pass, 24, met);
+          meets += int'(met);
+        end
+        first_error = errors;
+        check(meets > 0, "no pass held a STATUS back on the transmit result alone");
+        report($sformatf("status_meets_transmit, %0d of %0d passes met", meets, passes), first_error);
+      end
+      default: begin
+        check(1'b0, $sformatf("unknown case %s", case_name));
+      end
+    endcase
+  endtask
+
+  task automatic report(input string name, input int first_error);
+    if (errors == first_error) begin
+      $display("case %s: pass", name);
+    end else begin
+      $display("case %s: FAIL, %0d errors", name, errors - first_error);
+    end
+  endtask
+
+  task automatic send_transmit(input logic [39:0] time_value);
+    send('{header(8'h03, 8'd2, 16'd0), time_value[31:0], {24'd0, time_value[39:32]}});
+  endtask
+
+  task automatic set_antenna_delay();
+    send('{header(8'h01, 8'd1, 16'h0007), 32'(antenna_delay)});
+  endtask
+
+  task automatic clear_transmit_log();
+    strobe_stamps.delete();
+    strobe_chips.delete();
+    strobe_cycles.delete();
+    take_stamps.delete();
+    take_cycles.delete();
+    done_stamps.delete();
+    done_cycles.delete();
+    failed_cycles.delete();
+  endtask
+
+  task automatic check_strobe(input int index, input logic [39:0] rounded_time, input string which);
+    if (index >= strobe_stamps.size()) begin
+      check(1'b0, $sformatf("no strobe for %s at %0d", which, rounded_time));
+      return;
+    end
+    check(strobe_stamps[index] <= rounded_time && rounded_time < strobe_stamps[index] + 40'd768,
+          $sformatf("strobe for %s at %0d, T_r %0d", which, strobe_stamps[index], rounded_time));
+    check(40'(strobe_chips[index]) * 40'd128 == rounded_time - strobe_stamps[index],
+          $sformatf("chip %0d for %s", strobe_chips[index], which));
+  endtask
+
+  task automatic check_transmit_result(input logic [31:0] result [8], input logic [39:0] rounded_time, input bit late,
+                                       input string which);
+    logic [39:0] report_time;
+    report_time = rounded_time + antenna_delay;
+    check(result[0][31:16] == 16'h8202, $sformatf("header %h where the transmit result of %s was due", result[0], which));
+    if (late) begin
+      check(result[0][8], $sformatf("%s not reported late", which));
+    end else begin
+      check(!result[0][8], $sformatf("%s reported late", which));
+    end
+    check_sequence(result[0]);
+    if (!late) begin
+      check(result[1] == report_time[31:0] && result[2] == {24'd0, report_time[39:32]},
+            $sformatf("TX RMARKER of %s %h %h, expected %h", which, result[2], result[1], report_time));
+    end
+  endtask
+
+  task automatic fill_results(input int statuses);
+    res_ready <= 1'b0;
+    repeat (statuses) begin
+      request_status_no_wait();
+    end
+    repeat (200) @(posedge smp_clock);
+    if (statuses >= 5) begin
+      check(result_free == '0, $sformatf("result FIFO has %0d free words behind %0d statuses", result_free, statuses));
+    end
+  endtask
+
+  task automatic drain_statuses(input int statuses);
+    logic [31:0] result [8];
+    repeat (statuses) begin
+      next_result(result);
+      check(result[0][31:16] == 16'h8303, $sformatf("header %h where a status result was due", result[0]));
+      check_sequence(result[0]);
+    end
+  endtask
+
+  // TX BEHIND A TRANSMIT RESULT THAT WAITS FOR ROOM
+  // TX1 strobes while the result FIFO is full, so its result waits. TX2 must
+  // still be taken after that strobe and strobe at its own time.
+  task automatic transmit_behind_full_fifo(input int statuses, input int spacing);
+    string       name;
+    int          first_error;
+    logic [39:0] rounded_times [2];
+    logic [31:0] result [8];
+
+    name = $sformatf("transmit_wait statuses %0d spacing %0d", statuses, spacing);
+    first_error = errors;
+    res_ready <= 1'b1;
+    set_antenna_delay();
+    clear_transmit_log();
+    fill_results(statuses);
+
+    rounded_times[0] = (fr_time + 40'd364 * 40'd768 + 40'd64) & ~40'd127;
+    rounded_times[1] = (rounded_times[0] + 40'(spacing) * 40'd768 + 40'd64) & ~40'd127;
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    repeat (2000) @(posedge smp_clock);
+    res_ready <= 1'b1;
+
+    drain_statuses(statuses);
+    next_result(result);
+    check_transmit_result(result, rounded_times[0], 1'b0, "TX1");
+    next_result(result);
+    check_transmit_result(result, rounded_times[1], 1'b0, "TX2");
+    check(strobe_stamps.size() == 2, $sformatf("%0d strobes for two TXs", strobe_stamps.size()));
+    check_strobe(0, rounded_times[0], "TX1");
+    check_strobe(1, rounded_times[1], "TX2");
+    if (take_cycles.size() == 2 && strobe_cycles.size() >= 1) begin
+      $display("MEASURE %s: TX2 taken %0d smp cycles after the strobe of TX1", name, take_cycles[1] - strobe_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes seen, expected 2", take_cycles.size()));
+    end
+    report(name, first_error);
+  endtask
+
+  // TX BEHIND A LATE RESULT THAT WAITS FOR ROOM
+  // TX1 is late, so it leaves nothing pending once the late result is formed.
+  // TX2 must be taken at once, whatever the room in the result FIFO.
+  task automatic late_transmit_behind_full_fifo(input int ahead);
+    string       name;
+    int          first_error;
+    logic [39:0] rounded_times [2];
+    logic [31:0] result [8];
+
+    name = $sformatf("late_transmit_wait ahead %0d", ahead);
+    first_error = errors;
+    res_ready <= 1'b1;
+    set_antenna_delay();
+    clear_transmit_log();
+    fill_results(5);
+
+    rounded_times[0] = (fr_time - 40'd1000 + 40'd64) & ~40'd127;
+    rounded_times[1] = (fr_time + 40'(ahead) * 40'd768 + 40'd64) & ~40'd127;
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    repeat (2000) @(posedge smp_clock);
+    res_ready <= 1'b1;
+
+    drain_statuses(5);
+    next_result(result);
+    check_transmit_result(result, rounded_times[0], 1'b1, "TX1");
+    next_result(result);
+    check_transmit_result(result, rounded_times[1], 1'b0, "TX2");
+    check(strobe_stamps.size() == 1, $sformatf("%0d strobes for one late and one timely TX", strobe_stamps.size()));
+    check_strobe(0, rounded_times[1], "TX2");
+    if (take_cycles.size() == 2) begin
+      $display("MEASURE %s: TX2 taken %0d smp cycles after the word of T_e of the late TX1 (%0d after its take)",
+               name, take_cycles[1] - take_cycles[0] - 3, take_cycles[1] - take_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes seen, expected 2", take_cycles.size()));
+    end
+    report(name, first_error);
+  endtask
+
+  // SMP CORE RESET RIGHT AFTER A RESULT'S LAST WORD
+  // The result must be dropped and counted in LOST_RES, never sent.
+  task automatic result_cut_at_last_word(input realtime delay);
+    string       name;
+    int          first_error;
+    logic [31:0] result [8];
+    int          lost_before;
+
+    name = $sformatf("result_cut delay %0.2f ns", delay / 1.0ns);
+    first_error = errors;
+    res_ready <= 1'b1;
+    request_status(result);
+    lost_before = int'(result[1][15:8]);
+    repeat (20) @(posedge sys_clock);
+    results.delete();
+
+    cut_delay = delay;
+    cut_armed = 1'b1;
+    request_status_no_wait();
+    for (int cycle = 0; cycle < 200 && smp_core_rst_n; cycle++) begin
+      @(posedge smp_clock);
+    end
+    check(!smp_core_rst_n, "the status result was never written");
+    #(200ns);
+    @(posedge smp_clock);
+    @(posedge smp_clock);
+    smp_core_rst_n = 1'b1;
+    wait (time_valid);
+    repeat (200) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d words of a result cut by the smp core reset reached res_", results.size()));
+
+    results.delete();
+    expected_sequence = 0;
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before + 1,
+          $sformatf("LOST_RES %0d after a cut result, expected %0d", result[1][15:8], lost_before + 1));
+    report(name, first_error);
+  endtask
+
+  // SYS RESET RIGHT AFTER A COMMAND'S LAST WORD
+  // The command must never be executed: a STATUS gives no result, a TX no
+  // take, strobe or result. The next command after the reset acts normally.
+  task automatic command_cut_at_last_word(input bit transmit, input realtime delay);
+    string       name;
+    int          first_error;
+    logic [31:0] result [8];
+    logic [39:0] rounded_time;
+    int          statuses_before;
+    int          takes_before;
+    int          strobes_before;
+
+    if (transmit) begin
+      name = $sformatf("command_cut TX delay %0.2f ns", delay / 1.0ns);
+    end else begin
+      name = $sformatf("command_cut STATUS delay %0.2f ns", delay / 1.0ns);
+    end
+    first_error = errors;
+    res_ready <= 1'b1;
+    repeat (20) @(posedge sys_clock);
+    results.delete();
+    statuses_before = status_commands;
+    takes_before = take_stamps.size();
+    strobes_before = strobe_stamps.size();
+
+    rounded_time = (fr_time + 40'd300 * 40'd768 + 40'd64) & ~40'd127;
+    if (transmit) begin
+      send_transmit(rounded_time);
+    end else begin
+      send('{header(8'h04, 8'd0, 16'd0)});
+    end
+    #(delay - 1ns);
+    sys_rst_n = 1'b0;
+    #(100ns);
+    @(posedge sys_clock);
+    @(posedge sys_clock);
+    sys_rst_n = 1'b1;
+    repeat (400) @(posedge smp_clock);
+
+    check(status_commands == statuses_before, "a STATUS cut by the sys reset was executed");
+    check(take_stamps.size() == takes_before, "a TX cut by the sys reset was taken");
+    check(strobe_stamps.size() == strobes_before, "a TX cut by the sys reset gave a strobe");
+    check(results.size() == 0, $sformatf("%0d result words after a command cut by the sys reset", results.size()));
+
+    results.delete();
+    request_status(result);
+    check_sequence(result[0]);
+    check(status_commands == statuses_before + 1, "the first STATUS after the sys reset was not executed once");
+    report(name, first_error);
+  endtask
+
+  function automatic logic [39:0] rounded_ahead(input logic [39:0] from, input int cycles);
+    return (from + 40'(cycles) * 40'd768 + 40'd64) & ~40'd127;
+  endfunction
+
+  task automatic wait_smp_cycle(input int cycle);
+    while (smp_cycle < cycle) begin
+      @(posedge smp_clock);
+    end
+  endtask
+
+  // QUIET START
+  // A case starts with the result stream quiet. Words that still arrive from
+  // an earlier failure are dropped, and the sequence is taken from a status.
+  task automatic settle(output logic [31:0] result [8]);
+    res_ready <= 1'b1;
+    repeat (400) @(posedge smp_clock);
+    results.delete();
+    request_status(result);
+    expected_sequence = int'(result[0][7:0]) + 1;
+  endtask
+
+  // LOSS OF LOCK
+  // The smp core reset alone, asserted and released 1 ns after an smp edge.
+  task automatic lose_lock();
+    @(posedge smp_clock);
+    #1ns;
+    smp_core_rst_n = 1'b0;
+    #(500ns);
+    repeat (2) @(posedge smp_clock);
+    #1ns;
+    smp_core_rst_n = 1'b1;
+  endtask
+
+  task automatic check_failed_transmit(input logic [31:0] result [8], input string which);
+    check(result[0][31:16] == 16'h8202, $sformatf("header %h where the failed transmit result of %s was due", result[0], which));
+    check(result[0][15:8] == 8'h02, $sformatf("status %h in the failed transmit result of %s", result[0][15:8], which));
+    check(result[1] == '0 && result[2] == '0, $sformatf("words %h %h in the failed transmit result of %s",
+                                                       result[1], result[2], which));
+    check_sequence(result[0]);
+  endtask
+
+  // THIRD TX BEHIND TWO TRANSMIT RESULTS THAT WAIT FOR ROOM
+  // TX1 and TX2 strobe while the result FIFO is full. TX3 may be taken only
+  // once the result of TX1 has been written, after res_ready rises at
+  // ready_cycle, so it is late when its T_r has passed by then.
+  task automatic third_transmit_behind_full_fifo(input int third_spacing, input int ready_cycle, input bit third_late);
+    string       name;
+    int          first_error;
+    int          start_cycle;
+    logic [39:0] rounded_times [3];
+    logic [31:0] result [8];
+
+    name = $sformatf("third_transmit spacing %0d ready at %0d", third_spacing, ready_cycle);
+    first_error = errors;
+    settle(result);
+    set_antenna_delay();
+    clear_transmit_log();
+    fill_results(5);
+
+    start_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, 364);
+    rounded_times[1] = rounded_ahead(rounded_times[0], 300);
+    rounded_times[2] = rounded_ahead(rounded_times[1], third_spacing);
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    send_transmit(rounded_times[2]);
+    wait_smp_cycle(start_cycle + ready_cycle);
+    check(take_cycles.size() == 2, $sformatf("%0d TXs taken while two transmit results wait for room", take_cycles.size()));
+    check(strobe_stamps.size() == 2, $sformatf("%0d strobes before res_ready rose, expected 2", strobe_stamps.size()));
+    check(done_cycles.size() == 0, "a transmit result was written into a full result FIFO");
+    res_ready <= 1'b1;
+
+    drain_statuses(5);
+    next_result(result);
+    check_transmit_result(result, rounded_times[0], 1'b0, "TX1");
+    next_result(result);
+    check_transmit_result(result, rounded_times[1], 1'b0, "TX2");
+    next_result(result, 40000);
+    check_transmit_result(result, rounded_times[2], third_late, "TX3");
+    check(strobe_stamps.size() == (third_late ? 2 : 3), $sformatf("%0d strobes for three TXs", strobe_stamps.size()));
+    check_strobe(0, rounded_times[0], "TX1");
+    check_strobe(1, rounded_times[1], "TX2");
+    if (!third_late) begin
+      check_strobe(2, rounded_times[2], "TX3");
+    end
+    if (take_cycles.size() == 3 && done_cycles.size() >= 1) begin
+      check(take_cycles[2] > done_cycles[0], "TX3 taken before the result of TX1 was written");
+      $display("MEASURE %s: TX3 taken %0d smp cycles after the result of TX1 was written",
+               name, take_cycles[2] - done_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes and %0d transmit results written, expected 3 and at least 1",
+                            take_cycles.size(), done_cycles.size()));
+    end
+    report(name, first_error);
+  endtask
+
+  // TRANSMITS OPEN AT A LOSS OF LOCK
+  // As many TXs as formed strobe while the result FIFO is full, and unless two
+  // are formed, one more TX is taken and waits for its strobe. Every TX taken
+  // before the loss must end with one failed result after the restart, and
+  // the results held in the FIFO are counted in LOST_RES. A third TX held in
+  // config_regs is executed normally after the restart, but only once the
+  // first failed result has been written, since failed results count among
+  // the two transmit results that may wait.
+  task automatic transmit_lock_loss(input int formed, input bit third);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          taken;
+    int          start_cycle;
+    int          strobes_before;
+    int          spacing;
+    logic [39:0] rounded_times [3];
+    logic [31:0] result [8];
+
+    name = $sformatf("transmit_lock_loss formed %0d", formed);
+    if (third) begin
+      name = {name, " third waiting"};
+    end
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+    if (formed > 0) begin
+      fill_results(5);
+    end
+
+    taken = formed == 2 ? 2 : formed + 1;
+    spacing = formed == 2 ? 300 : 2000;
+    start_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, formed > 0 ? 364 : 2000);
+    rounded_times[1] = rounded_ahead(rounded_times[0], spacing);
+    rounded_times[2] = rounded_ahead(rounded_times[1], 2000);
+    for (int i = 0; i < taken; i++) begin
+      send_transmit(rounded_times[i]);
+    end
+    if (third) begin
+      send_transmit(rounded_times[2]);
+    end
+    wait_smp_cycle(start_cycle + (formed == 2 ? 750 : 450));
+    check(take_cycles.size() == taken, $sformatf("%0d TXs taken before the loss of lock, expected %0d",
+                                                 take_cycles.size(), taken));
+    check(strobe_stamps.size() == formed, $sformatf("%0d strobes before the loss of lock, expected %0d",
+                                                    strobe_stamps.size(), formed));
+    check(done_cycles.size() == 0, "a transmit result was written before the loss of lock");
+
+    lose_lock();
+    strobes_before = strobe_stamps.size();
+    repeat (100) @(posedge smp_clock);
+    res_ready <= 1'b1;
+
+    // packet_tx holds a whole status from before the loss, which still leaves
+    if (formed > 0) begin
+      next_result(result);
+      check(result[0][31:16] == 16'h8303, $sformatf("header %h where the status held by packet_tx was due", result[0]));
+      check_sequence(result[0]);
+    end
+    expected_sequence = 0;
+    for (int i = 0; i < taken; i++) begin
+      next_result(result);
+      check_failed_transmit(result, $sformatf("TX%0d", i + 1));
+    end
+    if (third) begin
+      next_result(result, 40000);
+      check_transmit_result(result, rounded_times[2], 1'b0, "TX3");
+      check_strobe(strobes_before, rounded_times[2], "TX3");
+      if (take_cycles.size() == 3 && failed_cycles.size() >= 1) begin
+        check(take_cycles[2] > failed_cycles[0], "TX3 taken while two failed transmit results waited");
+        $display("MEASURE %s: TX3 taken %0d smp cycles after the first failed result was written",
+                 name, take_cycles[2] - failed_cycles[0]);
+      end else begin
+        check(1'b0, $sformatf("%0d TX takes and %0d failed results written, expected 3 and at least 1",
+                              take_cycles.size(), failed_cycles.size()));
+      end
+    end
+
+    wait_smp_cycle(start_cycle + (formed > 0 ? 364 : 2000) + (taken - 1) * spacing + 100);
+    check(strobe_stamps.size() == strobes_before + int'(third),
+          $sformatf("%0d strobes after the loss of lock, expected %0d", strobe_stamps.size() - strobes_before, int'(third)));
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before + (formed > 0 ? 4 : 0),
+          $sformatf("LOST_RES %0d after the loss of lock, expected %0d", result[1][15:8], lost_before + (formed > 0 ? 4 : 0)));
+    report(name, first_error);
+  endtask
+
+  // TRANSMIT PENDING BIT
+  // Status bit 3 reads 1 from the take of a TX until its result has been
+  // written. The five statuses sent behind TX1 are formed while it waits for
+  // its strobe. A STATUS sent while the formed result of TX1 waits for room is
+  // formed only once that result has been written, because a transmit result
+  // goes first, so it reads 0.
+  task automatic transmit_pending_bit();
+    string       name;
+    int          first_error;
+    logic [39:0] rounded_time;
+    logic [31:0] result [8];
+
+    name = "transmit_pending_bit";
+    first_error = errors;
+    settle(result);
+    set_antenna_delay();
+    clear_transmit_log();
+    check(result[2][3] == 1'b0, $sformatf("status word 2 %h with no TX open", result[2]));
+
+    res_ready <= 1'b0;
+    rounded_time = rounded_ahead(fr_time, 1000);
+    send_transmit(rounded_time);
+    repeat (5) begin
+      request_status_no_wait();
+    end
+    for (int cycle = 0; cycle < 2000 && strobe_stamps.size() == 0; cycle++) begin
+      @(posedge smp_clock);
+    end
+    repeat (20) @(posedge smp_clock);
+    check(take_cycles.size() == 1 && strobe_stamps.size() == 1, "TX1 not taken and strobed");
+    check(result_free == '0 && done_cycles.size() == 0, "the transmit result of TX1 does not wait for room");
+    request_status_no_wait();
+    repeat (200) @(posedge smp_clock);
+    res_ready <= 1'b1;
+
+    repeat (5) begin
+      next_result(result);
+      check(result[0][31:16] == 16'h8303, $sformatf("header %h where a status result was due", result[0]));
+      check_sequence(result[0]);
+      check(result[2][3] == 1'b1, $sformatf("status word 2 %h between the take and the strobe of TX1", result[2]));
+      if (take_stamps.size() == 1 && strobe_stamps.size() == 1) begin
+        check(result[3] > take_stamps[0][31:0] && result[3] < strobe_stamps[0][31:0],
+              $sformatf("status formed at %0d, outside the take at %0d and the strobe at %0d of TX1",
+                        result[3], take_stamps[0][31:0], strobe_stamps[0][31:0]));
+      end
+    end
+    next_result(result);
+    check_transmit_result(result, rounded_time, 1'b0, "TX1");
+    next_result(result);
+    check(result[0][31:16] == 16'h8303, $sformatf("header %h where the status behind TX1 was due", result[0]));
+    check_sequence(result[0]);
+    check(result[2][3] == 1'b0, $sformatf("status word 2 %h after the result of TX1 was written", result[2]));
+    if (done_stamps.size() == 1) begin
+      check(result[3] > done_stamps[0][31:0], $sformatf("status formed at %0d, before the result of TX1 was written at %0d",
+                                                        result[3], done_stamps[0][31:0]));
+    end else begin
+      check(1'b0, $sformatf("%0d transmit results written, expected 1", done_stamps.size()));
+    end
+    report(name, first_error);
+  endtask
+
+  // STATUS RUN AROUND A TRANSMIT STROBE
+  // A TX is followed at once by a run of STATUS packets, which outpace the
+  // result stream, so a STATUS often waits for the writer or for room. In a
+  // pass that meets, a STATUS waits while the writer is free, the FIFO has
+  // room for it and the transmit result is formed or held, so only the
+  // transmit result holds it back. It must then take the number after the
+  // transmit result and leave after it. A low result_valid stands for a free
+  // writer, because the writer puts out a word in every busy cycle while the
+  // FIFO is open.
+  bit meet_watch = 1'b0;
+  bit transmit_waits = 1'b0;
+  int meet_cycles = 0;
+
+  always @(posedge smp_clock) begin
+    if (meet_watch && (fr_rmarker || transmit_waits) && status_valid && !result_valid && result_free >= 5'd4) begin
+      meet_cycles++;
+    end
+    if (fr_rmarker) begin
+      transmit_waits = 1'b1;
+    end else if (tx_done) begin
+      transmit_waits = 1'b0;
+    end
+  end
+
+  task automatic status_meets_transmit(input int ahead, input int statuses, output bit met);
+    string       name;
+    int          first_error;
+    int          total_words;
+    int          statuses_seen;
+    bit          transmit_seen;
+    logic [39:0] rounded_time;
+    logic [31:0] result [8];
+    logic [31:0] commands [$];
+
+    name = $sformatf("status_meets_transmit ahead %0d", ahead);
+    first_error = errors;
+    settle(result);
+    set_antenna_delay();
+    clear_transmit_log();
+    repeat (20) @(posedge sys_clock);
+    transmit_waits = 1'b0;
+    meet_cycles = 0;
+    meet_watch = 1'b1;
+
+    // TX then the STATUS run, back to back
+    rounded_time = rounded_ahead(fr_time, ahead);
+    commands = '{header(8'h03, 8'd2, 16'd0), rounded_time[31:0], {24'd0, rounded_time[39:32]}};
+    repeat (statuses) begin
+      commands.push_back(header(8'h04, 8'd0, 16'd0));
+    end
+    send(commands);
+
+    // Every result is in hand before any is checked, since the statuses
+    // ahead of the strobe arrive before it.
+    total_words = 4 * statuses + 3;
+    for (int waited = 0; results.size() < total_words && waited < 40000; waited += 10) begin
+      #10ns;
+    end
+    repeat (100) @(posedge sys_clock);
+    meet_watch = 1'b0;
+    check(strobe_stamps.size() == 1 && done_stamps.size() == 1,
+          $sformatf("%0d strobes and %0d transmit results written, expected 1 and 1", strobe_stamps.size(), done_stamps.size()));
+    if (results.size() != total_words) begin
+      check(1'b0, $sformatf("%0d result words for %0d statuses and a TX, expected %0d", results.size(), statuses, total_words));
+      results.delete();
+    end
+
+    statuses_seen = 0;
+    transmit_seen = 1'b0;
+    while (results.size() > 0) begin
+      next_result(result);
+      if (result[0][31:16] == 16'h8202 && !transmit_seen) begin
+        transmit_seen = 1'b1;
+        check_transmit_result(result, rounded_time, 1'b0, "TX");
+      end else if (result[0][31:16] == 16'h8303) begin
+        statuses_seen++;
+        check_sequence(result[0]);
+        if (!transmit_seen) begin
+          check(result[2][3] == 1'b1, $sformatf("status word 2 %h ahead of the transmit result", result[2]));
+          if (strobe_stamps.size() > 0) begin
+            check(result[3] < strobe_stamps[0][31:0], $sformatf("status formed at %0d leaves ahead of the transmit result formed at %0d",
+                                                                result[3], strobe_stamps[0][31:0]));
+          end
+        end else begin
+          check(result[2][3] == 1'b0, $sformatf("status word 2 %h behind the transmit result", result[2]));
+          if (done_stamps.size() > 0) begin
+            check(result[3] > done_stamps[0][31:0], $sformatf("status formed at %0d, before the transmit result was written at %0d",
+                                                              result[3], done_stamps[0][31:0]));
+          end
+        end
+      end else begin
+        check(1'b0, $sformatf("header %h in a run of statuses behind one TX", result[0]));
+      end
+    end
+    check(transmit_seen, "no transmit result");
+    check(statuses_seen == statuses, $sformatf("%0d status results for %0d STATUS packets", statuses_seen, statuses));
+    check_strobe(0, rounded_time, "TX");
+
+    met = meet_cycles > 0;
+    if (met && strobe_cycles.size() == 1 && done_cycles.size() == 1) begin
+      $display("MEASURE %s: a STATUS held back by the transmit result alone in %0d cycles, result written %0d cycles after the strobe",
+               name, meet_cycles, done_cycles[0] - strobe_cycles[0]);
+    end
+    report(name, first_error);
   endtask
 
   initial begin
