@@ -249,8 +249,8 @@ Function
   17.2 s. MAC software must give times within 8.6 s of system time. An ARM
   with a start time more than 8.6 s in the past now waits, where 1.4 started
   it at once (interface notes, Configuration packets).
-- Time valid (STATUS state bit 4) falls at the first ``smp`` edge after every
-  restart and rises with the reload, so an ARM or TX sent during a stop is
+- Time valid (STATUS state bit 4) reads low from the first ``smp`` edge after
+  every restart until the reload, so an ARM or TX sent during a stop is
   executed on the reloaded time. The MAC must not stop ``smp`` while an ARM or
   TX waits for its time (interface notes, Stops and restarts).
 

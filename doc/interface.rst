@@ -44,7 +44,8 @@ The streams follow the usual valid and ready rule: a word moves in a cycle where
 both are high, ``cfg_valid`` and ``res_valid`` may not fall before their word
 has moved, and ``res_data`` holds while ``res_valid`` waits.
 ``pm_lock`` and ``pm_stop_req`` are synchronized in the ``ref`` domain and may
-change at any time. In functional mode ``test_mode`` and ``scan_en`` are low.
+change at any time. A pulse that no ``ref`` edge samples may go unseen. In
+functional mode ``test_mode`` and ``scan_en`` are low.
 In functional mode each ``scan_out[k]`` shows the last register of chain k and
 carries no function. From release 1.1 that register has an asynchronous reset,
 so ``scan_out`` is known from reset on. In release 1.0, 14 of the 16 chains end
@@ -69,15 +70,27 @@ Opcode  Name    N     Payload and action
 ======  ======  ====  ====================================================================
 
 A chip is coded 01 for +1, 11 for -1 and 00 or 10 for 0. Bits 31:30 of the last
-CODE word are not used. A packet with an unknown opcode, or with an N that its
-opcode does not allow, is read to its end, dropped and counted in ``ERR``.
-Commands are executed in the order of their packets. ARM and TX wait until the
-``smp`` copy of system time is valid after a reset or restart. Time valid
-(STATUS state bit 4) is low during and after an ``smp`` core reset, and from
-the first ``smp`` edge after every restart, until the ``smp`` copy has been
-loaded from the ``ref`` copy. A STATUS result formed in that window shows it
-low. ARM and TX wait in ``config_regs`` while it is low, and so does every
-command behind them in the configuration FIFO, a STATUS included.
+CODE word are not used. Every other bit that these tables give no use is
+ignored: the argument of STATUS, ARM, TX and CODE, bits 15:8 of the WRITE
+argument, bits 31:8 of the second time word, and register bits above the
+register's width. WRITE addresses count on past 0xFF without wrapping. A
+packet with an unknown opcode, or with an N that its opcode does not allow, is
+read to its end, dropped and counted in ``ERR``.
+
+Commands are executed in the order of their packets. A command with nothing
+ahead of it and nothing to wait for is executed within 6 ``smp`` cycles of the
+``sys`` edge that accepts its last word. A STATUS is executed only when the
+result FIFO has room for its whole result, so while results are not taken it
+waits, and every command behind it waits with it. An ARM or TX behind it can
+therefore start late or be reported late.
+
+ARM and TX wait until the ``smp`` copy of system time is valid after a reset or
+restart. Time valid (STATUS state bit 4) is low during and after an ``smp``
+core reset until the ``smp`` copy has been loaded from the ``ref`` copy, and
+after every restart until the reload (Stops and restarts). A STATUS result
+formed while it is low shows it low. ARM and TX wait in ``config_regs`` while
+it is low, and so does every command behind them in the configuration FIFO, a
+STATUS included.
 
 T_start and T_tx are ordered against system time modulo 2^40 (the half-range
 rule of the specification, Time order): a time up to 2^39 - 1 steps (8.6 s)
@@ -95,8 +108,8 @@ Registers
 ---------
 
 Every register reads as written through the STATUS result only where stated.
-Reset values apply after ``smp_rst_n`` alone or with ``por_n``. A loss of lock
-does not reset them.
+Reset values apply after ``smp_rst_n`` alone or with ``por_n``. The code resets
+to all chips 0. A loss of lock does not reset them.
 
 =======  =================  ====  =====  ==============================================================
 Address  Name               Bits  Reset  Use
@@ -144,14 +157,15 @@ loss of lock, bit 2 the 256-symbol limit was reached (6 t_d >= 130048), bit 3 th
 bank clear. A failed result has every word but the header at 0.
 
 Transmit result, type 0x82, N = 2: word 1 TX RMARKER bits 31:0, word 2 bits 39:32
-in bits 7:0. Status bit 0 marks a late transmit, which gave no strobe.
+in bits 7:0. Status bit 0 marks a late transmit, which gave no strobe. Status
+bit 1 marks a transmit failed on a loss of lock, with words 1 and 2 at 0.
 
 Status result, type 0x83, N = 3: word 1 holds ``LOST_CFG`` in bits 7:0,
 ``LOST_RES`` in bits 15:8 and ``ERR`` in bits 23:16; word 2 holds the state in
-bits 4:0 (bit 0 reception open, bit 1 bank clear, bit 2 window pass, bit 3
-transmit pending, bit 4 time valid); word 3 is the ``smp`` system time, bits 31:0,
-when the result was formed. The counters saturate at 255 and are cleared by
-their domain's reset.
+bits 4:0 (bit 0 reception open, that is word 0 taken and no delimiter yet, bit 1
+bank clear, bit 2 window pass, bit 3 transmit pending, bit 4 time valid); word
+3 is the ``smp`` system time, bits 31:0, when the result was formed. The
+counters saturate at 255 and are cleared by their domain's reset.
 
 A status result holds ``ERR`` and the state as they stand in the cycle in which
 it is formed, whose stamp T_s is word 3. A packet error counts before every
@@ -164,7 +178,9 @@ one. ``LOST_CFG`` and ``LOST_RES`` are counted by the ``sys`` side, and a status
 result carries the values that stand when its header leaves on ``res_``.
 
 Results leave in the order in which they were formed. A receive result is
-formed when ``first_path`` ends, a transmit result in the cycle of its strobe (or
+formed when ``first_path`` hands it over to be written, which waits for room in
+the result FIFO, so a transmit result formed while ``first_path`` holds one
+leaves first. A transmit result is formed in the cycle of its strobe (or
 when found late), and a status result when its command is executed.
 
 Where requests meet
@@ -227,12 +243,13 @@ clock that never arrives can still be stopped.
 
 All ``smp`` state holds through a stop. After each restart the ``smp`` copy of
 system time is loaded again from the ``ref`` copy, so ``fr_time`` jumps by the
-length of the stop. Time valid falls at the first ``smp`` edge after the
-restart and rises with the reload, so no command is executed on the time that
-held through the stop. A stop waits for a load already under way, and a load
-not yet begun is made after the next restart, with the ``ref`` time of that
-moment. The MAC must not stop ``smp`` while an ARM or TX waits for its time or
-a reception is open. An ARM or TX that still waits when ``smp`` stops is
+length of the stop. Time valid reads low from the first ``smp`` edge after
+every restart until the reload, so no command is executed on the time that held
+through the stop. A STATUS taken at that edge carries the last stamp before the
+stop as T_s and shows it low. A stop waits for a load already under way, and a
+load not yet begun is made after the next restart, with the ``ref`` time of
+that moment. The MAC must not stop ``smp`` while an ARM or TX waits for its
+time or a reception is open. An ARM or TX that still waits when ``smp`` stops is
 compared with the held time until the reload, about 15 ``smp`` cycles after the
 restart, so it can start or strobe on that time; the reload then forms a
 waiting TX again. A reception open across a stop loses the samples of the
@@ -248,9 +265,14 @@ period less 5%. The clock gate's own assertion checks this in simulation. The ``
 open-exchange state are kept. The ``smp`` side of the result FIFO and the result
 sequence number belong to the core, so results that ``sys`` has not yet taken
 from the FIFO are dropped and counted in ``LOST_RES``, and the sequence number
-starts again at 0 after the restart. After the restart a reception or transmit that was
-open ends with a failed result (receive status bit 1). ``pm_stop_ack`` answers
-requested stops only.
+starts again at 0 after the restart. After the restart a reception from its word
+0 until its result is written (its window pass and a result that ``first_path``
+holds included), and a TX from its execution until its result is written, end
+with a failed result of their type. An ARM that still waits for its start time
+is kept and starts after the restart. ``pm_stop_ack`` answers requested stops
+only. A stop request that meets a loss of lock, before or after it, is
+acknowledged once ``smp`` is stopped, and ``smp`` stays stopped while
+``pm_stop_req`` is high.
 
 ``sys`` may stop at any phase. Every transfer between ``sys`` and ``smp``
 crosses a FIFO with Gray pointers, and a stopped side holds its pointer, so no
@@ -293,7 +315,9 @@ while the ``sys`` side of the configuration FIFO is in reset or closed, and
 an ``smp`` reset through its synchronizer, so ``cfg_ready`` falls within 3
 ``sys`` edges after ``smp_rst_n`` (4 if it falls just after an edge). Words
 taken in that time enter the FIFO, are never executed, and are counted with the
-packets that the closing FIFO drops.
+packets that the closing FIFO drops. After a ``sys`` reset ``packet_rx`` takes
+the next word on ``cfg_`` as a header, so the MAC starts again with a whole
+packet.
 
 Lost packets are counted by the ``sys`` side, for resets of ``smp``; a reset of
 ``sys`` clears the counters and is not counted. ``LOST_CFG`` counts

@@ -72,8 +72,8 @@ Samples
 signed numbers. Lane 0 is the earliest sample. A word counts only when
 ``fe_valid`` is high. Counters of the sample path (NCO, sample count, symbol
 position, slips) advance only on valid words. ``fe_valid`` must stay high from
-the start of accumulation to the delimiter, because a gap shifts the receive
-RMARKER by the gap's length.
+the start of accumulation up to and including the word that carries the
+delimiter, because a gap shifts the receive RMARKER by the gap's length.
 
 Reception
 ~~~~~~~~~
@@ -86,8 +86,9 @@ NCO is loaded, the slip count s is set to 0 and both loops are cleared.
 
 The delimiter ends the reception. ``fr_delim`` is captured at an edge like the
 samples. If it is high at the edge that captures word t_d, words t < t_d are
-processed and word t_d and later are not. A delimiter while no reception is
-open is ignored and counted (``ERR`` register).
+processed and word t_d and later are not. A delimiter on word 0 ends a
+reception of no words, whose f(t_d - 1) is ``NCO_FREQ``. A delimiter while no
+reception is open is ignored and counted (``ERR`` register).
 
 Words from t = 21675 on are not accumulated. The limit is kept in whole words,
 so the last accumulated word holds samples 130044 to 130049, two beyond 256
@@ -1870,8 +1871,8 @@ out anew and drops them.
 - F2, time valid across a requested stop. Time valid was cleared only by a core
   reset, so an ARM or TX sent during a stop was executed on the first cycles
   after the restart, before the reload, on the time that held through the stop.
-  Time valid now falls at the first ``smp`` edge after every restart and rises
-  with the reload.
+  Time valid now reads low from the first ``smp`` edge after every restart
+  until the reload.
 
 RTL change
 ~~~~~~~~~~

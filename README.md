@@ -287,7 +287,7 @@ tagged `v1.5`.
 
 - What changed: the transmit and start compares order times modulo 2^40 by the
   half-range rule, so a time up to 8.6 s ahead is in the future across the
-  wrap of system time every 17.2 s (F1), and time valid falls at the first
+  wrap of system time every 17.2 s (F1), and time valid reads low from the first
   `smp` edge after every restart until the reload, so an ARM or TX sent during
   a stop runs on the reloaded time (F2). The RTL was resynthesized with the
   gating step of 1.4. The layout is 1.4's routed database with 14 spare cells
