@@ -485,13 +485,19 @@ proc end_plain {order} {
 }
 
 # CHAIN PLAN
-# Every chain holds 491 or 492 flops. A chain is a list of segments {clock order}, each in one domain.
+# The flops are shared out over the chains to within one, the longer chains first. A chain is a list of segments
+# {clock order}, each in one domain.
 set smp_flops [dict get $domains smp]
 set sys_flops [dict get $domains sys]
 set ref_flops [dict get $domains ref]
 set flop_total [expr {[llength $smp_flops] + [llength $sys_flops] + [llength $ref_flops]}]
-set long_chain [expr {($flop_total + $chain_count - 1) / $chain_count}]
-if {[llength $ref_flops] >= $long_chain || [llength $sys_flops] <= $long_chain || [llength $sys_flops] >= 2 * $long_chain} {
+set short_chain [expr {$flop_total / $chain_count}]
+set long_chains [expr {$flop_total % $chain_count}]
+set ref_length [expr {$short_chain + (0 < $long_chains)}]
+set sys_west_length [expr {$short_chain + (1 < $long_chains)}]
+set sys_east_length [expr {$short_chain + (2 < $long_chains)}]
+if {[llength $ref_flops] >= $ref_length || [llength $sys_flops] <= $sys_west_length
+    || [llength $sys_flops] >= $sys_west_length + $sys_east_length} {
     error "place: [llength $ref_flops] ref and [llength $sys_flops] sys flops do not fit the chain plan"
 }
 set chains {}
@@ -508,17 +514,17 @@ foreach inst $smp_flops {
     }
     lappend keyed [list $best $inst]
 }
-set ref_leaders [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$long_chain - [llength $ref_flops] - 1}]] { lindex $item 1 }]
+set ref_leaders [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$ref_length - [llength $ref_flops] - 1}]] { lindex $item 1 }]
 lappend chains [list [list ref [end_plain [chain_order [serpentine $ref_flops 1]]]] [list smp [chain_order [serpentine $ref_leaders 0]]]]
 set smp_flops [without $smp_flops $ref_leaders]
 
 # The sys fence is cut by x: its west part makes a chain of its own, and its east part, whose south end is nearest
 # the scan pins, leads the smp flops nearest its last flop down towards them.
 set sys_by_x [lmap item [lsort -integer -index 0 [lmap inst $sys_flops { list [lindex [center $inst] 0] $inst }]] { lindex $item 1 }]
-lappend chains [list [list sys [strip_order [lrange $sys_by_x 0 [expr {$long_chain - 1}]]]]]
-set sys_leaders [end_plain [strip_order [lrange $sys_by_x $long_chain end]]]
+lappend chains [list [list sys [strip_order [lrange $sys_by_x 0 [expr {$sys_west_length - 1}]]]]]
+set sys_leaders [end_plain [strip_order [lrange $sys_by_x $sys_west_length end]]]
 lassign [center [lindex $sys_leaders end]] x y
-set sys_followers [nearest $smp_flops [expr {$long_chain - [llength $sys_leaders]}] $x $y]
+set sys_followers [nearest $smp_flops [expr {$sys_east_length - [llength $sys_leaders]}] $x $y]
 lappend chains [list [list sys $sys_leaders] [list smp [chain_order [serpentine $sys_followers 0]]]]
 set smp_flops [without $smp_flops $sys_followers]
 

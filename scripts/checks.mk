@@ -214,13 +214,13 @@ scan-netlist: $(SCAN_LAYOUT)
 	NETLIST_DB=$(SCAN_DIR)/$(SCAN_STAGE).odb NETLIST_FILE=$(CHECK_DIR)/scan/netlist.v \
 	  $(PNR_RUN) tools/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -n 5 $(CHECK_DIR)/scan/netlist.log; exit 1; }
 
-# Every chain holds 491 or 492 flops.
-SCAN_MIN_LENGTH ?= 491
-SCAN_MAX_LENGTH ?= 492
+# Every chain holds the scan flops shared out over the 16 chains to within one, unless the bounds are given.
+SCAN_MIN_LENGTH ?=
+SCAN_MAX_LENGTH ?=
 scan-check: scan-netlist
 	scripts/scan_chains.py $(CHECK_DIR)/scan/netlist.v --lengths $(CHECK_DIR)/scan/lengths.txt --logic $(CHECK_DIR)/scan/logic.v \
 	  --table $(CHECK_DIR)/scan/chains.tsv \
-	  --min-length $(SCAN_MIN_LENGTH) --max-length $(SCAN_MAX_LENGTH)
+	  $(if $(SCAN_MIN_LENGTH),--min-length $(SCAN_MIN_LENGTH)) $(if $(SCAN_MAX_LENGTH),--max-length $(SCAN_MAX_LENGTH))
 	tools/scan_shift.sh $(CHECK_DIR)/scan/logic.v $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim
 
 # SCAN WIRE LENGTH

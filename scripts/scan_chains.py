@@ -310,8 +310,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lengths", required=True, help="file for 'index length inversion' lines")
     parser.add_argument("--logic", required=True, help="netlist copy without physical-only cells")
-    parser.add_argument("--min-length", type=int, default=491, help="fewest flops on a chain")
-    parser.add_argument("--max-length", type=int, default=492, help="most flops on a chain")
+    parser.add_argument("--min-length", type=int, help="fewest flops on a chain, by default the scan flops / 16")
+    parser.add_argument("--max-length", type=int, help="most flops on a chain, by default that rounded up")
     parser.add_argument("--table", help="file for the chain table that goes to the top")
     parser.add_argument("--off-chain", action="append", default=[],
                         help="a spare flip-flop that an ECO made functional, which stays off the chains")
@@ -325,6 +325,7 @@ def main():
     lines = []
     table = ["port\tflops\tdomains\tlatches after flop\tfirst flop\tlast flop"]
     latch_total = 0
+    chain_lengths = {}
     for index in range(CHAINS):
         try:
             items, parity = trace(index, cells, loads)
@@ -350,11 +351,19 @@ def main():
                      f"{flops[-1] if flops else '-'}")
         print(f"chain {index:2d}  {len(flops):4d} flops  {latches} latches  {'inverting' if parity else 'upright  '}"
               f"  {flops[0] if flops else '-'} .. {flops[-1] if flops else '-'}  {domains}")
-        if not args.min_length <= len(flops) <= args.max_length:
-            faults.append(f"chain {index} holds {len(flops)} flops, outside {args.min_length} to {args.max_length}")
+        chain_lengths[index] = len(flops)
         for fault in faults:
             print(f"SCAN FAIL {fault}")
         failures += len(faults)
+
+    # Balanced chains hold the scan flops shared out to within one.
+    shortest = args.min_length if args.min_length is not None else len(scan_flops) // CHAINS
+    longest = args.max_length if args.max_length is not None else -(-len(scan_flops) // CHAINS)
+    print(f"chain lengths: {len(scan_flops)} scan flops on {CHAINS} chains, each must hold {shortest} to {longest}")
+    for index, length in chain_lengths.items():
+        if not shortest <= length <= longest:
+            print(f"SCAN FAIL chain {index} holds {length} flops, outside {shortest} to {longest}")
+            failures += 1
     loose = scan_flops - chained
     if not failures and loose:
         print(f"SCAN FAIL {len(loose)} scan flops lie on no chain, such as {sorted(loose)[0]}")

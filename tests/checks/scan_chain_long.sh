@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The chain trace must fail on a netlist copy in which one smp chain of 492 flops takes a flop from another.
+# The chain trace must fail on a netlist copy in which one smp chain takes a flop from another of the same length.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,11 +19,15 @@ import re, sys
 sys.path.insert(0, "scripts")
 import scan_chains
 source, target, trace_log = sys.argv[1:]
-pure = [int(match.group(1)) for match in re.finditer(r"^chain\s+(\d+)\s+492 flops\s+0 latches.*\s(\w+) 492$", open(trace_log).read(), re.M)
-        if match.group(2) == "smp"]
-if len(pure) < 2:
-    sys.exit("fewer than two smp chains of 492 flops")
-receiver, donor = pure[:2]
+pure = {}
+for match in re.finditer(r"^chain\s+(\d+)\s+(\d+) flops\s+0 latches.*\ssmp (\d+)$", open(trace_log).read(), re.M):
+    if match.group(2) == match.group(3):
+        pure.setdefault(int(match.group(2)), []).append(int(match.group(1)))
+pairs = {length: chains for length, chains in pure.items() if len(chains) >= 2}
+if not pairs:
+    sys.exit("no two smp chains of the same length")
+length = max(pairs)
+receiver, donor = pairs[length][:2]
 cells, drivers, loads, _ = scan_chains.read_netlist(source)
 text = open(source).read()
 
@@ -43,18 +47,25 @@ text = set_scan_input(text, after, scan_input(moved))
 text = set_scan_input(text, moved, scan_input(place))
 text = set_scan_input(text, place, cells[moved][1]["Q"])
 open(target, "w").write(text)
-print(receiver, donor, moved)
+print(receiver, donor, moved, length)
 PY
 )
-read -r receiver donor moved <<< "$long"
+read -r receiver donor moved length <<< "$long"
 echo "scan_chain_long: $moved moved from chain $donor to chain $receiver"
 
 if scripts/scan_chains.py "$work/long.v" ${SCAN_TRACE_ARGS:-} --lengths "$work/long_lengths.txt" --logic "$work/long_logic.v" > "$work/long_trace.log" 2>&1; then
-    echo "scan_chain_long: the chain trace passed a chain of 493 flops"
+    echo "scan_chain_long: the chain trace passed chains of $((length + 1)) and $((length - 1)) flops"
     exit 1
 fi
 awk -v receiver="$receiver" -v donor="$donor" '($1 == "chain" && ($2 == receiver || $2 == donor)) || $1 == "SCAN"' "$work/long_trace.log"
-if ! grep -q "^SCAN FAIL chain $receiver holds 493 flops" "$work/long_trace.log" \
+# The longer chain breaks the bound when the two were of the longest length, and the shorter one otherwise.
+longest=$(sed -n 's/^chain lengths: .* each must hold [0-9]* to \([0-9]*\)$/\1/p' "$work/long_trace.log")
+if [ "$length" = "$longest" ]; then
+    expected="^SCAN FAIL chain $receiver holds $((length + 1)) flops"
+else
+    expected="^SCAN FAIL chain $donor holds $((length - 1)) flops"
+fi
+if ! grep -q "$expected" "$work/long_trace.log" \
     || [ "$(grep -c '^SCAN FAIL' "$work/long_trace.log")" -ne 1 ]; then
     echo "scan_chain_long: the trace failed for another reason"
     exit 1
