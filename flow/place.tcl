@@ -139,6 +139,22 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend held_channels [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The inner edge of each SRAM carries its data and address pins, and their wires fill the gcells beside it. Logic
+# drawn to the pins packed there left a few gcells one track over the router's reserve, so a band of four gcells
+# along that edge, and one gcell past each corner, is held free of logic until the cells are legalized, like the
+# channels.
+set pin_band [expr {round(27.6 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set band [list [$box yMax] [expr {[$box yMax] + $pin_band}]]
+    } else {
+        set band [list [expr {[$box yMin] - $pin_band}] [$box yMin]]
+    }
+    lappend held_channels [odb::dbBlockage_create $block [expr {[$box xMin] - $pin_band / 4}] [lindex $band 0] \
+        [expr {[$box xMax] + $pin_band / 4}] [lindex $band 1]]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.50 -pad_left 1 -pad_right 1
 
