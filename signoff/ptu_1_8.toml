@@ -215,9 +215,9 @@ fails = "bench:run/test=lock"
 patch = "tests/faults/status_err_late.patch"
 fails = "bench:run/test=statuserr"
 
-[[fault]]
-patch = "tests/faults/oldest_first_early.patch"
-fails = "bench:run/test=smpreset"
+# oldest_first_early is left out of release 1.8: with the read guard the reader pops nothing from the cycle in which
+# it sees the writer close, so its read pointer is the same when the walk starts and one cycle later, and sampling the
+# oldest word's flag one cycle early reads the same word. The patch no longer changes what the FIFO does.
 
 # MUTANTS OF THE CHANGED LOGIC
 # The sign bit, the half range and the clear of time valid, each caught by a run of release 1.5.
