@@ -72,7 +72,7 @@ reason = "the FIFO closing handshake crosses as four-phase levels through sync_2
 [[crossing]]
 scheme = "qualified"
 from = ["u_result_fifo.storage", "u_config_fifo.storage"]
-reason = "FIFO words are read only where the synchronized write pointer has shown them written for three more reader cycles, in none of which the writer's closing flag was seen, results from smp to sys and configuration words from sys to smp; a writer's reset sets that flag at once, so a word whose write met the reset is never read, only counted with its packet"
+reason = "FIFO words are read only where the synchronized write pointer has shown them written for two more reader cycles and the writer's closing flag is still unseen, results from smp to sys and configuration words from sys to smp; a writer's reset sets that flag at once, so a word whose write met the reset is never read, only counted with its packet"
 
 [[crossing]]
 scheme = "synchroniser"
