@@ -101,6 +101,25 @@ Release 1.7 trials     not        routed; project's   0.172     0         0.065 
 Release 1.7, clean     3bedeb1    full sign-off,      0.172     0         0.065     0         0      469,354 (50.0%)
 clone                             PASS; release bars
                                   PASS at 1b4dbcd
+Release 1.8 trials     not        routed; project's   0.143     0         0.069     0 to 7    not    470,339 to
+(trials 1 to 6)        committed  cell causes, tree                                 (4),      run    477,896 (50.1 to
+                                  check, overflow                                   trials           50.9%)
+                                  check on 4 to 6,                                  4 to 6
+                                  sign-off slack,
+                                  size and power
+Release 1.8, clean     0d3b2d5    own checks, FAIL    not run   not run   not run   7 (4)     not    470,339 (50.1%)
+clone                             on the overflow                                             run
+                                  check
+Release 1.8, clean     3b0e525    full sign-off,      0.143     0         0.069     0         0      470,649 (50.1%)
+clone                             FAIL on a latch
+                                  name and a planted
+                                  fault
+Release 1.8, clean     05cc5a0    full sign-off, cut  lost      lost      lost      0         not    lost
+clone                             off before its                                              run
+                                  verdict
+Release 1.8, clean     46a265c    full sign-off,      0.143     0         0.069     0         0      470,649 (50.1%)
+clone                             PASS; release bars
+                                  PASS at @REL2@
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -198,3 +217,15 @@ release 1.7. The clean-clone row is ``make signoff THREADS=8 SIGNOFF_FLAGS=--rec
 fresh clone at 3bedeb1, 40 minutes from checkout to verdict, whose layout
 equals that of trial 12; it wrote the record of ``ptu_1_7``. ``--release`` then ran on the same clone
 at 1b4dbcd, after which only documents changed, and passed.
+
+The release 1.8 rows are a new layout of the RTL of release 1.8. The trials row
+gives the WNS and hold of trial 6, the kept one; every trial is in the run
+notes on release 1.8. The first clean clone, at 0d3b2d5, stopped at the
+overflow check, and the second, at 3b0e525, failed sign-off's structure check
+on the name of the ``sys`` lockup latch and its faults check on a planted fault
+that the read guard made harmless; the layout of both is that of trials 4 and
+6. The third, at 05cc5a0, had passed its own checks and every sign-off check up
+to LVS when the machine was shut down, and its reports went with it. The last row is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at 46a265c, whose figures
+equal those of trial 6; it wrote the record of ``ptu_1_8``, and ``--release``
+then ran on the same clone at @REL2@.

@@ -125,6 +125,24 @@ ptu_1_7,setup_slack_ns,0.172023
 ptu_1_7,synth_cells,30203
 ptu_1_7,timed_endpoints,27860
 ptu_1_7,wire_length_um,2.41522e+06
+ptu_1_8,bench_lag_accumulators,12
+ptu_1_8,bench_loop_update_cycles,9
+ptu_1_8,bench_restart_ref_cycles,22
+ptu_1_8,bench_result_cycles,2131
+ptu_1_8,cell_area_um2,470649
+ptu_1_8,core_area_um2,3.68428e+06
+ptu_1_8,die_area_um2,3.77126e+06
+ptu_1_8,excepted_endpoints,12258
+ptu_1_8,exceptions,23
+ptu_1_8,hold_slack_ns,0.069038
+ptu_1_8,max_delays_ns,54.019
+ptu_1_8,period_ns,12.019
+ptu_1_8,power_mw,98.0529
+ptu_1_8,result_latency_work,23172
+ptu_1_8,setup_slack_ns,0.142547
+ptu_1_8,synth_cells,30780
+ptu_1_8,timed_endpoints,27885
+ptu_1_8,wire_length_um,2.45362e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
