@@ -121,6 +121,69 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.8
+----------------------
+
+Release 1.8 fixes two faults of the result path in the RTL and lays the block
+out anew (specification, Release 1.8). The ports and their budgets are those of
+1.7. The figures are from ``make signoff`` at 46a265c in a clean clone (run
+notes on release 1.8).
+
+Function
+~~~~~~~~
+
+- A second TX is taken 4 ``smp`` cycles after the strobe of the first, or
+  after the word in which the first is found late, whatever the room in the
+  result FIFO. In 1.7 it waited until the first result had been written, and a
+  MAC that held ``res_ready`` low lost it as late. Two transmit results may
+  wait for room; a third TX waits for the first to be written (interface notes,
+  Where requests meet).
+- A loss of lock ends every TX that was taken and whose result is not yet
+  written with a failed transmit result, one each (1.7: one at most). Status
+  bit 3 reads 1 from the execution of a TX until its result is written.
+- Each FIFO reader takes a word two of its cycles later than in 1.7, and never
+  a word that its writer's reset met or followed within a cycle (interface
+  notes, Resets). A command with nothing ahead of it is executed within 6
+  ``smp`` cycles of the ``sys`` edge that accepts its last word, and a result
+  reaches ``res_`` two ``sys`` cycles later than in 1.7. The result latency in
+  the workload run is 2,131 cycles (1.7: 2,128; bound 2,233).
+
+Pins, outline and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of 1.4 to 1.7, and sign-off's
+frozen check finds no change against the routed layout of 1.4 rebuilt from its
+commit. Every view was written anew. The LEF differs from that of 1.7 only in
+the antenna lines of 128 of its 232 pins. The functional SDC is that of 1.7,
+and the shift SDC names the new scan flops.
+
+Scan
+~~~~
+
+Scan patterns and the chain table (``handoff/ptu_scan_chains.tsv``) must come
+from the 1.8 netlist. The 16 chains hold 7,889 flops (1.7: 7,865), 493 each
+and 494 on port 3, so a load takes 494 ``test`` cycles. The ``sys`` chain that
+passes into ``smp`` is now port 15, with ``scan_lockup_15`` after its flop
+437, and ``scan_lockup_3`` follows flop 108 of port 3.
+
+Clock pins
+~~~~~~~~~~
+
+The tree check gives ``smp`` 3.262 to 3.893 ns at ss (skew 0.631 ns) and 1.180
+to 1.400 ns at ff, ``sys`` 1.841 to 1.984 ns and ``ref`` 2.161 to 2.224 ns at
+ss. ``sys`` arrives about 0.1 ns earlier than in 1.7 and ``ref`` about 0.17 ns
+later. The minimum periods of the views are ``smp`` 11.898 ns at ss and
+4.018 ns at ff, ``sys`` 11.354 and 4.079 ns, ``ref`` 12.403 and 4.310 ns.
+Sign-off's own extraction gives 0.143 ns of setup slack on the whole block, at
+the ``fr_chip[1]`` output, and 0.690 ns at ``cfg_ready``.
+
+Power
+~~~~~
+
+The block draws 98.05 mW at ss on the workload, against 98.36 mW in 1.7. The
+static IR drop is 5.20 mV (0.325%) on VDD. The cell area is 470,649 um² (1.7:
+469,354) with 36,635 placed cells; the outline is unchanged.
+
 Changes in release 1.7
 ----------------------
 

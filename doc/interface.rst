@@ -212,7 +212,14 @@ Where requests meet
   its result and the next window pass waits. The sample path never waits.
 - A TX whose T_r is not later than the stamp of the third word after it
   reaches ``timestamp`` is reported late (specification, Transmit RMARKER). A
-  second TX while one is pending waits for the first strobe.
+  second TX while one is pending waits for the first strobe, or for the word in
+  which the first is found late, and is taken 4 ``smp`` cycles after it, so its
+  T_e is the stamp of that word plus 7 words, whatever the room in the result
+  FIFO. Two transmit results, failed ones included, may wait for room. A
+  further TX waits until the first of them has been written, so it can then be
+  reported late. Status bit 3 (transmit pending) reads 1 from the execution of
+  a TX until its result has been written, through the strobe and any wait for
+  room.
 - A load of system time while a TX waits forms its distance again from the new
   time, so a TX whose T_r the load passed over is reported late. An ARM that
   waits compares every word's stamp, so after a load it starts on the first
@@ -306,7 +313,12 @@ Gray pointers leave zero together and no side ever sees a pointer change that a
 transfer did not make.
 
 Each FIFO word carries a first-word flag. A reader discards words up to the next
-first word, so a cut packet is never executed or sent in part. ``packet_tx``
+first word, so a cut packet is never executed or sent in part. A reader takes a
+word only after the synchronized write pointer has shown it for two more of its
+own cycles, in which it did not see the writer's closing flag, which the
+writer's reset raises at once. A word written as the writer's reset asserts, or
+in the writer's cycle before, is therefore never read. It is dropped with its
+packet, which is counted unless the reset met the write of its first word. ``packet_tx``
 begins a result on ``res_`` only when it holds all of it, so a reset of ``smp``
 never cuts a packet that has started on ``res_``. No port accepts a transfer
 while the logic of its own domain behind it is in reset: ``cfg_ready`` is low

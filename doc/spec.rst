@@ -801,7 +801,7 @@ batches                                                  1,524   12 batches of 1
 window reload                                            36      3 per batch
 last tap writes                                          8       L/2 taps through port 0
 leading edge search and interpolation                    60      48 reads, 5 pipeline, 7 quotient bits
-RMARKER, result packet and crossing to ``sys``           40      32 counted, 8 spare
+RMARKER, result packet and crossing to ``sys``           40      36 counted, 4 spare
 total                                                    1,675   bound 1,725
 =======================================================  ======  ==========================================
 
@@ -812,8 +812,9 @@ which takes at most 48 cycles for a peak at tap 95. It needs 1 cycle for the
 threshold product, 2 for read latency and compare, 7 for the quotient bits of
 the fraction and 2 for the position and the handover. The last row counts 3
 cycles for the RMARKER arithmetic, 8 to write eight words into the result FIFO,
-5 for the write pointer to cross three ``sys`` edges, 14 for ``packet_tx`` to
-read the eight words at 50 MHz and 2 for its output register.
+9 for the write pointer to cross three ``sys`` edges and the reader's guard of
+two more, 14 for ``packet_tx`` to read the eight words at 50 MHz and 2 for its
+output register.
 
 Only L = 8, 12, 16, 24 and 32 fill every batch (design review, DR-1). Any
 other L leaves the last batch part empty. With the counts above, L = 10, 20, 26
@@ -2572,3 +2573,97 @@ are in the run notes. Against the plan:
   setup slack at ss is 0.172 ns at the ``fr_chip[2]`` output, and
   ``cfg_ready`` has 0.283 ns.
 - No global route of the route stage or the ECO ends over its reserve.
+
+Release 1.8: two faults of the result path
+------------------------------------------
+
+Release 1.8 fixes two faults of release 1.7 that the top sees at the ports,
+both on the path from ``timestamp`` through the result FIFO to ``res_``, in a
+new layout inside the ports, pins, pin order and outline of 1.4 to 1.7. The
+constraints and testbench are those of 1.7, and so are the goals on cell area,
+placed cells, power and setup slack.
+
+Faults
+~~~~~~
+
+- F3, a transmit result that waits for room holds the next TX. ``config_regs``
+  cleared its transmit pending state only when ``timestamp`` had written the
+  transmit result, and the compare stayed busy until then. With the result
+  FIFO full, a second TX sent in time was taken only when the MAC read results
+  again, and was then reported late. The same held behind a late TX whose
+  result met a full FIFO.
+- F4, a result word written as the writer's reset asserts can be read. The
+  storage words and write pointer of ``async_fifo`` have no reset and load on
+  the push. A reset that lands on the edge that writes a word, such as a loss
+  of lock that asserts the ``smp`` core reset while ``smp`` runs, can store the
+  word in part while the pointer advances. The pointer and the writer's closing
+  flag cross through separate synchronizers, so the reader could take the word
+  before it saw the close, and ``packet_tx`` could send a result with a wrong
+  last word, or ``config_regs`` take a mixed word as a header.
+
+RTL change
+~~~~~~~~~~
+
+- ``timestamp``: a formed transmit result moves to a register of its own (the
+  report, added from the compare's chip time and antenna delay as it moves, the
+  late flag and the sequence number), which the writer reads, and the compare
+  is free again in the cycle of the move. A second formed result waits in the
+  compare until the first has been written. The move (``tx_compared``) goes to
+  ``config_regs`` in place of the end of the write. The first-word flag of the
+  writer reads 0 while it is reset.
+- ``config_regs``: the transmit pending state clears on the move. A count of
+  the TXs taken whose result is not yet written drives status bit 3 and turns
+  into failed transmit results on a loss of lock. A TX waits while two
+  transmit results, failed ones included, wait to be written.
+- ``async_fifo``: the reader reads a word only after the synchronized write
+  pointer has passed two more registers of its clock, and reads nothing while
+  it sees the writer's closing flag (``fifo_handshake`` gives it out as
+  ``peer_closing``). The writer's reset raises that flag at once, so a word met
+  by the reset, or written in the cycle before it, is dropped and counted with
+  its packet. Publishing the pointer a writer cycle after the write would serve
+  too, but a word accepted at the last ``sys`` edge before the MAC stops
+  ``sys_clk`` would then wait for the restart, which the ``sysstop`` run fails.
+
+The changes add 24 flip-flops to the synthesized netlist (7,889 scan flops,
+against 7,865). The result latency grows by 3 cycles, to 2,131 at L = 12 in the
+workload run, against the bound of 2,233.
+
+Scan chains
+~~~~~~~~~~~
+
+The chain plan gave the ``ref`` and both ``sys`` chains the rounded-up length,
+which at 7,865 flops left the others within one of it. At 7,889 that leaves
+them two short, so the plan now shares the flops out to within one whatever
+their number, the longer chains first, and ``make scan-check`` holds every
+chain to the scan flops over 16, rounded down or up: 493 or 494 flops.
+
+Targets
+~~~~~~~
+
+- Every target of release 1.7: at most 473,318 um² of cell area, 37,229 placed
+  cells without spares, taps and fill and 437 hold repair cells; at most 99.0
+  mW at ss on the workload; at least 0.10 ns of setup slack at ss; every other
+  target of this specification.
+- The transmit and reset cases of the unit benches (verification notes,
+  Release 1.8 checks) fail on the RTL of 1.7 and pass.
+
+As built
+~~~~~~~~
+
+The layout of release 1.8 has 36,635 placed cells without spares, taps and
+fill and 470,649 um² of cell area, and draws 98.05 mW at ss on the workload
+(run record on release 1.8). Six trials led to it; their causes and fixes are
+in the run notes. Against the plan:
+
+- The RTL adds 24 flip-flops. The gating step finds 81 gates (1.7: 82), placed
+  as 125, and 362 hold repair cells are added (1.7: 400).
+- The first clean build left a few global-route edges one track over the
+  reserve above the address pins of ``u_bank_1``, where the window
+  correlator's issue address logic gathered. Placement now holds a band of
+  27.6 um along the inner edge of every SRAM, the edge with its data and
+  address pins, and one gcell past each corner, free of logic until the cells
+  are legalized, like the channels, and no global route of the route stage or
+  the ECO ends over its reserve.
+- The ``smp`` tree spans 3.262 to 3.893 ns at ss (skew 0.631 ns), ``sys`` 1.841
+  to 1.984 ns (0.143 ns) and ``ref`` 2.161 to 2.224 ns (0.063 ns). The worst
+  setup slack at ss is 0.143 ns and the worst hold slack 0.069 ns.
