@@ -11,60 +11,61 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Release 1.7, signed off (`SIGNOFF PASS`).** Release 1.7 keeps the function and clock
-gating of release 1.6 in a new layout inside the ports, pins, pin order and
-outline of 1.5 (those of 1.4), with 35,858 placed cells without spares, taps
-and fill and 469,354 um² of cell area, under the 37,229 and 473,318 um² of 1.5
-that were its targets (1.6: 37,453 and 476,230). It draws 98.36 mW at ss on the
-workload (goal 99.0 mW). Synthesis now runs at high effort, the gating step
-rebuilds the hold logic of registers whose gate opens exactly on their enable,
-cells with slack to spare are sized down after the tree, and the ECO balances
-the clock trees on the routed layout. The run record is runs/release_1_7.rst.
-Figures that rest on the SRAM's typical-only view (its timing, the power and
-the IR drop) are estimates.
+**Release 1.8, signed off (`SIGNOFF PASS`).** Release 1.8 fixes two faults of
+release 1.7 on the result path, at their cause in the RTL: a transmit result
+that waited for room in the result FIFO held the next TX, which was then
+reported late, and a FIFO word written as its writer's reset asserted could be
+read inside a valid packet. It is a new layout inside the ports, pins, pin
+order and outline of 1.4 to 1.7, with 36,635 placed cells without spares, taps
+and fill and 470,649 um² of cell area (targets 37,229 and 473,318 um²), and
+draws 98.05 mW at ss on the workload (goal 99.0 mW). The run record is
+runs/release_1_8.rst. Figures that rest on the SRAM's typical-only view (its
+timing, the power and the IR drop) are estimates.
 
-Releases 1.0 to 1.6 stay buildable at their commits daa4e04, d64bfef, c988348,
-4b6ffef, 1a1ed64, 22304d6 and f395d3f, tagged `v1.0` to `v1.6`; all but 1.2,
-which missed its power goal, and 1.6, open on its area goal and cell count,
-were signed off. The head signs off release 1.7 only (`signoff/ptu_1_7.toml`).
-`make start` rebuilds the routed layout of 1.4 from its commit, against which
-sign-off holds the frozen ports, pins, pin order and outline of 1.7, as 1.5
-and 1.6 kept them.
+Releases 1.0 to 1.7 stay buildable at their commits daa4e04, d64bfef, c988348,
+4b6ffef, 1a1ed64, 22304d6, f395d3f and 20d6848, tagged `v1.0` to `v1.7`; all
+but 1.2, which missed its power goal, and 1.6, open on its area goal and cell
+count, were signed off. The head signs off release 1.8 only
+(`signoff/ptu_1_8.toml`). `make start` rebuilds the routed layout of 1.4 from
+its commit, against which sign-off holds the frozen ports, pins, pin order and
+outline of 1.8, as 1.5 to 1.7 kept them.
 
 ## Targets and measured results
 
-Flow figures of release 1.7 are from `make signoff THREADS=8` at 3bedeb1 in a
-clean clone (runs/release_1_7.rst).
+Flow figures of release 1.8 are from `make signoff THREADS=8` at 46a265c in a
+clean clone (runs/release_1_8.rst), and so are the bench figures, from the
+sign-off's own runs.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Lag accumulators L | 8 to 32, filling every batch | 12 | `make bench`, workload run |
-| Result latency after the delimiter | 24,400/L + 200 = 2,233 cycles | 2,128 cycles | `make bench`, workload run |
+| Lag accumulators L | 8 to 32, filling every batch | 12, the channel estimator's `LAGS` | `make bench`, workload run; `make lag-count` holds the bench's figure to the RTL |
+| Result latency after the delimiter | 24,400/L + 200 = 2,233 cycles | 2,131 cycles (1.7: 2,128) | `make bench`, workload run |
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
-| Sampling resumed after lock | 64 ref cycles | 23 ref cycles | `make bench`, stops, lock and lockpor runs |
+| Sampling resumed after lock | 64 ref cycles | at most 23 ref cycles (22 in the figure that sign-off records) | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.172 ns, hold +0.065 ns | sign-off in `make signoff` |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.32 to 3.84 ns, 0.53 ns | `make tree-check` in `make signoff` |
-| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.06 ns, 0.12 ns; ref 2.03 ns, 0.04 ns | `make tree-check` in `make signoff` |
-| smp trunk edge at ss | 0.50 ns | 0.46 ns | `make trunk-report` in `make signoff` |
-| `run_mark` clear margins at ss and ff (1.6) | 38 ns | release 49.2 ns, assertion 63.4 ns at ss | `make run-mark-margin` in `make signoff` |
-| Die area, frozen outline, pins and pin order | as releases 1.4 to 1.6 | unchanged | sign-off `frozen` against 1.4 rebuilt |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.143 ns, hold +0.069 ns | sign-off in `make signoff` |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.26 to 3.89 ns, 0.63 ns | `make tree-check` in `make signoff` |
+| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 1.98 ns, 0.14 ns; ref 2.22 ns, 0.06 ns | `make tree-check` in `make signoff` |
+| smp trunk edge at ss | 0.50 ns | 0.38 ns | `make trunk-report` in `make signoff` |
+| `run_mark` clear margins at ss and ff (1.6) | 38 ns | release 49.4 ns, assertion 63.6 ns at ss | `make run-mark-margin` in `make signoff` |
+| Die area, frozen outline, pins and pin order | as releases 1.4 to 1.7 | unchanged | sign-off `frozen` against 1.4 rebuilt |
 | Time order across the wrap and time valid across a stop (1.5) | F1 and F2 fixed | `wrap`, `stoptime` and `wrapnear` pass; each fails on 1.4 | `make bench`, `make units`, `make bench-netlists` |
-| Clock gates on registers with a reset (1.6) | every set whose enable the gating step finds on its own clock and whose copies pay | 1,264 registers with an enable and a reset gated, 413 of them with their hold logic rebuilt (1.7) | `make gated` |
-| Static IR drop per rail at ss | 2.5% | 0.32% (5.2 mV) at 98.4 mW | sign-off in `make signoff` |
+| A transmit result that waits for room, and a writer's reset on the FIFOs (1.8) | F3 and F4 fixed | the transmit, cut and `last_word_reset` unit cases pass; each fails on 1.7 | `make units`, sign-off `faults` |
+| Clock gates on registers with a reset (1.6) | every set whose enable the gating step finds on its own clock and whose copies pay | 1,299 registers with an enable and a reset held, 391 of them with their hold logic rebuilt | `make gated` |
+| Static IR drop per rail at ss | 2.5% | 0.32% (5.2 mV) at 98.1 mW | sign-off in `make signoff` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
-| Placed cells without spares, taps and fill (1.6) | at most 37,229 | 35,858 (1.6: 37,453) | `make cell-causes-check` |
-| Hold repair cells (1.4) | at most 437 | 400 (1.6: 375) | `make cell-causes-check` |
-| Cell area (1.6 goal) | at most 473,318 um² | 469,354 um² (1.6: 476,230) | sign-off `goals` |
-| Power at ss on the workload (1.6 goal) | at most 99.0 mW | 98.36 mW (1.6: 98.37) | sign-off `goals` |
-| Worst setup slack at ss (1.7 goal) | at least 0.10 ns | 0.172 ns (1.6: 0.084) | sign-off `goals` |
+| Placed cells without spares, taps and fill (1.6) | at most 37,229 | 36,635 (1.7: 35,858) | `make cell-causes-check` |
+| Hold repair cells (1.4) | at most 437 | 362 (1.7: 400) | `make cell-causes-check` |
+| Cell area (1.6 goal) | at most 473,318 um² | 470,649 um² (1.7: 469,354) | sign-off `goals` |
+| Power at ss on the workload (1.6 goal) | at most 99.0 mW | 98.05 mW (1.7: 98.36) | sign-off `goals` |
+| Worst setup slack at ss (1.7 goal) | at least 0.10 ns | 0.143 ns (1.7: 0.172) | sign-off `goals` |
 | Global-route edges over their reserve before detailed routing (1.7) | none | none in the route stage and the ECO (1.6: 81) | `make route-overflow-check` |
-| Scan chains (1.4) | 16 of 491 or 492 flops, a lockup latch at every change of domain | 9 of 492 and 7 of 491, 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
-| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 82 gates, 130 placed, 3,234 registers | `make gated`, `make scan-check` |
-| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, all free, every register within 300 um of a cluster (bound 320) | `make spare-report` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off in `make signoff`, and CI |
-| RTL coverage | 90% lines and branches | 97.3% lines, 96.3% branches by the twelve runs (97.6% and 96.5% with the two new runs) | sign-off in `make signoff`, and CI |
+| Scan chains (1.4) | 16, the scan flops shared out to within one, a lockup latch at every change of domain | 15 of 493 and 1 of 494 (7,889 flops), 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
+| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 81 gates, 125 placed, 3,310 registers | `make gated`, `make scan-check` |
+| Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, all free, every register within 296 um of a cluster (bound 320) | `make spare-report` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of all, 90% in control | sign-off in `make signoff`, and CI |
+| RTL coverage | 90% lines and branches | 97.4% lines, 96.3% branches by the bench's own runs | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
 table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.5
@@ -77,11 +78,12 @@ runs/release_1_5.rst).
     make ci
 
 CI runs it from a clean clone (`.ci/run`). It checks that `rtl/` is the RTL of
-release 1.5 (and sees that check fail on a changed copy), regenerates the test
+release 1.8 (and sees that check fail on a changed copy), regenerates the test
 cases and compares them, runs the unit testbenches (the run that presets
 system time near the wrap among them), runs the sign-off command's lock,
-design, bench, coverage and mutant checks on the release 1.7 configuration,
-synthesizes the block, gates
+design, bench, coverage and mutant checks on the release 1.8 configuration,
+holds the lag count that the bench prints to the RTL's (and sees that check
+fail on a copy with another count), synthesizes the block, gates
 its clocks and places it with its flow checks and the floorplan and scan check
 (which is also shown failing on a flipped macro, a changed outline and a
 bypassed lockup latch), and runs the sign-off command's early
@@ -93,7 +95,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 12 minutes on 15 cores at a700f45.
+does. It took about 12 minutes on 15 cores at 46a265c.
 
 Other targets:
 
@@ -108,7 +110,8 @@ Other targets:
 | `make layout` | the layout to GDS in `build/flow/`, as `make gds` |
 | `make bench-netlists`, `make test-bench-netlists` | the `wrap` and `stoptime` runs on the gated and the routed netlist, and on the routed netlist of 1.4, where both must fail |
 | `make run-mark-margin`, `make test-run-mark-margin` | the recovery and removal margins of `run_mark`'s clear at ss and ff on the hand-off views, failing under 38 ns, and a delayed clear as its failing case |
-| `make rtl-unchanged`, `make test-rtl-unchanged`, `make rtl-hashes` | checks `rtl/` against the hashes of release 1.5 in `tests/cases/rtl_1_5.sha256`, shows the check failing on a changed copy, and writes the hashes from the release commit |
+| `make rtl-unchanged`, `make test-rtl-unchanged`, `make rtl-hashes` | checks `rtl/` against the hashes of release 1.8 in `tests/cases/rtl_1_8.sha256`, shows the check failing on a changed copy, and writes the hashes from the commit of that RTL |
+| `make lag-count`, `make test-lag-count` | elaborates `rtl/` and fails unless the channel estimator's `LAGS` equals the `lag_accumulators` figure of the bench's workload run (the function sign-off's by default), and shows the check failing on a copy with `LAGS` 24 and on a missing log |
 | `make pin-table` | remakes `flow/pins.tsv`, the pins of releases 1.2 and 1.3 that the floorplan places, from the layout of 1.3 |
 | `make ungated-sets` | writes `synth/ungated_sets.tsv`, the sets whose gate copies would cost more than they save, from the duty of a netlist that gates every allowed set |
 | `make equiv`, `make equiv-netlist` | prove the synthesized netlist equal to the RTL and the gated one equal to it, and the placed netlist, with its scan chains and gate copies, equal to the gated one |
@@ -119,7 +122,7 @@ Other targets:
 | `make powerup`, `make powerup-routed`, `make test-powerup` | power-up in two states from chosen start values of the registers without reset, and its failing copy |
 | `make proof-lock-fail`, `make test-proof-lock-fail` | proves that the lost reset of `lock_fail` changes no output of the clock and reset control, and shows the proof failing on a mutant that does |
 | `make tree-check` | insertion and skew of every clock at ss and ff on the routed layout |
-| `make scan-check` | traces all 16 scan chains of the routed netlist, with their domains, latches and synchronizer stages, writes the chain table and shifts a pattern through every chain |
+| `make scan-check` | traces all 16 scan chains of the routed netlist, with their domains, latches and synchronizer stages, holds each to the scan flops over 16 rounded down or up, writes the chain table and shifts a pattern through every chain |
 | `make scan-length` | each chain's wire length and links across clock gates on the placed database |
 | `make lockup-timing` | shift-mode setup and hold into and out of each lockup latch at ss and ff |
 | `make hold-classes`, `make clock-arrivals` | the hold cells by path class, and each domain's clock arrivals per mode and corner |
@@ -135,7 +138,7 @@ Other targets:
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
 | `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner, the SDC of each mode and the scan chain table, from the released layout, in `build/handoff/` |
-| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.7 to GDS and its hand-off views, runs the own checks and then the whole sign-off of the release 1.7 configuration |
+| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.8 to GDS and its hand-off views, runs the own checks, the whole sign-off of the release 1.8 configuration and then the lag count check on its bench run |
 
 ## Tools
 
@@ -164,17 +167,18 @@ Everything that names them is in `tools/`.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input, the power-up start values and the hashes of release 1.5's RTL |
+| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input, the power-up start values and the hashes of release 1.8's RTL |
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
 | `synth/` | the clock-gating step that follows synthesis, with its cell maps, the list of sets it leaves ungated and the mapping of rebuilt hold logic (the enable search, the gates ahead of enable flip-flops and the rebuild are `scripts/enable_cones.py`, `scripts/cover_gates.py` and `scripts/hold_cofactors.py`) |
 | `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
-| `signoff/` | the sign-off configurations of releases 1.4 to 1.7, the locked limits and the pending list, which is empty |
+| `signoff/` | the sign-off configurations of releases 1.4 to 1.8, the locked limits and the pending list, which is empty |
 | `handoff/` | the committed LEF, ss and ff Liberty, SDC views and scan chain table that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `eco/release_1_5/` | the spare-cell ECO of release 1.5, which later layouts do not need; no target or CI step reads it, and it runs at 22304d6 |
 
 ## RTL freeze
 
@@ -188,7 +192,50 @@ window correlator reads its captures through a zero-padded copy, because at
 L = 12 its write index could read past their end (design review, R4-2). The
 FIFO and clock control also gained assertions of their Gray code and clear
 order, which synthesis drops. A later RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. Release 1.5 changed `timestamp` for two faults at
+the ports (F1, F2), and release 1.8 changed `timestamp`, `config_regs`,
+`async_fifo` and `fifo_handshake` for two faults of the result path reported
+against 1.7 (F3, F4; specification, Release 1.8), each with a unit test that
+fails on 1.7.
+
+## Release 1.8
+
+Release 1.8 fixes two faults of the result path reported against release 1.7,
+planned in the specification (Release 1.8). Its figures come from `make
+signoff` at 46a265c in a clean clone (runs/release_1_8.rst). It is tagged `v1.8`.
+
+- What changed: `timestamp` keeps a formed transmit result in a register of its
+  own and frees the compare as it moves there, and `config_regs` takes the next
+  TX on that move; two transmit results may wait for room, and a loss of lock
+  ends every TX taken and not yet written with a failed result (F3). Each
+  packet FIFO reads a word only after its synchronized write pointer has
+  passed two more reader registers with the writer's closing flag low, so a
+  word that the writer's reset meets, or follows within a writer cycle, is
+  dropped and counted with its packet and never read (F4). The scan chains
+  share the 7,889 flops out to within one, and placement holds a band along
+  each SRAM's pin edge free of logic until legalization. Scan patterns and the
+  chain table must come from the 1.8 netlist; the LEF keeps every pin and the
+  outline (doc/integration.rst).
+- Measured: 98.05 mW at ss on the workload (1.7: 98.36); 36,635 placed cells
+  (35,858) and 470,649 um² (469,354), 362 hold cells (400); 81 gates of
+  synthesis, placed as 125, hold 3,310 registers; setup 0.143 ns at ss (the
+  `fr_chip[1]` output), hold 0.069 ns at ff; `smp` skew 0.631 ns, `sys` 0.143
+  ns, `ref` 0.063 ns at ss; no global-route edge over its reserve; result
+  latency 2,131 cycles (bound 2,233), loop update 9 cycles (11).
+- Checked: every check of the configuration, with the goals of 99.0 mW,
+  473,318 um² and 0.10 ns of setup slack, the frozen ports, pins, pin order
+  and outline of release 1.4 rebuilt from its commit, equivalence of the
+  routed netlist with the gated one and the RTL, the views and the block's
+  ten faults, the two of 1.8 among them; the own checks on the new layout and
+  the lag count check. From a clean clone at 46a265c `make signoff` gave
+  `SIGNOFF PASS ptu_1_8: 31 passed; not applicable: lock, levels, record` in
+  51 minutes and wrote the record; that clone had no locked limits beside it
+  to compare. @RELEASELINE@
+- Not checked: a word stored in part, which zero-delay simulation cannot make
+  (the unit cases reset the writer after the write edge), and the arrival of
+  the writer's closing flag within a reader cycle of the pointer, which the
+  guard assumes and no check times; the runt of R16-1, crosstalk, scan patterns
+  and a scan shift simulation with delays.
 
 ## Release 1.7
 
@@ -493,14 +540,33 @@ release 1.3 with clock gates, which meets that goal, release 1.4 with
 balanced scan chains, lockup latches and balanced `sys` and `ref` trees,
 release 1.5, the metal-only ECO that fixes the wrap of system time and time
 valid across a stop, release 1.6, which gates the registers with a reset and
-meets its power goal, and release 1.7, which brings its cell area and placed
-cells under those of 1.5.
+meets its power goal, release 1.7, which brings its cell area and placed
+cells under those of 1.5, and release 1.8, which fixes a transmit result that
+held the next TX and FIFO words met by their writer's reset.
 
-Open: nothing of release 1.7; `signoff/pending` is empty. The weaknesses
+Open: nothing of release 1.8; `signoff/pending` is empty. The weaknesses
 below are listed, and none of them fails a check.
 
 Open weaknesses, none of them failing a check:
 
+- The read guard of the FIFOs rests on the writer's closing flag, which the
+  writer's reset sets, reaching the reader's synchronizer within a reader
+  cycle of the pointer; the reset net's skew is far under that, but no check
+  times it. A word stored in part is shown by reasoning only, since the unit
+  cases reset the writer after the write edge, and `result_cut` passes on 1.7
+  too at the block's clocks; the FIFO bench shows the fault.
+- A packet whose first word the writer's reset meets is dropped without a
+  count, as one that the reset came before. A third TX behind two transmit
+  results that wait for room waits for the first to be written, so it can be
+  reported late (interface notes, Where requests meet).
+- The planted fault `oldest_first_early` of releases 1.4 to 1.7 changes
+  nothing since the read guard, so sign-off of 1.8 leaves it out; that rests on
+  reasoning and on the benches passing with it, not on a proof.
+- Mutants of the transmit order checked by hand: the transmit guard of the
+  STATUS take is caught by `status_meets_transmit`; the same guard on the
+  failed and receive takes was not tried.
+- The lag count check reads the `LAGS` parameter of the elaborated RTL, not
+  the hardware that it builds.
 - An ARM or TX that already waits for its time when `smp` stops can start or
   strobe on the held time in the cycles before the reload, about 15 `smp`
   cycles; the interface notes forbid such a stop, and a reload forms a waiting
@@ -512,20 +578,21 @@ Open weaknesses, none of them failing a check:
   being written in that cycle, as in 1.5 (design review, R16-1 and R17-1).
   Sign-off does not time an asynchronous assertion, and no run aims a write at
   the first cycle after the core reset alone (R16-16).
-- The `sys` skew of 0.12 ns comes from the ECO's sizing of clock cells on the
-  routed layout; the tree stage left 0.15 to 0.24 ns in the trials of 1.7, as
-  the gates of the configuration FIFO's words sit where the placer puts them
-  (runs/release_1_7.rst).
-- `u_config_regs.reg_code` (230 bits) is gated by an opcode decode with a
-  duty of 0.56, since the rest of its enable reads a `sys` word flag; a gate
-  on the AND of every `smp` term saved 1.4 mW more in a trial whose `sys` tree
-  missed its skew.
-- 872 of the 2,136 registers with an enable and a reset stay ungated: 187 on
-  the duty list (26 listed registers fall in no set since synthesis runs at
-  high effort), 59 whose enable starts on `sys`, 75 in small sets or with an
-  enable that another reset does not hold low, and 551 of `sys` and `ref` or on
-  `smp` whose hold the gating step cannot read within its cut. So do the words
-  of `u_packet_tx` (0.6 mW), whose enable decodes words from `smp`.
+- The `sys` skew of 0.143 ns, against 0.15, comes from the ECO's sizing of
+  clock cells on the routed layout; the tree stage left 0.15 to 0.24 ns in the
+  trials of 1.7, as the gates of the configuration FIFO's words sit where the
+  placer puts them (runs/release_1_7.rst).
+- `u_config_regs.reg_code` is gated by opcode decodes, since the rest of its
+  enable reads a `sys` word flag; in 1.7 its 230 gated bits had a duty of 0.56,
+  and a gate on the AND of every `smp` term saved 1.4 mW more in a trial whose
+  `sys` tree missed its skew. In 1.8, 250 of its 263 bits are behind gates;
+  their duty was not measured again.
+- In 1.8 the gating step finds 1,565 registers held in logic beside a reset
+  within its sets and gates 1,299 of them, and 20 registers of the duty list
+  fall in no set. The reasons for the rest were counted on 1.7 only (872 of
+  2,136 ungated there: the duty list, enables from `sys`, small sets, and holds
+  that the step cannot read within its cut). The words of `u_packet_tx` (0.6
+  mW) stay ungated, as their enable decodes words from `smp`.
 - 96 of the 7,903 register next states, the derotator's `derotated_i` and
   `derotated_q`, rest on 64 random runs in sign-off's RTL check and not on its
   proof; no setting of the sign-off command decides them, and the project's
@@ -548,9 +615,8 @@ Open weaknesses, none of them failing a check:
   from the RTL, not proved, and shift mode is outside the proof.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
-- The ss Liberty view gives `smp_clk` a minimum period of 11.864 ns, 0.155 ns
-  under the period, set by the path from `u_derotator.phase_advance[1]` to
-  `phase_advance[23]` on the hand-off SPEF (doc/integration.rst).
+- The ss Liberty view gives `smp_clk` a minimum period of 11.898 ns, 0.121 ns
+  under the period (doc/integration.rst).
 - After an `smp` reset, `cfg_ready` may take words for up to 3 `sys` edges.
   They are counted as lost and never executed, which the smpreset run checks
   at 24 phases (design review, E1-1).
