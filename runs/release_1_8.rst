@@ -39,9 +39,16 @@ lag count check and every failing case. Its figures are those of trial 6
 below, to the last digit, and the layout picture that it draws is the same
 file.
 
-@RELEASE@
+``signoff run signoff/ptu_1_8.toml --release`` on the same clone at 361ab68,
+after which only documents changed, with the locked limits beside it, gave::
 
-CI (``.ci/run`` with an empty HOME) passed at 46a265c in 12 minutes@CIREL@.
+    SIGNOFF PASS ptu_1_8: 33 passed; not applicable: levels
+
+in 26 minutes, with the lock compared, nothing pending and the record check
+holding all 20 of its items.
+
+CI (``.ci/run`` with an empty HOME) passed at 46a265c in 12 minutes and at 361ab68 in
+12.
 
 The faults
 ----------

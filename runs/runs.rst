@@ -119,7 +119,7 @@ clone                             off before its                                
                                   verdict
 Release 1.8, clean     46a265c    full sign-off,      0.143     0         0.069     0         0      470,649 (50.1%)
 clone                             PASS; release bars
-                                  PASS at @REL2@
+                                  PASS at 361ab68
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -228,4 +228,4 @@ that the read guard made harmless; the layout of both is that of trials 4 and
 to LVS when the machine was shut down, and its reports went with it. The last row is ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at 46a265c, whose figures
 equal those of trial 6; it wrote the record of ``ptu_1_8``, and ``--release``
-then ran on the same clone at @REL2@.
+then ran on the same clone at 361ab68.

@@ -230,7 +230,11 @@ signoff` at 46a265c in a clean clone (runs/release_1_8.rst). It is tagged `v1.8`
   the lag count check. From a clean clone at 46a265c `make signoff` gave
   `SIGNOFF PASS ptu_1_8: 31 passed; not applicable: lock, levels, record` in
   51 minutes and wrote the record; that clone had no locked limits beside it
-  to compare. @RELEASELINE@
+  to compare. `signoff run signoff/ptu_1_8.toml --release` on that
+  clone at 361ab68 gave `SIGNOFF PASS ptu_1_8: 33 passed; not applicable:
+  levels` in 26 minutes, with the lock compared, nothing pending and the
+  record check holding all 20 of its items. CI passed at 46a265c and
+  361ab68.
 - Not checked: a word stored in part, which zero-delay simulation cannot make
   (the unit cases reset the writer after the write edge), and the arrival of
   the writer's closing flag within a reader cycle of the pointer, which the
