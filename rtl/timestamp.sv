@@ -179,7 +179,6 @@ module timestamp (
   logic        tx_held;          // a transmit result waits for the writer
   logic [39:0] held_report;
   logic        held_late;
-  logic [7:0]  tx_sequence;
 
   assign tx_in_cycle = tx_distance[39:10] == '0 && tx_distance[9:8] != 2'b11;
   assign tx_zero = tx_distance == '0;
@@ -391,9 +390,10 @@ module timestamp (
   end
 
   // RESULT SELECTION
-  // A transmit result is formed at its strobe and waits for the writer. The
-  // others are formed when the writer takes them, so the transmit result goes
-  // first, and in a tie it takes the later sequence number.
+  // Failed results are formed at the restart and a transmit result at its
+  // strobe, and both wait for the writer. The others are formed when the
+  // writer takes them. So failed results go first, then a held transmit
+  // result, and every result takes its sequence number as it is taken.
   typedef enum logic [2:0] {
     KIND_RECEIVE,
     KIND_TRANSMIT,
@@ -424,10 +424,9 @@ module timestamp (
   logic [31:0] writer_word;
 
   assign tx_blocks = tx_held || tx_state == TX_FORMED;
-  assign take_transmit = !writer_busy && tx_held && result_free >= 5'd3;
-  assign take_fail_receive = !writer_busy && !tx_blocks && fail_rx_valid && result_free >= 5'd8;
-  assign take_fail_transmit = !writer_busy && !tx_blocks && !fail_rx_valid && fail_tx_valid
-                              && result_free >= 5'd3;
+  assign take_transmit = !writer_busy && tx_held && !fail_rx_valid && !fail_tx_valid && result_free >= 5'd3;
+  assign take_fail_receive = !writer_busy && fail_rx_valid && result_free >= 5'd8;
+  assign take_fail_transmit = !writer_busy && !fail_rx_valid && fail_tx_valid && result_free >= 5'd3;
   assign fp_ready = !writer_busy && !tx_blocks && !fail_rx_valid && !fail_tx_valid
                     && fp_settle == 2'd3 && result_free >= 5'd8;
   assign take_receive = fp_ready && fp_valid;
@@ -436,19 +435,11 @@ module timestamp (
   assign take_other = take_fail_receive || take_fail_transmit || take_receive || take_status;
   assign rx_hold = writer_busy && writer_kind == KIND_RECEIVE;
 
-  // The transmit result takes its number as it moves to its register, at
-  // the earliest in the cycle after it is formed, which keeps the adder off
-  // the compare path. No other result can be taken in that cycle, so the
-  // order is the same.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sequence_next <= '0;
-      tx_sequence <= '0;
     end else begin
-      sequence_next <= sequence_next + 8'(take_other || tx_move);
-      if (tx_move) begin
-        tx_sequence <= sequence_next;
-      end
+      sequence_next <= sequence_next + 8'(take_transmit || take_other);
     end
   end
 
@@ -471,7 +462,7 @@ module timestamp (
       if (take_transmit) begin
         writer_kind <= KIND_TRANSMIT;
         writer_last <= 3'd2;
-        writer_sequence <= tx_sequence;
+        writer_sequence <= sequence_next;
       end else if (take_fail_receive) begin
         writer_kind <= KIND_FAIL_RECEIVE;
         writer_last <= 3'd7;
