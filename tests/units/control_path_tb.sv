@@ -486,8 +486,11 @@ module control_path_tb;
   logic [39:0] done_stamps [$];
   int          done_cycles [$];
   int          failed_cycles [$];
+  int          failed_receive_cycles [$];
+  int          open_cycles [$];
   int          status_commands = 0;
   logic        status_seen = 1'b0;
+  logic        open_seen = 1'b0;
 
   always @(posedge smp_clock) begin
     smp_cycle++;
@@ -507,10 +510,17 @@ module control_path_tb;
     if (fail_tx_done) begin
       failed_cycles.push_back(smp_cycle);
     end
+    if (fail_rx_done) begin
+      failed_receive_cycles.push_back(smp_cycle);
+    end
     if (status_valid && !status_seen) begin
       status_commands++;
     end
     status_seen = status_valid;
+    if (result_write_open && !open_seen) begin
+      open_cycles.push_back(smp_cycle);
+    end
+    open_seen = result_write_open;
   end
 
   // RESET AFTER A RESULT'S LAST WORD
@@ -879,6 +889,16 @@ module control_path_tb;
       "transmit_pending_bit": begin
         transmit_pending_bit();
       end
+      "lock_loss_order": begin
+        lock_loss_order_transmit(.second_ahead(3000), .sys_stop(1'b1), .stop_level(1'b1));
+        lock_loss_order_transmit(.second_ahead(3500), .sys_stop(1'b1), .stop_level(1'b0));
+        lock_loss_order_transmit(.second_ahead(3200), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_order_receive(.ahead(1000), .late(1'b0), .early(1'b1), .sys_stop(1'b1), .stop_level(1'b1));
+        lock_loss_order_receive(.ahead(1000), .late(1'b0), .early(1'b1), .sys_stop(1'b1), .stop_level(1'b0));
+        lock_loss_order_receive(.ahead(1000), .late(1'b0), .early(1'b0), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_order_receive(.ahead(68), .late(1'b0), .early(1'b1), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_order_receive(.ahead(20), .late(1'b1), .early(1'b1), .sys_stop(1'b0), .stop_level(1'b0));
+      end
       "status_meets_transmit": begin
         for (int pass = 0; pass < passes; pass++) begin
           status_meets_transmit(20 + pass, 24, met);
@@ -919,6 +939,8 @@ module control_path_tb;
     done_stamps.delete();
     done_cycles.delete();
     failed_cycles.delete();
+    failed_receive_cycles.delete();
+    open_cycles.delete();
   endtask
 
   task automatic check_strobe(input int index, input logic [39:0] rounded_time, input string which);
@@ -1490,6 +1512,281 @@ module control_path_tb;
       $display("MEASURE %s: a STATUS held back by the transmit result alone in %0d cycles, result written %0d cycles after the strobe",
                name, meet_cycles, done_cycles[0] - strobe_cycles[0]);
     end
+    report(name, first_error);
+  endtask
+
+  // FAILED RESULTS AHEAD OF A TX AFTER A LOSS OF LOCK
+  // A failed result is formed at the restart, so it must leave first and be
+  // numbered 0, ahead of the result of a TX that runs after the restart. The
+  // result FIFO opens again only after the sys side has seen the reset, so a
+  // TX that strobes or is found late before then has its result wait with
+  // the failed one. With sys stopped that wait lasts until sys runs again.
+  function automatic string variant_name(input string base, input bit sys_stop, input logic stop_level);
+    if (!sys_stop) begin
+      return {base, " sys running"};
+    end
+    if (stop_level) begin
+      return {base, " sys stopped high"};
+    end
+    return {base, " sys stopped low"};
+  endfunction
+
+  // sys_clock holds the level that it has when it stops.
+  task automatic stop_sys_clock(input logic level);
+    if (level) begin
+      @(posedge sys_clock);
+    end else begin
+      @(negedge sys_clock);
+    end
+    #1ns;
+    sys_stopped = 1'b1;
+  endtask
+
+  function automatic string result_name(input logic [31:0] result [8], input logic [39:0] rounded_time,
+                                        input string which);
+    logic [39:0] report_time;
+    report_time = rounded_time + antenna_delay;
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h02) begin
+      return "a failed transmit result";
+    end
+    if (result[0][31:16] == 16'h8107 && result[0][15:8] == 8'h02) begin
+      return "a failed receive result";
+    end
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h01) begin
+      return $sformatf("the late transmit result of %s", which);
+    end
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h00 && {result[2][7:0], result[1]} == report_time) begin
+      return $sformatf("the transmit result of %s", which);
+    end
+    return $sformatf("a result with header %h", result[0]);
+  endfunction
+
+  task automatic check_failed_receive(input logic [31:0] result [8]);
+    check(result[0][31:16] == 16'h8107, $sformatf("header %h where the failed receive result was due", result[0]));
+    check(result[0][15:8] == 8'h02, $sformatf("status %h in the failed receive result", result[0][15:8]));
+    for (int i = 1; i < 8; i++) begin
+      check(result[i] == '0, $sformatf("word %0d %h in the failed receive result", i, result[i]));
+    end
+    check_sequence(result[0]);
+  endtask
+
+  task automatic check_transmit_after_failed(input logic [31:0] result [8], input logic [39:0] rounded_time,
+                                             input bit late, input string which);
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] != 8'h02) begin
+      check_transmit_result(result, rounded_time, late, which);
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the transmit result of %s was due",
+                            result[0][7:0], result_name(result, rounded_time, which), which));
+      check_sequence(result[0]);
+    end
+  endtask
+
+  // The order is at stake only when the TX result is formed before the
+  // result FIFO opens again, so each variant checks on which side it fell.
+  task automatic check_formed_before_open(input int formed_cycle, input bit early, input string which);
+    if (open_cycles.size() == 0) begin
+      check(1'b0, "the result FIFO did not open again after the restart");
+    end else if (early) begin
+      check(formed_cycle < open_cycles[0], $sformatf("the result of %s formed %0d smp cycles after the result FIFO opened again",
+                                                     which, formed_cycle - open_cycles[0]));
+    end else begin
+      check(formed_cycle > open_cycles[0], $sformatf("the result of %s formed %0d smp cycles before the result FIFO opened again",
+                                                     which, open_cycles[0] - formed_cycle));
+    end
+  endtask
+
+  // TX WAITING AT THE LOSS, TX BEHIND IT
+  // TX1 is taken and waits for its time at the loss, and TX2 waits behind it
+  // in the configuration FIFO. TX2 runs after the restart.
+  task automatic lock_loss_order_transmit(input int second_ahead, input bit sys_stop, input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          start_cycle;
+    int          restart_cycle;
+    int          sys_start_cycle;
+    logic [39:0] rounded_times [2];
+    logic [31:0] result [8];
+
+    name = variant_name($sformatf("lock_loss_order transmit ahead %0d", second_ahead), sys_stop, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+
+    start_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, 2000);
+    rounded_times[1] = rounded_ahead(fr_time, second_ahead);
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    wait_smp_cycle(start_cycle + 200);
+    check(take_cycles.size() == 1, $sformatf("%0d TXs taken before the loss of lock, expected 1", take_cycles.size()));
+    check(!command_empty, "TX2 does not wait in the configuration FIFO behind TX1");
+
+    if (sys_stop) begin
+      stop_sys_clock(stop_level);
+    end
+    repeat (50) @(posedge smp_clock);
+    lose_lock();
+    restart_cycle = smp_cycle;
+    expected_sequence = 0;
+
+    wait_smp_cycle(start_cycle + second_ahead + 100);
+    check(take_cycles.size() == 2, $sformatf("%0d TXs taken, expected TX1 before the loss of lock and TX2 after it",
+                                             take_cycles.size()));
+    check(strobe_stamps.size() == 1, $sformatf("%0d strobes, expected one for TX2 alone", strobe_stamps.size()));
+    check_strobe(0, rounded_times[1], "TX2");
+    sys_start_cycle = smp_cycle;
+    if (sys_stop) begin
+      check(failed_cycles.size() == 0 && done_cycles.size() == 0, "a transmit result was written while sys was stopped");
+      sys_stopped = 1'b0;
+    end
+
+    next_result(result);
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h02) begin
+      check_failed_transmit(result, "TX1");
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed transmit result of TX1 was due",
+                            result[0][7:0], result_name(result, rounded_times[1], "TX2")));
+      check_sequence(result[0]);
+    end
+    next_result(result);
+    check_transmit_after_failed(result, rounded_times[1], 1'b0, "TX2");
+
+    if (take_cycles.size() == 2 && strobe_cycles.size() == 1 && failed_cycles.size() == 1 && done_cycles.size() == 1) begin
+      check_formed_before_open(strobe_cycles[0], sys_stop, "TX2");
+      $display("MEASURE %s: TX2 taken %0d and strobed %0d smp cycles after the restart, result FIFO open again after %0d",
+               name, take_cycles[1] - restart_cycle, strobe_cycles[0] - restart_cycle,
+               open_cycles.size() > 0 ? open_cycles[0] - restart_cycle : -1);
+      if (sys_stop) begin
+        $display("MEASURE %s: sys started %0d smp cycles after the strobe, failed result of TX1 written %0d and result of TX2 %0d cycles after that",
+                 name, sys_start_cycle - strobe_cycles[0], failed_cycles[0] - sys_start_cycle, done_cycles[0] - sys_start_cycle);
+      end else begin
+        $display("MEASURE %s: failed result of TX1 written %0d and result of TX2 %0d smp cycles after the restart",
+                 name, failed_cycles[0] - restart_cycle, done_cycles[0] - restart_cycle);
+      end
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes, %0d strobes, %0d failed and %0d transmit results written, expected 2, 1, 1 and 1",
+                            take_cycles.size(), strobe_cycles.size(), failed_cycles.size(), done_cycles.size()));
+    end
+
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
+                                                          result[1][15:8], lost_before));
+    report(name, first_error);
+  endtask
+
+  // RECEPTION OPEN AT THE LOSS, TX SENT IN RESET
+  // The TX is sent while the core is held in reset, so it waits for time
+  // valid and runs after the restart. With early set, its result is formed
+  // before the result FIFO opens again even with sys running.
+  task automatic lock_loss_order_receive(input int ahead, input bit late, input bit early, input bit sys_stop,
+                                         input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          send_cycle;
+    int          restart_cycle;
+    int          sys_start_cycle;
+    int          formed_cycle;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    logic [39:0] start_time;
+    logic [39:0] rounded_time;
+    logic [31:0] result [8];
+
+    name = variant_name($sformatf("lock_loss_order receive ahead %0d", ahead), sys_stop, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+
+    start_time = word_stamp + 40'd20000;
+    send('{header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+    wait (arm_taken);
+    repeat (20) @(posedge smp_clock);
+    check(rx_open, "no reception open before the loss of lock");
+
+    // TX sent and sys stopped during the core reset
+    send_cycle = smp_cycle;
+    rounded_time = rounded_ahead(fr_time, ahead);
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b1;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        send_transmit(rounded_time);
+        accepted_in_reset = !smp_core_rst_n;
+        if (sys_stop) begin
+          stop_sys_clock(stop_level);
+          stopped_in_reset = !smp_core_rst_n;
+        end
+      end
+    join
+    restart_cycle = smp_cycle;
+    expected_sequence = 0;
+    check(accepted_in_reset, "the TX was accepted after the core reset ended");
+    check(stopped_in_reset, "sys stopped after the core reset ended");
+    check(take_cycles.size() == 0, "the TX was taken while the core was held in reset");
+
+    wait_smp_cycle(send_cycle + ahead + 100);
+    check(take_cycles.size() == 1, $sformatf("%0d TXs taken after the restart, expected 1", take_cycles.size()));
+    check(strobe_stamps.size() == int'(!late), $sformatf("%0d strobes after the restart, expected %0d",
+                                                         strobe_stamps.size(), int'(!late)));
+    if (!late) begin
+      check_strobe(0, rounded_time, "the TX");
+    end
+    sys_start_cycle = smp_cycle;
+    if (sys_stop) begin
+      check(failed_receive_cycles.size() == 0 && done_cycles.size() == 0, "a result was written while sys was stopped");
+      sys_stopped = 1'b0;
+    end
+
+    next_result(result);
+    if (result[0][31:16] == 16'h8107 && result[0][15:8] == 8'h02) begin
+      check_failed_receive(result);
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed receive result was due",
+                            result[0][7:0], result_name(result, rounded_time, "the TX")));
+      check_sequence(result[0]);
+    end
+    next_result(result);
+    check_transmit_after_failed(result, rounded_time, late, "the TX");
+
+    // A late TX is found within 4 cycles of its take.
+    if (take_cycles.size() == 1 && strobe_cycles.size() == int'(!late) && failed_receive_cycles.size() == 1
+        && done_cycles.size() == 1) begin
+      formed_cycle = late ? take_cycles[0] + 4 : strobe_cycles[0];
+      check_formed_before_open(formed_cycle, early, "the TX");
+      $display("MEASURE %s: TX taken %0d and its result formed %0d smp cycles after the restart, result FIFO open again after %0d",
+               name, take_cycles[0] - restart_cycle, formed_cycle - restart_cycle,
+               open_cycles.size() > 0 ? open_cycles[0] - restart_cycle : -1);
+      if (sys_stop) begin
+        $display("MEASURE %s: sys started %0d smp cycles after the strobe, failed receive result written %0d and result of the TX %0d cycles after that",
+                 name, sys_start_cycle - formed_cycle, failed_receive_cycles[0] - sys_start_cycle,
+                 done_cycles[0] - sys_start_cycle);
+      end else begin
+        $display("MEASURE %s: failed receive result written %0d and result of the TX %0d smp cycles after the restart",
+                 name, failed_receive_cycles[0] - restart_cycle, done_cycles[0] - restart_cycle);
+      end
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes, %0d strobes, %0d failed receive and %0d transmit results written, expected 1, %0d, 1 and 1",
+                            take_cycles.size(), strobe_cycles.size(), failed_receive_cycles.size(), done_cycles.size(),
+                            int'(!late)));
+    end
+
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
+                                                          result[1][15:8], lost_before));
     report(name, first_error);
   endtask
 
