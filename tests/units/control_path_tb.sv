@@ -898,6 +898,12 @@ module control_path_tb;
         lock_loss_order_receive(.ahead(1000), .late(1'b0), .early(1'b0), .sys_stop(1'b0), .stop_level(1'b0));
         lock_loss_order_receive(.ahead(68), .late(1'b0), .early(1'b1), .sys_stop(1'b0), .stop_level(1'b0));
         lock_loss_order_receive(.ahead(20), .late(1'b1), .early(1'b1), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_order_receive_two_transmits(.ahead(400), .spacing(300), .stop_level(1'b1));
+        lock_loss_order_receive_two_transmits(.ahead(400), .spacing(150), .stop_level(1'b0));
+        lock_loss_order_receive_transmit(.first_ahead(1000), .second_ahead(1400), .stop_level(1'b0));
+        lock_loss_order_receive_transmit(.first_ahead(1000), .second_ahead(1400), .stop_level(1'b1));
+        lock_loss_order_failed_transmits(.formed(1), .third_ahead(1300), .stop_level(1'b1));
+        lock_loss_order_failed_transmits(.formed(2), .third_ahead(1600), .stop_level(1'b0));
       end
       "status_meets_transmit": begin
         for (int pass = 0; pass < passes; pass++) begin
@@ -1787,6 +1793,310 @@ module control_path_tb;
     check_sequence(result[0]);
     check(int'(result[1][15:8]) == lost_before, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
                                                           result[1][15:8], lost_before));
+    report(name, first_error);
+  endtask
+
+  // RECEPTION OPEN AT THE LOSS, TWO TXS SENT IN RESET
+  // Both TXs run after the restart while sys is stopped, so the failed
+  // receive result and the result of TX1 wait for the result FIFO. TX2 must
+  // still be taken 4 smp cycles after the strobe of TX1 and strobe at its
+  // own time.
+  task automatic lock_loss_order_receive_two_transmits(input int ahead, input int spacing, input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          send_cycle;
+    int          restart_cycle;
+    int          sys_start_cycle;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    logic [39:0] start_time;
+    logic [39:0] rounded_times [2];
+    logic [39:0] report_time;
+    logic [31:0] result [8];
+
+    name = variant_name($sformatf("lock_loss_order receive then two TXs spacing %0d", spacing), 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+
+    start_time = word_stamp + 40'd20000;
+    send('{header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+    wait (arm_taken);
+    repeat (20) @(posedge smp_clock);
+    check(rx_open, "no reception open before the loss of lock");
+
+    // TXs sent and sys stopped during the core reset
+    send_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, ahead);
+    rounded_times[1] = rounded_ahead(rounded_times[0], spacing);
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b1;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        send_transmit(rounded_times[0]);
+        send_transmit(rounded_times[1]);
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycle = smp_cycle;
+    expected_sequence = 0;
+    check(accepted_in_reset, "the TXs were accepted after the core reset ended");
+    check(stopped_in_reset, "sys stopped after the core reset ended");
+    check(take_cycles.size() == 0, "a TX was taken while the core was held in reset");
+
+    // Both strobes with sys stopped
+    wait_smp_cycle(send_cycle + ahead + spacing + 100);
+    check(take_cycles.size() == 2, $sformatf("%0d TXs taken after the restart, expected 2", take_cycles.size()));
+    check(strobe_stamps.size() == 2, $sformatf("%0d strobes after the restart, expected 2", strobe_stamps.size()));
+    check_strobe(0, rounded_times[0], "TX1");
+    check_strobe(1, rounded_times[1], "TX2");
+    check(failed_receive_cycles.size() == 0 && done_cycles.size() == 0, "a result was written while sys was stopped");
+    check(open_cycles.size() == 0, "the result FIFO opened again while sys was stopped");
+    if (take_cycles.size() == 2 && strobe_cycles.size() >= 1) begin
+      check(take_cycles[1] - strobe_cycles[0] == 4,
+            $sformatf("TX2 taken %0d smp cycles after the strobe of TX1, expected 4", take_cycles[1] - strobe_cycles[0]));
+      $display("MEASURE %s: TX2 taken %0d smp cycles after the strobe of TX1, with the failed receive result and the result of TX1 waiting",
+               name, take_cycles[1] - strobe_cycles[0]);
+    end
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    next_result(result);
+    if (result[0][31:16] == 16'h8107 && result[0][15:8] == 8'h02) begin
+      check_failed_receive(result);
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed receive result was due",
+                            result[0][7:0], result_name(result, rounded_times[0], "TX1")));
+      check_sequence(result[0]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      next_result(result);
+      report_time = rounded_times[i] + antenna_delay;
+      if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h00 && {result[2][7:0], result[1]} != report_time) begin
+        check(1'b0, $sformatf("result with sequence %0d is %s where the transmit result of TX%0d was due",
+                              result[0][7:0], result_name(result, rounded_times[1 - i], $sformatf("TX%0d", 2 - i)), i + 1));
+        check_sequence(result[0]);
+      end else begin
+        check_transmit_after_failed(result, rounded_times[i], 1'b0, $sformatf("TX%0d", i + 1));
+      end
+    end
+
+    if (strobe_cycles.size() == 2 && failed_receive_cycles.size() == 1 && done_cycles.size() == 2) begin
+      $display("MEASURE %s: TX1 strobed %0d and TX2 %0d smp cycles after the restart, sys started %0d cycles after the strobe of TX2",
+               name, strobe_cycles[0] - restart_cycle, strobe_cycles[1] - restart_cycle, sys_start_cycle - strobe_cycles[1]);
+      $display("MEASURE %s: failed receive result written %0d, TX1 %0d and TX2 %0d smp cycles after sys started",
+               name, failed_receive_cycles[0] - sys_start_cycle, done_cycles[0] - sys_start_cycle,
+               done_cycles[1] - sys_start_cycle);
+    end else begin
+      check(1'b0, $sformatf("%0d strobes, %0d failed receive and %0d transmit results written, expected 2, 1 and 2",
+                            strobe_cycles.size(), failed_receive_cycles.size(), done_cycles.size()));
+    end
+
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
+                                                          result[1][15:8], lost_before));
+    report(name, first_error);
+  endtask
+
+  // RECEPTION AND TX OPEN AT THE LOSS, TX BEHIND THEM
+  // A reception is open and TX1 waits for its time at the loss, with TX2
+  // behind TX1 in the configuration FIFO. TX2 runs after the restart and
+  // strobes while sys is stopped, so all three results wait for the FIFO.
+  task automatic lock_loss_order_receive_transmit(input int first_ahead, input int second_ahead, input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          start_cycle;
+    int          restart_cycle;
+    int          sys_start_cycle;
+    logic [39:0] start_time;
+    logic [39:0] rounded_times [2];
+    logic [31:0] result [8];
+
+    name = variant_name($sformatf("lock_loss_order receive and transmit ahead %0d", second_ahead), 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+
+    start_time = word_stamp + 40'd20000;
+    send('{header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+    wait (arm_taken);
+    repeat (20) @(posedge smp_clock);
+
+    start_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, first_ahead);
+    rounded_times[1] = rounded_ahead(fr_time, second_ahead);
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    wait_smp_cycle(start_cycle + 200);
+    check(rx_open, "no reception open before the loss of lock");
+    check(take_cycles.size() == 1, $sformatf("%0d TXs taken before the loss of lock, expected 1", take_cycles.size()));
+    check(!command_empty, "TX2 does not wait in the configuration FIFO behind TX1");
+
+    stop_sys_clock(stop_level);
+    repeat (50) @(posedge smp_clock);
+    check(strobe_stamps.size() == 0, "TX1 strobed before the loss of lock");
+    lose_lock();
+    restart_cycle = smp_cycle;
+    expected_sequence = 0;
+
+    // TX2 strobes with sys stopped
+    wait_smp_cycle(start_cycle + second_ahead + 100);
+    check(take_cycles.size() == 2, $sformatf("%0d TXs taken, expected TX1 before the loss of lock and TX2 after it",
+                                             take_cycles.size()));
+    check(strobe_stamps.size() == 1, $sformatf("%0d strobes, expected one for TX2 alone", strobe_stamps.size()));
+    check_strobe(0, rounded_times[1], "TX2");
+    check(failed_receive_cycles.size() == 0 && failed_cycles.size() == 0 && done_cycles.size() == 0,
+          "a result was written while sys was stopped");
+    check(open_cycles.size() == 0, "the result FIFO opened again while sys was stopped");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    next_result(result);
+    if (result[0][31:16] == 16'h8107 && result[0][15:8] == 8'h02) begin
+      check_failed_receive(result);
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed receive result was due",
+                            result[0][7:0], result_name(result, rounded_times[1], "TX2")));
+      check_sequence(result[0]);
+    end
+    next_result(result);
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h02) begin
+      check_failed_transmit(result, "TX1");
+    end else begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed transmit result of TX1 was due",
+                            result[0][7:0], result_name(result, rounded_times[1], "TX2")));
+      check_sequence(result[0]);
+    end
+    next_result(result);
+    check_transmit_after_failed(result, rounded_times[1], 1'b0, "TX2");
+
+    if (take_cycles.size() == 2 && strobe_cycles.size() == 1 && failed_receive_cycles.size() == 1
+        && failed_cycles.size() == 1 && done_cycles.size() == 1) begin
+      $display("MEASURE %s: TX2 taken %0d and strobed %0d smp cycles after the restart, sys started %0d cycles after the strobe",
+               name, take_cycles[1] - restart_cycle, strobe_cycles[0] - restart_cycle, sys_start_cycle - strobe_cycles[0]);
+      $display("MEASURE %s: failed receive result written %0d, failed result of TX1 %0d and result of TX2 %0d smp cycles after sys started",
+               name, failed_receive_cycles[0] - sys_start_cycle, failed_cycles[0] - sys_start_cycle,
+               done_cycles[0] - sys_start_cycle);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes, %0d strobes, %0d failed receive, %0d failed transmit and %0d transmit results written, expected 2, 1, 1, 1 and 1",
+                            take_cycles.size(), strobe_cycles.size(), failed_receive_cycles.size(), failed_cycles.size(),
+                            done_cycles.size()));
+    end
+
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
+                                                          result[1][15:8], lost_before));
+    report(name, first_error);
+  endtask
+
+  // TWO TXS OPEN AT THE LOSS, TX3 BEHIND THEM
+  // TX1, and TX2 as well when formed is 2, strobe while the result FIFO is
+  // full, and otherwise TX2 waits for its time at the loss. Their failed
+  // results count among the two transmit results that may wait, so TX3 stays
+  // in the configuration FIFO while sys is stopped and is taken only once
+  // the first failed result has been written.
+  task automatic lock_loss_order_failed_transmits(input int formed, input int third_ahead, input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          start_cycle;
+    int          loss_cycle;
+    int          restart_cycle;
+    int          sys_start_cycle;
+    int          spacing;
+    logic [39:0] rounded_times [3];
+    logic [31:0] result [8];
+
+    name = variant_name($sformatf("lock_loss_order two failed TXs formed %0d then TX3", formed), 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    clear_transmit_log();
+    fill_results(5);
+
+    spacing = formed == 2 ? 300 : 600;
+    loss_cycle = formed == 2 ? 750 : 450;
+    start_cycle = smp_cycle;
+    rounded_times[0] = rounded_ahead(fr_time, 364);
+    rounded_times[1] = rounded_ahead(rounded_times[0], spacing);
+    rounded_times[2] = rounded_ahead(fr_time, third_ahead);
+    send_transmit(rounded_times[0]);
+    send_transmit(rounded_times[1]);
+    send_transmit(rounded_times[2]);
+    wait_smp_cycle(start_cycle + loss_cycle);
+    check(take_cycles.size() == 2, $sformatf("%0d TXs taken before the loss of lock, expected 2", take_cycles.size()));
+    check(strobe_stamps.size() == formed, $sformatf("%0d strobes before the loss of lock, expected %0d",
+                                                    strobe_stamps.size(), formed));
+    check(done_cycles.size() == 0, "a transmit result was written before the loss of lock");
+    check(!command_empty, "TX3 does not wait in the configuration FIFO");
+
+    stop_sys_clock(stop_level);
+    lose_lock();
+    restart_cycle = smp_cycle;
+    res_ready <= 1'b1;
+
+    // TX3 held while sys is stopped
+    repeat (200) @(posedge smp_clock);
+    check(take_cycles.size() == 2, "TX3 taken while sys was stopped and both failed results waited");
+    check(failed_cycles.size() == 0, "a failed result was written while sys was stopped");
+    check(open_cycles.size() == 0, "the result FIFO opened again while sys was stopped");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    // packet_tx holds a whole status from before the loss, which still leaves
+    next_result(result);
+    check(result[0][31:16] == 16'h8303, $sformatf("header %h where the status held by packet_tx was due", result[0]));
+    check_sequence(result[0]);
+    expected_sequence = 0;
+    for (int i = 0; i < 2; i++) begin
+      next_result(result);
+      if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h02) begin
+        check_failed_transmit(result, $sformatf("TX%0d", i + 1));
+      end else begin
+        check(1'b0, $sformatf("result with sequence %0d is %s where the failed transmit result of TX%0d was due",
+                              result[0][7:0], result_name(result, rounded_times[2], "TX3"), i + 1));
+        check_sequence(result[0]);
+      end
+    end
+    next_result(result, 40000);
+    check_transmit_after_failed(result, rounded_times[2], 1'b0, "TX3");
+    check(strobe_stamps.size() == formed + 1, $sformatf("%0d strobes, expected %0d", strobe_stamps.size(), formed + 1));
+    check_strobe(formed, rounded_times[2], "TX3");
+
+    if (take_cycles.size() == 3 && failed_cycles.size() == 2 && done_cycles.size() == 1) begin
+      check(take_cycles[2] > failed_cycles[0], "TX3 taken before the first failed result was written");
+      $display("MEASURE %s: sys started %0d smp cycles after the restart, first failed result written %0d cycles after that",
+               name, sys_start_cycle - restart_cycle, failed_cycles[0] - sys_start_cycle);
+      $display("MEASURE %s: TX3 taken %0d smp cycles after the first failed result was written",
+               name, take_cycles[2] - failed_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes, %0d failed and %0d transmit results written, expected 3, 2 and 1",
+                            take_cycles.size(), failed_cycles.size(), done_cycles.size()));
+    end
+
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_before + 4, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
+                                                              result[1][15:8], lost_before + 4));
     report(name, first_error);
   endtask
 
