@@ -181,7 +181,8 @@ Results leave in the order in which they were formed. A receive result is
 formed when ``first_path`` hands it over to be written, which waits for room in
 the result FIFO, so a transmit result formed while ``first_path`` holds one
 leaves first. A transmit result is formed in the cycle of its strobe (or
-when found late), and a status result when its command is executed.
+when found late), a failed result at the restart, ahead of every result formed
+after it, and a status result when its command is executed.
 
 Where requests meet
 -------------------
