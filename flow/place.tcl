@@ -155,8 +155,12 @@ foreach inst [$block getInsts] {
     lappend held_channels [odb::dbBlockage_create $block [expr {[$box xMin] - $pin_band / 4}] [lindex $band 0] \
         [expr {[$box xMax] + $pin_band / 4}] [lindex $band 1]]
 }
+# At a target density of 0.50 the global router left single edges one track over the reserve, in a new place with
+# each small change of the netlist: across the staging registers of config_regs, where the word and enable nets of
+# the configuration FIFO run side by side, and at an SRAM's pin corner. At 0.44 the logic spreads over more gcells and
+# none is left.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.50 -pad_left 1 -pad_right 1
+global_placement -density 0.44 -pad_left 1 -pad_right 1
 
 # CLOCK ROOTS
 # Each clock multiplexer goes beside its clock pin, and each gate on a root beside its multiplexer, so that the trees
