@@ -33,7 +33,7 @@ reason = "the SRAM's Liberty limits address and mask slew to 0.04 ns, which no c
 # LOCKUP LATCHES
 [[allow]]
 what = "latch"
-names = ["scan_lockup_3", "scan_lockup_15"]
+names = ["scan_lockup_4", "scan_lockup_14"]
 reason = "a lockup latch sits where a scan chain passes from one clock domain's tree to another's; it lies only on the scan path and opens in the low phase of the launching domain's clock"
 
 [[inserted]]
