@@ -166,8 +166,10 @@ proc balance_tree {port {most_below 0}} {
     lassign [extremes $arrivals] first_pin first last_pin last
     set before [format "%.3f to %.3f" $first $last]
     set resized 0
+    set rejected {}
     for {set step 0} {$step < 60} {incr step} {
-        set best_cost [expr {[spread_cost $arrivals] - 0.00005}]
+        set cost_now [spread_cost $arrivals]
+        set best_cost [expr {$cost_now - 0.00005}]
         set best {}
         foreach inst [lsort -unique [concat [cells_above $first_pin $root_net] [cells_above $last_pin $root_net]]] {
             set output [$inst findITerm X]
@@ -180,7 +182,7 @@ proc balance_tree {port {most_below 0}} {
             set input_net [[tree_input $inst] getNet]
             set input_allowed [expr {max([slew_bound $input_net], [worst_load_slew $input_net])}]
             foreach master [tree_masters $original] {
-                if {$master eq $original} continue
+                if {$master eq $original || [dict exists $rejected [list [$inst getName] [$master getName]]]} continue
                 $inst swapMaster $master
                 if {[worst_load_slew $net] <= $allowed && [worst_load_slew $input_net] <= $input_allowed} {
                     set cost [spread_cost [dict merge $arrivals [arrivals_of $below]]]
@@ -190,10 +192,21 @@ proc balance_tree {port {most_below 0}} {
             $inst swapMaster $original
         }
         if {![llength $best]} break
-        puts "eco: $port [[lindex $best 0] getName] [[[lindex $best 0] getMaster] getName] to [[lindex $best 1] getName]"
-        [lindex $best 0] swapMaster [lindex $best 1]
+        # The estimate above times only the registers below the cell, but its input load also moves the rest of the
+        # branch above it. Judged so, the root buffer of the sys tree was sized up and down again until the step limit,
+        # so a change stands only where the whole domain's spread narrows.
+        lassign $best inst master
+        set original [$inst getMaster]
+        $inst swapMaster $master
+        set trial [arrivals_of $registers]
+        if {[spread_cost $trial] >= $cost_now - 0.00005} {
+            $inst swapMaster $original
+            dict set rejected [list [$inst getName] [$master getName]] 1
+            continue
+        }
+        puts "eco: $port [$inst getName] [$original getName] to [$master getName]"
         incr resized
-        set arrivals [arrivals_of $registers]
+        set arrivals $trial
         lassign [extremes $arrivals] first_pin first last_pin last
     }
     puts "eco: $port tree from $before ns at ss to [format %.3f $first] to [format %.3f $last] ns after $resized sizes"
