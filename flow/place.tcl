@@ -155,10 +155,15 @@ foreach inst [$block getInsts] {
     lappend held_channels [odb::dbBlockage_create $block [expr {[$box xMin] - $pin_band / 4}] [lindex $band 0] \
         [expr {[$box xMax] + $pin_band / 4}] [lindex $band 1]]
 }
+# The framer bus runs from timestamp in the middle band past the south-west corner of u_bank_3 to its registers
+# beside the north pins. Logic that gathered at that corner left one vertical edge there a track over the reserve, so
+# a strip four gcells wide west of the corner, reaching four gcells above and below it, is held free of logic too.
+set corner [[$block findInst u_bank_3.u_macro] getBBox]
+lappend held_channels [odb::dbBlockage_create $block [expr {[$corner xMin] - $pin_band}] [expr {[$corner yMin] - $pin_band}] \
+    [$corner xMin] [expr {[$corner yMin] + $pin_band}]]
 # At a target density of 0.50 the global router left single edges one track over the reserve, in a new place with
 # each small change of the netlist: across the staging registers of config_regs, where the word and enable nets of
-# the configuration FIFO run side by side, and at an SRAM's pin corner. At 0.44 the logic spreads over more gcells and
-# none is left.
+# the configuration FIFO run side by side, and at that corner. At 0.44 the logic spreads over more gcells.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.44 -pad_left 1 -pad_right 1
 
