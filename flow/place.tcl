@@ -161,11 +161,12 @@ foreach inst [$block getInsts] {
 set corner [[$block findInst u_bank_3.u_macro] getBBox]
 lappend held_channels [odb::dbBlockage_create $block [expr {[$corner xMin] - $pin_band}] [expr {[$corner yMin] - $pin_band}] \
     [$corner xMin] [expr {[$corner yMin] + $pin_band}]]
-# At a target density of 0.50 the global router left single edges one track over the reserve, in a new place with
-# each small change of the netlist: across the staging registers of config_regs, where the word and enable nets of
-# the configuration FIFO run side by side, and at that corner. At 0.44 the logic spreads over more gcells.
+# At a target density of 0.50 the global router left an edge one track over the reserve across the staging registers
+# of config_regs, where the word and enable nets of the configuration FIFO run side by side, and the sys tree missed
+# its skew. At 0.44 the longer wires cost about 5,000 um² of repair and tree cells and 1 mW. 0.48 spreads the strip
+# enough and keeps both within their goals.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.44 -pad_left 1 -pad_right 1
+global_placement -density 0.48 -pad_left 1 -pad_right 1
 
 # CLOCK ROOTS
 # Each clock multiplexer goes beside its clock pin, and each gate on a root beside its multiplexer, so that the trees
