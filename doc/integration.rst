@@ -121,6 +121,62 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.9
+----------------------
+
+Release 1.9 writes the failed results of a restart ahead of every result
+formed after it, a change in the RTL of ``timestamp``, and lays the block out
+anew (specification, Release 1.9). The ports and their budgets are those of
+1.8. The figures are from ``make signoff`` at f73895a in a clean clone (run
+notes on release 1.9).
+
+Function
+~~~~~~~~
+
+- After a loss of lock, the failed results of the exchanges that it cut
+  leave first, numbered from 0, and then the results of TXs that ran after
+  the restart, whether or not ``sys_clk`` ran in between (interface notes,
+  Result packets). A TX is still taken 4 ``smp`` cycles after the strobe of
+  the one ahead of it while those failed results wait.
+- The result latency in the workload run is 2,131 cycles (bound 2,233), and
+  the loop update 9 cycles (bound 11), as in 1.8.
+
+Pins, outline and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of 1.4 to 1.8, and sign-off's
+frozen check finds no change against the routed layout of 1.4 rebuilt from its
+commit. Every view was written anew. The LEF differs from that of 1.8 only in
+the antenna lines of 153 of its 232 pins. The functional SDC is that of 1.8,
+and the shift SDC names the scan flops of the new netlist.
+
+Scan
+~~~~
+
+Scan patterns and the chain table (``handoff/ptu_scan_chains.tsv``) must come
+from the 1.9 netlist. The 16 chains hold 7,881 flops (1.8: 7,889), 493 on nine
+ports and 492 on seven, so a load takes 493 ``test`` cycles. The ``ref`` chain
+that passes into ``smp`` is now port 4, with ``scan_lockup_4`` after its flop
+108, and the ``sys`` chain that passes into ``smp`` is port 14, with
+``scan_lockup_14`` after its flop 437.
+
+Clock pins
+~~~~~~~~~~
+
+The tree check gives ``smp`` 3.237 to 3.796 ns at ss (skew 0.558 ns) and 1.137
+to 1.353 ns at ff, ``sys`` 1.881 to 2.023 ns and ``ref`` 1.959 to 1.997 ns at
+ss. ``ref`` arrives about 0.2 ns earlier than in 1.8. The minimum periods of
+the views are ``smp`` 11.760 ns at ss and 3.872 ns at ff, ``sys`` 11.385 and
+3.924 ns, ``ref`` 12.441 and 4.278 ns. Sign-off's own extraction gives 0.294
+ns of setup slack on the whole block.
+
+Power
+~~~~~
+
+The block draws 98.74 mW at ss on the workload, against 98.05 mW in 1.8. The
+static IR drop is 5.15 mV (0.32%) on VDD. The cell area is 469,399 um² (1.8: 470,649)
+with 36,239 placed cells; the outline is unchanged.
+
 Changes in release 1.8
 ----------------------
 

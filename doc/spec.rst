@@ -2667,3 +2667,66 @@ in the run notes. Against the plan:
 - The ``smp`` tree spans 3.262 to 3.893 ns at ss (skew 0.631 ns), ``sys`` 1.841
   to 1.984 ns (0.143 ns) and ``ref`` 2.161 to 2.224 ns (0.063 ns). The worst
   setup slack at ss is 0.143 ns and the worst hold slack 0.069 ns.
+
+Release 1.9: order of results after a restart
+---------------------------------------------
+
+Release 1.9 keeps the order of results across a loss of lock, in a new layout
+inside the ports, pins, pin order and outline of 1.4 to 1.8. The constraints
+and testbench are those of 1.8, and so are the goals on cell area, placed
+cells, power and setup slack.
+
+Failed results are formed at the restart, before any TX that runs after it is
+executed, so they must leave first and take the lowest sequence numbers
+(interface notes, Result packets). The fault of 1.8 and its runs are in the
+run notes on release 1.9.
+
+RTL change
+~~~~~~~~~~
+
+- ``timestamp``: the writer takes a waiting failed receive or transmit result
+  ahead of a held transmit result, and every result takes its sequence number
+  as the writer takes it, so the transmit result register no longer holds one.
+  A formed transmit result still moves to its register at once, so a TX behind
+  it is taken 4 ``smp`` cycles after its strobe as before, and a second formed
+  result waits in the compare while the first is held.
+- ``config_regs`` is unchanged. A TX is taken while a failed transmit result
+  waits, within the two transmit results that may wait for room.
+
+The change removes the 8-bit transmit sequence register.
+
+Targets
+~~~~~~~
+
+- Every target of release 1.8: at most 473,318 um² of cell area, 37,229 placed
+  cells without spares, taps and fill and 437 hold repair cells; at most 99.0
+  mW at ss on the workload; at least 0.10 ns of setup slack at ss; a result
+  latency of at most 2,233 cycles at L = 12 and a loop update of at most 11
+  cycles; every other target of this specification.
+- The ``lock_loss_order`` case of the control-path unit bench (verification
+  notes, Release 1.9 checks) fails on the RTL of 1.8 and passes.
+
+As built
+~~~~~~~~
+
+The layout of release 1.9 has 36,239 placed cells without spares, taps and
+fill and 469,399 um² of cell area, and draws 98.74 mW at ss on the workload
+(run notes on release 1.9). Twelve trials led to it; their causes and fixes are
+in the run notes. Against 1.8:
+
+- The RTL drops 8 flip-flops (7,881 scan flops). The gating step finds 83
+  gates, placed as 131, holding 3,288 registers, and 333 hold repair cells are
+  added (1.8: 362).
+- Placement aims at a density of 0.48 (1.8: 0.50). At 0.50 one global-route
+  edge across the staging registers of ``config_regs`` stood a track over the
+  reserve; at 0.44 the block was over its area and power goals. Logic is held
+  away from the south-west corner of ``u_bank_3``, where the framer bus
+  passes to the north pins, until the cells are legalized.
+- The ECO's tree balance keeps a new size of a clock cell only where the
+  spread of the whole domain narrows. Judged on the registers below the cell
+  alone, it sized the root buffer of the ``sys`` tree up and down until its
+  step limit and left the ``sys`` registers 0.204 ns apart.
+- The ``smp`` tree spans 3.237 to 3.796 ns at ss (skew 0.558 ns), ``sys`` 1.881
+  to 2.023 ns (0.141 ns) and ``ref`` 1.959 to 1.997 ns (0.038 ns). The worst
+  setup slack at ss is 0.294 ns and the worst hold slack 0.058 ns.
+- No global route of the route stage or the ECO ends over its reserve.

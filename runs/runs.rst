@@ -120,6 +120,19 @@ clone                             off before its                                
 Release 1.8, clean     46a265c    full sign-off,      0.143     0         0.069     0         0      470,649 (50.1%)
 clone                             PASS; release bars
                                   PASS at 361ab68
+Release 1.9 trials     not        routed; project's   0.294     0         0.058     0 or 1    not    469,399 to
+(trials 1 to 12)       committed  overflow and tree                                 (4)       run    474,987 (50.0 to
+                                  checks, cell                                                       50.2%)
+                                  causes, sign-off
+                                  power and slack
+Release 1.9, clean     13a2d92    own checks, FAIL    not run   not run   not run   1 (4)     not    not measured
+clone                             on the overflow                                             run
+                                  check
+Release 1.9, clean     cf6b30d    full sign-off,      0.244     0         0.020     0         0      474,987 (50.2%)
+clone                             FAIL on the power
+                                  and area goals
+Release 1.9, clean     f73895a    full sign-off,      0.294     0         0.058     0         0      469,399 (50.0%)
+clone                             PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -229,3 +242,12 @@ to LVS when the machine was shut down, and its reports went with it. The last ro
 THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at 46a265c, whose figures
 equal those of trial 6; it wrote the record of ``ptu_1_8``, and ``--release``
 then ran on the same clone at 361ab68.
+
+The release 1.9 rows are a new layout of the RTL of release 1.9. The trials row
+gives the WNS and hold of trial 12, the kept one, and the range of the others'
+overflow and area; every trial is in the run notes on release 1.9. The first
+clean clone, at 13a2d92, stopped at the overflow check on the layout of trial
+1, and the second, at cf6b30d, failed sign-off on the power and area goals
+alone on the layout of trial 10. The last row is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a fresh clone at f73895a, whose figures equal those
+of trial 12; it wrote the record of ``ptu_1_9``.

@@ -143,6 +143,24 @@ ptu_1_8,setup_slack_ns,0.142547
 ptu_1_8,synth_cells,30780
 ptu_1_8,timed_endpoints,27885
 ptu_1_8,wire_length_um,2.45362e+06
+ptu_1_9,bench_lag_accumulators,12
+ptu_1_9,bench_loop_update_cycles,9
+ptu_1_9,bench_restart_ref_cycles,22
+ptu_1_9,bench_result_cycles,2131
+ptu_1_9,cell_area_um2,469399
+ptu_1_9,core_area_um2,3.68428e+06
+ptu_1_9,die_area_um2,3.77126e+06
+ptu_1_9,excepted_endpoints,12250
+ptu_1_9,exceptions,23
+ptu_1_9,hold_slack_ns,0.057689
+ptu_1_9,max_delays_ns,54.019
+ptu_1_9,period_ns,12.019
+ptu_1_9,power_mw,98.7396
+ptu_1_9,result_latency_work,23172
+ptu_1_9,setup_slack_ns,0.293803
+ptu_1_9,synth_cells,30368
+ptu_1_9,timed_endpoints,27865
+ptu_1_9,wire_length_um,2.47682e+06
 ptu_eco1,bench_lag_accumulators,12
 ptu_eco1,bench_loop_update_cycles,9
 ptu_eco1,bench_restart_ref_cycles,23
