@@ -41,6 +41,16 @@ margin, the lag count check and every failing case. Its figures are those of
 trial 12 below, to the last digit, and ``runs/layout.png`` is drawn from its
 layout by ``make picture``.
 
+``signoff run signoff/ptu_1_9.toml --release`` on the same clone at 4fb5447,
+after which only documents changed, gave::
+
+    SIGNOFF PASS ptu_1_9: 33 passed; not applicable: levels
+
+in 25 minutes, with the lock compared, nothing pending and the record check
+holding all 20 of its items.
+
+CI (``.ci/run`` with an empty HOME) passed at 4fb5447 in 10 minutes.
+
 
 The fault
 ---------

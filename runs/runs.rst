@@ -132,7 +132,8 @@ Release 1.9, clean     cf6b30d    full sign-off,      0.244     0         0.020 
 clone                             FAIL on the power
                                   and area goals
 Release 1.9, clean     f73895a    full sign-off,      0.294     0         0.058     0         0      469,399 (50.0%)
-clone                             PASS
+clone                             PASS; release bars
+                                  PASS at 4fb5447
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -250,4 +251,5 @@ clean clone, at 13a2d92, stopped at the overflow check on the layout of trial
 1, and the second, at cf6b30d, failed sign-off on the power and area goals
 alone on the layout of trial 10. The last row is ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a fresh clone at f73895a, whose figures equal those
-of trial 12; it wrote the record of ``ptu_1_9``.
+of trial 12; it wrote the record of ``ptu_1_9``, and ``--release``
+then ran on the same clone at 4fb5447.

@@ -96,7 +96,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 12 minutes on 15 cores at 46a265c.
+does. It took about 10 minutes on 15 cores at 4fb5447.
 
 Other targets:
 
@@ -231,6 +231,11 @@ a clean clone (runs/release_1_9.rst). It is tagged `v1.9`.
   and the lag count check. From a clean clone at f73895a, with the locked
   limits beside it, `make signoff` gave `SIGNOFF PASS ptu_1_9: 32 passed; not
   applicable: levels, record` in 45 minutes and wrote the record.
+  `signoff run signoff/ptu_1_9.toml --release` on that clone at 4fb5447,
+  after which only documents changed, gave `SIGNOFF PASS ptu_1_9: 33 passed;
+  not applicable: levels` in 25 minutes, with the lock compared, nothing
+  pending and the record check holding all 20 of its items. CI passed at
+  4fb5447 in 10 minutes.
 - Not checked: the unit bench cannot stop `smp` itself, so the loss of lock
   in `lock_loss_order` is the core reset alone with `smp` running; a `sys`
   reset held across the restart, which also keeps the result FIFO closed, is
