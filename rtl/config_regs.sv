@@ -116,10 +116,14 @@ module config_regs (
   logic         rx_closing;       // delimiter or abandon seen, reception not yet ended
   logic         rx_abandoned;
   logic         pass_pending;     // rx_end seen, bank clear not yet started
-  logic         rx_exchange;      // word 0 taken, receive result not yet written
+  logic [1:0]   rx_exchanges;     // receptions from word 0 until their result is written
+  logic [2:0]   rx_failed;        // failed receive results to write
   logic         tx_pending;       // TX in the compare
   logic [1:0]   tx_open;          // TX taken, result not yet written
   logic [1:0]   tx_failed;        // failed transmit results to write
+  logic [2:0]   rx_ahead_first;   // failed receive results formed before the first failed transmit result
+  logic [2:0]   rx_ahead_second;  // and before the second
+  logic         transmit_first;
   logic         core_running;
   logic [7:0]   err;
 
@@ -160,7 +164,10 @@ module config_regs (
   // ARM and TX wait in the FIFO, behind their header, until they can act.
   // An ARM after the delimiter waits until the window pass has started the clear.
   assign rx_closing = rx_busy && !rx_open;
-  assign arm_ready = time_valid && !rx_closing && !pass_pending;
+  // While four failed receive results wait, an ARM waits for one of them to
+  // be written. A restart adds at most three, and an ARM executed before it
+  // at most one more, so the count stays below eight.
+  assign arm_ready = time_valid && !rx_closing && !pass_pending && !rx_failed[2];
   // Two transmit results, failed ones included, may wait for room. A third
   // TX waits for one of them to be written.
   assign tx_ready = time_valid && !tx_pending && 3'(tx_open) + 3'(tx_failed) < 3'd2;
@@ -421,21 +428,32 @@ module config_regs (
   // The sample path abandons the reception that is open when a new ARM arrives.
   assign rx_abandoned = arm_new && rx_open;
 
+  // A restart turns every open exchange into a failed result. Those of one
+  // restart go after those of earlier restarts, receive results first, so
+  // each failed transmit result records the receive results ahead of it.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pass_pending <= 1'b0;
-      rx_exchange <= 1'b0;
+      rx_exchanges <= '0;
+      rx_failed <= '0;
       tx_pending <= 1'b0;
       tx_open <= '0;
       tx_failed <= '0;
-      fail_rx_valid <= 1'b0;
+      rx_ahead_first <= '0;
+      rx_ahead_second <= '0;
     end else if (!core_running) begin
       pass_pending <= 1'b0;
-      rx_exchange <= 1'b0;
+      rx_exchanges <= '0;
+      rx_failed <= rx_failed + 3'(rx_exchanges);
       tx_pending <= 1'b0;
       tx_open <= '0;
       tx_failed <= tx_failed + tx_open;
-      fail_rx_valid <= fail_rx_valid || rx_exchange;
+      if (tx_failed == '0) begin
+        rx_ahead_first <= rx_failed + 3'(rx_exchanges);
+      end
+      if (tx_failed != 2'd2) begin
+        rx_ahead_second <= rx_failed + 3'(rx_exchanges);
+      end
     end else begin
       if (rx_end) begin
         pass_pending <= 1'b1;
@@ -443,11 +461,7 @@ module config_regs (
         pass_pending <= 1'b0;
       end
 
-      if (arm_taken) begin
-        rx_exchange <= 1'b1;
-      end else if (rx_done || rx_abandoned) begin
-        rx_exchange <= 1'b0;
-      end
+      rx_exchanges <= rx_exchanges + 2'(arm_taken) - 2'(rx_done) - 2'(rx_abandoned);
 
       if (execute_tx) begin
         tx_pending <= 1'b1;
@@ -456,12 +470,30 @@ module config_regs (
       end
       tx_open <= tx_open + 2'(execute_tx) - 2'(tx_done);
 
-      if (fail_rx_done) begin
-        fail_rx_valid <= 1'b0;
-      end
+      rx_failed <= rx_failed - 3'(fail_rx_done);
       tx_failed <= tx_failed - 2'(fail_tx_done);
+      if (fail_tx_done) begin
+        rx_ahead_first <= rx_ahead_second;
+      end else if (fail_rx_done) begin
+        rx_ahead_first <= rx_ahead_first - 1'b1;
+        rx_ahead_second <= rx_ahead_second - 1'b1;
+      end
     end
   end
+
+  // One reception can wait in the writer, one in first_path and one be open.
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !(rx_exchanges == 2'd3 && arm_taken && !rx_done && !rx_abandoned));
+  assert property (@(posedge clock) disable iff (!reset_n) 3'(tx_open) + 3'(tx_failed) <= 3'd2);
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   tx_failed != '0 |-> rx_ahead_first <= rx_failed
+                   && (tx_failed == 2'd1 || (rx_ahead_first <= rx_ahead_second && rx_ahead_second <= rx_failed)));
+
+  // FAILED RESULTS
+  // The writer is offered the oldest failed result only.
+  assign transmit_first = tx_failed != '0 && rx_ahead_first == '0;
+  assign fail_tx_valid = transmit_first;
+  assign fail_rx_valid = rx_failed != '0 && !transmit_first;
 
   // ERR AND STATUS
   assign err_add = 5'(bad_header) + (commit_write ? bad_writes + 5'(write_bad) : 5'd0) + 5'(delim_dropped)
@@ -478,7 +510,6 @@ module config_regs (
 
   assign status_valid = state == EXECUTE && opcode == OP_STATUS;
   assign status_err = err;
-  assign fail_tx_valid = tx_failed != '0;
   assign status_state = {time_valid, tx_open != '0, pass_busy, clear_busy, rx_open};
 
 endmodule

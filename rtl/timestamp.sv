@@ -392,8 +392,9 @@ module timestamp (
   // RESULT SELECTION
   // Failed results are formed at the restart and a transmit result at its
   // strobe, and both wait for the writer. The others are formed when the
-  // writer takes them. So failed results go first, then a held transmit
-  // result, and every result takes its sequence number as it is taken.
+  // writer takes them. So failed results go first, oldest first as
+  // config_regs offers them, then a held transmit result, and every result
+  // takes its sequence number as it is taken.
   typedef enum logic [2:0] {
     KIND_RECEIVE,
     KIND_TRANSMIT,
@@ -426,7 +427,7 @@ module timestamp (
   assign tx_blocks = tx_held || tx_state == TX_FORMED;
   assign take_transmit = !writer_busy && tx_held && !fail_rx_valid && !fail_tx_valid && result_free >= 5'd3;
   assign take_fail_receive = !writer_busy && fail_rx_valid && result_free >= 5'd8;
-  assign take_fail_transmit = !writer_busy && !fail_rx_valid && fail_tx_valid && result_free >= 5'd3;
+  assign take_fail_transmit = !writer_busy && fail_tx_valid && result_free >= 5'd3;
   assign fp_ready = !writer_busy && !tx_blocks && !fail_rx_valid && !fail_tx_valid
                     && fp_settle == 2'd3 && result_free >= 5'd8;
   assign take_receive = fp_ready && fp_valid;
@@ -434,6 +435,8 @@ module timestamp (
                        && !(fp_valid && fp_settle == 2'd3) && status_valid && result_free >= 5'd4;
   assign take_other = take_fail_receive || take_fail_transmit || take_receive || take_status;
   assign rx_hold = writer_busy && writer_kind == KIND_RECEIVE;
+
+  assert property (@(posedge clock) disable iff (!reset_n) !(fail_rx_valid && fail_tx_valid));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
