@@ -197,6 +197,8 @@ Where requests meet
 - An ARM after the delimiter, while the window pass or ``first_path`` is busy,
   is held in the FIFO until the pass has ended and started the bank clear. It
   then waits for the clear.
+- While four failed receive results wait for room, an ARM is held in the FIFO
+  until one of them has been written.
 - An ARM whose start time falls in a bank clear starts at the first valid word
   after the clear that is at or after T_start, and sets status bit 3.
 - An ARM that finds the banks used with no window pass pending, because a
@@ -276,8 +278,9 @@ from the FIFO are dropped and counted in ``LOST_RES``, and the sequence number
 starts again at 0 after the restart. After the restart a reception from its word
 0 until its result is written (its window pass and a result that ``first_path``
 holds included), and a TX from its execution until its result is written, end
-with a failed result of their type. An ARM that still waits for its start time
-is kept and starts after the restart. ``pm_stop_ack`` answers requested stops
+with a failed result of their type, each reception and each TX with its own.
+The failed results of one restart are formed receive results first, then
+transmit results. An ARM that still waits for its start time is kept and starts after the restart. ``pm_stop_ack`` answers requested stops
 only. A stop request that meets a loss of lock, before or after it, is
 acknowledged once ``smp`` is stopped, and ``smp`` stays stopped while
 ``pm_stop_req`` is high.
