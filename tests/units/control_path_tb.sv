@@ -457,6 +457,71 @@ module control_path_tb;
     delimiter <= 1'b0;
   endtask
 
+  // CHANNEL ESTIMATOR STAND-IN
+  // Drives pass_busy, clear_busy and fp_valid while estimator_on is set. The
+  // window pass starts after rx_end once the clear has ended and first_path
+  // is free, its end starts the bank clear and the first-path search, and
+  // first_path holds its result until fp_ready. The core reset ends all of
+  // it and clears the banks again.
+  localparam int PASS_CYCLES = 2000;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int SEARCH_CYCLES = 120;
+
+  bit estimator_on = 1'b0;
+  bit pass_waiting = 1'b0;
+  int pass_left = 0;
+  int clear_left = 0;
+  int search_left = 0;
+
+  always @(posedge smp_clock or negedge smp_core_rst_n) begin
+    if (estimator_on && !smp_core_rst_n) begin
+      pass_waiting = 1'b0;
+      pass_left = 0;
+      search_left = 0;
+      clear_left = CLEAR_CYCLES;
+      pass_busy <= 1'b0;
+      clear_busy <= 1'b1;
+      fp_valid <= 1'b0;
+    end else if (estimator_on) begin
+      if (fp_valid && fp_ready) begin
+        fp_valid <= 1'b0;
+      end
+      if (search_left > 0) begin
+        search_left--;
+        if (search_left == 0) begin
+          fp_valid <= 1'b1;
+        end
+      end
+
+      if (clear_left > 0) begin
+        clear_left--;
+        if (clear_left == 0) begin
+          clear_busy <= 1'b0;
+        end
+      end
+
+      if (rx_end) begin
+        pass_waiting = 1'b1;
+      end
+      if (pass_left > 0) begin
+        pass_left--;
+        if (pass_left == 0) begin
+          clear_busy <= 1'b1;
+          clear_left = CLEAR_CYCLES;
+          search_left = SEARCH_CYCLES;
+        end
+      end else if (pass_waiting && !clear_busy && search_left == 0 && !fp_valid) begin
+        pass_waiting = 1'b0;
+        pass_left = PASS_CYCLES;
+      end
+      pass_busy <= pass_waiting || pass_left > 0;
+    end
+  end
+
+  function automatic bit estimator_idle();
+    return !pass_waiting && pass_left == 0 && clear_left == 0 && search_left == 0 && !fp_valid;
+  endfunction
+
   // TRANSMIT STROBE MONITOR
   logic [39:0] strobe_time;
   logic [2:0]  strobe_chip;
@@ -491,6 +556,12 @@ module control_path_tb;
   int          status_commands = 0;
   logic        status_seen = 1'b0;
   logic        open_seen = 1'b0;
+  int          arm_cycles [$];        // arm_new, one cycle after the execution
+  logic [39:0] word0_stamps [$];
+  int          word0_cycles [$];
+  int          handover_cycles [$];
+  int          pass_end_cycles [$];
+  logic        pass_seen = 1'b0;
 
   always @(posedge smp_clock) begin
     smp_cycle++;
@@ -521,6 +592,29 @@ module control_path_tb;
       open_cycles.push_back(smp_cycle);
     end
     open_seen = result_write_open;
+    if (arm_new) begin
+      arm_cycles.push_back(smp_cycle);
+    end
+    if (arm_taken) begin
+      word0_stamps.push_back(word_stamp);
+      word0_cycles.push_back(smp_cycle);
+    end
+    if (fp_valid && fp_ready) begin
+      handover_cycles.push_back(smp_cycle);
+    end
+    if (pass_seen && !pass_busy) begin
+      pass_end_cycles.push_back(smp_cycle);
+    end
+    pass_seen = pass_busy;
+  end
+
+  // SYS EDGES
+  int sys_edges = 0;
+  int sys_edge_cycle = 0;   // smp cycle count at the last sys edge
+
+  always @(posedge sys_clock) begin
+    sys_edges++;
+    sys_edge_cycle = smp_cycle;
   end
 
   // RESET AFTER A RESULT'S LAST WORD
@@ -904,6 +998,24 @@ module control_path_tb;
         lock_loss_order_receive_transmit(.first_ahead(1000), .second_ahead(1400), .stop_level(1'b1));
         lock_loss_order_failed_transmits(.formed(1), .third_ahead(1300), .stop_level(1'b1));
         lock_loss_order_failed_transmits(.formed(2), .third_ahead(1600), .stop_level(1'b0));
+      end
+      "lock_loss_receptions": begin
+        lock_loss_receptions_pair(.first_written(1'b0), .transmit(1'b0), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_receptions_pair(.first_written(1'b1), .transmit(1'b0), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_receptions_pair(.first_written(1'b0), .transmit(1'b0), .sys_stop(1'b1), .stop_level(1'b1));
+        lock_loss_receptions_pair(.first_written(1'b0), .transmit(1'b0), .sys_stop(1'b1), .stop_level(1'b0));
+        lock_loss_receptions_pair(.first_written(1'b0), .transmit(1'b1), .sys_stop(1'b0), .stop_level(1'b0));
+        lock_loss_receptions_pair(.first_written(1'b0), .transmit(1'b1), .sys_stop(1'b1), .stop_level(1'b1));
+        lock_loss_receptions_arm_hold(.stop_level(1'b0));
+        lock_loss_receptions_arm_hold(.stop_level(1'b1));
+      end
+      "lock_loss_restarts": begin
+        lock_loss_restarts_waiting_arm(.stop_level(1'b1));
+        lock_loss_restarts_waiting_arm(.stop_level(1'b0));
+        lock_loss_restarts_control(.stop_level(1'b1));
+        lock_loss_restarts_three(.transmit_first(1'b0), .stop_level(1'b0));
+        lock_loss_restarts_three(.transmit_first(1'b1), .stop_level(1'b1));
+        lock_loss_restarts_two_transmits(.stop_level(1'b0));
       end
       "status_meets_transmit": begin
         for (int pass = 0; pass < passes; pass++) begin
@@ -2097,6 +2209,959 @@ module control_path_tb;
     check_sequence(result[0]);
     check(int'(result[1][15:8]) == lost_before + 4, $sformatf("LOST_RES %0d after the loss of lock, expected %0d",
                                                               result[1][15:8], lost_before + 4));
+    report(name, first_error);
+  endtask
+
+  // RECEPTIONS FOR THE LOCK-LOSS CASES
+  // The bench sets the report of each reception here, and its receive result
+  // is checked against the same values.
+  typedef struct {
+    logic [39:0] start;
+    logic [39:0] delimiter;
+    int          words;
+    logic [8:0]  q_delim;
+    logic [15:0] slips;
+    logic [23:0] freq;
+    logic [15:0] fp_pos;
+    logic [6:0]  fp_tap;
+    logic [6:0]  fp_frac;
+    logic [6:0]  peak_tap;
+    logic [16:0] peak_mag;
+  } reception_t;
+
+  task automatic clear_reception_log();
+    arm_cycles.delete();
+    word0_stamps.delete();
+    word0_cycles.delete();
+    handover_cycles.delete();
+    pass_end_cycles.delete();
+  endtask
+
+  task automatic send_arm(input logic [39:0] start_time, output int accept_cycle);
+    send('{header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+    accept_cycle = sys_edge_cycle;
+  endtask
+
+  task automatic send_transmit_timed(input logic [39:0] time_value, output int accept_cycle);
+    send_transmit(time_value);
+    accept_cycle = sys_edge_cycle;
+  endtask
+
+  // arm_new and tx_valid are seen one edge after the edge that executes.
+  task automatic check_execution(input string name, input string which, input int seen_cycle, input int accept_cycle);
+    int cycles;
+    cycles = seen_cycle - 1 - accept_cycle;
+    $display("MEASURE %s: %s executed %0d smp cycles after the sys edge that accepted its last word", name, which, cycles);
+    check(cycles >= 1 && cycles <= 6, $sformatf("%s executed %0d smp cycles after its last word was accepted", which, cycles));
+  endtask
+
+  task automatic wait_stamp(input logic [39:0] target);
+    for (int cycle = 0; cycle < 5000 && word_stamp < target; cycle++) begin
+      @(posedge smp_clock);
+    end
+    check(word_stamp >= target, $sformatf("system time %0d never reached %0d", word_stamp, target));
+  endtask
+
+  task automatic wait_word0(input int index, input int limit, input logic [39:0] start_time, output reception_t reception,
+                            input string which);
+    reception.start = '0;
+    reception.delimiter = '0;
+    reception.words = 0;
+    for (int cycle = 0; cycle < limit && word0_stamps.size() <= index; cycle++) begin
+      @(posedge smp_clock);
+    end
+    if (word0_stamps.size() <= index) begin
+      check(1'b0, $sformatf("no word 0 for %s within %0d smp cycles", which, limit));
+      return;
+    end
+    reception.start = word0_stamps[index];
+    check(reception.start >= start_time && reception.start < start_time + 40'd768,
+          $sformatf("word 0 of %s at %0d for a start time of %0d", which, reception.start, start_time));
+  endtask
+
+  // Delimiter on word t_d, rx_end three cycles later, and the first path
+  // that the window pass will find.
+  task automatic delimit(inout reception_t reception, input int words, input int seed, input string which);
+    wait_stamp(reception.start + 40'(words) * 40'd768);
+    check(rx_open, $sformatf("%s is not open at its delimiter", which));
+    reception.words = words;
+    reception.q_delim = 9'(37 + 50 * seed);
+    reception.slips = 16'hfffe - 16'(seed);
+    reception.freq = 24'h800123 + 24'(seed);
+    reception.fp_pos = 16'(60000 - 1000 * seed);
+    reception.fp_tap = 7'(40 + seed);
+    reception.fp_frac = 7'(99 - seed);
+    reception.peak_tap = 7'(48 + seed);
+    reception.peak_mag = 17'h1abcd + 17'(seed);
+
+    @(posedge smp_clock);
+    #1ns;
+    delimiter = 1'b1;
+    reception.delimiter = word_stamp;
+    rx_stamp_start = reception.start;
+    rx_stamp_delim = reception.delimiter;
+    rx_q_delim = reception.q_delim;
+    rx_slips = reception.slips;
+    rx_freq = reception.freq;
+    rx_samples = 18'(6 * words);
+    rx_waited = 1'b0;
+    @(posedge smp_clock);
+    #1ns;
+    delimiter = 1'b0;
+    repeat (2) @(posedge smp_clock);
+    #1ns;
+    rx_end = 1'b1;
+    fp_pos = reception.fp_pos;
+    fp_tap = reception.fp_tap;
+    fp_frac = reception.fp_frac;
+    peak_tap = reception.peak_tap;
+    peak_mag = reception.peak_mag;
+    @(posedge smp_clock);
+    #1ns;
+    rx_end = 1'b0;
+    check(!rx_open && !rx_busy, $sformatf("%s still open or busy after its rx_end", which));
+  endtask
+
+  task automatic check_receive_result(input logic [31:0] result [8], input reception_t reception, input string which);
+    int          offset;
+    int          symbols;
+    logic [39:0] rmarker;
+    offset = (128 * int'(reception.q_delim) - int'(reception.fp_pos)) % 65024;
+    if (offset < 0) begin
+      offset += 65024;
+    end
+    rmarker = reception.delimiter - 40'(offset) - antenna_delay;
+    symbols = (6 * reception.words < 130048 ? 6 * reception.words : 130048) / 508;
+    check(result[0][31:8] == {8'h81, 8'h07, 8'h00}, $sformatf("header %h where the receive result of %s was due", result[0], which));
+    check_sequence(result[0]);
+    check(result[1] == rmarker[31:0] && result[2] == {reception.fp_pos, 8'd0, rmarker[39:32]},
+          $sformatf("RX RMARKER of %s %h %h, expected %h", which, result[2], result[1], rmarker));
+    check(result[3] == {1'b0, reception.fp_tap, 1'b0, reception.peak_tap, 1'b0, reception.fp_frac, 8'd0},
+          $sformatf("word 3 %h of %s", result[3], which));
+    check(result[4] == 32'(reception.peak_mag), $sformatf("peak magnitude %h of %s", result[4], which));
+    check(result[5] == {{8{reception.freq[23]}}, reception.freq}, $sformatf("carrier integrator %h of %s", result[5], which));
+    check(result[6] == {reception.slips, 16'(symbols)}, $sformatf("word 6 %h of %s", result[6], which));
+    check(result[7] == reception.start[31:0], $sformatf("stamp of word 0 %h of %s", result[7], which));
+  endtask
+
+  function automatic string result_kind(input logic [31:0] result [8]);
+    case (result[0][31:16])
+      16'h8107: return result[0][15:8] == 8'h02 ? "a failed receive result" : "a receive result";
+      16'h8202: return result[0][15:8] == 8'h02 ? "a failed transmit result" : "a transmit result";
+      16'h8303: return "a status result";
+      default: return $sformatf("a result with header %h", result[0]);
+    endcase
+  endfunction
+
+  task automatic expect_failed_receive(input string which);
+    logic [31:0] result [8];
+    next_result(result);
+    if (result[0][31:16] == 16'h8107 && result[0][15:8] == 8'h02) begin
+      check_failed_receive(result);
+    end else if (result[0] != '0) begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed receive result of %s was due",
+                            result[0][7:0], result_kind(result), which));
+      check_sequence(result[0]);
+    end else begin
+      check(1'b0, $sformatf("no failed receive result for %s", which));
+    end
+  endtask
+
+  task automatic expect_failed_transmit(input string which);
+    logic [31:0] result [8];
+    next_result(result);
+    if (result[0][31:16] == 16'h8202 && result[0][15:8] == 8'h02) begin
+      check_failed_transmit(result, which);
+    end else if (result[0] != '0) begin
+      check(1'b0, $sformatf("result with sequence %0d is %s where the failed transmit result of %s was due",
+                            result[0][7:0], result_kind(result), which));
+      check_sequence(result[0]);
+    end else begin
+      check(1'b0, $sformatf("no failed transmit result for %s", which));
+    end
+  endtask
+
+  task automatic expect_held_status();
+    logic [31:0] result [8];
+    next_result(result);
+    check(result[0][31:16] == 16'h8303, $sformatf("header %h where the status held by packet_tx was due", result[0]));
+    check_sequence(result[0]);
+  endtask
+
+  task automatic start_estimator();
+    clear_transmit_log();
+    clear_reception_log();
+    estimator_on = 1'b1;
+  endtask
+
+  task automatic stop_estimator();
+    for (int cycle = 0; cycle < 3000 && !estimator_idle(); cycle++) begin
+      @(posedge smp_clock);
+    end
+    check(estimator_idle(), "window pass, clear or first_path still busy at the end of the case");
+    estimator_on = 1'b0;
+    pass_busy <= 1'b0;
+    clear_busy <= 1'b0;
+    fp_valid <= 1'b0;
+  endtask
+
+  // The result FIFO stays closed while sys is stopped, so nothing is written.
+  task automatic check_stopped(input int sys_mark, input string when);
+    check(sys_stopped && sys_edges == sys_mark, $sformatf("sys ran %s", when));
+    check(failed_receive_cycles.size() == 0 && failed_cycles.size() == 0 && done_cycles.size() == 0
+          && handover_cycles.size() == 0, $sformatf("a result was written %s", when));
+    check(open_cycles.size() == 0, $sformatf("the result FIFO opened again %s", when));
+  endtask
+
+  task automatic check_quiet_end(input int lost_expected);
+    logic [31:0] result [8];
+    repeat (100) @(posedge sys_clock);
+    check(results.size() == 0, $sformatf("%0d result words beyond those expected", results.size()));
+    results.delete();
+    request_status(result);
+    check_sequence(result[0]);
+    check(int'(result[1][15:8]) == lost_expected, $sformatf("LOST_RES %0d, expected %0d", result[1][15:8], lost_expected));
+    check(result[2][4:0] == 5'h10, $sformatf("status word 2 %h at the end, expected nothing open", result[2]));
+  endtask
+
+  // TWO RECEPTIONS AT A LOSS OF LOCK
+  // R1 ends while four statuses fill the result FIFO, so first_path holds its
+  // result, and R2 opens behind it. The loss then owes each of them a failed
+  // result. With first_written, res_ready rises before the loss, R1's result
+  // leaves, and only R2 is owed one. With transmit, a TX also waits for its
+  // time at the loss, and its failed result follows those of the receptions.
+  task automatic lock_loss_receptions_pair(input bit first_written, input bit transmit, input bit sys_stop,
+                                          input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          accept_cycle;
+    int          delimiter_cycle;
+    int          restart_cycle;
+    int          written_from;
+    int          sys_mark;
+    int          abandons_before;
+    logic [39:0] start_times [2];
+    logic [39:0] rounded_time;
+    reception_t  receptions [2];
+    logic [31:0] result [8];
+
+    if (first_written) begin
+      name = "lock_loss_receptions R1 written, R2 open";
+    end else begin
+      name = "lock_loss_receptions R1 held, R2 open";
+    end
+    if (transmit) begin
+      name = {name, ", TX waiting"};
+    end
+    name = variant_name(name, sys_stop, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+    abandons_before = abandons;
+    fill_results(4);
+    check(result_free < 5'd8, $sformatf("%0d free words behind four statuses, room for a receive result", result_free));
+
+    // R1 ends and first_path holds its result
+    start_times[0] = word_stamp + 40'd60 * 40'd768;
+    send_arm(start_times[0], accept_cycle);
+    wait_word0(0, 200, start_times[0], receptions[0], "R1");
+    delimit(receptions[0], 280, 0, "R1");
+    delimiter_cycle = smp_cycle;
+    wait_smp_cycle(delimiter_cycle + 2300);
+    check(pass_end_cycles.size() == 1 && !clear_busy, "the window pass of R1 and its clear have not ended");
+    check(fp_valid && handover_cycles.size() == 0, "first_path does not hold the result of R1");
+
+    // R2 opens behind it
+    start_times[1] = word_stamp + 40'd400 * 40'd768;
+    send_arm(start_times[1], accept_cycle);
+    if (transmit) begin
+      rounded_time = rounded_ahead(fr_time, 1500);
+      send_transmit(rounded_time);
+    end
+    wait_word0(1, 600, start_times[1], receptions[1], "R2");
+    if (arm_cycles.size() == 2) begin
+      check_execution(name, "ARM R2", arm_cycles[1], accept_cycle);
+    end else begin
+      check(1'b0, $sformatf("%0d ARMs executed, expected 2", arm_cycles.size()));
+    end
+    wait_stamp(receptions[1].start + 40'd200 * 40'd768);
+    check(rx_open, "R2 is not open 200 words after its word 0");
+    if (transmit) begin
+      check(take_cycles.size() == 1 && strobe_stamps.size() == 0, "the TX does not wait for its time at the loss of lock");
+    end
+    check(abandons == abandons_before, "a reception was abandoned");
+
+    if (first_written) begin
+      res_ready <= 1'b1;
+      drain_statuses(4);
+      next_result(result);
+      check_receive_result(result, receptions[0], "R1");
+      request_status(result);
+      check_sequence(result[0]);
+      check(result[2][4:0] == 5'h11, $sformatf("status word 2 %h with R2 open", result[2]));
+      check(handover_cycles.size() == 1 && rx_open, "R1 not handed over, or R2 no longer open");
+    end else begin
+      check(fp_valid && handover_cycles.size() == 0 && rx_open, "first_path no longer holds R1, or R2 is not open");
+    end
+
+    // Loss of lock
+    if (sys_stop) begin
+      stop_sys_clock(stop_level);
+      repeat (50) @(posedge smp_clock);
+    end
+    sys_mark = sys_edges;
+    lose_lock();
+    restart_cycle = smp_cycle;
+    repeat (200) @(posedge smp_clock);
+    written_from = restart_cycle;
+    if (sys_stop) begin
+      check_stopped(sys_mark, "while stopped across the restart");
+      written_from = smp_cycle;
+      sys_stopped = 1'b0;
+    end
+    res_ready <= 1'b1;
+
+    if (!first_written) begin
+      expect_held_status();
+    end
+    expected_sequence = 0;
+    if (!first_written) begin
+      expect_failed_receive("R1");
+    end
+    expect_failed_receive("R2");
+    if (transmit) begin
+      expect_failed_transmit("the TX");
+    end
+    check(failed_receive_cycles.size() == (first_written ? 1 : 2) && failed_cycles.size() == int'(transmit),
+          $sformatf("%0d failed receive and %0d failed transmit results written, expected %0d and %0d",
+                    failed_receive_cycles.size(), failed_cycles.size(), first_written ? 1 : 2, int'(transmit)));
+    foreach (failed_receive_cycles[i]) begin
+      $display("MEASURE %s: failed receive result %0d written %0d smp cycles after %s", name, i,
+               failed_receive_cycles[i] - written_from, sys_stop ? "sys started" : "the restart");
+    end
+    if (transmit && failed_cycles.size() == 1) begin
+      $display("MEASURE %s: failed transmit result written %0d smp cycles after %s", name,
+               failed_cycles[0] - written_from, sys_stop ? "sys started" : "the restart");
+    end
+
+    check_quiet_end(lost_before + (first_written ? 0 : 3));
+    stop_estimator();
+    report(name, first_error);
+  endtask
+
+  // FOUR FAILED RECEIVE RESULTS HOLD AN ARM
+  // Two losses of lock each cut a reception whose result first_path holds
+  // and one that is open, with sys stopped across both restarts, so four
+  // failed receive results wait. R3, TXa, TXb and R4 are sent in the first
+  // core reset. TXb waits for the strobe of TXa, which falls after R3's
+  // delimiter, so R4 reaches config_regs only once R3 has ended. R5 is sent
+  // in the second core reset, with sys run for it while the result writer is
+  // held in reset, and must wait until one failed result has been written.
+  task automatic lock_loss_receptions_arm_hold(input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          accept_cycle;
+    int          delimiter_cycle;
+    int          restart_cycles [2];
+    int          sys_mark;
+    int          sys_start_cycle;
+    int          abandons_before;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    bit          held;
+    logic [39:0] base;
+    logic [39:0] start_times [5];
+    logic [39:0] rounded_times [2];
+    reception_t  receptions [5];
+    logic [31:0] result [8];
+
+    name = variant_name("lock_loss_receptions ARM behind four failed receive results", 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+    abandons_before = abandons;
+    fill_results(4);
+    check(result_free < 5'd8, $sformatf("%0d free words behind four statuses, room for a receive result", result_free));
+
+    // R1 held by first_path, R2 open
+    start_times[0] = word_stamp + 40'd60 * 40'd768;
+    send_arm(start_times[0], accept_cycle);
+    wait_word0(0, 200, start_times[0], receptions[0], "R1");
+    delimit(receptions[0], 280, 0, "R1");
+    delimiter_cycle = smp_cycle;
+    wait_smp_cycle(delimiter_cycle + 2300);
+    start_times[1] = word_stamp + 40'd400 * 40'd768;
+    send_arm(start_times[1], accept_cycle);
+    wait_word0(1, 600, start_times[1], receptions[1], "R2");
+    wait_stamp(receptions[1].start + 40'd200 * 40'd768);
+    check(fp_valid && handover_cycles.size() == 0 && rx_open, "first_path does not hold R1, or R2 is not open");
+
+    // First loss, with R3, TXa, TXb and R4 sent in the core reset
+    base = word_stamp;
+    start_times[2] = base + 40'd500 * 40'd768;
+    rounded_times[0] = rounded_ahead(fr_time, 1200);
+    rounded_times[1] = rounded_ahead(fr_time, 6000);
+    start_times[3] = base + 40'd3300 * 40'd768;
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b0;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        send('{header(8'h02, 8'd2, 16'd0), start_times[2][31:0], {24'd0, start_times[2][39:32]},
+               header(8'h03, 8'd2, 16'd0), rounded_times[0][31:0], {24'd0, rounded_times[0][39:32]},
+               header(8'h03, 8'd2, 16'd0), rounded_times[1][31:0], {24'd0, rounded_times[1][39:32]},
+               header(8'h02, 8'd2, 16'd0), start_times[3][31:0], {24'd0, start_times[3][39:32]}});
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycles[0] = smp_cycle;
+    sys_mark = sys_edges;
+    check(accepted_in_reset, "R3, TXa, TXb and R4 were accepted after the first core reset ended");
+    check(stopped_in_reset, "sys stopped after the first core reset ended");
+    check(arm_cycles.size() == 2 && take_cycles.size() == 0, "a command sent in the first core reset ran in it");
+
+    // R3 ends and first_path holds its result, TXa strobes, R4 opens
+    wait_word0(2, 800, start_times[2], receptions[2], "R3");
+    check(arm_cycles.size() == 3 && arm_cycles[arm_cycles.size() - 1] > restart_cycles[0],
+          "R3 was not executed after the first restart");
+    delimit(receptions[2], 280, 2, "R3");
+    for (int cycle = 0; cycle < 1500 && take_cycles.size() < 2; cycle++) begin
+      @(posedge smp_clock);
+    end
+    if (take_cycles.size() == 2 && strobe_cycles.size() == 1) begin
+      check_strobe(0, rounded_times[0], "TXa");
+      check(strobe_cycles[0] > word0_cycles[2] + 280, "TXa strobed before the delimiter of R3");
+      check(take_cycles[1] - strobe_cycles[0] == 4,
+            $sformatf("TXb taken %0d smp cycles after the strobe of TXa, expected 4", take_cycles[1] - strobe_cycles[0]));
+      $display("MEASURE %s: TXb taken %0d smp cycles after the strobe of TXa, with two failed receive results waiting and the result FIFO closed",
+               name, take_cycles[1] - strobe_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes and %0d strobes after the first restart, expected 2 and 1",
+                            take_cycles.size(), strobe_cycles.size()));
+    end
+    wait_word0(3, 3000, start_times[3], receptions[3], "R4");
+    if (arm_cycles.size() == 4 && pass_end_cycles.size() >= 1) begin
+      check(arm_cycles[3] >= pass_end_cycles[pass_end_cycles.size() - 1],
+            "R4 was executed before the window pass of R3 ended");
+      $display("MEASURE %s: R4 executed %0d smp cycles after the window pass of R3 ended", name,
+               arm_cycles[3] - pass_end_cycles[pass_end_cycles.size() - 1]);
+    end else begin
+      check(1'b0, $sformatf("%0d ARMs executed and %0d window passes ended, expected 4 and 1",
+                            arm_cycles.size(), pass_end_cycles.size()));
+    end
+    wait_stamp(receptions[3].start + 40'd200 * 40'd768);
+    check(fp_valid && handover_cycles.size() == 0 && rx_open, "first_path does not hold R3, or R4 is not open");
+    check(abandons == abandons_before, "a reception was abandoned");
+    check_stopped(sys_mark, "between the restarts");
+
+    // Second loss, with R5 sent in the core reset
+    base = word_stamp;
+    start_times[4] = base + 40'd1000 * 40'd768;
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b0;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        sys_stopped = 1'b0;
+        send('{header(8'h02, 8'd2, 16'd0), start_times[4][31:0], {24'd0, start_times[4][39:32]}});
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycles[1] = smp_cycle;
+    sys_mark = sys_edges;
+    check(accepted_in_reset, "R5 was accepted after the second core reset ended");
+    check(stopped_in_reset, "sys stopped after the second core reset ended");
+
+    // R5 held while four failed receive results wait
+    held = 1'b1;
+    repeat (200) begin
+      @(posedge smp_clock);
+      held &= !arm_valid && !arm_new && !arm_taken;
+    end
+    check(held && arm_cycles.size() == 4, "R5 was executed while four failed receive results waited");
+    check(time_valid && !command_empty, "R5 does not wait in the configuration FIFO with time valid");
+    check_stopped(sys_mark, "across the second restart");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+    res_ready <= 1'b1;
+
+    // Failed results in the order of the restarts, receive results first
+    expect_held_status();
+    expected_sequence = 0;
+    expect_failed_receive("R1");
+    expect_failed_receive("R2");
+    expect_failed_receive("R3");
+    expect_failed_receive("R4");
+    expect_failed_transmit("TXa");
+    expect_failed_transmit("TXb");
+    if (arm_cycles.size() == 5 && failed_receive_cycles.size() >= 2) begin
+      check(arm_cycles[4] > failed_receive_cycles[0],
+            $sformatf("R5 executed %0d smp cycles before the first failed receive result was written",
+                      failed_receive_cycles[0] - arm_cycles[4]));
+      check(arm_cycles[4] <= failed_receive_cycles[1], "R5 executed only after the second failed receive result was written");
+      $display("MEASURE %s: first failed receive result written %0d smp cycles after sys started, R5 executed %0d cycles after that",
+               name, failed_receive_cycles[0] - sys_start_cycle, arm_cycles[4] - failed_receive_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d ARMs executed and %0d failed receive results written, expected 5 and 4",
+                            arm_cycles.size(), failed_receive_cycles.size()));
+    end
+
+    // R5 runs to its result
+    wait_word0(4, 1500, start_times[4], receptions[4], "R5");
+    delimit(receptions[4], 280, 4, "R5");
+    next_result(result, 40000);
+    check_receive_result(result, receptions[4], "R5");
+    check(failed_receive_cycles.size() == 4 && failed_cycles.size() == 2,
+          $sformatf("%0d failed receive and %0d failed transmit results written, expected 4 and 2",
+                    failed_receive_cycles.size(), failed_cycles.size()));
+    check(strobe_stamps.size() == 1, $sformatf("%0d strobes, expected one for TXa", strobe_stamps.size()));
+
+    check_quiet_end(lost_before + 3);
+    stop_estimator();
+    report(name, first_error);
+  endtask
+
+  // TX CUT AT ONE RESTART, RECEPTION AT THE NEXT
+  // TX1 waits for its time and an ARM for its start at the first loss of
+  // lock, with sys stopped. The ARM is kept, its reception opens after the
+  // restart, and the second loss cuts it. The failed result of TX1 was formed
+  // at the first restart, so it must leave first.
+  task automatic lock_loss_restarts_waiting_arm(input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          start_cycle;
+    int          accept_cycles [2];
+    int          restart_cycles [2];
+    int          sys_mark;
+    int          sys_start_cycle;
+    logic [39:0] rounded_time;
+    logic [39:0] start_time;
+    reception_t  reception;
+    logic [31:0] result [8];
+
+    name = variant_name("lock_loss_restarts TX then reception", 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+
+    start_cycle = smp_cycle;
+    rounded_time = rounded_ahead(fr_time, 2000);
+    start_time = word_stamp + 40'd1300 * 40'd768;
+    send_transmit_timed(rounded_time, accept_cycles[0]);
+    send_arm(start_time, accept_cycles[1]);
+    wait_smp_cycle(start_cycle + 200);
+    if (take_cycles.size() == 1 && arm_cycles.size() == 1) begin
+      check_execution(name, "TX1", take_cycles[0], accept_cycles[0]);
+      check_execution(name, "the ARM", arm_cycles[0], accept_cycles[1]);
+    end else begin
+      check(1'b0, $sformatf("%0d TXs and %0d ARMs executed before the loss of lock, expected 1 and 1",
+                            take_cycles.size(), arm_cycles.size()));
+    end
+    check(arm_valid && word0_stamps.size() == 0, "the ARM does not wait for its start at the first loss of lock");
+
+    // First loss
+    stop_sys_clock(stop_level);
+    sys_mark = sys_edges;
+    repeat (50) @(posedge smp_clock);
+    lose_lock();
+    restart_cycles[0] = smp_cycle;
+    check(arm_valid, "the waiting ARM was not kept across the first loss of lock");
+
+    // Reception opens, second loss
+    wait_word0(0, 1500, start_time, reception, "the ARM");
+    check(word0_cycles.size() == 1 && word0_cycles[0] > restart_cycles[0], "word 0 was not taken after the first restart");
+    wait_stamp(reception.start + 40'd150 * 40'd768);
+    check(rx_open, "the reception is not open at the second loss of lock");
+    check(take_cycles.size() == 1 && strobe_stamps.size() == 0, "TX1 ran after the first loss of lock");
+    lose_lock();
+    restart_cycles[1] = smp_cycle;
+    repeat (100) @(posedge smp_clock);
+    check_stopped(sys_mark, "across the restarts");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    expected_sequence = 0;
+    expect_failed_transmit("TX1");
+    expect_failed_receive("the reception");
+    if (failed_cycles.size() == 1 && failed_receive_cycles.size() == 1) begin
+      $display("MEASURE %s: restarts %0d smp cycles apart, failed transmit result written %0d and failed receive result %0d cycles after sys started",
+               name, restart_cycles[1] - restart_cycles[0], failed_cycles[0] - sys_start_cycle,
+               failed_receive_cycles[0] - sys_start_cycle);
+    end else begin
+      check(1'b0, $sformatf("%0d failed transmit and %0d failed receive results written, expected 1 and 1",
+                            failed_cycles.size(), failed_receive_cycles.size()));
+    end
+
+    check_quiet_end(lost_before);
+    stop_estimator();
+    report(name, first_error);
+  endtask
+
+  // RECEPTION CUT AT ONE RESTART, TX AT THE NEXT
+  // The reception is open at the first loss. The TX is sent while the core
+  // is held in reset, runs after the restart and is cut by the second loss.
+  task automatic lock_loss_restarts_control(input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          accept_cycle;
+    int          restart_cycles [2];
+    int          sys_mark;
+    int          sys_start_cycle;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    logic [39:0] start_time;
+    logic [39:0] rounded_time;
+    reception_t  reception;
+    logic [31:0] result [8];
+
+    name = variant_name("lock_loss_restarts reception then TX", 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+
+    start_time = word_stamp + 40'd60 * 40'd768;
+    send_arm(start_time, accept_cycle);
+    wait_word0(0, 200, start_time, reception, "the ARM");
+    wait_stamp(reception.start + 40'd150 * 40'd768);
+    check(rx_open, "the reception is not open at the first loss of lock");
+
+    // First loss, TX sent and sys stopped in the core reset
+    rounded_time = rounded_ahead(fr_time, 1000);
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b0;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        send_transmit(rounded_time);
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycles[0] = smp_cycle;
+    sys_mark = sys_edges;
+    check(accepted_in_reset, "the TX was accepted after the core reset ended");
+    check(stopped_in_reset, "sys stopped after the core reset ended");
+
+    // TX runs, second loss
+    repeat (300) @(posedge smp_clock);
+    check(take_cycles.size() == 1 && take_cycles[0] > restart_cycles[0] && strobe_stamps.size() == 0,
+          "the TX was not taken after the first restart, or strobed");
+    lose_lock();
+    restart_cycles[1] = smp_cycle;
+    repeat (100) @(posedge smp_clock);
+    check_stopped(sys_mark, "across the restarts");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    expected_sequence = 0;
+    expect_failed_receive("the reception");
+    expect_failed_transmit("the TX");
+    if (failed_cycles.size() == 1 && failed_receive_cycles.size() == 1) begin
+      $display("MEASURE %s: failed receive result written %0d and failed transmit result %0d smp cycles after sys started",
+               name, failed_receive_cycles[0] - sys_start_cycle, failed_cycles[0] - sys_start_cycle);
+    end else begin
+      check(1'b0, $sformatf("%0d failed receive and %0d failed transmit results written, expected 1 and 1",
+                            failed_receive_cycles.size(), failed_cycles.size()));
+    end
+
+    check_quiet_end(lost_before);
+    stop_estimator();
+    report(name, first_error);
+  endtask
+
+  // THREE RESTARTS, ONE FAILED RESULT EACH
+  // Receive, transmit, receive: Ra is open at the first loss, TXb and the ARM
+  // of Rc are sent in its core reset, TXb is cut by the second loss and Rc,
+  // which waits for its start across it, by the third. Transmit, receive,
+  // transmit: TXa waits for its time at the first loss, the ARM of Rb is
+  // sent in its core reset and Rb is cut by the second. TXc and TXd are sent
+  // in the second core reset, with sys run for them while the result writer
+  // is held in reset. TXc is cut by the third loss, and TXd waits behind the
+  // two failed transmit results until the first has been written.
+  task automatic lock_loss_restarts_three(input bit transmit_first, input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          accept_cycle;
+    int          restart_cycles [3];
+    int          sys_mark;
+    int          sys_start_cycle;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    logic [39:0] base;
+    logic [39:0] start_time;
+    logic [39:0] rounded_times [3];
+    reception_t  reception;
+    logic [31:0] result [8];
+
+    name = variant_name(transmit_first ? "lock_loss_restarts transmit, receive, transmit"
+                                       : "lock_loss_restarts receive, transmit, receive", 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+
+    // First loss
+    if (transmit_first) begin
+      rounded_times[0] = rounded_ahead(fr_time, 2000);
+      send_transmit_timed(rounded_times[0], accept_cycle);
+      repeat (100) @(posedge smp_clock);
+      if (take_cycles.size() == 1) begin
+        check_execution(name, "TXa", take_cycles[0], accept_cycle);
+      end else begin
+        check(1'b0, "TXa not taken before the first loss of lock");
+      end
+    end else begin
+      start_time = word_stamp + 40'd60 * 40'd768;
+      send_arm(start_time, accept_cycle);
+      wait_word0(0, 200, start_time, reception, "Ra");
+      wait_stamp(reception.start + 40'd150 * 40'd768);
+      check(rx_open, "Ra is not open at the first loss of lock");
+    end
+    base = word_stamp;
+    start_time = base + 40'(transmit_first ? 700 : 1000) * 40'd768;
+    rounded_times[1] = rounded_ahead(fr_time, 1200);
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b0;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        if (transmit_first) begin
+          send('{header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+        end else begin
+          send('{header(8'h03, 8'd2, 16'd0), rounded_times[1][31:0], {24'd0, rounded_times[1][39:32]},
+                 header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+        end
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycles[0] = smp_cycle;
+    sys_mark = sys_edges;
+    check(accepted_in_reset, "commands sent in the first core reset were accepted after it ended");
+    check(stopped_in_reset, "sys stopped after the first core reset ended");
+
+    // Second loss
+    if (transmit_first) begin
+      wait_word0(0, 1000, start_time, reception, "Rb");
+      check(arm_cycles.size() == 1 && arm_cycles[0] > restart_cycles[0], "the ARM of Rb was not executed after the first restart");
+      wait_stamp(reception.start + 40'd150 * 40'd768);
+      check(rx_open, "Rb is not open at the second loss of lock");
+      check(sys_edges == sys_mark, "sys ran between the first two restarts");
+      base = word_stamp;
+      rounded_times[1] = rounded_ahead(fr_time, 1500);
+      rounded_times[2] = rounded_ahead(fr_time, 2500);
+      accepted_in_reset = 1'b0;
+      stopped_in_reset = 1'b0;
+      fork
+        lose_lock();
+        begin
+          #50ns;
+          sys_stopped = 1'b0;
+          send('{header(8'h03, 8'd2, 16'd0), rounded_times[1][31:0], {24'd0, rounded_times[1][39:32]},
+                 header(8'h03, 8'd2, 16'd0), rounded_times[2][31:0], {24'd0, rounded_times[2][39:32]}});
+          accepted_in_reset = !smp_core_rst_n;
+          stop_sys_clock(stop_level);
+          stopped_in_reset = !smp_core_rst_n;
+        end
+      join
+      check(accepted_in_reset, "TXc and TXd were accepted after the second core reset ended");
+      check(stopped_in_reset, "sys stopped after the second core reset ended");
+    end else begin
+      repeat (300) @(posedge smp_clock);
+      check(take_cycles.size() == 1 && take_cycles[0] > restart_cycles[0] && strobe_stamps.size() == 0,
+            "TXb was not taken after the first restart, or strobed");
+      check(arm_cycles.size() == 2 && arm_valid && word0_stamps.size() == 1,
+            "the ARM of Rc does not wait for its start at the second loss of lock");
+      lose_lock();
+    end
+    restart_cycles[1] = smp_cycle;
+    if (transmit_first) begin
+      sys_mark = sys_edges;
+    end
+
+    // Third loss
+    if (transmit_first) begin
+      repeat (300) @(posedge smp_clock);
+      check(take_cycles.size() == 2 && take_cycles[1] > restart_cycles[1] && strobe_stamps.size() == 0,
+            "TXc was not taken after the second restart, or strobed");
+    end else begin
+      check(arm_valid, "the ARM of Rc was not kept across the second loss of lock");
+      wait_word0(1, 1000, start_time, reception, "Rc");
+      check(word0_cycles.size() == 2 && word0_cycles[1] > restart_cycles[1], "word 0 of Rc was not taken after the second restart");
+      wait_stamp(reception.start + 40'd150 * 40'd768);
+      check(rx_open, "Rc is not open at the third loss of lock");
+    end
+    lose_lock();
+    restart_cycles[2] = smp_cycle;
+    repeat (100) @(posedge smp_clock);
+    check_stopped(sys_mark, "across the last two restarts");
+    if (transmit_first) begin
+      check(take_cycles.size() == 2, "TXd taken while two failed transmit results waited");
+    end
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    // Results in the order of the restarts
+    expected_sequence = 0;
+    if (transmit_first) begin
+      expect_failed_transmit("TXa");
+      expect_failed_receive("Rb");
+      expect_failed_transmit("TXc");
+      next_result(result, 40000);
+      check_transmit_after_failed(result, rounded_times[2], 1'b0, "TXd");
+      check_strobe(0, rounded_times[2], "TXd");
+      if (take_cycles.size() == 3 && failed_cycles.size() == 2) begin
+        check(take_cycles[2] > failed_cycles[0], "TXd taken before the first failed transmit result was written");
+        $display("MEASURE %s: TXd taken %0d smp cycles after the first failed transmit result was written",
+                 name, take_cycles[2] - failed_cycles[0]);
+      end else begin
+        check(1'b0, $sformatf("%0d TX takes and %0d failed transmit results written, expected 3 and 2",
+                              take_cycles.size(), failed_cycles.size()));
+      end
+    end else begin
+      expect_failed_receive("Ra");
+      expect_failed_transmit("TXb");
+      expect_failed_receive("Rc");
+      check(strobe_stamps.size() == 0, "TXb strobed");
+    end
+    $display("MEASURE %s: restarts at %0d and %0d smp cycles after the first, sys started %0d cycles after the last",
+             name, restart_cycles[1] - restart_cycles[0], restart_cycles[2] - restart_cycles[0],
+             sys_start_cycle - restart_cycles[2]);
+    check(failed_receive_cycles.size() == (transmit_first ? 1 : 2) && failed_cycles.size() == (transmit_first ? 2 : 1),
+          $sformatf("%0d failed receive and %0d failed transmit results written", failed_receive_cycles.size(),
+                    failed_cycles.size()));
+
+    check_quiet_end(lost_before);
+    stop_estimator();
+    report(name, first_error);
+  endtask
+
+  // TWO TXS BETWEEN TWO CUT RECEPTIONS
+  // Ra is open at the first loss. TXb, TXc and the ARM of Rc are sent in its
+  // core reset. TXb strobes while the failed receive result waits and the
+  // result FIFO is closed, and TXc must still be taken 4 smp cycles later.
+  // The second loss cuts both, and the third cuts Rc.
+  task automatic lock_loss_restarts_two_transmits(input logic stop_level);
+    string       name;
+    int          first_error;
+    int          lost_before;
+    int          accept_cycle;
+    int          restart_cycles [3];
+    int          sys_mark;
+    int          sys_start_cycle;
+    bit          accepted_in_reset;
+    bit          stopped_in_reset;
+    logic [39:0] base;
+    logic [39:0] start_time;
+    logic [39:0] rounded_times [2];
+    reception_t  reception;
+    logic [31:0] result [8];
+
+    name = variant_name("lock_loss_restarts receive, two TXs, receive", 1'b1, stop_level);
+    first_error = errors;
+    settle(result);
+    lost_before = int'(result[1][15:8]);
+    set_antenna_delay();
+    start_estimator();
+
+    start_time = word_stamp + 40'd60 * 40'd768;
+    send_arm(start_time, accept_cycle);
+    wait_word0(0, 200, start_time, reception, "Ra");
+    wait_stamp(reception.start + 40'd150 * 40'd768);
+    check(rx_open, "Ra is not open at the first loss of lock");
+
+    // First loss, three commands sent in the core reset
+    base = word_stamp;
+    rounded_times[0] = rounded_ahead(fr_time, 250);
+    rounded_times[1] = rounded_ahead(fr_time, 1500);
+    start_time = base + 40'd1000 * 40'd768;
+    accepted_in_reset = 1'b0;
+    stopped_in_reset = 1'b0;
+    fork
+      lose_lock();
+      begin
+        #50ns;
+        send('{header(8'h03, 8'd2, 16'd0), rounded_times[0][31:0], {24'd0, rounded_times[0][39:32]},
+               header(8'h03, 8'd2, 16'd0), rounded_times[1][31:0], {24'd0, rounded_times[1][39:32]},
+               header(8'h02, 8'd2, 16'd0), start_time[31:0], {24'd0, start_time[39:32]}});
+        accepted_in_reset = !smp_core_rst_n;
+        stop_sys_clock(stop_level);
+        stopped_in_reset = !smp_core_rst_n;
+      end
+    join
+    restart_cycles[0] = smp_cycle;
+    sys_mark = sys_edges;
+    check(accepted_in_reset, "commands sent in the first core reset were accepted after it ended");
+    check(stopped_in_reset, "sys stopped after the first core reset ended");
+
+    // TXb strobes, TXc taken behind it, second loss
+    repeat (400) @(posedge smp_clock);
+    if (take_cycles.size() == 2 && strobe_cycles.size() == 1) begin
+      check(take_cycles[0] > restart_cycles[0], "TXb taken before the first restart");
+      check_strobe(0, rounded_times[0], "TXb");
+      check(take_cycles[1] - strobe_cycles[0] == 4,
+            $sformatf("TXc taken %0d smp cycles after the strobe of TXb, expected 4", take_cycles[1] - strobe_cycles[0]));
+      $display("MEASURE %s: TXc taken %0d smp cycles after the strobe of TXb, with a failed receive result waiting and the result FIFO closed",
+               name, take_cycles[1] - strobe_cycles[0]);
+    end else begin
+      check(1'b0, $sformatf("%0d TX takes and %0d strobes after the first restart, expected 2 and 1",
+                            take_cycles.size(), strobe_cycles.size()));
+    end
+    check(arm_cycles.size() == 2 && arm_valid && word0_stamps.size() == 1,
+          "the ARM of Rc does not wait for its start at the second loss of lock");
+    lose_lock();
+    restart_cycles[1] = smp_cycle;
+
+    // Rc opens, third loss
+    wait_word0(1, 1000, start_time, reception, "Rc");
+    check(word0_cycles.size() == 2 && word0_cycles[1] > restart_cycles[1], "word 0 of Rc was not taken after the second restart");
+    wait_stamp(reception.start + 40'd150 * 40'd768);
+    check(rx_open, "Rc is not open at the third loss of lock");
+    lose_lock();
+    restart_cycles[2] = smp_cycle;
+    repeat (100) @(posedge smp_clock);
+    check_stopped(sys_mark, "across the restarts");
+    sys_start_cycle = smp_cycle;
+    sys_stopped = 1'b0;
+
+    expected_sequence = 0;
+    expect_failed_receive("Ra");
+    expect_failed_transmit("TXb");
+    expect_failed_transmit("TXc");
+    expect_failed_receive("Rc");
+    check(failed_receive_cycles.size() == 2 && failed_cycles.size() == 2 && done_cycles.size() == 0,
+          $sformatf("%0d failed receive, %0d failed transmit and %0d transmit results written, expected 2, 2 and 0",
+                    failed_receive_cycles.size(), failed_cycles.size(), done_cycles.size()));
+    $display("MEASURE %s: restarts at %0d and %0d smp cycles after the first, sys started %0d cycles after the last",
+             name, restart_cycles[1] - restart_cycles[0], restart_cycles[2] - restart_cycles[0],
+             sys_start_cycle - restart_cycles[2]);
+
+    check_quiet_end(lost_before);
+    stop_estimator();
     report(name, first_error);
   endtask
 

@@ -18,7 +18,7 @@ else
   status=1
 fi
 
-for name in transmit_wait late_transmit_wait result_cut command_cut third_transmit transmit_lock_loss transmit_pending_bit status_meets_transmit lock_loss_order; do
+for name in transmit_wait late_transmit_wait result_cut command_cut third_transmit transmit_lock_loss transmit_pending_bit status_meets_transmit lock_loss_order lock_loss_receptions lock_loss_restarts; do
   log="$out/run_$name.log"
   if "$out/obj/Vcontrol_path_tb" "+case=$name" > "$log" 2>&1 && grep -q '^PASS$' "$log"; then
     echo "pass: control path $name"
