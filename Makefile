@@ -330,10 +330,10 @@ pin-table: $(RELEASE_1_3_DEF) | $(SRAM_LIB) $(SRAM_LEF)
 	PIN_DEF=$(RELEASE_1_3_DEF) PIN_TABLE=flow/pins.tsv $(PNR_RUN) scripts/pin_table.tcl
 
 # FULL SIGN-OFF
-# Release 1.9 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.4, and the
-# sign-off command on the release 1.9 configuration. Releases 1.0 to 1.8 are signed off at their own commits.
+# Release 1.10 to GDS, its hand-off views, the project's own checks on it, the start layout of release 1.4, and the
+# sign-off command on the release 1.10 configuration. Releases 1.0 to 1.9 are signed off at their own commits.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_CONFIG := signoff/ptu_1_9.toml
+SIGNOFF_CONFIG := signoff/ptu_1_10.toml
 OWN_CHECKS := tree-check trunk-report scan-check lockup-timing scan-tree-report spare-report cell-causes-check fourstate \
 	fourstate-routed-synth fourstate-routed test-fourstate-routed powerup-routed proof-lock-fail test-checks \
 	bench-netlists test-bench-netlists run-mark-margin test-run-mark-margin equiv-netlist test-hold-cofactors \
@@ -343,9 +343,9 @@ signoff: layout handoff $(OWN_CHECKS) $(START_DEF) $(RELEASE_1_1_DEF) $(FLOW_DIR
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) || \
 	  { echo "signoff: the feed points in $(SIGNOFF_CONFIG) are not those of this floorplan; run make power-sources"; exit 1; }; \
 	done < $(FLOW_DIR)/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_9 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ptu_1_10 -D layout=$(FLOW_DIR) -D netlist=$(GATED_DIR) \
 	  -D start=$(START_DIR)/build/flow $(SIGNOFF_FLAGS)
-	$(MAKE) -s lag-count test-lag-count LAG_BENCH=$(BUILD)/signoff/ptu_1_9/bench
+	$(MAKE) -s lag-count test-lag-count LAG_BENCH=$(BUILD)/signoff/ptu_1_10/bench
 
 # FEED POINTS FOR SIGN-OFF
 $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/2_floorplan.odb
@@ -393,11 +393,11 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# RTL OF RELEASE 1.9
-# rtl/ is frozen at the RTL of release 1.9; a change to a file of rtl/ needs a reason and a new release. The list of
+# RTL OF RELEASE 1.10
+# rtl/ is frozen at the RTL of release 1.10; a change to a file of rtl/ needs a reason and a new release. The list of
 # hashes is written from the commit of that RTL by make rtl-hashes and committed.
-RELEASE_RTL := 948aa18
-RTL_HASHES := tests/cases/rtl_1_9.sha256
+RELEASE_RTL := 912a9f9
+RTL_HASHES := tests/cases/rtl_1_10.sha256
 .PHONY: rtl-hashes rtl-unchanged test-rtl-unchanged
 rtl-hashes:
 	@rm -rf $(BUILD)/tests/rtl_release && mkdir -p $(BUILD)/tests/rtl_release
@@ -405,9 +405,9 @@ rtl-hashes:
 	cd $(BUILD)/tests/rtl_release && sha256sum rtl/*.sv > $(abspath $(RTL_HASHES))
 
 rtl-unchanged:
-	@test "$$(ls rtl/*.sv | wc -l)" -eq "$$(wc -l < $(RTL_HASHES))" || { echo "rtl-unchanged: rtl/ has other files than release 1.9"; exit 1; }
-	@sha256sum --quiet -c $(RTL_HASHES) || { echo "rtl-unchanged: FAIL, rtl/ differs from release 1.9"; exit 1; }
-	@echo "rtl-unchanged: the $$(wc -l < $(RTL_HASHES)) files of rtl/ are those of release 1.9"
+	@test "$$(ls rtl/*.sv | wc -l)" -eq "$$(wc -l < $(RTL_HASHES))" || { echo "rtl-unchanged: rtl/ has other files than release 1.10"; exit 1; }
+	@sha256sum --quiet -c $(RTL_HASHES) || { echo "rtl-unchanged: FAIL, rtl/ differs from release 1.10"; exit 1; }
+	@echo "rtl-unchanged: the $$(wc -l < $(RTL_HASHES)) files of rtl/ are those of release 1.10"
 
 test-rtl-unchanged:
 	@rm -rf $(BUILD)/tests/rtl_changed && mkdir -p $(BUILD)/tests/rtl_changed

@@ -14,4 +14,4 @@ cases:
 check-cases:
 	rm -rf $(CASES_CHECK_DIR)
 	$(PYTHON) model/gen_cases.py $(CASES_CHECK_DIR)
-	diff -r -q -x equiv_x -x powerup -x rtl_1_9.sha256 $(CASES_DIR) $(CASES_CHECK_DIR)
+	diff -r -q -x equiv_x -x powerup -x rtl_1_10.sha256 $(CASES_DIR) $(CASES_CHECK_DIR)
