@@ -228,6 +228,8 @@ proc eco_round {round} {
         balance_tree smp_clk 400
         balance_tree sys_clk
         balance_tree ref_clk
+        # The slack beyond 0.3 ns goes back for area and power, as after the tree, now on extracted wires.
+        repair_timing -recover_power 100 -setup_margin 0.3 {*}$layout_options(repair_timing)
     }
     repair_design -cap_margin 10 -slew_margin 5
     # Only the cells of failing paths: a free repair added 648 buffers over 426 nets for one output 0.02 ns short.
