@@ -228,7 +228,10 @@ proc eco_round {round} {
         balance_tree smp_clk 400
         balance_tree sys_clk
         balance_tree ref_clk
-        # The slack beyond 0.3 ns goes back for area and power, as after the tree, now on extracted wires.
+        # The slack beyond 0.3 ns goes back for area and power, as after the tree, now on extracted wires. The delay
+        # cells on test_clk ahead of the ref multiplexer set the shift-mode arrival of ref, which functional timing
+        # does not see, so they are held; sized down to clkbuf_1 they let ref's port registers lead the mean by 1.6 ns.
+        set_dont_touch [get_cells *_test_delay*]
         repair_timing -recover_power 100 -setup_margin 0.3 {*}$layout_options(repair_timing)
     }
     repair_design -cap_margin 10 -slew_margin 5
