@@ -280,6 +280,11 @@ proc eco_round {round} {
     # ROUTE AND FILL
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+    # Detailed routing can lay a net on other layers than its global route: an SRAM address net ran 213 um on met3
+    # into a via to its pin on met4, at 96% of the ratio allowed here and over the one that sign-off allows. The
+    # routed wires are repaired with the same margin, and what that changes is routed again.
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
     global_connect
