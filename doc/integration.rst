@@ -121,6 +121,68 @@ and ``scan_en`` at 1 and leaves the functional ports untimed, as our shift
 constraints do. The early arc of each output is the one marked with an
 ``sdf_cond``.
 
+Changes in release 1.10
+-----------------------
+
+Release 1.10 gives every reception cut by a loss of lock a failed result of
+its own and writes failed results in the order of their restarts, a change in
+the RTL of ``config_regs`` and ``timestamp``, and lays the block out anew
+(specification, Release 1.10). The ports and their budgets are those of 1.9.
+The figures are from ``make signoff`` at aaede96 in a clean clone (run notes on
+release 1.10).
+
+Function
+~~~~~~~~
+
+- After a loss of lock, each reception between its word 0 and its written
+  result ends with a failed receive result, two of them where ``first_path``
+  held the result of one while the next was open (1.9: one for both). Each TX
+  still ends with a failed transmit result of its own.
+- Failed results leave in the order of the restarts that formed them, those
+  of one restart receive results first, whether or not ``sys_clk`` ran in
+  between (interface notes, Stops and restarts).
+- While four failed receive results wait for room, an ARM waits in the FIFO
+  until one has been written (interface notes, Where requests meet). Only a
+  MAC that holds ``res_ready`` low, or stops ``sys_clk``, across several
+  losses of lock meets this.
+- The result latency in the workload run is 2,131 cycles (bound 2,233), and
+  the loop update 9 cycles (bound 11), as in 1.9.
+
+Pins, outline and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of 1.4 to 1.9, and sign-off's
+frozen check finds no change against the routed layout of 1.4 rebuilt from its
+commit. Every view was written anew. The LEF differs from that of 1.9 only in
+the antenna lines of 168 of its 232 pins. The functional SDC is that of
+1.9, and the shift SDC names the scan flops of the new netlist.
+
+Scan
+~~~~
+
+Scan patterns and the chain table (``handoff/ptu_scan_chains.tsv``) must come
+from the 1.10 netlist. The 16 chains hold 7,890 flops (1.9: 7,881), 493 on 14
+ports and 494 on two, so a load takes 494 ``test`` cycles. The ``ref`` chain
+that passes into ``smp`` is port 4, with ``scan_lockup_4`` after its flop 108,
+and the ``sys`` chain that passes into ``smp`` is port 14, with
+``scan_lockup_14`` after its flop 436.
+
+Clock pins
+~~~~~~~~~~
+
+The tree check gives ``smp`` 3.270 to 3.914 ns at ss (skew 0.644 ns) and 1.192
+to 1.393 ns at ff, ``sys`` 1.856 to 1.983 ns and ``ref`` 1.890 to 1.928 ns at
+ss. The minimum periods of the views are ``smp`` 11.807 ns at ss and 4.022 ns
+at ff, ``sys`` 12.299 and 4.085 ns, ``ref`` 12.825 and 4.362 ns. Sign-off's
+own extraction gives 0.131 ns of setup slack on the whole block.
+
+Power
+~~~~~
+
+The block draws 97.84 mW at ss on the workload, against 98.74 mW in 1.9. The
+static IR drop is 5.16 mV (0.32%) on VDD. The cell area is 466,303 um² (1.9:
+469,399) with 36,970 placed cells; the outline is unchanged.
+
 Changes in release 1.9
 ----------------------
 

@@ -2730,3 +2730,76 @@ in the run notes. Against 1.8:
   to 2.023 ns (0.141 ns) and ``ref`` 1.959 to 1.997 ns (0.038 ns). The worst
   setup slack at ss is 0.294 ns and the worst hold slack 0.058 ns.
 - No global route of the route stage or the ECO ends over its reserve.
+
+Release 1.10: a failed result for each cut reception
+----------------------------------------------------
+
+Release 1.10 gives every reception cut by a loss of lock a failed result of its
+own, and writes the failed results in the order of the restarts that formed
+them. The layout is new, inside the ports, pins, pin order and outline of 1.4
+to 1.9. The constraints and testbench are those of 1.9, and so are the goals on
+cell area, placed cells, power and setup slack.
+
+A reception can open while ``first_path`` still holds the result of the one
+before it, and the result writer can hold a third, so up to three receptions
+lie between word 0 and their written result (interface notes, Where requests
+meet). Each of them ends with a failed result after a loss of lock (interface
+notes, Stops and restarts). Failed results wait for the writer from their
+restart on, and with ``sys_clk`` stopped they can wait across a second loss of
+lock, so the writer must take them in the order of their restarts. The faults
+of 1.9 and their runs are in the run notes on release 1.10.
+
+RTL change
+~~~~~~~~~~
+
+- ``config_regs`` counts the receptions from word 0 until their result is
+  written (up at ``arm_taken``, down at ``rx_done`` or an abandon), and the
+  failed receive results (the count of receptions is added at the restart).
+  Each waiting failed transmit result records how many failed receive results
+  were formed before it, and only the oldest failed result is offered to the
+  writer. The failed results of one restart are formed receive results first.
+- An ARM waits while four failed receive results wait, which bounds the count:
+  a restart adds at most three, and an ARM executed before it at most one more.
+- ``timestamp`` takes the failed result that ``config_regs`` offers, whichever
+  its kind, and an assertion holds that only one is offered at a time.
+
+The change adds 9 flip-flops to ``config_regs`` (7,890 scan flops) and drops
+none of the rules for TXs: a second TX is taken 4 ``smp`` cycles after the
+first strobe, two transmit results, failed ones included, may wait, and a
+command is executed within 6 ``smp`` cycles unless a rule of the interface
+notes holds it.
+
+Targets
+~~~~~~~
+
+- Every target of release 1.9: at most 473,318 um² of cell area, 37,229 placed
+  cells without spares, taps and fill and 437 hold repair cells; at most 99.0
+  mW at ss on the workload; at least 0.10 ns of setup slack at ss; a result
+  latency of at most 2,233 cycles at L = 12 and a loop update of at most 11
+  cycles; every other target of this specification.
+- The ``lock_loss_receptions`` and ``lock_loss_restarts`` cases of the
+  control-path unit bench (verification notes, Release 1.10 checks) fail on the
+  RTL of 1.9 and pass.
+
+As built
+~~~~~~~~
+
+The layout of release 1.10 has 36,970 placed cells without spares, taps and
+fill and 466,303 um² of cell area, and draws 97.84 mW at ss on the workload
+(run notes on release 1.10). Fourteen trials led to it; their causes and fixes
+are in the run notes. Against 1.9:
+
+- Synthesis keeps 30,804 cells with the clock gates (1.9: 30,368), 7,890 of
+  them flip-flops. The gating step finds 84 gates, placed as 135, holding
+  3,316 registers, and 351 hold repair cells are added (1.9: 333).
+- Placement, the trees and the route stage are those of 1.9. The ECO gives
+  the setup slack beyond 0.3 ns back for area and power in its first round,
+  which resizes about 2,500 cells, and holds the delay cells on ``test_clk``
+  ahead of the ``ref`` multiplexer while it does, since functional timing
+  does not see them and they set the shift-mode arrival of ``ref``. Each ECO
+  round repairs antennas on the detailed routes as well as on the global
+  routes.
+- The ``smp`` tree spans 3.270 to 3.914 ns at ss (skew 0.644 ns), ``sys`` 1.856
+  to 1.983 ns (0.127 ns) and ``ref`` 1.890 to 1.928 ns (0.038 ns). The worst
+  setup slack at ss is 0.131 ns and the worst hold slack 0.047 ns.
+- No global route of the route stage or the ECO ends over its reserve.

@@ -134,6 +134,20 @@ clone                             FAIL on the power
 Release 1.9, clean     f73895a    full sign-off,      0.294     0         0.058     0         0      469,399 (50.0%)
 clone                             PASS; release bars
                                   PASS at 4fb5447
+Release 1.10 trials    not        routed; project's   0.131     0         0.047     0 or 1    not    465,080 to
+(trials 1 to 14)       committed  overflow and tree                                 (4)       run    473,704 (49.9 to
+                                  checks, cell                                                       50.1%)
+                                  causes, sign-off
+                                  slack, electrical,
+                                  power, placement
+Release 1.10, clean    d024949    full sign-off,      0.133     0         0.050     0         0      466,130 (49.9%)
+clone                             FAIL, one item of
+                                  the clocks check
+Release 1.10, clean    53b72c9    full sign-off,      0.128     0         0.047     0         0      466,160 (49.9%)
+clone                             FAIL on one net of
+                                  the antenna check
+Release 1.10, clean    aaede96    full sign-off,      0.131     0         0.047     0         0      466,303 (49.9%)
+clone                             PASS
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -253,3 +267,12 @@ alone on the layout of trial 10. The last row is ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a fresh clone at f73895a, whose figures equal those
 of trial 12; it wrote the record of ``ptu_1_9``, and ``--release``
 then ran on the same clone at 4fb5447.
+
+The release 1.10 rows are a new layout of the RTL of release 1.10. The trials
+row gives the WNS and hold of trial 14, the kept one, and the range of the
+others' overflow and area; every trial is in the run notes on release 1.10. The
+first clean clone, at d024949, failed sign-off's clocks check on the shift-mode
+arrival of ``ref`` alone (the layout of trial 12), and the second, at 53b72c9,
+its antenna check on one net alone (trial 13). The last row is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at aaede96, whose layout is
+that of trial 14; it wrote the record of ``ptu_1_10``.

@@ -17,6 +17,24 @@ ptu,setup_slack_ns,0.280681
 ptu,synth_cells,31887
 ptu,timed_endpoints,29347
 ptu,wire_length_um,2.48158e+06
+ptu_1_10,bench_lag_accumulators,12
+ptu_1_10,bench_loop_update_cycles,9
+ptu_1_10,bench_restart_ref_cycles,22
+ptu_1_10,bench_result_cycles,2131
+ptu_1_10,cell_area_um2,466303
+ptu_1_10,core_area_um2,3.68428e+06
+ptu_1_10,die_area_um2,3.77126e+06
+ptu_1_10,excepted_endpoints,12259
+ptu_1_10,exceptions,23
+ptu_1_10,hold_slack_ns,0.047124
+ptu_1_10,max_delays_ns,54.019
+ptu_1_10,period_ns,12.019
+ptu_1_10,power_mw,97.8359
+ptu_1_10,result_latency_work,23172
+ptu_1_10,setup_slack_ns,0.130619
+ptu_1_10,synth_cells,30804
+ptu_1_10,timed_endpoints,27909
+ptu_1_10,wire_length_um,2.4819e+06
 ptu_1_2,bench_lag_accumulators,12
 ptu_1_2,bench_loop_update_cycles,9
 ptu_1_2,bench_restart_ref_cycles,23

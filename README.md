@@ -11,29 +11,31 @@ system time. It is one flat sky130hd block, `ptu`, with clocks `smp`, `sys`,
 
 ![Routed layout of ptu: six accumulator banks in two rows, the tap buffer at the south-east, the front end in the west band](runs/layout.png)
 
-**Release 1.9, signed off (`SIGNOFF PASS`).** Release 1.9 fixes one fault of release 1.8 at the
-ports, at its cause in the RTL: after a loss of lock, the result of a TX that
-ran after the restart could leave ahead of the failed result of an exchange
-that the loss had cut, with sequence number 0. Failed results now leave
-first. It is a new layout inside the ports, pins, pin order and outline of 1.4
-to 1.8, with 36,239 placed cells without spares, taps and fill and 469,399 um²
-of cell area (targets 37,229 and 473,318 um²), and draws 98.74 mW at ss on the
-workload (goal 99.0 mW). The run record is runs/release_1_9.rst. Figures that
-rest on the SRAM's typical-only view (its timing, the power and the IR drop)
-are estimates.
+**Release 1.10, signed off (`SIGNOFF PASS`).** Release 1.10 fixes two faults of
+release 1.9 at the ports, at their cause in the RTL: after a loss of lock, a
+reception opened while `first_path` held the result of the one before it got no
+failed result of its own, and failed results formed at two restarts left by
+kind rather than in the order of their restarts. Each cut reception now ends
+with its own failed result, and failed results leave in the order of their
+restarts. It is a new layout inside the ports, pins, pin order and outline of
+1.4 to 1.9, with 36,970 placed cells without spares, taps and fill and
+466,303 um² of cell area (targets 37,229 and 473,318 um²), and draws 97.84 mW
+at ss on the workload (goal 99.0 mW). The run record is runs/release_1_10.rst.
+Figures that rest on the SRAM's typical-only view (its timing, the power and
+the IR drop) are estimates.
 
-Releases 1.0 to 1.8 stay buildable at their commits daa4e04, d64bfef, c988348,
-4b6ffef, 1a1ed64, 22304d6, f395d3f, 20d6848 and 78596cd, tagged `v1.0` to
-`v1.8`; all but 1.2, which missed its power goal, and 1.6, open on its area
-goal and cell count, were signed off. The head signs off release 1.9 only
-(`signoff/ptu_1_9.toml`). `make start` rebuilds the routed layout of 1.4 from
+Releases 1.0 to 1.9 stay buildable at their commits daa4e04, d64bfef, c988348,
+4b6ffef, 1a1ed64, 22304d6, f395d3f, 20d6848, 78596cd and 2003180, tagged `v1.0`
+to `v1.9`; all but 1.2, which missed its power goal, and 1.6, open on its area
+goal and cell count, were signed off. The head signs off release 1.10 only
+(`signoff/ptu_1_10.toml`). `make start` rebuilds the routed layout of 1.4 from
 its commit, against which sign-off holds the frozen ports, pins, pin order and
-outline of 1.9, as 1.5 to 1.8 kept them.
+outline of 1.10, as 1.5 to 1.9 kept them.
 
 ## Targets and measured results
 
-Flow figures of release 1.9 are from `make signoff THREADS=8` at f73895a in a
-clean clone (runs/release_1_9.rst), and so are the bench figures, from the
+Flow figures of release 1.10 are from `make signoff THREADS=8` at aaede96 in a
+clean clone (runs/release_1_10.rst), and so are the bench figures, from the
 sign-off's own runs.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -43,30 +45,31 @@ sign-off's own runs.
 | Loop update, last sample to corrected phase and bin pointer | 11 cycles | 9 cycles | `make bench`, every case run |
 | Sampling resumed after lock | 64 ref cycles | at most 23 ref cycles (22 in the figure that sign-off records) | `make bench`, stops, lock and lockpor runs |
 | 100 stops and restarts per stoppable domain in 40,000 cycles | no runt, no packet lost or repeated, equal to the model | passes | `make bench`, stops run |
-| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.294 ns, hold +0.058 ns | sign-off in `make signoff` |
-| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.24 to 3.80 ns, 0.56 ns | `make tree-check` in `make signoff` |
-| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 2.02 ns, 0.14 ns; ref 2.00 ns, 0.04 ns | `make tree-check` in `make signoff` |
-| smp trunk edge at ss | 0.50 ns | 0.38 ns | `make trunk-report` in `make signoff` |
-| `run_mark` clear margins at ss and ff (1.6) | 38 ns | release 48.7 ns, assertion 64.2 ns at ss | `make run-mark-margin` in `make signoff` |
-| Die area, frozen outline, pins and pin order | as releases 1.4 to 1.8 | unchanged | sign-off `frozen` against 1.4 rebuilt |
+| Setup and hold at ss, tt and ff, both modes | no negative slack | setup +0.131 ns, hold +0.047 ns | sign-off in `make signoff` |
+| smp insertion and skew at ss | 4.0 ns, 0.7 ns | 3.27 to 3.91 ns, 0.644 ns | `make tree-check` in `make signoff` |
+| sys and ref insertion and skew at ss (1.4: skew 0.15 ns) | 3.5 ns, 0.6 ns | sys 1.98 ns, 0.127 ns; ref 1.93 ns, 0.038 ns | `make tree-check` in `make signoff` |
+| smp trunk edge at ss | 0.50 ns | 0.46 ns | `make trunk-report` in `make signoff` |
+| `run_mark` clear margins at ss and ff (1.6) | 38 ns | release 49.8 ns, assertion 63.0 ns at ss | `make run-mark-margin` in `make signoff` |
+| Die area, frozen outline, pins and pin order | as releases 1.4 to 1.9 | unchanged | sign-off `frozen` against 1.4 rebuilt |
 | Time order across the wrap and time valid across a stop (1.5) | F1 and F2 fixed | `wrap`, `stoptime` and `wrapnear` pass; each fails on 1.4 | `make bench`, `make units`, `make bench-netlists` |
 | A transmit result that waits for room, and a writer's reset on the FIFOs (1.8) | F3 and F4 fixed | the transmit, cut and `last_word_reset` unit cases pass; each fails on 1.7 | `make units`, sign-off `faults` |
 | Failed results after a restart ahead of every result formed after it (1.9) | fixed, numbered from 0 | `lock_loss_order` passes its 14 variants; 10 of them fail on 1.8 | `make units`, sign-off `faults` |
+| A failed result for each cut reception, and failed results in the order of their restarts (1.10) | fixed | `lock_loss_receptions` passes its 8 variants and `lock_loss_restarts` its 6; all but one control fail on 1.9 | `make units`, sign-off `faults` |
 | Clock gates on registers with a reset (1.6) | every set whose enable the gating step finds on its own clock and whose copies pay | 1,277 registers with an enable and a reset held, 330 of them with their hold logic rebuilt | `make gated` |
-| Static IR drop per rail at ss | 2.5% | 0.32% (5.2 mV) at 98.7 mW | sign-off in `make signoff` |
+| Static IR drop per rail at ss | 2.5% | 0.32% (5.2 mV) at 97.84 mW | sign-off in `make signoff` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off in `make signoff` |
 | No unknown output after reset, four states, routed netlist | none | none (release 1.0: `scan_out`) | `make fourstate-routed`, `make test-fourstate-routed` |
-| Placed cells without spares, taps and fill (1.6) | at most 37,229 | 36,239 (1.8: 36,635) | `make cell-causes-check` |
-| Hold repair cells (1.4) | at most 437 | 333 (1.8: 362) | `make cell-causes-check` |
-| Cell area (1.6 goal) | at most 473,318 um² | 469,399 um² (1.8: 470,649) | sign-off `goals` |
-| Power at ss on the workload (1.6 goal) | at most 99.0 mW | 98.74 mW (1.8: 98.05) | sign-off `goals` |
-| Worst setup slack at ss (1.7 goal) | at least 0.10 ns | 0.294 ns (1.8: 0.143) | sign-off `goals` |
+| Placed cells without spares, taps and fill (1.6) | at most 37,229 | 36,970 (1.9: 36,239) | `make cell-causes-check` |
+| Hold repair cells (1.4) | at most 437 | 351 (1.9: 333) | `make cell-causes-check` |
+| Cell area (1.6 goal) | at most 473,318 um² | 466,303 um² (1.9: 469,399) | sign-off `goals` |
+| Power at ss on the workload (1.6 goal) | at most 99.0 mW | 97.84 mW (1.9: 98.74) | sign-off `goals` |
+| Worst setup slack at ss (1.7 goal) | at least 0.10 ns | 0.131 ns (1.9: 0.294) | sign-off `goals` |
 | Global-route edges over their reserve before detailed routing (1.7) | none | none in the route stage and the ECO (1.6: 81) | `make route-overflow-check` |
-| Scan chains (1.4) | 16, the scan flops shared out to within one, a lockup latch at every change of domain | 9 of 493 and 7 of 492 (7,881 flops), 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
-| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 83 gates, 131 placed, 3,288 registers | `make gated`, `make scan-check` |
+| Scan chains (1.4) | 16, the scan flops shared out to within one, a lockup latch at every change of domain | 14 of 493 and 2 of 494 (7,890 flops), 2 latches (1.3: longest 920) | `make scan-check`, `make lockup-timing` |
+| Clock gates | on every set of at least 4 registers whose enable starts on its own clock and whose copies pay at their duty, test enables on `scan_en` | 84 gates, 135 placed, 3,316 registers | `make gated`, `make scan-check` |
 | Spare cells | about 1% of the placed cells, a cluster within the stated distance of every register | 418 in 38 clusters, all free, every register within 302 um of a cluster (bound 320) | `make spare-report` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% of all, 90% in control | sign-off in `make signoff`, and CI |
-| RTL coverage | 90% lines and branches | 97.4% lines, 96.3% branches by the bench's own runs | sign-off in `make signoff`, and CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of all, 85% in control | sign-off in `make signoff`, and CI |
+| RTL coverage | 90% lines and branches | 97.3% lines, 96.0% branches by the bench's own runs | sign-off in `make signoff`, and CI |
 
 Bench figures without a run named are from the commit that last changed this
 table; flow figures name their run in `runs/runs.rst`. Release 1.0 to 1.5
@@ -79,10 +82,10 @@ runs/release_1_5.rst).
     make ci
 
 CI runs it from a clean clone (`.ci/run`). It checks that `rtl/` is the RTL of
-release 1.9 (and sees that check fail on a changed copy), regenerates the test
+release 1.10 (and sees that check fail on a changed copy), regenerates the test
 cases and compares them, runs the unit testbenches (the run that presets
 system time near the wrap among them), runs the sign-off command's lock,
-design, bench, coverage and mutant checks on the release 1.9 configuration,
+design, bench, coverage and mutant checks on the release 1.10 configuration,
 holds the lag count that the bench prints to the RTL's (and sees that check
 fail on a copy with another count), synthesizes the block, gates
 its clocks and places it with its flow checks and the floorplan and scan check
@@ -96,7 +99,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 10 minutes on 15 cores at 4fb5447.
+does. It took about 11 minutes on 15 cores at d024949.
 
 Other targets:
 
@@ -111,7 +114,7 @@ Other targets:
 | `make layout` | the layout to GDS in `build/flow/`, as `make gds` |
 | `make bench-netlists`, `make test-bench-netlists` | the `wrap` and `stoptime` runs on the gated and the routed netlist, and on the routed netlist of 1.4, where both must fail |
 | `make run-mark-margin`, `make test-run-mark-margin` | the recovery and removal margins of `run_mark`'s clear at ss and ff on the hand-off views, failing under 38 ns, and a delayed clear as its failing case |
-| `make rtl-unchanged`, `make test-rtl-unchanged`, `make rtl-hashes` | checks `rtl/` against the hashes of release 1.9 in `tests/cases/rtl_1_9.sha256`, shows the check failing on a changed copy, and writes the hashes from the commit of that RTL |
+| `make rtl-unchanged`, `make test-rtl-unchanged`, `make rtl-hashes` | checks `rtl/` against the hashes of release 1.10 in `tests/cases/rtl_1_10.sha256`, shows the check failing on a changed copy, and writes the hashes from the commit of that RTL |
 | `make lag-count`, `make test-lag-count` | elaborates `rtl/` and fails unless the channel estimator's `LAGS` equals the `lag_accumulators` figure of the bench's workload run (the function sign-off's by default), and shows the check failing on a copy with `LAGS` 24 and on a missing log |
 | `make pin-table` | remakes `flow/pins.tsv`, the pins of releases 1.2 and 1.3 that the floorplan places, from the layout of 1.3 |
 | `make ungated-sets` | writes `synth/ungated_sets.tsv`, the sets whose gate copies would cost more than they save, from the duty of a netlist that gates every allowed set |
@@ -139,7 +142,7 @@ Other targets:
 | `make power-sources` | lists the supply feed points of the floorplan for the sign-off configuration |
 | `make signoff-early`, `make signoff-function` | the sign-off command's early checks on the placed DEF, and its function checks |
 | `make handoff` | GDS, LEF, ss and ff Liberty, both netlists, a SPEF for each RC corner, the SDC of each mode and the scan chain table, from the released layout, in `build/handoff/` |
-| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.9 to GDS and its hand-off views, runs the own checks, the whole sign-off of the release 1.9 configuration and then the lag count check on its bench run |
+| `make signoff` | rebuilds release 1.4 as the start and releases 1.3 and 1.1 for failing cases, builds release 1.10 to GDS and its hand-off views, runs the own checks, the whole sign-off of the release 1.10 configuration and then the lag count check on its bench run |
 
 ## Tools
 
@@ -168,13 +171,13 @@ Everything that names them is in `tools/`.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input, the power-up start values and the hashes of release 1.9's RTL |
+| `tests/cases/` | generated stimulus and expected results, the equivalence job's bad input, the power-up start values and the hashes of release 1.10's RTL |
 | `tests/faults/` | the block's own faults, as patches that sign-off plants |
 | `tests/proofs/` | the proof that the lost reset of `lock_fail` changes no output, and its failing mutant |
 | `constraints/` | the SDC of each mode |
 | `synth/` | the clock-gating step that follows synthesis, with its cell maps, the list of sets it leaves ungated and the mapping of rebuilt hold logic (the enable search, the gates ahead of enable flip-flops and the rebuild are `scripts/enable_cones.py`, `scripts/cover_gates.py` and `scripts/hold_cofactors.py`) |
 | `flow/` | floorplan, pin table, power grid, placement, scan, clock gate copies, `scan_en` trees, spare cells, clock tree, routing and ECO scripts |
-| `signoff/` | the sign-off configurations of releases 1.4 to 1.9, the locked limits and the pending list, which is empty |
+| `signoff/` | the sign-off configurations of releases 1.4 to 1.10, the locked limits and the pending list, which is empty |
 | `handoff/` | the committed LEF, ss and ff Liberty, SDC views and scan chain table that the top reads, checked against `make handoff` by sign-off |
 | `doc/` | the specification, the interface notes, the design review table, verification and integration notes |
 | `runs/` | the table of runs, run records, the layout picture |
@@ -199,7 +202,47 @@ the ports (F1, F2), and release 1.8 changed `timestamp`, `config_regs`,
 against 1.7 (F3, F4; specification, Release 1.8), each with a unit test that
 fails on 1.7. Release 1.9 changed `timestamp` so that the failed results of a
 restart leave ahead of every result formed after it (specification, Release
-1.9), with a unit test that fails on 1.8.
+1.9), with a unit test that fails on 1.8. Release 1.10 changed `config_regs`
+and `timestamp` so that each reception cut by a loss of lock gets a failed
+result and failed results leave in the order of their restarts
+(specification, Release 1.10), with two unit tests that fail on 1.9.
+
+## Release 1.10
+
+Release 1.10 fixes two faults of the result path reported against release 1.9
+(specification, Release 1.10). Its figures come from `make signoff` at aaede96
+in a clean clone (runs/release_1_10.rst). It is tagged `v1.10`.
+
+- What changed: `config_regs` counts the receptions between word 0 and their
+  written result and the failed receive results, records for each waiting
+  failed transmit result the failed receive results formed before it, and
+  offers the writer only the oldest failed result; `timestamp` takes the one
+  offered, whatever its kind. An ARM waits while four failed receive results
+  wait. The ECO gives the setup slack beyond 0.3 ns back for area and power in
+  its first round, holds the shift-mode delay cells on `test_clk` while it
+  does, and repairs antennas on the detailed routes as well as on the global
+  routes. Scan patterns and the chain table must come from the 1.10 netlist;
+  the LEF keeps every pin and the outline (doc/integration.rst).
+- Measured: 97.84 mW at ss on the workload (1.9: 98.74); 36,970 placed
+  cells (36,239) and 466,303 um² (469,399), 351 hold cells (333); 84
+  gates of synthesis, placed as 135, hold 3,316 registers; setup 0.131 ns at
+  ss, hold 0.047 ns; `smp` skew 0.644 ns, `sys` 0.127 ns, `ref`
+  0.038 ns at ss; no global-route edge over its reserve; result latency
+  2,131 cycles (bound 2,233), loop update 9 cycles (11).
+- Checked: every check of the configuration, with the goals of 99.0 mW,
+  473,318 um² and 0.10 ns of setup slack, the frozen ports, pins, pin order
+  and outline of release 1.4 rebuilt from its commit, equivalence of the
+  routed netlist with the gated one and the RTL, the views and the block's 14
+  faults, the two of 1.10 among them; the own checks on the new layout and the
+  lag count check. From a clean clone at aaede96, with the locked limits
+  beside it, `make signoff` gave `SIGNOFF PASS ptu_1_10: 32 passed; not
+  applicable: levels, record` in 46 minutes and wrote the record.
+- Not checked: the unit bench cannot stop `smp` itself, so each loss of lock
+  is the core reset alone with `smp` running, and two variants run `sys` for
+  the cycles in which they send commands during that reset; a `sys` reset held
+  across the restart, which also keeps the result FIFO closed, is not run; the
+  testbench of the block holds none of these cases; the runt of R16-1,
+  crosstalk, scan patterns and a scan shift simulation with delays.
 
 ## Release 1.9
 
@@ -591,9 +634,11 @@ valid across a stop, release 1.6, which gates the registers with a reset and
 meets its power goal, release 1.7, which brings its cell area and placed
 cells under those of 1.5, release 1.8, which fixes a transmit result that
 held the next TX and FIFO words met by their writer's reset, and release 1.9,
-which writes the failed results of a restart ahead of every later result.
+which writes the failed results of a restart ahead of every later result,
+and release 1.10, which gives each cut reception a failed result and writes
+failed results in the order of their restarts.
 
-Open: nothing of release 1.9; `signoff/pending` is empty. The weaknesses
+Open: nothing of release 1.10; `signoff/pending` is empty. The weaknesses
 below are listed, and none of them fails a check.
 
 Open weaknesses, none of them failing a check:
@@ -615,18 +660,31 @@ Open weaknesses, none of them failing a check:
   STATUS take is caught by `status_meets_transmit`, and the same guard on the
   failed takes by `lock_loss_order` (planted by sign-off as
   `failed_result_deadlock`); on the receive take it was not tried.
-- The loss of lock in `lock_loss_order` is the `smp` core reset alone with
-  `smp` running, since the unit bench cannot stop `smp`, and `sys` stops only
+- The loss of lock in `lock_loss_order`, `lock_loss_receptions` and
+  `lock_loss_restarts` is the `smp` core reset alone with `smp` running, since
+  the unit bench cannot stop `smp`, and `sys` stops only
   at a held level 1 ns after an edge, not swept against the FIFO handshake. A
   `sys` reset held across the restart, which also keeps the result FIFO
   closed, is not run. Its two variants with two failed transmit results pass
   on 1.8 too, because the take rule already held the third TX back.
-- The placement density of 0.48 was taken from the four values tried (0.44,
-  0.46, 0.48, 0.50) as the one that meets every target on this netlist; the
-  single global-route edges over the reserve that the others left moved with
-  each change, so a later netlist can bring one back (runs/release_1_9.rst).
-- The flip-flops draw 0.40 mW more than in 1.8 with 8 fewer of them and 22
-  fewer registers behind gates; the rest of that rise was not traced.
+- The placement density of 0.48 was taken in 1.9 from the four values tried
+  (0.44, 0.46, 0.48, 0.50) as the one that met every target on that netlist.
+  On the netlist of 1.10 the flow of 1.9 left one edge over the reserve in its
+  first ECO round, at the south-west corner of `u_bank_3`, where a met4 strap
+  leaves 11 tracks; the same flow with the ECO's recovery leaves none, but
+  single edges move with each change, so a later netlist can bring one back
+  (runs/release_1_9.rst, runs/release_1_10.rst).
+- The ECO's rounds after the first run because its setup margin of 0.12 ns is
+  not met at the `fr_chip[2]` output on its own extraction (about 0.11 ns
+  against about 0.13 ns at sign-off), and each routes every net again, which
+  can leave new slew or antenna faults that the next round or sign-off finds.
+  The margin was not changed. The ECO's recovery sizes cells by functional
+  timing; the delay cells on `test_clk` are held from it, and the other cells
+  that only shift mode times (the `scan_en` and `test_mode` trees) are judged
+  by sign-off's shift-mode checks alone.
+- Synthesis of the 1.10 RTL keeps 436 more cells than that of 1.9 for 9 more
+  flip-flops, and the tree builder 2,481 um² more; neither was traced to a
+  cause, and the ECO's recovery brings the area back under the goal.
 - The lag count check reads the `LAGS` parameter of the elaborated RTL, not
   the hardware that it builds.
 - An ARM or TX that already waits for its time when `smp` stops can start or
@@ -640,7 +698,7 @@ Open weaknesses, none of them failing a check:
   being written in that cycle, as in 1.5 (design review, R16-1 and R17-1).
   Sign-off does not time an asynchronous assertion, and no run aims a write at
   the first cycle after the core reset alone (R16-16).
-- The `sys` skew of 0.141 ns, against 0.15, comes from the ECO's sizing of
+- The `sys` skew of 0.127 ns, against 0.15, comes from the ECO's sizing of
   clock cells on the routed layout; the tree stage left 0.13 to 0.21 ns in the
   trials of 1.9, as the gates of the configuration FIFO's words sit where the
   placer puts them (runs/release_1_7.rst, runs/release_1_9.rst).
@@ -671,15 +729,26 @@ Open weaknesses, none of them failing a check:
   0.3 ns of slack (runs/release_1_4.rst, runs/release_1_7.rst).
 - Six chains end on a borrowed register up to 1.8 mm from their last flop,
   as their strips hold none that stays known from reset.
-- Two mutants of the control group survive. One is the lost reset of
+- Sign-off's mutant 107 of the control group, bit 2 of the count of failed
+  receive results ahead of a failed transmit result stuck at 1 when a restart
+  sets it, survives the testbench of the block, which has no TX cut by a loss
+  of lock. The control-path unit bench kills it (`transmit_lock_loss`,
+  `lock_loss_order`, `lock_loss_receptions` and `lock_loss_restarts` fail,
+  with assertions and without), which was run by hand in a scratch copy; sign-off
+  counts only the block's own testbench, which is locked.
+- An ARM waits while four failed receive results wait (interface notes, Where
+  requests meet). The bound is reached only by a MAC that holds `res_ready`
+  low or stops `sys_clk` across several losses of lock, and only the unit
+  bench reaches it.
+- Two other mutants of the control group survive. One is the lost reset of
   `lock_fail`, which a proof shows to change no output of the clock and reset
   control in functional mode (doc/verification.rst, Mutants). That nothing
   else reads the flag was read from the RTL, not proved, and shift mode is
-  outside the proof. The other, sign-off's mutant 109, inverts a constant in
+  outside the proof. The other inverts a constant in
   the `SETTLE` step of the result FIFO's read handshake, in the logic of
-  `oldest_first`; it has survived since the read guard of 1.8, like the planted
-  fault `oldest_first_early`, and it was neither proved harmless nor given a
-  test that kills it.
+  `oldest_first` (109 in 1.9, 110 in 1.10); it has survived since the read
+  guard of 1.8, like the planted fault `oldest_first_early`, and it was neither
+  proved harmless nor given a test that kills it.
 - The ff skew of the smp tree is measured, not designed, since the groups are
   balanced at ss.
 - The ss Liberty view gives `smp_clk` a minimum period of 11.760 ns, 0.259 ns
