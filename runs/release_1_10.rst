@@ -49,6 +49,16 @@ equivalence chain and the failing case of rebuilt hold logic, ``wrap`` and
 layout is that of trial 14 below, the same DEF, and ``runs/layout.png``
 is drawn from its layout by ``make picture``.
 
+``signoff run signoff/ptu_1_10.toml --release`` on the same clone at c6d2bdd,
+after which only documents changed, gave::
+
+    SIGNOFF PASS ptu_1_10: 33 passed; not applicable: levels
+
+in 25 minutes, with the lock compared, nothing pending and the record check
+holding all 20 of its items.
+
+CI (``.ci/run`` with an empty HOME) passed at c6d2bdd in 11 minutes.
+
 
 The faults
 ----------

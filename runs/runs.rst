@@ -147,7 +147,8 @@ Release 1.10, clean    53b72c9    full sign-off,      0.128     0         0.047 
 clone                             FAIL on one net of
                                   the antenna check
 Release 1.10, clean    aaede96    full sign-off,      0.131     0         0.047     0         0      466,303 (49.9%)
-clone                             PASS
+clone                             PASS; release bars
+                                  PASS at c6d2bdd
 =====================  =========  ==================  ========  ========  ========  ========  =====  ===================
 
 (1) The router's own checker, not the deck.
@@ -275,4 +276,5 @@ first clean clone, at d024949, failed sign-off's clocks check on the shift-mode
 arrival of ``ref`` alone (the layout of trial 12), and the second, at 53b72c9,
 its antenna check on one net alone (trial 13). The last row is ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at aaede96, whose layout is
-that of trial 14; it wrote the record of ``ptu_1_10``.
+that of trial 14; it wrote the record of ``ptu_1_10``, and ``--release``
+then ran on the same clone at c6d2bdd.

@@ -99,7 +99,7 @@ netlist too) and the scan shift simulation, and shows each own check failing
 on a bad input, the equivalence job among them on a reference with an x and
 the power-up runs on a broken copy. It also proves that the lost reset of
 `lock_fail` changes no output and shows that proof failing on a mutant that
-does. It took about 11 minutes on 15 cores at d024949.
+does. It took about 11 minutes on 15 cores at c6d2bdd.
 
 Other targets:
 
@@ -237,6 +237,11 @@ in a clean clone (runs/release_1_10.rst). It is tagged `v1.10`.
   lag count check. From a clean clone at aaede96, with the locked limits
   beside it, `make signoff` gave `SIGNOFF PASS ptu_1_10: 32 passed; not
   applicable: levels, record` in 46 minutes and wrote the record.
+  `signoff run signoff/ptu_1_10.toml --release` on that clone at c6d2bdd,
+  after which only documents changed, gave `SIGNOFF PASS ptu_1_10: 33 passed;
+  not applicable: levels` in 25 minutes, with the lock compared, nothing
+  pending and the record check holding all 20 of its items. CI passed at
+  c6d2bdd in 11 minutes.
 - Not checked: the unit bench cannot stop `smp` itself, so each loss of lock
   is the core reset alone with `smp` running, and two variants run `sys` for
   the cycles in which they send commands during that reset; a `sys` reset held
