@@ -129,7 +129,7 @@ Sign-off plants ``failed_receive_merged`` (one flag, as in 1.9) and
 ``failed_results_by_kind`` (receive results always first), and the new cases
 fail each: the first by the bench's checks, the second by the assertion in
 ``config_regs`` that no failed transmit result counts more receive results
-ahead of it than wait. With assertions off (``--no-assert``) the second fails
+ahead of it than wait. With assertions off the second fails
 5 of the 6 variants of ``lock_loss_restarts`` on the bench's own order checks.
 
 Trials
